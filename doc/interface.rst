@@ -1,0 +1,187 @@
+Harrisia-RDC interface specification
+====================================
+
+The block has two clock domains. The core clock ``clk`` (136 MHz) runs the four lanes and all of the top but
+the APB slave, which runs on ``pclk`` (50 MHz, asynchronous to ``clk``). All inputs are sampled and all outputs
+change on the rising edge of their clock. Arithmetic and the lane's signal processing are specified in the
+Harrisia-RDC design plan.
+
+Top-level ports
+---------------
+
+================ ===== ====== ========================================================================
+port             dir   clock  function
+================ ===== ====== ========================================================================
+clk              in    --     core clock
+rst_n            in    async  core reset, active low
+pclk             in    --     APB clock
+presetn          in    async  APB reset, active low
+afe_sample[31:0] in    clk    lane ``k`` sample on bits ``8k+7:8k``, 8-bit signed
+afe_gain[47:0]   out   clk    lane ``k`` gain code on bits ``12k+11:12k``, unsigned
+afe_offset[47:0] out   clk    lane ``k`` offset code on bits ``12k+11:12k``, unsigned
+fmt_data[31:0]   out   clk    deskewed word, bit 0 detected first
+fmt_lane[1:0]    out   clk    lane of ``fmt_data``
+fmt_valid        out   clk    a word is offered
+fmt_ready        in    clk    the formatter takes the word
+apb_*            --    pclk   APB3 slave (``apb_addr[11:0]``, 32-bit data, ``apb_slverr``)
+scan_en          in    --     scan shift enable
+test_mode        in    --     test mode: reset synchronizers bypassed, clock gates open
+scan_in[8:0]     in    --     scan chain inputs (chain 8 holds the ``pclk`` registers)
+scan_out[8:0]    out   --     scan chain outputs
+================ ===== ====== ========================================================================
+
+A word crosses the formatter port in a cycle where ``fmt_valid`` and ``fmt_ready`` are both high.
+``fmt_valid`` never falls and ``fmt_data`` never changes while a word waits. The top registers every port on a
+register of its own (capture for ``afe_sample``, launch for the AFE codes).
+
+AFE codes
+~~~~~~~~~
+
+The loops assume the usual AFE response: a gain code ``G`` scales the analog signal by ``G / 2048`` and an
+offset code ``O`` subtracts ``(O - 2048) / 8`` LSB ahead of the converter. Codes leave reset at 2048.
+
+Lane ports
+----------
+
+Every lane signal to or from the top is registered on both sides. The decision links run from lane to lane with
+no flop in the channel.
+
+==================== ===== ===== ===================================================================
+port                 dir   edge  function
+==================== ===== ===== ===================================================================
+clk, rst_n           in    west  core clock, reset from the top's synchronizer
+scan_en, test_mode   in    west  as at the top
+smp_data[7:0]        in    west  sample, one a cycle
+afe_gain[11:0]       out   west  gain code
+afe_offset[11:0]     out   west  offset code
+xtn_dec_in[3:0]      in    north north neighbor's slicer level (signed) ...
+xtn_stb_in           in    north ... and its strobe
+xtn_dec_out[3:0]     out   north own slicer level to the north neighbor ...
+xtn_stb_out          out   north ... and its strobe
+xts_*                --    south the same four ports to and from the south neighbor
+scan_in[7:0]         in    north scan chain inputs
+scan_out[7:0]        out   south scan chain outputs
+det_bit, det_valid   out   east  each detected bit, in order
+mark_pos[13:0]       in    east  base bit position of the current sector
+mark_load            in    east  loads ``mark_pos``
+dsk_req              in    east  request for a deskewed word ...
+dsk_word[8:0]        in    east  ... word index ``j`` within the sector
+dsk_data[31:0]       out   east  the word
+dsk_valid            out   east  ``dsk_data`` holds the answer to a request
+rb_req               in    east  register bus request (one lane at a time) ...
+rb_write             in    east  ... write when high
+rb_addr[7:0]         in    east  ... byte offset in the lane's register window
+rb_wdata[31:0]       in    east  ... write data
+rb_rdata[31:0]       out   east  read data ...
+rb_ack               out   east  ... and its strobe
+==================== ===== ===== ===================================================================
+
+Latencies at the lane's ports are fixed, so that no ready signal crosses between the levels:
+
+* ``dsk_valid`` is high exactly 5 cycles after a cycle with ``dsk_req`` high, with the word for ``dsk_word``
+  as it stood in that cycle. Requests to one lane come at most every other cycle.
+* ``rb_ack`` is high exactly 3 cycles after a cycle with ``rb_req`` high, with the read data (zero for a
+  write). A write takes effect in the cycle of ``rb_ack``.
+* A ``mark_pos`` loaded by ``mark_load`` applies to requests from two cycles later.
+* ``xt*_stb_out`` is high one cycle after the slicer register takes a level, and ``det_valid`` is high once for
+  each detected bit.
+
+Lane ``k``'s north link joins lane ``k - 1``'s south link. The north inputs of ``u_lane0`` and the south inputs
+of ``u_lane3`` are tied low.
+
+Registers
+---------
+
+The APB address is a byte address. Accesses must be word aligned. The map is:
+
+================== ======================================================
+address            contents
+================== ======================================================
+0x000 to 0x07C     top registers
+0x400 + 0x100 k    lane ``k`` registers, offsets 0x00 to 0x7C
+================== ======================================================
+
+An access to any other address, or one that is not word aligned, completes with ``apb_slverr`` and changes
+nothing. Within a window, an offset that holds no register reads as zero, ignores writes and gives no error.
+Writes to read-only fields are ignored. Fields marked W1C are sticky: writing 1 clears a bit, and when hardware
+sets a bit in the same cycle the bit stays set. Counters saturate at their width and clear on any write; an
+event in the cycle of that write is lost.
+
+Top registers
+~~~~~~~~~~~~~
+
+====== ================ ====== ======== ===========================================================
+offset name             access reset    fields
+====== ================ ====== ======== ===========================================================
+0x00   ID               R      52444301 block identifier
+0x04   CTRL             RW     0000000F [3:0] LANE_EN, lanes that take part in sync and merge
+0x08   SECTOR_WORDS     RW     00000200 [9:0] data words a sector and lane, 481 to 1023
+0x0C   SYNC_PATTERN     RW     1ACFFC1D 32-bit sync mark, bit 31 first
+0x10   ERR              W1C    0        [3:0] OVERFLOW by lane, [7:4] OFFSET (mark missing) by lane
+0x14   MISSING_COUNT    R      0        [15:0] lane-sectors left out
+0x18   OVERFLOW_COUNT   R      0        [15:0] overflow events
+0x1C   SECTOR_COUNT     R      0        [15:0] sectors read out completely
+0x20   SKEW_0 to SKEW_3 R      0        [13:0] mark position less the sector's first, at 0x20 + 4 k
+0x30   WORD_COUNT       R      0        [31:0] words taken at the formatter port
+====== ================ ====== ======== ===========================================================
+
+Lane registers
+~~~~~~~~~~~~~~
+
+====== ================ ====== ======== ===========================================================
+offset name             access reset    fields
+====== ================ ====== ======== ===========================================================
+0x00   LANE_CTRL        RW     00000001 [0] TR_EN, [1] AGC_EN, [2] OFS_EN, [3] XT_EN_N, [4] XT_EN_S
+0x04   TR_GAIN          RW     see plan [3:0] KP, [11:8] KI (loop filter shifts)
+0x08   LEVEL            RW     00000050 [9:0] slicer level step, quarter LSB
+0x0C   LOOP_SHIFT       RW     see plan [3:0] AGC_SHIFT, [11:8] OFS_SHIFT
+0x10   GAIN_CODE        RW     00000800 [11:0] gain code; reads the live code
+0x14   OFFSET_CODE      RW     00000800 [11:0] offset code; reads the live code
+0x18   PHASE            R      0        [15:0] mu, [16] b
+0x1C   FREQ             R      0        [15:0] loop integrator ``integ >>> 8``
+0x20   LANE_STATUS      W1C    0        [0] PHASE_CLAMP
+0x24   XT_SLIPS         R      0        [15:0] north recentrings, [31:16] south
+0x28   TR_EVENTS        R      0        [15:0] skips, [31:16] stuffs
+0x2C   DET_COUNT        R      0        [31:0] bits detected since reset
+0x30   XT_COEF_N        RW     0        [7:0] tap k-1, [15:8] tap k, [23:16] tap k+1
+0x34   XT_COEF_S        RW     0        the same for the south neighbor
+0x40   EQ_COEF_0 ...    RW     see plan [9:0] tap ``j`` at 0x40 + 4 j, ``j`` below ``EQ_TAPS``
+====== ================ ====== ======== ===========================================================
+
+Order of requests that meet
+---------------------------
+
+* An APB access and the lane's own updates of ``GAIN_CODE`` or ``OFFSET_CODE`` in one cycle: the write wins.
+* A W1C write and a hardware set in one cycle: the bit stays set.
+* An SRAM write and a read of either SRAM in one cycle: the write goes first and the read waits one cycle,
+  inside the fixed latency.
+* Sync marks of several lanes in one cycle: each is recorded; the first mark of a sector is the one of the
+  lowest-numbered lane among those in that cycle, for the skew registers.
+* The register bus carries one access at a time, so APB accesses are served in order.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through synchronizers (two flops of their
+own clock). In ``test_mode`` the synchronizers are bypassed.
+
+Core reset alone (``rst_n`` low, ``presetn`` high):
+
+* All lanes and all ``clk`` registers of the top are cleared. ``fmt_valid`` is low, ``afe_gain`` and
+  ``afe_offset`` are 2048, and ``fmt_ready`` is ignored.
+* An APB access that finds the core in reset completes with ``apb_slverr`` and changes nothing. An access under
+  way when the core reset arrives completes with ``apb_slverr``.
+* After the release, detected-bit counts, buffers and sectors start afresh.
+
+APB reset alone (``presetn`` low, ``rst_n`` high):
+
+* ``apb_ready`` is low and ``apb_rdata`` is zero. The data path keeps running, so the formatter port and the
+  AFE codes are not disturbed.
+* The core side of the bridge finishes any register bus transfer under way and then clears its state. No
+  register is written by a request that was not made.
+
+An access in the first cycle after either reset ends completes normally: it returns its data, or
+``apb_slverr`` if the core is still in reset.
+
+Shortest reset pulses: ``presetn`` must be low for at least one ``pclk`` period (20 ns), and ``rst_n`` for at
+least two ``pclk`` periods and one ``clk`` period (48 ns), so that the other domain's synchronizer sees it.

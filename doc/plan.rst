@@ -1,0 +1,351 @@
+Harrisia-RDC design plan
+========================
+
+Harrisia-RDC is the read channel of a four-beam archival optical drive. Four beams read adjacent tracks at
+once. Each track is resampled, equalized, cleaned of crosstalk from its two neighbors, detected by a Viterbi
+detector and delayed in a deskew buffer, so that the four bit streams leave the block aligned on their sync
+marks. The block is built on IHP SG13G2 at 136 MHz (7.35 ns) as one hardened lane, ``rdc_lane``, placed four
+times as ``u_lane0`` (north) to ``u_lane3`` (south) under the top level ``rdc_top``.
+
+This document is the specification. Ports, registers and protocols are in the interface specification
+(Harrisia-RDC interface specification). Where a number is needed by verification it is given once, here or
+there.
+
+Number formats
+--------------
+
+All arithmetic is two's complement and exact. ``sat_n(x)`` clamps ``x`` to the range of an ``n``-bit signed
+value, ``satu_n(x)`` to an ``n``-bit unsigned value, and ``x >>> s`` is an arithmetic shift (rounding toward
+minus infinity). A sample is an 8-bit signed integer in ADC steps (LSB). Signals after the interpolator are
+10-bit signed in quarter steps (Q.2).
+
+Bits are written on the disc as NRZ symbols ``a = 2b - 1``. The channel target is PR(1,2,2,2,1)::
+
+    y[k] = a[k] + 2 a[k-1] + 2 a[k-2] + 2 a[k-3] + a[k-4]       (even, -8 to 8)
+
+and the level of symbol ``k`` is ``m[k] = y[k] / 2``, an integer from -4 to 4. An equalized sample ideally
+equals ``m[k] * LEVEL``, where ``LEVEL`` is a lane register (default 80, that is 20 LSB per level step).
+
+Lane pipeline
+-------------
+
+Samples arrive at one word a cycle. The interpolator produces at most one symbol a cycle with a strobe, and
+every later stage moves only on that strobe.
+
+========= ============================= ======== =========================================================
+stage     unit                          cycles   notes
+========= ============================= ======== =========================================================
+1         sample input register         1        ``smp_data`` from the top's capture register
+2         interpolator                  3        6 taps, 32 phases, coefficient table as logic
+3         equalizer                     3        ``EQ_TAPS`` taps (default 9) from registers
+4         slicer                        1        tentative level, to the TED, the loops and both neighbors
+5         timing-error detector         1        Mueller and Mueller
+6         PI loop filter                2        shifts from registers
+7         phase accumulator             1        phase index, one extra integer bit, skip and stuff
+8         cross-track canceller         1        on a delayed copy of the equalized sample
+9         Viterbi detector              1/symbol 16 states, register-exchange survivors of depth 32
+10        deskew buffer                 --       two 256 x 32 SRAMs, 16,384 bits
+========= ============================= ======== =========================================================
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator keeps the last seven samples, ``x[0]`` being the newest, so that a 6-tap window has one spare
+sample. The phase accumulator gives a base ``b`` (0 or 1) and a fraction ``mu`` (16 bits, 65,536 is one
+sample). The symbol lies between ``x[b+3]`` and ``x[b+2]``, a fraction ``mu`` of a sample after ``x[b+3]``. With
+``p = mu[15:11]`` the output is::
+
+    s = sat_10((sum_{i=0..5} h[p][i] * x[b+5-i] + 8) >>> 4)
+
+The coefficient table is fixed. Entry ``h[p][i]`` is a 6-tap Hann-windowed sinc at the distance
+``d = i - 2 - p/32`` from the symbol, ``v = sinc(d) * (0.5 + 0.5 cos(pi d / 3))``, scaled so that each phase
+sums to 64 and rounded: ``h[p][i] = round(64 v_i / sum_j v_j)``. The table and its generator are kept with the
+reference model.
+
+Phase accumulator and skip/stuff
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each symbol advances the phase by the loop filter output ``w`` (16-bit signed, same units as ``mu``). With
+``t = mu + w`` after a symbol:
+
+* ``0 <= t < 65536``: ``mu = t``, a symbol is produced in the next cycle.
+* ``t >= 65536`` and ``b = 1``: ``b = 0``, ``mu = t - 65536``. A symbol is produced in the next cycle.
+* ``t >= 65536`` and ``b = 0``: a skip. No symbol is produced in the next cycle, ``mu = t - 65536``, and the
+  cycle after it produces the symbol without adding ``w`` again.
+* ``t < 0`` and ``b = 0``: a stuff. ``b = 1``, ``mu = t + 65536``, a symbol is produced in the next cycle.
+* ``t < 0`` and ``b = 1``: a second stuff before a skip. It is clamped (``mu = 0``, ``b = 1``) and sets the
+  sticky ``PHASE_CLAMP`` status bit.
+
+So a stuff moves the base point back one sample and the next wrap forward moves it back again, and dither at
+the wrap neither drops nor repeats a symbol. Skips and stuffs are counted in ``TR_EVENTS``. A symbol rate above
+the sample rate is outside the range of the design.
+
+Timing loop
+~~~~~~~~~~~
+
+The timing-error detector uses the equalized sample ``z`` and the slicer level ``m`` (Mueller and Mueller)::
+
+    e[k] = z[k] * m[k-1] - z[k-1] * m[k]
+
+The PI loop filter keeps a 24-bit integrator. With ``KP`` and ``KI`` the shifts in ``TR_GAIN``::
+
+    integ = sat_24(integ + ((e <<< 4) >>> KI))
+    w     = sat_16((integ >>> 8) + ((e <<< 4) >>> KP))
+
+The loop sign is such that the loop converges. The reset values are ``KP = 0`` and ``KI = 1`` (``TR_GAIN`` =
+0x100), with which the reference model locks at frequency offsets from 0 to 0.5% within a few hundred symbols
+from most starting phases. With ``TR_EN`` clear, ``w`` is held at ``integ >>> 8`` and the integrator does not
+move. The loop from the interpolator's input register to the updated phase register is 3 + 3 + 1 + 1 + 2 + 1 =
+11 cycles against the limit of 14; the skip cycle adds one, for 12.
+
+Equalizer, slicer and the AFE loops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer is an FIR over the interpolated symbols with ``EQ_TAPS`` coefficients ``c[j]`` (10-bit signed,
+256 is unity, register ``EQ_COEF_j``)::
+
+    z[k] = sat_10((sum_{j} c[j] * s[k-j] + 128) >>> 8)
+
+Reset leaves the centre tap ``j = (EQ_TAPS - 1) / 2`` at 256 and the others at 0.
+
+The slicer gives the level ``m = -4 + #{ n in -4..3 : 2 z >= (2n + 1) * LEVEL }`` and the error
+``err = z - m * LEVEL``. It sends ``m`` to the timing-error detector, to the AFE loops and to both neighbors.
+
+The gain loop (``AGC_EN``) and offset loop (``OFS_EN``) run on every symbol::
+
+    gacc = sat_24(gacc - err * m)          gain code   = satu_12(2048 + (gacc >>> AGC_SHIFT))
+    oacc = sat_24(oacc + err)              offset code = satu_12(2048 + (oacc >>> OFS_SHIFT))
+
+A write of ``GAIN_CODE`` or ``OFFSET_CODE`` sets the accumulator to ``sat_24((code - 2048) <<< shift)``. The reset
+values are ``AGC_SHIFT = 5`` and ``OFS_SHIFT = 6`` (``LOOP_SHIFT`` = 0x605). The codes follow the slicer register
+by 4 cycles and drive ``afe_gain`` and ``afe_offset`` through the lane's output register and the top's launch
+register. A write of ``LEVEL`` reaches the slicer one cycle later, because its multiples are registered.
+
+Cross-track canceller
+~~~~~~~~~~~~~~~~~~~~~
+
+The slicer level and its strobe leave the slicer register, are registered again at the lane's north and south
+edges and registered once more at the neighbor's edge, 3 cycles in all, with no flop in the channel. For each
+side the canceller writes the neighbor's levels into an 8-entry buffer on the neighbor's strobe and reads them
+on its own strobe, so lanes that skip in different cycles keep a fixed symbol offset. The equalized sample is
+delayed on the Viterbi path until the neighbor levels from one symbol before to one symbol after it are
+present, with one symbol of slack::
+
+    v[k] = sat_10(z[k] - sum_{j=0..2} (cn[j] * mn[k-1+j] + cs[j] * ms[k-1+j]))
+
+The coefficients ``cn`` and ``cs`` are 8-bit signed in quarter steps per level (``XT_COEF_N``, ``XT_COEF_S``).
+The canceller takes three register stages (read, multiply, sum), which lie outside the timing loop.
+
+The buffers are aligned as follows. The canceller's read strobe is the own slicer strobe delayed by 2 cycles,
+so it coincides with the neighbor strobes of a lane at the same rate and phase. The fill is the write pointer
+less the read position (the entry of level ``k-1``), modulo 8, taken at the read strobe before that cycle's
+write. Its nominal value is 4, and the window is 3 to 5. Reset gives a write pointer of 0 and a read position of
+4, so no recentring is counted at start. The equalized sample is delayed by 2 cycles and 3 symbols, and ``v[k]``
+leaves the canceller 8 cycles after the slicer strobe of symbol ``k + 3`` at full rate.
+
+The buffer's fill (writes less reads) depends on the strobe counts since reset. When a side is enabled
+(``XT_EN_N``, ``XT_EN_S``) and the fill at an own strobe lies more than one entry from its nominal value, the
+read position is set back to the nominal distance behind the newest entry and the side's count in
+``XT_SLIPS`` goes up by one. This restores the one-symbol window after lanes skip a different number of times,
+for example during acquisition. A disabled side contributes nothing and is never recentred. The outer lanes'
+missing inputs are tied low at the top, and their coefficients for that side must be written as zero.
+
+Viterbi detector
+~~~~~~~~~~~~~~~~
+
+The detector has 16 states (the last four NRZ symbols) and 32 branches. The branch for input ``a[k]`` from a
+state has level ``m`` as above. Branch metrics are computed one stage ahead of the recursion::
+
+    bm(m) = (min(|v - m * LEVEL|, 127) >>> 3) ** 2          (8 bits)
+
+Path metrics are 12-bit and wrap in two's complement, so no normalization sits in the loop. The compare takes
+the sign of the 12-bit difference. Ties keep the branch from the state whose oldest symbol is -1. Survivors are
+kept by register exchange at a depth of 32 and the detected bit is the oldest bit of state 0's survivor. The
+add-compare-select recursion closes in one cycle.
+
+Deskew buffer
+~~~~~~~~~~~~~
+
+Detected bit ``n`` since the core reset (``n`` counted modulo 16,384) is packed into bit ``n mod 32`` of
+buffer word ``n >> 5``. A word is written once its 32nd bit arrives. Word address bit 0 selects the SRAM and bits
+8:1 address it. A read for output word ``j`` of the current sector, with the sector's base bit position ``P``
+loaded through ``mark_pos``, returns the 32 bits from position ``A = (P + 32 j) mod 16384``: bit ``i`` of the
+word is detected bit ``A + i``. The two buffer words that hold them are in different SRAMs and are read in the
+same cycle. A write takes its SRAM first and a read that meets it waits one cycle, inside the fixed response
+latency. Each SRAM's output is registered beside it.
+
+Top level
+---------
+
+Sync marks and skew
+~~~~~~~~~~~~~~~~~~~
+
+Each lane's detected bits pass a 32-bit sync detector at the top. A mark is found when the last 32 bits equal
+``SYNC_PATTERN`` (default ``0x1ACFFC1D``), whose bit 31 is the first bit of the mark and bit 0 the last. Its position ``P`` is the
+count of that lane's detected bits after the mark's last bit, that is the position of the first data bit.
+After a mark the lane's detector rests for ``32 * SECTOR_WORDS`` bits, the sector's data.
+
+A sector opens with the first mark that any enabled lane shows. The top waits 15,360 bits of that lane's count
+for the other enabled lanes. A lane whose mark has not come by then is flagged (``ERR.OFFSET``), counted
+(``MISSING_COUNT``) and left out of the merge for that sector. Its detector keeps looking, and it takes part
+again from the next sector. ``SECTOR_WORDS`` must be at least 481, so that a sector (mark and data) is longer
+than the wait. The skew registers hold each lane's mark position less the first one of the last sector.
+
+Each lane's mark positions are queued (two entries). The merge reads a sector to its end before it loads the
+next queued positions into the lanes, so a new sector's mark never cuts the old sector short, and every bit of
+a sector's data leaves exactly once.
+
+Merge and formatter port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge requests word ``k`` of every enabled lane that is not left out, in lane order, then word ``k + 1``,
+until ``SECTOR_WORDS`` words of each have been requested. It requests word ``k`` of a lane only once that lane
+has detected ``32 k + 64`` bits after its mark, so that both buffer words behind the request are written. It
+requests a lane at most every other cycle. A request is issued only when an entry of the output FIFO is
+reserved for its answer, so words are never lost when the formatter stalls. The FIFO holds 16 words. The
+formatter port registers load from the FIFO under ``fmt_ready``, with a second word register for the word in
+flight.
+
+A lane whose unread data would be overwritten is flagged (``ERR.OVERFLOW``) and counted: this happens when the
+lane's detected-bit count reaches ``32 * (floor(R / 32) + 513)``, where ``R`` is the bit position of the lane's
+next unread word of the current sector.
+
+Longest formatter stall
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 16,384 bits. At the largest offset of 15,360 bits the leading lane holds 15,360 bits plus the
+64 that the request rule keeps back before its oldest unread word can be requested. The overflow rule then
+leaves between 961 and 992 bits, depending on where the leading lane's mark ends within a word, and the 16-word
+FIFO and the requests in flight take a few more words out. A formatter stall of at most 896 cycles is
+tolerated at a 15,360-bit offset with all four lanes at one bit a cycle; a stall of 1,024 cycles is not.
+
+APB bridge and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave runs on ``pclk`` and passes one access at a time to the core clock with a toggle request and
+acknowledge pair. Each toggle crosses through a two-flop synchronizer wrapper followed by two more flops, so
+that it arrives at least two cycles after the reset indication from the same domain, which crosses through a
+two-flop synchronizer alone. While that indication is active the toggle is ignored. The register bus master on
+``clk`` performs the access at the top or in a lane and returns the read data and error.
+
+``apb_ready`` rises only when this access's acknowledge has returned or its error is decided. While the core
+domain is in reset, an access completes with ``apb_slverr`` set and changes nothing. A reset of one domain
+reaches the other only through a synchronizer and acts there as a synchronous clear of the bridge's state once
+any register bus transfer under way has finished.
+
+Clocks
+------
+
+``clk`` is 136 MHz with a period of 7.35 ns rather than 7.353 ns, so that four bits a cycle read as at least
+544 Mb/s (4 x 136.05 = 544.2). ``pclk`` is 50 MHz and asynchronous to ``clk``. In the ``shift`` mode both clocks
+run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` high.
+
+The AFE's retiming flops are clocked outside our tree, so the AFE budget counts from the ``clk`` pin. A code
+register's clock latency, its clock-to-output delay and its path to the pin must fit in 7.35 - 4.78 - 0.22 =
+2.35 ns at the slow corner with the grade's derates. With a clock-to-output delay of about 0.5 ns and an output
+buffer and wire of about 0.3 ns (both derated), the clock latency of the top's AFE registers may be up to about
+1.55 ns. We keep the top's own registers on a short tree of about 1 ns at the slow corner. The sample inputs then
+need hold delay at the fast corner, which costs nothing since their setup slack is about 2 ns.
+
+The lane's tree starts at its ``clk`` pin in the middle of its west edge, so lane registers are later than the
+top's by the lane's insertion delay. Paths from top to lane gain that difference and need hold repair, paths from
+lane to top lose it, and so every signal between the levels is registered on both sides. The lane's port
+budgets are 40% of the period on each side of a boundary, from the mean clock arrival: a top register launches
+at about the top's mean, and the lane's insertion delay (under 1 ns) comes out of the 60% left to the lane's
+capture side.
+
+Every clock net above the last buffer level, in both levels, uses Metal4 and Metal5 at double width and double
+spacing through one non-default rule, which the grade set-up script derives from the technology LEF.
+
+Grade
+-----
+
+The drive is qualified for ten years of continuous duty. A set-up script reads the installed kit at build time
+and writes the grade's settings under ``build/grade/``, which the constraints and the flow read:
+
+* a late cell derate of 1.092 at the slow corner (5% OCV times the 4% ageing derate)
+* an early data cell derate of 0.92 at the fast corner (5% OCV less the 3% hold derate), and 5% on every other
+  side, nets included
+* a maximum transition of 0.75 ns on data nets and 0.4 ns on clock nets
+* the trunk rule on Metal4 and Metal5 at twice the minimum width and spacing
+* 70% of each layer's and via's DC current density limit from the technology LEF, for the grid's current check
+
+Timing loop and decision link
+-----------------------------
+
+The timing loop runs from the interpolator's input register to the updated phase register: interpolator 3,
+equalizer 3, slicer 1, timing-error detector 1, loop filter 2 and phase accumulator 1, that is 11 cycles, or 12
+when a skip intervenes, against the limit of 14. The decision link takes 3 cycles: the slicer register, the
+lane's edge register and the neighbor's edge register, with no flop in the channel between lanes.
+
+Deskew capacity
+---------------
+
+The buffer holds 512 words of 32 bits, or 16,384 bits, against an offset of up to 15,360 bits between the first
+and last lane's marks. The 64 bits that the request rule holds back and the word being packed leave between
+961 and 992 bits, which sets the longest formatter stall above.
+
+Floorplan
+---------
+
+The lane is a rectangle twice as wide as it is tall at 52% starting utilization (cells and macros over the
+core). At about 17,000 cells of 17 um2 and two SRAMs of 49,489 um2 each, the core is about
+(289,000 + 98,977) / 0.52 = 746,000 um2, or 1,221 by 611 um. The first synthesis sets the real figure (see the
+run records). Data flows west to east:
+
+* the interpolator and the timing loop in the west 350 um
+* the equalizer, slicer and canceller in the next 325 um, with the link pins above and below them
+* the Viterbi detector and the deskew buffer in the east 550 um, with one SRAM (416.64 by 118.78 um) against the
+  north edge and one against the south edge, their pins facing the lane's centre (the south one mirrored) and a
+  20 um halo
+
+North and south link pins of one bit share their x position, so each link crosses its channel as a straight
+wire. Signals route on Metal1 to Metal5.
+
+The top stacks the four lanes north to south, all in R0, with channels of 20 um (30 um at most) that hold only
+wires. A west column of about 150 um holds each lane's AFE capture and launch registers at that lane's height, an
+east column of about 250 um holds sync detection, skew measurement and the merge, and a north strip of about
+150 um holds the APB slave and the register bus master. The register bus runs down the east column. The AFE
+ports are on the west edge, the formatter ports on the east edge, the APB ports with ``pclk``, ``presetn``,
+``scan_en``, ``test_mode`` and ``scan_in`` on the north edge, ``scan_out`` on the south edge, and ``clk`` and
+``rst_n`` on the west edge between lanes 1 and 2. Signals route up to TopMetal1.
+
+Power
+-----
+
+===== ============================================== =================================================== =========== ========
+level rails                                          straps                                              pins        IR share
+===== ============================================== =================================================== =========== ========
+lane  Metal1                                         TopMetal1 vertical, joined to every rail it         TopMetal1   2.0%
+                                                     crosses; Metal5 horizontal across the SRAMs'
+                                                     Metal4 supply pins and between TopMetal1 straps
+top   Metal1 wherever top cells stand                TopMetal1 vertical over those rows, TopMetal2       TopMetal2   1.0%
+                                                     horizontal over the die
+===== ============================================== =================================================== =========== ========
+
+Metal1 and Metal5 are both horizontal, so rails are fed from TopMetal1 through stacked vias. The two shares add
+to 3% on each rail, because the drops of the levels add. Tie cells for the outer lanes' unused link inputs stand
+in the west or east column. The top joins each lane's TopMetal1 pins from its TopMetal2 straps.
+
+Test
+----
+
+Every flop is a scan flop. The lane has eight chains of balanced length, entering on the north edge and leaving
+on the south edge. At the top, chain ``k`` threads lanes 0 to 3 and then the top's own ``clk`` registers to
+``scan_out[k]``, and the ``pclk`` registers form chain 8. No chain ends on a synchronizer's first stage. In
+``test_mode`` the reset synchronizers are bypassed so that resets are controlled from the ports. Clock gates are
+the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable driven by ``scan_en``.
+
+Sizes
+-----
+
+=========== ================ ======
+level       planned cells    SRAMs
+=========== ================ ======
+rdc_lane    17,000           2
+rdc_top     10,000 (own)     0
+total       78,000           8
+=========== ================ ======
+
+Equalizer tap count moves the lane's size most: ``EQ_TAPS`` may be 7 to 11 and is set at the first synthesis to
+come nearest to the plan.
