@@ -1,0 +1,34 @@
+# TOOLS
+SYNTH_EXE := gatesyn
+PNR_EXE   := laypnr
+SIM_EXE   := poppy
+EQUIV_EXE := eqcheck
+
+# SYNTHESIS
+# $(call synthesize,TOP,FILES,SDC,OUTPUT_FOLDER,MACRO_LIBS,MACRO_LEFS,BLACK_BOXES,RESETS)
+synthesize = mkdir -p $(4) && rm -rf $(4)/stages && \
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT=$(4)/synth.v SYNTH_REPORTS=$(4)/reports \
+	SYNTH_STAGES=$(4)/stages SYNTH_MACRO_LIBS='$(5)' SYNTH_MACRO_LEFS='$(6)' SYNTH_BLACKBOXES='$(7)' SYNTH_RESETS='$(8)' \
+	THREADS=$(THREADS) TMPDIR=/tmp $(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+
+# Reference for the equivalence check: the RTL as one flat module of word-level cells, scan outputs left out.
+# $(call equiv_reference,TOP,FILES,LIBS,OUTPUT,REMOVED_PORTS)
+equiv_reference = $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) \
+	$(foreach port,$(5),--remove-port $(port)) --findings $(4).findings -o $(4) $(2)
+
+# $(call equiv_check,FOLDER,JOB)
+equiv_check = cd $(1) && $(EQUIV_EXE) --config $(2)
+
+# PLACE AND ROUTE
+# $(call pnr_script,SCRIPT,LOG)
+pnr_script = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# The stock flow's stages run in the place and route tool.
+ORFS_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(PNR_EXE))
+
+# PRESENCE
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
