@@ -1,0 +1,79 @@
+set core_period 7.35
+set apb_period 20.0
+set test_share 0.40
+
+# CLOCKS
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Functional mode: scan muxes select the functional data and clock gates take their own enables.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+
+# GRADE
+source build/grade/grade.sdc
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {afe_gain[*] afe_offset[*]}]
+
+source /opt/signoff/sdc.tcl
+
+# AFE INTERFACE
+# The AFE's retiming flops are clocked outside our tree, so these budgets count from the clk pin.
+set_input_delay -clock clk -max 4.78 [get_ports {afe_sample[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {afe_sample[*]}]
+set_output_delay -clock clk -max 4.78 [get_ports {afe_gain[*] afe_offset[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {afe_gain[*] afe_offset[*]}]
+
+# FORMATTER INTERFACE
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 3.3 [get_ports fmt_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports fmt_ready]
+set_output_delay {*}$core_outside -max 3.3 [get_ports {fmt_data[*] fmt_lane[*] fmt_valid}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {fmt_data[*] fmt_lane[*] fmt_valid}]
+
+# APB INTERFACE
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay {*}$apb_outside -max 8.0 $apb_inputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set_output_delay {*}$apb_outside -max 8.0 $apb_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# TEST PORTS
+# Chain 8 threads the pclk registers, so its ends count from pclk.
+set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max [expr {$test_share * $core_period}] $core_test_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_test_inputs
+set_output_delay {*}$core_outside -max [expr {$test_share * $core_period}] $core_test_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_test_outputs
+set_input_delay {*}$apb_outside -max [expr {$test_share * $apb_period}] [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_outside -max [expr {$test_share * $apb_period}] [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# ASYNCHRONOUS RESETS
+# rst_n and presetn assert at any time and are released through the reset synchronizers, so they carry no input delay.
+# Their paths to the synchronizers are bounded by one period of the synchronizer's clock, and hold is not checked.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
+set_false_path -hold -from [get_ports rst_n]
+# The APB reset is released the same way in the pclk domain.
+set_max_delay -ignore_clock_latency -from [get_ports presetn] $apb_period
+set_false_path -hold -from [get_ports presetn]
+
+# CLOCK CROSSINGS
+# The APB bridge passes a toggle request and acknowledge through two-flop synchronizers and holds the words they qualify,
+# so a crossing needs only to settle within one core period. Hold is not checked between unrelated clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The acknowledge and read data return the same way.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,25 @@
+set corner $::env(ABSTRACT_CORNER)
+set stem $::env(ABSTRACT_STEM)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_libs/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+    typical [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_libs/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_libs/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+
+# ONE CORNER
+foreach lib [dict get $libs $corner] { read_liberty $lib }
+read_db $::env(ABSTRACT_ODB)
+read_sdc $::env(ABSTRACT_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# The top's clock reaches the lane's clk pin with its own latency, so none is counted here.
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$corner -cell_name $design ${stem}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $stem.lef
+}

@@ -1,0 +1,38 @@
+set stem $::env(VIEW_STEM)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# SLOW CORNER
+foreach lib [glob -nocomplain $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+        build/rdc_lane/rdc_lane_slow.lib] {
+    read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+# VIEWS
+write_def $stem.def
+write_verilog $stem.v
+
+# TIMING
+read_sdc $::env(VIEW_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set report [open $stem.timing.txt w]
+puts $report "worst setup slack [format %.3f [sta::worst_slack -max]]"
+puts $report "total negative setup slack [format %.3f [sta::total_negative_slack -max]]"
+puts $report "worst hold slack [format %.3f [sta::worst_slack -min]]"
+close $report
+report_checks -path_delay max -group_path_count 6 -endpoint_path_count 1 -format summary -sort_by_slack >> $stem.timing.txt
+report_checks -path_delay max -group_path_count 30 -format end >> $stem.timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $stem.timing.txt
+set report [open $stem.timing.txt a]
+puts $report "\nslew, capacitance and fanout violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]"
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stem.timing.txt
+
+# EQUIVALENCE NETLIST
+# The RTL ties the scan outputs low, so they are taken off this copy, as they are off the reference.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog $stem.equiv.v
