@@ -1,6 +1,6 @@
 // FIR equalizer over the interpolated symbols with coefficients from registers.
 module rdc_equalizer #(
-    parameter EQ_TAPS = 9
+    parameter EQ_TAPS = 7
 ) (
     input                      clk,
     input                      rst_n,

@@ -1,6 +1,6 @@
 // Signal-processing front end of one lane, from the sample input register to the canceller.
 module rdc_front #(
-    parameter EQ_TAPS = 9
+    parameter EQ_TAPS = 7
 ) (
     input                      clk,
     input                      rst_n,
