@@ -24,8 +24,9 @@ DR-4      With valid, data and ready registered between the       serious   Lane
 DR-5      A hidden sync mark makes the merge wait forever, and all serious   The top waits 15,360 bits from the first mark. A lane with   ``test=missing_mark``
           four tracks overflow.                                              no mark by then is flagged, counted and left out of that
                                                                              sector.
-DR-6      Reads paced at the write rate leave a backlog after a    serious   Reads follow the merge's requests at up to a word a cycle,   ``test=offset_15k`` (the longest stated stall) and
-          formatter stall, and about 950 cycles of stall overflow            and the plan states the longest stall tolerated at a         ``test=stall_over`` (one word beyond, error flagged)
+DR-6      Reads paced at the write rate leave a backlog after a    serious   Reads follow the merge's requests at up to a word a cycle,   ``test=offset_15k`` (1,072 cycles, tolerated in every
+          formatter stall, and about 950 cycles of stall overflow            and the plan states the longest stall tolerated at a         case) and ``test=stall_over`` (1,226 cycles, which
+                                                                                                                                          overflows in every case: error flagged and counted)
           the earliest lane at a 15 Kbit offset.                             15,360-bit offset.
 DR-7      ``presetn`` clears ``clk`` flops asynchronously, which   serious   A reset reaches the other domain only through a              ``test=reset_core``, ``test=reset_apb`` (each reset
           can cut a register bus transfer or leave a stale                   synchronizer and acts there as a synchronous clear once any  alone with an access in flight)

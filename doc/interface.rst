@@ -132,9 +132,9 @@ Lane registers
 offset name             access reset    fields
 ====== ================ ====== ======== ===========================================================
 0x00   LANE_CTRL        RW     00000001 [0] TR_EN, [1] AGC_EN, [2] OFS_EN, [3] XT_EN_N, [4] XT_EN_S
-0x04   TR_GAIN          RW     see plan [3:0] KP, [11:8] KI (loop filter shifts)
+0x04   TR_GAIN          RW     00000100 [3:0] KP, [11:8] KI (loop filter shifts)
 0x08   LEVEL            RW     00000050 [9:0] slicer level step, quarter LSB
-0x0C   LOOP_SHIFT       RW     see plan [3:0] AGC_SHIFT, [11:8] OFS_SHIFT
+0x0C   LOOP_SHIFT       RW     00000605 [3:0] AGC_SHIFT, [11:8] OFS_SHIFT
 0x10   GAIN_CODE        RW     00000800 [11:0] gain code; reads the live code
 0x14   OFFSET_CODE      RW     00000800 [11:0] offset code; reads the live code
 0x18   PHASE            R      0        [15:0] mu, [16] b
@@ -145,7 +145,7 @@ offset name             access reset    fields
 0x2C   DET_COUNT        R      0        [31:0] bits detected since reset
 0x30   XT_COEF_N        RW     0        [7:0] tap k-1, [15:8] tap k, [23:16] tap k+1
 0x34   XT_COEF_S        RW     0        the same for the south neighbor
-0x40   EQ_COEF_0 ...    RW     see plan [9:0] tap ``j`` at 0x40 + 4 j, ``j`` below ``EQ_TAPS``
+0x40   EQ_COEF_0 ...    RW     see plan [9:0] tap ``j`` at 0x40 + 4 j, ``j`` below ``EQ_TAPS`` (7)
 ====== ================ ====== ======== ===========================================================
 
 Order of requests that meet

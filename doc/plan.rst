@@ -37,7 +37,7 @@ stage     unit                          cycles   notes
 ========= ============================= ======== =========================================================
 1         sample input register         1        ``smp_data`` from the top's capture register
 2         interpolator                  3        6 taps, 32 phases, coefficient table as logic
-3         equalizer                     3        ``EQ_TAPS`` taps (default 9) from registers
+3         equalizer                     3        ``EQ_TAPS`` taps (7) from registers
 4         slicer                        1        tentative level, to the TED, the loops and both neighbors
 5         timing-error detector         1        Mueller and Mueller
 6         PI loop filter                2        shifts from registers
@@ -207,17 +207,26 @@ formatter port registers load from the FIFO under ``fmt_ready``, with a second w
 flight.
 
 A lane whose unread data would be overwritten is flagged (``ERR.OVERFLOW``) and counted: this happens when the
-lane's detected-bit count reaches ``32 * (floor(R / 32) + 513)``, where ``R`` is the bit position of the lane's
-next unread word of the current sector.
+lane's detected-bit count reaches ``32 * (floor(R / 32) + 513) - 3``, where ``R`` is the bit position of the
+lane's next unread word of the current sector, or of its next queued sector once it has no word of the current
+sector left to request. The rule fires three bits before the word that holds ``R`` is overwritten, because a
+request made in the three cycles before the top's count shows the overwrite reads the buffer after it.
 
 Longest formatter stall
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The buffer holds 16,384 bits. At the largest offset of 15,360 bits the leading lane holds 15,360 bits plus the
 64 that the request rule keeps back before its oldest unread word can be requested. The overflow rule then
-leaves between 961 and 992 bits, depending on where the leading lane's mark ends within a word, and the 16-word
-FIFO and the requests in flight take a few more words out. A formatter stall of at most 896 cycles is
-tolerated at a 15,360-bit offset with all four lanes at one bit a cycle; a stall of 1,024 cycles is not.
+leaves between 958 and 989 bits, depending on where the leading lane's mark ends within a word, and 32 more when
+the leading lane comes before the lagging one in lane order. The 16-word FIFO and the second word register let
+the merge go on for 18 words after the formatter stops, which adds about four rounds of the lagging lane.
+
+A formatter stall of at most 1,072 cycles is tolerated at a 15,360-bit offset with all four lanes at one bit a
+cycle. This least case has the leading lane after the lagging one in lane order and its first data bit in bit 31
+of a buffer word. The longest stall tolerated in any of the cases below is 1,225 cycles, so a stall of 1,226
+cycles overflows in all of them. The figures come from the reference model's stall sweep in the top's unit
+tests, over four lane orders, every mark phase and every start cycle of a merge round, and for the two extreme
+phases over 400 start cycles around a sector boundary.
 
 APB bridge and resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -347,5 +356,14 @@ rdc_top     10,000 (own)     0
 total       78,000           8
 =========== ================ ======
 
-Equalizer tap count moves the lane's size most: ``EQ_TAPS`` may be 7 to 11 and is set at the first synthesis to
-come nearest to the plan.
+Equalizer tap count moves the lane's size most. ``EQ_TAPS`` may be 7 to 11 and was set at the first synthesis to
+come nearest to the plan. Synthesis of the lane without timing constraints gave these counts (all cells, and in
+brackets without buffers and tie cells), so ``EQ_TAPS`` is 7:
+
+======== ================= ================
+EQ_TAPS  cells             registers
+======== ================= ================
+7        17,337 (16,418)   2,248
+9        18,588 (17,627)   2,329
+11       19,807 (18,820)   2,410
+======== ================= ================
