@@ -31,7 +31,8 @@
   "rtl/rdc_fmt_port.v",
   "rtl/rdc_apb_slave.v",
   "rtl/rdc_bridge_core.v",
-  "rtl/rdc_regbus.v"
+  "rtl/rdc_regbus.v",
+  "rtl/rdc_reset_copy.v"
  ],
  "inc": [],
  "clocks": [

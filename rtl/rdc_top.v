@@ -108,6 +108,23 @@ module rdc_top (
         .sync_rst_n  (apb_rst_n)
     );
 
+    // LANE RESETS
+    // Each lane's reset comes from a register of its own, because the core reset alone fans out to over 2,000
+    // registers across the die and misses the recovery check at the farthest lane.
+    wire [3:0] lane_rst_n;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane_reset
+            rdc_reset_copy u_copy (
+                .clk          (clk),
+                .source_rst_n (core_rst_n),
+                .test_mode    (test_mode),
+                .copy_rst_n   (lane_rst_n[lane])
+            );
+        end
+    endgenerate
+
     // AFE PORTS
     rdc_afe_port u_afe0 (
         .clk         (clk),
@@ -157,7 +174,7 @@ module rdc_top (
     // The decision links run lane to lane with no flop between, and the outer lanes' missing neighbors are tied low.
     rdc_lane u_lane0 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (lane_rst_n[0]),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .smp_data    (smp_data[0]),
@@ -191,7 +208,7 @@ module rdc_top (
 
     rdc_lane u_lane1 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (lane_rst_n[1]),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .smp_data    (smp_data[1]),
@@ -225,7 +242,7 @@ module rdc_top (
 
     rdc_lane u_lane2 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (lane_rst_n[2]),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .smp_data    (smp_data[2]),
@@ -259,7 +276,7 @@ module rdc_top (
 
     rdc_lane u_lane3 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (lane_rst_n[3]),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .smp_data    (smp_data[3]),
