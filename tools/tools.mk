@@ -26,9 +26,25 @@ pnr_script = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2
 # The stock flow's stages run in the place and route tool.
 ORFS_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(PNR_EXE))
 
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it, and the stock flow has no variable for that,
+# so the tree's options are given whole.
+# $(call tree_options,CLUSTER_SIZE,MAX_SKEW_NS)
+tree_options = CTS_ARGS='-sink_clustering_size $(1) -max_skew $(2)'
+
 # PRESENCE
 .PHONY: tools-check
 tools-check:
 	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# CHECKS
+# The project's own checks run the simulator from a command line with @FILES@ (a file list) and @TOP@ in it. Kit cell
+# models run without their specify blocks, at zero delay.
+export CHECK_SIM := $(SIM_EXE) sim -nospecify -f @FILES@ --top @TOP@
+
+# $(call sim_bench,FILE_LIST,TOP,LOG): a testbench from X in four states; only exit 0 passes
+sim_bench = $(SIM_EXE) sim -nospecify -f $(1) --top $(2) > $(3) 2>&1
+
+# $(call pnr_run,SCRIPT,LOG): as pnr_script, but the caller reads the log and the exit status
+pnr_run = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
