@@ -1,0 +1,66 @@
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+include checks/checks.mk
+
+PYTHON ?= python3
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci bench units cases function-lane function-top early-lane early-top signoff-lane signoff-top signoff
+
+# EVERY RESULT
+all: lane-place lane-abstract lane-equiv top-place
+
+# MODEL AND BENCH
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bench:
+	tests/run_bench.sh
+
+units:
+	$(PYTHON) tests/unit/front/run.py
+	$(PYTHON) tests/unit/front/loop_latency.py
+	$(PYTHON) tests/unit/lane/run.py
+	$(PYTHON) tests/unit/top/run.py
+
+# SIGN-OFF BY GROUP
+function-lane:
+	signoff run signoff/rdc_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_lane
+
+function-top:
+	signoff run signoff/rdc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+
+early-lane: $(LANE)/placed.def
+	signoff run signoff/rdc_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/early_lane
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/rdc_top.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/early_top
+
+signoff-lane:
+	signoff run signoff/rdc_lane.toml
+
+signoff-top:
+	signoff run signoff/rdc_top.toml
+
+signoff: signoff-lane signoff-top
+
+# CONTINUOUS INTEGRATION
+# Function at both levels, the lane through global placement with its floorplan check and equivalence, and the
+# constraints of both levels before routing.
+CI_STEPS = function-lane function-top lane-place floorplan-check-placed floorplan-check-bad equiv-placed \
+	early-lane early-top
+
+.PHONY: ci ci-steps floorplan-check-placed equiv-placed
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci: $(CI_STEPS)
+
+floorplan-check-placed: $(LANE)/placed.def
+	$(PYTHON) checks/floorplan_check.py --lane-def $(LANE)/placed.def --lane-synth $(LANE)/synth.v \
+		--lane-config flow/rdc_lane/config.mk
+
+equiv-placed:
+	$(MAKE) lane-equiv EQ_STAGE=global_place

@@ -1,0 +1,163 @@
+# SETTINGS
+CHECKS        := build/checks
+CHECK_THREADS := 4
+SIGNOFF_RUNS  ?= build/signoff
+SRAM_MODELS    = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
+CELL_MODELS    = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+# The scan and latency checks read the final netlists, or the placed top with CHECK_TOP_STAGE=placed before it is routed.
+CHECK_LANE_STAGE ?= final
+CHECK_TOP_STAGE  ?= final
+CHECK_LANE_NETLIST = $(LANE)/$(CHECK_LANE_STAGE).v
+CHECK_TOP_NETLIST  = $(TOP)/$(CHECK_TOP_STAGE).v
+
+.PHONY: checks checks-bad trunk-report trunk-report-lane trunk-report-top trunk-report-bad current-density \
+	current-density-lane current-density-top current-density-bad flat-timing flat-timing-bad scan-shift scan-shift-bad \
+	reset-sim reset-sim-bad latency-check latency-check-bad
+
+checks: trunk-report current-density flat-timing scan-shift reset-sim latency-check
+
+checks-bad: trunk-report-bad current-density-bad flat-timing-bad scan-shift-bad reset-sim-bad latency-check-bad
+
+# $(call refused,LOG,RULES): passes only if the check failed and its log names every rule
+define refused
+	@missing=0; rules='$(2)'; IFS='|'; for rule in $$rules; do \
+		grep -q "^FAIL $$rule" $(1) || { echo "not refused: $$rule"; missing=1; }; \
+	done; grep "^FAIL" $(1); \
+	if [ $$missing = 1 ]; then exit 1; fi; \
+	echo "$(notdir $(basename $(1))): refused the bad input on every fault, as expected"
+endef
+
+# CLOCK TRUNKS
+trunk-report: trunk-report-lane trunk-report-top
+
+trunk-report-lane: $(LANE)/final.def $(GRADE)/grade.sdc
+	$(PYTHON) checks/trunk_report.py --def $< --rule $(GRADE)/trunk_rule.tcl --report $(CHECKS)/trunk_lane.rpt
+
+# At the top the lanes' clock pins count as tree loads, since each feeds its lane's root buffer.
+trunk-report-top: $(TOP)/final.def $(GRADE)/grade.sdc $(LANE)/rdc_lane.lef
+	$(PYTHON) checks/trunk_report.py --def $< --rule $(GRADE)/trunk_rule.tcl --lef $(LANE)/rdc_lane.lef \
+		--block rdc_lane --clock clk --clock pclk --report $(CHECKS)/trunk_top.rpt
+
+TRUNK_BAD_RULES = rule clk|width clk|layer n0|access n0|spacing n0
+
+trunk-report-bad: $(GRADE)/grade.sdc
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) checks/trunk_report.py --def tests/cases/trunk_bad.def --rule $(GRADE)/trunk_rule.tcl \
+		--report $(CHECKS)/trunk_bad.rpt > $(CHECKS)/trunk_bad.log 2>&1; then \
+		cat $(CHECKS)/trunk_bad.log; echo "trunk report passed a bad layout"; exit 1; fi
+	$(call refused,$(CHECKS)/trunk_bad.log,$(TRUNK_BAD_RULES))
+
+# CURRENT DENSITY
+# From the ir folders of the sign-off runs, which hold the DEF that they measured.
+current-density: current-density-lane current-density-top
+
+current-density-lane: $(GRADE)/grade.sdc
+	$(PYTHON) checks/current_density.py --ir $(SIGNOFF_RUNS)/rdc_lane/ir --limits $(GRADE)/current_limits.csv \
+		--report $(CHECKS)/current_lane.rpt
+
+current-density-top: $(GRADE)/grade.sdc $(LANE)/rdc_lane.lef
+	$(PYTHON) checks/current_density.py --ir $(SIGNOFF_RUNS)/rdc_top/ir --limits $(GRADE)/current_limits.csv \
+		--lef $(LANE)/rdc_lane.lef \
+		--report $(CHECKS)/current_top.rpt
+
+CURRENT_BAD_RULES = VDD Metal1:|VDD Via1:|VDD: 1 of 5 items could not be measured
+
+current-density-bad: $(GRADE)/grade.sdc
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) checks/current_density.py --ir tests/cases/current_bad/over --def tests/cases/current_bad/grid.def \
+		--limits $(GRADE)/current_limits.csv --report $(CHECKS)/current_bad.rpt > $(CHECKS)/current_bad.log 2>&1; then \
+		cat $(CHECKS)/current_bad.log; echo "current density check passed a bad grid"; exit 1; fi
+	@if $(PYTHON) checks/current_density.py --ir tests/cases/current_bad/garbled --def tests/cases/current_bad/grid.def \
+		--limits $(GRADE)/current_limits.csv --report $(CHECKS)/current_garbled.rpt >> $(CHECKS)/current_bad.log 2>&1; then \
+		cat $(CHECKS)/current_bad.log; echo "current density check passed a garbled file"; exit 1; fi
+	$(call refused,$(CHECKS)/current_bad.log,$(CURRENT_BAD_RULES)|current_density: could not read the inputs)
+
+# FLAT TIMING
+# The sign-off runs' netlists and parasitics, each corner in a session of its own.
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(SIGNOFF_RUNS)/rdc_top/layout/final.v \
+	FLAT_LANE_NETLIST=$(SIGNOFF_RUNS)/rdc_lane/layout/final.v FLAT_SDC=constraints/rdc_top_func.sdc
+FLAT_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+flat-timing: THREADS = $(CHECK_THREADS)
+flat-timing: $(GRADE)/grade.sdc
+	@mkdir -p $(CHECKS)
+	@status=0; for entry in $(FLAT_CORNERS); do corner=$${entry%%:*}; spef=$${entry#*:}; \
+		env $(FLAT_INPUTS) FLAT_TOP_SPEF=$(SIGNOFF_RUNS)/rdc_top/parasitics/$$spef.spef \
+		FLAT_LANE_SPEF=$(SIGNOFF_RUNS)/rdc_lane/parasitics/$$spef.spef FLAT_CORNER=$$corner \
+		FLAT_REPORT=$(CHECKS)/flat_$$corner.rpt \
+		$(call pnr_run,checks/flat_timing.tcl,$(CHECKS)/flat_$$corner.log) || status=1; \
+		grep -h "^PASS\|^FAIL" $(CHECKS)/flat_$$corner.log || { tail -20 $(CHECKS)/flat_$$corner.log; status=1; }; \
+	done; exit $$status
+
+FLAT_BAD_RULES = setup WNS|[0-9]* drivers without parasitics
+
+flat-timing-bad: THREADS = $(CHECK_THREADS)
+flat-timing-bad: $(GRADE)/grade.sdc
+	@mkdir -p $(CHECKS)
+	@if env FLAT_TOP_NETLIST=tests/cases/flat_bad/rdc_top.v FLAT_LANE_NETLIST=tests/cases/flat_bad/rdc_lane.v \
+		FLAT_TOP_SPEF=tests/cases/flat_bad/rdc_top.spef FLAT_LANE_SPEF=tests/cases/flat_bad/rdc_lane.spef \
+		FLAT_SDC=constraints/rdc_top_func.sdc FLAT_CORNER=slow FLAT_REPORT=$(CHECKS)/flat_bad.rpt \
+		$(call pnr_run,checks/flat_timing.tcl,$(CHECKS)/flat_bad.log); then \
+		grep "^PASS\|^FAIL" $(CHECKS)/flat_bad.log; echo "flat timing passed a bad design"; exit 1; fi
+	$(call refused,$(CHECKS)/flat_bad.log,$(FLAT_BAD_RULES))
+
+# SCAN SHIFT
+scan-shift: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(PYTHON) checks/scan_shift.py --lane-netlist $(CHECK_LANE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+		--out $(CHECKS)/scan --report $(CHECKS)/scan_shift.rpt
+
+SCAN_BAD_RULES = lane chain 3: inverted|lane chain 5: broken|lane chain 3 passes an odd number of inverters
+
+scan-shift-bad:
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) checks/scan_shift.py --lane-netlist tests/cases/scan_bad/rdc_lane.v --out $(CHECKS)/scan_bad \
+		--report $(CHECKS)/scan_bad.rpt > $(CHECKS)/scan_bad.log 2>&1; then \
+		cat $(CHECKS)/scan_bad.log; echo "scan shift passed bad chains"; exit 1; fi
+	$(call refused,$(CHECKS)/scan_bad.log,$(SCAN_BAD_RULES))
+
+# FOUR-STATE RESET
+# The top's RTL and its synthesized netlists from X through reset; no control output may be X or Z after it.
+RESET_RTL_FILES   = $(TOP_FILES) $(SRAM_MODELS) $(CELL_MODELS) checks/reset_bench.sv
+RESET_SYNTH_FILES = $(LANE)/synth.v $(TOP)/synth.v $(SRAM_MODELS) $(CELL_MODELS) checks/reset_bench.sv
+
+# $(call reset_run,NAME,FILES)
+define reset_run
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' $(2) > $(CHECKS)/reset/$(1).f
+	@$(call sim_bench,$(CHECKS)/reset/$(1).f,reset_bench,$(CHECKS)/reset/$(1).log); status=$$?; \
+		grep "RESET FAULT\|RESET BENCH" $(CHECKS)/reset/$(1).log; \
+		if [ $$status = 0 ] && grep -q "^RESET BENCH PASS" $(CHECKS)/reset/$(1).log; then echo "PASS reset-sim $(1)"; \
+		else echo "FAIL reset-sim $(1): status $$status, log $(CHECKS)/reset/$(1).log"; exit 1; fi
+endef
+
+reset-sim: $(LANE)/synth.v $(TOP)/synth.v
+	$(call reset_run,rtl,$(RESET_RTL_FILES))
+	$(call reset_run,synth,$(RESET_SYNTH_FILES))
+
+reset-sim-bad:
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' tests/cases/reset_bad/rdc_top.v checks/reset_bench.sv > $(CHECKS)/reset/bad.f
+	@if $(call sim_bench,$(CHECKS)/reset/bad.f,reset_bench,$(CHECKS)/reset/bad.log); then \
+		cat $(CHECKS)/reset/bad.log; echo "reset simulation passed a bad top"; exit 1; fi
+	@for name in fmt_valid apb_slverr; do grep -q "RESET FAULT $$name is X or Z" $(CHECKS)/reset/bad.log || \
+		{ echo "not refused: $$name"; exit 1; }; done; grep "RESET" $(CHECKS)/reset/bad.log; \
+		echo "reset simulation refused the bad top on both outputs, as expected"
+
+# LATENCY
+latency-check: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(PYTHON) checks/latency_check.py --lane-netlist $(CHECK_LANE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+		--loop-build $(CHECKS)/loop_latency --jobs $(CHECK_THREADS) --report $(CHECKS)/latency.rpt
+
+LATENCY_BAD_LANE  = xts_stb_in reaches register pins other than D|decision link of 5 registers
+LATENCY_BAD_TOP   = u_lane1/xts_dec_out\[0\] reaches|u_lane3/xts_dec_in\[1\] is not tied low
+LATENCY_BAD_RULES = $(LATENCY_BAD_LANE)|$(LATENCY_BAD_TOP)
+
+latency-check-bad:
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) checks/latency_check.py --lane-netlist tests/cases/latency_bad/rdc_lane.v \
+		--top-netlist tests/cases/latency_bad/rdc_top.v --skip-loop --report $(CHECKS)/latency_bad.rpt \
+		> $(CHECKS)/latency_bad.log 2>&1; then \
+		cat $(CHECKS)/latency_bad.log; echo "latency check passed a bad netlist"; exit 1; fi
+	$(call refused,$(CHECKS)/latency_bad.log,$(LATENCY_BAD_RULES))

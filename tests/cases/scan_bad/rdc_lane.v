@@ -1,0 +1,44 @@
+// Eight chains of three flops; chain 3 passes an inverter and chain 5 is cut by a tie cell.
+module rdc_lane (clk, rst_n, scan_en, test_mode, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input test_mode;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+
+ sg13g2_tielo cut (.L_LO(low));
+ sg13g2_inv_1 flip (.A(q3_0), .Y(q3_0_n));
+ sg13g2_sdfrbpq_1 f0_0 (.Q(q0_0), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f0_1 (.Q(q0_1), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q0_0), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f0_2 (.Q(q0_2), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q0_1), .SCE(scan_en));
+ assign scan_out[0] = q0_2;
+ sg13g2_sdfrbpq_1 f1_0 (.Q(q1_0), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[1]), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f1_1 (.Q(q1_1), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q1_0), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f1_2 (.Q(q1_2), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q1_1), .SCE(scan_en));
+ assign scan_out[1] = q1_2;
+ sg13g2_sdfrbpq_1 f2_0 (.Q(q2_0), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[2]), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f2_1 (.Q(q2_1), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q2_0), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f2_2 (.Q(q2_2), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q2_1), .SCE(scan_en));
+ assign scan_out[2] = q2_2;
+ sg13g2_sdfrbpq_1 f3_0 (.Q(q3_0), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[3]), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f3_1 (.Q(q3_1), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q3_0_n), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f3_2 (.Q(q3_2), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q3_1), .SCE(scan_en));
+ assign scan_out[3] = q3_2;
+ sg13g2_sdfrbpq_1 f4_0 (.Q(q4_0), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[4]), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f4_1 (.Q(q4_1), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q4_0), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f4_2 (.Q(q4_2), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q4_1), .SCE(scan_en));
+ assign scan_out[4] = q4_2;
+ sg13g2_sdfrbpq_1 f5_0 (.Q(q5_0), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[5]), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f5_1 (.Q(q5_1), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(low), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f5_2 (.Q(q5_2), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q5_1), .SCE(scan_en));
+ assign scan_out[5] = q5_2;
+ sg13g2_sdfrbpq_1 f6_0 (.Q(q6_0), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[6]), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f6_1 (.Q(q6_1), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q6_0), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f6_2 (.Q(q6_2), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q6_1), .SCE(scan_en));
+ assign scan_out[6] = q6_2;
+ sg13g2_sdfrbpq_1 f7_0 (.Q(q7_0), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(scan_in[7]), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f7_1 (.Q(q7_1), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q7_0), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 f7_2 (.Q(q7_2), .CLK(clk), .D(1'b0), .RESET_B(rst_n), .SCD(q7_1), .SCE(scan_en));
+ assign scan_out[7] = q7_2;
+endmodule
