@@ -48,7 +48,7 @@ signoff: signoff-lane signoff-top
 # CONTINUOUS INTEGRATION
 # Function at both levels, the lane through global placement with its floorplan check and equivalence, and the
 # constraints of both levels before routing.
-CI_STEPS = function-lane function-top lane-place floorplan-check-placed floorplan-check-bad equiv-placed \
+CI_STEPS = function-lane function-top lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top
 
 .PHONY: ci ci-steps floorplan-check-placed equiv-placed
