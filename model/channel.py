@@ -39,11 +39,20 @@ def find_pattern(bits, pattern=SYNC_PATTERN):
     return found
 
 
+def detected_marks(bits, rest_bits, pattern=SYNC_PATTERN):
+    """Mark ends that a detector finds when it rests for rest_bits after each mark."""
+    marks = []
+    for end in find_pattern(bits, pattern):
+        if not marks or end > marks[-1] + rest_bits:
+            marks.append(end)
+    return marks
+
+
 class Track:
     """One track: idle preamble, then sectors of a mark and data, then idle to the end."""
 
     def __init__(self, rng, sector_words, sectors, preamble, gaps=None, broken_marks=(),
-                 pattern=SYNC_PATTERN):
+                 pattern=SYNC_PATTERN, planted=()):
         self.sector_words = sector_words
         parts = [idle_bits(preamble)]
         self.mark_ends = []
@@ -63,6 +72,8 @@ class Track:
             position += MARK_BITS
             self.mark_ends.append(position)
             data = rng.integers(0, 2, 32 * sector_words, dtype=np.uint8)
+            for start in planted:
+                data[start:start + MARK_BITS] = mark_bits(pattern)
             parts.append(data)
             self.data.append(data)
             position += len(data)
@@ -98,10 +109,36 @@ def pulse(offset):
     return np.sinc(offset) * window
 
 
-def track_signal(y, samples, period, phase):
-    """Band-limited signal in LSB, sampled once a cycle; symbol k lies at LEAD + phase + k * period."""
-    times = np.arange(samples, dtype=np.float64)
+def symbol_position(times, period, phase, changes=()):
+    """Symbol index at each time. Symbol k lies at LEAD + phase + k * period until the first change
+    (symbol, period), from which the symbols are spaced by the new period."""
     position = (times - LEAD_SAMPLES - phase) / period
+    start_symbol = 0.0
+    start_time = LEAD_SAMPLES + phase
+    for symbol, new_period in changes:
+        start_time += (symbol - start_symbol) * period
+        start_symbol, period = symbol, new_period
+        later = times >= start_time
+        position[later] = start_symbol + (times[later] - start_time) / period
+    return position
+
+
+def symbol_time(symbol, period, phase, changes=()):
+    """Sample time of a symbol, the inverse of symbol_position."""
+    start_symbol = 0.0
+    start_time = LEAD_SAMPLES + phase
+    for change_symbol, new_period in changes:
+        if symbol < change_symbol:
+            break
+        start_time += (change_symbol - start_symbol) * period
+        start_symbol, period = change_symbol, new_period
+    return start_time + (symbol - start_symbol) * period
+
+
+def track_signal(y, samples, period, phase, changes=()):
+    """Band-limited signal in LSB, sampled once a cycle."""
+    times = np.arange(samples, dtype=np.float64)
+    position = symbol_position(times, period, phase, changes)
     nearest = np.floor(position).astype(np.int64)
     out = np.zeros(samples)
     for step in range(-PULSE_REACH, PULSE_REACH + 1):
@@ -113,9 +150,11 @@ def track_signal(y, samples, period, phase):
 
 
 class LaneImpairment:
-    def __init__(self, period=1.0, phase=0.3, noise=1.0, dc=0.0, gain=1.0, xt_north=0.0, xt_south=0.0):
+    def __init__(self, period=1.0, phase=0.3, noise=1.0, dc=0.0, gain=1.0, xt_north=0.0, xt_south=0.0,
+                 changes=()):
         self.period = period             # samples per symbol, 1.0 to 1.005
         self.phase = phase               # samples
+        self.changes = tuple(changes)    # (symbol, period) from which the spacing changes
         self.gain = gain                 # of the lane's own signal
         self.noise = noise               # rms, LSB
         self.dc = dc                     # LSB
@@ -128,7 +167,7 @@ def channel(tracks, impairments, samples, rng):
     clean = []
     for track, impairment in zip(tracks, impairments):
         y = pr_levels(track.bits)
-        clean.append(track_signal(y, samples, impairment.period, impairment.phase))
+        clean.append(track_signal(y, samples, impairment.period, impairment.phase, impairment.changes))
 
     lanes = len(tracks)
     analog = np.zeros((lanes, samples), dtype=np.int64)

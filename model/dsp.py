@@ -96,7 +96,7 @@ def pack_coefficients(values, bits):
 # stand after that edge. Every output is a register, so none depends on the inputs of the same call.
 
 class Front:
-    def __init__(self, eq_taps=9, **config):
+    def __init__(self, eq_taps=7, **config):
         self.eq_taps = eq_taps
         self.eq_half = (eq_taps + 1) // 2
         self.config = dict(DEFAULTS)

@@ -1,4 +1,5 @@
 import argparse
+import copy
 import os
 import sys
 from multiprocessing import Pool
@@ -27,6 +28,7 @@ GAIN_CODE = 0x10
 OFFSET_CODE = 0x14
 XT_COEF_N = 0x30
 XT_COEF_S = 0x34
+EQ_COEF = 0x40
 
 # ACQUISITION
 # The timing loop needs random data to find the phase, because a periodic preamble gives the
@@ -38,10 +40,22 @@ KP = 1
 KI = 3
 AGC_SHIFT = 12
 OFS_SHIFT = 8
+EQ_TAPS = 7
 QUIET = 64                       # model cycles ahead of the stream
 TAIL = 600                       # cycles of idle pattern after the last data bit
 WINDOW_AFTER = 3000              # cycles after the stream in which the bench reads the counters
 XTALK_ERRORS = 8                 # fewest bit errors wanted with the canceller off
+
+# EQUALIZER TAPS
+# Mild taps around unity, different in every lane, so that every product of the equalizer carries data.
+# The cases with long 4T preambles keep the reset taps, because with these taps the model's timing loop
+# drifts off during some 15,000 bits of 4T pattern.
+EQ_TABLE = [
+    (3, -9, 14, 250, 12, -7, 2),
+    (-2, 6, -12, 262, -15, 8, -4),
+    (5, -4, 9, 244, 18, -11, 6),
+    (-6, 11, -17, 266, 10, -3, -5),
+]
 
 
 def lane_address(lane, offset):
@@ -58,8 +72,9 @@ def signed_byte(value):
 
 class Case:
     def __init__(self, name, seed, sector_words=481, sectors=1, offsets=(0, 0, 0, 0), gaps=None,
-                 broken=None, impairments=None, xt_enable=True, loops=False,
-                 exact=True, predict=False, phases=(("on", True),), acquire_random=RANDOM_PREAMBLE):
+                 broken=None, impairments=None, xt_enable=True, loops=False, equalizer=False,
+                 exact=True, predict=False, phases=(("on", True),), acquire_random=RANDOM_PREAMBLE,
+                 planted=(), tail=TAIL, tail_changes=None, wanted=None):
         self.name = name
         self.seed = seed
         self.sector_words = sector_words
@@ -74,38 +89,65 @@ class Case:
         self.predict = predict
         self.phases = phases
         self.acquire_random = acquire_random
+        self.equalizer = equalizer
+        self.planted = planted          # data bit offsets that carry a copy of the sync pattern
+        self.tail = tail
+        self.tail_changes = tail_changes or {}   # lane: [(symbols after the data, period)]
+        self.wanted = wanted            # further test of a model run, given the lanes' clamp records
 
 
 # CASES
 
 def impairments(periods=(1.0,) * 4, phases=(0.3,) * 4, noise=1.0, dc=(0.0,) * 4, gain=(1.0,) * 4,
-                xt=0.0):
+                xt=0.0, changes=None):
     lanes = []
     for lane in range(4):
         lanes.append(channel.LaneImpairment(period=periods[lane], phase=phases[lane], noise=noise,
                                             dc=dc[lane], gain=gain[lane],
                                             xt_north=xt if lane > 0 else 0.0,
-                                            xt_south=xt if lane < 3 else 0.0))
+                                            xt_south=xt if lane < 3 else 0.0,
+                                            changes=(changes or {}).get(lane, ())))
     return lanes
 
+
+# PHASE CLAMP RECORDS
+# Lane 3 of phase_wrap clamps for a while in its preamble and recovers, and lanes 1 and 2 are driven
+# past the symbol rate after their data and clamp in every cycle from then on.
+
+def transient_then_persistent(records):
+    transient = records[3]["last"] is not None and records[3]["last"] < records[3]["data_start"]
+    persistent = all(records[lane]["run_from"] is not None for lane in (1, 2))
+    return transient and persistent
+
+
+DC = (1.5, -1.0, 0.5, -2.0)
+GAIN = (1.02, 0.97, 1.0, 1.03)
+LAST_MARK = 32 * 481 - 32        # a copy of the mark that ends on the last data bit of a sector
 
 CASES = [
     Case("workload", seed=11, sectors=2, offsets=(0, 9, 18, 27), gaps=(0, 4, 8, 12),
          impairments=impairments(dc=(2.0, -1.5, 1.0, -2.5), gain=(1.0, 1.02, 0.98, 1.01), xt=0.05),
+         loops=True, equalizer=True, planted=(1000, LAST_MARK), tail=3000),
+    Case("offset_15k", seed=12, offsets=(0, 5120, 10240, 15360), impairments=impairments(dc=DC, gain=GAIN, xt=0.05),
          loops=True),
-    Case("offset_15k", seed=12, offsets=(0, 5120, 10240, 15360), impairments=impairments(xt=0.05)),
     Case("missing_mark", seed=13, sectors=2, offsets=(0, 40, 80, 120), broken={2: (0,)},
-         impairments=impairments(xt=0.05)),
+         impairments=impairments(dc=DC, gain=GAIN, xt=0.05), loops=True, equalizer=True),
     Case("reset_core", seed=14, sector_words=512, sectors=2, offsets=(0, 50, 100, 150),
-         gaps=(2000, 2000, 2000, 2000), impairments=impairments(), xt_enable=False),
-    Case("xtalk", seed=15, offsets=(0, 20, 40, 60), impairments=impairments(xt=0.08), exact=False,
-         predict=True, phases=(("off", False), ("on", True))),
+         gaps=(2000, 2000, 2000, 2000), impairments=impairments(dc=DC, gain=GAIN), xt_enable=False, loops=True),
+    Case("xtalk", seed=15, offsets=(0, 20, 40, 60), impairments=impairments(xt=0.08, noise=2.0, dc=DC, gain=GAIN),
+         loops=True, equalizer=True, exact=False, predict=True, phases=(("off", False), ("on", True))),
     Case("freq_offsets", seed=16, offsets=(0, 30, 60, 90),
-         impairments=impairments(periods=(1.0, 1.001, 1.005, 1.0025), phases=(0.3, 0.6, 0.1, 0.8), xt=0.05)),
-    Case("phase_wrap", seed=17, offsets=(0, 30, 60, 90),
-         impairments=impairments(periods=(1.0, 1.0, 1.001, 1.005), phases=(0.0, 0.995, 0.0, 0.0))),
+         impairments=impairments(periods=(1.0, 1.001, 1.005, 1.0025), phases=(0.3, 0.6, 0.1, 0.8), xt=0.05,
+                                 dc=DC, gain=GAIN),
+         loops=True, equalizer=True),
+    Case("phase_wrap", seed=17, offsets=(0, 30, 60, 90), acquire_random=3000, tail=1500,
+         impairments=impairments(periods=(1.0, 1.0, 1.001, 1.005), phases=(0.0, 0.995, 0.0, 0.0), dc=DC, gain=GAIN,
+                                 changes={3: [(1000, 0.997), (2000, 1.005)]}),
+         tail_changes={1: [(100, 0.995)], 2: [(100, 0.995)]}, loops=True, equalizer=True,
+         wanted=transient_then_persistent),
     Case("sector_queue", seed=18, sectors=2, offsets=(0, 5000, 10000, 15000),
-         impairments=impairments(periods=(1.005,) * 4, phases=(0.1, 0.6, 0.3, 0.9), xt=0.05)),
+         impairments=impairments(periods=(1.005,) * 4, phases=(0.1, 0.6, 0.3, 0.9), xt=0.05, dc=DC, gain=GAIN),
+         loops=True, planted=(5000, LAST_MARK)),
 ]
 
 
@@ -119,13 +161,13 @@ def build_tracks(case, rng):
         if case.gaps:
             gaps = [0] + [case.gaps[lane]] * (case.sectors - 1)
         track = channel.Track(rng, case.sector_words, case.sectors, preamble, gaps=gaps,
-                              broken_marks=case.broken.get(lane, ()))
+                              broken_marks=case.broken.get(lane, ()), planted=case.planted)
         track.bits[:case.acquire_random] = rng.integers(0, 2, case.acquire_random, dtype=np.uint8)
         tracks.append(track)
-    longest = max(len(track.bits) for track in tracks) + TAIL
+    longest = max(len(track.bits) for track in tracks) + case.tail
     for track in tracks:
         track.extend(longest)
-        found = channel.find_pattern(track.bits)
+        found = channel.detected_marks(track.bits, 32 * case.sector_words)
         intended = [end for sector, end in enumerate(track.mark_ends) if sector not in track.broken]
         if found != intended:
             raise RuntimeError("%s: sync pattern found at %s, intended %s" % (case.name, found, intended))
@@ -161,6 +203,9 @@ def setup_writes(case, cancel):
         south = [0, signed_byte(impairment.xt_south * 80), 0] if lane < 3 else [0, 0, 0]
         writes.append((lane_address(lane, XT_COEF_N), coefficient_field(north)))
         writes.append((lane_address(lane, XT_COEF_S), coefficient_field(south)))
+        if case.equalizer:
+            for tap, value in enumerate(EQ_TABLE[lane]):
+                writes.append((lane_address(lane, EQ_COEF + 4 * tap), value & 0x3FF))
         writes.append((lane_address(lane, LANE_CTRL), control))
     return writes
 
@@ -187,6 +232,9 @@ def lane_configs(case, writes):
             config["gain_code"] = data & 0xFFF
         elif offset == OFFSET_CODE:
             config["offset_code"] = data & 0xFFF
+        elif EQ_COEF <= offset < EQ_COEF + 4 * EQ_TAPS:
+            taps = config.setdefault("eq_coef", [256 if tap == (EQ_TAPS - 1) // 2 else 0 for tap in range(EQ_TAPS)])
+            taps[(offset - EQ_COEF) // 4] = data - 1024 if data & 0x200 else data
     return configs
 
 
@@ -197,8 +245,17 @@ def model_run(case, analog, writes, data_end):
     padded = np.concatenate([analog, np.zeros((4, WINDOW_AFTER), dtype=analog.dtype)], axis=1)
     window_start = QUIET + data_end
     window = {}
+    clamps = [{"last": None, "run_from": None} for _ in range(4)]
 
     def trace(cycle, lanes, outputs):
+        for number, out in enumerate(outputs):
+            record = clamps[number]
+            if out["phase_clamp"]:
+                record["last"] = cycle - QUIET
+                if record["run_from"] is None:
+                    record["run_from"] = cycle - QUIET
+            else:
+                record["run_from"] = None
         if cycle < window_start:
             return
         for number, lane in enumerate(lanes):
@@ -208,10 +265,11 @@ def model_run(case, analog, writes, data_end):
                 low[key] = min(low.get(key, value), value)
                 high[key] = max(high.get(key, value), value)
 
-    lanes = run_lanes(padded, configs, quiet=QUIET, trace=trace)
+    port_codes = []
+    lanes = run_lanes(padded, configs, quiet=QUIET, eq_taps=EQ_TAPS, trace=trace, port_codes=port_codes)
     streams = [lane.stream for lane in lanes]
     words, top = top_model.expected_words(streams, sector_words=case.sector_words, detail=True)
-    return words, top, window, lanes
+    return words, top, window, lanes, port_codes[:analog.shape[1]], clamps
 
 
 def hex_lines(values, digits):
@@ -229,14 +287,27 @@ def word_lines(words):
     return hex_lines([lane << 32 | data for lane, data in words], 9)
 
 
-def counter_lines(window):
+def counter_lines(window, clamps):
     keys = ("skips", "stuffs", "slips_north", "slips_south", "clamp", "freq")
     values = []
     for lane in range(4):
         low, high = window[lane]
         for key in keys:
             values.extend([low[key] & 0xFFFFFFFF, high[key] & 0xFFFFFFFF])
+        for key in ("last", "run_from"):
+            value = clamps[lane][key]
+            values.append(0xFFFFFFFF if value is None else value)
     return hex_lines(values, 8)
+
+
+def code_lines(port_codes):
+    lines = []
+    for applied in port_codes:
+        value = 0
+        for lane, (gain, offset) in enumerate(applied):
+            value |= (gain & 0xFFF | (offset & 0xFFF) << 12) << (24 * lane)
+        lines.append(format(value, "024x"))
+    return lines
 
 
 def bit_errors(words, truth):
@@ -249,29 +320,42 @@ def bit_errors(words, truth):
 def attempt(case, seed):
     rng = np.random.default_rng(seed)
     tracks = build_tracks(case, rng)
-    longest_period = max(impairment.period for impairment in case.impairments)
+    lanes = []
+    for track, impairment in zip(tracks, case.impairments):
+        impairment = copy.copy(impairment)
+        data_end = track.mark_ends[-1] + 32 * case.sector_words
+        impairment.changes += tuple((data_end + after, period) for after, period in case.tail_changes.get(
+            len(lanes), ()))
+        lanes.append(impairment)
+    longest_period = max(impairment.period for impairment in lanes)
     cycles = int(np.ceil(len(tracks[0].bits) * longest_period)) + channel.LEAD_SAMPLES
-    analog = channel.channel(tracks, case.impairments, cycles, rng)
+    analog = channel.channel(tracks, lanes, cycles, rng)
     truth, boundaries = truth_words(case, tracks)
 
     data_end = 0
-    for track, impairment in zip(tracks, case.impairments):
+    for track, impairment in zip(tracks, lanes):
         last = track.mark_ends[-1] + 32 * case.sector_words
-        data_end = max(data_end, int(channel.LEAD_SAMPLES + impairment.phase + last * impairment.period))
+        end = channel.symbol_time(last, impairment.period, impairment.phase, impairment.changes)
+        data_end = max(data_end, int(end))
 
     results = []
     for label, cancel in case.phases:
         writes = setup_writes(case, cancel)
-        words, top, window, lanes = model_run(case, analog, writes, data_end)
-        results.append((label, writes, words, top, window, bit_errors(words, truth)))
+        words, top, window, lane_models, port_codes, clamps = model_run(case, analog, writes, data_end)
+        for track, impairment, record in zip(tracks, lanes, clamps):
+            record["data_start"] = int(channel.symbol_time(track.mark_ends[0], impairment.period, impairment.phase,
+                                                           impairment.changes))
+        results.append((label, writes, words, top, window, bit_errors(words, truth), port_codes, clamps))
     return tracks, analog, truth, boundaries, data_end, results
 
 
 def acceptable(case, truth, results):
+    if case.wanted and not all(case.wanted(result[7]) for result in results):
+        return False
     if case.exact:
-        return all(words == truth for _, _, words, _, _, _ in results)
-    errors = {label: errors for label, _, _, _, _, errors in results}
-    complete = all(len(words) == len(truth) for _, _, words, _, _, _ in results)
+        return all(result[2] == truth for result in results)
+    errors = {result[0]: result[5] for result in results}
+    complete = all(len(result[2]) == len(truth) for result in results)
     return complete and errors["off"] >= XTALK_ERRORS and errors["off"] > errors["on"]
 
 
@@ -280,10 +364,11 @@ def generate(case):
     for trial in range(12):
         seed = case.seed + 1000 * trial
         tracks, analog, truth, boundaries, data_end, results = attempt(case, seed)
-        for label, _, words, top, window, errors in results:
-            counters = ", ".join("lane %d skips %d stuffs %d slips %d/%d freq %d" % (
+        for label, _, words, top, window, errors, _, clamps in results:
+            counters = ", ".join("lane %d skips %d stuffs %d slips %d/%d freq %d clamps %d (%s to %s)" % (
                 lane, window[lane][1]["skips"], window[lane][1]["stuffs"], window[lane][1]["slips_north"],
-                window[lane][1]["slips_south"], window[lane][1]["freq"]) for lane in range(4))
+                window[lane][1]["slips_south"], window[lane][1]["freq"], window[lane][1]["clamps"],
+                clamps[lane]["last"], clamps[lane]["run_from"]) for lane in range(4))
             report.append("%s seed %d canceller %s: %d of %d words, %d bit errors, skew %s; %s" % (
                 case.name, seed, label, len(words), len(truth), errors, top.registers.skew, counters))
         if acceptable(case, truth, results):
@@ -302,11 +387,12 @@ def generate(case):
 
     info = {"cycles": cycles, "words": len(truth), "sector_words": case.sector_words,
             "sectors": case.sectors, "first_sector_words": boundaries[0], "data_end": data_end}
-    for label, writes, words, top, window, errors in results:
+    for label, writes, words, top, window, errors, port_codes, clamps in results:
         suffix = "" if len(case.phases) == 1 else "_" + label
         write_file(os.path.join(folder, "setup%s.hex" % suffix),
                    ["%03x_%08x" % (address, data) for address, data in writes] + ["fff_00000000"])
-        write_file(os.path.join(folder, "counters%s.hex" % suffix), counter_lines(window))
+        write_file(os.path.join(folder, "counters%s.hex" % suffix), counter_lines(window, clamps))
+        write_file(os.path.join(folder, "codes%s.hex" % suffix), code_lines(port_codes))
         if case.predict:
             write_file(os.path.join(folder, "predicted%s.hex" % suffix), word_lines(words))
             info["predicted_words" + suffix] = len(words)

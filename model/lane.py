@@ -10,7 +10,7 @@ CODE_REGISTERS = 2               # lane output register, top launch register
 class Lane:
     """Front end and Viterbi detector of one lane, stepped once a clock edge."""
 
-    def __init__(self, eq_taps=9, gain_code=None, offset_code=None, **config):
+    def __init__(self, eq_taps=7, gain_code=None, offset_code=None, **config):
         self.front = Front(eq_taps, **config)
         self.code_writes = {"gain": gain_code, "offset": offset_code}
         self.viterbi = Viterbi()
@@ -49,17 +49,20 @@ class Lane:
     def counters(self):
         front = self.front
         return {"skips": self.skips, "stuffs": self.stuffs, "slips_north": self.slips_north,
-                "slips_south": self.slips_south, "clamp": int(self.clamps > 0), "freq": front.integ >> 8,
+                "slips_south": self.slips_south, "clamp": int(self.clamps > 0), "clamps": self.clamps,
+                "freq": front.integ >> 8,
                 "bits": len(self.bits)}
 
 
-def run_lanes(analog, configs, quiet=64, eq_taps=9, trace=None):
+def run_lanes(analog, configs, quiet=64, eq_taps=7, trace=None, port_codes=None):
     """Step all lanes over the analog stream (lanes x cycles, 1/16 LSB) after a quiet start.
 
     The quiet cycles stand for the bench's idle time after reset, in which every sample is zero
     and each lane settles to the same state whatever its length. The AFE codes reach the sample
     through the lane's output register, the top's launch register and the AFE, and the sample
     reaches the lane through the bench's analog register and the top's capture register.
+    With port_codes given, the codes that each lane's AFE applies to analog value i are appended
+    to it as one list of (gain, offset) pairs per value.
     """
     lanes = [Lane(eq_taps, **config) for config in configs]
     count = len(lanes)
@@ -76,6 +79,7 @@ def run_lanes(analog, configs, quiet=64, eq_taps=9, trace=None):
             south = link[number + 1][0] if number < count - 1 else (0, 0)
             outputs.append(lane.step(samples[number][0], north, south))
 
+        applied = []
         for number, out in enumerate(outputs):
             link[number] = link[number][1:] + [(out["dec_out"], out["stb_out"])]
 
@@ -84,6 +88,9 @@ def run_lanes(analog, configs, quiet=64, eq_taps=9, trace=None):
             codes[number] = codes[number][1:] + [(out["gain_code"], out["offset_code"])]
             value = int(analog[number][index]) if 0 <= index < total else 0
             samples[number] = samples[number][1:] + [afe_sample(value, gain, offset)]
+            applied.append((gain, offset))
+        if port_codes is not None and 0 <= index < total:
+            port_codes.append(applied)
 
         if trace is not None:
             trace(cycle, lanes, outputs)

@@ -32,12 +32,12 @@ module rdc_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5244_4301;
   localparam logic [31:0] SYNC_DEFAULT = 32'h1ACF_FC1D;
-  localparam int EQ_TAPS = 9;
+  localparam int EQ_TAPS = 7;
 
-  // A stall of 896 cycles is the longest tolerated at a 15,360-bit offset, and one word time more
-  // must overflow.
-  localparam int TOLERATED_STALL = 896;
-  localparam int WORD_TIME = 32;
+  // At a 15,360-bit offset every stall of up to 1,072 cycles is tolerated and every stall of 1,226 cycles
+  // overflows, whatever the mark phase and lane order.
+  localparam int TOLERATED_STALL = 1072;
+  localparam int OVERFLOW_STALL = 1226;
   localparam int STALL_AT_WORD = 400;
 
   localparam int QUIET_CYCLES = 200;
@@ -81,6 +81,7 @@ module rdc_tb;
   wire         apb_ready;
   wire         apb_slverr;
   wire  [8:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   rdc_top dut (
     .clk        (clk),
@@ -103,7 +104,7 @@ module rdc_tb;
     .apb_ready  (apb_ready),
     .apb_slverr (apb_slverr),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (9'd0),
     .scan_out   (scan_out)
   );
@@ -141,6 +142,7 @@ module rdc_tb;
   logic [35:0] predicted_mem [0:8191];
   logic [43:0] setup_mem [0:127];
   logic [31:0] counter_mem [0:63];
+  logic [95:0] code_mem [0:65535];
   logic [31:0] info_mem [0:31];
 
   int stream_cycles = 0;
@@ -169,6 +171,10 @@ module rdc_tb;
   task automatic load_counters(input string name);
     foreach (counter_mem[i]) counter_mem[i] = '0;
     $readmemh(case_file(name), counter_mem);
+  endtask
+
+  task automatic load_codes(input string name);
+    $readmemh(case_file(name), code_mem);
   endtask
 
   // ANALOG FRONT END
@@ -205,6 +211,31 @@ module rdc_tb;
     end else begin
       for (int k = 0; k < 4; k++)
         analog_now[k] <= 16'd0;
+    end
+  end
+
+  // AFE CODE TRACE
+  // While the stream runs, both codes of every lane must follow the model in every cycle. At the
+  // falling edge the analog register holds value stream_index - 1, which the AFE converts with the
+  // codes now at the ports.
+  logic code_check = 1'b0;
+  int   code_errors = 0;
+  int   codes_compared = 0;
+
+  always @(negedge clk) begin
+    if (code_check && stream_on && stream_index >= 1 && stream_index <= stream_cycles) begin
+      logic [95:0] expected;
+      expected = code_mem[stream_index - 1];
+      codes_compared++;
+      for (int k = 0; k < 4; k++) begin
+        if (afe_gain[12*k +: 12] !== expected[24*k +: 12] || afe_offset[12*k +: 12] !== expected[24*k + 12 +: 12]) begin
+          code_errors++;
+          if (code_errors <= 5)
+            fail($sformatf("sample %0d lane %0d: AFE codes %03h %03h, model %03h %03h", stream_index - 1, k,
+                           afe_gain[12*k +: 12], afe_offset[12*k +: 12], expected[24*k +: 12],
+                           expected[24*k + 12 +: 12]));
+        end
+      end
     end
   end
 
@@ -271,9 +302,13 @@ module rdc_tb;
     received++;
   endtask
 
+  // The formatter port is judged only once the first core reset has acted, because a gate-level run
+  // starts from random register contents.
+  logic port_judged = 1'b0;
+
   always @(posedge clk) begin
     // a word that waits keeps its data and valid
-    if (waiting) begin
+    if (port_judged && waiting) begin
       if (fmt_valid !== 1'b1 && rst_n) begin
         hold_errors++;
         fail("fmt_valid fell while a word waited");
@@ -283,10 +318,10 @@ module rdc_tb;
                        fmt_lane, fmt_data));
       end
     end
-    if (fmt_valid === 1'b1 && fmt_ready) begin
+    if (port_judged && fmt_valid === 1'b1 && fmt_ready) begin
       take_word(fmt_lane, fmt_data);
       waiting <= 1'b0;
-    end else if (fmt_valid === 1'b1) begin
+    end else if (port_judged && fmt_valid === 1'b1) begin
       wait_cycles <= wait_cycles + 1;
       waiting <= 1'b1;
       held_data <= fmt_data;
@@ -294,7 +329,7 @@ module rdc_tb;
     end else begin
       waiting <= 1'b0;
     end
-    if (cycle > 4 && fmt_valid !== 1'b0 && fmt_valid !== 1'b1)
+    if (port_judged && fmt_valid !== 1'b0 && fmt_valid !== 1'b1)
       fail("fmt_valid is unknown");
 
     // ready pattern
@@ -482,6 +517,7 @@ module rdc_tb;
     #1;
     rst_n = 1'b0;
     presetn = 1'b0;
+    port_judged = 1'b1;
     #100;
     @(negedge pclk);
     presetn = 1'b1;
@@ -524,7 +560,12 @@ module rdc_tb;
 
   // LANE COUNTER CHECKS
   // The model's counts are given as a range over the cycles after the data in which the bench
-  // reads them, because skips go on at the held loop frequency after the stream ends.
+  // reads them, because skips go on at the held loop frequency after the stream ends. Each lane has
+  // 14 entries: six ranges, then the stream index of its last phase clamp and the index from which it
+  // clamps in every cycle (all ones for none).
+  localparam int COUNTER_ENTRIES = 14;
+  localparam int CLAMP_MARGIN = 20;
+
   int skips [4];
   int stuffs [4];
   int slips_north [4];
@@ -538,7 +579,7 @@ module rdc_tb;
     logic [31:0] data;
     longint freq;
     for (int k = 0; k < 4; k++) begin
-      int base = 12 * k;
+      int base = COUNTER_ENTRIES * k;
       reg_read(lane_reg(k, TR_EVENTS), data);
       skips[k] = int'(data[15:0]);
       stuffs[k] = int'(data[31:16]);
@@ -561,11 +602,58 @@ module rdc_tb;
         fail($sformatf("lane %0d FREQ %0d, model %0d..%0d", k, freq, $signed(counter_mem[base + 10]),
                        $signed(counter_mem[base + 11])));
       reg_read(lane_reg(k, LANE_STATUS), data);
-      if (data !== {31'd0, counter_mem[base + 9][0]})
-        fail($sformatf("lane %0d LANE_STATUS %08h, model PHASE_CLAMP %0d", k, data, counter_mem[base + 9][0]));
+      if (data[31:1] !== '0 || !in_range(longint'(data[0]), base + 8))
+        fail($sformatf("lane %0d LANE_STATUS %08h, model PHASE_CLAMP %0d..%0d", k, data, counter_mem[base + 8][0],
+                       counter_mem[base + 9][0]));
     end
     if (stream_index > stream_cycles + COUNTER_WINDOW)
       fail("lane counters were read after the model's window");
+  endtask
+
+  // PHASE_CLAMP is W1C. A lane that still clamps in every cycle sets the bit again in the cycle of the
+  // clearing write, so it must stay set; a lane with no clamp since well before the write must read 0.
+  int clamp_clears = 0;
+  int clamp_holds = 0;
+
+  task automatic check_clamp_clear();
+    logic [31:0] data;
+    longint latest_run = 0;
+
+    // wait until every lane that ends up clamping in every cycle has started to
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] run_start = counter_mem[COUNTER_ENTRIES * k + 13];
+      if (run_start != 32'hFFFF_FFFF && longint'(run_start) > latest_run)
+        latest_run = longint'(run_start);
+    end
+    while (longint'(stream_index) <= latest_run + CLAMP_MARGIN)
+      @(posedge clk);
+
+    for (int k = 0; k < 4; k++) begin
+      int base = COUNTER_ENTRIES * k;
+      longint last = longint'(counter_mem[base + 12]);
+      longint run_from = longint'(counter_mem[base + 13]);
+      longint now = longint'(stream_index);
+      reg_read(lane_reg(k, LANE_STATUS), data);
+      if (data[0] !== 1'b1)
+        continue;
+      reg_write(lane_reg(k, LANE_STATUS), 32'h1);
+      reg_read(lane_reg(k, LANE_STATUS), data);
+      if (counter_mem[base + 13] != 32'hFFFF_FFFF && now > run_from + CLAMP_MARGIN) begin
+        clamp_holds++;
+        if (data !== 32'h1)
+          fail($sformatf("lane %0d LANE_STATUS %08h after a clear while it clamps in every cycle", k, data));
+      end else if (now > last + CLAMP_MARGIN) begin
+        clamp_clears++;
+        if (data !== 32'h0)
+          fail($sformatf("lane %0d LANE_STATUS %08h after a clear, last clamp at sample %0d", k, data, last));
+        reg_write(lane_reg(k, LANE_STATUS), 32'h0);
+        reg_read(lane_reg(k, LANE_STATUS), data);
+        if (data !== 32'h0)
+          fail($sformatf("lane %0d LANE_STATUS %08h after writing 0", k, data));
+      end else begin
+        $display("lane %0d clamped near sample %0d, so the clear is not judged", k, last);
+      end
+    end
   endtask
 
   // THROUGHPUT
@@ -591,11 +679,40 @@ module rdc_tb;
   task automatic run_traffic_case(input ready_mode_t mode, input int stall);
     load_setup("setup.hex");
     load_counters("counters.hex");
+    load_codes("codes.hex");
+    code_check = 1'b1;
     apply_setup();
     ready_mode = mode;
     stall_cycles = stall;
     set_scoreboard(SCORE_EXACT, 0);
     start_stream();
+  endtask
+
+  // A code write during a running loop wins over the loop's update of the same cycle. The AGC and
+  // offset loops update on every symbol while the signal runs, and the written code lies far from where
+  // the slow loops can go by themselves, so it reaches the port only if the write took effect.
+  task automatic check_write_wins();
+    logic [11:0] target;
+    logic seen;
+    code_check = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (stream_index + 100 > stream_cycles)
+          fail("no signal left for the code writes");
+        target = (kind == 0 ? afe_gain[12*k +: 12] : afe_offset[12*k +: 12]) + 12'h40;
+        seen = 1'b0;
+        fork
+          reg_write(lane_reg(k, kind == 0 ? GAIN_CODE : OFFSET_CODE), 32'(target));
+          for (int i = 0; i < 200 && !seen; i++) begin
+            @(negedge clk);
+            seen = (kind == 0 ? afe_gain[12*k +: 12] : afe_offset[12*k +: 12]) == target;
+          end
+        join
+        if (!seen)
+          fail($sformatf("lane %0d %s code %03h written while the loop runs never reached the port", k,
+                         kind == 0 ? "gain" : "offset", target));
+      end
+    end
   endtask
 
   task automatic test_workload();
@@ -605,6 +722,7 @@ module rdc_tb;
     check_clean_top(int'(info_mem[3]), expected_words);
     check_skews(6);
     check_counters();
+    check_write_wins();
     check_setup();
 
     // counters clear on any write
@@ -675,6 +793,8 @@ module rdc_tb;
     $readmemh(case_file("predicted_off.hex"), predicted_mem);
     load_setup("setup_off.hex");
     load_counters("counters_off.hex");
+    load_codes("codes_off.hex");
+    code_check = 1'b1;
     apply_setup();
     ready_mode = READY_ALWAYS;
     expected_words = int'(info_mem[10]);
@@ -687,6 +807,7 @@ module rdc_tb;
     check_counters();
 
     // second pass over the same signal with the canceller on
+    code_check = 1'b0;
     stream_on <= 1'b0;
     repeat (20) @(posedge clk);
     rst_n = 1'b0;
@@ -697,6 +818,8 @@ module rdc_tb;
     $readmemh(case_file("predicted_on.hex"), predicted_mem);
     load_setup("setup_on.hex");
     load_counters("counters_on.hex");
+    load_codes("codes_on.hex");
+    code_check = 1'b1;
     apply_setup();
     expected_words = int'(info_mem[12]);
     set_scoreboard(SCORE_PREDICTED, 0);
@@ -743,15 +866,36 @@ module rdc_tb;
     if (slips_north[0] != 0 || slips_south[3] != 0)
       fail("an outer lane's disabled side recentred");
 
-    // counters clear on a write, though the lanes go on skipping at the held frequency
-    reg_write(lane_reg(2, TR_EVENTS), 32'h0);
-    reg_write(lane_reg(2, XT_SLIPS), 32'h0);
-    reg_read(lane_reg(2, TR_EVENTS), data);
-    if (data[15:0] > 2 || data[31:16] > 2)
-      fail($sformatf("lane 2 TR_EVENTS reads %08h after a clearing write", data));
-    reg_read(lane_reg(2, XT_SLIPS), data);
-    if (data[15:0] > 2 || data[31:16] > 2)
-      fail($sformatf("lane 2 XT_SLIPS reads %08h after a clearing write", data));
+    check_counter_clears();
+  endtask
+
+  // Each counter clears on a write to itself and on no other write, though the lanes go on
+  // skipping at the held frequency and detecting bits.
+  task automatic check_counter_clears();
+    logic [7:0] counters [3] = '{TR_EVENTS, XT_SLIPS, DET_COUNT};
+    logic [31:0] prior [3];
+    logic [31:0] later [3];
+    logic [31:0] gain;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 3; c++)
+        reg_read(lane_reg(k, counters[c]), prior[c]);
+      reg_read(lane_reg(k, TR_GAIN), gain);
+      reg_write(lane_reg(k, TR_GAIN), gain);
+      reg_write(lane_reg(k, LANE_STATUS), 32'h1);
+      for (int c = 0; c < 3; c++) begin
+        reg_read(lane_reg(k, counters[c]), later[c]);
+        if (c < 2 ? (later[c][15:0] < prior[c][15:0] || later[c][31:16] < prior[c][31:16]) : later[c] <= prior[c])
+          fail($sformatf("lane %0d counter at %02h went from %08h to %08h on writes to other registers", k,
+                         counters[c], prior[c], later[c]));
+      end
+      for (int c = 0; c < 3; c++) begin
+        reg_write(lane_reg(k, counters[c]), 32'hFFFF_FFFF);
+        reg_read(lane_reg(k, counters[c]), later[c]);
+        if (c < 2 ? (later[c][15:0] > 2 || later[c][31:16] > 2) : later[c] > 200)
+          fail($sformatf("lane %0d counter at %02h reads %08h after a clearing write", k, counters[c], later[c]));
+      end
+      $display("lane %0d counters before the clears: %08h %08h %08h", k, prior[0], prior[1], prior[2]);
+    end
   endtask
 
   task automatic test_phase_wrap();
@@ -759,6 +903,11 @@ module rdc_tb;
     wait_words(expected_words);
     check_clean_top(1, expected_words);
     check_counters();
+    check_clamp_clear();
+    $display("PHASE_CLAMP: %0d lanes cleared, %0d lanes set again by a clamp in the clearing cycle", clamp_clears,
+             clamp_holds);
+    if (clamp_clears == 0 || clamp_holds == 0)
+      fail("the case gives no lane to clear and no lane that clamps in every cycle");
     if (stuffs[0] + stuffs[1] == 0)
       fail("the lanes parked at the wrap show no stuffs");
     if (skips[2] == 0 || skips[3] == 0)
@@ -778,7 +927,92 @@ module rdc_tb;
       fail("no canceller recentred");
   endtask
 
-  // The stream keeps running through a core reset, as the disc does, and the lanes acquire again
+  // RESET SWEEPS
+  localparam int RESET_SWEEP = 24;
+  localparam real RESET_STEP_NS = 11.3;
+  localparam real RELEASE_STEP_NS = 2.9;
+
+  // A read under way when the core reset arrives ends with apb_slverr, and one that was answered
+  // first returns its data. The reset moves across the whole access, one step further each time.
+  task automatic sweep_core_reset_in_flight();
+    logic [31:0] rdata;
+    logic slverr;
+    logic done;
+    int errors_seen = 0;
+    int answers_seen = 0;
+    for (int i = 0; i < RESET_SWEEP; i++) begin
+      logic [11:0] addr = (i % 2 == 0) ? ID : lane_reg(i % 4, LEVEL);
+      logic [31:0] value = (i % 2 == 0) ? ID_VALUE : 32'h50;
+      fork
+        apb_access(1'b0, addr, '0, rdata, slverr, done);
+        begin
+          @(posedge pclk);
+          #(real'(i) * RESET_STEP_NS);
+          rst_n = 1'b0;
+        end
+      join
+      if (!done)
+        fail($sformatf("read of %03h with a core reset %0.1f ns in never completed", addr, real'(i) * RESET_STEP_NS));
+      else if (slverr === 1'b1)
+        errors_seen++;
+      else if (rdata !== value)
+        fail($sformatf("read of %03h cut by a core reset returned %08h without an error", addr, rdata));
+      else
+        answers_seen++;
+      #60;
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (12) @(posedge pclk);
+    end
+    $display("core reset across a read: %0d ended with apb_slverr, %0d returned data", errors_seen, answers_seen);
+    if (errors_seen == 0 || answers_seen == 0)
+      fail("the core reset sweep did not reach both outcomes");
+  endtask
+
+  // An access that starts as the core leaves reset either finds it still in reset (apb_slverr,
+  // nothing written) or completes normally. Later starts must not go back to an error.
+  task automatic sweep_core_release();
+    logic [31:0] rdata;
+    logic slverr;
+    logic done;
+    logic answered = 1'b0;
+    int errors_seen = 0;
+    int answers_seen = 0;
+    for (int i = 0; i < RESET_SWEEP; i++) begin
+      logic [31:0] value = 32'h1E0 + 32'(i % 16);
+      rst_n = 1'b0;
+      #60;
+      @(negedge clk);
+      rst_n = 1'b1;
+      #(real'(i) * RELEASE_STEP_NS);
+      apb_access(1'b1, SECTOR_WORDS, value, rdata, slverr, done);
+      if (!done) begin
+        fail("write as the core left reset never completed");
+      end else if (slverr === 1'b1) begin
+        errors_seen++;
+        if (answered)
+          fail($sformatf("a write %0.1f ns after the core reset ended gave apb_slverr after an earlier one did not",
+                         real'(i) * RELEASE_STEP_NS));
+        check_reg(SECTOR_WORDS, 32'h200, "SECTOR_WORDS after a write refused at the core's release");
+      end else begin
+        answers_seen++;
+        answered = 1'b1;
+        check_reg(SECTOR_WORDS, value, "SECTOR_WORDS after a write at the core's release");
+      end
+    end
+
+    // a read whose setup phase is the first cycle after the release
+    rst_n = 1'b0;
+    #60;
+    access_at_release(1'b1, 1'b0, ID, '0, rdata, slverr, done);
+    if (done && slverr !== 1'b1 && rdata !== ID_VALUE)
+      fail($sformatf("read in the first cycle after the core reset returned %08h without an error", rdata));
+    $display("access at the core's release: %0d ended with apb_slverr, %0d completed", errors_seen, answers_seen);
+    if (errors_seen == 0 || answers_seen == 0)
+      fail("the release sweep did not reach both outcomes");
+  endtask
+
+  // The stream keeps running through the core resets, as the disc does, and the lanes acquire again
   // ahead of the next sector's mark.
   task automatic test_reset_core();
     logic [31:0] rdata;
@@ -787,25 +1021,13 @@ module rdc_tb;
     int words_before;
     run_traffic_case(READY_ALWAYS, 0);
     wait_words(600);
-
-    // read in flight when the core reset arrives
-    fork
-      begin
-        apb_access(1'b0, SECTOR_WORDS, '0, rdata, slverr, done);
-        if (!done || slverr !== 1'b1)
-          fail($sformatf("read in flight across the core reset ended with done %b slverr %b", done, slverr));
-      end
-      begin
-        @(posedge pclk);
-        @(posedge pclk);
-        #3;
-        rst_n = 1'b0;
-      end
-    join
+    code_check = 1'b0;
+    sweep_core_reset_in_flight();
     words_before = expect_index;
-    $display("core reset after %0d words", words_before);
+    $display("core resets after word %0d", words_before);
 
     // accesses while the core is in reset
+    rst_n = 1'b0;
     apb_access(1'b1, SECTOR_WORDS, 32'h1F0, rdata, slverr, done);
     if (!done || slverr !== 1'b1)
       fail("write during the core reset completed without apb_slverr");
@@ -813,16 +1035,18 @@ module rdc_tb;
     if (!done || slverr !== 1'b1)
       fail("read during the core reset completed without apb_slverr");
     repeat (10) @(posedge clk);
-
-    // access in the first pclk cycle after the release
     access_at_release(1'b1, 1'b0, ID, '0, rdata, slverr, done);
     if (done && slverr !== 1'b1 && rdata !== ID_VALUE)
       fail($sformatf("access in the first cycle after the core reset read %08h without an error", rdata));
-    else
-      $display("first access after the core reset: %s", slverr ? "apb_slverr" : "ID read");
-
-    // nothing was written during the reset, and traffic restarts with the next sector
     check_reg(SECTOR_WORDS, 32'h200, "SECTOR_WORDS after the core reset");
+    sweep_core_release();
+
+    // traffic restarts with the next sector
+    rst_n = 1'b0;
+    #60;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
     apply_setup();
     if (expect_index != words_before)
       fail("words left the formatter port during or after the core reset before a new sector");
@@ -833,43 +1057,66 @@ module rdc_tb;
   endtask
 
   // The data path must run on through an APB reset, so the whole sector is checked word for word.
+  // Lane 0's north side is disabled in the workload, so its XT_COEF_N can take any value meanwhile.
+  task automatic sweep_apb_reset_in_flight();
+    logic [31:0] rdata;
+    logic [31:0] prior;
+    logic slverr;
+    logic done;
+    int landed = 0;
+    int dropped = 0;
+    prior = 32'h0;
+    for (int i = 0; i < RESET_SWEEP; i++) begin
+      logic [31:0] value = {8'h00, 8'(8'h11 * (i % 15 + 1)), 8'(i), 8'(8'hC3 ^ i)};
+      fork
+        apb_access(1'b1, lane_reg(0, XT_COEF_N), value, rdata, slverr, done);
+        begin
+          @(posedge pclk);
+          #(real'(i) * RESET_STEP_NS);
+          presetn = 1'b0;
+        end
+      join
+      repeat (2) begin
+        @(negedge pclk);
+        if (apb_ready !== 1'b0 || apb_rdata !== 32'h0)
+          fail($sformatf("in APB reset: apb_ready %b apb_rdata %08h", apb_ready, apb_rdata));
+      end
+      presetn = 1'b1;
+      reg_read(lane_reg(0, XT_COEF_N), rdata);
+      if (rdata === value) begin
+        landed++;
+      end else if (rdata === prior) begin
+        dropped++;
+      end else begin
+        fail($sformatf("lane 0 XT_COEF_N reads %08h after a write of %08h cut by the APB reset, before %08h", rdata,
+                       value, prior));
+      end
+      prior = rdata;
+    end
+    $display("APB reset across a write: %0d landed whole, %0d were dropped", landed, dropped);
+    if (landed == 0 || dropped == 0)
+      fail("the APB reset sweep did not reach both outcomes");
+  endtask
+
   task automatic test_reset_apb();
     logic [31:0] rdata;
     logic slverr;
     logic done;
     run_traffic_case(READY_ALWAYS, 0);
     wait_words(800);
+    sweep_apb_reset_in_flight();
 
-    // write in flight when the APB reset arrives
-    fork
-      apb_access(1'b1, lane_reg(0, XT_COEF_N), 32'h00AB_CDEF, rdata, slverr, done);
-      begin
-        @(posedge pclk);
-        @(posedge pclk);
-        #4;
-        presetn = 1'b0;
-      end
-    join
+    // read in the first pclk cycle after the release
+    presetn = 1'b0;
     repeat (2) begin
       @(negedge pclk);
       if (apb_ready !== 1'b0 || apb_rdata !== 32'h0)
         fail($sformatf("in APB reset: apb_ready %b apb_rdata %08h", apb_ready, apb_rdata));
     end
-
-    // read in the first pclk cycle after the release, of another register than the one in flight
     access_at_release(1'b0, 1'b0, SECTOR_WORDS, '0, rdata, slverr, done);
     if (!done || slverr !== 1'b0 || rdata !== info_mem[2])
       fail($sformatf("first access after the APB reset: done %b slverr %b data %08h, expected %08h", done,
                      slverr, rdata, info_mem[2]));
-
-    // the write in flight either landed whole or not at all
-    reg_read(lane_reg(0, XT_COEF_N), rdata);
-    if (rdata !== 32'h0 && rdata !== 32'h00AB_CDEF)
-      fail($sformatf("lane 0 XT_COEF_N reads %08h after a write cut by the APB reset", rdata));
-    else if (rdata == 32'h0)
-      $display("write cut by the APB reset was dropped");
-    else
-      $display("write cut by the APB reset landed whole");
     reg_write(lane_reg(0, XT_COEF_N), 32'h0);
     check_setup();
 
@@ -890,6 +1137,236 @@ module rdc_tb;
     wait_words(expected_words);
     repeat (200) @(posedge clk);
     check_clean_top(int'(info_mem[3]), expected_words);
+  endtask
+
+  // BACK-TO-BACK ACCESSES
+  // The next setup phase follows the access phase that completes with no idle cycle between, as
+  // APB allows. Reads are checked against the values that the writes of the same burst leave.
+  // Lane 1's LEVEL is at 0x508.
+  task automatic check_back_to_back();
+    logic [11:0] addresses [8];
+    logic        writes [8];
+    logic [31:0] values [8];
+    logic [31:0] rdata;
+    int waited;
+    addresses = '{SYNC_PATTERN, SYNC_PATTERN, 12'h508, ID, 12'h508, 12'h005, CTRL, CTRL};
+    writes = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+    values = '{32'h5A5A_0FF0, 32'h5A5A_0FF0, 32'h0000_0123, ID_VALUE, 32'h0000_0123, 32'h0, 32'h0000_000A,
+               32'h0000_000A};
+    @(posedge pclk);
+    #1;
+    for (int i = 0; i < 8; i++) begin
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = writes[i];
+      apb_addr = addresses[i];
+      apb_wdata = writes[i] ? values[i] : 32'h0;
+      @(posedge pclk);
+      #1;
+      apb_enable = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge pclk);
+        waited++;
+      end while (apb_ready !== 1'b1 && waited < APB_TIMEOUT);
+      rdata = apb_rdata;
+      if (waited >= APB_TIMEOUT)
+        fail($sformatf("back-to-back access %0d to %03h never completed", i, addresses[i]));
+      else if (apb_slverr !== (addresses[i] == 12'h005))
+        fail($sformatf("back-to-back access %0d to %03h ended with apb_slverr %b", i, addresses[i], apb_slverr));
+      else if (!writes[i] && addresses[i] != 12'h005 && rdata !== values[i])
+        fail($sformatf("back-to-back read %0d of %03h returned %08h, expected %08h", i, addresses[i], rdata,
+                       values[i]));
+      @(posedge pclk);
+      #1;
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+  endtask
+
+  // REGISTER ISOLATION
+  // Every writable register takes a value of its own, then every other offset is written with ones,
+  // and all registers are read back, so a write that reaches a second register shows.
+  localparam int LANE_WRITABLE = 8 + EQ_TAPS;
+
+  function automatic logic [7:0] writable_offset(input int index);
+    logic [7:0] offsets [8] = '{LANE_CTRL, TR_GAIN, LEVEL, LOOP_SHIFT, XT_COEF_N, XT_COEF_S, GAIN_CODE, OFFSET_CODE};
+    return (index < 8) ? offsets[index] : EQ_COEF_0 + 8'(4 * (index - 8));
+  endfunction
+
+  function automatic logic [31:0] field_mask(input int index);
+    logic [31:0] masks [8] = '{32'h1F, 32'h0F0F, 32'h3FF, 32'h0F0F, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFFF, 32'hFFF};
+    return (index < 8) ? masks[index] : 32'h3FF;
+  endfunction
+
+  // The loops and canceller sides stay off and the shifts small, so that the codes read back as
+  // written. An offset code moves the sample away from zero, which an enabled offset loop would follow.
+  function automatic logic [31:0] value_mask(input int index);
+    return (index == 0) ? 32'h01 : (index == 3) ? 32'h0303 : field_mask(index);
+  endfunction
+
+  task automatic check_register_isolation();
+    logic [31:0] lane_value [4][LANE_WRITABLE];
+    logic [31:0] top_value [3];
+    logic [7:0] offset;
+    logic [31:0] data;
+
+    // own values, with each lane's shifts written before its codes
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < LANE_WRITABLE; i++) begin
+        lane_value[k][i] = $urandom & value_mask(i);
+        reg_write(lane_reg(k, writable_offset(i)), lane_value[k][i] | ~field_mask(i));
+      end
+    top_value[0] = $urandom & 32'hF;
+    top_value[1] = 32'd481 + ($urandom % 500);
+    top_value[2] = $urandom;
+    reg_write(CTRL, top_value[0]);
+    reg_write(SECTOR_WORDS, top_value[1]);
+    reg_write(SYNC_PATTERN, top_value[2]);
+
+    // ones to every other offset
+    for (int k = 0; k < 4; k++)
+      for (offset = 8'h18; offset < 8'h80; offset += 8'h4) begin
+        if (offset == XT_COEF_N || offset == XT_COEF_S || (offset >= EQ_COEF_0 && offset < EQ_COEF_0 + 8'(4 * EQ_TAPS)))
+          continue;
+        reg_write(lane_reg(k, offset), 32'hFFFF_FFFF);
+      end
+    reg_write(ID, 32'hFFFF_FFFF);
+    for (logic [11:0] top = 12'h010; top < 12'h080; top += 12'h4)
+      reg_write(top, 32'hFFFF_FFFF);
+
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < LANE_WRITABLE; i++)
+        check_reg(lane_reg(k, writable_offset(i)), lane_value[k][i], $sformatf("lane %0d register", k));
+    check_reg(CTRL, top_value[0], "CTRL");
+    check_reg(SECTOR_WORDS, top_value[1], "SECTOR_WORDS");
+    check_reg(SYNC_PATTERN, top_value[2], "SYNC_PATTERN");
+    check_reg(ID, ID_VALUE, "ID");
+    for (int k = 0; k < 4; k++) begin
+      check_reg(lane_reg(k, LANE_STATUS), 32'h0, "LANE_STATUS");
+      check_reg(lane_reg(k, XT_SLIPS), 32'h0, "XT_SLIPS");
+      check_reg(lane_reg(k, TR_EVENTS), 32'h0, "TR_EVENTS");
+    end
+  endtask
+
+  // CODE LIMITS
+  // A code write sets the accumulator to sat_24((code - 2048) <<< shift), and the code is the
+  // accumulator shifted back and clamped to 12 bits, so the extreme codes at a shift of 15 saturate the
+  // load and a shift of 0 afterwards saturates the code.
+  task automatic check_code_limits();
+    for (int k = 0; k < 4; k++) begin
+      reg_write(lane_reg(k, LANE_CTRL), 32'h1);
+      reg_write(lane_reg(k, LOOP_SHIFT), 32'h0F0F);
+      reg_write(lane_reg(k, GAIN_CODE), 32'h000);
+      reg_write(lane_reg(k, OFFSET_CODE), 32'hFFF);
+      check_reg(lane_reg(k, GAIN_CODE), 32'h700, "GAIN_CODE loaded with 0 at a shift of 15");
+      check_reg(lane_reg(k, OFFSET_CODE), 32'h8FF, "OFFSET_CODE loaded with FFF at a shift of 15");
+      reg_write(lane_reg(k, GAIN_CODE), 32'hFFF);
+      reg_write(lane_reg(k, OFFSET_CODE), 32'h000);
+      check_reg(lane_reg(k, GAIN_CODE), 32'h8FF, "GAIN_CODE loaded with FFF at a shift of 15");
+      check_reg(lane_reg(k, OFFSET_CODE), 32'h700, "OFFSET_CODE loaded with 0 at a shift of 15");
+      reg_write(lane_reg(k, LOOP_SHIFT), 32'h0000);
+      check_reg(lane_reg(k, GAIN_CODE), 32'hFFF, "GAIN_CODE of a full accumulator at a shift of 0");
+      check_reg(lane_reg(k, OFFSET_CODE), 32'h000, "OFFSET_CODE of an empty accumulator at a shift of 0");
+    end
+    repeat (10) @(posedge clk);
+    if (afe_gain !== {4{12'hFFF}} || afe_offset !== {4{12'h000}})
+      fail($sformatf("AFE ports %h %h do not show the clamped codes", afe_gain, afe_offset));
+
+    // the core reset acts on the ports at once, with no clock edge
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    #1;
+    if (afe_gain !== {4{12'd2048}} || afe_offset !== {4{12'd2048}} || fmt_valid !== 1'b0)
+      fail($sformatf("1 ns into the core reset: afe_gain %h afe_offset %h fmt_valid %b", afe_gain, afe_offset,
+                     fmt_valid));
+    #60;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+  endtask
+
+  // COUNTER SATURATION
+  // An outer lane's open side has no neighbor strobes, so with its side enabled the fill drops one
+  // entry a symbol and the lane recentres every second symbol. An idle lane takes a symbol every cycle.
+  localparam int SLIP_GAP = 2000;
+
+  task automatic check_slip_saturation();
+    logic [31:0] first [4];
+    logic [31:0] second [4];
+    longint first_cycle;
+    int north;
+    int south;
+    int expected;
+    reg_write(lane_reg(0, LANE_CTRL), 32'h09);
+    reg_write(lane_reg(3, LANE_CTRL), 32'h11);
+    reg_write(lane_reg(0, XT_SLIPS), 32'h0);
+    reg_write(lane_reg(3, XT_SLIPS), 32'h0);
+    first_cycle = cycle;
+    reg_read(lane_reg(0, XT_SLIPS), first[0]);
+    reg_read(lane_reg(3, XT_SLIPS), first[3]);
+    repeat (SLIP_GAP) @(posedge clk);
+    expected = int'(cycle - first_cycle) / 2;
+    reg_read(lane_reg(0, XT_SLIPS), second[0]);
+    reg_read(lane_reg(3, XT_SLIPS), second[3]);
+    north = int'(second[0][15:0]) - int'(first[0][15:0]);
+    south = int'(second[3][31:16]) - int'(first[3][31:16]);
+    $display("open sides of the outer lanes: %0d and %0d slips, %0d expected", north, south, expected);
+    if (second[0][31:16] != 0 || second[3][15:0] != 0)
+      fail("an outer lane recentred its disabled side");
+    if (north < expected - 10 || north > expected + 10 || south < expected - 10 || south > expected + 10)
+      fail("an outer lane's open side does not recentre every second symbol");
+
+    // well past 65,535 the counts hold at all ones
+    repeat (2 * 65536 + 1000) @(posedge clk);
+    check_reg(lane_reg(0, XT_SLIPS), 32'h0000_FFFF, "lane 0 XT_SLIPS past its maximum");
+    check_reg(lane_reg(3, XT_SLIPS), 32'hFFFF_0000, "lane 3 XT_SLIPS past its maximum");
+    repeat (500) @(posedge clk);
+    check_reg(lane_reg(0, XT_SLIPS), 32'h0000_FFFF, "lane 0 XT_SLIPS held at its maximum");
+    reg_write(lane_reg(0, XT_SLIPS), 32'h0);
+    reg_read(lane_reg(0, XT_SLIPS), second[0]);
+    if (second[0] > 32'd40)
+      fail($sformatf("lane 0 XT_SLIPS reads %08h soon after a clearing write", second[0]));
+    reg_write(lane_reg(0, LANE_CTRL), 32'h01);
+    reg_write(lane_reg(3, LANE_CTRL), 32'h01);
+  endtask
+
+  // TEST MODE
+  // With test_mode high the reset synchronizers are bypassed and the clock gates are open. Registers
+  // behind clock gates then load in every cycle, so only ungated registers are read for values, but
+  // every lane must answer the register bus.
+  task automatic check_test_mode();
+    logic [31:0] data;
+    logic slverr;
+    logic done;
+    test_mode = 1'b1;
+    repeat (4) @(posedge pclk);
+    check_reg(ID, ID_VALUE, "ID in test mode");
+    reg_write(CTRL, 32'h9);
+    check_reg(CTRL, 32'h9, "CTRL in test mode");
+    for (int k = 0; k < 4; k++)
+      reg_read(lane_reg(k, PHASE), data);
+
+    // the core reset acts without the synchronizer, so a short pulse between two clock edges clears CTRL
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    #2;
+    rst_n = 1'b1;
+    check_reg(CTRL, 32'hF, "CTRL after a core reset pulse in test mode");
+    for (int k = 0; k < 4; k++)
+      reg_read(lane_reg(k, PHASE), data);
+
+    // in reset, accesses are refused
+    rst_n = 1'b0;
+    apb_access(1'b0, ID, '0, data, slverr, done);
+    if (!done || slverr !== 1'b1)
+      fail("read with the core reset held in test mode completed without apb_slverr");
+    rst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+    check_reg(ID, ID_VALUE, "ID after the core reset in test mode");
+    test_mode = 1'b0;
   endtask
 
   task automatic test_apb_regs();
@@ -913,7 +1390,9 @@ module rdc_tb;
     // lane reset values
     for (int k = 0; k < 4; k++) begin
       check_reg(lane_reg(k, LANE_CTRL), 32'h1, "LANE_CTRL");
+      check_reg(lane_reg(k, TR_GAIN), 32'h100, "TR_GAIN");
       check_reg(lane_reg(k, LEVEL), 32'h50, "LEVEL");
+      check_reg(lane_reg(k, LOOP_SHIFT), 32'h605, "LOOP_SHIFT");
       check_reg(lane_reg(k, GAIN_CODE), 32'h800, "GAIN_CODE");
       check_reg(lane_reg(k, OFFSET_CODE), 32'h800, "OFFSET_CODE");
       check_reg(lane_reg(k, PHASE), 32'h0, "PHASE");
@@ -1006,6 +1485,12 @@ module rdc_tb;
     check_reg(lane_reg(3, TR_GAIN), 32'h0F0F, "lane 3 TR_GAIN after writes to bad addresses");
     check_reg(SECTOR_WORDS, 32'h1E1, "SECTOR_WORDS after writes to bad addresses");
     check_reg(lane_reg(0, LANE_CTRL), 32'h0, "lane 0 LANE_CTRL after writes to bad addresses");
+
+    check_back_to_back();
+    check_register_isolation();
+    check_code_limits();
+    check_slip_saturation();
+    check_test_mode();
   endtask
 
   // MAIN
@@ -1027,6 +1512,8 @@ module rdc_tb;
     if (case_dir != "")
       load_case();
     watchdog_ns = (real'(stream_cycles) * 2.2 + 30000.0) * clk_period + 100000.0;
+    if (test_name == "apb_regs")
+      watchdog_ns += real'(3 * 65536) * clk_period;
     fork
       begin
         #(watchdog_ns);
@@ -1040,7 +1527,7 @@ module rdc_tb;
       "workload":     test_workload();
       "backpressure": test_backpressure();
       "offset_15k":   test_offset(TOLERATED_STALL, 1'b0);
-      "stall_over":   test_offset(TOLERATED_STALL + WORD_TIME, 1'b1);
+      "stall_over":   test_offset(OVERFLOW_STALL, 1'b1);
       "missing_mark": test_missing_mark();
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
@@ -1053,6 +1540,11 @@ module rdc_tb;
     endcase
     if (hold_errors != 0)
       fail($sformatf("%0d waiting words changed", hold_errors));
+    if (case_dir != "") begin
+      $display("AFE codes compared with the model at %0d samples", codes_compared);
+      if (codes_compared == 0)
+        fail("the AFE code trace was never compared");
+    end
     if (word_errors != 0)
       fail($sformatf("%0d words differ", word_errors));
     finish_run();

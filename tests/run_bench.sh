@@ -37,8 +37,10 @@ endmodule
 EOF
 
 # BUILD
+# The simulator command comes from VERILATOR, which the tool layer's make include may set.
+simulator=${VERILATOR:-verilator}
 start=$(date +%s%N)
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+$simulator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module rdc_tb -DFUNCTIONAL --Mdir "$build/obj" -o rdc_tb \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$build/models/sg13g2_slgcp_1.v" rtl/*.v tb/*.sv > "$build/build.log" 2>&1
