@@ -6,7 +6,8 @@ include checks/checks.mk
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench units cases function-lane function-top early-lane early-top signoff-lane signoff-top signoff
+.PHONY: all ci bench units cases function-lane function-top early-lane early-top mutants-kept signoff-lane signoff-top \
+	signoff
 
 # EVERY RESULT
 all: lane-place lane-abstract lane-equiv top-place
@@ -37,6 +38,18 @@ early-lane: $(LANE)/placed.def
 early-top: $(TOP)/synth.v
 	signoff run signoff/rdc_top.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/early_top
 
+# The mutant check's reference run stops on a simulator fault in two modules (see signoff/pending). This stand-in
+# runs the same draw with those modules simulated as written.
+MUTANT_LEVELS = rdc_lane rdc_top
+
+mutants-kept:
+	@mkdir -p $(SIGNOFF_OUT)/kept
+	@for level in $(MUTANT_LEVELS); do \
+		{ echo "name = \"$${level}_kept\""; cat signoff/$$level.toml signoff/mutants_kept.toml; } \
+			> $(SIGNOFF_OUT)/kept/$$level.toml || exit 1; \
+		signoff run $(SIGNOFF_OUT)/kept/$$level.toml --only coverage,mutants --out $(SIGNOFF_OUT)/kept_$$level || exit 1; \
+	done
+
 signoff-lane:
 	signoff run signoff/rdc_lane.toml
 
@@ -48,7 +61,7 @@ signoff: signoff-lane signoff-top
 # CONTINUOUS INTEGRATION
 # Function at both levels, the lane through global placement with its floorplan check and equivalence, and the
 # constraints of both levels before routing.
-CI_STEPS = function-lane function-top lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
+CI_STEPS = function-lane function-top mutants-kept lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top
 
 .PHONY: ci ci-steps floorplan-check-placed equiv-placed
