@@ -27,9 +27,10 @@ pnr_script = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2
 ORFS_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(PNR_EXE))
 
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it, and the stock flow has no variable for that,
-# so the tree's options are given whole.
-# $(call tree_options,CLUSTER_SIZE,MAX_SKEW_NS)
-tree_options = CTS_ARGS='-sink_clustering_size $(1) -max_skew $(2)'
+# so the tree's options are given whole. Where blocks with clock tree paths cover much of the core, the builder puts a
+# rule of its own on the nets into them unless NDR_STRATEGY says none.
+# $(call tree_options,CLUSTER_SIZE,MAX_SKEW_NS[,NDR_STRATEGY])
+tree_options = CTS_ARGS='-sink_clustering_size $(1) -max_skew $(2)$(if $(3), -apply_ndr $(3))'
 
 # PRESENCE
 .PHONY: tools-check
