@@ -7,6 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM         := RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_CELLS   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_CELLS   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_SLOW    := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_LEF     := $(SRAM_DIR)/lef/$(SRAM).lef
 
@@ -15,6 +16,8 @@ LANE  := build/rdc_lane
 TOP   := build/rdc_top
 LANE_RESULTS := $(LANE)/orfs/results/ihp-sg13g2/rdc_lane/base
 TOP_RESULTS  := $(TOP)/orfs/results/ihp-sg13g2/rdc_top/base
+LANE_LOGS    := $(LANE)/orfs/logs/ihp-sg13g2/rdc_lane/base
+TOP_LOGS     := $(TOP)/orfs/logs/ihp-sg13g2/rdc_top/base
 
 # Sources of a level: the design file's list, or every RTL file while it is missing.
 design_files = $(or $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null),$(wildcard rtl/*.v))
@@ -34,12 +37,17 @@ endef
 orfs = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2)/orfs NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
-# $(call write_views,ODB,STEM,SDC): DEF, netlists and the slow corner's timing of a saved stage
-write_views = VIEW_ODB=$(1) VIEW_STEM=$(2) VIEW_SDC=$(3) GRADE_ROLE=slow \
+# $(call route_overflow,LOG): the global router's last overflow figures
+route_overflow = @grep -i overflow $(1) | tail -4
+
+# $(call write_views,ODB,STEM,SDC[,PARASITICS]): DEF, netlists and the slow corner's timing of a saved stage, with
+# parasitics from placement (the default; tree behind a clock tree), global_routing or extraction
+write_views = VIEW_ODB=$(1) VIEW_STEM=$(2) VIEW_SDC=$(3) VIEW_PARASITICS=$(or $(4),placement) GRADE_ROLE=slow \
 	$(call pnr_script,flow/scripts/write_views.tcl,$(2).views.log)
 
-.PHONY: grade lane-synth lane-floorplan lane-global-place lane-place lane-abstract lane-equiv \
-	top-synth top-floorplan top-place early-inputs floorplan-check floorplan-check-bad FORCE
+.PHONY: grade lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-global-route lane-route lane-final \
+	lane-abstract lane-equiv top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final early-inputs \
+	floorplan-check floorplan-check-bad pictures FORCE
 FORCE:
 
 # GRADE
@@ -66,7 +74,7 @@ $(LANE)/synth.v: $(LANE)/stamps/synth
 lane-floorplan: $(LANE)/floorplan.odb
 
 LANE_FLOORPLAN_INPUTS = $(LANE)/synth.v flow/rdc_lane/config.mk constraints/rdc_lane_func.sdc $(GRADE)/grade.sdc \
-	$(addprefix flow/scripts/,lane_pins.tcl scan_swap.tcl lane_macros.tcl rows.tcl lane_pdn.tcl)
+	$(addprefix flow/scripts/,lane_pins.tcl scan_swap.tcl lane_macros.tcl rows.tcl lane_pdn.tcl tracks.tcl fastroute.tcl)
 
 $(LANE)/stamps/floorplan: FORCE $(LANE_FLOORPLAN_INPUTS)
 	$(call content_stamp,floorplan)
@@ -104,17 +112,74 @@ $(LANE)/placed.odb $(LANE)/placed.def &: $(LANE)/stamps/placed
 	cp $(LANE_RESULTS)/3_place.odb $(LANE)/placed.odb
 	$(call write_views,$(LANE)/placed.odb,$(LANE)/placed,constraints/rdc_lane_func.sdc)
 
+# LANE CLOCK TREE
+# The tree is built without repair; the hook gives the trunks their rule and repairs against the port budgets that the
+# tree sets.
+lane-cts: $(LANE)/cts.def
+
+# Port registers must stay within 500 ps of the mean arrival, so the skew is bounded below that with room for routing.
+# Clusters hold 8 sinks at most, the library's fanout limit.
+LANE_TREE = $(call tree_options,8,0.25)
+
+$(LANE)/stamps/cts: FORCE $(LANE)/placed.odb flow/rdc_lane/config.mk constraints/rdc_lane_func.sdc $(GRADE)/trunk_rule.tcl \
+		flow/scripts/post_cts.tcl flow/scripts/write_views.tcl tools/tools.mk
+	$(call content_stamp,cts $(LANE_TREE))
+
+$(LANE)/cts.odb $(LANE)/cts.def &: $(LANE)/stamps/cts
+	$(call orfs,rdc_lane,$(LANE)) $(LANE_TREE) do-4_1_cts do-4_cts
+	cp $(LANE_RESULTS)/4_cts.odb $(LANE)/cts.odb
+	$(call write_views,$(LANE)/cts.odb,$(LANE)/cts,constraints/rdc_lane_func.sdc,tree)
+
+# LANE GLOBAL ROUTE
+# The router's last overflow figures are printed with the stage.
+lane-global-route: $(LANE)/global_route.def
+
+$(LANE)/stamps/global_route: FORCE $(LANE)/cts.odb flow/rdc_lane/config.mk flow/scripts/fastroute.tcl
+	$(call content_stamp,global_route)
+
+$(LANE)/global_route.odb $(LANE)/global_route.def &: $(LANE)/stamps/global_route
+	$(call orfs,rdc_lane,$(LANE)) do-5_1_grt
+	$(call route_overflow,$(LANE_LOGS)/5_1_grt.log)
+	cp $(LANE_RESULTS)/5_1_grt.odb $(LANE)/global_route.odb
+	$(call write_views,$(LANE)/global_route.odb,$(LANE)/global_route,constraints/rdc_lane_func.sdc,global_routing)
+
+# LANE DETAILED ROUTE
+# Routing, antenna repair and fill cells.
+lane-route: $(LANE)/route.def
+
+$(LANE)/stamps/route: FORCE $(LANE)/global_route.odb flow/rdc_lane/config.mk
+	$(call content_stamp,route)
+
+$(LANE)/route.odb $(LANE)/route.def &: $(LANE)/stamps/route
+	$(call orfs,rdc_lane,$(LANE)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(LANE_RESULTS)/5_route.odb $(LANE)/route.odb
+	$(call write_views,$(LANE)/route.odb,$(LANE)/route,constraints/rdc_lane_func.sdc,extracted)
+
+# LANE FINAL
+lane-final: $(LANE)/final.gds
+
+$(LANE)/stamps/final: FORCE $(LANE)/route.odb flow/rdc_lane/config.mk
+	$(call content_stamp,final)
+
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.gds &: $(LANE)/stamps/final
+	$(call orfs,rdc_lane,$(LANE)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(LANE_RESULTS)/6_final.odb $(LANE)/final.odb
+	cp $(LANE_RESULTS)/6_final.def $(LANE)/final.def
+	cp $(LANE_RESULTS)/6_final.gds $(LANE)/final.gds
+	$(call write_views,$(LANE)/final.odb,$(LANE)/final,constraints/rdc_lane_func.sdc,extracted)
+
 # LANE ABSTRACT
-# One session a corner, from constraints without the driving cell, which would otherwise enter every arc.
+# From the routed lane, one session a corner, with constraints that leave out the driving cell, which would otherwise
+# enter every arc.
 lane-abstract: $(LANE)/rdc_lane.lef
 
-$(LANE)/stamps/abstract: FORCE $(LANE)/placed.odb constraints/rdc_lane_func.sdc $(GRADE)/grade.sdc flow/scripts/abstract.tcl
+$(LANE)/stamps/abstract: FORCE $(LANE)/final.odb constraints/rdc_lane_func.sdc $(GRADE)/grade.sdc flow/scripts/abstract.tcl
 	$(call content_stamp,abstract)
 
 $(LANE)/rdc_lane.lef $(LANE)/rdc_lane_slow.lib $(LANE)/rdc_lane_typical.lib $(LANE)/rdc_lane_fast.lib &: $(LANE)/stamps/abstract
 	grep -v set_driving_cell constraints/rdc_lane_func.sdc > $(LANE)/abstract.sdc
 	for corner in slow typical fast; do \
-		ABSTRACT_ODB=$(LANE)/placed.odb ABSTRACT_SDC=$(LANE)/abstract.sdc ABSTRACT_CORNER=$$corner GRADE_ROLE=$$corner \
+		ABSTRACT_ODB=$(LANE)/final.odb ABSTRACT_SDC=$(LANE)/abstract.sdc ABSTRACT_CORNER=$$corner GRADE_ROLE=$$corner \
 		ABSTRACT_STEM=$(LANE)/rdc_lane $(call pnr_script,flow/scripts/abstract.tcl,$(LANE)/abstract_$$corner.log) || exit 1; \
 	done
 
@@ -164,7 +229,7 @@ top-place: $(TOP)/placed.def
 
 TOP_FLOORPLAN_INPUTS = $(TOP)/synth.v flow/rdc_top/config.mk constraints/rdc_top_func.sdc $(GRADE)/grade.sdc \
 	$(LANE)/rdc_lane.lef $(LANE)/rdc_lane_slow.lib $(LANE)/rdc_lane_fast.lib \
-	$(addprefix flow/scripts/,top_floorplan.tcl scan_swap.tcl rows.tcl top_pdn.tcl)
+	$(addprefix flow/scripts/,top_floorplan.tcl scan_swap.tcl rows.tcl top_pdn.tcl tracks.tcl fastroute.tcl)
 
 $(TOP)/stamps/floorplan: FORCE $(TOP_FLOORPLAN_INPUTS)
 	$(call content_stamp,floorplan)
@@ -186,6 +251,93 @@ $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/stamps/placed
 		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $(TOP)/placed.odb
 	$(call write_views,$(TOP)/placed.odb,$(TOP)/placed,constraints/rdc_top_func.sdc)
+
+# TOP CLOCK TREE
+# Clusters hold 8 sinks at most, the library's fanout limit, and registers on port paths stay within 500 ps of the mean.
+# The tree builder's own rule stays off, so that the trunks carry the grade's rule alone.
+TOP_TREE = $(call tree_options,8,0.25,none)
+
+top-cts: $(TOP)/cts.def
+
+$(TOP)/stamps/cts: FORCE $(TOP)/placed.odb flow/rdc_top/config.mk constraints/rdc_top_func.sdc $(GRADE)/trunk_rule.tcl \
+		flow/scripts/post_cts.tcl flow/scripts/write_views.tcl tools/tools.mk
+	$(call content_stamp,cts $(TOP_TREE))
+
+$(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/stamps/cts
+	$(call orfs,rdc_top,$(TOP)) LANE_DIR=$(CURDIR)/$(LANE) $(TOP_TREE) do-4_1_cts do-4_cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP)/cts.odb
+	$(call write_views,$(TOP)/cts.odb,$(TOP)/cts,constraints/rdc_top_func.sdc,tree)
+
+# TOP GLOBAL ROUTE
+# Diodes go beside the lanes' inputs and the gates they drive first.
+top-global-route: $(TOP)/global_route.def
+
+$(TOP)/stamps/global_route: FORCE $(TOP)/cts.odb flow/rdc_top/config.mk flow/scripts/fastroute.tcl flow/scripts/top_antennas.tcl
+	$(call content_stamp,global_route)
+
+$(TOP)/global_route.odb $(TOP)/global_route.def &: $(TOP)/stamps/global_route
+	$(call orfs,rdc_top,$(TOP)) LANE_DIR=$(CURDIR)/$(LANE) do-5_1_grt
+	$(call route_overflow,$(TOP_LOGS)/5_1_grt.log)
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP)/global_route.odb
+	$(call write_views,$(TOP)/global_route.odb,$(TOP)/global_route,constraints/rdc_top_func.sdc,global_routing)
+
+# TOP DETAILED ROUTE
+top-route: $(TOP)/route.def
+
+$(TOP)/stamps/route: FORCE $(TOP)/global_route.odb flow/rdc_top/config.mk
+	$(call content_stamp,route)
+
+$(TOP)/route.odb $(TOP)/route.def &: $(TOP)/stamps/route
+	$(call orfs,rdc_top,$(TOP)) LANE_DIR=$(CURDIR)/$(LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP)/route.odb
+	$(call write_views,$(TOP)/route.odb,$(TOP)/route,constraints/rdc_top_func.sdc,extracted)
+
+# TOP ECO
+# The last hold misses are mended on the routed database, both corners loaded, and routed again in place. The router's
+# own extraction gave the top's clock trunks about 0.1 ns less delay at the fast corner than sign-off's did, which
+# showed as a 3 ps hold miss there (run 05), so hold is padded to 0.15 ns.
+top-eco: $(TOP)/eco.odb
+
+TOP_ECO_HOLD_MARGIN = 0.15
+
+$(TOP)/stamps/eco: FORCE $(TOP)/route.odb flow/scripts/eco.tcl constraints/rdc_top_func.sdc $(GRADE)/grade.sdc \
+		$(LANE)/rdc_lane_slow.lib $(LANE)/rdc_lane_fast.lib
+	$(call content_stamp,eco $(TOP_ECO_HOLD_MARGIN))
+
+$(TOP)/eco.odb: $(TOP)/stamps/eco
+	ECO_INPUT=$(TOP)/route.odb ECO_OUTPUT=$@ ECO_SDC=constraints/rdc_top_func.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	ECO_SLOW_LIBS='$(SLOW_CELLS) $(LANE)/rdc_lane_slow.lib' ECO_FAST_LIBS='$(FAST_CELLS) $(LANE)/rdc_lane_fast.lib' \
+	ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' $(call pnr_script,flow/scripts/eco.tcl,$(TOP)/eco.log)
+	@grep -E "^(before|after):" $(TOP)/eco.log
+
+# TOP FINAL
+# The GDS takes in the lane's routed GDS.
+top-final: $(TOP)/final.gds
+
+$(TOP)/stamps/final: FORCE $(TOP)/eco.odb flow/rdc_top/config.mk $(LANE)/final.gds
+	$(call content_stamp,final)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/stamps/final
+	cp $(TOP)/eco.odb $(TOP_RESULTS)/5_route.odb
+	$(call orfs,rdc_top,$(TOP)) LANE_DIR=$(CURDIR)/$(LANE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	$(call write_views,$(TOP)/final.odb,$(TOP)/final,constraints/rdc_top_func.sdc,extracted)
+
+# PICTURES
+# Layout pictures for the documents, kept under 300 kB by their width in pixels.
+pictures: doc/images/rdc_lane.png doc/images/rdc_top.png
+
+picture = mkdir -p build/flow && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
+	PICTURE_LEFS='$(4)' openroad -no_init -no_splash -exit flow/scripts/picture.tcl > build/flow/$(notdir $(2:.png=.log)) 2>&1 \
+	|| { tail -20 build/flow/$(notdir $(2:.png=.log)); exit 1; }
+
+doc/images/rdc_lane.png: $(LANE)/final.def flow/scripts/picture.tcl
+	$(call picture,$<,$@,520,$(SRAM_LEF))
+
+doc/images/rdc_top.png: $(TOP)/final.def $(LANE)/rdc_lane.lef flow/scripts/picture.tcl
+	$(call picture,$<,$@,460,$(LANE)/rdc_lane.lef)
 
 # EARLY SIGN-OFF INPUTS
 early-inputs: $(LANE)/placed.def $(TOP)/placed.def

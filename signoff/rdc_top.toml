@@ -28,3 +28,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CLOCK AND RESET CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_index", "u_apb.request_lane", "u_apb.request_offset", "u_apb.request_toggle", "u_apb.request_wdata", "u_apb.request_write", "u_bridge.answer_rdata", "u_bridge.answer_toggle"]
+reason = "the APB bridge passes one access at a time, and the request and answer toggles and the fields they qualify each enter the other clock through two-flop synchronizers, the fields being held until the toggle returns"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stages"]
+reason = "the core reset is asserted at any time and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stages"]
+reason = "the APB reset is asserted at any time and released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stages[1]", "u_core_reset.stages[1]"]
+reason = "each domain's reset indication reaches the other domain only through a two-flop synchronizer, where it clears the bridge's state synchronously"

@@ -36,3 +36,20 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export HOLD_SLACK_MARGIN     = 0.1
 export SKIP_REPORT_METRICS   = 1
+
+# CLOCK TREE
+# Repair waits for the hook, which reads the constraints again once the tree stands.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export TIMING_SDC             = $(PROJECT_DIR)/constraints/rdc_lane_func.sdc
+export GRADE_DIR              = $(PROJECT_DIR)/build/grade
+
+# ROUTING
+export MAKE_TRACKS          = $(PROJECT_DIR)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL        = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
+export TRUNK_LAYERS         = Metal4-Metal5
+export UPPER_ROUTING_LAYERS = Metal4 Metal5
+
+# FINISH
+# Decap cells break the kit's rule M1.b, so the rows are closed with plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -10,9 +10,14 @@ set libs [dict create \
 # ONE CORNER
 foreach lib [dict get $libs $corner] { read_liberty $lib }
 read_db $::env(ABSTRACT_ODB)
+
+# The routed lane is timed behind its tree, with the port budgets from the mean arrival.
+set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stem.spef
+read_spef $stem.spef
 
 # The top's clock reaches the lane's clk pin with its own latency, so none is counted here.
 set_clock_latency -source 0 [all_clocks]

@@ -91,3 +91,33 @@ foreach stripe [stripes $core_flops 8] {
 set ordered [safe_end [snake_order $apb_flops] pclk]
 chain_tail 8 [thread_flops [chain_head 8] $ordered]
 puts "Scan chain 8: [llength $ordered] pclk registers"
+
+# LEFTOVER PORT BUFFERS
+# Synthesis buffered the scan ports on their way into lane 0 and out of lane 3. The chains now have buffers of their
+# own at the pins, so those are left without loads or without a driver and are removed. A leftover on an input pin
+# had led repair to take the chain's own buffer away, which put lane 0 straight on the pin.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+        incr loads [llength [$output getBTerms]]
+        foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    }
+    if {$loads} continue
+    odb::dbInst_destroy $inst
+    foreach net [list $input $output] {
+        if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+    incr removed
+}
+puts "Scan ports: $removed leftover buffers removed"
+
+# CHAIN PIN BUFFERS
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\[\d+\]$} [$bterm getName]]} {
+        foreach iterm [[$bterm getNet] getITerms] { [$iterm getInst] setDoNotTouch 1 }
+    }
+}

@@ -1,0 +1,11 @@
+# ROUTING LAYERS
+# Clock nets that feed only buffers keep to the trunk layers; nets into registers and macros route as signals.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRUNK_LAYERS)
+
+# CAPACITY
+# Metal2 and Metal3 carry most pin access, so they are held back more than the upper layers.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+foreach layer $::env(UPPER_ROUTING_LAYERS) {
+    set_global_routing_layer_adjustment $layer 0.15
+}

@@ -1,0 +1,9 @@
+run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+01,2026-12-20,rdc_lane,clock tree,0.920,0.000,0.297,,,,tree skew bounded at 250 ps (682 ps before); trunk rule on 68 nets
+02,2026-12-20,rdc_lane,gds,0.963,0.000,0.286,0,0,403437,routed clean; area is cells and SRAMs; slow corner of the flow's views
+03,2026-12-20,rdc_lane,sign-off,0.995,0.000,0.085,0,0,304460,FAIL: structure (unread bits; now allowed); mutants and gatesim from the bench
+04,2026-12-20,rdc_top,gds,0.276,0.000,0.290,1,0,3008826,one Metal4 edge at its derated capacity; area is the design's with the lanes
+05,2026-12-20,rdc_top,partial sign-off,0.231,0.000,0.018,4,0,247250,port buffers of scan_in[5:6] fixed; hold ECO at 0.15 ns margin
+06,2026-12-20,rdc_lane,sign-off,0.995,0.000,0.085,0,0,304460,FAIL: power and ir (workload against a changing bench); mutants; gatesim
+07,2026-12-20,rdc_top,sign-off,0.219,0.000,0.012,7,0,247119,FAIL: crossings (now listed; passes alone); levels (lane FAIL); mutants and gatesim from the bench
+08,2026-12-20,rdc_lane,sign-off,0.995,0.000,0.085,0,0,304460,OPEN: mutants (pending row); gatesim power and ir pass on the committed bench
