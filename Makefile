@@ -10,7 +10,29 @@ SIGNOFF_OUT := build/signoff
 	signoff
 
 # EVERY RESULT
-all: lane-place lane-abstract lane-equiv top-place
+all: lane-final lane-abstract lane-equiv top-final handoff
+
+# HAND-OFF VIEWS
+# The top as one hard macro for the chip: GDS with the lanes merged, LEF, Liberty for each corner (a session each,
+# from constraints without the driving cell), netlists, parasitics and the constraints of both modes.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+
+handoff: $(HANDOFF)/rdc_top.lef
+
+$(HANDOFF)/rdc_top.lef: $(TOP)/final.gds $(LANE)/rdc_lane.lef flow/scripts/abstract.tcl
+	mkdir -p $(HANDOFF)
+	grep -v set_driving_cell constraints/rdc_top_func.sdc > $(HANDOFF)/abstract.sdc
+	for corner in slow typical fast; do \
+		ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SDC=$(HANDOFF)/abstract.sdc ABSTRACT_CORNER=$$corner GRADE_ROLE=$$corner \
+		ABSTRACT_BLOCK_LIBS=$(LANE)/rdc_lane_CORNER.lib ABSTRACT_STEM=$(HANDOFF)/rdc_top \
+		$(call pnr_script,flow/scripts/abstract.tcl,$(HANDOFF)/abstract_$$corner.log) || exit 1; \
+	done
+	cp $(TOP)/final.gds $(TOP)/final.v $(HANDOFF)/
+	cp $(LANE)/final.v $(HANDOFF)/rdc_lane.v
+	cp $(LANE)/rdc_lane.spef $(HANDOFF)/rdc_lane.spef
+	cp constraints/rdc_top_func.sdc constraints/rdc_top_shift.sdc $(GRADE)/grade.sdc $(HANDOFF)/
 
 # MODEL AND BENCH
 cases:
@@ -50,13 +72,21 @@ mutants-kept:
 		signoff run $(SIGNOFF_OUT)/kept/$$level.toml --only coverage,mutants --out $(SIGNOFF_OUT)/kept_$$level || exit 1; \
 	done
 
-signoff-lane:
+# WHOLE SIGN-OFF
+# Every level from the committed files to GDS, then the sign-off command at each level and the project's own checks.
+# A level that fails does not stop the others, and the target fails if any did.
+signoff-lane: lane-final lane-abstract
 	signoff run signoff/rdc_lane.toml
 
-signoff-top:
+signoff-top: top-final
 	signoff run signoff/rdc_top.toml
 
-signoff: signoff-lane signoff-top
+signoff: lane-final lane-abstract top-final
+	status=0; \
+	signoff run signoff/rdc_lane.toml || status=1; \
+	signoff run signoff/rdc_top.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Function at both levels, the lane through global placement with its floorplan check and equivalence, and the

@@ -9,9 +9,14 @@ set libs [dict create \
 
 # ONE CORNER
 foreach lib [dict get $libs $corner] { read_liberty $lib }
+
+# A level with hardened blocks reads their views of the same corner.
+if {[info exists ::env(ABSTRACT_BLOCK_LIBS)]} {
+    foreach pattern $::env(ABSTRACT_BLOCK_LIBS) { read_liberty [string map [list CORNER $corner] $pattern] }
+}
 read_db $::env(ABSTRACT_ODB)
 
-# The routed lane is timed behind its tree, with the port budgets from the mean arrival.
+# The routed level is timed behind its tree, with the port budgets from the mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
@@ -19,7 +24,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stem.spef
 read_spef $stem.spef
 
-# The top's clock reaches the lane's clk pin with its own latency, so none is counted here.
+# The clock reaches the level's clk pin with a latency of its own, so none is counted here.
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
