@@ -57,8 +57,8 @@ function-top:
 early-lane: $(LANE)/placed.def
 	signoff run signoff/rdc_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/early_lane
 
-early-top: $(TOP)/synth.v
-	signoff run signoff/rdc_top.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/early_top
+early-top: $(TOP)/box/synth.v
+	signoff run signoff/rdc_top.toml --early $(TOP)/box/synth.v --out $(SIGNOFF_OUT)/early_top
 
 # The mutant check's reference run stops on a simulator fault in two modules (see signoff/pending). This stand-in
 # runs the same draw with those modules simulated as written.

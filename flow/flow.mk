@@ -46,7 +46,7 @@ write_views = VIEW_ODB=$(1) VIEW_STEM=$(2) VIEW_SDC=$(3) VIEW_PARASITICS=$(or $(
 	$(call pnr_script,flow/scripts/write_views.tcl,$(2).views.log)
 
 .PHONY: grade lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-global-route lane-route lane-final \
-	lane-abstract lane-equiv top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final early-inputs \
+	lane-abstract lane-equiv top-synth top-synth-box top-floorplan top-place top-cts top-global-route top-route top-eco top-final early-inputs \
 	floorplan-check floorplan-check-bad pictures FORCE
 FORCE:
 
@@ -221,6 +221,17 @@ $(TOP)/stamps/synth: FORCE $(TOP_FILES) tools/synth.tcl tools/tools.mk constrain
 $(TOP)/synth.v: $(TOP)/stamps/synth
 	$(call synthesize,rdc_top,$(TOP_FILES),$(TOP_SDC),$(TOP),$(LANE)/rdc_lane_slow.lib,$(LANE)/rdc_lane.lef,rdc_lane,$(TOP_RESETS))
 	@grep -E "cells$$|rdc_lane|sg13g2_s?dfrbp" $(TOP)/reports/synth_cells.txt
+
+# TOP SYNTHESIS WITHOUT LANE VIEWS
+# The early constraint check needs no arcs inside the lane, so CI synthesizes the top with the lane as a black box that
+# has no timing view yet, and no lane layout is needed.
+top-synth-box: $(TOP)/box/synth.v
+
+$(TOP)/stamps/synth_box: FORCE $(TOP_FILES) tools/synth.tcl tools/tools.mk constraints/rdc_top_func.sdc $(GRADE)/grade.sdc
+	$(call content_stamp,$(TOP_FILES))
+
+$(TOP)/box/synth.v: $(TOP)/stamps/synth_box
+	$(call synthesize,rdc_top,$(TOP_FILES),$(TOP_SDC),$(TOP)/box,,,rdc_lane,$(TOP_RESETS))
 
 # TOP FLOORPLAN AND PLACEMENT
 # Four lane instances from the lane's abstract; the top's chains thread them after global placement.
