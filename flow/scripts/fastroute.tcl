@@ -1,5 +1,5 @@
 # ROUTING LAYERS
-# Clock nets that feed only buffers keep to the trunk layers; nets into registers and macros route as signals.
+# Clock nets that reach no register or macro keep to the trunk layers. Nets into registers and macros route as signals.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRUNK_LAYERS)
 
 # CAPACITY
