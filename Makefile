@@ -67,7 +67,7 @@ MUTANT_LEVELS = rdc_lane rdc_top
 mutants-kept:
 	@mkdir -p $(SIGNOFF_OUT)/kept
 	@for level in $(MUTANT_LEVELS); do \
-		{ echo "name = \"$${level}_kept\""; cat signoff/$$level.toml signoff/mutants_kept.toml; } \
+		{ echo "name = \"$${level}_kept\""; cat signoff/$$level.toml signoff/$$level.mutants_kept.toml; } \
 			> $(SIGNOFF_OUT)/kept/$$level.toml || exit 1; \
 		signoff run $(SIGNOFF_OUT)/kept/$$level.toml --only coverage,mutants --out $(SIGNOFF_OUT)/kept_$$level || exit 1; \
 	done
