@@ -49,3 +49,7 @@ sim_bench = $(SIM_EXE) sim -nospecify -f $(1) --top $(2) > $(3) 2>&1
 
 # $(call pnr_run,SCRIPT,LOG): as pnr_script, but the caller reads the log and the exit status
 pnr_run = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# TESTBENCH
+# The local bench script and the unit comparisons take the simulator's Verilator-compatible command from VERILATOR.
+export VERILATOR := $(SIM_EXE) verilate
