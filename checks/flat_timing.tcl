@@ -50,8 +50,10 @@ foreach lane $lanes {
 }
 
 # CONSTRAINTS
-# The grade's derates follow the corner of the session.
+# The grade's derates follow the corner of the session. The port budgets count from the mean clock arrival behind the
+# built tree, as in sign-off, so the constraints are read with the tree marked as built.
 set ::env(GRADE_ROLE) $corner
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 

@@ -8,3 +8,4 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 07,2026-12-20,rdc_top,sign-off,0.219,0.000,0.012,7,0,247119,FAIL: crossings (now listed; passes alone); levels (lane FAIL); mutants and gatesim from the bench
 08,2026-12-20,rdc_lane,sign-off,0.995,0.000,0.085,0,0,304460,OPEN: mutants (pending row); gatesim power and ir pass on the committed bench
 09,2026-12-20,rdc_top,partial sign-off,0.219,0.000,0.012,7,0,247119,PARTIAL: deck left out (passed in 07 on the same GDS); open: mutants and levels
+10,2026-12-20,rdc_top,sign-off,0.219,0.000,0.012,7,0,247119,OPEN: mutants (pending row) and levels (lane OPEN); deck clean; flat timing passes

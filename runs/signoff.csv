@@ -31,7 +31,7 @@ rdc_top,exceptions,16
 rdc_top,hold_slack_ns,0.011534
 rdc_top,max_delays_ns,67.35
 rdc_top,period_ns,7.35
-rdc_top,power_mw,16.9695
+rdc_top,power_mw,116.699
 rdc_top,setup_slack_ns,0.219005
 rdc_top,synth_cells,9198
 rdc_top,timed_endpoints,15114

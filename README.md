@@ -12,7 +12,7 @@ APB3 register slave.
 
 ## Targets and results
 
-Figures are from the sign-off runs recorded in `runs/` (run 08 for the lane, runs 07 and 09 for the top). Timing is
+Figures are from the sign-off runs recorded in `runs/` (run 08 for the lane, run 10 for the top). Timing is
 at the slow corner (1.08 V, 125 C) with the grade's derates, 5% OCV and extracted parasitics, and hold at the fast
 corner.
 
@@ -48,9 +48,10 @@ Closed:
 - the top-level testbench: 12 runs, all passing on the RTL and on the synthesized and routed netlists
   (gate level 24 of 24 at each level), 544.2 Mb/s on the workload, coverage above 98% of lines and branches
 - constraints for both modes, the grade set-up script, and the flow from synthesis to GDS at both levels
-- the lane's whole sign-off (run 08) passes every check but the open mutant item below
-- the top's sign-off passed every layout and timing check in run 07, with crossings, gate-level runs and power
-  passing in run 09
+- the lane's whole sign-off (run 08) is OPEN: 27 checks pass, and only the listed mutant item stays open
+- the top's whole sign-off (run 10) is OPEN: 28 checks pass, DRC and LVS included, and only the listed mutant item
+  and the lane's level stay open
+- flat timing across the levels: setup +0.219 ns at the slow corner, hold +0.085 ns at the fast corner (run 10)
 - the project's own checks: floorplan, scan shift through all chains, four-state reset simulation, grid current
   density, the decision link (3 cycles) and the timing loop (11 cycles)
 
@@ -61,8 +62,7 @@ Open, listed in `signoff/pending`:
   the two affected modules kept passes at both levels (top 27 of 30 and 18 of 20, lane 27 of 30 and 17 of 20).
 - the trunk report fails on 12 of 68 lane trunk nets and 9 of 72 top trunk nets, whose pin access runs or tapers
   leave Metal4 and Metal5 for more than one row height.
-- the top's `levels` check stays open while the lane is, and a whole top run with the DRC deck on the final inputs
-  is the last step.
+- the top's `levels` check stays open while the lane's mutant item is.
 
 Weaknesses we know of, not yet answered:
 
@@ -73,7 +73,7 @@ Weaknesses we know of, not yet answered:
 - the kit's stricter antenna deck, which would show whether the diodes beside the lanes' pins suffice, was not run
 - the bench's channel cases are chosen by seed for clean detection, and the timing loop can take over 2,000 symbols
   to lock from a phase near half a sample
-- flat timing across the hierarchy rests on run 07's top layout with the lane's views; see the run records
+- flat timing was run in the functional mode only, and the top's hold margin in the shift mode is 12 ps
 
 The RTL is not frozen.
 
