@@ -23,8 +23,8 @@ equiv_check = cd $(1) && $(EQUIV_EXE) --config $(2)
 # $(call pnr_script,SCRIPT,LOG)
 pnr_script = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
-# The stock flow's stages run in the place and route tool.
-ORFS_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(PNR_EXE))
+# The stock flow's stages run in the place and route tool. Hooks that give nets their own layers source NET_LAYERS_TCL.
+ORFS_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NET_LAYERS_TCL=$(CURDIR)/tools/net_layers.tcl
 
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it, and the stock flow has no variable for that,
 # so the tree's options are given whole. Where blocks with clock tree paths cover much of the core, the builder puts a
