@@ -41,6 +41,8 @@ trunk-report-top: $(TOP)/final.def $(GRADE)/grade.sdc $(LANE)/rdc_lane.lef
 		--block rdc_lane --clock clk --clock pclk --report $(CHECKS)/trunk_top.rpt
 
 TRUNK_BAD_RULES = rule clk|width clk|layer n0|access n0|spacing n0
+# One taper piece sticks out of its wide wire far from a pin; another lies inside the wide wire's end and is no fault.
+TRUNK_TAPER_BAD_RULES = access n0: 1 wires
 
 trunk-report-bad: $(GRADE)/grade.sdc
 	@mkdir -p $(CHECKS)
@@ -48,6 +50,10 @@ trunk-report-bad: $(GRADE)/grade.sdc
 		--report $(CHECKS)/trunk_bad.rpt > $(CHECKS)/trunk_bad.log 2>&1; then \
 		cat $(CHECKS)/trunk_bad.log; echo "trunk report passed a bad layout"; exit 1; fi
 	$(call refused,$(CHECKS)/trunk_bad.log,$(TRUNK_BAD_RULES))
+	@if $(PYTHON) checks/trunk_report.py --def tests/cases/trunk_taper_bad.def --rule $(GRADE)/trunk_rule.tcl \
+		--report $(CHECKS)/trunk_taper_bad.rpt > $(CHECKS)/trunk_taper_bad.log 2>&1; then \
+		cat $(CHECKS)/trunk_taper_bad.log; echo "trunk report passed a bad layout"; exit 1; fi
+	$(call refused,$(CHECKS)/trunk_taper_bad.log,$(TRUNK_TAPER_BAD_RULES))
 
 # CURRENT DENSITY
 # From the ir folders of the sign-off runs, which hold the DEF that they measured.

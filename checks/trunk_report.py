@@ -130,6 +130,18 @@ def check_trunk(name, info, design, lef, rule, defaults, neighbours, reach):
     def pin_distance(box):
         return min(rect_reach(box, pin) for pin in pins) / dbu if pins else math.inf
 
+    # Wires at the rule's width on the trunk layers. A narrower piece that lies wholly inside one of them adds no
+    # narrow metal (the router writes such pieces where a taper meets a wide wire's end), so it is not counted.
+    full = defaultdict(list)
+    for item in net["wires"]:
+        if item[0] == "wire" and item[1] in rule["layers"] and not item[2] and not item[3]:
+            width = wire_width(item, net, design, defaults)
+            if width == round(rule["width"][item[1]] * dbu):
+                full[item[1]].append(wire_box(item, width))
+
+    def covered(layer, box):
+        return any(f[0] <= box[0] and f[1] <= box[1] and box[2] <= f[2] and box[3] <= f[3] for f in full[layer])
+
     far_stubs = []
     for item in net["wires"]:
         kind, layer = item[0], item[1]
@@ -157,6 +169,8 @@ def check_trunk(name, info, design, lef, rule, defaults, neighbours, reach):
             gap = spacing_gap(box, layer, name, neighbours)
             if gap is not None and (least_gap is None or gap[0] < least_gap[0]):
                 least_gap = (gap[0], layer, gap[1], box)
+        elif covered(layer, box):
+            continue
         else:
             stub_length += length
             distance = pin_distance(box)

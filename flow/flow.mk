@@ -122,7 +122,7 @@ lane-cts: $(LANE)/cts.def
 LANE_TREE = $(call tree_options,8,0.25)
 
 $(LANE)/stamps/cts: FORCE $(LANE)/placed.odb flow/rdc_lane/config.mk constraints/rdc_lane_func.sdc $(GRADE)/trunk_rule.tcl \
-		flow/scripts/post_cts.tcl flow/scripts/write_views.tcl tools/tools.mk
+		flow/scripts/post_cts.tcl flow/scripts/trunks.tcl flow/scripts/write_views.tcl tools/tools.mk
 	$(call content_stamp,cts $(LANE_TREE))
 
 $(LANE)/cts.odb $(LANE)/cts.def &: $(LANE)/stamps/cts
@@ -131,10 +131,11 @@ $(LANE)/cts.odb $(LANE)/cts.def &: $(LANE)/stamps/cts
 	$(call write_views,$(LANE)/cts.odb,$(LANE)/cts,constraints/rdc_lane_func.sdc,tree)
 
 # LANE GLOBAL ROUTE
-# The router's last overflow figures are printed with the stage.
+# The trunks get their rule and layers first. The router's last overflow figures are printed with the stage.
 lane-global-route: $(LANE)/global_route.def
 
-$(LANE)/stamps/global_route: FORCE $(LANE)/cts.odb flow/rdc_lane/config.mk flow/scripts/fastroute.tcl
+$(LANE)/stamps/global_route: FORCE $(LANE)/cts.odb flow/rdc_lane/config.mk flow/scripts/fastroute.tcl \
+		flow/scripts/trunk_routing.tcl flow/scripts/trunks.tcl $(GRADE)/trunk_rule.tcl tools/net_layers.tcl
 	$(call content_stamp,global_route)
 
 $(LANE)/global_route.odb $(LANE)/global_route.def &: $(LANE)/stamps/global_route
@@ -271,7 +272,7 @@ TOP_TREE = $(call tree_options,8,0.25,none)
 top-cts: $(TOP)/cts.def
 
 $(TOP)/stamps/cts: FORCE $(TOP)/placed.odb flow/rdc_top/config.mk constraints/rdc_top_func.sdc $(GRADE)/trunk_rule.tcl \
-		flow/scripts/post_cts.tcl flow/scripts/write_views.tcl tools/tools.mk
+		flow/scripts/post_cts.tcl flow/scripts/trunks.tcl flow/scripts/write_views.tcl tools/tools.mk
 	$(call content_stamp,cts $(TOP_TREE))
 
 $(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/stamps/cts
@@ -280,10 +281,12 @@ $(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/stamps/cts
 	$(call write_views,$(TOP)/cts.odb,$(TOP)/cts,constraints/rdc_top_func.sdc,tree)
 
 # TOP GLOBAL ROUTE
-# Diodes go beside the lanes' inputs and the gates they drive first.
+# Diodes go beside the lanes' inputs and the gates they drive first; the trunks then get their rule and layers.
 top-global-route: $(TOP)/global_route.def
 
-$(TOP)/stamps/global_route: FORCE $(TOP)/cts.odb flow/rdc_top/config.mk flow/scripts/fastroute.tcl flow/scripts/top_antennas.tcl
+$(TOP)/stamps/global_route: FORCE $(TOP)/cts.odb flow/rdc_top/config.mk flow/scripts/fastroute.tcl flow/scripts/top_antennas.tcl \
+		flow/scripts/top_pre_route.tcl flow/scripts/trunk_routing.tcl flow/scripts/trunks.tcl $(GRADE)/trunk_rule.tcl \
+		tools/net_layers.tcl
 	$(call content_stamp,global_route)
 
 $(TOP)/global_route.odb $(TOP)/global_route.def &: $(TOP)/stamps/global_route

@@ -41,14 +41,19 @@ export SKIP_REPORT_METRICS   = 1
 # Repair waits for the hook, which reads the constraints again once the tree stands.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+# The lane's clock pin drives a buffer at the pin, which alone loads the top's branch.
+export ROOT_BUFFER_PORTS      = clk
 export TIMING_SDC             = $(PROJECT_DIR)/constraints/rdc_lane_func.sdc
 export GRADE_DIR              = $(PROJECT_DIR)/build/grade
 
 # ROUTING
 export MAKE_TRACKS          = $(PROJECT_DIR)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL        = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
+# The lane's rows are full, so Metal2 is held back by 65% for pin access.
+export METAL2_ADJUSTMENT    = 0.65
 export TRUNK_LAYERS         = Metal4-Metal5
 export UPPER_ROUTING_LAYERS = Metal4 Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/trunk_routing.tcl
 
 # FINISH
 # Decap cells break the kit's rule M1.b, so the rows are closed with plain fill.

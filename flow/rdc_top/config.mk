@@ -44,15 +44,22 @@ export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 # Repair waits for the hook, which reads the constraints again once the tree stands.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+# pclk drives a buffer at its pin on the north edge. clk keeps the tree builder's root: every buffer on it
+# counts against the AFE budget, which runs from the clk pin.
+export ROOT_BUFFER_PORTS      = pclk
 export TIMING_SDC             = $(PROJECT_DIR)/constraints/rdc_top_func.sdc
 export GRADE_DIR              = $(PROJECT_DIR)/build/grade
 
 # ROUTING
 export MAKE_TRACKS          = $(PROJECT_DIR)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL        = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
+# The top's rows are sparse (about a third of the east column is cells, a twentieth of the west), so Metal2 is
+# held back by 50% rather than the lane's 65%. At 65% the global route ended with 223 Metal2 edges in the east
+# column one track over the held-back capacity, each with free tracks.
+export METAL2_ADJUSTMENT    = 0.5
 export TRUNK_LAYERS         = Metal4-Metal5
 export UPPER_ROUTING_LAYERS = Metal4 Metal5 TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_pre_route.tcl
 
 # FINISH
 # Decap cells break the kit's rule M1.b, so the rows are closed with plain fill. The lanes' own layout comes from

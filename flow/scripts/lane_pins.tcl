@@ -20,12 +20,13 @@ set middle_lx [expr {$die_lx + $width * 350.0 / 1225.0}]
 set middle_ux [expr {$die_lx + $width * 675.0 / 1225.0}]
 
 # WEST EDGE
-# The clock pin sits at the middle of the edge, where the top's branch for this lane ends.
+# The clock pin sits at the middle of the edge, where the top's branch for this lane ends, on Metal5, one of the trunk
+# layers, as wide as the trunk rule, so that the branch reaches it without leaving the rule or the layers.
 set above [concat [bus_bits {smp_data[*]}] rst_n scan_en test_mode]
 set below [concat [bus_bits {afe_gain[*]}] [bus_bits {afe_offset[*]}]]
 set pitch 4.0
 set middle_y [expr {$die_ly + $height / 2.0}]
-place_pin -pin_name clk -layer Metal3 -location [list $die_lx $middle_y] -force_to_die_boundary
+place_pin -pin_name clk -layer Metal5 -location [list $die_lx $middle_y] -pin_size {2.0 0.4} -force_to_die_boundary
 set y $middle_y
 foreach name [lreverse $above] {
     set y [expr {$y + $pitch}]

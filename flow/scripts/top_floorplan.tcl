@@ -6,7 +6,9 @@ set column [expr {150 * $unit}]
 set channel [expr {20 * $unit}]
 
 # LANES
-# Stacked north to south in R0 under the north strip, west column to their left, channels between them.
+# Stacked north to south in R0 under the north strip, west column to their left, channels between them. Each lane's
+# corner sits on the routing grid (0.48 um across, 0.42 um upward, as the tracks), so that the lane's tracks and pins
+# fall on the top's tracks and a trunk reaches the clock pin without a jog.
 set lanes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "rdc_lane"} { lappend lanes [list [regsub -all {\D} [$inst getName] ""] $inst] }
@@ -17,10 +19,12 @@ if {[llength $lanes] != 4} {
 }
 set lane_width [[[lindex $lanes 0] getMaster] getWidth]
 set lane_height [[[lindex $lanes 0] getMaster] getHeight]
-set x [expr {[$die xMin] + $column}]
+set pitch_x [expr {round(0.48 * $unit)}]
+set pitch_y [expr {round(0.42 * $unit)}]
+set x [expr {([$die xMin] + $column) / $pitch_x * $pitch_x}]
 set top [expr {[$die yMax] - $strip}]
 foreach inst $lanes {
-    set y [expr {$top - $lane_height}]
+    set y [expr {($top - $lane_height) / $pitch_y * $pitch_y}]
     $inst setOrient R0
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -56,7 +60,9 @@ foreach inst $lanes lane {0 1 2 3} {
     }
 }
 set between [microns [expr {[lindex [[lindex $lanes 1] getLocation] 1] - $channel / 2}]]
-place_pin -pin_name clk -layer Metal3 -location [list $die_lx [expr {$between - 3.0}]] -force_to_die_boundary
+# The clock pin is on Metal5, a trunk layer, as wide as the trunk rule, so the trunk leaves it without a taper.
+place_pin -pin_name clk -layer Metal5 -location [list $die_lx [expr {$between - 3.0}]] -pin_size {2.0 0.4} \
+    -force_to_die_boundary
 place_pin -pin_name rst_n -layer Metal3 -location [list $die_lx [expr {$between + 3.0}]] -force_to_die_boundary
 
 # EAST EDGE
