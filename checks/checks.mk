@@ -14,11 +14,11 @@ CHECK_TOP_NETLIST  = $(TOP)/$(CHECK_TOP_STAGE).v
 
 .PHONY: checks checks-bad trunk-report trunk-report-lane trunk-report-top trunk-report-bad current-density \
 	current-density-lane current-density-top current-density-bad flat-timing flat-timing-bad scan-shift scan-shift-bad \
-	reset-sim reset-sim-bad latency-check latency-check-bad
+	reset-sim reset-sim-bad latency-check latency-check-bad port-latency port-latency-bad
 
-checks: trunk-report current-density flat-timing scan-shift reset-sim latency-check
+checks: trunk-report current-density flat-timing port-latency scan-shift reset-sim latency-check
 
-checks-bad: trunk-report-bad current-density-bad flat-timing-bad scan-shift-bad reset-sim-bad latency-check-bad
+checks-bad: trunk-report-bad current-density-bad flat-timing-bad port-latency-bad scan-shift-bad reset-sim-bad latency-check-bad
 
 # $(call refused,LOG,RULES): passes only if the check failed and its log names every rule
 define refused
@@ -83,19 +83,21 @@ current-density-bad: $(GRADE)/grade.sdc
 # FLAT TIMING
 # The sign-off runs' netlists and parasitics, each corner in a session of its own.
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(SIGNOFF_RUNS)/rdc_top/layout/final.v \
-	FLAT_LANE_NETLIST=$(SIGNOFF_RUNS)/rdc_lane/layout/final.v FLAT_SDC=constraints/rdc_top_func.sdc
+	FLAT_LANE_NETLIST=$(SIGNOFF_RUNS)/rdc_lane/layout/final.v
 FLAT_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+FLAT_MODES = func shift
 
+# Every mode at every corner, each in a session of its own.
 flat-timing: THREADS = $(CHECK_THREADS)
 flat-timing: $(GRADE)/grade.sdc
 	@mkdir -p $(CHECKS)
-	@status=0; for entry in $(FLAT_CORNERS); do corner=$${entry%%:*}; spef=$${entry#*:}; \
-		env $(FLAT_INPUTS) FLAT_TOP_SPEF=$(SIGNOFF_RUNS)/rdc_top/parasitics/$$spef.spef \
-		FLAT_LANE_SPEF=$(SIGNOFF_RUNS)/rdc_lane/parasitics/$$spef.spef FLAT_CORNER=$$corner \
-		FLAT_REPORT=$(CHECKS)/flat_$$corner.rpt \
-		$(call pnr_run,checks/flat_timing.tcl,$(CHECKS)/flat_$$corner.log) || status=1; \
-		grep -h "^PASS\|^FAIL" $(CHECKS)/flat_$$corner.log || { tail -20 $(CHECKS)/flat_$$corner.log; status=1; }; \
-	done; exit $$status
+	@status=0; for mode in $(FLAT_MODES); do for entry in $(FLAT_CORNERS); do corner=$${entry%%:*}; spef=$${entry#*:}; \
+		env $(FLAT_INPUTS) FLAT_SDC=constraints/rdc_top_$$mode.sdc FLAT_TOP_SPEF=$(SIGNOFF_RUNS)/rdc_top/parasitics/$$spef.spef \
+		FLAT_LANE_SPEF=$(SIGNOFF_RUNS)/rdc_lane/parasitics/$$spef.spef FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+		FLAT_REPORT=$(CHECKS)/flat_$${mode}_$$corner.rpt \
+		$(call pnr_run,checks/flat_timing.tcl,$(CHECKS)/flat_$${mode}_$$corner.log) || status=1; \
+		grep -h "^PASS\|^FAIL" $(CHECKS)/flat_$${mode}_$$corner.log || { tail -20 $(CHECKS)/flat_$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
 
 FLAT_BAD_RULES = setup WNS|[0-9]* drivers without parasitics
 
@@ -104,10 +106,38 @@ flat-timing-bad: $(GRADE)/grade.sdc
 	@mkdir -p $(CHECKS)
 	@if env FLAT_TOP_NETLIST=tests/cases/flat_bad/rdc_top.v FLAT_LANE_NETLIST=tests/cases/flat_bad/rdc_lane.v \
 		FLAT_TOP_SPEF=tests/cases/flat_bad/rdc_top.spef FLAT_LANE_SPEF=tests/cases/flat_bad/rdc_lane.spef \
-		FLAT_SDC=constraints/rdc_top_func.sdc FLAT_CORNER=slow FLAT_REPORT=$(CHECKS)/flat_bad.rpt \
+		FLAT_SDC=constraints/rdc_top_func.sdc FLAT_CORNER=slow FLAT_MODE=func FLAT_REPORT=$(CHECKS)/flat_bad.rpt \
 		$(call pnr_run,checks/flat_timing.tcl,$(CHECKS)/flat_bad.log); then \
 		grep "^PASS\|^FAIL" $(CHECKS)/flat_bad.log; echo "flat timing passed a bad design"; exit 1; fi
 	$(call refused,$(CHECKS)/flat_bad.log,$(FLAT_BAD_RULES))
+
+# PORT REGISTER LATENCY
+# Each level's port registers against its mean clock arrival, and the top's AFE registers against the AFE budget, on
+# the final layouts with sign-off's parasitics, in the functional mode at both corners.
+port-latency: THREADS = $(CHECK_THREADS)
+port-latency: $(GRADE)/grade.sdc
+	@mkdir -p $(CHECKS)
+	@status=0; for entry in $(FLAT_CORNERS); do corner=$${entry%%:*}; spef=$${entry#*:}; \
+		for level in rdc_lane rdc_top; do \
+		block=$$([ $$level = rdc_top ] && echo $(LANE)/rdc_lane_$$corner.lib); \
+		env LATENCY_LEVEL=$$level LATENCY_CORNER=$$corner LATENCY_ODB=build/$$level/final.odb \
+		LATENCY_SPEF=$(SIGNOFF_RUNS)/$$level/parasitics/$$spef.spef LATENCY_SDC=constraints/$${level}_func.sdc \
+		LATENCY_BLOCK_LIB=$$block LATENCY_REPORT=$(CHECKS)/port_latency_$${level}_$$corner.rpt \
+		$(call pnr_run,checks/port_latency.tcl,$(CHECKS)/port_latency_$${level}_$$corner.log) || status=1; \
+		grep -h "^PASS\|^FAIL" $(CHECKS)/port_latency_$${level}_$$corner.log || \
+			{ tail -20 $(CHECKS)/port_latency_$${level}_$$corner.log; status=1; }; \
+	done; done; exit $$status
+
+PORT_LATENCY_BAD_RULES = u_afe0.capture/CLK on clk is|AFE register u_afe0.capture/CLK
+
+port-latency-bad: THREADS = $(CHECK_THREADS)
+port-latency-bad: $(GRADE)/grade.sdc
+	@mkdir -p $(CHECKS)
+	@if env LATENCY_LEVEL=rdc_top LATENCY_CORNER=slow LATENCY_NETLIST=tests/cases/port_latency_bad/rdc_top.v \
+		LATENCY_SDC=tests/cases/port_latency_bad/rdc_top.sdc LATENCY_REPORT=$(CHECKS)/port_latency_bad.rpt \
+		$(call pnr_run,checks/port_latency.tcl,$(CHECKS)/port_latency_bad.log); then \
+		grep "^PASS\|^FAIL" $(CHECKS)/port_latency_bad.log; echo "port latency passed a bad design"; exit 1; fi
+	$(call refused,$(CHECKS)/port_latency_bad.log,$(PORT_LATENCY_BAD_RULES))
 
 # SCAN SHIFT
 scan-shift: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)

@@ -1,11 +1,12 @@
 # SETTINGS FROM MAKE
-foreach name {FLAT_CORNER FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF FLAT_SDC FLAT_REPORT} {
+foreach name {FLAT_CORNER FLAT_MODE FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF FLAT_SDC FLAT_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL flat_timing: $name is not set"
         exit 1
     }
 }
 set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
 foreach name {FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF FLAT_SDC} {
     if {![file readable $::env($name)]} {
@@ -107,7 +108,7 @@ set wns [sta::worst_slack -$side]
 set tns [sta::total_negative_slack -$side]
 set check [expr {$side eq "max" ? "setup" : "hold"}]
 set out [open $report w]
-puts $out "Flat timing of rdc_top at the $corner corner, $check"
+puts $out "Flat timing of rdc_top in the $mode mode at the $corner corner, $check"
 puts $out "Top: $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
 puts $out "Lanes: $::env(FLAT_LANE_NETLIST), $::env(FLAT_LANE_SPEF) on [join $lanes {, }]"
 puts $out "Constraints: $::env(FLAT_SDC)"
@@ -135,8 +136,8 @@ set crossing 0
 if {[dict size $worst]} {
     set crossing [tcl::mathfunc::min {*}[lmap entry [dict values $worst] { lindex $entry 0 }]]
 }
-set summary [format "%s %s WNS %.3f ns TNS %.3f ns, worst boundary path %.3f ns; report %s" \
-    $corner $check $wns $tns $crossing $report]
+set summary [format "%s %s %s WNS %.3f ns TNS %.3f ns, worst boundary path %.3f ns; report %s" \
+    $mode $corner $check $wns $tns $crossing $report]
 if {[llength $faults]} {
     foreach fault $faults { puts "FAIL $fault" }
     puts "FAIL flat_timing $summary"
