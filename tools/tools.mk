@@ -28,9 +28,11 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NET_LAYERS_TCL=$(CU
 
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it, and the stock flow has no variable for that,
 # so the tree's options are given whole. Where blocks with clock tree paths cover much of the core, the builder puts a
-# rule of its own on the nets into them unless NDR_STRATEGY says none.
-# $(call tree_options,CLUSTER_SIZE,MAX_SKEW_NS[,NDR_STRATEGY])
-tree_options = CTS_ARGS='-sink_clustering_size $(1) -max_skew $(2)$(if $(3), -apply_ndr $(3))'
+# rule of its own on the nets into them unless NDR_STRATEGY says none. With BLOCK_LATENCY set to ignore, the tree
+# leaves the blocks' own insertion delay out of its balance (-no_insertion_delay), so that the level's registers are
+# not held back to the blocks' registers.
+# $(call tree_options,CLUSTER_SIZE,MAX_SKEW_NS[,NDR_STRATEGY[,BLOCK_LATENCY]])
+tree_options = CTS_ARGS='-sink_clustering_size $(1) -max_skew $(2)$(if $(3), -apply_ndr $(3))$(if $(filter ignore,$(4)), -no_insertion_delay)'
 
 # PRESENCE
 .PHONY: tools-check
