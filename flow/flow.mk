@@ -266,8 +266,10 @@ $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/stamps/placed
 
 # TOP CLOCK TREE
 # Clusters hold 8 sinks at most, the library's fanout limit, and registers on port paths stay within 500 ps of the mean.
-# The tree builder's own rule stays off, so that the trunks carry the grade's rule alone.
-TOP_TREE = $(call tree_options,8,0.25,none)
+# The tree builder's own rule stays off, so that the trunks carry the grade's rule alone. The lanes' pins are balanced
+# as plain sinks: the lanes' registers come later than the top's by the lanes' own latency, as the plan has it, and the
+# top's registers keep to a short tree for the AFE budget.
+TOP_TREE = $(call tree_options,8,0.25,none,ignore)
 
 top-cts: $(TOP)/cts.def
 
