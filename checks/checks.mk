@@ -14,11 +14,12 @@ CHECK_TOP_NETLIST  = $(TOP)/$(CHECK_TOP_STAGE).v
 
 .PHONY: checks checks-bad trunk-report trunk-report-lane trunk-report-top trunk-report-bad current-density \
 	current-density-lane current-density-top current-density-bad flat-timing flat-timing-bad scan-shift scan-shift-bad \
-	reset-sim reset-sim-bad latency-check latency-check-bad port-latency port-latency-bad
+	reset-sim reset-sim-bad latency-check latency-check-bad port-latency port-latency-bad antenna-strict antenna-strict-bad
 
-checks: trunk-report current-density flat-timing port-latency scan-shift reset-sim latency-check
+checks: trunk-report current-density flat-timing port-latency scan-shift reset-sim latency-check antenna-strict
 
-checks-bad: trunk-report-bad current-density-bad flat-timing-bad port-latency-bad scan-shift-bad reset-sim-bad latency-check-bad
+checks-bad: trunk-report-bad current-density-bad flat-timing-bad port-latency-bad scan-shift-bad reset-sim-bad latency-check-bad \
+	antenna-strict-bad
 
 # $(call refused,LOG,RULES): passes only if the check failed and its log names every rule
 define refused
@@ -138,6 +139,24 @@ port-latency-bad: $(GRADE)/grade.sdc
 		$(call pnr_run,checks/port_latency.tcl,$(CHECKS)/port_latency_bad.log); then \
 		grep "^PASS\|^FAIL" $(CHECKS)/port_latency_bad.log; echo "port latency passed a bad design"; exit 1; fi
 	$(call refused,$(CHECKS)/port_latency_bad.log,$(PORT_LATENCY_BAD_RULES))
+
+# STRICT ANTENNAS
+# The top's GDS, lanes included, against the kit's antenna deck with each diode counted only where the metals up to a
+# level join it to the gate. The whole top takes about half an hour.
+antenna-strict: $(TOP)/final.gds
+	$(PYTHON) checks/antenna_strict.py --gds $< --top rdc_top --work $(CHECKS)/antenna_strict \
+		--report $(CHECKS)/antenna_strict_top.rpt
+
+# One gate on a 400 um Metal1 wire without a diode, drawn by the case's own script.
+ANTENNA_BAD_RULES = Ant.b_Metal1
+
+antenna-strict-bad:
+	@mkdir -p $(CHECKS)/antenna_bad
+	$(PYTHON) tests/cases/antenna_bad/make_gds.py --out $(CHECKS)/antenna_bad/antenna_bad.gds
+	@if $(PYTHON) checks/antenna_strict.py --gds $(CHECKS)/antenna_bad/antenna_bad.gds --top antenna_bad \
+		--work $(CHECKS)/antenna_bad --report $(CHECKS)/antenna_bad.rpt > $(CHECKS)/antenna_bad.log 2>&1; then \
+		cat $(CHECKS)/antenna_bad.log; echo "strict antenna check passed a bad layout"; exit 1; fi
+	$(call refused,$(CHECKS)/antenna_bad.log,$(ANTENNA_BAD_RULES))
 
 # SCAN SHIFT
 scan-shift: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
