@@ -20,18 +20,21 @@ proc clock_port {inst} {
 }
 
 # A synchronizer's first stage is fed by a tie cell or, through logic, by a register of the other clock. No chain may
-# end on one.
+# end on one. Repeaters that placement put on the way (a reset's buffer tree can be a dozen deep) count as no level
+# of logic; up to 8 levels of other gates are searched.
 proc foreign_cone {net clock depth visited_name} {
     upvar 1 $visited_name visited
-    if {$net eq "NULL" || $depth > 8 || [info exists visited($net)]} { return 0 }
+    if {$net eq "NULL" || $depth > 8 || [info exists visited($net)] || [array size visited] > 4096} { return 0 }
     set visited($net) 1
     set output [$net getFirstOutput]
     if {$output eq "NULL"} { return 0 }
     set driver [$output getInst]
-    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { return [expr {$depth == 0}] }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return [expr {$depth == 0}] }
     if {[$driver findITerm CLK] ne "NULL"} { return [expr {[clock_port $driver] ne $clock}] }
+    set step [expr {[regexp {^sg13g2_(buf|inv|dlygate\w*)_\d+$} $master] ? 0 : 1}]
     foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [foreign_cone [$input getNet] $clock [expr {$depth + 1}] visited]} { return 1 }
+        if {[$input isInputSignal] && [foreign_cone [$input getNet] $clock [expr {$depth + $step}] visited]} { return 1 }
     }
     return 0
 }
