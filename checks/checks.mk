@@ -163,11 +163,12 @@ scan-shift: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(PYTHON) checks/scan_shift.py --lane-netlist $(CHECK_LANE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
 		--out $(CHECKS)/scan --report $(CHECKS)/scan_shift.rpt
 
-SCAN_BAD_RULES = lane chain 3: inverted|lane chain 5: broken|lane chain 3 passes an odd number of inverters
+SCAN_BAD_RULES = lane chain 3: inverted|lane chain 5: broken|lane chain 3 passes an odd number of inverters|top chain 8 ends on the first stage of a synchronizer, p_sync
 
 scan-shift-bad:
 	@mkdir -p $(CHECKS)
-	@if $(PYTHON) checks/scan_shift.py --lane-netlist tests/cases/scan_bad/rdc_lane.v --out $(CHECKS)/scan_bad \
+	@if $(PYTHON) checks/scan_shift.py --lane-netlist tests/cases/scan_bad/rdc_lane.v \
+		--top-netlist tests/cases/scan_bad/rdc_top.v --out $(CHECKS)/scan_bad \
 		--report $(CHECKS)/scan_bad.rpt > $(CHECKS)/scan_bad.log 2>&1; then \
 		cat $(CHECKS)/scan_bad.log; echo "scan shift passed bad chains"; exit 1; fi
 	$(call refused,$(CHECKS)/scan_bad.log,$(SCAN_BAD_RULES))

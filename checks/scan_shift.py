@@ -90,7 +90,90 @@ def trace_chain(module, chain, lane_lengths):
             raise ChainError(f"chain {chain}: {instance} leaves its scan output open")
 
 
-def trace_level(module, chains, lane_lengths=None):
+# SYNCHRONIZER STAGES AT CHAIN ENDS
+# No chain may end on a synchronizer's first stage: a flop whose data comes from a tie cell, or through up to 8 levels
+# of logic from a register or lane of another clock. Repeaters count as no level.
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK"}
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+REGISTER = re.compile(r"^sg13g2_s?df\w+$")
+LOGIC_LEVELS = 8
+
+
+def driver_table(module, lane_ports):
+    table = {}
+    for name, (cell, pins) in module.instances.items():
+        for pin, net in pins.items():
+            output = lane_ports.get(pin) == "output" if cell == LANE else pin in OUTPUT_PINS
+            if output:
+                table[module.resolve(net)] = (name, pin)
+    return table
+
+
+def clock_of(module, drivers, instance, pin):
+    # The port that clocks a register or lane pin, back through repeaters, inverters and clock gates.
+    net = module.resolve(module.instances[instance][1].get(pin, ""))
+    for _ in range(64):
+        if net in module.ports:
+            return net
+        if net not in drivers:
+            return None
+        name, _ = drivers[net]
+        cell, pins = module.instances[name]
+        if repeater(cell):
+            net = module.resolve(pins.get(repeater(cell)[0], ""))
+        elif CLOCK_GATE.match(cell):
+            net = module.resolve(pins.get("CLK", ""))
+        else:
+            return None
+    return None
+
+
+def first_stage(module, drivers, flop, clock):
+    cell, pins = module.instances[flop]
+    queue, seen = [(module.resolve(pins.get("D", "")), 0)], set()
+    while queue:
+        net, depth = queue.pop()
+        if net in seen or depth > LOGIC_LEVELS or net not in drivers:
+            continue
+        seen.add(net)
+        name, _ = drivers[net]
+        cell, pins = module.instances[name]
+        if TIE.match(cell):
+            if depth == 0:
+                return True
+            continue
+        if REGISTER.match(cell):
+            if clock_of(module, drivers, name, "CLK") != clock:
+                return True
+            continue
+        if cell == LANE:
+            if clock_of(module, drivers, name, "clk") != clock:
+                return True
+            continue
+        step = 0 if repeater(cell) else 1
+        for pin, input_net in pins.items():
+            if pin not in OUTPUT_PINS:
+                queue.append((module.resolve(input_net), depth + step))
+    return False
+
+
+def chain_end_problems(module, traced, lane_module=None):
+    drivers = driver_table(module, lane_module.ports if lane_module else {})
+    problems = []
+    for index, chain in enumerate(traced):
+        if not chain or not chain["flops"]:
+            continue
+        last = chain["flops"][-1]
+        clock = clock_of(module, drivers, last, "CLK")
+        if clock is None:
+            problems.append(f"chain {index}: no clock port found for its last flop {last}")
+        elif first_stage(module, drivers, last, clock):
+            problems.append(f"chain {index} ends on the first stage of a synchronizer, {last}")
+    return problems
+
+
+def trace_level(module, chains, lane_lengths=None, lane_module=None):
     traced, problems = [], []
     for chain in range(chains):
         try:
@@ -108,6 +191,7 @@ def trace_level(module, chains, lane_lengths=None):
     for index, chain in enumerate(traced):
         if chain and chain["inversions"] % 2:
             problems.append(f"chain {index} passes an odd number of inverters")
+    problems += chain_end_problems(module, traced, lane_module)
     return traced, problems
 
 
@@ -238,8 +322,8 @@ def measure(trace_file, chains, expected, margin):
     return results
 
 
-def run_level(name, module, netlists, chains, lane_lengths, out, seed):
-    traced, problems = trace_level(module, chains, lane_lengths)
+def run_level(name, module, netlists, chains, lane_lengths, out, seed, lane_module=None):
+    traced, problems = trace_level(module, chains, lane_lengths, lane_module)
     expected = [chain["length"] if chain else None for chain in traced]
     known = [length for length in expected if length is not None]
     cycles = (max(known) if known else len(module.instances)) + MARGIN + 2
@@ -309,7 +393,7 @@ def main():
                 raise ChainError(f"{args.top_netlist} holds no module rdc_top")
             netlists = lane_netlists + [os.path.abspath(args.top_netlist)]
             results, traced, level_problems = run_level("top", top_modules["rdc_top"], netlists, TOP_CHAINS,
-                                                        lane_lengths, out, args.seed + 1)
+                                                        lane_lengths, out, args.seed + 1, top_modules[LANE])
             problems += [f"top {p}" for p in level_problems]
             lines += [""] + table("rdc_top", args.top_netlist, results, traced)
             summary.append("top chains " + "/".join(str(r["measured"] or "-") for r in results))
