@@ -103,9 +103,36 @@ foreach path [find_timing_paths -through $boundary -path_delay $side -group_path
     }
 }
 
-# SUMMARY
-set wns [sta::worst_slack -$side]
-set tns [sta::total_negative_slack -$side]
+# REGISTER PATHS AND PORT PATHS
+# The constraints measure the port budgets from the mean clock arrival of the registers in view. Read flat, those are
+# the lanes' registers as well as the top's, so the reference is not the one the top's sign-off uses (the top's own
+# registers, the lanes seen by their timing views); port paths are therefore listed here and judged by each level's
+# sign-off. Flat timing judges every path between registers, across the lanes' boundaries or not.
+proc ::port_path {path} {
+    expr {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]}
+}
+set reg_wns ""
+set reg_tns 0.0
+set port_wns ""
+set port_worst ""
+foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 20000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {[::port_path $path]} {
+        if {$port_wns eq "" || $slack < $port_wns} {
+            set port_wns $slack
+            set port_worst "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        }
+        continue
+    }
+    if {$reg_wns eq "" || $slack < $reg_wns} { set reg_wns $slack }
+    if {$slack < 0} { set reg_tns [expr {$reg_tns + $slack}] }
+}
+if {$reg_wns eq ""} {
+    puts "FAIL flat_timing $mode $corner: no timed path between registers"
+    exit 1
+}
+set wns $reg_wns
+set tns $reg_tns
 set check [expr {$side eq "max" ? "setup" : "hold"}]
 set out [open $report w]
 puts $out "Flat timing of rdc_top in the $mode mode at the $corner corner, $check"
@@ -113,8 +140,12 @@ puts $out "Top: $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
 puts $out "Lanes: $::env(FLAT_LANE_NETLIST), $::env(FLAT_LANE_SPEF) on [join $lanes {, }]"
 puts $out "Constraints: $::env(FLAT_SDC)"
 puts $out ""
-puts $out [format "WNS %.3f ns, TNS %.3f ns, loaded drivers without parasitics %d, dangling %d" $wns $tns \
-    $unannotated $dangling]
+puts $out [format "Paths between registers: WNS %.3f ns, TNS %.3f ns; loaded drivers without parasitics %d, dangling %d" \
+    $wns $tns $unannotated $dangling]
+if {$port_wns ne ""} {
+    puts $out [format "Port paths, not judged here (budgets from the flat view's mean arrival): worst %.3f ns, %s" \
+        $port_wns $port_worst]
+}
 puts $out ""
 puts $out [format "%-18s %9s  %s" crossing "slack ns" "worst path"]
 dict for {key entry} $worst {
@@ -136,7 +167,7 @@ set crossing 0
 if {[dict size $worst]} {
     set crossing [tcl::mathfunc::min {*}[lmap entry [dict values $worst] { lindex $entry 0 }]]
 }
-set summary [format "%s %s %s WNS %.3f ns TNS %.3f ns, worst boundary path %.3f ns; report %s" \
+set summary [format "%s %s %s register paths WNS %.3f ns TNS %.3f ns, worst boundary path %.3f ns; report %s" \
     $mode $corner $check $wns $tns $crossing $report]
 if {[llength $faults]} {
     foreach fault $faults { puts "FAIL $fault" }
