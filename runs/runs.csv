@@ -9,3 +9,7 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 08,2026-12-20,rdc_lane,sign-off,0.995,0.000,0.085,0,0,304460,OPEN: mutants (pending row); gatesim power and ir pass on the committed bench
 09,2026-12-20,rdc_top,partial sign-off,0.219,0.000,0.012,7,0,247119,PARTIAL: deck left out (passed in 07 on the same GDS); open: mutants and levels
 10,2026-12-20,rdc_top,sign-off,0.219,0.000,0.012,7,0,247119,OPEN: mutants (pending row) and levels (lane OPEN); deck clean; flat timing passes
+11,2026-12-20,rdc_lane,gds,0.883,0.000,0.260,0,0,,trunks on Metal4/Metal5 with the rule; root buffer at clk; clk pin on Metal5; flow's slow view
+11,2026-12-20,rdc_top,gds,0.309,0.000,0.168,2,0,,lanes on the routing grid; lanes' pins balanced as plain sinks; Metal2 held back 50%; hold after the ECO at both corners
+12,2026-12-20,rdc_lane,sign-off,0.864,0.000,0.079,0,0,305427,OPEN: mutants (pending row); trunk report passes
+13,2026-12-20,rdc_top,sign-off,0.325,0.000,0.058,2,0,245242,OPEN: mutants (pending row) and levels (lane OPEN); crossings passes with the stitch fix; own checks pass

@@ -5,34 +5,34 @@ rdc_lane,bench_window_end_ns,151314
 rdc_lane,bench_window_start_ns,45709.6
 rdc_lane,bench_xtalk_errors_off,87
 rdc_lane,bench_xtalk_errors_on,0
-rdc_lane,cell_area_um2,304460
+rdc_lane,cell_area_um2,305427
 rdc_lane,core_area_um2,672910
 rdc_lane,die_area_um2,691833
 rdc_lane,excepted_endpoints,0
 rdc_lane,exceptions,4
-rdc_lane,hold_slack_ns,0.084603
+rdc_lane,hold_slack_ns,0.079371
 rdc_lane,period_ns,7.35
-rdc_lane,power_mw,24.9324
-rdc_lane,setup_slack_ns,0.995419
+rdc_lane,power_mw,25.0161
+rdc_lane,setup_slack_ns,0.864369
 rdc_lane,synth_cells,17413
 rdc_lane,timed_endpoints,14078
-rdc_lane,wire_length_um,697148
+rdc_lane,wire_length_um,694703
 rdc_top,bench_cycles,39525
 rdc_top,bench_throughput_mbps,544.2
 rdc_top,bench_window_end_ns,151314
 rdc_top,bench_window_start_ns,45709.6
 rdc_top,bench_xtalk_errors_off,87
 rdc_top,bench_xtalk_errors_on,0
-rdc_top,cell_area_um2,247119
+rdc_top,cell_area_um2,245242
 rdc_top,core_area_um2,4.03152e+06
 rdc_top,die_area_um2,4.0732e+06
 rdc_top,excepted_endpoints,328
 rdc_top,exceptions,16
-rdc_top,hold_slack_ns,0.011534
+rdc_top,hold_slack_ns,0.058073
 rdc_top,max_delays_ns,67.35
 rdc_top,period_ns,7.35
-rdc_top,power_mw,116.699
-rdc_top,setup_slack_ns,0.219005
-rdc_top,synth_cells,9198
+rdc_top,power_mw,117.239
+rdc_top,setup_slack_ns,0.32451
+rdc_top,synth_cells,9211
 rdc_top,timed_endpoints,15114
-rdc_top,wire_length_um,1.02292e+06
+rdc_top,wire_length_um,1.00098e+06
