@@ -56,6 +56,19 @@ own extraction), against the plan's short tree of about 1 ns. The same tree opti
 extraction on the top of commit fd30dbf, before the stitch changed the placement: the tree builder's result moves by
 about 0.2 ns with placement.
 
+Three tree settings were then tried on the placed top of commit 6ab669d, each taken through detailed routing with
+the flow's extraction at the slow corner (no hold ECO), to see whether the top's tree could come nearer the planned
+1 ns. Stronger tree cells shortened the mean arrival by about 0.05 ns, well within the 0.2 ns that a new placement
+alone moved it, so the committed tree options were kept:
+
+=========================================== ========== ========== ============
+tree cells                                  mean, ns   setup, ns  skew at CTS
+=========================================== ========== ========== ============
+as committed (builder's choice)             1.305      0.309      210 ps
+sg13g2_buf_16 for root and tree             1.251      0.410      211 ps
+the same, sg13g2_buf_8 at the leaves        1.233      0.376      303 ps
+=========================================== ========== ========== ============
+
 Sign-off log of this run, the lines of each check (notes left out)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed

@@ -79,7 +79,7 @@ Weaknesses we know of, not yet answered:
 - the top's clock tree is the tree builder's own, not a trunk drawn down the west column, and the top's registers
   sit at a mean latency of 1.42 ns at the slow corner (sign-off's parasitics) rather than the planned 1 ns; the
   AFE registers keep 0.09 ns to the AFE budget's 1.55 ns, and the tree builder's result moved by 0.2 ns between
-  two placements of the same design (run 13)
+  two placements of the same design; stronger tree cells gained only 0.05 ns (run 13)
 - global routing of the top ends with one or two gcell edges in the east column one track over the held-back
   capacity, each with free tracks (detailed routing is clean)
 - flat timing judges paths between registers only: read flat, the port budgets count from a mean that takes in
