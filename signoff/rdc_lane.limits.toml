@@ -25,3 +25,8 @@ ir_drop_pct = 2.0                # the lane's share of 3% per rail; the top has 
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"          # outline at RTL freeze: 1172.3 x 590.15 um, aspect 1:2 at 52% starting utilization
+min = 689500
+max = 694000

@@ -66,3 +66,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_throughput_mbps" # FIGURE throughput_mbps from the workload run
 min = 544.0
+
+[[goal]]
+figure = "die_area_um2"          # outline at RTL freeze: 1572.3 x 2590.6 um, four lanes, 20 um channels, columns and strip
+max = 4085000
