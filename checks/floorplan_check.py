@@ -10,6 +10,7 @@ SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "l
 CELL_LEF = os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")
 
 UTILIZATION = (50.0, 54.0)
+OUTLINE = (689500.0, 694000.0)
 ASPECT = (2.0, 0.02)
 HALO = 20.0
 EAST_ZONE_START = 675.0 / 1225.0
@@ -144,8 +145,11 @@ def check_lane(design, sizes, config, synth):
                + (f", cells without a size: {unknown}" if unknown else ""))
     else:
         report("utilization", False, "no synthesized netlist given, so the floorplan utilization is unknown")
-    target = float(config.get("CORE_UTILIZATION", "0"))
-    report("utilization setting", UTILIZATION[0] <= target <= UTILIZATION[1], f"CORE_UTILIZATION = {target:g}")
+    # The outline is set as coordinates at the figures of RTL freeze.
+    outline = [float(v) for v in config.get("DIE_AREA", "").split()]
+    outline_area = (outline[2] - outline[0]) * (outline[3] - outline[1]) if len(outline) == 4 else 0.0
+    report("outline setting", OUTLINE[0] <= outline_area <= OUTLINE[1] and config.get("CORE_AREA"),
+           f"DIE_AREA = {config.get('DIE_AREA', 'unset')} ({outline_area:.0f} um2), CORE_AREA = {config.get('CORE_AREA', 'unset')}")
 
     aspect = width / height
     report("aspect", abs(aspect - ASPECT[0]) <= ASPECT[0] * ASPECT[1], f"{width:.2f} x {height:.2f} um, {aspect:.3f} : 1")

@@ -299,8 +299,14 @@ Floorplan
 
 The lane is a rectangle twice as wide as it is tall at 52% starting utilization (cells and macros over the
 core). At about 17,000 cells of 17 um2 and two SRAMs of 49,489 um2 each, the core is about
-(289,000 + 98,977) / 0.52 = 746,000 um2, or 1,221 by 611 um. The first synthesis sets the real figure (see the
-run records). Data flows west to east:
+(289,000 + 98,977) / 0.52 = 746,000 um2, or 1,221 by 611 um.
+
+The outline is fixed at the figures of RTL freeze, so that a later change of the logic moves neither the lane nor
+the top. The frozen RTL synthesized to 352,360 um2, the two SRAMs included (253,384 um2 of cells and 98,977 um2
+of SRAM). At 52% that asks for a core of 677,616 um2, or 1,164.2 by 582.1 um at 1:2. With a 4 um margin on every
+side, and the core's corners snapped to the cell sites (0.48 um) and rows (3.78 um), the lane is 1,172.3 by
+590.15 um (691,832 um2) with a core from (4.32, 7.56) to (1,167.84, 585.90) um of 153 rows. The flow sets these
+as coordinates. Data flows west to east:
 
 * the interpolator and the timing loop in the west 350 um
 * the equalizer, slicer and canceller in the next 325 um, with the link pins above and below them

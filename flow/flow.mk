@@ -367,12 +367,12 @@ floorplan-check: $(LANE)/$(CHECK_STAGE).def
 		--lane-config flow/rdc_lane/config.mk $(if $(wildcard $(TOP)/placed.def),--top-def $(TOP)/placed.def)
 
 # The hand-written bad lane and top must be refused on each rule they break; this target fails if the check lets one pass.
-BAD_LANE_RULES = aspect|sram u_sram_south edge and orientation|halo|pin sides|link pins aligned|scan flops|scan chains
+BAD_LANE_RULES = outline setting|aspect|sram u_sram_south edge and orientation|halo|pin sides|link pins aligned|scan flops|scan chains
 BAD_TOP_RULES = lane orientation|lane column|lane stack|channels hold only wires
 
 floorplan-check-bad:
 	@mkdir -p build
-	@if python3 checks/floorplan_check.py --lane-def tests/cases/bad_lane.def --lane-config flow/rdc_lane/config.mk \
+	@if python3 checks/floorplan_check.py --lane-def tests/cases/bad_lane.def --lane-config tests/cases/bad_lane_config.mk \
 		--top-def tests/cases/bad_top.def > build/floorplan_check_bad.log 2>&1; then \
 		cat build/floorplan_check_bad.log; echo "floorplan check passed a bad floorplan"; exit 1; fi
 	@missing=0; rules='$(BAD_LANE_RULES)|$(BAD_TOP_RULES)'; IFS='|'; for rule in $$rules; do \

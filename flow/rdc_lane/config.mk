@@ -17,9 +17,9 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
 
 # FLOORPLAN
-export CORE_UTILIZATION      = 52
-export CORE_ASPECT_RATIO     = 0.5
-export CORE_MARGIN           = 4
+# The outline of RTL freeze: 52% of the frozen synthesis at 1:2, with a 4 um margin.
+export DIE_AREA              = 0 0 1172.3 590.15
+export CORE_AREA             = 4 4 1168.3 586.15
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL         = $(PROJECT_DIR)/flow/scripts/lane_pins.tcl
 export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
