@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/models"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=${PERIOD_NS:-7.35}
