@@ -8,7 +8,7 @@ PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci bench units cases function-lane function-top early-lane early-top mutants-kept signoff-lane signoff-top \
-	signoff
+	signoff worst-paths
 
 # EVERY RESULT
 all: lane-final lane-abstract lane-equiv top-final handoff
@@ -66,6 +66,15 @@ signoff: lane-final lane-abstract top-final
 	signoff run signoff/rdc_top.toml || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# WORST PATHS
+# The worst late and early path of each mode and corner in the last whole sign-off of each level, for the run records.
+worst-paths:
+	@mkdir -p build/checks
+	@for level in rdc_lane rdc_top; do \
+		$(PYTHON) checks/worst_paths.py $(SIGNOFF_OUT)/$$level > build/checks/worst_paths_$$level.txt || exit 1; \
+		cat build/checks/worst_paths_$$level.txt; \
+	done
 
 # CONTINUOUS INTEGRATION
 # Function at both levels, the lane through global placement with its floorplan check and equivalence, and the
