@@ -32,6 +32,16 @@ foreach inst $lanes {
     set top [expr {$y - $channel}]
 }
 
+# EAST STRIPS
+# Beside each lane's east edge, the lanes' deskew, readback and register bus nets run north and south to the east
+# column's logic. Cells there are held to half density, so that these nets keep their Metal2 tracks.
+set strip_width [expr {40 * $unit}]
+foreach inst $lanes {
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $strip_width}] [$box yMax]]
+    $blockage setMaxDensity 50
+}
+
 proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
 proc lane_pin_x {inst pin} {
