@@ -204,16 +204,17 @@ reset-sim-bad:
 # LATENCY
 latency-check: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(PYTHON) checks/latency_check.py --lane-netlist $(CHECK_LANE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
-		--loop-build $(CHECKS)/loop_latency --jobs $(CHECK_THREADS) --report $(CHECKS)/latency.rpt
+		--report $(CHECKS)/latency.rpt
 
 LATENCY_BAD_LANE  = xts_stb_in reaches register pins other than D|decision link of 5 registers
 LATENCY_BAD_TOP   = u_lane1/xts_dec_out\[0\] reaches|u_lane3/xts_dec_in\[1\] is not tied low
-LATENCY_BAD_RULES = $(LATENCY_BAD_LANE)|$(LATENCY_BAD_TOP)
+LATENCY_BAD_LOOP  = timing loop of 15 registers on its longest path,
+LATENCY_BAD_RULES = $(LATENCY_BAD_LANE)|$(LATENCY_BAD_TOP)|$(LATENCY_BAD_LOOP)
 
 latency-check-bad:
 	@mkdir -p $(CHECKS)
 	@if $(PYTHON) checks/latency_check.py --lane-netlist tests/cases/latency_bad/rdc_lane.v \
-		--top-netlist tests/cases/latency_bad/rdc_top.v --skip-loop --report $(CHECKS)/latency_bad.rpt \
+		--top-netlist tests/cases/latency_bad/rdc_top.v --report $(CHECKS)/latency_bad.rpt \
 		> $(CHECKS)/latency_bad.log 2>&1; then \
 		cat $(CHECKS)/latency_bad.log; echo "latency check passed a bad netlist"; exit 1; fi
 	$(call refused,$(CHECKS)/latency_bad.log,$(LATENCY_BAD_RULES))

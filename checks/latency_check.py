@@ -2,7 +2,6 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 from collections import defaultdict
 
@@ -12,11 +11,13 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 CELL_LEF = os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")
 SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
                         "RM_IHPSG13_1P_256x32_c2_bm_bist.lef")
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 LINK_LIMIT = 3                   # registers, slicer to the neighbor's edge input
 LOOP_LIMIT = 14                  # cycles, interpolator input register to phase register
 SLICER = re.compile(r"^u_front\.u_slicer\.")
+LOOP_START = re.compile(r"^u_front\.u_interp\.history\[[0-7]\]\$")
+LOOP_END = re.compile(r"^u_front\.u_phase\.(mu\[\d+\]|b)\$")
+SKIP_FLAG = re.compile(r"^u_front\.u_phase\.skip_pending\$")
 REGISTER = re.compile(r"^sg13g2_s?df\w+$")
 REPEATER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 DIODE = re.compile(r"^sg13g2_antennanp$")
@@ -154,30 +155,188 @@ def tied_low(graph, net):
 
 # TIMING LOOP
 
-def timing_loop(script, build, jobs):
-    if not os.path.isfile(script):
-        raise CheckError(f"missing {script}")
-    command = [sys.executable, script, "--build", build, "--jobs", str(jobs)]
-    try:
-        run = subprocess.run(command, capture_output=True, text=True, timeout=3600, cwd=ROOT)
-    except subprocess.TimeoutExpired:
-        raise CheckError("the timing loop measurement ran out of time")
-    output = run.stdout + run.stderr
-    match = re.search(r"^loop latency (\d+) cycles, (\d+) through a skip, limit (\d+)$", output, re.M)
-    if run.returncode != 0 or not match:
-        tail = "\n".join(output.strip().splitlines()[-6:])
-        raise CheckError(f"the timing loop measurement failed (status {run.returncode}):\n{tail}")
-    return int(match.group(1)), int(match.group(2)), output
+def register_loads(graph, register):
+    # Registers whose D input a register reaches through logic alone. Scan and reset pins are left out,
+    # because the scan chain links registers that the function does not.
+    cell, connections = graph.module.instances[register]
+    following = set()
+    for pin, direction in graph.pins[cell].items():
+        if direction == "OUTPUT" and pin in connections:
+            following |= {instance for instance, load_pin in graph.fanout_registers(graph.net(register, pin))
+                          if load_pin == "D"}
+    return following
+
+
+def loop_graph(graph):
+    registers = [name for name, (cell, _) in graph.module.instances.items() if REGISTER.match(cell)]
+    starts = sorted(name for name in registers if LOOP_START.match(name))
+    ends = {name for name in registers if LOOP_END.match(name)}
+    flags = {name for name in registers if SKIP_FLAG.match(name)}
+    if len(starts) != 8 or len(ends) != 17 or len(flags) != 1:
+        raise CheckError(f"{len(starts)} sample input register bits (8 asked), {len(ends)} phase register bits "
+                         f"(17 asked) and {len(flags)} skip flags (1 asked)")
+
+    # Walk forward from the sample input register and stop at the phase accumulator's registers.
+    successors, queue = {}, list(starts)
+    while queue:
+        register = queue.pop()
+        if register in successors:
+            continue
+        successors[register] = register_loads(graph, register)
+        if register in ends:
+            continue
+        # The skip flag holds the phase register for a cycle and also gates the interpolator, so only its
+        # step into the phase register belongs to the loop path.
+        if register in flags:
+            successors[register] &= ends
+            continue
+        queue += [name for name in successors[register] if name not in successors]
+
+    # Keep the registers from which the phase accumulator is reached.
+    predecessors = defaultdict(set)
+    for register, following in successors.items():
+        for name in following:
+            predecessors[name].add(register)
+    kept, queue = set(), list(ends | flags)
+    while queue:
+        register = queue.pop()
+        if register in kept:
+            continue
+        kept.add(register)
+        queue += [name for name in predecessors[register] if name not in ends]
+    edges = {register: {name for name in successors.get(register, ()) if name in kept}
+             for register in kept if register not in ends}
+    return starts, ends, flags, edges
+
+
+def strongly_connected(edges):
+    # Tarjan's components, iteratively; self-loops (accumulators) are dropped by the caller.
+    index, low, stack, on_stack, components, counter = {}, {}, [], set(), [], 0
+    for root in sorted(edges):
+        if root in index:
+            continue
+        work = [(root, iter(sorted(edges.get(root, ()))))]
+        index[root] = low[root] = counter
+        counter += 1
+        stack.append(root)
+        on_stack.add(root)
+        while work:
+            node, children = work[-1]
+            advanced = False
+            for child in children:
+                if child not in index:
+                    index[child] = low[child] = counter
+                    counter += 1
+                    stack.append(child)
+                    on_stack.add(child)
+                    work.append((child, iter(sorted(edges.get(child, ())))))
+                    advanced = True
+                    break
+                if child in on_stack:
+                    low[node] = min(low[node], index[child])
+            if advanced:
+                continue
+            work.pop()
+            if work:
+                low[work[-1][0]] = min(low[work[-1][0]], low[node])
+            if low[node] == index[node]:
+                component = []
+                while True:
+                    member = stack.pop()
+                    on_stack.discard(member)
+                    component.append(member)
+                    if member == node:
+                        break
+                components.append(component)
+    return components
+
+
+def word(register):
+    return re.sub(r"\[\d+\]$", "", register.split("$")[0])
+
+
+def loop_paths(starts, ends, flags, edges):
+    # Shortest and longest register paths from the sample input register, counted in registers after it.
+    # The bits of an accumulator feed each other, so each such group is taken as one register, and a group
+    # that spans two registers is a cycle inside the loop and a fault.
+    inner = {register: following - {register} for register, following in edges.items()}
+    starts = [start for start in starts if start in inner]
+    groups = {}
+    for component in strongly_connected(inner):
+        words = sorted({word(member) for member in component})
+        if len(words) > 1:
+            raise CheckError(f"register cycle through {', '.join(words[:4])} inside the loop path")
+        for member in component:
+            groups[member] = words[0] if len(component) > 1 else member
+    nodes = {groups.get(register, register) for register in set(inner) | ends}
+    following = {node: set() for node in nodes}
+    for register, names in inner.items():
+        for name in names:
+            if groups.get(name, name) != groups[register]:
+                following[groups[register]].add(groups.get(name, name))
+
+    order, state = [], set()
+    for root in sorted(following):
+        if root in state:
+            continue
+        work = [(root, iter(sorted(following[root])))]
+        state.add(root)
+        while work:
+            node, children = work[-1]
+            for child in children:
+                if child not in state:
+                    state.add(child)
+                    work.append((child, iter(sorted(following[child]))))
+                    break
+            else:
+                work.pop()
+                order.append(node)
+    order.reverse()
+
+    flag = groups[next(iter(flags))]
+    end_nodes = {groups.get(end, end) for end in ends}
+
+    def walk(better):
+        table = {groups[start]: (0, None) for start in starts}
+        for node in order:
+            if node not in table or node == flag:
+                continue
+            for name in following[node]:
+                length = table[node][0] + 1
+                if name not in table or better(length, table[name][0]):
+                    table[name] = (length, node)
+        return table
+
+    def trace(table, end):
+        path = [end]
+        while table[path[-1]][1] is not None:
+            path.append(table[path[-1]][1])
+        return list(reversed(path))
+
+    results = {}
+    for label, better, pick in (("shortest", lambda new, old: new < old, min),
+                                ("longest", lambda new, old: new > old, max)):
+        table = walk(better)
+        direct = [(table[end][0], end) for end in end_nodes if end in table]
+        if not direct:
+            raise CheckError("no register path from the sample input register reaches the phase register")
+        if flag not in table or not following[flag] & end_nodes:
+            raise CheckError("no register path reaches the phase register through the skip flag")
+        length, end = pick(direct)
+        skipped = trace(table, flag) + [sorted(following[flag] & end_nodes)[0]]
+        results[label] = (length, len(skipped) - 1, trace(table, end), skipped)
+    return results
+
+
+def path_text(path):
+    names = [name.split("$")[0] for name in path]
+    return "\n".join(f"    {number:2}  {name}" for number, name in enumerate(names))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Decision link and timing loop latency.")
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--loop-script", default=os.path.join(ROOT, "tests", "unit", "front", "loop_latency.py"))
-    parser.add_argument("--loop-build", default="build/checks/loop_latency")
-    parser.add_argument("--skip-loop", action="store_true", help="structure only; the check then fails")
-    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--report", default="build/checks/latency.rpt")
     args = parser.parse_args()
 
@@ -253,16 +412,22 @@ def main():
             problems.append(f"decision link of {link} registers, limit {LINK_LIMIT}")
 
         # TIMING LOOP
-        if args.skip_loop:
-            problems.append("timing loop not measured (--skip-loop)")
-            lines.append("Timing loop: not measured")
-        else:
-            direct, through_skip, output = timing_loop(args.loop_script, args.loop_build, args.jobs)
-            lines += ["", "Timing loop, measured by simulation of the front end's RTL:"] + \
-                     [f"  {line}" for line in output.strip().splitlines()]
-            for label, value in (("timing loop", direct), ("timing loop through a skip", through_skip)):
-                if value > LOOP_LIMIT:
-                    problems.append(f"{label} of {value} cycles, limit {LOOP_LIMIT}")
+        starts, ends, flags, edges = loop_graph(lane)
+        paths = loop_paths(starts, ends, flags, edges)
+        direct, through_skip, short_direct, short_skip = paths["shortest"]
+        longest, longest_skip, long_direct, long_skip = paths["longest"]
+        lines += ["", f"Timing loop in {args.lane_netlist}, register paths from the sample input register "
+                      f"({len(edges)} registers on them)", "",
+                  f"shortest {direct} registers, {through_skip} through the skip flag",
+                  f"longest  {longest} registers, {longest_skip} through the skip flag", "",
+                  "  shortest path:", path_text(short_direct),
+                  "  shortest path through the skip flag:", path_text(short_skip),
+                  "  longest path:", path_text(long_direct),
+                  "  longest path through the skip flag:", path_text(long_skip)]
+        for label, value in (("shortest path", direct), ("shortest path through the skip flag", through_skip),
+                             ("longest path", longest), ("longest path through the skip flag", longest_skip)):
+            if value > LOOP_LIMIT:
+                problems.append(f"timing loop of {value} registers on its {label}, limit {LOOP_LIMIT}")
     except (CheckError, NetlistError, OSError, KeyError) as error:
         print(f"FAIL latency_check: {type(error).__name__}: {error}")
         return 1
@@ -272,7 +437,7 @@ def main():
     open(args.report, "w").write("\n".join(lines) + "\n")
     for problem in problems:
         print(f"FAIL {problem}")
-    loop = "not measured" if args.skip_loop else f"{direct} cycles ({through_skip} through a skip)"
+    loop = f"{direct} to {max(longest, longest_skip)} registers ({through_skip} and {longest_skip} through a skip)"
     verdict = "FAIL" if problems else "PASS"
     print(f"{verdict} latency_check: decision link {link} registers (limit {LINK_LIMIT}), timing loop {loop} "
           f"(limit {LOOP_LIMIT}); report {args.report}")
