@@ -87,15 +87,22 @@ module rdc_canceller (
             wire [23:0] coef = side ? xt_coef_s : xt_coef_n;
 
             // BUFFER WRITE
+            // Every entry has its own write under a pointer decode. Yosys turns a write at 4*write_ptr into
+            // a shift by a negative amount, which the mutant check's simulator misreads.
             reg [31:0] entries;      // entry a in bits [4a+3:4a]
             reg [2:0]  write_ptr;
+            integer    entry;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     entries <= 32'd0;
                     write_ptr <= 3'd0;
                 end else if (stb) begin
-                    entries[4*write_ptr +: 4] <= dec;
+                    for (entry = 0; entry < 8; entry = entry + 1) begin
+                        if (write_ptr == entry) begin
+                            entries[4*entry +: 4] <= dec;
+                        end
+                    end
                     write_ptr <= write_ptr + 3'd1;
                 end
             end

@@ -130,6 +130,10 @@ module rdc_merge (
     end
 
     // READ POSITIONS
+    // The issued lane's position is written under a decode of current. Yosys turns a write at current*15
+    // into a shift by a negative amount, which the mutant check's simulator misreads.
+    wire [14:0] advanced_position = read_position[current*15 +: 15] + 15'd32;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_position <= 60'd0;
@@ -142,7 +146,11 @@ module rdc_merge (
                 end
             end
         end else if (issue) begin
-            read_position[current*15 +: 15] <= read_position[current*15 +: 15] + 15'd32;
+            for (position_lane = 0; position_lane < 4; position_lane = position_lane + 1) begin
+                if (current == position_lane) begin
+                    read_position[position_lane*15 +: 15] <= advanced_position;
+                end
+            end
             if (at_last) begin
                 open_lanes[current] <= 1'b0;
             end
