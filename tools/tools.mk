@@ -19,6 +19,11 @@ equiv_reference = $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) \
 # $(call equiv_check,FOLDER,JOB)
 equiv_check = cd $(1) && $(EQUIV_EXE) --config $(2)
 
+# One module synthesized alone, with its stages, for a proof between two texts of that module.
+# $(call synthesize_unit,TOP,FILES,LIBS,OUTPUT_FOLDER)
+synthesize_unit = $(SYNTH_EXE) --top $(1) $(foreach lib,$(3),--lib $(lib)) --same-polarity --registers keep \
+	--threads $(THREADS) --stages $(4)/stages -o $(4)/net.v $(2)
+
 # PLACE AND ROUTE
 # $(call pnr_script,SCRIPT,LOG)
 pnr_script = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
