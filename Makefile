@@ -51,6 +51,49 @@ mutants-kept:
 		signoff run $(SIGNOFF_OUT)/kept/$$level.toml --only coverage,mutants --out $(SIGNOFF_OUT)/kept_$$level || exit 1; \
 	done
 
+# RTL EQUIVALENCE
+# Modules recoded after the RTL freeze, each proved equal to its frozen text. Both texts are proved register by register
+# against one netlist of the recoded text, so the two proofs together pair the registers of the texts. Any exit but 0
+# of either proof, an undecided one included, fails the target.
+RTL_FREEZE  := 4d74f24
+RTL_RECODED := rdc_canceller rdc_merge
+RTL_EQUIV   ?= build/rtl_equiv
+
+# $(call prove_recoded,MODULE,RECODED_FILE,FOLDER)
+prove_recoded = mkdir -p $(3) && folder=$$(realpath $(3)) && rm -rf $$folder/* && mkdir -p $$folder/in && \
+	git show $(RTL_FREEZE):rtl/$(1).v > $$folder/frozen.v && \
+	{ $(call synthesize_unit,$(1),$(2),$(SLOW_CELLS),$$folder/in) > $$folder/synth.log 2>&1 || \
+		{ tail -20 $$folder/synth.log; exit 1; }; } && \
+	status=0 && for text in frozen recoded; do \
+		source=$$folder/frozen.v; [ $$text = recoded ] && source=$(2); \
+		$(call equiv_reference,$(1),$$source,$(SLOW_CELLS),$$folder/in/$$text.v) > $$folder/$$text.reference.log 2>&1 || \
+			{ tail -20 $$folder/$$text.reference.log; exit 1; }; \
+		sed -e "s|@TEXT@|$$text|g" -e 's|@TOP@|$(1)|' -e 's|@SLOW_CELLS@|$(SLOW_CELLS)|' -e 's|@THREADS@|$(THREADS)|' \
+			tools/equiv_rtl.yaml > $$folder/$$text.yaml; \
+		( $(call equiv_check,$$folder,$$text.yaml) ) > $$folder/$$text.run.log 2>&1; code=$$?; \
+		echo "$(1), $$text text against the recoded netlist: exit $$code"; tail -1 $$folder/$$text.run.log; \
+		[ $$code = 0 ] || status=1; \
+	done; exit $$status
+
+.PHONY: rtl-equiv rtl-equiv-bad
+
+rtl-equiv: $(addprefix rtl-equiv-,$(RTL_RECODED))
+
+rtl-equiv-%: FORCE
+	@$(call prove_recoded,$*,rtl/$*.v,$(RTL_EQUIV)/$*)
+
+# A canceller that fills its buffer from the top entry down. Its own text must prove equal to its netlist, and the
+# frozen text must be refused as not equal (exit 1).
+rtl-equiv-bad: FORCE
+	@mkdir -p $(RTL_EQUIV)
+	@if ( $(call prove_recoded,rdc_canceller,tests/cases/rtl_equiv_bad/rdc_canceller.v,$(RTL_EQUIV)/bad) ) \
+		> $(RTL_EQUIV)/bad.log 2>&1; then cat $(RTL_EQUIV)/bad.log; echo "rtl-equiv passed an altered canceller"; exit 1; fi
+	@cat $(RTL_EQUIV)/bad.log
+	@grep -q "frozen text against the recoded netlist: exit 1$$" $(RTL_EQUIV)/bad.log && \
+		grep -q "recoded text against the recoded netlist: exit 0$$" $(RTL_EQUIV)/bad.log || \
+		{ echo "rtl-equiv failed on the altered canceller for another reason than a difference"; exit 1; }
+	@echo "rtl-equiv-bad: refused the altered canceller as not equal, as expected"
+
 # WHOLE SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at each level and the project's own checks.
 # A level that fails does not stop the others, and the target fails if any did.
@@ -79,7 +122,7 @@ worst-paths:
 # CONTINUOUS INTEGRATION
 # Function at both levels, the lane through global placement with its floorplan check and equivalence, and the
 # constraints of both levels before routing.
-CI_STEPS = function-lane function-top mutants-kept lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
+CI_STEPS = function-lane function-top mutants-kept rtl-equiv lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top
 
 .PHONY: ci ci-steps floorplan-check-placed equiv-placed
