@@ -1,21 +1,114 @@
 # HAND-OFF VIEWS
-# The top as one hard macro for the chip: GDS with the lanes merged, LEF, Liberty for each corner (a session each,
-# from constraints without the driving cell), netlists, parasitics and the constraints of both modes.
-HANDOFF := build/handoff
+# The top as one hard macro for the chip, written from the routed databases and from sign-off's parasitics of the
+# same layout. Liberty is written in a session for each corner, from constraints without the driving cell.
+HANDOFF         := build/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_CHECKS  := build/checks/handoff
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_TIMER   := openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: handoff
+# Every file of the set, by name; the check refuses a set that lacks one.
+HANDOFF_VIEWS = rdc_top.gds rdc_top.lef rdc_top.v rdc_lane.v rdc_lane.lef \
+	$(foreach corner,slow typical fast,rdc_top_$(corner).lib rdc_top_$(corner).spef rdc_lane_$(corner).lib rdc_lane_$(corner).spef) \
+	rdc_top_func.sdc rdc_top_shift.sdc \
+	reports/trunk_lane.rpt reports/trunk_top.rpt reports/current_lane.rpt reports/current_top.rpt \
+	grade/grade.sdc grade/trunk_rule.tcl grade/current_limits.csv grade/stamp
 
-handoff: $(HANDOFF)/rdc_top.lef
+.PHONY: handoff handoff-check handoff-check-bad
 
-$(HANDOFF)/rdc_top.lef: $(TOP)/final.gds $(LANE)/rdc_lane.lef flow/scripts/abstract.tcl
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/rdc_top_func.sdc > $(HANDOFF)/abstract.sdc
-	for corner in slow typical fast; do \
-		ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SDC=$(HANDOFF)/abstract.sdc ABSTRACT_CORNER=$$corner GRADE_ROLE=$$corner \
-		ABSTRACT_BLOCK_LIBS=$(LANE)/rdc_lane_CORNER.lib ABSTRACT_STEM=$(HANDOFF)/rdc_top \
-		$(call pnr_script,flow/scripts/abstract.tcl,$(HANDOFF)/abstract_$$corner.log) || exit 1; \
+# The hand-off counts from sign-off's extraction, which must be of the layout that is handed on.
+handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LANE)/final.v $(LANE)/rdc_lane.lef \
+		$(LANE)/rdc_lane_slow.lib $(GRADE)/grade.sdc flow/scripts/abstract.tcl flow/scripts/handoff_arrivals.tcl \
+		flow/scripts/handoff_sdc.tcl constraints/rdc_top_func.sdc constraints/rdc_top_shift.sdc trunk-report current-density
+	@for level in rdc_top rdc_lane; do \
+		cmp -s $(SIGNOFF_RUNS)/$$level/layout/final.def build/$$level/final.def || \
+			{ echo "handoff: sign-off's parasitics of $$level are not of build/$$level/final.def; run its sign-off first"; exit 1; }; \
 	done
-	cp $(TOP)/final.gds $(TOP)/final.v $(HANDOFF)/
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/reports $(HANDOFF)/grade
+
+# parasitics
+	for entry in $(HANDOFF_CORNERS); do corner=$${entry%%:*}; name=$${entry#*:}; \
+		cp $(SIGNOFF_RUNS)/rdc_top/parasitics/$$name.spef $(HANDOFF)/rdc_top_$$corner.spef || exit 1; \
+		cp $(SIGNOFF_RUNS)/rdc_lane/parasitics/$$name.spef $(HANDOFF)/rdc_lane_$$corner.spef || exit 1; \
+	done
+
+# abstract and liberty
+	grep -v set_driving_cell constraints/rdc_top_func.sdc > $(HANDOFF_WORK)/abstract.sdc
+	for corner in slow typical fast; do \
+		ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SDC=$(HANDOFF_WORK)/abstract.sdc ABSTRACT_CORNER=$$corner GRADE_ROLE=$$corner \
+		ABSTRACT_BLOCK_LIBS=$(LANE)/rdc_lane_CORNER.lib ABSTRACT_SPEF=$(HANDOFF)/rdc_top_CORNER.spef \
+		ABSTRACT_STEM=$(HANDOFF)/rdc_top \
+		$(call pnr_script,flow/scripts/abstract.tcl,$(HANDOFF_WORK)/abstract_$$corner.log) || exit 1; \
+	done
+
+# constraints: the reference registers' clock arrivals, measured in each mode at each corner as sign-off reads the
+# constraints, are written into stand-alone SDC
+	for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do \
+		env ARRIVAL_CORNER=$$corner ARRIVAL_NETLIST=$(TOP)/final.v ARRIVAL_LEFS=$(LANE)/rdc_lane.lef \
+		ARRIVAL_BLOCK_LIB=$(LANE)/rdc_lane_$$corner.lib ARRIVAL_SPEF=$(HANDOFF)/rdc_top_$$corner.spef \
+		ARRIVAL_SDC=constraints/rdc_top_$$mode.sdc ARRIVAL_OUT=$(HANDOFF_WORK)/arrival_$${mode}_$$corner.tcl \
+		$(HANDOFF_TIMER) flow/scripts/handoff_arrivals.tcl > $(HANDOFF_WORK)/arrival_$${mode}_$$corner.log 2>&1 || \
+			{ tail -20 $(HANDOFF_WORK)/arrival_$${mode}_$$corner.log; exit 1; }; \
+	done; \
+	tclsh flow/scripts/handoff_sdc.tcl constraints/rdc_top_$$mode.sdc $(HANDOFF)/rdc_top_$$mode.sdc \
+		$(foreach corner,slow typical fast,$(corner)=$(HANDOFF_WORK)/arrival_$${mode}_$(corner).tcl) || exit 1; \
+	done
+
+# layout, netlists and the lane's views
+	cp $(TOP)/final.gds $(HANDOFF)/rdc_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/rdc_top.v
 	cp $(LANE)/final.v $(HANDOFF)/rdc_lane.v
-	cp $(LANE)/rdc_lane.spef $(HANDOFF)/rdc_lane.spef
-	cp constraints/rdc_top_func.sdc constraints/rdc_top_shift.sdc $(GRADE)/grade.sdc $(HANDOFF)/
+	cp $(LANE)/rdc_lane.lef $(LANE)/rdc_lane_slow.lib $(LANE)/rdc_lane_typical.lib $(LANE)/rdc_lane_fast.lib $(HANDOFF)/
+
+# reports and grade
+	cp $(CHECKS)/trunk_lane.rpt $(CHECKS)/trunk_top.rpt $(CHECKS)/current_lane.rpt $(CHECKS)/current_top.rpt $(HANDOFF)/reports/
+	cp $(GRADE)/grade.sdc $(GRADE)/trunk_rule.tcl $(GRADE)/current_limits.csv $(GRADE)/stamp $(HANDOFF)/grade/
+	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > manifest.sha256
+
+# HAND-OFF CHECK
+# The set is read alone, each mode at each corner, and its port slacks are held against a reference session of the
+# routed netlist with sign-off's parasitics and constraints. The reference is held against sign-off's own figures.
+HANDOFF_TOLERANCE := 0.002
+
+# $(call handoff_views,FOLDER,REPORT): presence and form of every view
+handoff_views = $(PYTHON) checks/handoff_check.py views --handoff $(1) --views '$(HANDOFF_VIEWS)' --report $(2)
+
+handoff-check: THREADS = $(CHECK_THREADS)
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(call handoff_views,$(HANDOFF),$(HANDOFF_CHECKS)/views.rpt)
+	@for mode in $(HANDOFF_MODES); do for entry in $(HANDOFF_CORNERS); do corner=$${entry%%:*}; name=$${entry#*:}; \
+		env TIMING_CORNER=$$corner TIMING_ROOT=$(HANDOFF) TIMING_NETLIST=$(HANDOFF)/rdc_top.v TIMING_LEFS=$(HANDOFF)/rdc_lane.lef \
+		TIMING_BLOCK_LIB=$(HANDOFF)/rdc_lane_$$corner.lib TIMING_SPEF=$(HANDOFF)/rdc_top_$$corner.spef \
+		TIMING_SDC=$(HANDOFF)/rdc_top_$$mode.sdc TIMING_OUT=$(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.tsv \
+		$(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.log 2>&1 || \
+			{ grep FAIL $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.log || tail -20 $(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.log; exit 1; }; \
+		env TIMING_CORNER=$$corner TIMING_SIGNOFF=1 TIMING_NETLIST=$(TOP)/final.v TIMING_LEFS=$(LANE)/rdc_lane.lef \
+		TIMING_BLOCK_LIB=$(LANE)/rdc_lane_$$corner.lib \
+		TIMING_SPEF=$(SIGNOFF_RUNS)/rdc_top/parasitics/$$name.spef \
+		TIMING_SDC=constraints/rdc_top_$$mode.sdc TIMING_OUT=$(HANDOFF_CHECKS)/reference_$${mode}_$$corner.tsv \
+		$(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_CHECKS)/reference_$${mode}_$$corner.log 2>&1 || \
+			{ grep FAIL $(HANDOFF_CHECKS)/reference_$${mode}_$$corner.log || tail -20 $(HANDOFF_CHECKS)/reference_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) checks/handoff_check.py timing --results $(HANDOFF_CHECKS) --signoff $(SIGNOFF_RUNS)/rdc_top/timing \
+		--modes '$(HANDOFF_MODES)' --corners '$(HANDOFF_CORNERS)' --tolerance $(HANDOFF_TOLERANCE) \
+		--report $(HANDOFF_CHECKS)/timing.rpt
+
+# A stand-in set in form, with the functional constraints from the generator, withholds the fast Liberty and carries
+# the sign-off constraints of the shift mode in place of stand-alone ones.
+HANDOFF_BAD       = $(HANDOFF_CHECKS)_bad
+HANDOFF_BAD_RULES = missing view rdc_top_fast.lib|rdc_top_shift.sdc does not name its generator|rdc_top_shift.sdc sources build/grade/grade.sdc|rdc_top_shift.sdc sources /opt/signoff/sdc.tcl
+
+handoff-check-bad: $(GRADE)/grade.sdc
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@$(PYTHON) tests/cases/handoff_bad/make_set.py --out $(HANDOFF_BAD)/set
+	@tclsh flow/scripts/handoff_sdc.tcl constraints/rdc_top_func.sdc $(HANDOFF_BAD)/set/rdc_top_func.sdc \
+		$(foreach corner,slow typical fast,$(corner)=tests/cases/handoff_bad/arrival.tcl) > $(HANDOFF_BAD)/generate.log 2>&1 || \
+		{ cat $(HANDOFF_BAD)/generate.log; exit 1; }
+	@cp constraints/rdc_top_shift.sdc $(HANDOFF_BAD)/set/
+	@rm $(HANDOFF_BAD)/set/rdc_top_fast.lib
+	@if $(call handoff_views,$(HANDOFF_BAD)/set,$(HANDOFF_BAD)/views.rpt) > $(HANDOFF_BAD).log 2>&1; then \
+		cat $(HANDOFF_BAD).log; echo "hand-off check passed a set without a view"; exit 1; fi
+	$(call refused,$(HANDOFF_BAD).log,$(HANDOFF_BAD_RULES))

@@ -20,9 +20,17 @@ read_db $::env(ABSTRACT_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stem.spef
-read_spef $stem.spef
+
+# PARASITICS
+# A level handed on is modelled on sign-off's extraction of its corner (ABSTRACT_SPEF, CORNER in the name), so that
+# its views time as sign-off did.
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+    read_spef [string map [list CORNER $corner] $::env(ABSTRACT_SPEF)]
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stem.spef
+    read_spef $stem.spef
+}
 
 # The clock reaches the level's clk pin with a latency of its own, so none is counted here.
 set_clock_latency -source 0 [all_clocks]
