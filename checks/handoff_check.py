@@ -145,10 +145,12 @@ def timing(args):
     faults = []
     table = []
     tolerance = args.tolerance
+    pessimism = tolerance if args.pessimism is None else args.pessimism
+    label = "hand-off" if args.set == "handoff" else "Liberty"
     corners = [entry.split(":", 1) for entry in args.corners.split()]
     for mode in args.modes.split():
         for corner, signoff_name in corners:
-            handoff = read_slacks(results / f"handoff_{mode}_{corner}.tsv", faults)
+            handoff = read_slacks(results / f"{args.set}_{mode}_{corner}.tsv", faults)
             reference = read_slacks(results / f"reference_{mode}_{corner}.tsv", faults)
             if not handoff or not reference:
                 continue
@@ -156,7 +158,9 @@ def timing(args):
                 extra = sorted(set(handoff) ^ set(reference))
                 fail(faults, f"{mode} {corner}: ports differ between the sets: {extra[:5]}")
             inputs = {port for direction, port in reference if direction == "input"}
-            signoff = signoff_worst(Path(args.signoff) / mode / signoff_name / "sta.tsv", inputs, faults)
+            signoff = {}
+            if args.signoff:
+                signoff = signoff_worst(Path(args.signoff) / mode / signoff_name / "sta.tsv", inputs, faults)
             for direction in ("input", "output"):
                 for index, side in enumerate(("max", "min")):
                     check = "setup" if side == "max" else "hold"
@@ -166,34 +170,38 @@ def timing(args):
                         theirs = reference[(direction, port)][index]
                         if (ours is None) != (theirs is None):
                             fail(faults, f"{mode} {corner} {check} {port}: timed in one set only "
-                                         f"(hand-off {ours}, reference {theirs})")
+                                         f"({label} {ours}, reference {theirs})")
                             continue
                         if ours is None:
                             continue
-                        if abs(ours - theirs) > tolerance:
-                            fail(faults, f"{mode} {corner} {check} {port}: hand-off {ours:.4f} ns, "
+                        if ours - theirs > tolerance or theirs - ours > pessimism:
+                            fail(faults, f"{mode} {corner} {check} {port}: {label} {ours:.4f} ns, "
                                          f"reference {theirs:.4f} ns")
                         for key, value in (("handoff", ours), ("reference", theirs)):
                             if worst[key] is None or value < worst[key]:
                                 worst[key] = value
                     figure = signoff.get((direction, side))
-                    if worst["reference"] is not None and figure is not None:
-                        if direction == "output" and abs(figure - worst["reference"]) > tolerance:
+                    if args.signoff and worst["reference"] is not None:
+                        if figure is None:
+                            if direction == "output":
+                                fail(faults, f"{mode} {corner} {check} to outputs: sign-off lists no such path")
+                        elif direction == "output" and abs(figure - worst["reference"]) > tolerance:
                             fail(faults, f"{mode} {corner} {check} to outputs: reference {worst['reference']:.4f} ns, "
                                          f"sign-off {figure:.4f} ns")
-                        if direction == "input" and worst["reference"] > figure + tolerance:
+                        elif direction == "input" and worst["reference"] > figure + tolerance:
                             fail(faults, f"{mode} {corner} {check} from inputs: reference {worst['reference']:.4f} ns "
                                          f"is above sign-off's {figure:.4f} ns")
-                    elif direction == "output" and worst["reference"] is not None:
-                        fail(faults, f"{mode} {corner} {check} to outputs: sign-off lists no such path")
                     table.append((mode, corner, check, "from inputs" if direction == "input" else "to outputs",
                                   worst["handoff"], worst["reference"], figure))
     def show(value):
         return "none" if value is None else f"{value:.4f}"
     with open(args.report, "w") as out:
-        out.write(f"Port slacks of the hand-off set against the reference session, tolerance {tolerance * 1000:.0f} ps\n")
-        out.write("Sign-off's figure at inputs is the worst endpoint whose worst path starts at an input.\n\n")
-        out.write(f"{'mode':6} {'corner':8} {'check':6} {'paths':12} {'hand-off':>9} {'reference':>9} {'sign-off':>9}\n")
+        subject = "the hand-off set read alone" if args.set == "handoff" else "the top's Liberty in a wrapper"
+        out.write(f"Port slacks of {subject} against the reference session: at most {tolerance * 1000:.0f} ps above "
+                  f"and {pessimism * 1000:.0f} ps below\n")
+        if args.signoff:
+            out.write("Sign-off's figure at inputs is the worst endpoint whose worst path starts at an input.\n")
+        out.write(f"\n{'mode':6} {'corner':8} {'check':6} {'paths':12} {label:>9} {'reference':>9} {'sign-off':>9}\n")
         for mode, corner, check, paths, ours, theirs, figure in table:
             out.write(f"{mode:6} {corner:8} {check:6} {paths:12} {show(ours):>9} {show(theirs):>9} {show(figure):>9}\n")
         out.write("\n")
@@ -204,9 +212,9 @@ def timing(args):
     if len(faults) > 40:
         print(f"FAIL ... {len(faults) - 40} more faults")
     if faults:
-        print(f"FAIL handoff timing: {len(faults)} faults; report {args.report}")
+        print(f"FAIL {args.set} timing: {len(faults)} faults; report {args.report}")
         return 1
-    print(f"PASS handoff timing: {len(table)} figures within {tolerance * 1000:.0f} ps; report {args.report}")
+    print(f"PASS {args.set} timing: {len(table)} figures, every port within bounds; report {args.report}")
     return 0
 
 
@@ -219,7 +227,9 @@ def main():
     view_parser.add_argument("--report", required=True)
     timing_parser = commands.add_parser("timing")
     timing_parser.add_argument("--results", required=True)
-    timing_parser.add_argument("--signoff", required=True)
+    timing_parser.add_argument("--set", choices=("handoff", "liberty"), default="handoff")
+    timing_parser.add_argument("--signoff")
+    timing_parser.add_argument("--pessimism", type=float)
     timing_parser.add_argument("--modes", required=True)
     timing_parser.add_argument("--corners", required=True)
     timing_parser.add_argument("--tolerance", type=float, required=True)

@@ -1,14 +1,21 @@
 # SETTINGS FROM MAKE
 # TIMING_SIGNOFF set to 1 reads constraints that need the sign-off helper, as sign-off reads them. TIMING_ROOT, when
-# set, is the only folder outside the kit that the session may read.
-foreach name {TIMING_CORNER TIMING_NETLIST TIMING_LEFS TIMING_BLOCK_LIB TIMING_SPEF TIMING_SDC TIMING_OUT} {
+# set, is the only folder outside the kit that the session may read. Without a netlist, the block is timed from its
+# own Liberty (TIMING_BLOCK_LIB, with its abstract in TIMING_LEFS) inside a wrapper that passes every pin to a port.
+foreach name {TIMING_CORNER TIMING_LEFS TIMING_BLOCK_LIB TIMING_SDC TIMING_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL handoff_timing: $name is not set"
         exit 1
     }
 }
 set corner $::env(TIMING_CORNER)
-set inputs [concat $::env(TIMING_NETLIST) $::env(TIMING_LEFS) $::env(TIMING_BLOCK_LIB) $::env(TIMING_SPEF) $::env(TIMING_SDC)]
+set netlist [expr {[info exists ::env(TIMING_NETLIST)] ? $::env(TIMING_NETLIST) : ""}]
+set spef [expr {[info exists ::env(TIMING_SPEF)] ? $::env(TIMING_SPEF) : ""}]
+if {($netlist eq "") != ($spef eq "")} {
+    puts "FAIL handoff_timing: a netlist needs its parasitics, and a Liberty model neither"
+    exit 1
+}
+set inputs [concat $netlist $::env(TIMING_LEFS) $::env(TIMING_BLOCK_LIB) $spef $::env(TIMING_SDC)]
 foreach path $inputs {
     if {![file readable $path]} {
         puts "FAIL handoff_timing $corner: cannot read $path"
@@ -42,9 +49,47 @@ foreach lef [concat [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_std
 }
 foreach lib [dict get $libs $corner] { read_liberty $lib }
 read_liberty $::env(TIMING_BLOCK_LIB)
-read_verilog $::env(TIMING_NETLIST)
-link_design rdc_top
-read_spef $::env(TIMING_SPEF)
+if {$netlist ne ""} {
+    read_verilog $netlist
+    link_design rdc_top
+    read_spef $spef
+} else {
+    # WRAPPER
+    # Ports named as the block's pins, buses whole, from the abstract's signal pins.
+    set pins {}
+    set file [open [lindex $::env(TIMING_LEFS) end]]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} { set name $pin }
+        if {[regexp {^\s*DIRECTION\s+(\S+)\s*;} $line -> direction]} { dict set pins $name direction [string tolower $direction] }
+        if {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} { dict unset pins $name }
+    }
+    close $file
+    set buses {}
+    set bits {}
+    dict for {pin entry} $pins {
+        set base $pin
+        set index ""
+        regexp {^(.+)\[(\d+)\]$} $pin -> base index
+        dict set buses $base direction [dict get $entry direction]
+        if {$index ne ""} { dict lappend bits $base $index }
+    }
+    set wrapper [file rootname $::env(TIMING_OUT)].wrapper.v
+    set file [open $wrapper w]
+    puts $file "module rdc_top_wrapper ([join [dict keys $buses] {, }]);"
+    dict for {base entry} $buses {
+        set range ""
+        if {[dict exists $bits $base]} {
+            set indices [lsort -integer [dict get $bits $base]]
+            set range "\[[lindex $indices end]:[lindex $indices 0]\] "
+        }
+        puts $file "  [dict get $entry direction] $range$base;"
+    }
+    puts $file "  rdc_top u_block ([join [lmap base [dict keys $buses] { format .%s(%s) $base $base }] {, }]);"
+    puts $file "endmodule"
+    close $file
+    read_verilog $wrapper
+    link_design rdc_top_wrapper
+}
 
 # CONSTRAINTS
 if {[info exists ::env(TIMING_SIGNOFF)] && $::env(TIMING_SIGNOFF) eq "1"} {
@@ -66,7 +111,7 @@ foreach {direction ports option} [list input [all_inputs -no_clocks] -from outpu
     foreach port [lsort [lmap port $ports { get_full_name $port }]] {
         set row [list $direction $port]
         foreach side {max min} {
-            set path [lindex [find_timing_paths $option [get_ports $port] -path_delay $side -group_path_count 1 \
+            set path [lindex [find_timing_paths $option [get_ports $port] -path_delay $side -sort_by_slack -group_path_count 1 \
                 -endpoint_path_count 1] 0]
             if {$path eq ""} {
                 lappend row none

@@ -10,12 +10,13 @@ HANDOFF_TIMER   := openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 
 # Every file of the set, by name; the check refuses a set that lacks one.
 HANDOFF_VIEWS = rdc_top.gds rdc_top.lef rdc_top.v rdc_lane.v rdc_lane.lef \
-	$(foreach corner,slow typical fast,rdc_top_$(corner).lib rdc_top_$(corner).spef rdc_lane_$(corner).lib rdc_lane_$(corner).spef) \
+	$(foreach corner,slow typical fast,rdc_top_$(corner).lib rdc_top_shift_$(corner).lib rdc_top_$(corner).spef \
+		rdc_lane_$(corner).lib rdc_lane_$(corner).spef) \
 	rdc_top_func.sdc rdc_top_shift.sdc \
 	reports/trunk_lane.rpt reports/trunk_top.rpt reports/current_lane.rpt reports/current_top.rpt \
 	grade/grade.sdc grade/trunk_rule.tcl grade/current_limits.csv grade/stamp
 
-.PHONY: handoff handoff-check handoff-check-bad
+.PHONY: handoff handoff-check handoff-check-liberty handoff-check-bad
 
 # The hand-off counts from sign-off's extraction, which must be of the layout that is handed on.
 handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LANE)/final.v $(LANE)/rdc_lane.lef \
@@ -34,13 +35,24 @@ handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LA
 		cp $(SIGNOFF_RUNS)/rdc_lane/parasitics/$$name.spef $(HANDOFF)/rdc_lane_$$corner.spef || exit 1; \
 	done
 
-# abstract and liberty
-	grep -v set_driving_cell constraints/rdc_top_func.sdc > $(HANDOFF_WORK)/abstract.sdc
+# abstract and liberty: the functional mode's views keep the plain names, and the shift mode's Liberty is written
+# the same way beside them, its library named apart
+	for mode in $(HANDOFF_MODES); do \
+		grep -v set_driving_cell constraints/rdc_top_$$mode.sdc > $(HANDOFF_WORK)/abstract_$$mode.sdc; \
+		mkdir -p $(HANDOFF_WORK)/$$mode; \
+		for corner in slow typical fast; do \
+			ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SDC=$(HANDOFF_WORK)/abstract_$$mode.sdc ABSTRACT_CORNER=$$corner \
+			GRADE_ROLE=$$corner ABSTRACT_BLOCK_LIBS=$(LANE)/rdc_lane_CORNER.lib ABSTRACT_SPEF=$(HANDOFF)/rdc_top_CORNER.spef \
+			ABSTRACT_STEM=$(HANDOFF_WORK)/$$mode/rdc_top \
+			$(call pnr_script,flow/scripts/abstract.tcl,$(HANDOFF_WORK)/$$mode/abstract_$$corner.log) || exit 1; \
+		done; \
+	done
+	cp $(HANDOFF_WORK)/func/rdc_top.lef $(HANDOFF)/rdc_top.lef
 	for corner in slow typical fast; do \
-		ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SDC=$(HANDOFF_WORK)/abstract.sdc ABSTRACT_CORNER=$$corner GRADE_ROLE=$$corner \
-		ABSTRACT_BLOCK_LIBS=$(LANE)/rdc_lane_CORNER.lib ABSTRACT_SPEF=$(HANDOFF)/rdc_top_CORNER.spef \
-		ABSTRACT_STEM=$(HANDOFF)/rdc_top \
-		$(call pnr_script,flow/scripts/abstract.tcl,$(HANDOFF_WORK)/abstract_$$corner.log) || exit 1; \
+		cp $(HANDOFF_WORK)/func/rdc_top_$$corner.lib $(HANDOFF)/rdc_top_$$corner.lib; \
+		sed 's/^library (rdc_top_'$$corner')/library (rdc_top_shift_'$$corner')/' $(HANDOFF_WORK)/shift/rdc_top_$$corner.lib \
+			> $(HANDOFF)/rdc_top_shift_$$corner.lib; \
+		grep -q '^library (rdc_top_shift_'$$corner')' $(HANDOFF)/rdc_top_shift_$$corner.lib || exit 1; \
 	done
 
 # constraints: the reference registers' clock arrivals, measured in each mode at each corner as sign-off reads the
@@ -95,6 +107,27 @@ handoff-check:
 	$(PYTHON) checks/handoff_check.py timing --results $(HANDOFF_CHECKS) --signoff $(SIGNOFF_RUNS)/rdc_top/timing \
 		--modes '$(HANDOFF_MODES)' --corners '$(HANDOFF_CORNERS)' --tolerance $(HANDOFF_TOLERANCE) \
 		--report $(HANDOFF_CHECKS)/timing.rpt
+
+# LIBERTY CHECK
+# The top's own Liberty in a wrapper, with the hand-off SDC, against the reference sessions of handoff-check. A model
+# may be a little pessimistic: it holds underated arcs, which take the cell derate for the block's wires too.
+HANDOFF_MODEL_OPTIMISM   := 0.004
+HANDOFF_MODEL_PESSIMISM  := 0.025
+
+handoff-check-liberty: THREADS = $(CHECK_THREADS)
+handoff-check-liberty:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(call handoff_views,$(HANDOFF),$(HANDOFF_CHECKS)/views.rpt)
+	@for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do \
+		library=$(HANDOFF)/rdc_top_$$([ $$mode = func ] || echo shift_)$$corner.lib; \
+		env TIMING_CORNER=$$corner TIMING_ROOT=$(HANDOFF) TIMING_LEFS=$(HANDOFF)/rdc_top.lef TIMING_BLOCK_LIB=$$library \
+		TIMING_SDC=$(HANDOFF)/rdc_top_$$mode.sdc TIMING_OUT=$(HANDOFF_CHECKS)/liberty_$${mode}_$$corner.tsv \
+		$(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_CHECKS)/liberty_$${mode}_$$corner.log 2>&1 || \
+			{ grep FAIL $(HANDOFF_CHECKS)/liberty_$${mode}_$$corner.log || tail -20 $(HANDOFF_CHECKS)/liberty_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) checks/handoff_check.py timing --set liberty --results $(HANDOFF_CHECKS) \
+		--modes '$(HANDOFF_MODES)' --corners '$(HANDOFF_CORNERS)' --tolerance $(HANDOFF_MODEL_OPTIMISM) \
+		--pessimism $(HANDOFF_MODEL_PESSIMISM) --report $(HANDOFF_CHECKS)/liberty.rpt
 
 # A stand-in set in form, with the functional constraints from the generator, withholds the fast Liberty and carries
 # the sign-off constraints of the shift mode in place of stand-alone ones.
