@@ -1,60 +1,218 @@
 Integration notes
 =================
 
-Harrisia-RDC is handed to chip integration as one hard macro, ``rdc_top``, which holds the four lanes. These
-notes say what the chip must provide around it. Ports, registers and protocols are in the Harrisia-RDC interface
-specification, and the budgets below are derived in the design plan.
+Harrisia-RDC is handed to chip integration as one hard macro, ``rdc_top``, which holds the four lanes. It is
+1,572.3 by 2,590.6 um. These notes say what the hand-off set holds and what the chip must provide around the
+block. Ports, registers and protocols are in the Harrisia-RDC interface specification, and the budgets below are
+derived in the design plan.
 
-Views
------
+Unless a figure names another run, it was measured on the layout of run 13 (the top's sign-off with the trunks on
+their layers, on the lane of run 12), with the parasitics of that sign-off.
 
-``make`` builds every view from the repository. They are written under ``build/``:
+Hand-off set
+------------
 
-=================================== ==========================================================
-view                                file
-=================================== ==========================================================
-netlist                             ``build/rdc_top/final.v``, ``build/rdc_lane/final.v``
-layout                              ``build/rdc_top/final.gds`` (lanes merged in)
-abstract                            ``build/rdc_top/rdc_top.lef``
-timing, per corner                  ``build/rdc_top/rdc_top_{slow,typical,fast}.lib``
-parasitics                          ``build/signoff/rdc_top/parasitics/*.spef``
-constraints, per mode               ``constraints/rdc_top_func.sdc``, ``constraints/rdc_top_shift.sdc``
-=================================== ==========================================================
+``make handoff`` writes the set under ``build/handoff/`` from the routed databases and from sign-off's extraction
+of the same layout. It refuses to run when sign-off's layout of either level differs from the routed DEF, since
+the parasitics would then belong to another layout. ``manifest.sha256`` holds the checksum of every view.
 
-The constraints read the grade's settings from ``build/grade/``, which ``make grade`` writes from the installed
-kit. A chip that takes the SDC must run that step, or give the same derates and limits.
+=============================== ============================================================================
+view                            file
+=============================== ============================================================================
+layout, lanes merged in         ``rdc_top.gds``
+abstract                        ``rdc_top.lef``
+timing, functional mode         ``rdc_top_slow.lib``, ``rdc_top_typical.lib``, ``rdc_top_fast.lib``
+timing, shift mode              ``rdc_top_shift_slow.lib``, ``rdc_top_shift_typical.lib``,
+                                ``rdc_top_shift_fast.lib``
+netlists                        ``rdc_top.v``, ``rdc_lane.v``
+lane views for the top netlist  ``rdc_lane.lef``, ``rdc_lane_{slow,typical,fast}.lib``
+parasitics, per corner          ``rdc_top_{slow,typical,fast}.spef``, ``rdc_lane_{slow,typical,fast}.spef``
+constraints, per mode           ``rdc_top_func.sdc``, ``rdc_top_shift.sdc``
+deliverable reports             ``reports/trunk_lane.rpt``, ``reports/trunk_top.rpt``,
+                                ``reports/current_lane.rpt``, ``reports/current_top.rpt``
+grade settings                  ``grade/grade.sdc``, ``grade/trunk_rule.tcl``, ``grade/current_limits.csv``,
+                                ``grade/stamp``
+=============================== ============================================================================
 
-Clocks and resets
------------------
+Notes on the views:
 
-* ``clk`` enters on the west edge between lanes 1 and 2 and must arrive with the AFE's own retiming clock, since
-  the AFE budget of 4.78 ns counts from the ``clk`` pin and leaves 2.35 ns for the block's clock latency,
-  clock-to-output delay and output path at the slow corner.
-* ``pclk`` enters on the north edge and is asynchronous to ``clk``. The block holds its own synchronizers.
-* ``rst_n`` and ``presetn`` may be asserted asynchronously. Each is released inside the block through a
-  synchronizer of its own clock. The shortest pulses are given in the interface specification.
-* In ``test_mode`` both reset synchronizers are bypassed and the clock gates are open.
+* The parasitics differ by corner. Each SPEF is one extraction with the kit's rules, with the capacitance scaled
+  by 1.12 at the slow corner and by 0.88 at the fast one (the ``*C_UNIT`` line). Resistance is the same.
+* Each Liberty file is written in a session with that corner alone, from the mode's constraints without
+  ``set_driving_cell``, on the same parasitics. The shift-mode libraries are named ``rdc_top_shift_<corner>``
+  inside, so that they can be told from the functional ones.
+* The lane's Liberty is the view that the top's sign-off read for each lane instance. It is needed only to time
+  ``rdc_top.v`` as a netlist.
+* ``rdc_top_func.sdc`` and ``rdc_top_shift.sdc`` are generated from the sign-off constraints by
+  ``flow/scripts/handoff_sdc.tcl``, as their first line says. They source nothing. Set ``::rdc_top_corner`` to
+  ``slow``, ``typical`` or ``fast`` before reading either file. The grade's derates and the port delays of that
+  corner are then applied, and the file stops with an error if the variable is missing.
+* The SDC keeps the drive and load that sign-off assumed (``sg13g2_buf_4`` on every input, 10 fF on outputs and
+  20 fF on the AFE codes). A chip that times the block in place replaces them with its own.
+
+Clocks
+------
+
+``clk`` (136 MHz, 7.35 ns) enters on the west edge between lanes 1 and 2, on Metal5 at y = 1,226.6 um. ``pclk``
+(50 MHz, 20 ns) enters on the north edge at x = 487.1 um and is asynchronous to ``clk``. The block holds its own
+synchronizers for every crossing. In the shift mode both clocks run at 25 MHz (40 ns).
+
+The AFE budget of 4.78 ns counts from the ``clk`` pin, because the AFE's retiming flops are clocked outside our
+tree. ``clk`` must therefore reach the AFE with the same edge that reaches the block's pin. The formatter, APB
+and scan budgets count from the mean clock arrival at the block's own registers. The hand-off SDC gives them
+from the pin, with the arrival of the register nearest that mean:
+
+======== ======= ================================ ========== ========= ======== ================================
+corner   clock   reference register               early ns   late ns   mean ns  used for
+======== ======= ================================ ========== ========= ======== ================================
+slow     clk     ``u_skew.skew[4]``               1.242      1.418     1.330    formatter, scan chains 0 to 7
+slow     pclk    ``u_apb.request_wdata[29]``      0.417      0.477     0.447    APB, scan chain 8
+typical  clk     ``u_skew.entry0[44]``            0.834      0.922     0.878
+typical  pclk    ``u_apb.request_wdata[15]``      0.270      0.299     0.285
+fast     clk     ``u_regbus.ack_rdata[12]``       0.597      0.659     0.628
+fast     pclk    ``u_apb.request_wdata[25]``      0.191      0.211     0.201
+======== ======= ================================ ========== ========= ======== ================================
+
+An input's setup budget and an output's setup budget move with the late arrival, and both hold budgets with the
+early one, as the timer treats a port delay that counts from a register. These arrivals change with every new
+clock tree, so they are taken from the SDC of the set in hand, never from this table.
+
+Resets
+------
+
+``rst_n`` (west edge, beside ``clk``) and ``presetn`` (north edge, beside ``pclk``) may be asserted at any time.
+Each is released inside the block through a two-flop synchronizer of its own clock, so the chip needs no
+synchronizer of its own. Their paths to the synchronizers are bounded by one period of the synchronizer's
+clock, and hold is not checked on them. The shortest pulses are given in the interface specification. In
+``test_mode`` the synchronizers are bypassed and both resets act straight from the ports, timed as ordinary
+inputs of the shift mode.
 
 Power
 -----
 
-The block's supply pins are on TopMetal2 (``VDD``, ``VSS``). The chip grid must feed them at their full length,
-because the block's static IR drop budget is 1.0% at the top and 2.0% inside each lane, which leaves nothing of
-the 3% per rail for the chip's own grid. The sign-off IR figures assume feed points on every TopMetal2 strap.
+``VDD`` and ``VSS`` are pins on TopMetal2 at the ends of the block's horizontal straps, on the west and east
+edges, 103 shapes each and 6 um wide. There are no other supply pins.
+
+The block's static drop budget is 1.0% at the top and 2.0% inside each lane, which add to 3% on each rail
+(design plan, "Power"). The top's sign-off of run 13 measured 0.064% on ``VDD`` and 0.050% on ``VSS``. Sign-off
+feeds each TopMetal2 strap along its whole length. The abstract obstructs TopMetal2 over the block, so a chip
+that reaches the straps only at their edge pins sees more drop than that, which has not been measured.
+
+The current density reports (``reports/current_top.rpt``, ``reports/current_lane.rpt``) judge every layer and
+via of the grid against 70% of the technology LEF's DC limit. At the top the worst is Metal1 at 0.214 of the
+allowed density.
 
 Test
 ----
 
-There are nine scan chains. Chain ``k`` (0 to 7) enters at ``scan_in[k]`` on the north edge, passes lanes 0 to
-3 and the top's ``clk`` registers, and leaves at ``scan_out[k]`` on the south edge. Chain 8 holds the ``pclk``
-registers. Shift runs at up to 25 MHz with ``scan_en`` and ``test_mode`` high. The SRAMs' BIST ports are tied
-off inside the block, so memory test must go through the functional path.
+Every flop is a scan flop. Shift runs with ``scan_en`` and ``test_mode`` high.
 
-AFE and formatter
------------------
+===== ============== =============== ======= =================================================
+chain in             out             length  path
+===== ============== =============== ======= =================================================
+0-7   ``scan_in[k]`` ``scan_out[k]`` 1,411   lanes 0 to 3, then the top's ``clk`` registers
+      (north edge)   (south edge)    or
+                                     1,415
+8     ``scan_in[8]`` ``scan_out[8]`` 154     the top's ``pclk`` registers
+===== ============== =============== ======= =================================================
 
-* The AFE's sample outputs must be valid 4.78 ns after the ``clk`` edge at the pin, at the latest, and held until
-  the edge. Gain and offset codes are valid 4.78 ns before the next edge at the pin, into 20 fF.
-* The formatter must meet 3.3 ns on ``fmt_ready`` and sees ``fmt_data``, ``fmt_lane`` and ``fmt_valid`` 3.3 ns
-  before the edge. ``fmt_ready`` may be low for any number of cycles. A stall of more than 1,072 cycles can
-  overflow a lane's buffer when the tracks are 15,360 bits apart, and the block then flags the lane in ``ERR``.
+The lengths are from the scan shift check of the routed netlists. No chain ends on a synchronizer's first
+stage. Chain 8 counts from ``pclk`` and the others from ``clk``, in both modes.
+
+Interfaces at the pins
+----------------------
+
+In the functional mode the budgets are set in the design plan from the clock or the mean arrival. Written from
+the ``clk`` or ``pclk`` pin, they are (ns):
+
+=============================== ============ ============ ============ ==========================
+ports                           slow         typical      fast         budget
+=============================== ============ ============ ============ ==========================
+``afe_sample`` in, max / min    4.78 / 0     4.78 / 0     4.78 / 0     4.78 from the pin
+``afe_gain``, ``afe_offset``    4.78 / 0     4.78 / 0     4.78 / 0     4.78 from the pin, 20 fF
+out, max / min
+``fmt_ready`` in, max / min     4.718 /      4.222 /      3.959 /      3.3 from the mean arrival
+                                1.242        0.834        0.597
+``fmt_*`` out, max / min        1.882 /      2.378 /      2.641 /      3.3 from the mean arrival
+                                -1.242       -0.834       -0.597
+``apb_*`` in, max / min         8.477 /      8.299 /      8.211 /      8.0 from the mean arrival
+                                0.417        0.270        0.191
+``apb_*`` out, max / min        7.523 /      7.701 /      7.789 /      8.0 from the mean arrival
+                                -0.417       -0.270       -0.191
+=============================== ============ ============ ============ ==========================
+
+A formatter stall of more than 1,072 cycles can overflow a lane's buffer when the tracks are 15,360 bits apart,
+and the block then flags the lane in ``ERR``.
+
+Outline and keep-outs
+---------------------
+
+* The abstract obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes nothing across the block
+  and reaches every pin at the edge. The west and east pins are on Metal3, the north and south pins on Metal4,
+  ``clk`` on Metal5 and the supplies on TopMetal2.
+* The block's cells stand at least 4 um inside its outline. Its pins and TopMetal2 straps reach the outline, so
+  the chip's own shapes must keep the kit's spacing from the edge except where they join a pin.
+* The design plan sets no halo for the chip around the block.
+
+What the block does not provide
+-------------------------------
+
+* Memory BIST. The SRAMs' BIST ports are tied off inside the block, so memory test must go through the
+  functional path.
+* Metal fill, a seal ring and pads. The GDS has the block's own cells and wires only.
+* A clock source, or any retiming of the AFE's signals outside the block's own capture and launch registers.
+* A power switch or a second supply. The block runs on one ``VDD`` domain.
+
+What was run on the hand-off views
+----------------------------------
+
+The hand-off set of run 13's layout was read alone in a fresh timing session (openroad) at each corner in both
+modes: ``rdc_top.v`` with the lane's Liberty, ``rdc_top_<corner>.spef`` and the hand-off SDC, nothing else
+outside the kit. Each port's worst setup and hold slack was held against a reference session of the routed netlist
+with sign-off's parasitics and the sign-off constraints read as sign-off reads them (``make handoff-check``). The
+reference in turn agreed with sign-off's own figures to the picosecond, at the outputs and at every endpoint
+whose worst path starts at an input. Every port agreed within 0.000004 ns, against a tolerance of 2 ps. The
+worst slacks at the ports (ns) were the same in all three:
+
+====== ======= ================ ================ ================ ================
+mode   corner  setup, inputs    setup, outputs   hold, inputs     hold, outputs
+====== ======= ================ ================ ================ ================
+func   slow    0.424            0.325            0.517            0.533
+func   typical 1.250            1.088            0.304            0.305
+func   fast    1.646            1.479            0.176            0.169
+shift  slow    16.143           21.164           0.235            0.289
+shift  typical 19.232           22.233           0.126            0.145
+shift  fast    20.800           22.791           0.062            0.058
+====== ======= ================ ================ ================ ================
+
+Two faults of the views were found this way and fixed:
+
+* The set had carried the flow's own extraction as one ``rdc_top.spef`` for every corner. Read with it, port
+  slacks were off by up to 0.228 ns above and 0.200 ns below sign-off's at the slow corner, and the shift
+  mode's hold at the outputs read -0.002 ns at the fast corner against sign-off's 0.058 ns. The set now carries
+  sign-off's extraction, one file a corner, and the Liberty is modelled on it.
+* The set had carried the sign-off constraints, which source the grade and sign-off's helper and count port
+  budgets from a register that only a session with the tree can find. The hand-off SDC now writes them as
+  numbers. A first version took the early arrival for an output's setup, which the check showed as 60 to 175 ps
+  of difference at the APB and formatter outputs.
+
+``make handoff-check`` refuses a set that lacks any view or whose SDC sources a file, names a ``build/`` path,
+counts from a reference register or lacks a corner's block (``make handoff-check-bad`` shows it on a stand-in set).
+A scratch copy of the real set without ``rdc_top_typical.spef`` was refused on that view.
+
+The top's own Liberty was timed in a wrapper with the hand-off SDC (``make handoff-check-liberty``), against the
+same reference. At every port but the resets it was at most 3.2 ps optimistic (``afe_sample``, setup, slow) and
+19.9 ps pessimistic (``scan_out``, setup at the slow corner and hold at the fast one). The model holds underated
+arcs, and the grade's cell derate applied to them also covers the block's wires, which take the smaller net
+derate in the netlist; we take that to be the pessimism. The check allows 4 ps above and 25 ps below. It fails,
+and this stays open:
+
+* At ``rst_n`` and ``presetn`` in the functional mode, and at ``presetn`` in the shift mode, the Liberty reads up
+  to 1.236 ns (``rst_n``, slow) more setup slack than the netlist. These ports are bounded by a maximum delay that
+  leaves out the clock latency, and the model folds that latency into its checks. A chip that times the block
+  from its Liberty must take these two ports from the netlist figures above.
+
+Not run on the hand-off views: DRC and LVS of ``rdc_top.gds`` (a copy of the GDS that run 13's sign-off
+checked), a comparison of the LEF with the GDS, flat timing of ``rdc_top.v`` with ``rdc_lane.v`` and the lanes'
+parasitics, a check of the lane's Liberty against its netlist, and anything at the chip level (abutment,
+the chip grid's drop, fill).
