@@ -24,8 +24,10 @@ for cell in ("rdc_top", "rdc_lane"):
     (out / f"{cell}.lef").write_text(f"MACRO {cell}\n  CLASS BLOCK ;\n  SIZE 10 BY 10 ;\nEND {cell}\n")
     (out / f"{cell}.v").write_text(f"module {cell} (clk);\n  input clk;\nendmodule\n")
     for corner in CORNERS:
-        (out / f"{cell}_{corner}.lib").write_text(
-            f"library ({cell}_{corner}) {{\n  cell ({cell}) {{\n    pin (clk) {{ direction : input ; clock : true ; }}\n  }}\n}}\n")
+        libraries = [f"{cell}_{corner}"] + ([f"{cell}_shift_{corner}"] if cell == "rdc_top" else [])
+        for library in libraries:
+            (out / f"{library}.lib").write_text(
+                f"library ({library}) {{\n  cell ({cell}) {{\n    pin (clk) {{ direction : input ; clock : true ; }}\n  }}\n}}\n")
         (out / f"{cell}_{corner}.spef").write_text(f'*SPEF "ieee 1481-1999"\n*DESIGN "{cell}"\n*DIVIDER /\n')
 
 # REPORTS AND GRADE
