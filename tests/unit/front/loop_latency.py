@@ -45,7 +45,7 @@ def main():
         starts.update(range(cycle - 12, cycle - 8))
     starts = sorted(c for c in starts if SETTLE <= c < CYCLES - HORIZON)
 
-    direct, through_skip, silent = [], [], 0
+    direct, through_skip, silent, latest = [], [], 0, (0, None)
     for start in starts:
         disturbed = list(lines[:cycle_lines[start + HORIZON]])
         fields = disturbed[cycle_lines[start]].split()
@@ -58,6 +58,7 @@ def main():
             silent += 1
             continue
         latency = changed[0] - start
+        latest = max(latest, (latency, start))
         # The phase register skips its add when the skip flag stands in the cycle where the new w arrives.
         if base[start + 10][6]:
             through_skip.append(latency)
@@ -72,6 +73,10 @@ def main():
             print("%-15s shortest %2d cycles (latency: count %s)" % (label, min(values), spread))
         else:
             print("%-15s none seen" % label)
+
+    # A response is later than the shortest path where the disturbed sample meets a zero interpolator tap
+    # and waits in the sample history, or where the detector's error for its symbol happens not to change.
+    print("latest response %d cycles, disturbance at cycle %d" % latest)
 
     failures = []
     if not direct:
