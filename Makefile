@@ -7,7 +7,7 @@ include flow/handoff.mk
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench units cases function-lane function-top early-lane early-top mutants-kept signoff-lane signoff-top \
+.PHONY: all ci bench units cases function-lane function-top early-lane early-top signoff-lane signoff-top \
 	signoff worst-paths
 
 # EVERY RESULT
@@ -28,28 +28,16 @@ units:
 
 # SIGN-OFF BY GROUP
 function-lane:
-	signoff run signoff/rdc_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_lane
+	signoff run signoff/rdc_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_lane
 
 function-top:
-	signoff run signoff/rdc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+	signoff run signoff/rdc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
 
 early-lane: $(LANE)/placed.def
 	signoff run signoff/rdc_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/early_lane
 
 early-top: $(TOP)/box/synth.v
 	signoff run signoff/rdc_top.toml --early $(TOP)/box/synth.v --out $(SIGNOFF_OUT)/early_top
-
-# The mutant check's reference run stops on a simulator fault in two modules (see signoff/pending). This stand-in
-# runs the same draw with those modules simulated as written.
-MUTANT_LEVELS = rdc_lane rdc_top
-
-mutants-kept:
-	@mkdir -p $(SIGNOFF_OUT)/kept
-	@for level in $(MUTANT_LEVELS); do \
-		{ echo "name = \"$${level}_kept\""; cat signoff/$$level.toml signoff/$$level.mutants_kept.toml; } \
-			> $(SIGNOFF_OUT)/kept/$$level.toml || exit 1; \
-		signoff run $(SIGNOFF_OUT)/kept/$$level.toml --only coverage,mutants --out $(SIGNOFF_OUT)/kept_$$level || exit 1; \
-	done
 
 # RTL EQUIVALENCE
 # Modules recoded after the RTL freeze, each proved equal to its frozen text. Both texts are proved register by register
@@ -120,9 +108,9 @@ worst-paths:
 	done
 
 # CONTINUOUS INTEGRATION
-# Function at both levels, the lane through global placement with its floorplan check and equivalence, and the
-# constraints of both levels before routing.
-CI_STEPS = function-lane function-top mutants-kept rtl-equiv lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
+# Function at both levels (testbench, coverage and mutants), the recoded RTL against its frozen text, the lane through
+# global placement with its floorplan check and equivalence, and the constraints of both levels before routing.
+CI_STEPS = function-lane function-top rtl-equiv lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top
 
 .PHONY: ci ci-steps floorplan-check-placed equiv-placed
