@@ -182,7 +182,7 @@ module tb_lane_reset;
     int                 errors = 0;
     int                 det_strobes = 0;
     int                 reads_answered = 0;
-    int                 pulses_on_capture = 0;
+    int                 live_pulses = 0;
 
     task automatic record_window(input bit first, input int trial);
         for (int index = 0; index < WINDOW; index++) begin
@@ -204,7 +204,7 @@ module tb_lane_reset;
     task automatic short_reset(input int trial);
         @(posedge clk);
         #1.0;
-        pulses_on_capture += int'(dut.u_deskew.valid_capture | phase_clamp | xts_stb_out);
+        live_pulses += int'(phase_clamp | xts_stb_out);
         rst_n = 1'b0;
         #1.0;
         if (view !== reset_view || phase_view !== 16'd0) begin
@@ -235,8 +235,8 @@ module tb_lane_reset;
             record_window(1'b0, trial);
         end
 
-        $display("%0d trials, %0d detected bits and %0d deskew answers a window, %0d pulses on a live register",
-                 TRIALS, det_strobes, reads_answered, pulses_on_capture);
+        $display("%0d trials, %0d detected bits and %0d deskew answers a window, %0d pulses on a raised strobe or clamp",
+                 TRIALS, det_strobes, reads_answered, live_pulses);
         $display("survivor: %0d ones from the oldest bit, %0d differences from the model", survivor_ones,
                  survivor_errors);
         if (det_strobes == 0 || reads_answered == 0 || survivor_ones == 0)
