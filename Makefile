@@ -83,19 +83,26 @@ rtl-equiv-bad: FORCE
 	@echo "rtl-equiv-bad: refused the altered canceller as not equal, as expected"
 
 # WHOLE SIGN-OFF
-# Every level from the committed files to GDS, then the sign-off command at each level and the project's own checks.
-# A level that fails does not stop the others, and the target fails if any did.
+# Every level from the committed files to GDS, then the sign-off command at each level, one after the other, with the
+# project's own checks beside them. A level that fails does not stop the others, and the target fails if any did.
+# SIGNOFF_FLAGS passes --record or --release on.
+SIGNOFF_FLAGS ?=
+
 signoff-lane: lane-final lane-abstract
-	signoff run signoff/rdc_lane.toml
+	signoff run signoff/rdc_lane.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top-final
-	signoff run signoff/rdc_top.toml
+	signoff run signoff/rdc_top.toml $(SIGNOFF_FLAGS)
 
 signoff: lane-final lane-abstract top-final
+	@mkdir -p build/checks
 	status=0; \
-	signoff run signoff/rdc_lane.toml || status=1; \
-	signoff run signoff/rdc_top.toml || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) checks > build/checks/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/rdc_lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/checks.log; \
+	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
 # WORST PATHS
