@@ -265,16 +265,17 @@ $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/stamps/placed
 	$(call write_views,$(TOP)/placed.odb,$(TOP)/placed,constraints/rdc_top_func.sdc)
 
 # TOP CLOCK TREE
-# Clusters hold 8 sinks at most, the library's fanout limit, and registers on port paths stay within 500 ps of the mean.
-# The tree builder's own rule stays off, so that the trunks carry the grade's rule alone. The lanes' pins are balanced
-# as plain sinks: the lanes' registers come later than the top's by the lanes' own latency, as the plan has it, and the
-# top's registers keep to a short tree for the AFE budget.
+# The hook draws the clk trunk and adds its taps' nets to these options, so that the tree builder builds only the
+# leaves below the taps. Clusters hold 8 sinks at most, the library's fanout limit, and registers on port paths stay
+# within 500 ps of the mean. The tree builder's own rule stays off, so that the trunks carry the grade's rule alone.
+# The lanes' pins hang on drawn taps, and a lane's insertion delay never holds back the top's registers.
 TOP_TREE = $(call tree_options,8,0.25,none,ignore)
 
 top-cts: $(TOP)/cts.def
 
 $(TOP)/stamps/cts: FORCE $(TOP)/placed.odb flow/rdc_top/config.mk constraints/rdc_top_func.sdc $(GRADE)/trunk_rule.tcl \
-		flow/scripts/post_cts.tcl flow/scripts/trunks.tcl flow/scripts/write_views.tcl tools/tools.mk
+		flow/scripts/top_clock.tcl flow/scripts/post_cts.tcl flow/scripts/trunks.tcl flow/scripts/write_views.tcl \
+		tools/tools.mk tools/net_layers.tcl
 	$(call content_stamp,cts $(TOP_TREE))
 
 $(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/stamps/cts

@@ -44,8 +44,9 @@ export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 # Repair waits for the hook, which reads the constraints again once the tree stands.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-# pclk drives a buffer at its pin on the north edge. clk keeps the tree builder's root: every buffer on it
-# counts against the AFE budget, which runs from the clk pin.
+# clk runs on a drawn trunk down the west column, and the tree builder builds only the leaves below its taps. pclk
+# keeps the builder's tree and gets a buffer at its pin on the north edge.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/top_clock.tcl
 export ROOT_BUFFER_PORTS      = pclk
 export TIMING_SDC             = $(PROJECT_DIR)/constraints/rdc_top_func.sdc
 export GRADE_DIR              = $(PROJECT_DIR)/build/grade
