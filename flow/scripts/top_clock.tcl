@@ -96,13 +96,14 @@ foreach lane [lreverse $lanes] {
 }
 
 # TAPS
-# Each lane's branch leaves the trunk at the lane's height through a chain of lane buffers, whose last one drives the
-# tap of the lane's AFE registers and the tap just west of the lane's clk pin. The east and north taps stand at the
-# centroid of their registers. The tree builder grows the leaves below the AFE, east and north taps.
-# The chain is four buffers long, so that the AFE registers arrive with the east column's registers, whose branch
-# crosses the die on long wires and has a level more of leaves. The wires keep their delay at the fast corner while the
-# buffers speed up, so a chain that matched the east at the slow corner would leave the AFE registers early at the fast
-# one. The scan-shift mode times the AFE outputs from the mean arrival, and their hold there fails first.
+# Each lane's branch leaves the trunk at the lane's height through a chain of four lane buffers. The last one drives the
+# tap of the lane's AFE registers, and the one before it the tap just west of the lane's clk pin. The east and north
+# taps stand at the centroid of their registers. The tree builder grows the leaves below the AFE, east and north taps.
+# The chain is as long as it is so that the AFE registers arrive with the east column's registers, whose branch crosses
+# the die on long wires and has a level more of leaves. The wires keep their delay at the fast corner while the buffers
+# speed up, so a chain that matched the east at the slow corner would leave the AFE registers early at the fast one,
+# where the scan-shift mode times the AFE outputs' hold from the mean arrival. The lanes' pins come a buffer earlier,
+# because that mode also times the lanes' rst_n pins from the mean arrival, with the lanes' own latency in their hold.
 set lane_stages 4
 set trunk_nets [list $clk_net]
 set leaf_nets {}
@@ -114,7 +115,8 @@ foreach lane $lanes {
     lassign [::clock_point $lane] x y
     lassign [::clock_buffer $pin_tap_cell clk_pin_$name [list $lane] [list [expr {$lane_west - 12}] $y]] inst input net
     lappend trunk_nets $net
-    set lane_loads [list $input]
+    set pin_tap $input
+    set lane_loads {}
     if {[dict exists $west $name]} {
         set sinks [dict get $west $name]
         lassign [::clock_buffer $trunk_cell clk_afe_$name $sinks [::centroid $sinks]] inst input net
@@ -122,6 +124,8 @@ foreach lane $lanes {
         lappend leaf_nets $net
     }
     for {set stage $lane_stages} {$stage > 0} {incr stage -1} {
+        if {$stage == $lane_stages - 1} { lappend lane_loads $pin_tap }
+        if {![llength $lane_loads]} continue
         lassign [::clock_buffer $trunk_cell clk_lane_${name}_$stage $lane_loads [list $trunk_x $y]] inst input net
         set lane_loads [list $input]
         lappend trunk_nets $net
