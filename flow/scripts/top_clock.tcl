@@ -50,9 +50,8 @@ foreach iterm [$clk_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} { lappend lanes $iterm }
 }
 if {![llength $lanes]} { error "top_clock: no lane clk pin on [$clk_net getName]" }
-set lanes [lmap entry [lsort -real -decreasing -index 0 [lmap iterm $lanes { list [lindex [::clock_point $iterm] 1] $iterm }]] {
-    lindex $entry 1
-}]
+set lanes [lsort -real -decreasing -index 0 [lmap iterm $lanes { list [lindex [::clock_point $iterm] 1] $iterm }]]
+set lanes [lmap entry $lanes { lindex $entry 1 }]
 
 set lane_west Inf
 set lane_east -Inf
