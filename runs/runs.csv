@@ -13,3 +13,4 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 11,2026-12-20,rdc_top,gds,0.309,0.000,0.168,2,0,,lanes on the routing grid; lanes' pins balanced as plain sinks; Metal2 held back 50%; hold after the ECO at both corners
 12,2026-12-20,rdc_lane,sign-off,0.864,0.000,0.079,0,0,305427,OPEN: mutants (pending row); trunk report passes
 13,2026-12-20,rdc_top,sign-off,0.325,0.000,0.058,2,0,245242,OPEN: mutants (pending row) and levels (lane OPEN); crossings passes with the stitch fix; own checks pass
+14,2026-12-21,rdc_top,global route,0.450,0.000,0.067,3,,,drawn clk trunk down the west column; AFE registers 1.113 ns and mean 0.987 ns at the slow corner (builder's tree 1.433 and 1.436 ns); shift hold -0.027 ns on the clock tree stage's estimates
