@@ -84,6 +84,23 @@ The trunk's mean arrival is 0.13 ns lower on the global routes than on the place
 ns, and 0.06 ns lower for the builder's tree). On the global routes the miss is gone (+0.067 ns). The builder's tree
 has 375 buffers on ``clk``, the trunk 372 (35 drawn).
 
+Both trees were then taken through detailed routing and the hold ECO on the same placement in a scratch copy of the
+build, and timed on the ECO's own extraction (one SPEF for both corners). Detailed routing ended with no violation for
+either. The builder's tree gave run 13's figures from the flow's extraction again (mean 1.305 ns, setup 0.309 ns):
+
+========================================= ========= =========
+figure, after the hold ECO                builder   trunk
+========================================= ========= =========
+AFE registers, latest clock               1.317     1.106
+top registers, mean arrival               1.305     0.954
+port registers, farthest from the mean    -0.117    +0.152
+functional setup WNS                      0.309     0.527
+functional hold WNS, fast                 0.168     0.164
+shift hold WNS, slow                      0.237     0.231
+shift hold WNS, fast                      0.063     0.066
+flat hold across a lane boundary, fast    0.144     0.142
+========================================= ========= =========
+
 To see how each tree follows the placement, both were built again on a second placement of the same netlist, made
 with global placement seed 7 in a scratch copy of the build (legalized HPWL 898,055 um), at global route:
 
@@ -107,20 +124,22 @@ Decision
 --------
 
 We keep the trunk. It meets the aims on both placements (AFE registers at 1.11 to 1.12 ns, mean 0.99 to 1.01 ns,
-port registers within 0.125 ns of the mean), gains 0.24 ns of setup on the placement in the build, and gives a
-result that no longer depends on where the placement leaves the tree's root. The build in the work tree stands at
-global route with the trunk.
+port registers within 0.125 ns of the mean at global route), gains 0.22 to 0.24 ns of setup on the placement in the
+build, and gives a result that no longer depends on where the placement leaves the tree's root. After routing its
+hold margins are those of the builder's tree to within 6 ps. The build in the work tree stands at global route with
+the trunk.
 
 Open and unchecked
 ------------------
 
 - The flow repairs hold in the functional mode alone, at every stage. The trunk's shift-mode hold at the fast
-  corner rests on the balance of the chain: 0.067 ns at global route, -0.027 ns on the clock tree stage's
-  estimates. Detailed routing, the hold ECO and sign-off's parasitics were not run, so the margin at sign-off is
-  not known.
+  corner rests on the balance of the chain: -0.027 ns on the clock tree stage's estimates, 0.067 ns at global
+  route and 0.066 ns after the hold ECO in the scratch copy. Sign-off's parasitics were not read, so the margin at
+  sign-off is not known.
 - The AFE registers' latest clock is 1.181 to 1.190 ns on the clock tree stage's estimates, 10 to 20 ps inside the
   1.2 ns aim. The chain cannot grow without passing it.
 - The top's own registers spread wider than under the builder's tree (0.84 to 1.11 ns against 1.35 to 1.49 ns at
   global route), with the north strip's registers first at about 0.86 ns.
-- The trunk report (``make trunk-report``) needs a routed layout and was not run.
+- The trunk report ran on the routed DEF of the scratch copy, before fill, not on a final layout. It passed for both
+  trees (builder 74 trunk nets and 30,071 um on Metal4 and Metal5, trunk 99 nets and 22,580 um, none failing).
 - The second placement was made only for this comparison and is not in the build.
