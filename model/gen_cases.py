@@ -45,6 +45,8 @@ QUIET = 64                       # model cycles ahead of the stream
 TAIL = 600                       # cycles of idle pattern after the last data bit
 WINDOW_AFTER = 3000              # cycles after the stream in which the bench reads the counters
 XTALK_ERRORS = 8                 # fewest bit errors wanted with the canceller off
+PHASE_SETS = [(0.0, 0.25, 0.5, 0.75), (0.125, 0.375, 0.625, 0.875), (0.45, 0.5, 0.55, 0.5)]
+WORST_PHASES = PHASE_SETS[2]     # starting phases in samples, half a sample being the slowest to lock
 
 # EQUALIZER TAPS
 # Mild taps around unity, different in every lane, so that every product of the equalizer carries data.
@@ -74,7 +76,8 @@ class Case:
     def __init__(self, name, seed, sector_words=481, sectors=1, offsets=(0, 0, 0, 0), gaps=None,
                  broken=None, impairments=None, xt_enable=True, loops=False, equalizer=False,
                  exact=True, predict=False, phases=(("on", True),), acquire_random=RANDOM_PREAMBLE,
-                 planted=(), tail=TAIL, tail_changes=None, wanted=None):
+                 planted=(), tail=TAIL, tail_changes=None, wanted=None, kp=KP, ki=KI, search=True,
+                 idle=IDLE_PREAMBLE):
         self.name = name
         self.seed = seed
         self.sector_words = sector_words
@@ -94,6 +97,10 @@ class Case:
         self.tail = tail
         self.tail_changes = tail_changes or {}   # lane: [(symbols after the data, period)]
         self.wanted = wanted            # further test of a model run, given the lanes' clamp records
+        self.kp = kp
+        self.ki = ki
+        self.search = search            # try further seeds until the detection is the wanted one
+        self.idle = idle                # symbols of 4T pattern after the random preamble
 
 
 # CASES
@@ -150,13 +157,34 @@ CASES = [
          loops=True, planted=(5000, LAST_MARK)),
 ]
 
+# OPERATING ENVELOPE CORNERS
+# Each case takes its seed as drawn. The random preamble is the specified lock time and has no 4T pattern
+# after it, so the mark begins at the lock time. Loop gains and equalizer taps stay at their reset values.
+EDGE_LOCK = 4000
+EDGE_XT = 0.05
+EDGE_NOISE = 2.0
+
+
+def edge_case(name, seed, periods):
+    return Case(name, seed=seed, offsets=(0, 1, 2, 3), acquire_random=EDGE_LOCK, idle=0, kp=0, ki=1,
+                impairments=impairments(periods=periods, phases=WORST_PHASES, xt=EDGE_XT, noise=EDGE_NOISE, dc=DC,
+                                        gain=GAIN),
+                loops=True, exact=False, predict=True, search=False)
+
+
+CASES += [
+    edge_case("edge_rate_low", 911, (1.0,) * 4),
+    edge_case("edge_rate_high", 912, (1.005,) * 4),
+    edge_case("edge_rate_mixed", 913, (1.0, 1.005, 1.0, 1.005)),
+]
+
 
 # TRACKS AND SIGNAL
 
 def build_tracks(case, rng):
     tracks = []
     for lane in range(4):
-        preamble = case.acquire_random + IDLE_PREAMBLE + case.offsets[lane]
+        preamble = case.acquire_random + case.idle + case.offsets[lane]
         gaps = None
         if case.gaps:
             gaps = [0] + [case.gaps[lane]] * (case.sectors - 1)
@@ -197,7 +225,7 @@ def setup_writes(case, cancel):
             control |= 0x6
         if cancel and case.xt_enable:
             control |= (0x8 if lane > 0 else 0) | (0x10 if lane < 3 else 0)
-        writes.append((lane_address(lane, TR_GAIN), KP | KI << 8))
+        writes.append((lane_address(lane, TR_GAIN), case.kp | case.ki << 8))
         writes.append((lane_address(lane, LOOP_SHIFT), AGC_SHIFT | OFS_SHIFT << 8))
         north = [0, signed_byte(impairment.xt_north * 80), 0] if lane > 0 else [0, 0, 0]
         south = [0, signed_byte(impairment.xt_south * 80), 0] if lane < 3 else [0, 0, 0]
@@ -361,7 +389,7 @@ def acceptable(case, truth, results):
 
 def generate(case):
     report = []
-    for trial in range(12):
+    for trial in range(12 if case.search else 1):
         seed = case.seed + 1000 * trial
         tracks, analog, truth, boundaries, data_end, results = attempt(case, seed)
         for label, _, words, top, window, errors, _, clamps in results:
@@ -371,7 +399,7 @@ def generate(case):
                 clamps[lane]["last"], clamps[lane]["run_from"]) for lane in range(4))
             report.append("%s seed %d canceller %s: %d of %d words, %d bit errors, skew %s; %s" % (
                 case.name, seed, label, len(words), len(truth), errors, top.registers.skew, counters))
-        if acceptable(case, truth, results):
+        if not case.search or acceptable(case, truth, results):
             break
     else:
         raise RuntimeError("no seed gives the wanted detection\n" + "\n".join(report))
@@ -388,7 +416,7 @@ def generate(case):
     info = {"cycles": cycles, "words": len(truth), "sector_words": case.sector_words,
             "sectors": case.sectors, "first_sector_words": boundaries[0], "data_end": data_end}
     for label, writes, words, top, window, errors, port_codes, clamps in results:
-        suffix = "" if len(case.phases) == 1 else "_" + label
+        suffix = "_" + label if len(case.phases) > 1 or case.predict else ""
         write_file(os.path.join(folder, "setup%s.hex" % suffix),
                    ["%03x_%08x" % (address, data) for address, data in writes] + ["fff_00000000"])
         write_file(os.path.join(folder, "counters%s.hex" % suffix), counter_lines(window, clamps))
@@ -417,11 +445,136 @@ def info_lines(info):
     return hex_lines([info.get(field, 0) for field in INFO_FIELDS], 8)
 
 
+# ENVELOPE SWEEP
+# Each point runs all four lanes over a preamble of random data and SWEEP_WORDS words of random data, with
+# the canceller and the AFE loops on, and every seed is used as drawn. The detected bits are matched to the
+# track at the one bit shift that fits the data best. Only the inner lanes have a neighbor on both sides.
+
+SWEEP_WORDS = 125
+SWEEP_SHIFTS = 400               # bit shifts tried between the detected bits and the track
+BURST_ERRORS = 4
+BURST_SPAN = 64
+SWEEP_PREAMBLE = 4000
+
+
+def lane_result(detected, truth, data_start):
+    detected = np.asarray(detected, dtype=np.uint8)
+    tail = slice(data_start, len(truth) - TAIL)
+    best = None
+    for shift in range(SWEEP_SHIFTS):
+        if len(detected) < shift + len(truth) - TAIL:
+            break
+        wrong = int(np.count_nonzero(detected[shift:][tail] != truth[tail]))
+        if best is None or wrong < best[0]:
+            best = (wrong, shift)
+    if best is None:
+        return None, None, None
+    shift = best[1]
+    usable = min(len(truth) - TAIL, len(detected) - shift)
+    errors = np.nonzero(detected[shift:shift + usable] != truth[:usable])[0]
+
+    # An unlocked lane gets about every other bit wrong, so the lane is locked after its last burst of
+    # BURST_ERRORS errors within BURST_SPAN symbols. Single error events after it are detection errors.
+    burst = [int(end) for start, end in zip(errors, errors[BURST_ERRORS - 1:]) if end - start < BURST_SPAN]
+    lock = burst[-1] + 1 if burst else 0
+    later = errors[errors >= max(lock, data_start)]
+    return lock, int(np.count_nonzero(errors >= data_start)), len(later)
+
+
+def sweep_point(point):
+    period, phases, xt, noise, seed, kp, ki, equalizer, random, idle = point
+    rng = np.random.default_rng(seed)
+    tracks = []
+    for _ in range(4):
+        track = channel.Track(rng, SWEEP_WORDS, 1, random + idle)
+        track.bits[:random] = rng.integers(0, 2, random, dtype=np.uint8)
+        track.extend(len(track.bits) + TAIL)
+        tracks.append(track)
+    case = Case("sweep", seed, impairments=impairments(periods=(period,) * 4, phases=phases, noise=noise, dc=DC,
+                                                       gain=GAIN, xt=xt),
+                loops=True, equalizer=equalizer, kp=kp, ki=ki)
+    cycles = int(np.ceil(len(tracks[0].bits) * period)) + channel.LEAD_SAMPLES
+    analog = channel.channel(tracks, case.impairments, cycles, rng)
+    configs = lane_configs(case, setup_writes(case, True))
+    lanes = run_lanes(analog, configs, quiet=QUIET, eq_taps=EQ_TAPS)
+    rows = []
+    for number, (lane, track) in enumerate(zip(lanes, tracks)):
+        lock, errors, after_lock = lane_result(lane.bits, track.bits, random + idle + channel.MARK_BITS)
+        rows.append(point[:1] + (phases[number],) + point[2:] + (number, lock, errors, after_lock, lane.clamps))
+    return rows
+
+
+def sweep_points(grid, seeds):
+    points = []
+    if grid == "gains":
+        # the cases' acquisition (random data, then the 4T pattern) at four loop gains
+        for kp, ki in ((0, 1), (0, 2), (1, 2), (1, 3)):
+            for period in (1.0, 1.0025, 1.005):
+                for phases in PHASE_SETS:
+                    points += [(period, phases, 0.05, 1.0, seed, kp, ki, True, RANDOM_PREAMBLE, IDLE_PREAMBLE)
+                               for seed in seeds]
+    elif grid == "envelope":
+        # random data throughout, reset loop gains, equalizer at its reset taps
+        for period in (0.9995, 1.0, 1.001, 1.0025, 1.005, 1.006):
+            for phases in PHASE_SETS:
+                points += [(period, phases, 0.05, 1.0, seed, 0, 1, False, SWEEP_PREAMBLE, 0) for seed in seeds]
+        for period in (1.0, 1.005):
+            for xt in (0.04, 0.06, 0.07, 0.08, 0.10):
+                for noise in (1.0, 2.0, 3.0):
+                    points += [(period, WORST_PHASES, xt, noise, seed, 0, 1, False, SWEEP_PREAMBLE, 0)
+                               for seed in seeds]
+    elif grid == "corner":
+        # the envelope's own corner of crosstalk and noise, at every starting phase
+        for period in (1.0, 1.0025, 1.005):
+            for phases in PHASE_SETS:
+                points += [(period, phases, EDGE_XT, EDGE_NOISE, seed, 0, 1, False, SWEEP_PREAMBLE, 0)
+                           for seed in seeds]
+    else:
+        raise ValueError("no sweep grid %s" % grid)
+    return points
+
+
+def sweep(jobs, grid, seeds, output):
+    points = sweep_points(grid, seeds)
+    groups = {}
+    with Pool(jobs) as pool, open(output, "w") as handle:
+        handle.write("period,phase,xt,noise,seed,kp,ki,equalizer,random,idle,lane,lock,data_errors,errors_after_lock,"
+                     "clamps\n")
+        for rows in pool.imap_unordered(sweep_point, points):
+            for row in rows:
+                handle.write(",".join("" if value is None else str(value) for value in row) + "\n")
+                period, _, xt, noise, _, kp, ki, _, random, idle, _, lock, _, after_lock, _ = row
+                group = groups.setdefault((kp, ki, period, xt, noise), [0, 0, 0, 0])
+                group[0] += 1
+                if lock is None or lock > random + idle + channel.MARK_BITS:
+                    group[1] += 1
+                else:
+                    group[2] = max(group[2], lock)
+                    group[3] += after_lock
+            handle.flush()
+
+    # SUMMARY
+    # A lane counts as locked when its last burst ends within the preamble. Its later errors are counted
+    # over the data.
+    print("%-4s %-4s %-8s %-6s %-6s %6s %9s %10s %13s" % ("kp", "ki", "period", "xt", "noise", "lanes", "unlocked",
+                                                          "worst lock", "errors/bits"))
+    for key in sorted(groups):
+        lanes, unlocked, worst, errors = groups[key]
+        bits = (lanes - unlocked) * 32 * SWEEP_WORDS
+        print("%-4d %-4d %-8.4f %-6.2f %-6.1f %6d %9d %10d %6d/%-7d" % (key + (lanes, unlocked, worst, errors, bits)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--sweep", metavar="CSV", help="run the envelope sweep into CSV instead of writing cases")
+    parser.add_argument("--grid", default="envelope", help="sweep grid: gains, envelope, corner")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[801, 802, 803, 804, 805])
     arguments = parser.parse_args()
+    if arguments.sweep:
+        sweep(arguments.jobs, arguments.grid, arguments.seeds, arguments.sweep)
+        return
     selected = [case for case in CASES if not arguments.names or case.name in arguments.names]
     with Pool(min(arguments.jobs, len(selected))) as pool:
         for report in pool.imap(generate, selected):

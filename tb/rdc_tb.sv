@@ -843,6 +843,42 @@ module rdc_tb;
       fail("the canceller does not lower the error rate");
   endtask
 
+  // OPERATING ENVELOPE
+  // Every lane's mark begins at the specified lock time, so a lane that finds its mark and detects its data
+  // without error has locked in time. The words are judged against the model's detection, which follows
+  // the model's errors, and the errors themselves against the transmitted data.
+  localparam real EDGE_ERROR_RATE = 1.0e-4;
+
+  task automatic test_edge();
+    int bits_total;
+    $readmemh(case_file("predicted_on.hex"), predicted_mem);
+    load_setup("setup_on.hex");
+    load_counters("counters_on.hex");
+    load_codes("codes_on.hex");
+    code_check = 1'b1;
+    apply_setup();
+    ready_mode = READY_ALWAYS;
+    expected_words = int'(info_mem[12]);
+    set_scoreboard(SCORE_PREDICTED, 0);
+    bit_errors = 0;
+    start_stream();
+    wait_words(expected_words);
+    check_skews(18);
+    check_counters();
+    check_clean_top(1, int'(info_mem[1]));
+
+    bits_total = 32 * int'(info_mem[1]);
+    $display("%s: %0d bit errors in %0d bits (model %0d), %0d of %0d words", test_name, bit_errors, bits_total,
+             info_mem[13], expected_words, info_mem[1]);
+    if (bit_errors != int'(info_mem[13]))
+      fail("bit error count differs from the model");
+    if (expected_words != int'(info_mem[1]))
+      fail($sformatf("the model detects %0d words of %0d", expected_words, info_mem[1]));
+    if (real'(bit_errors) > EDGE_ERROR_RATE * real'(bits_total))
+      fail($sformatf("%0d bit errors in %0d bits, above the envelope's rate of %0.0e", bit_errors, bits_total,
+                     EDGE_ERROR_RATE));
+  endtask
+
   task automatic test_freq_offsets();
     logic [31:0] data;
     run_traffic_case(READY_ALWAYS, 0);
@@ -1536,7 +1572,11 @@ module rdc_tb;
       "freq_offsets": test_freq_offsets();
       "phase_wrap":   test_phase_wrap();
       "sector_queue": test_sector_queue();
-      default:        fail({"unknown test ", test_name});
+      default:
+        if (test_name.len() > 5 && test_name.substr(0, 4) == "edge_")
+          test_edge();
+        else
+          fail({"unknown test ", test_name});
     endcase
     if (hold_errors != 0)
       fail($sformatf("%0d waiting words changed", hold_errors));

@@ -22,6 +22,11 @@ runs=(
   "+test=freq_offsets"
   "+test=phase_wrap"
   "+test=sector_queue"
+  # The sign-off's bench lists hold twelve runs, the most the sign-off command takes, so the envelope's
+  # corner runs stand in this list alone.
+  "+test=edge_rate_low"
+  "+test=edge_rate_high"
+  "+test=edge_rate_mixed"
 )
 
 # The kit's clock-gate model takes its delayed pins from a specify block, which Verilator drops, so a
