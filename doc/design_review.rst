@@ -17,8 +17,8 @@ has a bench run (``+test=NAME`` of the top-level testbench) or a script of the p
    * - DR-1
      - Slicer behind the canceller: neighbor decisions arrive four symbols late and cancel almost nothing, and waiting for them would make the timing loop 17 cycles and circular between lanes.
      - serious
-     - The slicer works on the equalizer output and feeds the TED, the loops and the neighbors. The canceller works on a delayed copy of the equalized sample. Loop 11 cycles.
-     - ``test=xtalk`` (detected words against the model with the canceller off and on, error counts printed), ``make latency-check``
+     - The slicer works on the equalizer output and feeds the TED, the loops and the neighbors. The canceller works on a delayed copy of the equalized sample. Loop 11 cycles. The timing loop therefore sees the crosstalk uncancelled, which bounds the crosstalk of the plan's operating envelope.
+     - ``test=xtalk`` (detected words against the model with the canceller off and on, error counts printed), ``make latency-check``, and the envelope's corners ``test=edge_rate_low``, ``test=edge_rate_high`` and ``test=edge_rate_mixed`` (5% crosstalk from both neighbors)
    * - DR-2
      - Lanes skip in different cycles, so a fixed cycle delay on the links makes the neighbor index jump by one for half of all symbols.
      - serious

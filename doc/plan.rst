@@ -287,6 +287,78 @@ equalizer 3, slicer 1, timing-error detector 1, loop filter 2 and phase accumula
 when a skip intervenes, against the limit of 14. The decision link takes 3 cycles: the slicer register, the
 lane's edge register and the neighbor's edge register, with no flop in the channel between lanes.
 
+Operating envelope
+------------------
+
+The lane is specified for the channel below, and the testbench runs it at the envelope's edges. The conditions
+are those of the reference model's channel. Every track has its own frequency offset and starting phase, takes a
+share of each neighbor's signal as crosstalk and gets white Gaussian noise at the ADC, where a level step is 20
+LSB. The AFE errors of the bench's cases stand throughout (gains of 0.97 to 1.03 and offsets of -2 to 1.5 LSB,
+with the gain and offset loops on), and the canceller's coefficients match the crosstalk. The timing loop acquires
+on random data with ``TR_GAIN`` and the equalizer at their reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 34 22
+
+   * - condition
+     - envelope
+     - reference model
+     - testbench
+   * - frequency offset
+     - 0 to 0.5% below the sample rate (1 to 1.005 samples per symbol)
+     - every lane locks up to 0.6% (5% crosstalk, 1 LSB); at 0.05% above the sample rate every lane clamps
+     - 0 and 0.5%, and lanes at 0 and 0.5% side by side
+   * - starting phase
+     - any
+     - slowest at half a sample
+     - 0.45 to 0.55 samples
+   * - crosstalk from each neighbor
+     - up to 5%
+     - lanes stay unlocked at 0.5% offset with 6% and 3 LSB, 7% and 2 LSB, or 8% and 1 LSB
+     - 5% from both neighbors
+   * - noise
+     - up to 2 LSB rms
+     - (with the crosstalk above)
+     - 2 LSB
+   * - lock time from the worst starting phase
+     - 4,000 symbols
+     - 2,371 symbols at most
+     - the mark starts at symbol 4,000
+   * - bit error rate after lock
+     - 1e-4
+     - 3.4e-5 (67 errors in 2,000,000 bits)
+     - at most 6 errors in 61,568 bits
+
+The figures come from the case generator's envelope sweep (grids ``envelope`` and ``corner``, seeds 801 to 805).
+Each point runs the four lanes over 4,000 symbols of random preamble and 4,000 bits of data. A lane counts as
+locked when its last burst of errors (four within 64 symbols) ends within the preamble, and the errors after it
+are counted as detection errors. Inside the envelope all 500 lane runs locked, the slowest at symbol 2,371 (0.5%
+offset, half a sample, 5% crosstalk and 2 LSB of noise).
+
+* Frequency offset. A symbol rate above the sample rate is outside the design, as the phase accumulator section
+  states, and at 0.05% above it no lane locked. At 0.6% below, every lane still locked, by symbol 3,181 at worst,
+  so 0.5% leaves margin on the lock time.
+* Crosstalk and noise. The timing loop works on the slicer ahead of the canceller, so it sees the neighbors'
+  crosstalk uncancelled. From half a sample, some lanes never locked at the combinations in the table, and 8 to
+  15 of 20 lanes at 10%. The nearest failure (6% with 3 LSB) lies 1% and 1 LSB beyond the envelope's corner, and
+  6% with 2 LSB and 4% with 3 LSB still locked.
+* Lock time. 4,000 symbols is 1.7 times the slowest lock seen.
+* Acquisition. A periodic pattern in the preamble gives the Mueller and Mueller detector false lock points. With
+  the acquisition of the bench's other channel cases (1,500 random symbols, then 2,000 of the 4T pattern, and
+  their equalizer taps), 19 to 34 of 108 lane runs at each of four loop gain settings had not locked when the data
+  began (grid ``gains``, seeds 601 to 603). The preamble must therefore carry random data up to the lock time.
+* Error rate. The errors after lock are isolated single and double bit errors that recur at the same track
+  positions with 1, 2 and 3 LSB of noise, so the noise level alone does not set them. The limit is three times the
+  rate seen.
+
+Each testbench run plays one corner with its seed as drawn: ``edge_rate_low`` (all lanes at 0%),
+``edge_rate_high`` (all at 0.5%) and ``edge_rate_mixed`` (0 and 0.5% alternating), all with 5% crosstalk from
+both neighbors, 2 LSB of noise and the lanes between 0.45 and 0.55 samples. Every lane's mark starts at symbol
+4,000 of random data, so a lane that finds its mark has locked in time. The words must equal the model's
+detection, and the bit errors against the track must equal the model's count and stay within the rate. The
+``xtalk`` run (8% with 2 LSB) lies outside the envelope and serves the canceller's comparison only.
+
 Deskew capacity
 ---------------
 
