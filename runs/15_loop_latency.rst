@@ -10,7 +10,7 @@ counted, takes each accumulator (the integrator's bits feed each other) as one r
 cycle inside the loop. The skip flag counts only for its step into the phase register. The same counts came from
 ``build/rdc_lane/synth.v``, the netlist before scan and buffering.
 
-``make latency-check`` (from ``build/checks/latency.rpt``)::
+``make latency-check`` on the final netlists of runs 12 and 13 reported::
 
     shortest 11 registers, 12 through the skip flag
     longest  24 registers, 25 through the skip flag
