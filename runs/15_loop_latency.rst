@@ -43,6 +43,16 @@ The exact longest path, by register bit::
     -> gen_tap[6].product_q[9] -> high_q[9] -> z[9] -> u_front.u_slicer.z_out[9] -> u_front.u_ted.last_z[9]
     -> e[13] -> u_front.u_loop_filter.prop[17] -> w[9] -> u_front.u_phase.mu[9]
 
+=============================== ==================================== ====================================
+latency check                   before                               after
+=============================== ==================================== ====================================
+what it judges                  first response to a disturbance      every register path in the netlist
+timing loop                     11 cycles, 12 through a skip         11 to 24 registers, 12 to 25 through
+                                                                     a skip
+verdict on the lane             pass                                 fail
+bad netlist                     refused (link faults only)           refused, loop of 15 included
+=============================== ==================================== ====================================
+
 The check now judges the longest path against the limit of 14 cycles and fails on the design. No RTL was changed,
 because the RTL is frozen. Whether the limit covers the filters' memory or only the pipeline from the newest sample
 is a question for the specification's timing loop section, and the check stays failing until it is answered.
