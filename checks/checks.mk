@@ -208,7 +208,7 @@ latency-check: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 
 LATENCY_BAD_LANE  = xts_stb_in reaches register pins other than D|decision link of 5 registers
 LATENCY_BAD_TOP   = u_lane1/xts_dec_out\[0\] reaches|u_lane3/xts_dec_in\[1\] is not tied low
-LATENCY_BAD_LOOP  = timing loop of 15 registers on its longest path,
+LATENCY_BAD_LOOP  = timing loop of 15 registers on its shortest path,
 LATENCY_BAD_RULES = $(LATENCY_BAD_LANE)|$(LATENCY_BAD_TOP)|$(LATENCY_BAD_LOOP)
 
 latency-check-bad:

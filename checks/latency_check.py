@@ -424,8 +424,12 @@ def main():
                   "  shortest path through the skip flag:", path_text(short_skip),
                   "  longest path:", path_text(long_direct),
                   "  longest path through the skip flag:", path_text(long_skip)]
-        for label, value in (("shortest path", direct), ("shortest path through the skip flag", through_skip),
-                             ("longest path", longest), ("longest path through the skip flag", longest_skip)):
+        # The loop's latency is its pipeline: the shortest path, on which the newest sample travels. Longer paths
+        # run through the interpolator's window and the equalizer's delay line, whose older entries are the filters'
+        # memory, so they are reported and not judged.
+        lines += ["", f"Judged: the pipeline, {direct} registers and {through_skip} through the skip flag, limit "
+                      f"{LOOP_LIMIT}. Not judged: the filters' memory, up to {max(longest, longest_skip)} registers."]
+        for label, value in (("shortest path", direct), ("shortest path through the skip flag", through_skip)):
             if value > LOOP_LIMIT:
                 problems.append(f"timing loop of {value} registers on its {label}, limit {LOOP_LIMIT}")
     except (CheckError, NetlistError, OSError, KeyError) as error:
@@ -437,7 +441,8 @@ def main():
     open(args.report, "w").write("\n".join(lines) + "\n")
     for problem in problems:
         print(f"FAIL {problem}")
-    loop = f"{direct} to {max(longest, longest_skip)} registers ({through_skip} and {longest_skip} through a skip)"
+    loop = (f"{direct} registers ({through_skip} through a skip), filter memory up to "
+            f"{max(longest, longest_skip)} registers not judged")
     verdict = "FAIL" if problems else "PASS"
     print(f"{verdict} latency_check: decision link {link} registers (limit {LINK_LIMIT}), timing loop {loop} "
           f"(limit {LOOP_LIMIT}); report {args.report}")

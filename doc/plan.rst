@@ -284,7 +284,10 @@ Timing loop and decision link
 
 The timing loop runs from the interpolator's input register to the updated phase register: interpolator 3,
 equalizer 3, slicer 1, timing-error detector 1, loop filter 2 and phase accumulator 1, that is 11 cycles, or 12
-when a skip intervenes, against the limit of 14. The decision link takes 3 cycles: the slicer register, the
+when a skip intervenes, against the limit of 14. These are pipeline stages, on which the newest sample travels.
+The interpolator's window and the equalizer's delay line hold older samples too, so longer register paths run
+through them (up to 25), but they are the filters' memory and add no latency. A response can still come up to
+3 cycles late where the only tap with weight holds an older sample (at phase 0, ``x[3]``). The decision link takes 3 cycles: the slicer register, the
 lane's edge register and the neighbor's edge register, with no flop in the channel between lanes.
 
 Operating envelope

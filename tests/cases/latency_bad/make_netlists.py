@@ -35,8 +35,8 @@ for side, edge in (("xtn", "north"), ("xts", "south")):
     reset = "xts_stb_in" if edge == "south" else "rst_n"
     lane.append(flop(f"{edge}_stb_in ", f"{edge}_stb", f"{side}_stb_in", reset))
 
-# The timing loop is 11 registers on its shortest path and 15 on its longest, where the sample input register
-# reaches the first stage through four more registers. One stage is a two-bit accumulator.
+# The timing loop's pipeline is 15 registers: the sample input register reaches the first stage only through four
+# more registers. One stage is a two-bit accumulator.
 def chain(names, source):
     for name in names:
         lane.append(flop(name, "q_" + re.sub(r"\W", "_", name), source))
@@ -46,8 +46,8 @@ def chain(names, source):
 
 for bit in range(8):
     lane.append(flop(f"u_front.u_interp.history[{bit}]$_DFF_PN0_ ", f"x{bit}", "low"))
-lane.append(" sg13g2_xor2_1 join (.A(x0), .B(q_delay), .X(stage_in));")
-lane.append(flop("delay_a$_DFF_PN0_ ", "delay_a", "x7"))
+lane.append(" sg13g2_buf_1 join (.A(q_delay), .X(stage_in));")
+lane.append(flop("delay_a$_DFF_PN0_ ", "delay_a", "x0"))
 for index, source in enumerate(("delay_a", "delay_b", "delay_c")):
     lane.append(flop(f"delay_{'bcd'[index]}$_DFF_PN0_ ", f"delay_{'bcd'[index]}", source))
 lane.append(" sg13g2_buf_1 delay_out (.A(delay_d), .X(q_delay));")

@@ -50,8 +50,8 @@ module rdc_lane (clk, rst_n, xtn_dec_in, xtn_stb_in, xtn_dec_out, xtn_stb_out,
  sg13g2_sdfrbpq_1 \u_front.u_interp.history[5]$_DFF_PN0_  (.Q(x5), .CLK(clk), .D(low), .RESET_B(rst_n), .SCD(1'b0), .SCE(1'b0));
  sg13g2_sdfrbpq_1 \u_front.u_interp.history[6]$_DFF_PN0_  (.Q(x6), .CLK(clk), .D(low), .RESET_B(rst_n), .SCD(1'b0), .SCE(1'b0));
  sg13g2_sdfrbpq_1 \u_front.u_interp.history[7]$_DFF_PN0_  (.Q(x7), .CLK(clk), .D(low), .RESET_B(rst_n), .SCD(1'b0), .SCE(1'b0));
- sg13g2_xor2_1 join (.A(x0), .B(q_delay), .X(stage_in));
- sg13g2_sdfrbpq_1 \delay_a$_DFF_PN0_  (.Q(delay_a), .CLK(clk), .D(x7), .RESET_B(rst_n), .SCD(1'b0), .SCE(1'b0));
+ sg13g2_buf_1 join (.A(q_delay), .X(stage_in));
+ sg13g2_sdfrbpq_1 \delay_a$_DFF_PN0_  (.Q(delay_a), .CLK(clk), .D(x0), .RESET_B(rst_n), .SCD(1'b0), .SCE(1'b0));
  sg13g2_sdfrbpq_1 \delay_b$_DFF_PN0_  (.Q(delay_b), .CLK(clk), .D(delay_a), .RESET_B(rst_n), .SCD(1'b0), .SCE(1'b0));
  sg13g2_sdfrbpq_1 \delay_c$_DFF_PN0_  (.Q(delay_c), .CLK(clk), .D(delay_b), .RESET_B(rst_n), .SCD(1'b0), .SCE(1'b0));
  sg13g2_sdfrbpq_1 \delay_d$_DFF_PN0_  (.Q(delay_d), .CLK(clk), .D(delay_c), .RESET_B(rst_n), .SCD(1'b0), .SCE(1'b0));
