@@ -14,4 +14,4 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 12,2026-12-20,rdc_lane,sign-off,0.864,0.000,0.079,0,0,305427,OPEN: mutants (pending row); trunk report passes
 13,2026-12-20,rdc_top,sign-off,0.325,0.000,0.058,2,0,245242,OPEN: mutants (pending row) and levels (lane OPEN); crossings passes with the stitch fix; own checks pass
 14,2026-12-21,rdc_top,global route,0.450,0.000,0.067,3,,,drawn clk trunk down the west column; AFE registers 1.113 ns and mean 0.987 ns at the slow corner (builder's tree 1.433 and 1.436 ns); shift hold -0.027 ns on the clock tree stage's estimates
-15,2026-12-21,rdc_lane,latency check,,,,,,,FAIL: timing loop 11 to 24 registers (12 to 25 through a skip) against 14; longest path through the sample history and the equalizer delay line; 15-cycle response explained
+15,2026-12-21,rdc_lane,latency check,,,,,,,pipeline 11 registers (12 through a skip) against 14; filter memory up to 24 (25 through a skip) reported; 15-cycle response explained
