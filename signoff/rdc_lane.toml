@@ -36,3 +36,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["rb_addr[0]", "rb_addr[1]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
 reason = "registers are whole 32-bit words at word addresses, so the byte offset's two low bits are not decoded, and no lane register is wider than 24 bits"
+
+# ENVELOPE CORNERS
+# The channel cases at the corners of the operating envelope run beside the twelve runs of the design's bench.
+[[extra_bench]]
+top = "rdc_tb"
+files = ["rtl/rdc_top.v", "rtl/rdc_sync2.v", "rtl/rdc_reset_sync.v", "rtl/rdc_afe_port.v", "rtl/rdc_sync_detect.v", "rtl/rdc_skew.v", "rtl/rdc_merge.v", "rtl/rdc_out_fifo.v", "rtl/rdc_fmt_port.v", "rtl/rdc_apb_slave.v", "rtl/rdc_bridge_core.v", "rtl/rdc_regbus.v", "tb/rdc_tb.sv"]
+plusargs = ["+test=edge_rate_low", "+test=edge_rate_high", "+test=edge_rate_mixed"]

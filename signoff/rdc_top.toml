@@ -51,3 +51,10 @@ reason = "the APB reset is asserted at any time and released through the pclk re
 scheme = "reset"
 from = ["u_apb_reset.stages[1]", "u_core_reset.stages[1]"]
 reason = "each domain's reset indication reaches the other domain only through a two-flop synchronizer, where it clears the bridge's state synchronously"
+
+# ENVELOPE CORNERS
+# The channel cases at the corners of the operating envelope run beside the twelve runs of the design's bench.
+[[extra_bench]]
+top = "rdc_tb"
+files = ["tb/rdc_tb.sv"]
+plusargs = ["+test=edge_rate_low", "+test=edge_rate_high", "+test=edge_rate_mixed"]
