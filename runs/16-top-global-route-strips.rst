@@ -30,8 +30,8 @@ change                                        overflow after         tightest ar
 ============================================= ===================== =================== ==================
 none (run 13's settings)                      2 tracks on 2 edges    x 1,339 to 1,368    1,272,646
 two sites of padding (global), one (detailed) 2 tracks on 2 edges    x 1,339 to 1,368    1,402,668
-Metal2 held back 45% instead of 50%           1 track on 1 edge      x 1,339 to 1,368    --
-cells held to half density in a 40 um strip   0                      x 1,397 to 1,426    --
+Metal2 held back 45% instead of 50%           1 track on 1 edge      x 1,339 to 1,368    1,264,636
+cells held to half density in a 40 um strip   0                      x 1,397 to 1,426    1,330,076
 beside each lane's east edge
 ============================================= ===================== =================== ==================
 
