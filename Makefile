@@ -11,7 +11,9 @@ SIGNOFF_OUT := build/signoff
 	signoff worst-paths
 
 # EVERY RESULT
-all: lane-final lane-abstract lane-equiv top-final handoff
+# Both levels to GDS with the lane's views. The hand-off set counts from sign-off's parasitics, so make signoff
+# writes it.
+all: lane-final lane-abstract lane-equiv top-final
 
 # MODEL AND BENCH
 cases:
@@ -84,7 +86,8 @@ rtl-equiv-bad: FORCE
 
 # WHOLE SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at each level, one after the other, with the
-# project's own checks beside them. A level that fails does not stop the others, and the target fails if any did.
+# project's own checks beside them, then the hand-off set and its check. A level that fails does not stop the
+# others, and the target fails if any did.
 # SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
 
@@ -103,6 +106,7 @@ signoff: lane-final lane-abstract top-final
 	wait $$checks || status=1; \
 	cat build/checks/checks.log; \
 	$(MAKE) worst-paths || status=1; \
+	$(MAKE) handoff handoff-check || status=1; \
 	exit $$status
 
 # WORST PATHS
