@@ -31,6 +31,7 @@ UNITS = {
     "lane": ("rdc_lane", ["rdc_lane.v"], "tb_lane.cpp"),
 }
 
+LANE_EQ_TAPS = 7   # rdc_lane's own default, which the lane test builds with
 SHOWN_MISMATCHES = 5
 JOBS = 4
 
@@ -264,10 +265,10 @@ OUTPUT_NAMES = ("rb_rdata", "rb_ack", "tr_en", "agc_en", "ofs_en", "xt_en_n", "x
 
 
 def reset_table(eq_taps):
-    """Reset values of the interface specification, with TR_GAIN and LOOP_SHIFT at their defaults."""
+    """Reset values of the interface specification."""
     table = {
-        regs.LANE_CTRL: 0x00000001, regs.TR_GAIN: 0x00000A04, regs.LEVEL: 0x00000050,
-        regs.LOOP_SHIFT: 0x00000C0C, regs.GAIN_CODE: 0x00000800, regs.OFFSET_CODE: 0x00000800,
+        regs.LANE_CTRL: 0x00000001, regs.TR_GAIN: 0x00000100, regs.LEVEL: 0x00000050,
+        regs.LOOP_SHIFT: 0x00000605, regs.GAIN_CODE: 0x00000800, regs.OFFSET_CODE: 0x00000800,
     }
     table[regs.EQ_COEF + 4 * ((eq_taps - 1) // 2)] = 0x100
     return table
@@ -448,7 +449,7 @@ LANE_OUTPUTS = ("afe_gain", "afe_offset", "xtn_dec_out", "xtn_stb_out", "xts_dec
 def test_lane(args):
     rng = random.Random(args.seed + 3)
     cycles = 60000
-    table = reset_table(9)
+    table = reset_table(LANE_EQ_TAPS)
     lines = []
     inputs = []
     reads = {}
