@@ -12,10 +12,11 @@ sys.path.insert(0, ROOT)
 from model import top as model  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-RTL_FILES = ["rdc_sync2.v", "rdc_reset_sync.v", "rdc_afe_port.v", "rdc_sync_detect.v", "rdc_skew.v",
-             "rdc_merge.v", "rdc_out_fifo.v", "rdc_fmt_port.v", "rdc_apb_slave.v", "rdc_bridge_core.v",
+RTL_FILES = ["rdc_sync2.v", "rdc_reset_sync.v", "rdc_reset_copy.v", "rdc_afe_port.v", "rdc_sync_detect.v",
+             "rdc_skew.v", "rdc_merge.v", "rdc_out_fifo.v", "rdc_fmt_port.v", "rdc_apb_slave.v", "rdc_bridge_core.v",
              "rdc_regbus.v", "rdc_top.v"]
 IDLE_CYCLES = 400   # the streams start after the configuration writes
+LANE_RESET_CYCLES = 1   # rdc_reset_copy register between the core reset synchronizer and each lane
 
 
 # STREAMS
@@ -77,9 +78,14 @@ def build(rtl_dir, build_dir):
 
 def simulate(binary, work, streams, ready=None, args=()):
     os.makedirs(work, exist_ok=True)
+
+    # Streams are given in the top's cycles, as the model takes them. The lane model counts from its own reset,
+    # which its reset copy register releases LANE_RESET_CYCLES after the top's registers, so its file starts later.
     for lane in range(4):
+        if any(bit is not None for bit in streams[lane][:LANE_RESET_CYCLES]):
+            raise SystemExit(f"lane {lane} has a bit before its reset is released")
         with open(os.path.join(work, f"lane{lane}.hex"), "w") as handle:
-            for bit in streams[lane]:
+            for bit in streams[lane][LANE_RESET_CYCLES:]:
                 handle.write("0\n" if bit is None else f"{2 + bit:x}\n")
     plusargs = [f"+stimulus={work}"]
     if ready is not None:
