@@ -15,7 +15,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(lane_reset bus_hold)
+  benches=(lane_reset bus_hold bridge_reset)
 fi
 mkdir -p "$build/models"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -41,7 +41,7 @@ for bench in "${benches[@]}"; do
   case $bench in
     lane_reset) sources=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
                          "$build/models/sg13g2_slgcp_1.v" -y "$rtl") ;;
-    bus_hold) sources=(-y "$rtl") ;;
+    bus_hold | bridge_reset) sources=(-y "$rtl") ;;
     *) echo "unknown bench $bench"; failed=$((failed + 1)); continue ;;
   esac
   if ! $simulator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module "tb_$bench" \
