@@ -25,12 +25,14 @@ proc ::centroid {iterms} {
 }
 
 # A buffer in front of the given loads, near the point asked for. The tool appends a number to the names that it is
-# given, so the buffer and its output net are renamed to the plain name.
+# given, so the output net is renamed to the plain name and the buffer to the same with _buf. A net and an instance
+# must never share a name: the netlist would then declare one name twice, and sign-off's timing finds no parasitics
+# for such a net.
 proc ::clock_buffer {cell name iterms point} {
     set pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }]
     set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location $point -buffer_name $name -net_name $name]
     set inst [[ord::get_db_block] findInst [get_full_name $inst]]
-    $inst rename $name
+    $inst rename ${name}_buf
     lappend ::clock_drawn $inst
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
