@@ -50,15 +50,16 @@ def build(unit, rtl_dir, build_dir, parameters=None):
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    if shutil.which("verilator") is None:
-        raise CheckFailed("verilator is not on PATH")
+    simulator = os.environ.get("VERILATOR", "verilator").split()
+    if shutil.which(simulator[0]) is None:
+        raise CheckFailed("%s is not on PATH" % simulator[0])
     for model_file in KIT_MODELS:
         if not model_file.is_file():
             raise CheckFailed("kit model missing: %s" % model_file)
-    command = ["verilator", "--cc", "--exe", "--build", "-j", str(JOBS), "--top-module", top,
-               "-Mdir", str(work / "obj"), "-o", str(work / "sim"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
-               "+define+FUNCTIONAL"]
+    command = simulator + ["--cc", "--exe", "--build", "-j", str(JOBS), "--top-module", top,
+                           "-Mdir", str(work / "obj"), "-o", str(work / "sim"),
+                           "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
+                           "+define+FUNCTIONAL"]
     for name, value in parameters.items():
         command += ["-G%s=%s" % (name, value)]
     eq_taps = parameters.get("EQ_TAPS", 9)

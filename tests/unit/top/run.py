@@ -66,8 +66,9 @@ def build(rtl_dir, build_dir):
     os.makedirs(build_dir, exist_ok=True)
     sources = [os.path.join(rtl_dir, name) for name in RTL_FILES]
     sources += [os.path.join(HERE, "lane_model.sv"), os.path.join(HERE, "tb_top.sv")]
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "tb_top", "-Wno-fatal",
-               "-Wno-lint", "-Wno-style", "-Mdir", os.path.join(build_dir, "obj"), "-o", "tb_top"] + sources
+    command = os.environ.get("VERILATOR", "verilator").split()
+    command += ["--binary", "--timing", "-j", "4", "--top-module", "tb_top", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                "-Mdir", os.path.join(build_dir, "obj"), "-o", "tb_top"] + sources
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:])
