@@ -22,11 +22,18 @@ cases:
 bench:
 	tests/run_bench.sh
 
+# Every unit suite runs even after one fails, and the target fails if any did.
+UNIT_BUILD ?= build/units
+
 units:
-	$(PYTHON) tests/unit/front/run.py
-	$(PYTHON) tests/unit/front/loop_latency.py
-	$(PYTHON) tests/unit/lane/run.py
-	$(PYTHON) tests/unit/top/run.py
+	@status=0; \
+	$(PYTHON) tests/unit/front/run.py --build $(UNIT_BUILD)/front --jobs 4 || status=1; \
+	$(PYTHON) tests/unit/front/loop_latency.py --build $(UNIT_BUILD)/front_latency --jobs 4 || status=1; \
+	$(PYTHON) tests/unit/lane/run.py --build $(UNIT_BUILD)/lane --jobs 4 || status=1; \
+	$(PYTHON) tests/unit/top/run.py --build $(UNIT_BUILD)/top || status=1; \
+	tests/unit/control/run.sh --build $(UNIT_BUILD)/control || status=1; \
+	[ $$status = 0 ] || echo "units: at least one unit suite failed"; \
+	exit $$status
 
 # SIGN-OFF BY GROUP
 function-lane:
