@@ -65,9 +65,9 @@ among the control draw's survivors::
     in the logic of u_bridge.answer_toggle"
 
 Its proof of no effect gave no verdict (``proofs/proof92.log`` is empty and ``spread92.log`` stops mid-search).
-In the mutated netlist the inverted constant is the ``ISSUE`` value (1) of the state compare that selects the answer toggle's
-next value, so in ``ISSUE`` the toggle takes the ``BUSY`` arm's update. There is no ``bus_done`` in ``ISSUE``,
-so the toggle is held where the design clears it. The two differ only when the APB reset indication first
+In the mutated netlist the inverted constant is the ``ISSUE`` value (1) of the state compare that selects the
+answer toggle's next value, so in ``ISSUE`` the toggle takes the ``BUSY`` arm's update. There is no ``bus_done``
+in ``ISSUE``, so the toggle is held where the design clears it. The two differ only when the APB reset indication first
 appears in the issue cycle with the toggle high. The mutant then clears the toggle one cycle later in ``IDLE``,
 provided that the indication lasts a second cycle.
 
