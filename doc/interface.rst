@@ -49,7 +49,7 @@ no flop in the channel.
 ==================== ===== ===== ===================================================================
 port                 dir   edge  function
 ==================== ===== ===== ===================================================================
-clk, rst_n           in    west  core clock, reset from the top's synchronizer
+clk, rst_n           in    west  core clock, reset from the top's synchronizer through a register
 scan_en, test_mode   in    west  as at the top
 smp_data[7:0]        in    west  sample, one a cycle
 afe_gain[11:0]       out   west  gain code

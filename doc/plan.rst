@@ -242,6 +242,10 @@ domain is in reset, an access completes with ``apb_slverr`` set and changes noth
 reaches the other only through a synchronizer and acts there as a synchronous clear of the bridge's state once
 any register bus transfer under way has finished.
 
+Each lane's ``rst_n`` comes from a register of its own at the top (``g_lane_reset[k].u_copy``), loaded from the
+core reset synchronizer, so that the reset reaches the four lanes from four short nets. A lane therefore leaves
+reset one ``clk`` cycle after the top's own registers.
+
 Clocks
 ------
 
