@@ -104,14 +104,20 @@ signoff-lane: lane-final lane-abstract
 signoff-top: top-final
 	signoff run signoff/rdc_top.toml $(SIGNOFF_FLAGS)
 
+# The own checks that read the layouts alone run beside the sign-offs, and those that read sign-off's parasitics or
+# drop after them.
+CHECKS_ON_LAYOUT  = trunk-report scan-shift reset-sim latency-check antenna-strict
+CHECKS_ON_SIGNOFF = current-density flat-timing port-latency
+
 signoff: lane-final lane-abstract top-final
 	@mkdir -p build/checks
 	status=0; \
-	$(MAKE) checks > build/checks/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k $(CHECKS_ON_LAYOUT) > build/checks/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/rdc_lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rdc_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks/checks.log; \
+	$(MAKE) -k $(CHECKS_ON_SIGNOFF) || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) handoff handoff-check || status=1; \
 	exit $$status
