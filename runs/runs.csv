@@ -15,4 +15,5 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 13,2026-12-20,rdc_top,sign-off,0.325,0.000,0.058,2,0,245242,OPEN: mutants (pending row) and levels (lane OPEN); crossings passes with the stitch fix; own checks pass
 14,2026-12-21,rdc_top,global route,0.450,0.000,0.067,3,,,drawn clk trunk down the west column; AFE registers 1.113 ns and mean 0.987 ns at the slow corner (builder's tree 1.433 and 1.436 ns); shift hold -0.027 ns on the clock tree stage's estimates
 15,2026-12-21,rdc_lane,latency check,,,,,,,pipeline 11 registers (12 through a skip) against 14; filter memory up to 24 (25 through a skip) reported; 15-cycle response explained
+16,2026-12-21,rdc_top,global route,0.501,0.000,0.355,0,,,half-density strips beside the lanes' east edges; overflow 2 edges to 0 with the tree builder's tree; padding and a 45% Metal2 hold-back tried first
 17,2026-12-21,rdc_top,unit tests,,,,,,,make units passes all five suites in 145 to 148 s with 4 jobs; stale lane reset table and top lane-reset cycle fixed in the harnesses; top mutant 92 fails the new bridge reset bench but stays a sign-off survivor
