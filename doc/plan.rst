@@ -396,6 +396,10 @@ as coordinates. Data flows west to east:
 North and south link pins of one bit share their x position, so each link crosses its channel as a straight
 wire. Signals route on Metal1 to Metal5.
 
+.. figure:: images/rdc_lane.png
+
+   The routed lane: the two deskew SRAMs at its east end, the clock pin at the middle of its west edge.
+
 The top stacks the four lanes north to south, all in R0, with channels of 20 um (30 um at most) that hold only
 wires. A west column of about 150 um holds each lane's AFE capture and launch registers at that lane's height, an
 east column of about 250 um holds sync detection, skew measurement and the merge, and a north strip of about
