@@ -17,3 +17,5 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 15,2026-12-21,rdc_lane,latency check,,,,,,,pipeline 11 registers (12 through a skip) against 14; filter memory up to 24 (25 through a skip) reported; 15-cycle response explained
 16,2026-12-21,rdc_top,global route,0.501,0.000,0.355,0,,,half-density strips beside the lanes' east edges; overflow 2 edges to 0 with the tree builder's tree; padding and a 45% Metal2 hold-back tried first
 17,2026-12-21,rdc_top,unit tests,,,,,,,make units passes all five suites in 145 to 148 s with 4 jobs; stale lane reset table and top lane-reset cycle fixed in the harnesses; top mutant 92 fails the new bridge reset bench but stays a sign-off survivor
+18,2026-12-21,rdc_lane,release,0.864,0.000,0.079,0,0,305427,SIGNOFF PASS under the release bars; release 1.0 (bfa0228)
+18,2026-12-21,rdc_top,release,0.518,0.000,0.069,0,0,245663,SIGNOFF PASS under the release bars; own checks pass; hand-off set within 2 ps of sign-off at every port; release 1.0 (bfa0228)

@@ -6,88 +6,103 @@ timing loop, equalizes it, cancels crosstalk from its two neighbors, detects it 
 Viterbi detector and delays it in a deskew buffer of two SRAMs, so that the four bit streams leave the block
 aligned on their sync marks at up to 544 Mb/s. One hardened lane, `rdc_lane`, is placed four times under the
 top level, `rdc_top`, which holds sample capture, sync detection and skew measurement, the output merge and an
-APB3 register slave.
+APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the integration notes in `doc/`).
 
-![The top level: four lanes stacked north to south, the AFE column on the west, sync and merge on the east](doc/images/rdc_top.png)
-
-## Targets and results
-
-Figures are from the sign-off runs recorded in `runs/` (run 12 for the lane, run 13 for the top, both on the
-layouts of commit 6ab669d). Timing is at the slow corner (1.08 V, 125 C) with the grade's derates, 5% OCV and
-extracted parasitics, and hold at the fast corner.
-
-| target | limit | `rdc_lane` | `rdc_top` |
-|---|---|---|---|
-| clock `clk`, setup slack | 7.35 ns, 220 ps uncertainty | +0.864 ns | +0.325 ns |
-| hold slack, both modes | 50 ps uncertainty | +0.079 ns | +0.058 ns (shift), +0.154 ns (func) |
-| clock `pclk`, scan shift | 20 ns, 40 ns | met | met |
-| throughput, workload run | at least 544 Mb/s | 544.2 Mb/s | 544.2 Mb/s |
-| cells, synthesized | 17,000 (lane), 10,000 (top) planned | 17,413 | 9,211 |
-| cells, placed, with scan, tree and repair | | 19,619 | 13,357 (own) |
-| lane outline | 1:2 at 52% starting utilization | 1172.3 x 590.2 um, 60.1% final | |
-| die | near 1,650 x 2,700 um | | 1572.3 x 2590.6 um |
-| channels between lanes | 30 um at most | | 20.1 um |
-| clock latency, mean at the slow corner | about 1 ns at the top | 0.97 ns | 1.33 ns (sign-off), 1.42 ns (own check) |
-| AFE registers' clock latency | about 1.55 ns at most | | 1.456 ns |
-| port registers from their mean arrival | 500 ps | 0.035 ns | 0.160 ns |
-| static IR drop, VDD / VSS | 2.0% (lane), 1.0% (top) | 0.066% / 0.040% | 0.064% / 0.050% |
-| power, workload at 136 MHz, typical | | 25.0 mW | 117.2 mW (with the lanes) |
-| router, DRC and LVS violations | none | 0, 0, pass | 0, 0, pass |
-| clock trunks off Metal4/Metal5 or the rule | none | 0 of 78 | 0 of 74 |
-| timing loop latency | at most 14 cycles | 11 (12 through a skip) | |
-| decision link | 3 cycles | 3 | |
-| coverage, lines and branches | 90% | 100%, 99.0% | 98.9%, 98.0% |
-
-![The lane: the two deskew SRAMs at its east end, the clock pin at the middle of its west edge](doc/images/rdc_lane.png)
+<img src="doc/images/rdc_top.png" width="260" alt="The top level: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
 ## Status
 
-Neither level is signed off: each sign-off is OPEN, and every open item is listed in `signoff/pending`.
+Release 1.0 is commit `bfa0228`. From a clean checkout of it with an empty build folder, `make` and
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both levels under the release bars (run 18). Every own
+check that `make signoff` runs passed, and the hand-off set agreed with sign-off at every port. `signoff/pending`
+is empty. One own check outside `make signoff` fails and is listed under Open. The record of the run is
+`runs/18-release-1.0.rst`.
 
-RTL freeze: the RTL is frozen at commit `4d74f24`; no file under `rtl/` has changed since, and the runs of this
-pass (runs 11 to 13) called for no RTL change. The freeze is declared at the commit that brings this line. A
-later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+RTL freeze: the RTL was frozen at commit `4d74f24` (declared at `86fde52`). Two modules changed after it, in
+commit `a05fdb7`: `rdc_canceller` and `rdc_merge` write their indexed entries under a decode with constant
+part-selects, because the sign-off command's mutant check misread the variable-base form and stopped before any
+mutant. Both are proved equal to their frozen text, register by register, by `make rtl-equiv`, which CI runs. No
+other file under `rtl/` has changed since the freeze.
 
 Closed:
 
-- the design plan (the specification), the interface specification and the design review, with every finding
-  covered by a named bench run or script
-- the bit-accurate reference model, and the full RTL of both levels, matched against the model unit by unit
-- the top-level testbench: 12 runs, all passing on the RTL and on the synthesized and routed netlists
-  (gate level 24 of 24 at each level), 544.2 Mb/s on the workload, coverage above 98% of lines and branches
-- constraints for both modes, the grade set-up script, and the flow from synthesis to GDS at both levels, with
-  scan chains, clock trees whose trunks keep to Metal4 and Metal5 under the double-width rule, routing, antenna
-  repair, fill and GDS; the lane's LEF and one Liberty view per corner, each written in a session of its own
-- the lane's whole sign-off (run 12) is OPEN: 27 checks pass, and only the listed mutant item stays open
-- the top's whole sign-off (run 13) is OPEN: 28 checks pass, DRC and LVS included, and only the listed mutant item
-  and the lane's level stay open
-- the project's own checks (`make checks`, run 13): trunk report, strict antenna deck on the top's GDS, port
-  register latency, flat timing across the levels in both modes and at both corners, scan shift through all
-  chains, four-state reset simulation, grid current density, the decision link (3 cycles) and the timing loop (11
-  cycles); each is seen to refuse a bad input (`make checks-bad`, run by CI)
+- the design plan (the specification) with the lane's operating envelope, the interface specification and the
+  design review, each finding covered by a named bench run or script
+- the bit-accurate reference model, the RTL of both levels, and unit tests of every part against the model
+  (`make units`, run by CI)
+- the top-level testbench: twelve runs and three runs at the corners of the operating envelope, all passing on the
+  RTL and on the synthesized and routed netlists, with coverage, 544.2 Mb/s on the workload, and the sign-off
+  command's own mutant check passing at both levels
+- constraints for both modes, the grade set-up script, and the flow from synthesis to GDS at both levels: scan
+  chains, the lane's clock tree and the top's drawn `clk` trunk down the west column (run 14), trunks on Metal4 and
+  Metal5 under the double-width rule, a global route with no overflow (run 16), routing, antenna repair, fill and
+  GDS, and the lane's abstract with one Liberty view per corner, each written in a session of its own
+- the lane's outline fixed at the figures of RTL freeze, within the outline goals at both levels
+- the whole sign-off of both levels (run 18) and the project's own checks: trunk report, strict antenna deck on
+  the top's GDS, port register latency, flat timing across the levels in both modes and at both corners, scan
+  shift through all chains, four-state reset simulation, grid current density, and the timing loop and decision
+  link counted on the netlists; each check is seen to refuse a bad input (`make checks-bad`, run by CI)
+- the hand-off set of `rdc_top` (`make handoff`): GDS with the lanes, LEF, Liberty per corner and mode, netlists,
+  parasitics per corner, stand-alone SDC per mode, the trunk and current density reports and the grade's
+  settings, read alone in a fresh timing session and compared with sign-off at every port (`make handoff-check`)
 
-Open, listed in `signoff/pending`:
+Open:
 
-- the sign-off command's mutant check stops before any mutant at both levels, because its simulator misreads an
-  indexed part-select that its RTL reader writes (a `tool:` row; tried again in runs 12 and 13 with the same
-  result). `make mutants-kept` stands in: the same draw with the two affected modules kept passes at both levels
-  (top 27 of 30 and 18 of 20, lane 27 of 30 and 17 of 20).
-- the top's `levels` check stays open while the lane's mutant item is.
+- the top's own Liberty view reads `rst_n` and `presetn` up to 1.2 ns more optimistic than the netlist, because
+  their maximum delay leaves out the clock latency that the model folds into its checks (`make
+  handoff-check-liberty` fails; the integration notes tell the chip to take these two ports from the netlist)
 
-Weaknesses we know of, not yet answered:
+Weaknesses we know of:
 
-- the top's clock tree is the tree builder's own, not a trunk drawn down the west column, and the top's registers
-  sit at a mean latency of 1.42 ns at the slow corner (sign-off's parasitics) rather than the planned 1 ns; the
-  AFE registers keep 0.09 ns to the AFE budget's 1.55 ns, and the tree builder's result moved by 0.2 ns between
-  two placements of the same design; stronger tree cells gained only 0.05 ns (run 13)
-- global routing of the top ends with one or two gcell edges in the east column one track over the held-back
-  capacity, each with free tracks (detailed routing is clean)
-- flat timing judges paths between registers only: read flat, the port budgets count from a mean that takes in
-  the lanes' registers, so port paths are left to each level's sign-off (run 13)
-- the bench's channel cases are chosen by seed for clean detection, and the timing loop can take over 2,000 symbols
-  to lock from a phase near half a sample; heavy crosstalk (over about 8%) can stall the timing loop
-- the latency check judges the timing loop's shortest latency; one of 211 disturbances measured 15 cycles
-- IR drop is computed with ideal supplies on every block pin, so it shows little
+- the timing loop's pipeline is 11 registers (12 through a skip), but register paths through the interpolator's
+  window and the equalizer's delay line run up to 24 (25), and a response to one disturbance came 15 cycles late
+  where the only interpolator tap with weight held an older sample (run 15); the check judges the pipeline
+- the mutants that survive the sign-off's benches (lane 6, 8, 12, 96, 102 and 107, top 1, 8, 14, 92 and 99) are
+  each killed by a unit test or unit bench, which the sign-off's mutant check does not run (run 18); for top
+  mutant 92 (the bridge's `answer_toggle` during an APB reset) the effect at the top's ports is not shown
+- the drawn trunk gives the north strip's registers their clock first (top registers from 0.84 to 1.11 ns at
+  global route), and the scan-shift hold of the AFE outputs at the fast corner depends on the lane chain's length
+  (run 14)
+- the older channel cases keep hand-picked seeds and a 4T preamble under which many lanes would not lock;
+  crosstalk above 5% can stall the timing loop, and detection has an error floor of about 3.4e-5 after lock
+  (design plan, "Operating envelope")
+- the envelope's corner runs are an extra bench of the sign-off, which counts for coverage and mutants but not
+  at a release
+- flat timing judges paths between registers only; port paths are left to each level's sign-off
+- IR drop is computed with ideal supplies on every strap, so it shows the block's share only; the drop when the
+  chip reaches the straps at the edge pins alone is not measured
+
+## Targets and results
+
+Every figure below comes from the release run, run 18 (release 1.0, commit `bfa0228`). Timing is sign-off's, on its own extraction, with the grade's derates and 5% OCV: setup at the slow corner
+(1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C). Figures that rest on the SRAM's own timing and power
+views from the kit are marked (SRAM); figures that are estimates are marked as such.
+
+| target | limit or plan | `rdc_lane` | `rdc_top` | run |
+|---|---|---|---|---|
+| clock `clk`, setup slack, slow corner | 7.35 ns, 220 ps uncertainty | +0.864 ns | +0.518 ns | 18 |
+| hold slack, both modes, fast corner | 50 ps uncertainty | +0.079 ns (SRAM) | +0.069 ns (shift), +0.159 ns (func) | 18 |
+| clock `pclk`, functional and scan shift | 20 ns, 40 ns | | met, TNS 0 | 18 |
+| throughput, workload run | at least 544 Mb/s | 544.2 Mb/s | 544.2 Mb/s | 18 |
+| cells, synthesized | 17,000 and 10,000 planned (estimates) | 17,413 | 9,211, 78,863 over both levels | 18 |
+| cells, placed, with scan, tree and repair | | 19,619 | 13,278 | 18 |
+| outline | lane 689,500 to 694,000 um2; top at most 4,085,000 um2 | 1,172.3 x 590.15 um, 691,833 um2 | 1,572.3 x 2,590.6 um, 4,073,200 um2 | 18 |
+| utilization, final | 52% at the start (lane) | 60.1% | 74.7%, lanes counted as macros | 18 |
+| channels between lanes | 30 um at most | | 20.1 um | 18 |
+| clock latency, mean at the slow corner | about 1 ns at the top | 0.97 ns | 0.98 ns at the port registers, 1.04 ns over all registers | 18 |
+| AFE registers' clock latency, slow corner | about 1.55 ns at most (1.2 ns aimed for) | | 1.133 ns at most | 18 |
+| port registers from their mean arrival | 500 ps | 0.067 ns | 0.084 ns (`clk`), 0.008 ns (`pclk`) | 18 |
+| static IR drop, VDD / VSS, ideal supply pins (an estimate of the block's share) | 2.0% (lane), 1.0% (top) | 0.066% / 0.040% | 0.140% / 0.068% | 18 |
+| power, workload at 136 MHz, typical corner | | 25.0 mW (SRAM) | 117.6 mW with the lanes (SRAM) | 18 |
+| global route overflow | none | 0 | 0 | 18 |
+| router, DRC and LVS violations | none | 0, 0, pass | 0, 0, pass | 18 |
+| clock trunks off Metal4/Metal5 or the trunk rule | none | 0 of 78 | 0 of 99 | 18 |
+| supply current density, worst share of 70% of the LEF limits | at most 100% | 21.6% | 24.5% | 18 |
+| timing loop, pipeline registers | at most 14 cycles | 11 (12 through a skip) | | 18 |
+| decision link | 3 cycles | 3 | | 18 |
+| coverage, lines and branches | 90% | 100%, 99.0% | 98.9%, 98.0% | 18 |
+| mutants caught, all modules and control | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 | 18 |
+| hand-off views against sign-off, port slack | a few ps | | within 2 ps at every port | 18 |
 
 ## Using the repository
 
@@ -95,27 +110,34 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants) at both levels, the mutant stand-in,
-the lane's flow through detailed placement with its floorplan check and equivalence check, every own check against
+It runs the sign-off command's function checks (lock, design, bench, coverage and mutants) at both levels, the
+unit suites against the reference model, the equivalence proof of the two modules recoded after RTL freeze, the
+lane's flow through detailed placement with its floorplan check and equivalence check, every own check against
 its bad input (`make checks-bad`), and the constraint checks before routing (`signoff run --early`) at both
-levels. `make` rebuilds every result from the committed files, and `make signoff` rebuilds both levels to GDS, runs
-the whole sign-off at each level and then the project's own checks (`make checks`; the strict antenna deck alone
-takes about 20 minutes).
+levels. It takes about 15 minutes.
 
-The project needs the installed `signoff` command (its sign-off), the IHP SG13G2 kit under `$PDK_ROOT`,
-OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator, Yosys, KLayout and Python 3 with NumPy and the `klayout`
-module. The synthesis, place and route, simulation and equivalence tools, with their versions and the step each
-runs, are listed in [tools/README.rst](tools/README.rst).
+`make` rebuilds both levels to GDS, with the lane's abstract and its equivalence check, from the committed files.
+`make signoff` then runs the whole sign-off at each level, one after the other, with the project's own checks
+beside them and after them, names the worst paths of each mode and corner, writes the hand-off set
+(`build/handoff/`) and checks it in a fresh timing session. `SIGNOFF_FLAGS=--record` writes the sign-off's
+figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` is the release run, which compares them with that
+record. In run 18 `make` took under 3 minutes and `make signoff` 35 minutes, most of it in DRC and
+LVS.
+
+The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit under `$PDK_ROOT`,
+OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator, Yosys, KLayout and Python 3 with NumPy and the
+`klayout` module. The synthesis, place and route, simulation and equivalence tools, with their versions and the
+step each runs, are listed in [tools/README.rst](tools/README.rst).
 
 | folder | contents |
 |---|---|
 | `doc/` | the design plan (the specification), the interface specification, the design review, integration notes |
 | `rtl/` | Verilog, one module per file |
 | `model/` | the bit-accurate reference model and the stimulus generator |
-| `tb/`, `tests/` | the top-level testbench, generated cases, unit comparisons against the model |
+| `tb/`, `tests/` | the top-level testbench, generated cases, unit tests against the model, bad inputs for the checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the grade set-up script, flow settings and layout scripts |
+| `flow/` | the grade set-up script, flow settings, layout scripts and the hand-off set |
 | `checks/` | the project's own checks beyond the sign-off command |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | everything specific to the tools |
