@@ -1,5 +1,5 @@
 # SETTINGS FROM MAKE
-# TIMING_SIGNOFF set to 1 reads constraints that need the sign-off helper, as sign-off reads them. TIMING_ROOT, when
+# TIMING_SIGNOFF set to 1 reads constraints that need sign-off's SDC procedures, as sign-off reads them. TIMING_ROOT, when
 # set, is the only folder outside the kit that the session may read. Without a netlist, the block is timed from its
 # own Liberty (TIMING_BLOCK_LIB, with its abstract in TIMING_LEFS) inside a wrapper that passes every pin to a port.
 foreach name {TIMING_CORNER TIMING_LEFS TIMING_BLOCK_LIB TIMING_SDC TIMING_OUT} {

@@ -32,7 +32,7 @@ read_sdc $::env(ARRIVAL_SDC)
 foreach clock [all_clocks] { set_propagated_clock $clock }
 
 # REFERENCE REGISTERS
-# The register that the helper picks for each clock, with its rising clock arrival at both ends of the variation.
+# The register that sign-off's at_mean_arrival picks for each clock, with its rising clock arrival at both ends of the variation.
 set out [open $::env(ARRIVAL_OUT) w]
 puts $out "# Clock arrivals at the reference registers of [file tail $::env(ARRIVAL_SDC)], $corner corner"
 foreach clock [all_clocks] {

@@ -17,13 +17,13 @@ foreach entry [lrange $argv 2 end] {
     source $path
     dict set corners $corner $arrivals
 }
-set helper /opt/signoff/sdc.tcl
+set signoff_procedures /opt/signoff/sdc.tcl
 set getters {get_ports get_pins get_clocks get_cells get_nets get_lib_cells all_inputs all_outputs all_clocks all_registers
     current_design}
 
 # RECORDING
 # The constraints run in an interpreter of their own, one corner at a time. Every SDC command is recorded with its words
-# evaluated, object queries are kept as text, the grade is read in place, and the helper's at_mean_arrival names a
+# evaluated, object queries are kept as text, the grade is read in place, and sign-off's at_mean_arrival names a
 # reference that is replaced below by the corner's measured arrival.
 proc record {corner command args} {
     global calls sdc
@@ -41,8 +41,8 @@ proc record {corner command args} {
 }
 
 proc sourced {corner path} {
-    global helper
-    if {[file normalize $path] eq $helper} {
+    global signoff_procedures
+    if {[file normalize $path] eq $signoff_procedures} {
         interp eval $corner {
             proc at_mean_arrival {clock} { list -clock $clock -reference_pin \x02$clock }
             proc mean_clock_arrival {args} { error "mean_clock_arrival has no stand-alone form" }
