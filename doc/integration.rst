@@ -6,8 +6,9 @@ Harrisia-RDC is handed to chip integration as one hard macro, ``rdc_top``, which
 block. Ports, registers and protocols are in the Harrisia-RDC interface specification, and the budgets below are
 derived in the design plan.
 
-Unless a figure names another run, it was measured on the layout of run 13 (the top's sign-off with the trunks on
-their layers, on the lane of run 12), with the parasitics of that sign-off.
+Unless a figure names another run, it was measured on the layout of run 18 (release 1.0, with the drawn ``clk``
+trunk down the top's west column and the half-density strips beside the lanes' east edges), with the parasitics of
+that run's sign-off.
 
 Hand-off set
 ------------
@@ -62,16 +63,17 @@ tree. ``clk`` must therefore reach the AFE with the same edge that reaches the b
 and scan budgets count from the mean clock arrival at the block's own registers. The hand-off SDC gives them
 from the pin, with the arrival of the register nearest that mean:
 
-======== ======= ================================ ========== ========= ======== ================================
-corner   clock   reference register               early ns   late ns   mean ns  used for
-======== ======= ================================ ========== ========= ======== ================================
-slow     clk     ``u_skew.skew[4]``               1.242      1.418     1.330    formatter, scan chains 0 to 7
-slow     pclk    ``u_apb.request_wdata[29]``      0.417      0.477     0.447    APB, scan chain 8
-typical  clk     ``u_skew.entry0[44]``            0.834      0.922     0.878
-typical  pclk    ``u_apb.request_wdata[15]``      0.270      0.299     0.285
-fast     clk     ``u_regbus.ack_rdata[12]``       0.597      0.659     0.628
-fast     pclk    ``u_apb.request_wdata[25]``      0.191      0.211     0.201
-======== ======= ================================ ========== ========= ======== ================================
+======== ======= ============================================= ========== ========= ======== ====================
+corner   clock   reference register                            early ns   late ns   mean ns  used for
+======== ======= ============================================= ========== ========= ======== ====================
+slow     clk     ``u_regbus.ack_rdata[107]``                   0.913      1.042     0.978    formatter, scan
+                                                                                             chains 0 to 7
+slow     pclk    ``u_apb.u_answer_data_sync.first_stage[23]``  0.459      0.526     0.493    APB, scan chain 8
+typical  clk     ``u_afe2.afe_offset[0]``                      0.622      0.688     0.655
+typical  pclk    ``u_apb.u_answer_data_sync.second_stage[24]`` 0.293      0.324     0.309
+fast     clk     ``u_afe1.afe_gain[9]``                        0.448      0.495     0.471
+fast     pclk    ``u_apb.apb_rdata[22]``                       0.200      0.221     0.210
+======== ======= ============================================= ========== ========= ======== ====================
 
 An input's setup budget and an output's setup budget move with the late arrival, and both hold budgets with the
 early one, as the timer treats a port delay that counts from a register. These arrivals change with every new
@@ -90,17 +92,17 @@ inputs of the shift mode.
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on TopMetal2 at the ends of the block's horizontal straps, on the west and east
-edges, 103 shapes each and 6 um wide. There are no other supply pins.
+``VDD`` and ``VSS`` are pins on TopMetal2 on the block's horizontal straps, which reach the west and east edges.
+Each net has 34 straps and 102 pin shapes, all 6 um wide. There are no other supply pins.
 
 The block's static drop budget is 1.0% at the top and 2.0% inside each lane, which add to 3% on each rail
-(design plan, "Power"). The top's sign-off of run 13 measured 0.064% on ``VDD`` and 0.050% on ``VSS``. Sign-off
+(design plan, "Power"). The top's sign-off of run 18 measured 0.140% on ``VDD`` and 0.068% on ``VSS``. Sign-off
 feeds each TopMetal2 strap along its whole length. The abstract obstructs TopMetal2 over the block, so a chip
 that reaches the straps only at their edge pins sees more drop than that, which has not been measured.
 
 The current density reports (``reports/current_top.rpt``, ``reports/current_lane.rpt``) judge every layer and
-via of the grid against 70% of the technology LEF's DC limit. At the top the worst is Metal1 at 0.214 of the
-allowed density.
+via of the grid against 70% of the technology LEF's DC limit. At the top the worst is Metal1 (``VSS``) at 0.245
+of the allowed density.
 
 Test
 ----
@@ -131,14 +133,14 @@ ports                           slow         typical      fast         budget
 ``afe_sample`` in, max / min    4.78 / 0     4.78 / 0     4.78 / 0     4.78 from the pin
 ``afe_gain``, ``afe_offset``    4.78 / 0     4.78 / 0     4.78 / 0     4.78 from the pin, 20 fF
 out, max / min
-``fmt_ready`` in, max / min     4.718 /      4.222 /      3.959 /      3.3 from the mean arrival
-                                1.242        0.834        0.597
-``fmt_*`` out, max / min        1.882 /      2.378 /      2.641 /      3.3 from the mean arrival
-                                -1.242       -0.834       -0.597
-``apb_*`` in, max / min         8.477 /      8.299 /      8.211 /      8.0 from the mean arrival
-                                0.417        0.270        0.191
-``apb_*`` out, max / min        7.523 /      7.701 /      7.789 /      8.0 from the mean arrival
-                                -0.417       -0.270       -0.191
+``fmt_ready`` in, max / min     4.342 /      3.988 /      3.795 /      3.3 from the mean arrival
+                                0.913        0.622        0.448
+``fmt_*`` out, max / min        2.258 /      2.612 /      2.805 /      3.3 from the mean arrival
+                                -0.913       -0.622       -0.448
+``apb_*`` in, max / min         8.526 /      8.324 /      8.221 /      8.0 from the mean arrival
+                                0.459        0.293        0.200
+``apb_*`` out, max / min        7.474 /      7.676 /      7.779 /      8.0 from the mean arrival
+                                -0.459       -0.293       -0.200
 =============================== ============ ============ ============ ==========================
 
 A formatter stall of more than 1,072 cycles can overflow a lane's buffer when the tracks are 15,360 bits apart,
@@ -166,7 +168,7 @@ What the block does not provide
 What was run on the hand-off views
 ----------------------------------
 
-The hand-off set of run 13's layout was read alone in a fresh timing session (openroad) at each corner in both
+The hand-off set of run 18 was read alone in a fresh timing session (openroad) at each corner in both
 modes: ``rdc_top.v`` with the lane's Liberty, ``rdc_top_<corner>.spef`` and the hand-off SDC, nothing else
 outside the kit. Each port's worst setup and hold slack was held against a reference session of the routed netlist
 with sign-off's parasitics and the sign-off constraints read as sign-off reads them (``make handoff-check``). The
@@ -177,15 +179,15 @@ worst slacks at the ports (ns) were the same in all three:
 ====== ======= ================ ================ ================ ================
 mode   corner  setup, inputs    setup, outputs   hold, inputs     hold, outputs
 ====== ======= ================ ================ ================ ================
-func   slow    0.424            0.325            0.517            0.533
-func   typical 1.250            1.088            0.304            0.305
-func   fast    1.646            1.479            0.176            0.169
-shift  slow    16.143           21.164           0.235            0.289
-shift  typical 19.232           22.233           0.126            0.145
-shift  fast    20.800           22.791           0.062            0.058
+func   slow    0.746            0.518            0.504            0.544
+func   typical 1.434            1.225            0.308            0.316
+func   fast    1.776            1.574            0.179            0.179
+shift  slow    18.204           20.603           0.269            0.465
+shift  typical 20.453           21.945           0.144            0.244
+shift  fast    21.593           22.644           0.069            0.134
 ====== ======= ================ ================ ================ ================
 
-Two faults of the views were found this way and fixed:
+Two faults of the views were found this way on run 13's layout and fixed:
 
 * The set had carried the flow's own extraction as one ``rdc_top.spef`` for every corner. Read with it, port
   slacks were off by up to 0.228 ns above and 0.200 ns below sign-off's at the slow corner, and the shift
@@ -198,21 +200,26 @@ Two faults of the views were found this way and fixed:
 
 ``make handoff-check`` refuses a set that lacks any view or whose SDC sources a file, names a ``build/`` path,
 counts from a reference register or lacks a corner's block (``make handoff-check-bad`` shows it on a stand-in set).
-A scratch copy of the real set without ``rdc_top_typical.spef`` was refused on that view.
+A scratch copy of run 13's set without ``rdc_top_typical.spef`` was refused on that view.
 
 The top's own Liberty was timed in a wrapper with the hand-off SDC (``make handoff-check-liberty``), against the
-same reference. At every port but the resets it was at most 3.2 ps optimistic (``afe_sample``, setup, slow) and
-19.9 ps pessimistic (``scan_out``, setup at the slow corner and hold at the fast one). The model holds underated
-arcs, and the grade's cell derate applied to them also covers the block's wires, which take the smaller net
-derate in the netlist; we take that to be the pessimism. The check allows 4 ps above and 25 ps below. It fails,
-and this stays open:
+same reference. On run 18's set, at every port but the resets, it was at most 2.7 ps optimistic (``scan_out``,
+hold, slow) and 14.8 ps pessimistic (``scan_out``, setup at the slow corner and hold at the fast one). The model
+holds underated arcs, and the grade's cell derate applied to them also covers the block's wires, which take the
+smaller net derate in the netlist; we take that to be the pessimism. The check allows 4 ps above and 25 ps
+below. It fails, and this stays open:
 
-* At ``rst_n`` and ``presetn`` in the functional mode, and at ``presetn`` in the shift mode, the Liberty reads up
-  to 1.236 ns (``rst_n``, slow) more setup slack than the netlist. These ports are bounded by a maximum delay that
-  leaves out the clock latency, and the model folds that latency into its checks. A chip that times the block
-  from its Liberty must take these two ports from the netlist figures above.
+* At ``rst_n`` and ``presetn`` in the functional mode, the Liberty reads more setup slack than the netlist at
+  every corner, up to 0.941 ns at ``rst_n`` and 0.446 ns at ``presetn`` (both slow). These ports are bounded by a
+  maximum delay that leaves out the clock latency, and the model folds that latency into its checks. A chip that
+  times the block from its Liberty must take these two ports from the netlist figures above.
 
-Not run on the hand-off views: DRC and LVS of ``rdc_top.gds`` (a copy of the GDS that run 13's sign-off
-checked), a comparison of the LEF with the GDS, flat timing of ``rdc_top.v`` with ``rdc_lane.v`` and the lanes'
+In the shift mode, where the resets are ordinary inputs, both were within the bounds (``rst_n`` at most 3.7 ps
+optimistic, setup, slow).
+
+Not run on the hand-off views: DRC and LVS of ``rdc_top.gds``. It is a copy of the GDS that run 18's sign-off
+checked, with the lanes as black boxes that the lane's own sign-off checked. That DRC left out the kit's extra
+rules, which sign-off does not run for a release of over 10,000 cells, and did not check density. Also not run
+were a comparison of the LEF with the GDS, flat timing of ``rdc_top.v`` with ``rdc_lane.v`` and the lanes'
 parasitics, a check of the lane's Liberty against its netlist, and anything at the chip level (abutment,
 the chip grid's drop, fill).
