@@ -159,8 +159,9 @@ Failed or not checked
 ---------------------
 
 * The top's own Liberty view is not part of ``make handoff-check``. Compared in a wrapper
-  (``make handoff-check-liberty``) it reads the reset ports optimistic, as the integration notes say, and that
-  check fails.
+  (``make handoff-check-liberty``, on the release set after the run) it reads ``rst_n`` and ``presetn`` in the
+  functional mode up to 0.941 and 0.446 ns more optimistic than the netlist at the slow corner, and that check
+  fails. Every other port was within 2.7 ps optimistic and 14.8 ps pessimistic, inside its bounds.
 * Sign-off's DRC did not run the kit's extra rules: it leaves them out of a release of over 10,000 cells.
 * The unit benches that answer the survivors are not part of the sign-off command's mutant check.
 * IR drop is static, with every strap fed as a supply pin.

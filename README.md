@@ -48,9 +48,10 @@ Closed:
 
 Open:
 
-- the top's own Liberty view reads `rst_n` and `presetn` up to 1.2 ns more optimistic than the netlist, because
-  their maximum delay leaves out the clock latency that the model folds into its checks (`make
-  handoff-check-liberty` fails; the integration notes tell the chip to take these two ports from the netlist)
+- the top's own Liberty view reads `rst_n` and `presetn` in the functional mode up to 0.941 ns more optimistic
+  than the netlist (slow corner, run 18), because their maximum delay leaves out the clock latency that the model
+  folds into its checks (`make handoff-check-liberty` fails; every other port is within 2.7 ps optimistic and
+  14.8 ps pessimistic; the integration notes tell the chip to take these two ports from the netlist)
 
 Weaknesses we know of:
 
