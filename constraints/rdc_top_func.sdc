@@ -60,14 +60,19 @@ set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside -max [expr {$test_share * $apb_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[8]}]
 
-# ASYNCHRONOUS RESETS
-# rst_n and presetn assert at any time and are released through the reset synchronizers, so they carry no input delay.
-# Their paths to the synchronizers are bounded by one period of the synchronizer's clock, and hold is not checked.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
-set_false_path -hold -from [get_ports rst_n]
-# The APB reset is released the same way in the pclk domain.
-set_max_delay -ignore_clock_latency -from [get_ports presetn] $apb_period
-set_false_path -hold -from [get_ports presetn]
+# RESETS
+# rst_n and presetn may be asserted at any time: assertion clears the two flops of the domain's reset synchronizer
+# at once, whatever the clock does, and the synchronizer's output clears the domain. Recovery and removal at those
+# two flops time the release edge only, so each reset is timed as an ordinary input of its own clock, from the
+# mean clock arrival with the default port budget of 40% of the period and with its hold (removal) check kept.
+# A release inside that window raises the synchronizer's output on a known edge, the second after the release. A
+# release outside it, from an asynchronous source, may leave the first stage metastable; the second stage gives it
+# a full period to settle, so the output rises one edge later at most. No other register sees the port.
+# The same bound reaches the chip through the hand-off constraints and the block's timing model.
+set_input_delay {*}$core_outside -max [expr {$test_share * $core_period}] [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$apb_outside -max [expr {$test_share * $apb_period}] [get_ports presetn]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports presetn]
 
 # CLOCK CROSSINGS
 # The APB bridge passes a toggle request and acknowledge through two-flop synchronizers and holds the words they qualify,

@@ -267,6 +267,11 @@ budgets are 40% of the period on each side of a boundary, from the mean clock ar
 at about the top's mean, and the lane's insertion delay (under 1 ns) comes out of the 60% left to the lane's
 capture side.
 
+The reset inputs act on their synchronizers at once, so only their release is timed. ``rst_n`` and ``presetn`` are
+inputs of ``clk`` and ``pclk`` with the same 40% budget from the mean clock arrival, checked for recovery and
+removal at the synchronizer's two flops. A release outside that window costs at most one cycle, because the second
+flop gives a metastable first flop a full period to settle.
+
 Every clock net above the last buffer level, in both levels, uses Metal4 and Metal5 at double width and double
 spacing through one non-default rule, which the grade set-up script derives from the technology LEF.
 
