@@ -101,7 +101,7 @@ SIGNOFF_FLAGS ?=
 signoff-lane: lane-final lane-abstract
 	signoff run signoff/rdc_lane.toml $(SIGNOFF_FLAGS)
 
-signoff-top: top-final
+signoff-top: top-final power-sources
 	signoff run signoff/rdc_top.toml $(SIGNOFF_FLAGS)
 
 # The own checks that read the layouts alone run beside the sign-offs, and those that read sign-off's parasitics or
@@ -109,7 +109,7 @@ signoff-top: top-final
 CHECKS_ON_LAYOUT  = trunk-report scan-shift reset-sim latency-check antenna-strict
 CHECKS_ON_SIGNOFF = current-density flat-timing port-latency
 
-signoff: lane-final lane-abstract top-final
+signoff: lane-final lane-abstract top-final power-sources
 	@mkdir -p build/checks
 	status=0; \
 	$(MAKE) -k $(CHECKS_ON_LAYOUT) > build/checks/checks.log 2>&1 & checks=$$!; \

@@ -47,7 +47,7 @@ write_views = VIEW_ODB=$(1) VIEW_STEM=$(2) VIEW_SDC=$(3) VIEW_PARASITICS=$(or $(
 
 .PHONY: grade lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-global-route lane-route lane-final \
 	lane-abstract lane-equiv top-synth top-synth-box top-floorplan top-place top-cts top-global-route top-route top-eco top-final early-inputs \
-	floorplan-check floorplan-check-bad pictures FORCE
+	floorplan-check floorplan-check-bad pictures power-sources power-sources-update FORCE
 FORCE:
 
 # GRADE
@@ -341,6 +341,19 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds &: $(TOP)/stamps/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
 	$(call write_views,$(TOP)/final.odb,$(TOP)/final,constraints/rdc_top_func.sdc,extracted)
+
+# SUPPLY FEED POINTS
+# The chip reaches the top's supplies only at the pins at the ends of its TopMetal2 straps, so sign-off feeds the grid
+# there. The points are taken from the routed database; sign-off's rebuilt check holds the committed copy that its
+# configuration includes equal to them, and power-sources-update renews that copy.
+power-sources: $(TOP)/power_sources.toml
+
+$(TOP)/power_sources.toml: $(TOP)/final.odb flow/scripts/power_sources.tcl
+	POWER_ODB=$(TOP)/final.odb POWER_NETS='VDD VSS' POWER_LAYER=TopMetal2 POWER_OUT=$@ \
+		$(call pnr_script,flow/scripts/power_sources.tcl,$(TOP)/power_sources.log)
+
+power-sources-update: $(TOP)/power_sources.toml
+	cp $(TOP)/power_sources.toml signoff/rdc_top.power.toml
 
 # PICTURES
 # Layout pictures for the documents, kept under 300 kB by their width in pixels.

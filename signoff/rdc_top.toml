@@ -1,4 +1,5 @@
-include = "signoff/rdc_top.limits.toml"
+# The supply feed points are generated from the routed database (make power-sources; see flow/flow.mk).
+include = ["signoff/rdc_top.limits.toml", "signoff/rdc_top.power.toml"]
 design = "designs/rdc_top.json"
 
 [files]
@@ -28,6 +29,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# SUPPLY FEED POINTS
+# The committed feed points are those of the layout being signed off.
+[[rebuilt]]
+committed = "signoff/rdc_top.power.toml"
+built = "build/rdc_top/power_sources.toml"
 
 # CLOCK AND RESET CROSSINGS
 [[crossing]]
