@@ -119,7 +119,7 @@ signoff: lane-final lane-abstract top-final power-sources
 	cat build/checks/checks.log; \
 	$(MAKE) -k $(CHECKS_ON_SIGNOFF) || status=1; \
 	$(MAKE) worst-paths || status=1; \
-	$(MAKE) handoff handoff-check || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-liberty-bad || status=1; \
 	exit $$status
 
 # WORST PATHS

@@ -16,7 +16,7 @@ HANDOFF_VIEWS = rdc_top.gds rdc_top.lef rdc_top.v rdc_lane.v rdc_lane.lef \
 	reports/trunk_lane.rpt reports/trunk_top.rpt reports/current_lane.rpt reports/current_top.rpt \
 	grade/grade.sdc grade/trunk_rule.tcl grade/current_limits.csv grade/stamp
 
-.PHONY: handoff handoff-check handoff-check-liberty handoff-check-bad
+.PHONY: handoff handoff-check handoff-check-netlist handoff-check-liberty handoff-check-liberty-bad handoff-check-bad
 
 # The hand-off counts from sign-off's extraction, which must be of the layout that is handed on.
 handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LANE)/final.v $(LANE)/rdc_lane.lef \
@@ -87,8 +87,11 @@ HANDOFF_TOLERANCE := 0.002
 # $(call handoff_views,FOLDER,REPORT): presence and form of every view
 handoff_views = $(PYTHON) checks/handoff_check.py views --handoff $(1) --views '$(HANDOFF_VIEWS)' --report $(2)
 
-handoff-check: THREADS = $(CHECK_THREADS)
-handoff-check:
+# The set passes when both its netlist and its own Liberty agree with the reference.
+handoff-check: handoff-check-netlist handoff-check-liberty
+
+handoff-check-netlist: THREADS = $(CHECK_THREADS)
+handoff-check-netlist:
 	@mkdir -p $(HANDOFF_CHECKS)
 	@$(call handoff_views,$(HANDOFF),$(HANDOFF_CHECKS)/views.rpt)
 	@for mode in $(HANDOFF_MODES); do for entry in $(HANDOFF_CORNERS); do corner=$${entry%%:*}; name=$${entry#*:}; \
@@ -109,13 +112,13 @@ handoff-check:
 		--report $(HANDOFF_CHECKS)/timing.rpt
 
 # LIBERTY CHECK
-# The top's own Liberty in a wrapper, with the hand-off SDC, against the reference sessions of handoff-check. A model
-# may be a little pessimistic: it holds underated arcs, which take the cell derate for the block's wires too.
+# The top's own Liberty in a wrapper, with the hand-off SDC, against the reference sessions of the netlist check. A
+# model may be a little pessimistic: it holds underated arcs, which take the cell derate for the block's wires too.
 HANDOFF_MODEL_OPTIMISM   := 0.004
 HANDOFF_MODEL_PESSIMISM  := 0.025
 
 handoff-check-liberty: THREADS = $(CHECK_THREADS)
-handoff-check-liberty:
+handoff-check-liberty: handoff-check-netlist
 	@mkdir -p $(HANDOFF_CHECKS)
 	@$(call handoff_views,$(HANDOFF),$(HANDOFF_CHECKS)/views.rpt)
 	@for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do \
@@ -145,3 +148,25 @@ handoff-check-bad: $(GRADE)/grade.sdc
 	@if $(call handoff_views,$(HANDOFF_BAD)/set,$(HANDOFF_BAD)/views.rpt) > $(HANDOFF_BAD).log 2>&1; then \
 		cat $(HANDOFF_BAD).log; echo "hand-off check passed a set without a view"; exit 1; fi
 	$(call refused,$(HANDOFF_BAD).log,$(HANDOFF_BAD_RULES))
+
+# A copy of the set whose slow functional Liberty gives rst_n's release 0.2 ns less setup time than the block needs
+# must be refused at that port, against the reference session of the netlist check.
+HANDOFF_LIBERTY_BAD = $(HANDOFF_CHECKS)_liberty_bad
+
+handoff-check-liberty-bad: THREADS = $(CHECK_THREADS)
+handoff-check-liberty-bad: handoff-check-netlist
+	@rm -rf $(HANDOFF_LIBERTY_BAD) && mkdir -p $(HANDOFF_LIBERTY_BAD)/set
+	@cp $(HANDOFF)/rdc_top.lef $(HANDOFF)/rdc_top_func.sdc $(HANDOFF_LIBERTY_BAD)/set/
+	@$(PYTHON) tests/cases/handoff_bad/wrong_arc.py --lib $(HANDOFF)/rdc_top_slow.lib \
+		--out $(HANDOFF_LIBERTY_BAD)/set/rdc_top_slow.lib --pin rst_n --type setup_rising --shift -0.2
+	@cp $(HANDOFF_CHECKS)/reference_func_slow.tsv $(HANDOFF_LIBERTY_BAD)/
+	@env TIMING_CORNER=slow TIMING_ROOT=$(HANDOFF_LIBERTY_BAD)/set TIMING_LEFS=$(HANDOFF_LIBERTY_BAD)/set/rdc_top.lef \
+		TIMING_BLOCK_LIB=$(HANDOFF_LIBERTY_BAD)/set/rdc_top_slow.lib TIMING_SDC=$(HANDOFF_LIBERTY_BAD)/set/rdc_top_func.sdc \
+		TIMING_OUT=$(HANDOFF_LIBERTY_BAD)/liberty_func_slow.tsv \
+		$(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_LIBERTY_BAD)/liberty_func_slow.log 2>&1 || \
+		{ tail -20 $(HANDOFF_LIBERTY_BAD)/liberty_func_slow.log; exit 1; }
+	@if $(PYTHON) checks/handoff_check.py timing --set liberty --results $(HANDOFF_LIBERTY_BAD) --modes func \
+		--corners 'slow:slow_1p08V_125C' --tolerance $(HANDOFF_MODEL_OPTIMISM) --pessimism $(HANDOFF_MODEL_PESSIMISM) \
+		--report $(HANDOFF_LIBERTY_BAD)/liberty.rpt > $(HANDOFF_LIBERTY_BAD).log 2>&1; then \
+		cat $(HANDOFF_LIBERTY_BAD).log; echo "Liberty check passed a wrong rst_n arc"; exit 1; fi
+	$(call refused,$(HANDOFF_LIBERTY_BAD).log,func slow setup rst_n: Liberty)
