@@ -3,6 +3,7 @@
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
+include tests/formal/bridge_mutant/rules.mk
 
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
@@ -134,7 +135,7 @@ worst-paths:
 # CONTINUOUS INTEGRATION
 # Function at both levels (testbench, coverage and mutants), the recoded RTL against its frozen text, the lane through
 # global placement with its floorplan check and equivalence, and the constraints of both levels before routing.
-CI_STEPS = function-lane function-top units rtl-equiv lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
+CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top
 
 .PHONY: ci ci-steps floorplan-check-placed equiv-placed

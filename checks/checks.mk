@@ -19,7 +19,7 @@ CHECK_TOP_NETLIST  = $(TOP)/$(CHECK_TOP_STAGE).v
 checks: trunk-report current-density flat-timing port-latency scan-shift reset-sim latency-check antenna-strict
 
 checks-bad: trunk-report-bad current-density-bad flat-timing-bad port-latency-bad scan-shift-bad reset-sim-bad latency-check-bad \
-	antenna-strict-bad rtl-equiv-bad handoff-check-bad
+	antenna-strict-bad rtl-equiv-bad handoff-check-bad mutant92-proof-bad
 
 # $(call refused,LOG,RULES): passes only if the check failed and its log names every rule
 define refused
