@@ -50,3 +50,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge and read data return the same way.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# SYNCHRONIZER INPUTS
+# With the reset synchronizers bypassed, each reset port also reaches the other clock's synchronizer of the reset
+# indication, at its first flop's data input. The scan mux holds that input off in this mode, so its checks are
+# disabled. Left in, the crossing's bound would end there, and the timing model cannot state a bound without
+# clock latency.
+set_disable_timing -from CLK -to D [get_cells {u_bridge.u_apb_sync.first_stage$_DFF_PP0_ u_apb.u_core_sync.first_stage$_DFF_PP0_}]
