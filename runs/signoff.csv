@@ -23,16 +23,16 @@ rdc_top,bench_window_end_ns,151314
 rdc_top,bench_window_start_ns,45709.6
 rdc_top,bench_xtalk_errors_off,87
 rdc_top,bench_xtalk_errors_on,0
-rdc_top,cell_area_um2,245663
+rdc_top,cell_area_um2,245599
 rdc_top,core_area_um2,4.03152e+06
 rdc_top,die_area_um2,4.0732e+06
-rdc_top,excepted_endpoints,328
-rdc_top,exceptions,16
-rdc_top,hold_slack_ns,0.069127
-rdc_top,max_delays_ns,67.35
+rdc_top,excepted_endpoints,304
+rdc_top,exceptions,13
+rdc_top,hold_slack_ns,0.094751
+rdc_top,max_delays_ns,47.35
 rdc_top,period_ns,7.35
-rdc_top,power_mw,117.629
-rdc_top,setup_slack_ns,0.517719
-rdc_top,synth_cells,9211
-rdc_top,timed_endpoints,15114
-rdc_top,wire_length_um,1.04257e+06
+rdc_top,power_mw,117.315
+rdc_top,setup_slack_ns,0.589731
+rdc_top,synth_cells,9223
+rdc_top,timed_endpoints,15106
+rdc_top,wire_length_um,1.04197e+06
