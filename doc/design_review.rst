@@ -93,4 +93,6 @@ has a bench run (``+test=NAME`` of the top-level testbench) or a script of the p
      - A reset of one domain changes a bridge toggle, which can arrive before the reset indication and look like a request or an acknowledge.
      - serious
      - Each toggle crosses two more flops than the reset indication from its domain and is ignored while that indication is active.
-     - ``test=reset_core``, ``test=reset_apb``; the top's unit comparison with forced late synchronizer resolution
+     - ``test=reset_core``, ``test=reset_apb``; the top's unit comparison with forced late synchronizer resolution;
+       ``make mutant92-proof``, which proves the bridge's outputs unchanged when the toggle is set instead of cleared
+       on the indication's first cycle, under the specified clock ratio

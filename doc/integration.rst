@@ -6,9 +6,10 @@ Harrisia-RDC is handed to chip integration as one hard macro, ``rdc_top``, which
 block. Ports, registers and protocols are in the Harrisia-RDC interface specification, and the budgets below are
 derived in the design plan.
 
-Unless a figure names another run, it was measured on the layout of run 18 (release 1.0, with the drawn ``clk``
+Unless a figure names another run, it was measured on the layout of run 19 (release 1.0.1, with the drawn ``clk``
 trunk down the top's west column and the half-density strips beside the lanes' east edges), with the parasitics of
-that run's sign-off.
+that run's sign-off. The lane's layout is that of release 1.0. The top was rebuilt for release 1.0.1 because its
+reset constraints changed, and the placer then took other decisions.
 
 Hand-off set
 ------------
@@ -63,17 +64,19 @@ tree. ``clk`` must therefore reach the AFE with the same edge that reaches the b
 and scan budgets count from the mean clock arrival at the block's own registers. The hand-off SDC gives them
 from the pin, with the arrival of the register nearest that mean:
 
-======== ======= ============================================= ========== ========= ======== ====================
-corner   clock   reference register                            early ns   late ns   mean ns  used for
-======== ======= ============================================= ========== ========= ======== ====================
-slow     clk     ``u_regbus.ack_rdata[107]``                   0.913      1.042     0.978    formatter, scan
-                                                                                             chains 0 to 7
-slow     pclk    ``u_apb.u_answer_data_sync.first_stage[23]``  0.459      0.526     0.493    APB, scan chain 8
-typical  clk     ``u_afe2.afe_offset[0]``                      0.622      0.688     0.655
-typical  pclk    ``u_apb.u_answer_data_sync.second_stage[24]`` 0.293      0.324     0.309
-fast     clk     ``u_afe1.afe_gain[9]``                        0.448      0.495     0.471
-fast     pclk    ``u_apb.apb_rdata[22]``                       0.200      0.221     0.210
-======== ======= ============================================= ========== ========= ======== ====================
+======== ======= ================================================ ========== ========= ======== =================
+corner   clock   reference register                               early ns   late ns   mean ns  used for
+======== ======= ================================================ ========== ========= ======== =================
+slow     clk     ``u_fifo.entry[9][31]``                          0.961      1.096     1.029    formatter, scan
+                                                                                                chains 0 to 7,
+                                                                                                ``rst_n``
+slow     pclk    ``u_apb.request_wdata[7]``                       0.370      0.423     0.397    APB, scan chain 8,
+                                                                                                ``presetn``
+typical  clk     ``u_fifo.entry[10][11]``                         0.654      0.723     0.689
+typical  pclk    ``u_apb.answer_delay[0]``                        0.253      0.279     0.266
+fast     clk     ``u_fifo.entry[8][32]``                          0.477      0.527     0.502
+fast     pclk    ``u_apb.u_core_sync.second_stage``               0.183      0.202     0.193
+======== ======= ================================================ ========== ========= ======== =================
 
 An input's setup budget and an output's setup budget move with the late arrival, and both hold budgets with the
 early one, as the timer treats a port delay that counts from a register. These arrivals change with every new
@@ -83,11 +86,29 @@ Resets
 ------
 
 ``rst_n`` (west edge, beside ``clk``) and ``presetn`` (north edge, beside ``pclk``) may be asserted at any time.
-Each is released inside the block through a two-flop synchronizer of its own clock, so the chip needs no
-synchronizer of its own. Their paths to the synchronizers are bounded by one period of the synchronizer's
-clock, and hold is not checked on them. The shortest pulses are given in the interface specification. In
-``test_mode`` the synchronizers are bypassed and both resets act straight from the ports, timed as ordinary
-inputs of the shift mode.
+Assertion clears the two flops of the domain's own reset synchronizer at once, and the synchronizer clears the
+domain, so the chip needs no synchronizer of its own. Only the release is timed. Each reset is constrained as an
+ordinary input of its own clock, with the default port budget of 40% of the period from the mean clock arrival
+(2.94 ns for ``rst_n`` against ``clk``, 8.0 ns for ``presetn`` against ``pclk``) and with its removal (hold)
+check kept. These checks fall on the synchronizer's two flops and nowhere else.
+
+* A release inside that window raises the synchronizer's output on a known edge, the second after the release.
+* A release outside it, such as one from a power-on reset that knows nothing of the clock, may leave the first
+  flop metastable. The second flop gives it a full period to settle, so the domain leaves reset one edge later
+  at most. This is the only cost.
+
+The bound is written the same way into the hand-off SDC and the block's timing model, so the netlist, the SDC
+and the Liberty agree on it (``make handoff-check``). The shortest pulses are given in the interface
+specification. In ``test_mode`` the synchronizers are bypassed and both resets act straight from the ports,
+timed as ordinary inputs of the shift mode. There each port also reaches the data input of the first flop of the
+other clock's synchronizer of its reset indication, which the scan mux holds off in that mode. The shift
+constraints disable those two checks by instance name, so a session that reads ``rdc_top_shift.sdc`` with the
+block's Liberty alone warns that the two instances are not found. The warning is harmless, because the model was
+written with the checks disabled.
+
+Release 1.0 bounded the two ports with a maximum delay of one period that left out the clock latency. The timing
+model folds that latency into its checks, so it read the two ports up to 0.941 ns (``rst_n``) and 0.446 ns
+(``presetn``) more optimistic than the netlist at the slow corner (run 18).
 
 Power
 -----
@@ -96,13 +117,17 @@ Power
 Each net has 34 straps and 102 pin shapes, all 6 um wide. There are no other supply pins.
 
 The block's static drop budget is 1.0% at the top and 2.0% inside each lane, which add to 3% on each rail
-(design plan, "Power"). The top's sign-off of run 18 measured 0.140% on ``VDD`` and 0.068% on ``VSS``. Sign-off
-feeds each TopMetal2 strap along its whole length. The abstract obstructs TopMetal2 over the block, so a chip
-that reaches the straps only at their edge pins sees more drop than that, which has not been measured.
+(design plan, "Power"). The abstract obstructs TopMetal2 over the block, so the chip reaches each strap only at
+its pins on the west and east edges. The top's sign-off feeds the grid there, at the centre of each of the 68
+edge pins of a net (``signoff/rdc_top.power.toml``, written from the routed database by ``make power-sources``).
+Run 19 measured 0.145% on ``VDD``, at a clock relay buffer in the east column at mid-height (1,338 um,
+1,228 um), and 0.103% on ``VSS``, at a supply pin of lane 0 half-way between the edges (739 um, 2,145 um). The
+same layout fed along the whole of every strap gave 0.112% and 0.063%. The chip's own grid adds its drop up to
+the edge pins.
 
 The current density reports (``reports/current_top.rpt``, ``reports/current_lane.rpt``) judge every layer and
-via of the grid against 70% of the technology LEF's DC limit. At the top the worst is Metal1 (``VSS``) at 0.245
-of the allowed density.
+via of the grid against 70% of the technology LEF's DC limit. At the top the worst is at 0.262 of the allowed
+density (run 19).
 
 Test
 ----
@@ -133,14 +158,18 @@ ports                           slow         typical      fast         budget
 ``afe_sample`` in, max / min    4.78 / 0     4.78 / 0     4.78 / 0     4.78 from the pin
 ``afe_gain``, ``afe_offset``    4.78 / 0     4.78 / 0     4.78 / 0     4.78 from the pin, 20 fF
 out, max / min
-``fmt_ready`` in, max / min     4.342 /      3.988 /      3.795 /      3.3 from the mean arrival
-                                0.913        0.622        0.448
-``fmt_*`` out, max / min        2.258 /      2.612 /      2.805 /      3.3 from the mean arrival
-                                -0.913       -0.622       -0.448
-``apb_*`` in, max / min         8.526 /      8.324 /      8.221 /      8.0 from the mean arrival
-                                0.459        0.293        0.200
-``apb_*`` out, max / min        7.474 /      7.676 /      7.779 /      8.0 from the mean arrival
-                                -0.459       -0.293       -0.200
+``fmt_ready`` in, max / min     4.396 /      4.023 /      3.827 /      3.3 from the mean arrival
+                                0.961        0.654        0.477
+``fmt_*`` out, max / min        2.204 /      2.577 /      2.773 /      3.3 from the mean arrival
+                                -0.961       -0.654       -0.477
+``apb_*`` in, max / min         8.423 /      8.279 /      8.202 /      8.0 from the mean arrival
+                                0.370        0.253        0.183
+``apb_*`` out, max / min        7.577 /      7.721 /      7.798 /      8.0 from the mean arrival
+                                -0.370       -0.253       -0.183
+``rst_n`` in, release,          4.036 /      3.663 /      3.467 /      2.94 from the mean arrival
+max / min                       0.961        0.654        0.477
+``presetn`` in, release,        8.423 /      8.279 /      8.202 /      8.0 from the mean arrival
+max / min                       0.370        0.253        0.183
 =============================== ============ ============ ============ ==========================
 
 A formatter stall of more than 1,072 cycles can overflow a lane's buffer when the tracks are 15,360 bits apart,
@@ -168,23 +197,23 @@ What the block does not provide
 What was run on the hand-off views
 ----------------------------------
 
-The hand-off set of run 18 was read alone in a fresh timing session (openroad) at each corner in both
+The hand-off set of run 19 was read alone in a fresh timing session (openroad) at each corner in both
 modes: ``rdc_top.v`` with the lane's Liberty, ``rdc_top_<corner>.spef`` and the hand-off SDC, nothing else
 outside the kit. Each port's worst setup and hold slack was held against a reference session of the routed netlist
 with sign-off's parasitics and the sign-off constraints read as sign-off reads them (``make handoff-check``). The
 reference in turn agreed with sign-off's own figures to the picosecond, at the outputs and at every endpoint
-whose worst path starts at an input. Every port agreed within 0.000004 ns, against a tolerance of 2 ps. The
-worst slacks at the ports (ns) were the same in all three:
+whose worst path starts at an input. Every port agreed within the tolerance of 2 ps. The worst slacks at the
+ports (ns) were:
 
 ====== ======= ================ ================ ================ ================
 mode   corner  setup, inputs    setup, outputs   hold, inputs     hold, outputs
 ====== ======= ================ ================ ================ ================
-func   slow    0.746            0.518            0.504            0.544
-func   typical 1.434            1.225            0.308            0.316
-func   fast    1.776            1.574            0.179            0.179
-shift  slow    18.204           20.603           0.269            0.465
-shift  typical 20.453           21.945           0.144            0.244
-shift  fast    21.593           22.644           0.069            0.134
+func   slow    0.702            0.590            0.471            0.511
+func   typical 1.420            1.257            0.288            0.293
+func   fast    1.772            1.590            0.159            0.162
+shift  slow    15.643           21.276           0.304            0.404
+shift  typical 18.981           22.309           0.216            0.201
+shift  fast    20.651           22.848           0.120            0.095
 ====== ======= ================ ================ ================ ================
 
 Two faults of the views were found this way on run 13's layout and fixed:
@@ -202,22 +231,32 @@ Two faults of the views were found this way on run 13's layout and fixed:
 counts from a reference register or lacks a corner's block (``make handoff-check-bad`` shows it on a stand-in set).
 A scratch copy of run 13's set without ``rdc_top_typical.spef`` was refused on that view.
 
-The top's own Liberty was timed in a wrapper with the hand-off SDC (``make handoff-check-liberty``), against the
-same reference. On run 18's set, at every port but the resets, it was at most 2.7 ps optimistic (``scan_out``,
-hold, slow) and 14.8 ps pessimistic (``scan_out``, setup at the slow corner and hold at the fast one). The model
-holds underated arcs, and the grade's cell derate applied to them also covers the block's wires, which take the
-smaller net derate in the netlist; we take that to be the pessimism. The check allows 4 ps above and 25 ps
-below. It fails, and this stays open:
+The top's own Liberty is timed in a wrapper with the hand-off SDC against the same reference, as part of
+``make handoff-check``. The model holds underated arcs, and the grade's cell derate applied to them also covers
+the block's wires, which take the smaller net derate in the netlist. We take that to be its pessimism. The check
+allows 4 ps above the reference and 25 ps below, and on run 19's set every port at every corner in both modes
+was within that:
 
-* At ``rst_n`` and ``presetn`` in the functional mode, the Liberty reads more setup slack than the netlist at
-  every corner, up to 0.941 ns at ``rst_n`` and 0.446 ns at ``presetn`` (both slow). These ports are bounded by a
-  maximum delay that leaves out the clock latency, and the model folds that latency into its checks. A chip that
-  times the block from its Liberty must take these two ports from the netlist figures above.
+=============== ======= ============================================ ============================================
+ports           mode    most optimistic                              most pessimistic
+=============== ======= ============================================ ============================================
+``rst_n``       func    1.6 ps (setup, typical)                      1.8 ps (hold, typical)
+``presetn``     func    1.3 ps (setup, typical)                      1.6 ps (hold, slow)
+``afe_*``       func    2.2 ps (``afe_sample``, setup, slow)         13.8 ps (``afe_gain``, hold, fast)
+``fmt_*``       func    2.4 ps (``fmt_valid``, hold, slow)           13.8 ps (``fmt_data``, hold, fast)
+``apb_*``       func    1.7 ps (``apb_rdata``, hold, slow)           9.9 ps (``apb_addr``, hold, slow)
+scan and test   func    2.2 ps (``scan_out``, hold, slow)            14.5 ps (``scan_out``, hold, fast)
+``rst_n``       shift   0.9 ps (setup, fast)                         2.5 ps (hold, slow)
+``presetn``     shift   1.2 ps (setup, typical)                      1.6 ps (hold, slow)
+other ports     shift   2.4 ps (``fmt_valid``, hold, slow)           14.5 ps (``scan_out``, hold, fast)
+=============== ======= ============================================ ============================================
 
-In the shift mode, where the resets are ordinary inputs, both were within the bounds (``rst_n`` at most 3.7 ps
-optimistic, setup, slow).
+The check refuses a copy of the set whose slow Liberty gives ``rst_n``'s release 0.2 ns less setup time than
+the block needs (``make handoff-check-liberty-bad``, run after each whole sign-off). In release 1.0, whose
+reset constraint left out the clock latency, the Liberty read ``rst_n`` and ``presetn`` up to 0.941 ns and
+0.446 ns optimistic (run 18).
 
-Not run on the hand-off views: DRC and LVS of ``rdc_top.gds``. It is a copy of the GDS that run 18's sign-off
+Not run on the hand-off views: DRC and LVS of ``rdc_top.gds``. It is a copy of the GDS that run 19's sign-off
 checked, with the lanes as black boxes that the lane's own sign-off checked. That DRC left out the kit's extra
 rules, which sign-off does not run for a release of over 10,000 cells, and did not check density. Also not run
 were a comparison of the LEF with the GDS, flat timing of ``rdc_top.v`` with ``rdc_lane.v`` and the lanes'

@@ -19,3 +19,5 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 17,2026-12-21,rdc_top,unit tests,,,,,,,make units passes all five suites in 145 to 148 s with 4 jobs; stale lane reset table and top lane-reset cycle fixed in the harnesses; top mutant 92 fails the new bridge reset bench but stays a sign-off survivor
 18,2026-12-21,rdc_lane,release,0.864,0.000,0.079,0,0,305427,SIGNOFF PASS under the release bars; release 1.0 (bfa0228)
 18,2026-12-21,rdc_top,release,0.518,0.000,0.069,0,0,245663,SIGNOFF PASS under the release bars; own checks pass; hand-off set within 2 ps of sign-off at every port; release 1.0 (bfa0228)
+19,2026-12-21,rdc_lane,release,0.864,0.000,0.079,0,0,305427,SIGNOFF PASS under the release bars; layout of release 1.0; release 1.0.1 (e96071f)
+19,2026-12-21,rdc_top,release,0.590,0.000,0.095,0,0,245599,SIGNOFF PASS under the release bars; resets timed as inputs of their clocks; drop fed at the edge pins 0.145%/0.103%; Liberty within 2.4 ps/14.5 ps at every port; release 1.0.1 (e96071f)
