@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include eco/eco.mk
 include checks/checks.mk
 include flow/handoff.mk
 include tests/formal/bridge_mutant/rules.mk
