@@ -21,7 +21,7 @@ ECO_CHANGED_TOP := u_regbus.missing_count[15:0] u_regbus.overflow_count[15:0] u_
 ECO_CHANGED_TOP_OUTPUTS :=
 
 # The bad case's ERR bits, which a second proof cuts as well to show that the difference lies there alone.
-ECO_BAD_REGISTERS := u_regbus.err[7:0]
+ECO_EQUIV_BAD_REGISTERS := u_regbus.err[7:0]
 
 # Antenna diodes carry no logic, and the ECO's antenna repair may add or remove them, so both netlists drop them.
 ECO_EQUIV_IGNORED_CELLS := sg13g2_antennanp
@@ -91,7 +91,7 @@ eco-equiv-release-list:
 # BAD CASE
 # ERR without its write-one-to-clear rule. The top must be refused (exit 1) with the ERR bits among the failing
 # points, and the same proof with the ERR bits cut as well must pass, so that no other point differs.
-ECO_BAD_PATCH := tests/cases/eco_bad/err_w1c.patch
+ECO_EQUIV_BAD_PATCH := tests/cases/eco_bad/err_w1c.patch
 
 # $(call prove_bad_top,REGISTERS,FOLDER)
 prove_bad_top = $(call prove_against_release,rdc_top,$(TOP)/synth.v,$(ECO_EQUIV_BAD)/rdc_top/synth.v,\
@@ -100,7 +100,7 @@ prove_bad_top = $(call prove_against_release,rdc_top,$(TOP)/synth.v,$(ECO_EQUIV_
 eco-equiv-release-bad: $(ECO_SRC)/patched
 	@rm -rf $(ECO_EQUIV_BAD) && mkdir -p $(ECO_EQUIV_BAD)/src
 	@cp -r $(ECO_SRC)/rtl $(ECO_EQUIV_BAD)/src/
-	@patch -p1 -s -d $(ECO_EQUIV_BAD)/src --no-backup-if-mismatch < $(ECO_BAD_PATCH)
+	@patch -p1 -s -d $(ECO_EQUIV_BAD)/src --no-backup-if-mismatch < $(ECO_EQUIV_BAD_PATCH)
 	@$(call synthesize,rdc_top,$(addprefix $(ECO_EQUIV_BAD)/src/,$(TOP_FILES)),$(TOP_SDC),$(ECO_EQUIV_BAD)/rdc_top,\
 		$(LANE)/rdc_lane_slow.lib,$(LANE)/rdc_lane.lef,rdc_lane,$(TOP_RESETS))
 	@if ( $(call prove_bad_top,$(ECO_CHANGED_TOP),proof) ) \
@@ -112,7 +112,7 @@ eco-equiv-release-bad: $(ECO_SRC)/patched
 	@grep -q 'u_regbus\.err\[' $(ECO_EQUIV_BAD)/proof/run.log || \
 		{ echo "eco-equiv-release-bad: the ERR bits are not among the failing points"; exit 1; }
 	@grep 'u_regbus\.err\[' $(ECO_EQUIV_BAD)/proof/run.log
-	@$(call prove_bad_top,$(ECO_CHANGED_TOP) $(ECO_BAD_REGISTERS),proof_without_err) \
+	@$(call prove_bad_top,$(ECO_CHANGED_TOP) $(ECO_EQUIV_BAD_REGISTERS),proof_without_err) \
 		> $(ECO_EQUIV_BAD)/proof_without_err.log 2>&1 || { cat $(ECO_EQUIV_BAD)/proof_without_err.log; \
 		echo "eco-equiv-release-bad: points other than the ERR bits differ"; exit 1; }
 	@cat $(ECO_EQUIV_BAD)/proof_without_err.log
