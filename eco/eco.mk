@@ -162,3 +162,21 @@ $(ECO_TOP)/power_sources.toml: $(ECO_TOP)/final.odb flow/scripts/power_sources.t
 
 # EVERY ECO RESULT
 eco-all: eco-lane eco-lane-abstract eco-top $(ECO_TOP)/power_sources.toml
+
+# OWN CHECKS ON THE ECO'D LAYOUTS
+# Sign-off writes each configuration's run under its name; the checks find the runs of both levels in one folder.
+ECO_CHECKS_ON_LAYOUT  = trunk-report scan-shift reset-sim latency-check antenna-strict
+ECO_CHECKS_ON_SIGNOFF = current-density flat-timing port-latency
+
+.PHONY: eco-checks-on-layout eco-checks-on-signoff eco-signoff-runs
+
+eco-signoff-runs:
+	mkdir -p $(SIGNOFF_OUT)/eco1
+	ln -sfn ../rdc_lane-eco1 $(SIGNOFF_OUT)/eco1/rdc_lane
+	ln -sfn ../rdc_top-eco1 $(SIGNOFF_OUT)/eco1/rdc_top
+
+eco-checks-on-layout: eco-all
+	$(MAKE) -f eco/checks.mk -k $(ECO_CHECKS_ON_LAYOUT)
+
+eco-checks-on-signoff: eco-signoff-runs
+	$(MAKE) -f eco/checks.mk -k $(ECO_CHECKS_ON_SIGNOFF)

@@ -23,8 +23,8 @@ handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LA
 		$(LANE)/rdc_lane_slow.lib $(GRADE)/grade.sdc flow/scripts/abstract.tcl flow/scripts/handoff_arrivals.tcl \
 		flow/scripts/handoff_sdc.tcl constraints/rdc_top_func.sdc constraints/rdc_top_shift.sdc trunk-report current-density
 	@for level in rdc_top rdc_lane; do \
-		cmp -s $(SIGNOFF_RUNS)/$$level/layout/final.def build/$$level/final.def || \
-			{ echo "handoff: sign-off's parasitics of $$level are not of build/$$level/final.def; run its sign-off first"; exit 1; }; \
+		cmp -s $(SIGNOFF_RUNS)/$$level/layout/final.def $(CHECK_LEVELS)/$$level/final.def || \
+			{ echo "handoff: sign-off's parasitics of $$level are not of $(CHECK_LEVELS)/$$level/final.def; run its sign-off first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/reports $(HANDOFF)/grade

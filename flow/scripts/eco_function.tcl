@@ -250,19 +250,20 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # TIMING REPAIR
-# The new cones come from synthesis unsized. Only they may change: every other instance and every net that they do
-# not drive is held, and every other instance stays locked until the repair's buffers are legalized.
+# The new cones come from synthesis unsized. Only they may change: every other instance and every net that no new
+# cell is on is held, and every other instance stays locked until the repair's buffers are legalized. A release net
+# that the new cones load can take a buffer, since its driver may not grow.
 set held_nets {}
 foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
-    set driven_by_patch 0
+    set on_patch 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} { set driven_by_patch 1 }
+        if {[dict exists $new_names [[$iterm getInst] getName]]} { set on_patch 1 }
     }
-    if {!$driven_by_patch} {
+    if {!$on_patch} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
