@@ -59,13 +59,13 @@ ECO_SCRIPTS := flow/scripts/eco_cones.py flow/scripts/eco_function.tcl
 
 # $(call eco_cones,LEVEL_FOLDER,ECO_FOLDER,MACRO_LEFS)
 eco_cones = $(PYTHON) flow/scripts/eco_cones.py --before $(1)/synth.v --after $(2)/synth.v \
-	--database-netlist $(1)/final.v --lef $(STDCELL_LEF) $(3) --lib $(SLOW_CELLS) \
+	--lef $(STDCELL_LEF) $(3) --lib $(SLOW_CELLS) \
 	--report $(2)/cones.txt --patch $(2)/patch.tcl
 
-$(ECO_LANE)/cones.txt $(ECO_LANE)/patch.tcl &: $(ECO_LANE)/synth.v $(LANE)/synth.v $(LANE)/final.v flow/scripts/eco_cones.py
+$(ECO_LANE)/cones.txt $(ECO_LANE)/patch.tcl &: $(ECO_LANE)/synth.v $(LANE)/synth.v flow/scripts/eco_cones.py
 	$(call eco_cones,$(LANE),$(ECO_LANE),$(SRAM_LEF))
 
-$(ECO_TOP)/cones.txt $(ECO_TOP)/patch.tcl &: $(ECO_TOP)/synth.v $(TOP)/synth.v $(TOP)/final.v flow/scripts/eco_cones.py
+$(ECO_TOP)/cones.txt $(ECO_TOP)/patch.tcl &: $(ECO_TOP)/synth.v $(TOP)/synth.v flow/scripts/eco_cones.py
 	$(call eco_cones,$(TOP),$(ECO_TOP),$(LANE)/rdc_lane.lef)
 
 # NETLIST PATCH, PLACEMENT AND ROUTING

@@ -16,16 +16,16 @@ keep = ["pins", "pin_order", "outline", "clock_tree"]
 reason = "ECO 1 changes only the event counters' next state and the register block's read data; the lane's ports, outline and clock tree stay as released"
 
 # ECO TARGETS
-# From the changed cones, before the ECO ran (eco/rdc_lane.cones.txt): 783 new cells +15% for their repair, 699
+# From the changed cones, before the ECO ran (eco/rdc_lane.cones.txt): 824 new cells +15% for their repair, 718
 # removed cells +25% for the release's buffers and diodes in the old cones, no other cell resized or moved, and the
-# patch's 1,875 nets +100% for the neighbours that the router moves.
+# patch's 1,906 nets +100% for the neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 901
+max = 948
 
 [[goal]]
 figure = "cells_removed"
-max = 874
+max = 898
 
 [[goal]]
 figure = "cells_resized"
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3750
+max = 3812
 
 [[rebuilt]]
 committed = "eco/rdc_lane.cones.txt"

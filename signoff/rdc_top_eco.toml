@@ -18,16 +18,16 @@ keep = ["pins", "pin_order", "outline", "clock_tree"]
 reason = "ECO 1 changes only the register bus's counters and read data at the top; its ports, outline and clock tree stay as released"
 
 # ECO TARGETS
-# From the changed cones, before the ECO ran (eco/rdc_top.cones.txt): 712 new cells +15% for their repair, 666
+# From the changed cones, before the ECO ran (eco/rdc_top.cones.txt): 739 new cells +15% for their repair, 677
 # removed cells +25% for the release's buffers and diodes in the old cones, no other cell resized or moved, and the
-# patch's 1,798 nets +100% for the neighbours that the router moves.
+# patch's 1,834 nets +100% for the neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 819
+max = 850
 
 [[goal]]
 figure = "cells_removed"
-max = 833
+max = 847
 
 [[goal]]
 figure = "cells_resized"
@@ -39,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3596
+max = 3668
 
 [[rebuilt]]
 committed = "eco/rdc_top.cones.txt"

@@ -288,7 +288,6 @@ def main():
     parser.add_argument("--patch", required=True, help="Tcl lists for the database patch")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty with the cells' functions")
     parser.add_argument("--vectors", type=int, default=16384)
-    parser.add_argument("--database-netlist", required=True, help="netlist written from the routed database")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--added-allowance", type=float, default=0.15)
     parser.add_argument("--removed-allowance", type=float, default=0.25)
@@ -318,36 +317,11 @@ def main():
                          if cones_after.signature(net) == cones_before.signature(points_before[point]))
 
     # CONE SIZES
-    # The new cones are built from the patched netlist, except where one of their nets has exactly the structure of
-    # a net of the release netlist: that net is taken from the database, driven by the instance of the same name.
-    # A net is reused only where its driver is still in the database as the same function at any drive strength.
-    present = set()
-    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", open(args.database_netlist).read(),
-                             re.M):
-        name = net_name(match.group(2))
-        if name in before.cells and re.sub(r"_\d+$", "", before.cells[name][0]) == re.sub(r"_\d+$", "", match.group(1)):
-            present.add(name)
-    reusable = {}
-    for net, (name, pin) in before.driver.items():
-        if name in present and not boundary(before.cells[name][0]):
-            reusable.setdefault(cones_before.signature(net), (name, pin))
-    new_cells, reused, stack = set(), {}, [points_after[point] for point in changed]
-    while stack:
-        net = stack.pop()
-        source = after.driver.get(net)
-        if source is None or boundary(after.cells[source[0]][0]) or source[0] in new_cells or net in reused:
-            continue
-        match = reusable.get(cones_after.signature(net))
-        if match is not None:
-            reused[net] = match
-            continue
-        new_cells.add(source[0])
-        stack.extend(n for p, n in after.cells[source[0]][1].items() if p not in OUTPUT_PINS)
-    full_cones = cones_after.cells_of([points_after[point] for point in changed])
+    # The new cones are copied whole. An instance of the routed database keeps its name through repair, but not
+    # always its function inside a cone that the repair rebuilt, so no internal net of the database is reused.
+    new_cells = cones_after.cells_of([points_after[point] for point in changed])
     old_cells = cones_before.cells_of([points_before[point] for point in changed])
-    reused_drivers = set(reused.values())
-    kept_old = cones_before.cells_of([net for point, net in points_before.items() if point not in changed] +
-                                     [net for net, source in before.driver.items() if source in reused_drivers])
+    kept_old = cones_before.cells_of([net for point, net in points_before.items() if point not in changed])
     dead_old = old_cells - kept_old
 
     # NETS OF THE PATCH
@@ -360,8 +334,6 @@ def main():
             return ("new", net)
         if not new_side and source[0] in dead_old:
             return ("old", net)
-        if new_side and net in reused:
-            return ("cell",) + reused[net]
         return ("cell",) + source
     patch_nets = set()
     for cell in new_cells:
@@ -389,8 +361,7 @@ def main():
         report.write(f"endpoints {len(points_after)}, structurally equal {same_structure}, "
                      f"simulated with {args.vectors} random vectors\n")
         report.write(f"changed endpoints {len(changed)}\n")
-        report.write(f"new cone cells {len(full_cones)}, of which built {len(new_cells)}, "
-                     f"the rest reached through {len(reused)} nets of equal structure in the release netlist\n")
+        report.write(f"new cone cells {len(new_cells)}\n")
         report.write(f"old cone cells {len(old_cells)}\n")
         report.write(f"old cone cells shared with unchanged endpoints {len(old_cells & kept_old)}\n")
         report.write(f"old cone cells removed {len(dead_old)}\n")
@@ -420,8 +391,6 @@ def main():
         source = after.driver.get(net)
         if net.startswith("1'b"):
             return ["const", net[-1]]
-        if net in reused:
-            return ["pin", reused[net][0], reused[net][1]]
         if source is not None and source[0] in new_cells:
             if net not in net_ids:
                 net_ids[net] = f"{args.prefix}_net_{len(net_ids)}"
