@@ -1,6 +1,9 @@
 Harrisia-RDC interface specification
 ====================================
 
+This specification describes revision 1 of the block (release 1.1), which adds read-to-clear aliases of the event
+counters and a REVISION register to release 1.0. Rows and rules that revision 1 added are marked "(rev. 1)".
+
 The block has two clock domains. The core clock ``clk`` (136 MHz) runs the four lanes and all of the top but
 the APB slave, which runs on ``pclk`` (50 MHz, asynchronous to ``clk``). All inputs are sampled and all outputs
 change on the rising edge of their clock. Arithmetic and the lane's signal processing are specified in the
@@ -104,26 +107,31 @@ address            contents
 An access to any other address, or one that is not word aligned, completes with ``apb_slverr`` and changes
 nothing. Within a window, an offset that holds no register reads as zero, ignores writes and gives no error.
 Writes to read-only fields are ignored. Fields marked W1C are sticky: writing 1 clears a bit, and when hardware
-sets a bit in the same cycle the bit stays set. Counters saturate at their width and clear on any write; an
+sets a bit in the same cycle the bit stays set. Counters saturate at their width and clear on any write. An
 event in the cycle of that write is lost.
 
 Top registers
 ~~~~~~~~~~~~~
 
-====== ================ ====== ======== ===========================================================
-offset name             access reset    fields
-====== ================ ====== ======== ===========================================================
-0x00   ID               R      52444301 block identifier
-0x04   CTRL             RW     0000000F [3:0] LANE_EN, lanes that take part in sync and merge
-0x08   SECTOR_WORDS     RW     00000200 [9:0] data words a sector and lane, 481 to 1023
-0x0C   SYNC_PATTERN     RW     1ACFFC1D 32-bit sync mark, bit 31 first
-0x10   ERR              W1C    0        [3:0] OVERFLOW by lane, [7:4] OFFSET (mark missing) by lane
-0x14   MISSING_COUNT    R      0        [15:0] lane-sectors left out
-0x18   OVERFLOW_COUNT   R      0        [15:0] overflow events
-0x1C   SECTOR_COUNT     R      0        [15:0] sectors read out completely
-0x20   SKEW_0 to SKEW_3 R      0        [13:0] mark position less the sector's first, at 0x20 + 4 k
-0x30   WORD_COUNT       R      0        [31:0] words taken at the formatter port
-====== ================ ====== ======== ===========================================================
+====== ================= ====== ======== ==========================================================
+offset name              access reset    fields
+====== ================= ====== ======== ==========================================================
+0x00   ID                R      52444301 block identifier
+0x04   CTRL              RW     0000000F [3:0] LANE_EN, lanes that take part in sync and merge
+0x08   SECTOR_WORDS      RW     00000200 [9:0] data words a sector and lane, 481 to 1023
+0x0C   SYNC_PATTERN      RW     1ACFFC1D 32-bit sync mark, bit 31 first
+0x10   ERR               W1C    0        [3:0] OVERFLOW by lane, [7:4] OFFSET (mark missing) by lane
+0x14   MISSING_COUNT     R      0        [15:0] lane-sectors left out
+0x18   OVERFLOW_COUNT    R      0        [15:0] overflow events
+0x1C   SECTOR_COUNT      R      0        [15:0] sectors read out completely
+0x20   SKEW_0 to SKEW_3  R      0        [13:0] mark position less the sector's first, at 0x20 + 4 k
+0x30   WORD_COUNT        R      0        [31:0] words taken at the formatter port
+0x34   REVISION          R      00000001 revision of the register map (rev. 1)
+0x54   MISSING_COUNT_RC  RC     0        ``MISSING_COUNT``, read to clear (rev. 1)
+0x58   OVERFLOW_COUNT_RC RC     0        ``OVERFLOW_COUNT``, read to clear (rev. 1)
+0x5C   SECTOR_COUNT_RC   RC     0        ``SECTOR_COUNT``, read to clear (rev. 1)
+0x70   WORD_COUNT_RC     RC     0        ``WORD_COUNT``, read to clear (rev. 1)
+====== ================= ====== ======== ==========================================================
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -146,7 +154,49 @@ offset name             access reset    fields
 0x30   XT_COEF_N        RW     0        [7:0] tap k-1, [15:8] tap k, [23:16] tap k+1
 0x34   XT_COEF_S        RW     0        the same for the south neighbor
 0x40   EQ_COEF_0 ...    RW     see plan [9:0] tap ``j`` at 0x40 + 4 j, ``j`` below ``EQ_TAPS`` (7)
+0x74   XT_SLIPS_RC      RC     0        ``XT_SLIPS``, read to clear (rev. 1)
+0x78   TR_EVENTS_RC     RC     0        ``TR_EVENTS``, read to clear (rev. 1)
+0x7C   DET_COUNT_RC     RC     0        ``DET_COUNT``, read to clear (rev. 1)
 ====== ================ ====== ======== ===========================================================
+
+Read-to-clear aliases (rev. 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each event counter can also be read at an alias (access RC). A read there returns what the plain offset returns, and
+in the cycle in which the value is taken the counter restarts at that cycle's events. No event is lost between two
+alias reads, so software that reads only the aliases sees every event once unless the counter saturates. Writes to
+an alias are ignored. The plain offset keeps its rule, and a write there still clears the counter and loses the
+event of its cycle.
+
+* In a lane, the value is taken in the access stage. Counted at the lane's ports from the cycle with ``rb_req``
+  high as cycle 0, the value read holds every event up to cycle 1, the counter restarts at the event of cycle 2
+  (0 or 1), and ``rb_ack`` is high in cycle 3. ``XT_SLIPS_RC`` and ``TR_EVENTS_RC`` restart both halves
+  together, each with its own event.
+* At the top, the value is taken in the ``clk`` cycle in which the register bus master serves the access, and the
+  counter restarts at the events of that cycle (up to four for ``MISSING_COUNT_RC`` and ``OVERFLOW_COUNT_RC``).
+* A saturated counter reads its maximum (0xFFFF for a 16-bit field, 0xFFFFFFFF for ``DET_COUNT`` and
+  ``WORD_COUNT``) and restarts at the events of the taking cycle. The events beyond the maximum are lost, as they
+  are with the plain offset.
+* ``WORD_COUNT`` is kept in two 16-bit halves with a registered carry, and an alias read returns the exact count at
+  every point of the carry. A read at 0x0000FFFF with a word in the same cycle returns 0x0000FFFF and restarts the
+  counter at 1, so the word that would have carried into the upper half is the first of the new count. A read in
+  the cycle after the carry returns 0x00010000.
+
+An alias read that an APB reset cuts short loses its value, because the counter restarts whether or not the answer
+reaches software. The core side of the bridge takes the request fields in one ``clk`` cycle, checks the APB reset
+indication in the next and raises the register bus request in the cycle after that. The indication is ``presetn``
+through the core side's two-flop synchronizer, and it becomes active two to three ``clk`` cycles after ``presetn``
+falls.
+
+* If the indication is active in either of the two cycles before the bus request, the access is not issued and
+  the counter keeps its count.
+* Otherwise the access is issued and completes, and the counter restarts. The answer is discarded if the
+  indication is active in any cycle from the bus request to the register bus master's answer, which is 2 ``clk``
+  cycles for a top alias and 7 for a lane alias (the lane takes the value in the fourth of them). An APB reset
+  after that and before ``apb_ready`` clears the APB side, which drops the answer as well.
+
+When the answer is dropped, the events counted up to the taking cycle are lost to software. The events from the
+taking cycle on are in the restarted count.
 
 Order of requests that meet
 ---------------------------
@@ -157,7 +207,9 @@ Order of requests that meet
   inside the fixed latency.
 * Sync marks of several lanes in one cycle: each is recorded; the first mark of a sector is the one of the
   lowest-numbered lane among those in that cycle, for the skew registers.
-* The register bus carries one access at a time, so APB accesses are served in order.
+* The register bus carries one access at a time, so APB accesses are served in order. An alias read and a
+  clearing write of the same counter therefore never meet in one cycle. In consecutive accesses each keeps its own
+  rule: the write loses the event of its cycle and the alias read keeps the event of its own (rev. 1).
 
 Resets
 ------
@@ -185,3 +237,14 @@ An access in the first cycle after either reset ends completes normally: it retu
 
 Shortest reset pulses: ``presetn`` must be low for at least one ``pclk`` period (20 ns), and ``rst_n`` for at
 least two ``pclk`` periods and one ``clk`` period (48 ns), so that the other domain's synchronizer sees it.
+
+Changes at revision 1
+---------------------
+
+* ``REVISION`` at top offset 0x34 reads 1. The offset read as zero in release 1.0, and ``ID`` is unchanged.
+* Read-to-clear aliases of the top counters: ``MISSING_COUNT_RC`` (0x54), ``OVERFLOW_COUNT_RC`` (0x58),
+  ``SECTOR_COUNT_RC`` (0x5C) and ``WORD_COUNT_RC`` (0x70).
+* Read-to-clear aliases of each lane's counters: ``XT_SLIPS_RC`` (0x74), ``TR_EVENTS_RC`` (0x78) and
+  ``DET_COUNT_RC`` (0x7C). These offsets were free in release 1.0 for every ``EQ_TAPS`` from 7 to 11.
+* The plain counter offsets, their clearing write, saturation and the W1C rule of ``ERR`` and ``LANE_STATUS`` are
+  unchanged. No register was added to hold the aliases' state.
