@@ -185,8 +185,8 @@ event of its cycle.
 An alias read that an APB reset cuts short loses its value, because the counter restarts whether or not the answer
 reaches software. The core side of the bridge takes the request fields in one ``clk`` cycle, checks the APB reset
 indication in the next and raises the register bus request in the cycle after that. The indication is ``presetn``
-through the core side's two-flop synchronizer, and it becomes active two to three ``clk`` cycles after ``presetn``
-falls.
+through the core side's two-flop synchronizer, and it is active from the second ``clk`` cycle after the one in which
+``presetn`` falls.
 
 * If the indication is active in either of the two cycles before the bus request, the access is not issued and
   the counter keeps its count.
