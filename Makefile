@@ -2,6 +2,9 @@
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/units.mk
+include eco/bench.mk
+include eco/equiv.mk
 include checks/checks.mk
 include flow/handoff.mk
 include tests/formal/bridge_mutant/rules.mk
@@ -9,13 +12,13 @@ include tests/formal/bridge_mutant/rules.mk
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench units cases function-lane function-top early-lane early-top signoff-lane signoff-top \
-	signoff worst-paths
+.PHONY: all ci bench units cases function-lane function-top function-lane-eco function-top-eco early-lane early-top \
+	signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff signoff-release-1.0 worst-paths
 
 # EVERY RESULT
-# Both levels to GDS with the lane's views. The hand-off set counts from sign-off's parasitics, so make signoff
-# writes it.
-all: lane-final lane-abstract lane-equiv top-final
+# Both levels of release 1.0 to GDS with the lane's views, then ECO 1 on their routed databases, which is what ships
+# as release 1.1. The hand-off set counts from sign-off's parasitics, so make signoff writes it.
+all: lane-final lane-abstract lane-equiv top-final eco-all
 
 # MODEL AND BENCH
 cases:
@@ -43,6 +46,12 @@ function-lane:
 
 function-top:
 	signoff run signoff/rdc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
+
+function-lane-eco: $(ECO_SRC)/patched
+	signoff run signoff/rdc_lane_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_lane_eco
+
+function-top-eco: $(ECO_SRC)/patched
+	signoff run signoff/rdc_top_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top_eco
 
 early-lane: $(LANE)/placed.def
 	signoff run signoff/rdc_lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/early_lane
@@ -94,9 +103,11 @@ rtl-equiv-bad: FORCE
 	@echo "rtl-equiv-bad: refused the altered canceller as not equal, as expected"
 
 # WHOLE SIGN-OFF
-# Every level from the committed files to GDS, then the sign-off command at each level, one after the other, with the
-# project's own checks beside them, then the hand-off set and its check. A level that fails does not stop the
-# others, and the target fails if any did.
+# What ships is release 1.1: ECO 1 on release 1.0's routed databases. Every level from the committed files to GDS,
+# the ECO included, then the sign-off command on the ECO's configuration at each level, one after the other, with the
+# project's own checks on the ECO'd layouts beside them, then the hand-off set from the ECO'd top and its check, and
+# the ECO'd netlists proved against release 1.0's. A level that fails does not stop the others, and the target fails
+# if any did.
 # SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
 
@@ -106,12 +117,33 @@ signoff-lane: lane-final lane-abstract
 signoff-top: top-final power-sources
 	signoff run signoff/rdc_top.toml $(SIGNOFF_FLAGS)
 
-# The own checks that read the layouts alone run beside the sign-offs, and those that read sign-off's parasitics or
-# drop after them.
+signoff-lane-eco: eco-all
+	signoff run signoff/rdc_lane_eco.toml $(SIGNOFF_FLAGS)
+
+signoff-top-eco: eco-all
+	signoff run signoff/rdc_top_eco.toml $(SIGNOFF_FLAGS)
+
+signoff: all
+	@mkdir -p build/checks
+	status=0; \
+	$(MAKE) -k eco-checks-on-layout > build/checks/eco1_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/rdc_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/eco1_checks.log; \
+	$(MAKE) -k eco-checks-on-signoff || status=1; \
+	$(MAKE) worst-paths WORST_LEVELS='rdc_lane-eco1 rdc_top-eco1' || status=1; \
+	$(MAKE) -f eco/checks.mk handoff handoff-check handoff-check-liberty-bad || status=1; \
+	$(MAKE) eco-equiv-release eco-equiv-release-bad || status=1; \
+	exit $$status
+
+# RELEASE 1.0
+# The frozen design's own configurations on its rebuilt databases, one after the other, with the project's own checks
+# as they ran for release 1.0.
 CHECKS_ON_LAYOUT  = trunk-report scan-shift reset-sim latency-check antenna-strict
 CHECKS_ON_SIGNOFF = current-density flat-timing port-latency
 
-signoff: lane-final lane-abstract top-final power-sources
+signoff-release-1.0: lane-final lane-abstract top-final power-sources
 	@mkdir -p build/checks
 	status=0; \
 	$(MAKE) -k $(CHECKS_ON_LAYOUT) > build/checks/checks.log 2>&1 & checks=$$!; \
@@ -121,23 +153,25 @@ signoff: lane-final lane-abstract top-final power-sources
 	cat build/checks/checks.log; \
 	$(MAKE) -k $(CHECKS_ON_SIGNOFF) || status=1; \
 	$(MAKE) worst-paths || status=1; \
-	$(MAKE) handoff handoff-check handoff-check-liberty-bad || status=1; \
 	exit $$status
 
 # WORST PATHS
 # The worst late and early path of each mode and corner in the last whole sign-off of each level, for the run records.
+WORST_LEVELS ?= rdc_lane rdc_top
+
 worst-paths:
 	@mkdir -p build/checks
-	@for level in rdc_lane rdc_top; do \
+	@for level in $(WORST_LEVELS); do \
 		$(PYTHON) checks/worst_paths.py $(SIGNOFF_OUT)/$$level > build/checks/worst_paths_$$level.txt || exit 1; \
 		cat build/checks/worst_paths_$$level.txt; \
 	done
 
 # CONTINUOUS INTEGRATION
 # Function at both levels (testbench, coverage and mutants), the recoded RTL against its frozen text, the lane through
-# global placement with its floorplan check and equivalence, and the constraints of both levels before routing.
+# global placement with its floorplan check and equivalence, and the constraints of both levels before routing; then
+# ECO 1's function at both levels, its unit suites, and its unit and bench checks seen to fail on release 1.0's RTL.
 CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
-	early-lane early-top
+	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-bench-bad
 
 .PHONY: ci ci-steps floorplan-check-placed equiv-placed
 
@@ -152,3 +186,15 @@ floorplan-check-placed: $(LANE)/placed.def
 
 equiv-placed:
 	$(MAKE) lane-equiv EQ_STAGE=global_place
+
+# ECO BEFORE AND AFTER
+# Release 1.0's and ECO 1's last whole sign-off runs of each level side by side: figures, worst paths, and every
+# endpoint outside the changed registers whose slack moved by more than 20 ps.
+.PHONY: eco-compare
+eco-compare:
+	@mkdir -p build/checks
+	@status=0; for level in rdc_lane rdc_top; do \
+		$(PYTHON) checks/eco_compare.py --before $(SIGNOFF_OUT)/$$level --after $(SIGNOFF_OUT)/$$level-eco1 \
+			--patch $(ECO)/$$level/patch.tcl --cones eco/$$level.cones.txt --report build/checks/eco_compare_$$level.txt \
+			|| status=1; \
+	done; exit $$status

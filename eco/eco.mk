@@ -180,3 +180,21 @@ eco-checks-on-layout: eco-all
 
 eco-checks-on-signoff: eco-signoff-runs
 	$(MAKE) -f eco/checks.mk -k $(ECO_CHECKS_ON_SIGNOFF)
+
+# PICTURES
+# The ECO'd top as it ships, and the cells that the ECO added at each level, alone against the macros.
+.PHONY: eco-pictures
+eco-pictures: doc/images/rdc_top_eco1.png doc/images/rdc_lane_eco1_cells.png doc/images/rdc_top_eco1_cells.png
+
+eco_cells_picture = mkdir -p build/flow && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
+	PICTURE_LEFS='$(4)' PICTURE_KEEP='eco1_*' openroad -no_init -no_splash -exit flow/scripts/eco_picture.tcl \
+	> build/flow/$(notdir $(2:.png=.log)) 2>&1 || { tail -20 build/flow/$(notdir $(2:.png=.log)); exit 1; }
+
+doc/images/rdc_top_eco1.png: $(ECO_TOP)/final.def $(ECO_LANE)/rdc_lane.lef flow/scripts/picture.tcl
+	$(call picture,$<,$@,460,$(ECO_LANE)/rdc_lane.lef)
+
+doc/images/rdc_lane_eco1_cells.png: $(ECO_LANE)/final.def flow/scripts/eco_picture.tcl
+	$(call eco_cells_picture,$<,$@,520,$(SRAM_LEF))
+
+doc/images/rdc_top_eco1_cells.png: $(ECO_TOP)/final.def $(ECO_LANE)/rdc_lane.lef flow/scripts/eco_picture.tcl
+	$(call eco_cells_picture,$<,$@,460,$(ECO_LANE)/rdc_lane.lef)

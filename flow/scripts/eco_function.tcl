@@ -249,86 +249,144 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# TIMING REPAIR
+# REPAIR LIMITS
 # The new cones come from synthesis unsized. Only they may change: every other instance and every net that no new
 # cell is on is held, and every other instance stays locked until the repair's buffers are legalized. A release net
 # that the new cones load can take a buffer, since its driver may not grow.
-set held_nets {}
-foreach inst [$block getInsts] {
-    if {![dict exists $new_names [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    set on_patch 0
-    foreach iterm [$net getITerms] {
-        if {[dict exists $new_names [[$iterm getInst] getName]]} { set on_patch 1 }
+proc hold_release {} {
+    global block new_names
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_names [$inst getName]]} { $inst setDoNotTouch 1 }
     }
-    if {!$on_patch} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} { continue }
+        set on_patch 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $new_names [[$iterm getInst] getName]]} { set on_patch 1 }
+        }
+        if {!$on_patch} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
     }
+    return $held
 }
-estimate_parasitics -placement
-puts "placed: setup [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-foreach net $held_nets { $net setDoNotTouch 0 }
-set new_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} {
-        $inst setDoNotTouch 0
-    } else {
-        lappend new_insts $inst
-        dict set new_names $name 1
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
-}
-check_placement -verbose
-estimate_parasitics -placement
-puts "repaired: setup [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
 
-# ROUTING
+# Releases the hold, takes the repair's new cells and their nets into the patch and legalizes them; returns how
+# many cells it added.
+proc legalize_repair {held} {
+    global block new_names new_insts start_status touched
+    foreach net $held { $net setDoNotTouch 0 }
+    set added 0
+    set new_insts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_status $name]} {
+            $inst setDoNotTouch 0
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        } else {
+            if {![dict exists $new_names $name]} {
+                incr added
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+                }
+            }
+            lappend new_insts $inst
+            dict set new_names $name 1
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
+    }
+    check_placement -verbose
+    return $added
+}
+
 # Nets that gained or lost pins lose their wires, and the router draws them again with the new nets.
+proc clear_touched_wires {} {
+    global block touched
+    set cleared 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+proc route_patch {} {
+    global platform
+    detailed_route -output_drc $::env(ECO_OUTPUT).drc.rpt -verbose 0
+
+    # Rerouted long nets can break the antenna rule again, so repair and routing repeat a few times.
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route -output_drc $::env(ECO_OUTPUT).drc.rpt -verbose 0
+    }
+    check_antennas
+}
+
+proc report_slack {stage} {
+    puts "$stage: setup [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]],\
+        slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count],\
+        fanout [sta::max_fanout_violation_count]"
+}
+
+# TIMING REPAIR
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
     }
 }
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "patch: [dict size $touched] nets touched, $rerouted of them had wires"
+set held [hold_release]
+estimate_parasitics -placement
+report_slack placed
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+legalize_repair $held
+estimate_parasitics -placement
+report_slack repaired
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# ROUTING
+set cleared [clear_touched_wires]
+puts "patch: [dict size $touched] nets touched, $cleared of them had wires"
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts "global route: setup [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
-
+report_slack "global route"
 write_db $::env(ECO_OUTPUT).grt.odb
+route_patch
 
-detailed_route -output_drc $::env(ECO_OUTPUT).drc.rpt -verbose 0
-
-# ANTENNAS
-# Rerouted long nets can break the antenna rule again, so repair and routing repeat a few times.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $::env(ECO_OUTPUT).drc.rpt -verbose 0
-}
-check_antennas
+# REPAIR ON THE ROUTED WIRES
+# The placement estimate misses some of what extraction sees on long top-level nets, so the patch is repaired once
+# more on extracted parasitics, and routed again where that added cells. Sign-off takes the slow corner's wires at
+# 1.12 times the extracted capacitance, so slew and capacitance keep 15% in hand here.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_OUTPUT).spef
+read_spef -corner slow $::env(ECO_OUTPUT).spef
+read_spef -corner fast $::env(ECO_OUTPUT).spef
+report_slack "routed, first round"
+global_route -start_incremental
+set touched [dict create]
+set held [hold_release]
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set added [legalize_repair $held]
+set cleared [clear_touched_wires]
+puts "second round: $added cells added, $cleared wires cleared"
+global_route -end_incremental
+if {$added > 0 || $cleared > 0} { route_patch }
 
 # FILL
 filler_placement $::env(ECO_FILL_CELLS)
@@ -340,5 +398,5 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_OUTPUT).spef
 read_spef -corner slow $::env(ECO_OUTPUT).spef
 read_spef -corner fast $::env(ECO_OUTPUT).spef
-puts "routed: setup [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
+report_slack routed
 write_db $::env(ECO_OUTPUT)
