@@ -213,7 +213,7 @@
  # LANE PORTS
 --- a/tests/unit/regbus/run.py
 +++ b/tests/unit/regbus/run.py
-@@ -0,0 +1,462 @@
+@@ -0,0 +1,463 @@
 +#!/usr/bin/env python3
 +import argparse
 +import os
@@ -473,7 +473,8 @@
 +        bench.top(0, alias, expect=2 * added, what="%s alias, event in the cycle before" % name)
 +        bench.top(0, plain, expect=0, what="%s after the alias, no event in the taking cycle" % name)
 +
-+        # Alias and plain clearing write in adjacent cycles, both orders, with events in both
++        # Alias and plain clearing write in adjacent cycles, both orders, with events in both. The bridge leaves
++        # at least three idle cycles between two accesses, so this is closer than the design ever serves them.
 +        bench.cycles(3, **pulse)
 +        line = bench.cycles(request=(0, 0, 0, alias >> 2, 0), **pulse)
 +        bench.cycles(request=(1, 0, 0, plain >> 2, 0), **pulse)
