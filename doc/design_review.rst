@@ -96,3 +96,48 @@ has a bench run (``+test=NAME`` of the top-level testbench) or a script of the p
      - ``test=reset_core``, ``test=reset_apb``; the top's unit comparison with forced late synchronizer resolution;
        ``make mutant92-proof``, which proves the bridge's outputs unchanged when the toggle is set instead of cleared
        on the indication's first cycle, under the specified clock ratio
+
+ECO 1
+-----
+
+The first change after release 1.0 (read-to-clear counter aliases and a ``REVISION`` register) was planned first
+as "a clearing write counts the event of its own cycle", with a revision number in ``ID``. Before the review
+``REVISION`` was given an offset of its own, because drivers match on ``ID``. The review worked cases through the
+plan against the interface specification and the frozen RTL, and the change was rebuilt around read-to-clear
+aliases. Minor points taken in: about one clear in eight meets a word at 544 Mb/s, the unit suites written for the
+old rule are patched with the rest, and the cycle in which a value is taken is named at the lane's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-1
+     - Firmware reads ``WORD_COUNT`` and then writes it to clear it. The write reaches the core about 30 core cycles after the read, and the words in between are in neither count. Counting the clearing cycle's event recovers about one of four.
+     - serious
+     - Read-to-clear aliases. The counter restarts in the cycle in which the value read is taken, holding that cycle's events. Plain offsets and the write rule stay as in release 1.0.
+     - Patched top-level bench: alias reads during traffic and a final plain read sum exactly to the words and sectors seen at the ports (``test=workload``, ``test=missing_mark``, ``test=stall_over``)
+   * - E1-2
+     - The top-level bench cannot put an APB access in a chosen core cycle, and lane events are internal, so a bench test of an event in the clearing cycle passes on release 1.0 too.
+     - serious
+     - Conservation at the ports for the top's counters, and the cycle-exact rule in unit suites that drive the events directly.
+     - ``make eco-bench-bad`` (the conservation checks fail on release 1.0's RTL and on a patch that drops the clearing cycle's word), ``make eco-units`` (lane register and ``rdc_regbus`` suites), ``make eco-units-bad``
+   * - E1-3
+     - The carry of ``WORD_COUNT`` between its halves comes after 65,535 words, beyond any top-level run, and cannot be seen at the ports.
+     - serious
+     - The specification states the outcome, and a register bus unit suite drives transfers across the 0xFFFF step with a clearing read.
+     - ``rdc_regbus`` unit suite in ``make eco-units``
+   * - E1-4
+     - ECO targets set as bounded goals fail the release when missed, and the router moves neighbouring nets, so a target for rerouted nets taken from the cones alone is missed.
+     - serious
+     - Targets are set from the changed cones before the ECO runs, with a stated allowance for the repair and for rerouted neighbours. A miss stays in the pending list with its figure.
+     - The ECO's sign-off goals and ``frozen`` check at both levels, the cones reports that the goals are taken from, and the run record
+   * - E1-5
+     - Equivalence against the patched RTL passes a slip in the patch, such as ``ERR`` losing its W1C rule, and the bench cannot aim at it.
+     - serious
+     - A proof of the ECO'd netlist against release 1.0's netlist at every register except the named counter and read data registers.
+     - ``make eco-equiv-release``, and ``make eco-equiv-release-bad``, which is refused at the ``ERR`` bits alone
