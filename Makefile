@@ -105,8 +105,8 @@ rtl-equiv-bad: FORCE
 # WHOLE SIGN-OFF
 # What ships is release 1.1: ECO 1 on release 1.0's routed databases. Every level from the committed files to GDS,
 # the ECO included, then the sign-off command on the ECO's configuration at each level, one after the other, with the
-# project's own checks on the ECO'd layouts beside them, then the hand-off set from the ECO'd top and its check, and
-# the ECO'd netlists proved against release 1.0's. A level that fails does not stop the others, and the target fails
+# project's own checks on the ECO'd layouts beside them, then the hand-off set from the ECO'd top and its check, the
+# ECO'd netlists proved against release 1.0's, and the pictures of the ECO'd layouts. A level that fails does not stop the others, and the target fails
 # if any did.
 # SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
@@ -135,6 +135,7 @@ signoff: all
 	$(MAKE) worst-paths WORST_LEVELS='rdc_lane-eco1 rdc_top-eco1' || status=1; \
 	$(MAKE) -f eco/checks.mk handoff handoff-check handoff-check-liberty-bad || status=1; \
 	$(MAKE) eco-equiv-release eco-equiv-release-bad || status=1; \
+	$(MAKE) eco-pictures || status=1; \
 	exit $$status
 
 # RELEASE 1.0
