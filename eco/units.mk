@@ -40,3 +40,13 @@ eco-units-bad: $(ECO_SRC)/patched
 		fi; \
 	done; \
 	exit $$status
+
+# The alias reads of DET_COUNT and WORD_COUNT at saturation, which each take 2^32 events and so stay out of
+# eco-units.
+.PHONY: eco-units-long
+
+eco-units-long: $(ECO_SRC)/patched
+	@status=0; \
+	$(PYTHON) $(ECO_SRC)/tests/unit/lane/run.py --build $(ECO_UNIT_BUILD)/long_lane --jobs 4 det_count || status=1; \
+	$(PYTHON) $(ECO_SRC)/tests/unit/regbus/run.py --build $(ECO_UNIT_BUILD)/long_regbus --jobs 4 word_count || status=1; \
+	exit $$status
