@@ -105,9 +105,9 @@ rtl-equiv-bad: FORCE
 # WHOLE SIGN-OFF
 # What ships is release 1.1: ECO 1 on release 1.0's routed databases. Every level from the committed files to GDS,
 # the ECO included, then the sign-off command on the ECO's configuration at each level, one after the other, with the
-# project's own checks on the ECO'd layouts beside them, then the hand-off set from the ECO'd top and its check, the
-# ECO'd netlists proved against release 1.0's, and the pictures of the ECO'd layouts. A level that fails does not stop the others, and the target fails
-# if any did.
+# project's own checks on the ECO'd layouts and the unit suites' long saturation runs beside them, then the hand-off
+# set from the ECO'd top and its check, the ECO'd netlists proved against release 1.0's, and the pictures of the
+# ECO'd layouts. A level that fails does not stop the others, and the target fails if any did.
 # SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
 
@@ -126,7 +126,7 @@ signoff-top-eco: eco-all
 signoff: all
 	@mkdir -p build/checks
 	status=0; \
-	$(MAKE) -k eco-checks-on-layout > build/checks/eco1_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k eco-checks-on-layout eco-units-long > build/checks/eco1_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/rdc_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rdc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
