@@ -51,6 +51,16 @@ def slacks(run, mode, corner):
     return table
 
 
+def sinks(run, mode, corner):
+    path = os.path.join(run, "timing", mode, corner, "sta.tsv")
+    table = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "sink":
+            table[fields[2].rsplit("/", 1)[0]] = float(fields[3])
+    return table
+
+
 def worst(table, kinds, side):
     items = [(value, kind, start, endpoint) for (item_side, kind, endpoint), (value, start) in table.items()
              if item_side == side and kind in kinds]
@@ -96,9 +106,12 @@ def main():
         for corner in CORNERS:
             rows.append((f"setup_slack_{mode}_{corner}_ns", f"setup {mode} {corner} (ns)", "{:.3f}"))
             rows.append((f"hold_slack_{mode}_{corner}_ns", f"hold {mode} {corner} (ns)", "{:.3f}"))
+    missing = []
     for key, label, form in rows:
         if key not in before["figures"] or key not in after["figures"]:
-            raise SystemExit(f"figure {key} missing from a report")
+            missing.append(key)
+            out.append(f"{label:34} {'not in both runs':>36}")
+            continue
         old, new = before["figures"][key], after["figures"][key]
         out.append(f"{label:34} {form.format(old):>12} {form.format(new):>12} {form.format(new - old):>10}")
     for key in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
@@ -112,6 +125,7 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             old_table, new_table = slacks(args.before, mode, corner), slacks(args.after, mode, corner)
+            old_clock, new_clock = sinks(args.before, mode, corner), sinks(args.after, mode, corner)
             for side, kinds in (("max", LATE), ("min", EARLY)):
                 for label, table in (("release", old_table), ("ECO", new_table)):
                     value, kind, start, endpoint = worst(table, kinds, side)
@@ -121,18 +135,42 @@ def main():
                     continue
                 change = new_value - old_table[key][0]
                 if abs(change) > args.bound:
-                    cause = "start feeds the new cones" if register_of(start) in leaves else "neighbouring wires"
+                    end_instance, start_instance = key[2].rsplit("/", 1)[0], start.rsplit("/", 1)[0]
+                    clock_end = new_clock.get(end_instance, 0.0) - old_clock.get(end_instance, 0.0)
+                    clock_start = new_clock.get(start_instance, 0.0) - old_clock.get(start_instance, 0.0)
+                    # The share of the change that the clock arrivals explain: a later capture clock gives setup
+                    # slack and takes hold slack, a later launch clock the reverse.
+                    by_clock = (clock_end - clock_start) * (1 if key[0] == "max" else -1)
+                    if register_of(start) in leaves:
+                        cause = "start register loads the new cones"
+                    elif abs(change - by_clock) <= args.bound:
+                        cause = f"clock arrival moved ({clock_start * 1000:+.0f} ps at start, {clock_end * 1000:+.0f} ps at end)"
+                    else:
+                        cause = (f"data path changed by {(change - by_clock) * 1000:+.0f} ps, wires rerouted around the "
+                                 f"patch")
                     moved.append((abs(change), mode, corner, key, old_table[key][0], new_value, start, cause))
 
     # PATHS OUTSIDE THE PATCH
     out.append("")
     out.append(f"endpoints outside the changed registers whose slack moved by more than {args.bound * 1000:.0f} ps: "
                f"{len(moved)}")
+    causes = {}
+    for item in moved:
+        kind = item[7].split(" (")[0].split(" by ")[0]
+        causes[kind] = causes.get(kind, 0) + 1
+    for kind, count in sorted(causes.items(), key=lambda entry: -entry[1]):
+        out.append(f"  {count:6d}  {kind}")
+    out.append("largest:")
     for _, mode, corner, (side, kind, endpoint), old, new, start, cause in sorted(moved, reverse=True)[:40]:
         out.append(f"  {mode} {corner} {kind} {endpoint} from {start}: {old:.3f} -> {new:.3f} ns ({cause})")
+    if missing:
+        out.append("")
+        out.append("FAIL figures missing from a run: " + ", ".join(missing))
     with open(args.report, "w") as handle:
         handle.write("\n".join(out) + "\n")
     print("\n".join(out))
+    if missing:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
