@@ -17,6 +17,24 @@ rdc_lane,setup_slack_ns,0.864369
 rdc_lane,synth_cells,17413
 rdc_lane,timed_endpoints,14078
 rdc_lane,wire_length_um,694703
+rdc_lane-eco1,bench_cycles,40753
+rdc_lane-eco1,bench_throughput_mbps,544.2
+rdc_lane-eco1,bench_window_end_ns,151314
+rdc_lane-eco1,bench_window_start_ns,45709.6
+rdc_lane-eco1,bench_xtalk_errors_off,87
+rdc_lane-eco1,bench_xtalk_errors_on,0
+rdc_lane-eco1,cell_area_um2,306225
+rdc_lane-eco1,core_area_um2,672910
+rdc_lane-eco1,die_area_um2,691833
+rdc_lane-eco1,excepted_endpoints,0
+rdc_lane-eco1,exceptions,4
+rdc_lane-eco1,hold_slack_ns,0.081892
+rdc_lane-eco1,period_ns,7.35
+rdc_lane-eco1,power_mw,24.7993
+rdc_lane-eco1,setup_slack_ns,0.483114
+rdc_lane-eco1,synth_cells,17518
+rdc_lane-eco1,timed_endpoints,14078
+rdc_lane-eco1,wire_length_um,730469
 rdc_top,bench_cycles,39525
 rdc_top,bench_throughput_mbps,544.2
 rdc_top,bench_window_end_ns,151314
@@ -36,3 +54,22 @@ rdc_top,setup_slack_ns,0.589731
 rdc_top,synth_cells,9223
 rdc_top,timed_endpoints,15106
 rdc_top,wire_length_um,1.04197e+06
+rdc_top-eco1,bench_cycles,40753
+rdc_top-eco1,bench_throughput_mbps,544.2
+rdc_top-eco1,bench_window_end_ns,151314
+rdc_top-eco1,bench_window_start_ns,45709.6
+rdc_top-eco1,bench_xtalk_errors_off,87
+rdc_top-eco1,bench_xtalk_errors_on,0
+rdc_top-eco1,cell_area_um2,247043
+rdc_top-eco1,core_area_um2,4.03152e+06
+rdc_top-eco1,die_area_um2,4.0732e+06
+rdc_top-eco1,excepted_endpoints,304
+rdc_top-eco1,exceptions,13
+rdc_top-eco1,hold_slack_ns,0.092371
+rdc_top-eco1,max_delays_ns,47.35
+rdc_top-eco1,period_ns,7.35
+rdc_top-eco1,power_mw,116.439
+rdc_top-eco1,setup_slack_ns,0.380839
+rdc_top-eco1,synth_cells,9230
+rdc_top-eco1,timed_endpoints,15106
+rdc_top-eco1,wire_length_um,1.12349e+06
