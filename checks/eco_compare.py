@@ -19,8 +19,8 @@ FIGURES = [
 ]
 MODES = ("func", "shift")
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
-LATE = ("setup", "recovery")
-EARLY = ("hold", "removal")
+LATE = ("setup", "recovery", "output setup")
+EARLY = ("hold", "removal", "output hold")
 
 
 def read_report(run):
