@@ -174,10 +174,22 @@ worst-paths:
 CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-bench-bad
 
-.PHONY: ci ci-steps floorplan-check-placed equiv-placed
+# The steps run in four chains side by side, each chain in order, after the inputs that several of them share.
+CI_FIRST  = grade eco-src
+CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco | \
+	units eco-units eco-units-bad eco-bench-bad rtl-equiv mutant92-proof | \
+	lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed early-lane early-top
+
+.PHONY: ci ci-steps ci-first ci-chains floorplan-check-placed equiv-placed
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+ci-first:
+	@echo $(CI_FIRST)
+
+ci-chains:
+	@echo '$(CI_CHAINS)'
 
 ci: $(CI_STEPS)
 
