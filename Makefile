@@ -191,7 +191,8 @@ ci-first:
 ci-chains:
 	@echo '$(CI_CHAINS)'
 
-ci: $(CI_STEPS)
+ci:
+	@bash .ci/chains
 
 floorplan-check-placed: $(LANE)/placed.def
 	$(PYTHON) checks/floorplan_check.py --lane-def $(LANE)/placed.def --lane-synth $(LANE)/synth.v \
