@@ -6,10 +6,11 @@ Harrisia-RDC is handed to chip integration as one hard macro, ``rdc_top``, which
 block. Ports, registers and protocols are in the Harrisia-RDC interface specification, and the budgets below are
 derived in the design plan.
 
-Unless a figure names another run, it was measured on the layout of run 19 (release 1.0.1, with the drawn ``clk``
-trunk down the top's west column and the half-density strips beside the lanes' east edges), with the parasitics of
-that run's sign-off. The lane's layout is that of release 1.0. The top was rebuilt for release 1.0.1 because its
-reset constraints changed, and the placer then took other decisions.
+Unless a figure names another run, it was measured on the layout of run 20 (release 1.1), with the parasitics of
+that run's sign-off. Release 1.1 is ECO 1 on the routed layouts of release 1.0.1: the lanes' register blocks and
+the top's register bus gained read-to-clear counter aliases and ``REVISION``, which reads 1 (interface
+specification, "Changes at revision 1"). Pins, outline, grid and clock tree are those of release 1.0.1, and no
+other cell moved. The hand-off set is written from the ECO'd layouts.
 
 Hand-off set
 ------------
@@ -67,14 +68,14 @@ from the pin, with the arrival of the register nearest that mean:
 ======== ======= ================================================ ========== ========= ======== =================
 corner   clock   reference register                               early ns   late ns   mean ns  used for
 ======== ======= ================================================ ========== ========= ======== =================
-slow     clk     ``u_fifo.entry[9][31]``                          0.961      1.096     1.029    formatter, scan
+slow     clk     ``u_regbus.ack_rdata[62]``                       0.965      1.101     1.033    formatter, scan
                                                                                                 chains 0 to 7,
                                                                                                 ``rst_n``
 slow     pclk    ``u_apb.request_wdata[7]``                       0.370      0.423     0.397    APB, scan chain 8,
                                                                                                 ``presetn``
-typical  clk     ``u_fifo.entry[10][11]``                         0.654      0.723     0.689
+typical  clk     ``u_merge.read_position[58]``                    0.658      0.727     0.692
 typical  pclk    ``u_apb.answer_delay[0]``                        0.253      0.279     0.266
-fast     clk     ``u_fifo.entry[8][32]``                          0.477      0.527     0.502
+fast     clk     ``u_fifo.entry[15][17]``                         0.480      0.530     0.505
 fast     pclk    ``u_apb.u_core_sync.second_stage``               0.183      0.202     0.193
 ======== ======= ================================================ ========== ========= ======== =================
 
@@ -120,14 +121,14 @@ The block's static drop budget is 1.0% at the top and 2.0% inside each lane, whi
 (design plan, "Power"). The abstract obstructs TopMetal2 over the block, so the chip reaches each strap only at
 its pins on the west and east edges. The top's sign-off feeds the grid there, at the centre of each of the 68
 edge pins of a net (``signoff/rdc_top.power.toml``, written from the routed database by ``make power-sources``).
-Run 19 measured 0.145% on ``VDD``, at a clock relay buffer in the east column at mid-height (1,338 um,
-1,228 um), and 0.103% on ``VSS``, at a supply pin of lane 0 half-way between the edges (739 um, 2,145 um). The
-same layout fed along the whole of every strap gave 0.112% and 0.063%. The chip's own grid adds its drop up to
+Run 20 measured 0.145% on ``VDD``, at a clock relay buffer in the east column at mid-height (1,338 um,
+1,228 um), and 0.102% on ``VSS``, at a supply pin of lane 0 half-way between the edges (739 um, 2,145 um), the
+same as release 1.0.1 (run 19). Run 19's layout fed along the whole of every strap gave 0.112% and 0.063%. The chip's own grid adds its drop up to
 the edge pins.
 
 The current density reports (``reports/current_top.rpt``, ``reports/current_lane.rpt``) judge every layer and
 via of the grid against 70% of the technology LEF's DC limit. At the top the worst is at 0.262 of the allowed
-density (run 19).
+density, and in the lane at 0.213 (run 20).
 
 Test
 ----
@@ -158,16 +159,16 @@ ports                           slow         typical      fast         budget
 ``afe_sample`` in, max / min    4.78 / 0     4.78 / 0     4.78 / 0     4.78 from the pin
 ``afe_gain``, ``afe_offset``    4.78 / 0     4.78 / 0     4.78 / 0     4.78 from the pin, 20 fF
 out, max / min
-``fmt_ready`` in, max / min     4.396 /      4.023 /      3.827 /      3.3 from the mean arrival
-                                0.961        0.654        0.477
-``fmt_*`` out, max / min        2.204 /      2.577 /      2.773 /      3.3 from the mean arrival
-                                -0.961       -0.654       -0.477
+``fmt_ready`` in, max / min     4.401 /      4.027 /      3.830 /      3.3 from the mean arrival
+                                0.965        0.658        0.480
+``fmt_*`` out, max / min        2.199 /      2.573 /      2.770 /      3.3 from the mean arrival
+                                -0.965       -0.658       -0.480
 ``apb_*`` in, max / min         8.423 /      8.279 /      8.202 /      8.0 from the mean arrival
                                 0.370        0.253        0.183
 ``apb_*`` out, max / min        7.577 /      7.721 /      7.798 /      8.0 from the mean arrival
                                 -0.370       -0.253       -0.183
-``rst_n`` in, release,          4.036 /      3.663 /      3.467 /      2.94 from the mean arrival
-max / min                       0.961        0.654        0.477
+``rst_n`` in, release,          4.041 /      3.667 /      3.470 /      2.94 from the mean arrival
+max / min                       0.965        0.658        0.480
 ``presetn`` in, release,        8.423 /      8.279 /      8.202 /      8.0 from the mean arrival
 max / min                       0.370        0.253        0.183
 =============================== ============ ============ ============ ==========================
@@ -197,7 +198,7 @@ What the block does not provide
 What was run on the hand-off views
 ----------------------------------
 
-The hand-off set of run 19 was read alone in a fresh timing session (openroad) at each corner in both
+The hand-off set of run 20 was read alone in a fresh timing session (openroad) at each corner in both
 modes: ``rdc_top.v`` with the lane's Liberty, ``rdc_top_<corner>.spef`` and the hand-off SDC, nothing else
 outside the kit. Each port's worst setup and hold slack was held against a reference session of the routed netlist
 with sign-off's parasitics and the sign-off constraints read as sign-off reads them (``make handoff-check``). The
@@ -208,12 +209,12 @@ ports (ns) were:
 ====== ======= ================ ================ ================ ================
 mode   corner  setup, inputs    setup, outputs   hold, inputs     hold, outputs
 ====== ======= ================ ================ ================ ================
-func   slow    0.702            0.590            0.471            0.511
+func   slow    0.702            0.590            0.472            0.511
 func   typical 1.420            1.257            0.288            0.293
-func   fast    1.772            1.590            0.159            0.162
-shift  slow    15.643           21.276           0.304            0.404
-shift  typical 18.981           22.309           0.216            0.201
-shift  fast    20.651           22.848           0.120            0.095
+func   fast    1.772            1.590            0.158            0.162
+shift  slow    15.557           21.242           0.306            0.400
+shift  typical 18.935           22.290           0.218            0.198
+shift  fast    20.626           22.837           0.122            0.092
 ====== ======= ================ ================ ================ ================
 
 Two faults of the views were found this way on run 13's layout and fixed:
@@ -234,7 +235,7 @@ A scratch copy of run 13's set without ``rdc_top_typical.spef`` was refused on t
 The top's own Liberty is timed in a wrapper with the hand-off SDC against the same reference, as part of
 ``make handoff-check``. The model holds underated arcs, and the grade's cell derate applied to them also covers
 the block's wires, which take the smaller net derate in the netlist. We take that to be its pessimism. The check
-allows 4 ps above the reference and 25 ps below, and on run 19's set every port at every corner in both modes
+allows 4 ps above the reference and 25 ps below, and on run 20's set every port at every corner in both modes
 was within that:
 
 =============== ======= ============================================ ============================================
@@ -243,12 +244,12 @@ ports           mode    most optimistic                              most pessim
 ``rst_n``       func    1.6 ps (setup, typical)                      1.8 ps (hold, typical)
 ``presetn``     func    1.3 ps (setup, typical)                      1.6 ps (hold, slow)
 ``afe_*``       func    2.2 ps (``afe_sample``, setup, slow)         13.8 ps (``afe_gain``, hold, fast)
-``fmt_*``       func    2.4 ps (``fmt_valid``, hold, slow)           13.8 ps (``fmt_data``, hold, fast)
+``fmt_*``       func    2.3 ps (``fmt_valid``, hold, slow)           13.9 ps (``fmt_data``, hold, fast)
 ``apb_*``       func    1.7 ps (``apb_rdata``, hold, slow)           9.9 ps (``apb_addr``, hold, slow)
 scan and test   func    2.2 ps (``scan_out``, hold, slow)            14.5 ps (``scan_out``, hold, fast)
 ``rst_n``       shift   0.9 ps (setup, fast)                         2.5 ps (hold, slow)
 ``presetn``     shift   1.2 ps (setup, typical)                      1.6 ps (hold, slow)
-other ports     shift   2.4 ps (``fmt_valid``, hold, slow)           14.5 ps (``scan_out``, hold, fast)
+other ports     shift   2.3 ps (``fmt_valid``, hold, slow)           14.5 ps (``scan_out``, hold, fast)
 =============== ======= ============================================ ============================================
 
 The check refuses a copy of the set whose slow Liberty gives ``rst_n``'s release 0.2 ns less setup time than
@@ -256,7 +257,7 @@ the block needs (``make handoff-check-liberty-bad``, run after each whole sign-o
 reset constraint left out the clock latency, the Liberty read ``rst_n`` and ``presetn`` up to 0.941 ns and
 0.446 ns optimistic (run 18).
 
-Not run on the hand-off views: DRC and LVS of ``rdc_top.gds``. It is a copy of the GDS that run 19's sign-off
+Not run on the hand-off views: DRC and LVS of ``rdc_top.gds``. It is a copy of the GDS that run 20's sign-off
 checked, with the lanes as black boxes that the lane's own sign-off checked. That DRC left out the kit's extra
 rules, which sign-off does not run for a release of over 10,000 cells, and did not check density. Also not run
 were a comparison of the LEF with the GDS, flat timing of ``rdc_top.v`` with ``rdc_lane.v`` and the lanes'

@@ -8,28 +8,42 @@ aligned on their sync marks at up to 544 Mb/s. One hardened lane, `rdc_lane`, is
 top level, `rdc_top`, which holds sample capture, sync detection and skew measurement, the output merge and an
 APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the integration notes in `doc/`).
 
-<img src="doc/images/rdc_top.png" width="260" alt="The top level: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
+<img src="doc/images/rdc_top_eco1.png" width="260" alt="The top level: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
 ## Status
 
-Release 1.0.1 is commit `e96071f`. From a clean checkout of it with an empty build folder, `make` and
-`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both levels under the release bars (run 19). Every own
-check that `make signoff` runs passed, and the hand-off set agreed with sign-off at every port, in its netlist and
-in its own Liberty. `signoff/pending` is empty. The record of the run is `runs/19-release-1.0.1.rst`.
+Release 1.1 is commit `406105d`. It is ECO 1 on the routed layouts of release 1.0.1: read-to-clear aliases of
+the event counters at both levels and a `REVISION` register at top offset 0x34, which reads 1 in the hand-off set
+(`ID` is unchanged). From a clean checkout of it with an empty build folder, `make` and
+`make signoff SIGNOFF_FLAGS=--release` gave (run 20, `runs/20-release-1.1.rst`):
 
-Changes since release 1.0 (commit `bfa0228`, run 18), with no change to the RTL:
+- `rdc_lane-eco1`: SIGNOFF PASS under the release bars, the frozen check within its targets.
+- `rdc_top-eco1`: SIGNOFF FAIL under the release bars on one item alone, the ECO's target for added cells (951
+  against 850), which stands in `signoff/pending` with its cause. All 32 other checks passed. **The top of release
+  1.1 is therefore not signed off.**
+- Every own check on the ECO'd layouts passed. The hand-off set, written from the ECO'd top, agreed with sign-off
+  within 2 ps at every port, and its Liberty within 2.3 ps optimistic and 14.5 ps pessimistic. The ECO'd netlists
+  were proved equal to release 1.0's at every register but the listed counters and read data, and the proof
+  refused a top whose `ERR` lost its W1C rule.
+- Release 1.0's configurations on the layouts that `make` rebuilt (`make signoff-release-1.0
+  SIGNOFF_FLAGS=--release`): SIGNOFF PASS at both levels, with figures equal to release 1.0.1's record.
 
-- `rst_n` and `presetn` are timed on their release as inputs of their own clock, with the default budget of 40% of
-  the period from the mean clock arrival, in place of a maximum delay that left out the clock latency, so that the
-  top's Liberty states the same bound as the netlist. The top was rebuilt with these constraints, and its
-  placement changed with them. In the shift mode the two checks at the data inputs that a bypassed reset reaches
-  across clocks are disabled, because the scan mux holds those inputs off.
-- The Liberty comparison is part of `make handoff-check`, and a wrong `rst_n` arc is refused
-  (`make handoff-check-liberty-bad`).
-- The top's static drop is measured with the grid fed at the strap-end pins on the west and east edges, where the
-  chip reaches it, from points taken out of the routed database (`make power-sources`).
-- Top mutant 92 is proved invisible at every output of the APB bridge under the specified clocks
-  (`make mutant92-proof`, run by CI).
+Changes since release 1.0.1 (commit `e96071f`, run 19):
+
+- The change is made as an ECO. Release 1.0's RTL, model, tests and scripts are unchanged, and `make` still
+  rebuilds its layouts. Patches under `eco/` change a copy of the RTL, the model, the unit suites and the
+  testbench, and a scripted stage (`flow/scripts/eco_function.tcl`) puts the changed registers' cones into the
+  routed databases, lane first, then the top with the ECO'd lane's views. `signoff/rdc_lane_eco.toml` and
+  `signoff/rdc_top_eco.toml` sign it off with the same locked limits, a `[frozen]` table against release 1.0.1's
+  layouts (pins, pin order, outline, clock tree) and targets set from the changed cones before the ECO ran.
+- `make signoff` signs off release 1.1 with the own checks on the ECO'd layouts and writes the hand-off set from
+  the ECO'd top. `make signoff-release-1.0` signs off release 1.0's configurations on their rebuilt layouts.
+- CI runs ECO 1's function checks at both levels, its unit suites, and its unit and bench checks against
+  release 1.0's RTL, beside release 1.0's.
+
+After release 1.1, commit `1e078a7` changed CI alone: `.ci/run` now calls the test command, `make ci`, which runs
+the steps in their four chains, where `406105d`'s `.ci/run` ran them itself. The design, flow and sign-off files
+are those of `406105d`.
 
 RTL freeze: the RTL was frozen at commit `4d74f24` (declared at `86fde52`). Two modules changed after it, in
 commit `a05fdb7`: `rdc_canceller` and `rdc_merge` write their indexed entries under a decode with constant
@@ -61,18 +75,40 @@ Closed:
   Liberty timed in a wrapper against the same reference at every port (`make handoff-check`)
 - the reset constraints, stated alike in the netlist, the hand-off SDC and the Liberty (run 19)
 - the static drop with the grid fed at the edge pins: 0.145% on `VDD` and 0.103% on `VSS` (run 19)
+- ECO 1 (run 20): the interface specification of revision 1, patched model, unit suites (`make eco-units`,
+  including a new register bus suite that crosses the word count's carry) and testbench, with conservation of
+  words, sectors, missing marks and overflows at the ports; each new check seen to fail on release 1.0's RTL
+  (`make eco-units-bad`, `make eco-bench-bad`); the ECO stage at both levels, the frozen check, and the proofs
+  against the patched netlist, the patched RTL and release 1.0's netlist (`make eco-equiv-release`); review rows
+  E1-1 to E1-5 in the design review
 
-Open: nothing.
+Open:
+
+- the top's ECO target for added cells: 951 against 850, with 739 cells in the new cones and 212 from their
+  repair, mostly buffers on the long wires from the lanes' answer registers; two other ways of repairing gave 961
+  and 980 (run 20). The top of release 1.1 is not signed off until this is settled.
 
 Weaknesses we know of:
 
+- ECO 1 cost setup slack on its own paths: the lane's worst path is now the `DET_COUNT` increment, +0.483 ns
+  (+0.864 ns before), and the top's an `OVERFLOW_COUNT` path, +0.381 ns (+0.590 ns). Outside the changed
+  registers, thousands of endpoints moved by more than 20 ps: registers whose outputs the new cones load, nets
+  that the router rerouted around the patch (the top's reset tree lost about 50 ps of recovery slack), and a few
+  clock arrivals (run 20's comparison, `make eco-compare`)
+- the ECO's targets were written after one trial ECO of the lane, on an earlier patch; the top's were written
+  before its first ECO
+- the saturation runs of `DET_COUNT` and `WORD_COUNT` take 18 minutes and run in `make signoff`, not in CI; the
+  top-level bench does not read `TR_EVENTS_RC`, and only `WORD_COUNT`'s conservation would show one event lost in
+  a clearing cycle; the 7-cycle window in which an APB reset drops a lane alias's answer was derived from the RTL,
+  not simulated through a lane
 - the timing loop's pipeline is 11 registers (12 through a skip), but register paths through the interpolator's
   window and the equalizer's delay line run up to 24 (25), and a response to one disturbance came 15 cycles late
   where the only interpolator tap with weight held an older sample (run 15); the check judges the pipeline
-- the mutants that survive the sign-off's benches (lane 6, 8, 12, 96, 102 and 107, top 1, 10, 14 and 99) are
-  each killed by a unit test or unit bench, which the sign-off's mutant check does not run (run 19; top 10 is the
-  APB request load, numbered 8 in run 18); top mutant 92
-  (the bridge's `answer_toggle` set in ISSUE during an APB reset) cannot be seen at the ports with the specified
+- the mutants that survive the sign-off's benches (run 20: lane 6, 8, 12, 96, 103 and 108, top 1, 8, 15 and 98,
+  the sites of run 19's lane 102 and 107 and top 10, 14 and 99 renumbered) were each killed by a unit test or unit
+  bench on release 1.0's RTL (runs 17 to 19), not again on the patched RTL; the sign-off's mutant check does not
+  run those; top mutant 92 (the bridge's
+  `answer_toggle` set in ISSUE during an APB reset) cannot be seen at the ports with the specified
   clocks, as the formal proof shows, and so stays a survivor of any bench
 - the APB bridge relies on the ratio of its clocks: with `pclk` as fast as `clk`, which the interface
   specification does not allow, the design itself can issue again a request that an APB reset abandoned (seen in
@@ -94,37 +130,40 @@ Weaknesses we know of:
 
 ## Targets and results
 
-Every figure below comes from the release run, run 19 (release 1.0.1, commit `e96071f`). The lane's layout is
-that of release 1.0, and its figures equal run 18's. Timing is sign-off's, on its own extraction, with the grade's derates and 5% OCV: setup at the slow corner
+Every figure below comes from the release run of release 1.1, run 20 (commit `406105d`), on the ECO'd layouts.
+Timing is sign-off's, on its own extraction, with the grade's derates and 5% OCV: setup at the slow corner
 (1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C). Figures that rest on the SRAM's own timing and power
-views from the kit are marked (SRAM); figures that are estimates are marked as such.
+views from the kit are marked (SRAM); figures that are estimates are marked as such. Run 20's record gives
+release 1.0.1's figures beside them.
 
 | target | limit or plan | `rdc_lane` | `rdc_top` | run |
 |---|---|---|---|---|
-| clock `clk`, setup slack, slow corner | 7.35 ns, 220 ps uncertainty | +0.864 ns | +0.590 ns | 19 |
-| hold slack, both modes, fast corner | 50 ps uncertainty | +0.079 ns (SRAM) | +0.095 ns (shift), +0.159 ns (func) | 19 |
-| clock `pclk`, functional and scan shift | 20 ns, 40 ns | | met, TNS 0 | 19 |
-| throughput, workload run | at least 544 Mb/s | 544.2 Mb/s | 544.2 Mb/s | 19 |
-| cells, synthesized | 17,000 and 10,000 planned (estimates) | 17,413 | 9,223, 78,875 over both levels | 19 |
-| cells, placed, with scan, tree and repair | | 19,619 | 13,221 | 19 |
-| outline | lane 689,500 to 694,000 um2; top at most 4,085,000 um2 | 1,172.3 x 590.15 um, 691,833 um2 | 1,572.3 x 2,590.6 um, 4,073,200 um2 | 19 |
-| utilization, final | 52% at the start (lane) | 60.1% | 74.7%, lanes counted as macros | 19 |
+| clock `clk`, setup slack, slow corner | 7.35 ns, 220 ps uncertainty | +0.483 ns | +0.381 ns | 20 |
+| hold slack, both modes, fast corner | 50 ps uncertainty | +0.082 ns (SRAM) | +0.092 ns (shift), +0.158 ns (func) | 20 |
+| clock `pclk`, functional and scan shift | 20 ns, 40 ns | | met, TNS 0 | 20 |
+| throughput, workload run | at least 544 Mb/s | 544.2 Mb/s | 544.2 Mb/s | 20 |
+| cells, synthesized (patched RTL) | 17,000 and 10,000 planned (estimates) | 17,518 | 9,230, 79,302 over both levels | 20 |
+| cells, placed, with scan, tree and repair | | 19,735 | 13,383 | 20 |
+| ECO 1, cells added, removed, resized, moved | targets from the cones: lane 948, 898, 0, 0; top 850, 847, 0, 0 | 883, 767, 0, 0 | **951**, 789, 0, 0 | 20 |
+| ECO 1, nets rerouted | lane 3,812, top 3,668 | 2,164 | 2,482 | 20 |
+| outline | lane 689,500 to 694,000 um2; top at most 4,085,000 um2 | 1,172.3 x 590.15 um, 691,833 um2 | 1,572.3 x 2,590.6 um, 4,073,200 um2 | 20 |
+| utilization, final | 52% at the start (lane) | 60.2% | 74.8%, lanes counted as macros | 20 |
 | channels between lanes | 30 um at most | | 20.1 um | 19 |
-| clock latency, mean at the slow corner | about 1 ns at the top | 0.97 ns | 1.03 ns at the port registers, 1.10 ns over all registers | 19 |
-| AFE registers' clock latency, slow corner | about 1.55 ns at most (1.2 ns aimed for) | | 1.160 ns at most | 19 |
-| port registers from their mean arrival | 500 ps | 0.067 ns | 0.159 ns | 19 |
-| static IR drop, VDD / VSS | 2.0% (lane, pins ideal), 1.0% (top, fed at its edge pins) | 0.066% / 0.040% | 0.145% / 0.103% | 19 |
-| power, workload at 136 MHz, typical corner | | 25.0 mW (SRAM) | 117.3 mW with the lanes (SRAM) | 19 |
+| clock latency, mean at the slow corner | about 1 ns at the top | 0.97 ns | 1.03 ns at the port registers, 1.10 ns over all registers | 20 |
+| AFE registers' clock latency, slow corner | about 1.55 ns at most (1.2 ns aimed for) | | 1.160 ns at most | 20 |
+| port registers from their mean arrival | 500 ps | 0.078 ns | 0.163 ns | 20 |
+| static IR drop, VDD / VSS | 2.0% (lane, pins ideal), 1.0% (top, fed at its edge pins) | 0.066% / 0.040% | 0.145% / 0.102% | 20 |
+| power, workload at 136 MHz, typical corner | | 24.8 mW (SRAM) | 116.4 mW with the lanes (SRAM) | 20 |
 | global route overflow | none | 0 | 0 | 19 |
-| router, DRC and LVS violations | none | 0, 0, pass | 0, 0, pass | 19 |
-| clock trunks off Metal4/Metal5 or the trunk rule | none | 0 of 78 | 0 of 108 | 19 |
-| supply current density, worst share of 70% of the LEF limits | at most 100% | 21.6% | 26.2% | 19 |
-| timing loop, pipeline registers | at most 14 cycles | 11 (12 through a skip) | | 19 |
-| decision link | 3 cycles | 3 | | 19 |
-| coverage, lines and branches | 90% | 100%, 99.0% | 98.9%, 98.0% | 19 |
-| mutants caught, all modules and control | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 | 19 |
-| hand-off views against sign-off, port slack | a few ps | | within 2 ps at every port | 19 |
-| top's Liberty against the netlist, port slack | 4 ps optimistic, 25 ps pessimistic | | at most 2.4 ps and 14.5 ps | 19 |
+| router, DRC and LVS violations | none | 0, 0, pass | 0, 0, pass | 20 |
+| clock trunks off Metal4/Metal5 or the trunk rule | none | 0 of 78 | 0 of 108 | 20 |
+| supply current density, worst share of 70% of the LEF limits | at most 100% | 21.3% | 26.2% | 20 |
+| timing loop, pipeline registers | at most 14 cycles | 11 (12 through a skip) | | 20 |
+| decision link | 3 cycles | 3 | | 20 |
+| coverage, lines and branches | 90% | 99.5%, 98.7% | 98.6%, 97.8% | 20 |
+| mutants caught, all modules and control | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 | 20 |
+| hand-off views against sign-off, port slack | a few ps | | within 2 ps at every port | 20 |
+| top's Liberty against the netlist, port slack | 4 ps optimistic, 25 ps pessimistic | | at most 2.3 ps and 14.5 ps | 20 |
 
 ## Using the repository
 
@@ -137,14 +176,21 @@ unit suites against the reference model, the equivalence proof of the two module
 formal proof of top mutant 92 at the APB bridge's outputs, the
 lane's flow through detailed placement with its floorplan check and equivalence check, every own check against
 its bad input (`make checks-bad`), and the constraint checks before routing (`signoff run --early`) at both
-levels. It takes about 15 minutes.
+levels; then ECO 1's function checks at both levels, its unit suites, and its unit and bench checks against
+release 1.0's RTL. The steps run in four chains side by side (`CI_CHAINS` in the Makefile), after the inputs
+that several of them share, and a step that never reports counts as failed. It took 23 minutes on this machine,
+with a sign-off run beside it.
 
-`make` rebuilds both levels to GDS, with the lane's abstract and its equivalence check, from the committed files.
-`make signoff` then runs the whole sign-off at each level, one after the other, with the project's own checks
-beside them and after them, names the worst paths of each mode and corner, writes the hand-off set
-(`build/handoff/`) and checks its netlist and its Liberty in fresh timing sessions. `SIGNOFF_FLAGS=--record` writes the sign-off's
+`make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
+committed files, and then ECO 1 on their routed databases (`build/eco/`). `make signoff` runs the whole sign-off
+of ECO 1 at each level, one after the other, with the project's own checks on the ECO'd layouts beside them and
+after them, names the worst paths of each mode and corner, writes the hand-off set (`build/handoff/`) from the
+ECO'd top, checks its netlist and its Liberty in fresh timing sessions, and proves the ECO'd netlists against
+release 1.0's. `make signoff-release-1.0` signs off release 1.0's own configurations on the rebuilt layouts, and
+`make eco-compare` then sets the two releases' runs side by side. `SIGNOFF_FLAGS=--record` writes the sign-off's
 figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` is the release run, which compares them with that
-record. In run 19 `make` took 2 minutes and `make signoff` 33 minutes, most of it in DRC and LVS.
+record. In run 20 `make` took 5 minutes and `make signoff` 51 minutes, most of it in DRC and LVS, with a CI run
+beside it for 23 minutes.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit under `$PDK_ROOT`,
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator, Yosys, SymbiYosys with ABC, KLayout and Python 3
@@ -160,6 +206,7 @@ step each runs, are listed in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC by level and mode |
 | `flow/` | the grade set-up script, flow settings, layout scripts and the hand-off set |
 | `checks/` | the project's own checks beyond the sign-off command |
+| `eco/` | ECO 1: the patches to a copy of the RTL, model and tests, their make rules and the changed cones' reports |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | everything specific to the tools |
