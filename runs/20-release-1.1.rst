@@ -106,8 +106,16 @@ single-strength gates. Three attempts on the same cones:
 * the new drivers of every net over its slew limit grown to the next size first, which costs no cell, and
   buffers only for what remained: 980; most violations sat on release registers' outputs, which may not grow
 
+Where the repair's cells stand, read from the shipped layout's DEF by a scratch script that is not committed:
+170 ``load_slew``, 41 ``fanout`` and 5 ``remap`` cells. 156 of the buffers sit on nets that new cone cells drive,
+most of them two-point nets between chained new cells, 375 um long at the median and up to 1.1 mm, because each
+new cell starts at the mean of its pins and a chain that crosses the lanes' 2.5 mm spreads evenly along it; about
+55 sit on release nets that the new cones load. Reusing the release's buffer trees on those nets would save at
+most the latter, fewer than the 101 cells of the miss, so it was not tried. A placement of the new cones that
+keeps their chains short is the idea left open.
+
 The miss stands in ``signoff/pending`` with its figure and cause, and the target was not raised. The top's
-configuration is therefore OPEN, not PASS.
+configuration therefore fails under the release bars.
 
 The ECO script
 --------------
