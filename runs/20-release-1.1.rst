@@ -111,8 +111,9 @@ Where the repair's cells stand, read from the shipped layout's DEF by a scratch 
 most of them two-point nets between chained new cells, 375 um long at the median and up to 1.1 mm, because each
 new cell starts at the mean of its pins and a chain that crosses the lanes' 2.5 mm spreads evenly along it; about
 55 sit on release nets that the new cones load. Reusing the release's buffer trees on those nets would save at
-most the latter, fewer than the 101 cells of the miss, so it was not tried. A placement of the new cones that
-keeps their chains short is the idea left open.
+most the latter, fewer than the 101 cells of the miss, so it was not tried. The wires are as long as the lanes'
+spread makes them, and the chained gates already stand along them as repeaters; stronger new gates move the load
+onto release nets instead (the third attempt). No fourth attempt was made.
 
 The miss stands in ``signoff/pending`` with its figure and cause, and the target was not raised. The top's
 configuration therefore fails under the release bars.
