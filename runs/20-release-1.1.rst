@@ -113,7 +113,9 @@ new cell starts at the mean of its pins and a chain that crosses the lanes' 2.5 
 55 sit on release nets that the new cones load. Reusing the release's buffer trees on those nets would save at
 most the latter, fewer than the 101 cells of the miss, so it was not tried. The wires are as long as the lanes'
 spread makes them, and the chained gates already stand along them as repeaters; stronger new gates move the load
-onto release nets instead (the third attempt). No fourth attempt was made.
+onto release nets instead (the third attempt). The release's own cones, read the same way, held 169 repair
+cells (159 of them ``rebuffer``) beside 620 synthesized cells among the 789 that the ECO removed, 27%: the share
+that this geometry takes, where the rule allowed 15%. No fourth attempt was made.
 
 The miss stands in ``signoff/pending`` with its figure and cause, and the target was not raised. The top's
 configuration therefore fails under the release bars.

@@ -178,8 +178,8 @@ lane's flow through detailed placement with its floorplan check and equivalence 
 its bad input (`make checks-bad`), and the constraint checks before routing (`signoff run --early`) at both
 levels; then ECO 1's function checks at both levels, its unit suites, and its unit and bench checks against
 release 1.0's RTL. The steps run in four chains side by side (`CI_CHAINS` in the Makefile), after the inputs
-that several of them share, and a step that never reports counts as failed. It took 23 minutes on this machine,
-with a sign-off run beside it.
+that several of them share, and a step that never reports counts as failed. It took 14 minutes on this machine idle,
+and 23 with a sign-off run beside it.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, and then ECO 1 on their routed databases (`build/eco/`). `make signoff` runs the whole sign-off
