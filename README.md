@@ -85,8 +85,9 @@ Closed:
 Open:
 
 - the top's ECO target for added cells: 951 against 850, with 739 cells in the new cones and 212 from their
-  repair, mostly buffers on the long wires from the lanes' answer registers; two other ways of repairing gave 961
-  and 980 (run 20). The top of release 1.1 is not signed off until this is settled.
+  repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
+  ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
+  15% (run 20). The top of release 1.1 is not signed off until this is settled.
 
 Weaknesses we know of:
 
