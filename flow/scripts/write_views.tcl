@@ -4,7 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # SLOW CORNER
 foreach lib [glob -nocomplain $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-        build/rdc_lane/rdc_lane_slow.lib] {
+        $::env(VIEW_BLOCK_LIB)] {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
