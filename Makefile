@@ -17,8 +17,9 @@ SIGNOFF_OUT := build/signoff
 
 # EVERY RESULT
 # Both levels of release 1.0 to GDS with the lane's views, then ECO 1 on their routed databases, which is what ships
-# as release 1.1. The hand-off set counts from sign-off's parasitics, so make signoff writes it.
-all: lane-final lane-abstract lane-equiv top-final eco-all
+# as release 1.1, and the 150 MHz grade from synthesis. The hand-off sets count from sign-off's parasitics, so make
+# signoff writes them.
+all: lane-final lane-abstract lane-equiv top-final eco-all grade150-all
 
 # MODEL AND BENCH
 cases:
@@ -167,6 +168,36 @@ worst-paths:
 		cat build/checks/worst_paths_$$level.txt; \
 	done
 
+# 150 MHZ GRADE
+# Revision 1 closed again at a 6.66 ns clk, from synthesis, in build/150mhz. Each stage of flow/flow.mk runs there
+# under the same name: make grade150-lane-place, grade150-top-final and so on.
+GRADE150 = --no-print-directory -f flow/rdc_150mhz.mk
+
+.PHONY: grade150-all
+grade150-all: eco-src grade
+	$(MAKE) $(GRADE150) lane-final lane-abstract top-final power-sources
+
+grade150-%: eco-src grade FORCE
+	$(MAKE) $(GRADE150) $*
+
+# The grade's function at 6.66 ns (lock, design and bench in CI; coverage and mutants in the whole sign-off), and its
+# constraints before routing, on the lane's placed DEF and on the top synthesized without lane views.
+GRADE150_LANE := build/150mhz/rdc_lane
+GRADE150_TOP  := build/150mhz/rdc_top
+
+.PHONY: function-lane-150mhz function-top-150mhz early-lane-150mhz early-top-150mhz
+function-lane-150mhz: eco-src
+	signoff run signoff/rdc_lane_150mhz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_lane_150mhz
+
+function-top-150mhz: eco-src
+	signoff run signoff/rdc_top_150mhz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top_150mhz
+
+early-lane-150mhz: grade150-lane-place
+	signoff run signoff/rdc_lane_150mhz.toml --early $(GRADE150_LANE)/placed.def --out $(SIGNOFF_OUT)/early_lane_150mhz
+
+early-top-150mhz: grade150-top-synth-box
+	signoff run signoff/rdc_top_150mhz.toml --early $(GRADE150_TOP)/box/synth.v --out $(SIGNOFF_OUT)/early_top_150mhz
+
 # CONTINUOUS INTEGRATION
 # Function at both levels (testbench, coverage and mutants), the recoded RTL against its frozen text, the lane through
 # global placement with its floorplan check and equivalence, and the constraints of both levels before routing; then
@@ -212,3 +243,22 @@ eco-compare:
 			--patch $(ECO)/$$level/patch.tcl --cones eco/$$level.cones.txt --report build/checks/eco_compare_$$level.txt \
 			|| status=1; \
 	done; exit $$status
+
+# 150 MHZ GRADE CHECKS
+# The project's own checks and the hand-off set on the grade's layouts and sign-off runs, as the ECO's are run. Each
+# target expects its layouts and runs to be there already and builds none of them.
+.PHONY: grade150-signoff-runs grade150-checks-on-layout grade150-checks-on-signoff grade150-handoff
+
+grade150-signoff-runs:
+	mkdir -p $(SIGNOFF_OUT)/150mhz
+	ln -sfn ../rdc_lane_150mhz $(SIGNOFF_OUT)/150mhz/rdc_lane
+	ln -sfn ../rdc_top_150mhz $(SIGNOFF_OUT)/150mhz/rdc_top
+
+grade150-checks-on-layout:
+	$(MAKE) -f checks/rdc_150mhz.mk -k $(CHECKS_ON_LAYOUT)
+
+grade150-checks-on-signoff: grade150-signoff-runs
+	$(MAKE) -f checks/rdc_150mhz.mk -k $(CHECKS_ON_SIGNOFF)
+
+grade150-handoff: grade150-signoff-runs
+	$(MAKE) -f checks/rdc_150mhz.mk handoff handoff-check handoff-check-liberty-bad

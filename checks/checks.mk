@@ -1,5 +1,5 @@
 # SETTINGS
-CHECKS        := build/checks
+CHECKS        ?= build/checks
 CHECK_THREADS := 4
 SIGNOFF_RUNS  ?= build/signoff
 CHECK_LEVELS  ?= build
@@ -13,14 +13,20 @@ CHECK_TOP_STAGE  ?= final
 CHECK_LANE_NETLIST = $(LANE)/$(CHECK_LANE_STAGE).v
 CHECK_TOP_NETLIST  = $(TOP)/$(CHECK_TOP_STAGE).v
 
+# Constraints of each level and mode; a speed grade's make file sets its own.
+LANE_FUNC_SDC ?= constraints/rdc_lane_func.sdc
+TOP_FUNC_SDC  ?= constraints/rdc_top_func.sdc
+TOP_SHIFT_SDC ?= constraints/rdc_top_shift.sdc
+
 .PHONY: checks checks-bad trunk-report trunk-report-lane trunk-report-top trunk-report-bad current-density \
 	current-density-lane current-density-top current-density-bad flat-timing flat-timing-bad scan-shift scan-shift-bad \
-	reset-sim reset-sim-bad latency-check latency-check-bad port-latency port-latency-bad antenna-strict antenna-strict-bad
+	reset-sim reset-sim-bad latency-check latency-check-bad port-latency port-latency-bad port-latency-bad-150mhz antenna-strict \
+	antenna-strict-bad
 
 checks: trunk-report current-density flat-timing port-latency scan-shift reset-sim latency-check antenna-strict
 
-checks-bad: trunk-report-bad current-density-bad flat-timing-bad port-latency-bad scan-shift-bad reset-sim-bad latency-check-bad \
-	antenna-strict-bad rtl-equiv-bad handoff-check-bad mutant92-proof-bad
+checks-bad: trunk-report-bad current-density-bad flat-timing-bad port-latency-bad port-latency-bad-150mhz scan-shift-bad \
+	reset-sim-bad latency-check-bad antenna-strict-bad rtl-equiv-bad handoff-check-bad mutant92-proof-bad
 
 # $(call refused,LOG,RULES): passes only if the check failed and its log names every rule
 define refused
@@ -84,17 +90,18 @@ current-density-bad: $(GRADE)/grade.sdc
 
 # FLAT TIMING
 # The sign-off runs' netlists and parasitics, each corner in a session of its own.
-FLAT_INPUTS = FLAT_TOP_NETLIST=$(SIGNOFF_RUNS)/rdc_top/layout/final.v \
+FLAT_INPUTS ?= FLAT_TOP_NETLIST=$(SIGNOFF_RUNS)/rdc_top/layout/final.v \
 	FLAT_LANE_NETLIST=$(SIGNOFF_RUNS)/rdc_lane/layout/final.v
 FLAT_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
-FLAT_MODES = func shift
+FLAT_MODES = func:$(TOP_FUNC_SDC) shift:$(TOP_SHIFT_SDC)
 
 # Every mode at every corner, each in a session of its own.
 flat-timing: THREADS = $(CHECK_THREADS)
 flat-timing: $(GRADE)/grade.sdc
 	@mkdir -p $(CHECKS)
-	@status=0; for mode in $(FLAT_MODES); do for entry in $(FLAT_CORNERS); do corner=$${entry%%:*}; spef=$${entry#*:}; \
-		env $(FLAT_INPUTS) FLAT_SDC=constraints/rdc_top_$$mode.sdc FLAT_TOP_SPEF=$(SIGNOFF_RUNS)/rdc_top/parasitics/$$spef.spef \
+	@status=0; for setting in $(FLAT_MODES); do mode=$${setting%%:*}; sdc=$${setting#*:}; \
+		for entry in $(FLAT_CORNERS); do corner=$${entry%%:*}; spef=$${entry#*:}; \
+		env $(FLAT_INPUTS) FLAT_SDC=$$sdc FLAT_TOP_SPEF=$(SIGNOFF_RUNS)/rdc_top/parasitics/$$spef.spef \
 		FLAT_LANE_SPEF=$(SIGNOFF_RUNS)/rdc_lane/parasitics/$$spef.spef FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 		FLAT_REPORT=$(CHECKS)/flat_$${mode}_$$corner.rpt \
 		$(call pnr_run,checks/flat_timing.tcl,$(CHECKS)/flat_$${mode}_$$corner.log) || status=1; \
@@ -122,8 +129,9 @@ port-latency: $(GRADE)/grade.sdc
 	@status=0; for entry in $(FLAT_CORNERS); do corner=$${entry%%:*}; spef=$${entry#*:}; \
 		for level in rdc_lane rdc_top; do \
 		block=$$([ $$level = rdc_top ] && echo $(LANE)/rdc_lane_$$corner.lib); \
+		sdc=$$([ $$level = rdc_top ] && echo $(TOP_FUNC_SDC) || echo $(LANE_FUNC_SDC)); \
 		env LATENCY_LEVEL=$$level LATENCY_CORNER=$$corner LATENCY_ODB=$(CHECK_LEVELS)/$$level/final.odb \
-		LATENCY_SPEF=$(SIGNOFF_RUNS)/$$level/parasitics/$$spef.spef LATENCY_SDC=constraints/$${level}_func.sdc \
+		LATENCY_SPEF=$(SIGNOFF_RUNS)/$$level/parasitics/$$spef.spef LATENCY_SDC=$$sdc \
 		LATENCY_BLOCK_LIB=$$block LATENCY_REPORT=$(CHECKS)/port_latency_$${level}_$$corner.rpt \
 		$(call pnr_run,checks/port_latency.tcl,$(CHECKS)/port_latency_$${level}_$$corner.log) || status=1; \
 		grep -h "^PASS\|^FAIL" $(CHECKS)/port_latency_$${level}_$$corner.log || \
@@ -140,6 +148,29 @@ port-latency-bad: $(GRADE)/grade.sdc
 		$(call pnr_run,checks/port_latency.tcl,$(CHECKS)/port_latency_bad.log); then \
 		grep "^PASS\|^FAIL" $(CHECKS)/port_latency_bad.log; echo "port latency passed a bad design"; exit 1; fi
 	$(call refused,$(CHECKS)/port_latency_bad.log,$(PORT_LATENCY_BAD_RULES))
+
+# One netlist at both periods. Every register hangs on the same delayed clock, so the spread rule holds, and the AFE
+# registers' latency lies between the limits that the two periods leave: it passes at 7.35 ns and fails at 6.66 ns,
+# on the AFE limit alone.
+PORT_LATENCY_BAD_150MHZ       = tests/cases/port_latency_bad_150mhz
+PORT_LATENCY_BAD_150MHZ_RULES = AFE register u_afe0.capture/CLK|AFE register u_afe0.gain/CLK|AFE register u_afe0.offset/CLK|port_latency rdc_top slow: .*(limit 1.310 ns
+
+# $(call port_latency_bad_150mhz,SDC,LOG)
+port_latency_bad_150mhz = env LATENCY_LEVEL=rdc_top LATENCY_CORNER=slow LATENCY_NETLIST=$(PORT_LATENCY_BAD_150MHZ)/rdc_top.v \
+	LATENCY_SDC=$(PORT_LATENCY_BAD_150MHZ)/$(1) LATENCY_REPORT=$(basename $(2)).rpt $(call pnr_run,checks/port_latency.tcl,$(2))
+
+port-latency-bad-150mhz: THREADS = $(CHECK_THREADS)
+port-latency-bad-150mhz:
+	@mkdir -p $(CHECKS)
+	@$(call port_latency_bad_150mhz,rdc_top_release.sdc,$(CHECKS)/port_latency_bad_150mhz_release.log); status=$$?; \
+		grep "^PASS\|^FAIL" $(CHECKS)/port_latency_bad_150mhz_release.log; \
+		[ $$status = 0 ] && grep -q "^PASS .*(limit 1.550 ns" $(CHECKS)/port_latency_bad_150mhz_release.log || \
+		{ echo "port latency did not pass the grade's bad input at 7.35 ns under a 1.55 ns AFE limit"; exit 1; }
+	@if $(call port_latency_bad_150mhz,rdc_top.sdc,$(CHECKS)/port_latency_bad_150mhz.log); then \
+		grep "^PASS\|^FAIL" $(CHECKS)/port_latency_bad_150mhz.log; echo "port latency passed a bad design at 6.66 ns"; exit 1; fi
+	@if grep "^FAIL" $(CHECKS)/port_latency_bad_150mhz.log | grep -v "^FAIL AFE register \|^FAIL port_latency "; then \
+		echo "port latency refused the grade's bad input for more than its AFE limit"; exit 1; fi
+	$(call refused,$(CHECKS)/port_latency_bad_150mhz.log,$(PORT_LATENCY_BAD_150MHZ_RULES))
 
 # STRICT ANTENNAS
 # The top's GDS, lanes included, against the kit's antenna deck with each diode counted only where the metals up to a

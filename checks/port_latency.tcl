@@ -1,7 +1,7 @@
 # PORT REGISTER LATENCY
 # At one corner and in the functional mode, every register on a port path of a level must have its clock within
 # 500 ps of the mean arrival of that clock at the level's own registers, and at the top the AFE registers' clock
-# latency must stay within what the AFE budget allows (about 1.55 ns at the slow corner; design plan, "Clocks").
+# latency must stay within what the AFE budget leaves of the clk period at the slow corner (design plan, "Clocks").
 # Arrivals are the late rising arrivals at the registers' clock pins, with the tree propagated over
 # sign-off's extracted parasitics. Macros (the SRAMs, and the lanes at the top) are left out of the mean and of the
 # port registers: the lane's own run judges its side of each lane port.
@@ -32,7 +32,6 @@ foreach name $inputs {
     }
 }
 set spread_limit 0.5
-set afe_limit 1.55
 
 # LIBRARIES
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -156,16 +155,68 @@ if {$level eq "rdc_top"} {
     foreach pin [dict keys $arrivals] {
         if {[string match u_afe* $pin]} { lappend afe [list [dict get $arrivals $pin] $pin] }
     }
+
+    # AFE limit
+    # What the clk period leaves after the AFE's output budget and the setup uncertainty holds a code register's
+    # clock latency, its clock-to-output delay and its path to the pin.
+    set launch_allowance 0.80 ;# clock-to-output about 0.5 ns, output buffer and wire about 0.3 ns, both derated
+    set afe_limit ""
+    set clk [get_clocks -quiet clk]
+    if {![llength $clk]} {
+        lappend faults "no clock clk in $::env(LATENCY_SDC)"
+    } else {
+        set period [get_property $clk period]
+        set afe_ports [get_ports -quiet {afe_gain[*] afe_offset[*]}]
+        if {[llength $afe_ports]} {
+            # The budget and the uncertainty are read from the timer's checks at the AFE pins: the margin of an output
+            # check is its output delay, and the rest of what its required time falls short of the edge is uncertainty.
+            set checked [dict create]
+            foreach path [find_timing_paths -to $afe_ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+                if {![$path is_output_delay] || [get_name [get_property $path endpoint_clock]] ne "clk"} continue
+                set port [get_full_name [get_property $path endpoint]]
+                set edge [sta::time_sta_ui [$path target_clk_time]]
+                set margin [$path margin]
+                set uncertainty [sta::time_sta_ui [expr {[$path target_clk_arrival] - $margin - [$path required]}]]
+                dict set checked $port [list [sta::time_sta_ui $margin] $uncertainty]
+                if {abs($edge - $period) > 0.001} {
+                    lappend faults [format "AFE port %s is checked %.3f ns after launch, not one clk period" $port $edge]
+                }
+            }
+            foreach port $afe_ports {
+                if {![dict exists $checked [get_full_name $port]]} {
+                    lappend faults "AFE port [get_full_name $port] has no maximum output delay on clk"
+                }
+            }
+            if {[dict size $checked]} {
+                set afe_budget [tcl::mathfunc::max {*}[lmap entry [dict values $checked] { lindex $entry 0 }]]
+                set uncertainty [tcl::mathfunc::max {*}[lmap entry [dict values $checked] { lindex $entry 1 }]]
+                set terms "output delay and setup uncertainty at [dict size $checked] AFE pins"
+            }
+        } else {
+            # Small test netlists have no AFE pins: the budget is then the specification's 65% of the period, rounded
+            # up to 10 ps, with its 0.22 ns setup uncertainty.
+            set afe_budget [expr {ceil(65.0 * $period - 1e-6) / 100.0}]
+            set uncertainty 0.22
+            set terms "65% budget and 0.22 ns uncertainty, no AFE pins"
+        }
+        if {[info exists afe_budget]} {
+            set afe_limit [expr {round(1000.0 * ($period - $afe_budget - $uncertainty - $launch_allowance)) / 1000.0}]
+            set derivation [format "limit %.3f ns at the slow corner = clk %.3f - AFE budget %.3f - uncertainty %.3f\
+                - launch %.3f; %s" $afe_limit $period $afe_budget $uncertainty $launch_allowance $terms]
+        }
+    }
+
+    # AFE latency
     if {![llength $afe]} {
         lappend faults "no AFE register found"
-    } else {
+    } elseif {$afe_limit ne ""} {
         set latest [lindex [lsort -real -index 0 $afe] end]
-        lappend lines [format "AFE registers %d, latest clock %.3f ns at %s (plan: about %.2f ns at the slow corner)" \
-            [llength $afe] {*}$latest $afe_limit]
+        lappend lines [format "AFE registers %d, latest clock %.3f ns at %s (%s)" [llength $afe] {*}$latest $derivation]
         if {$corner eq "slow"} {
             foreach entry $afe {
                 if {[lindex $entry 0] > $afe_limit} {
-                    lappend faults [format "AFE register %s has a clock latency of %.3f ns" [lindex $entry 1] [lindex $entry 0]]
+                    lappend faults [format "AFE register %s has a clock latency of %.3f ns, over the limit of %.3f ns" \
+                        [lindex $entry 1] [lindex $entry 0] $afe_limit]
                 }
             }
         }

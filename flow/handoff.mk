@@ -1,12 +1,17 @@
 # HAND-OFF VIEWS
 # The top as one hard macro for the chip, written from the routed databases and from sign-off's parasitics of the
 # same layout. Liberty is written in a session for each corner, from constraints without the driving cell.
-HANDOFF         := build/handoff
+HANDOFF         ?= build/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
-HANDOFF_CHECKS  := build/checks/handoff
+HANDOFF_CHECKS  ?= build/checks/handoff
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_TIMER   := openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
+TOP_FUNC_SDC    ?= constraints/rdc_top_func.sdc
+TOP_SHIFT_SDC   ?= constraints/rdc_top_shift.sdc
+
+# Each mode's own constraints, for the loops below; the set names them rdc_top_MODE.sdc whatever their source.
+HANDOFF_MODE_SDCS = func:$(TOP_FUNC_SDC) shift:$(TOP_SHIFT_SDC)
 
 # Every file of the set, by name; the check refuses a set that lacks one.
 HANDOFF_VIEWS = rdc_top.gds rdc_top.lef rdc_top.v rdc_lane.v rdc_lane.lef \
@@ -21,7 +26,7 @@ HANDOFF_VIEWS = rdc_top.gds rdc_top.lef rdc_top.v rdc_lane.v rdc_lane.lef \
 # The hand-off counts from sign-off's extraction, which must be of the layout that is handed on.
 handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LANE)/final.v $(LANE)/rdc_lane.lef \
 		$(LANE)/rdc_lane_slow.lib $(GRADE)/grade.sdc flow/scripts/abstract.tcl flow/scripts/handoff_arrivals.tcl \
-		flow/scripts/handoff_sdc.tcl constraints/rdc_top_func.sdc constraints/rdc_top_shift.sdc trunk-report current-density
+		flow/scripts/handoff_sdc.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) trunk-report current-density
 	@for level in rdc_top rdc_lane; do \
 		cmp -s $(SIGNOFF_RUNS)/$$level/layout/final.def $(CHECK_LEVELS)/$$level/final.def || \
 			{ echo "handoff: sign-off's parasitics of $$level are not of $(CHECK_LEVELS)/$$level/final.def; run its sign-off first"; exit 1; }; \
@@ -37,8 +42,8 @@ handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LA
 
 # abstract and liberty: the functional mode's views keep the plain names, and the shift mode's Liberty is written
 # the same way beside them, its library named apart
-	for mode in $(HANDOFF_MODES); do \
-		grep -v set_driving_cell constraints/rdc_top_$$mode.sdc > $(HANDOFF_WORK)/abstract_$$mode.sdc; \
+	for setting in $(HANDOFF_MODE_SDCS); do mode=$${setting%%:*}; sdc=$${setting#*:}; \
+		grep -v set_driving_cell $$sdc > $(HANDOFF_WORK)/abstract_$$mode.sdc; \
 		mkdir -p $(HANDOFF_WORK)/$$mode; \
 		for corner in slow typical fast; do \
 			ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SDC=$(HANDOFF_WORK)/abstract_$$mode.sdc ABSTRACT_CORNER=$$corner \
@@ -57,14 +62,14 @@ handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LA
 
 # constraints: the reference registers' clock arrivals, measured in each mode at each corner as sign-off reads the
 # constraints, are written into stand-alone SDC
-	for mode in $(HANDOFF_MODES); do for corner in slow typical fast; do \
+	for setting in $(HANDOFF_MODE_SDCS); do mode=$${setting%%:*}; sdc=$${setting#*:}; for corner in slow typical fast; do \
 		env ARRIVAL_CORNER=$$corner ARRIVAL_NETLIST=$(TOP)/final.v ARRIVAL_LEFS=$(LANE)/rdc_lane.lef \
 		ARRIVAL_BLOCK_LIB=$(LANE)/rdc_lane_$$corner.lib ARRIVAL_SPEF=$(HANDOFF)/rdc_top_$$corner.spef \
-		ARRIVAL_SDC=constraints/rdc_top_$$mode.sdc ARRIVAL_OUT=$(HANDOFF_WORK)/arrival_$${mode}_$$corner.tcl \
+		ARRIVAL_SDC=$$sdc ARRIVAL_OUT=$(HANDOFF_WORK)/arrival_$${mode}_$$corner.tcl \
 		$(HANDOFF_TIMER) flow/scripts/handoff_arrivals.tcl > $(HANDOFF_WORK)/arrival_$${mode}_$$corner.log 2>&1 || \
 			{ tail -20 $(HANDOFF_WORK)/arrival_$${mode}_$$corner.log; exit 1; }; \
 	done; \
-	tclsh flow/scripts/handoff_sdc.tcl constraints/rdc_top_$$mode.sdc $(HANDOFF)/rdc_top_$$mode.sdc \
+	tclsh flow/scripts/handoff_sdc.tcl $$sdc $(HANDOFF)/rdc_top_$$mode.sdc \
 		$(foreach corner,slow typical fast,$(corner)=$(HANDOFF_WORK)/arrival_$${mode}_$(corner).tcl) || exit 1; \
 	done
 
@@ -94,7 +99,8 @@ handoff-check-netlist: THREADS = $(CHECK_THREADS)
 handoff-check-netlist:
 	@mkdir -p $(HANDOFF_CHECKS)
 	@$(call handoff_views,$(HANDOFF),$(HANDOFF_CHECKS)/views.rpt)
-	@for mode in $(HANDOFF_MODES); do for entry in $(HANDOFF_CORNERS); do corner=$${entry%%:*}; name=$${entry#*:}; \
+	@for setting in $(HANDOFF_MODE_SDCS); do mode=$${setting%%:*}; sdc=$${setting#*:}; \
+		for entry in $(HANDOFF_CORNERS); do corner=$${entry%%:*}; name=$${entry#*:}; \
 		env TIMING_CORNER=$$corner TIMING_ROOT=$(HANDOFF) TIMING_NETLIST=$(HANDOFF)/rdc_top.v TIMING_LEFS=$(HANDOFF)/rdc_lane.lef \
 		TIMING_BLOCK_LIB=$(HANDOFF)/rdc_lane_$$corner.lib TIMING_SPEF=$(HANDOFF)/rdc_top_$$corner.spef \
 		TIMING_SDC=$(HANDOFF)/rdc_top_$$mode.sdc TIMING_OUT=$(HANDOFF_CHECKS)/handoff_$${mode}_$$corner.tsv \
@@ -103,7 +109,7 @@ handoff-check-netlist:
 		env TIMING_CORNER=$$corner TIMING_SIGNOFF=1 TIMING_NETLIST=$(TOP)/final.v TIMING_LEFS=$(LANE)/rdc_lane.lef \
 		TIMING_BLOCK_LIB=$(LANE)/rdc_lane_$$corner.lib \
 		TIMING_SPEF=$(SIGNOFF_RUNS)/rdc_top/parasitics/$$name.spef \
-		TIMING_SDC=constraints/rdc_top_$$mode.sdc TIMING_OUT=$(HANDOFF_CHECKS)/reference_$${mode}_$$corner.tsv \
+		TIMING_SDC=$$sdc TIMING_OUT=$(HANDOFF_CHECKS)/reference_$${mode}_$$corner.tsv \
 		$(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_CHECKS)/reference_$${mode}_$$corner.log 2>&1 || \
 			{ grep FAIL $(HANDOFF_CHECKS)/reference_$${mode}_$$corner.log || tail -20 $(HANDOFF_CHECKS)/reference_$${mode}_$$corner.log; exit 1; }; \
 	done; done
@@ -140,10 +146,10 @@ HANDOFF_BAD_RULES = missing view rdc_top_fast.lib|rdc_top_shift.sdc does not nam
 handoff-check-bad: $(GRADE)/grade.sdc
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@$(PYTHON) tests/cases/handoff_bad/make_set.py --out $(HANDOFF_BAD)/set
-	@tclsh flow/scripts/handoff_sdc.tcl constraints/rdc_top_func.sdc $(HANDOFF_BAD)/set/rdc_top_func.sdc \
+	@tclsh flow/scripts/handoff_sdc.tcl $(TOP_FUNC_SDC) $(HANDOFF_BAD)/set/rdc_top_func.sdc \
 		$(foreach corner,slow typical fast,$(corner)=tests/cases/handoff_bad/arrival.tcl) > $(HANDOFF_BAD)/generate.log 2>&1 || \
 		{ cat $(HANDOFF_BAD)/generate.log; exit 1; }
-	@cp constraints/rdc_top_shift.sdc $(HANDOFF_BAD)/set/
+	@cp $(TOP_SHIFT_SDC) $(HANDOFF_BAD)/set/rdc_top_shift.sdc
 	@rm $(HANDOFF_BAD)/set/rdc_top_fast.lib
 	@if $(call handoff_views,$(HANDOFF_BAD)/set,$(HANDOFF_BAD)/views.rpt) > $(HANDOFF_BAD).log 2>&1; then \
 		cat $(HANDOFF_BAD).log; echo "hand-off check passed a set without a view"; exit 1; fi
