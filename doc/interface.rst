@@ -4,10 +4,25 @@ Harrisia-RDC interface specification
 This specification describes revision 1 of the block (release 1.1), which adds read-to-clear aliases of the event
 counters and a REVISION register to release 1.0. Rows and rules that revision 1 added are marked "(rev. 1)".
 
-The block has two clock domains. The core clock ``clk`` (136 MHz) runs the four lanes and all of the top but
-the APB slave, which runs on ``pclk`` (50 MHz, asynchronous to ``clk``). All inputs are sampled and all outputs
-change on the rising edge of their clock. Arithmetic and the lane's signal processing are specified in the
-Harrisia-RDC design plan.
+The block has two clock domains. The core clock ``clk`` runs the four lanes and all of the top but the APB
+slave, which runs on ``pclk`` (asynchronous to ``clk``). All inputs are sampled and all outputs change on the
+rising edge of their clock. Arithmetic and the lane's signal processing are specified in the Harrisia-RDC design
+plan.
+
+Clocks
+------
+
+The block has two speed grades. ``pclk`` is 50 MHz in both:
+
+=========== ============ ======== ===================================
+speed grade ``clk``      ``pclk`` ``pclk`` period / ``clk`` period
+=========== ============ ======== ===================================
+136 MHz     7.35 ns      20 ns    2.72
+150 MHz     6.66 ns      20 ns    3.003
+=========== ============ ======== ===================================
+
+The formal proof of the register bridge assumes a fixed ratio of the periods from 2.5 to 3.5, which holds both
+grades. A ``pclk`` outside that range is not covered by it.
 
 Top-level ports
 ---------------

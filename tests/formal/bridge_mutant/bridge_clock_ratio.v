@@ -3,15 +3,18 @@ module bridge_clock_ratio (
     input wire clk,
     input wire pclk,
     input wire rst_n,
-    input wire presetn
+    input wire presetn,
+    output wire long_period,
+    output wire long_pair
 );
 
     // PERIOD COUNTS
     // Rising clk edges in each pclk period, and in each two pclk periods, are counted over (last pclk edge, this
-    // pclk edge], so that a clk edge in the same step as a pclk edge counts in the period it ends. With 7.35 ns and
-    // 20 ns these are 2 or 3 and 5 or 6. The two-period count is needed, because with the one-period count alone
-    // the edge that clears the mutant's toggle can share a step with the first sample on the APB side.
-    // RATIO_LOOSE lets pclk run as fast as clk.
+    // pclk edge], so that a clk edge in the same step as a pclk edge counts in the period it ends. The bounds of 2 to
+    // 4 and 5 to 7 hold every fixed ratio of the periods from 2.5 to 3.5, which takes clk at 7.35 ns and at 6.66 ns
+    // against pclk at 20 ns. The two-period count is needed, because with the one-period count alone the edge that
+    // clears the mutant's toggle can share a step with the first sample on the APB side.
+    // RATIO_LOOSE lets pclk run as fast as clk and keeps the same upper bounds.
 `ifdef RATIO_LOOSE
     localparam PERIOD_MIN = 1;
     localparam PAIR_MIN = 2;
@@ -19,8 +22,8 @@ module bridge_clock_ratio (
     localparam PERIOD_MIN = 2;
     localparam PAIR_MIN = 5;
 `endif
-    localparam PERIOD_MAX = 3;
-    localparam PAIR_MAX = 6;
+    localparam PERIOD_MAX = 4;
+    localparam PAIR_MAX = 7;
 
     (* gclk *) reg step;
 
@@ -49,6 +52,10 @@ module bridge_clock_ratio (
             clk_edges <= period_edges[2:0];
         end
     end
+
+    // Windows closed at the upper bounds
+    assign long_period = pclk_rise && pclk_edges != 2'd0 && period_edges == PERIOD_MAX;
+    assign long_pair = pclk_rise && pclk_edges == 2'd2 && pair_edges == PAIR_MAX;
 
     always @* begin
         assume (period_edges <= PERIOD_MAX);

@@ -14,11 +14,16 @@ module bridge_mutant_miter (
 );
 
     // CLOCKS AND RESETS
+    wire long_period;
+    wire long_pair;
+
     bridge_clock_ratio u_clock_ratio (
-        .clk     (clk),
-        .pclk    (pclk),
-        .rst_n   (rst_n),
-        .presetn (presetn)
+        .clk         (clk),
+        .pclk        (pclk),
+        .rst_n       (rst_n),
+        .presetn     (presetn),
+        .long_period (long_period),
+        .long_pair   (long_pair)
     );
 
     // DESIGNS
@@ -150,11 +155,14 @@ module bridge_mutant_miter (
     end
 
     // REACHED
-    // Both covers must be reached, so that the proof does not rest on assumptions that rule out the mutant's branch.
-    // The second has the APB reset released already while the toggles differ.
+    // Every cover must be reached, so that the proof does not rest on assumptions that rule out the mutant's branch.
+    // The second has the APB reset released already while the toggles differ. The last two close a pclk period of
+    // 4 clk edges and a pair of periods of 7 while the toggles differ, which only the faster grade gives.
     always @* begin
         cover (toggles_differ);
         cover (toggles_differ && u_golden.u_apb_reset.stages[1]);
+        cover (toggles_differ && long_period);
+        cover (toggles_differ && long_pair);
     end
 `endif
 

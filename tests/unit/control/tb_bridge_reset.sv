@@ -5,6 +5,7 @@ module tb_bridge_reset;
 
     localparam int TRIALS = 1500;
     localparam int PATIENCE = 200;      // pclk cycles an undisturbed access may take
+    parameter real CLK_HALF_PERIOD = 3.675;
 
     // CLOCKS AND RESETS
     logic clk = 1'b0;
@@ -12,11 +13,21 @@ module tb_bridge_reset;
     logic rst_n = 1'b1;
     logic presetn = 1'b1;
 
-    always #3.675 clk = ~clk;
+    always #(CLK_HALF_PERIOD) clk = ~clk;
 
     initial begin
         #1.3;
         forever #10.0 pclk = ~pclk;
+    end
+
+    // The run script fails a run whose measured clk period is not the one it asked for.
+    realtime clk_edge;
+
+    initial begin
+        @(posedge clk);
+        clk_edge = $realtime;
+        @(posedge clk);
+        $display("clk period %.3f ns", $realtime - clk_edge);
     end
 
     wire core_rst_n;

@@ -4,13 +4,24 @@
 module tb_bus_hold;
 
     localparam int TRANSFERS = 400;
+    parameter real CLK_HALF_PERIOD = 3.675;
 
     logic clk = 1'b0;
     logic pclk = 1'b0;
     logic rst_n = 1'b1;
 
-    always #3.675 clk = ~clk;
+    always #(CLK_HALF_PERIOD) clk = ~clk;
     always #10.0 pclk = ~pclk;
+
+    // The run script fails a run whose measured clk period is not the one it asked for.
+    realtime clk_edge;
+
+    initial begin
+        @(posedge clk);
+        clk_edge = $realtime;
+        @(posedge clk);
+        $display("clk period %.3f ns", $realtime - clk_edge);
+    end
 
     int errors = 0;
 
