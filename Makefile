@@ -128,15 +128,23 @@ signoff: all
 	@mkdir -p build/checks
 	status=0; \
 	$(MAKE) -k eco-checks-on-layout eco-units-long > build/checks/eco1_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k grade150-checks-on-layout > build/checks/grade150_checks.log 2>&1 & grade_checks=$$!; \
 	signoff run signoff/rdc_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rdc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_lane_150mhz.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_150mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks/eco1_checks.log; \
+	wait $$grade_checks || status=1; \
+	cat build/checks/grade150_checks.log; \
 	$(MAKE) -k eco-checks-on-signoff || status=1; \
-	$(MAKE) worst-paths WORST_LEVELS='rdc_lane-eco1 rdc_top-eco1' || status=1; \
+	$(MAKE) -k grade150-checks-on-signoff || status=1; \
+	$(MAKE) worst-paths WORST_LEVELS='rdc_lane-eco1 rdc_top-eco1 rdc_lane_150mhz rdc_top_150mhz' || status=1; \
 	$(MAKE) -f eco/checks.mk handoff handoff-check handoff-check-liberty-bad || status=1; \
+	$(MAKE) grade150-handoff || status=1; \
 	$(MAKE) eco-equiv-release eco-equiv-release-bad || status=1; \
-	$(MAKE) eco-pictures || status=1; \
+	$(MAKE) grade150-reports || status=1; \
+	$(MAKE) eco-pictures grade150-pictures || status=1; \
 	exit $$status
 
 # RELEASE 1.0
@@ -185,7 +193,7 @@ grade150-%: eco-src grade FORCE
 GRADE150_LANE := build/150mhz/rdc_lane
 GRADE150_TOP  := build/150mhz/rdc_top
 
-.PHONY: function-lane-150mhz function-top-150mhz early-lane-150mhz early-top-150mhz
+.PHONY: function-lane-150mhz function-top-150mhz early-lane-150mhz early-top-150mhz floorplan-check-150mhz
 function-lane-150mhz: eco-src
 	signoff run signoff/rdc_lane_150mhz.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_lane_150mhz
 
@@ -195,21 +203,55 @@ function-top-150mhz: eco-src
 early-lane-150mhz: grade150-lane-place
 	signoff run signoff/rdc_lane_150mhz.toml --early $(GRADE150_LANE)/placed.def --out $(SIGNOFF_OUT)/early_lane_150mhz
 
+floorplan-check-150mhz: grade150-lane-place
+	$(PYTHON) checks/floorplan_check.py --lane-def $(GRADE150_LANE)/placed.def --lane-synth $(GRADE150_LANE)/synth.v \
+		--lane-config flow/rdc_lane/config.mk
+
 early-top-150mhz: grade150-top-synth-box
 	signoff run signoff/rdc_top_150mhz.toml --early $(GRADE150_TOP)/box/synth.v --out $(SIGNOFF_OUT)/early_top_150mhz
+
+# The named endpoints at synthesis, placement and sign-off, and the SRAMs' clock against their output registers,
+# from the grade's sign-off parasitics at both corners.
+GRADE150_LANE_RUN := $(SIGNOFF_OUT)/rdc_lane_150mhz
+GRADE150_TOP_RUN  := $(SIGNOFF_OUT)/rdc_top_150mhz
+GRADE150_REPORTS  := build/checks/150mhz
+
+.PHONY: grade150-reports
+grade150-reports: eco-src grade
+	$(MAKE) $(GRADE150) lane-named top-named
+	@mkdir -p $(GRADE150_REPORTS)
+	NAMED_LEVEL=rdc_lane NAMED_REPORT=$(GRADE150_REPORTS)/named_lane_signoff.txt NAMED_SDC=constraints/rdc_lane_150mhz_func.sdc \
+		NAMED_ODB=$(GRADE150_LANE)/final.odb NAMED_PARASITICS=extracted \
+		NAMED_SPEF=$(GRADE150_LANE_RUN)/parasitics/slow_1p08V_125C.spef \
+		$(call pnr_script,flow/scripts/named_endpoints.tcl,$(GRADE150_REPORTS)/named_lane_signoff.log)
+	NAMED_LEVEL=rdc_top NAMED_REPORT=$(GRADE150_REPORTS)/named_top_signoff.txt NAMED_SDC=constraints/rdc_top_150mhz_func.sdc \
+		NAMED_ODB=$(GRADE150_TOP)/final.odb NAMED_PARASITICS=extracted NAMED_BLOCK_LIB=$(GRADE150_LANE)/rdc_lane_slow.lib \
+		NAMED_SPEF=$(GRADE150_TOP_RUN)/parasitics/slow_1p08V_125C.spef \
+		$(call pnr_script,flow/scripts/named_endpoints.tcl,$(GRADE150_REPORTS)/named_top_signoff.log)
+	for entry in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do corner=$${entry%%:*}; spef=$${entry#*:}; \
+		SKEW_REPORT=$(GRADE150_REPORTS)/sram_skew_$$corner.txt SKEW_CORNER=$$corner SKEW_ODB=$(GRADE150_LANE)/final.odb \
+		SKEW_SDC=constraints/rdc_lane_150mhz_func.sdc SKEW_PARASITICS=extracted SKEW_SPEF=$(GRADE150_LANE_RUN)/parasitics/$$spef.spef \
+		$(call pnr_script,flow/scripts/sram_skew.tcl,$(GRADE150_REPORTS)/sram_skew_$$corner.log) || exit 1; \
+	done
+	@cat $(GRADE150_LANE)/named_synth.txt $(GRADE150_LANE)/named_placed.txt $(GRADE150_REPORTS)/named_lane_signoff.txt
+	@cat $(GRADE150_TOP)/named_synth.txt $(GRADE150_TOP)/named_placed.txt $(GRADE150_REPORTS)/named_top_signoff.txt
+	@cat $(GRADE150_REPORTS)/sram_skew_slow.txt $(GRADE150_REPORTS)/sram_skew_fast.txt
 
 # CONTINUOUS INTEGRATION
 # Function at both levels (testbench, coverage and mutants), the recoded RTL against its frozen text, the lane through
 # global placement with its floorplan check and equivalence, and the constraints of both levels before routing; then
-# ECO 1's function at both levels, its unit suites, and its unit and bench checks seen to fail on release 1.0's RTL.
+# ECO 1's function at both levels, its unit suites, and its unit and bench checks seen to fail on release 1.0's RTL;
+# then the 150 MHz grade's lane through placement with its floorplan check, and its constraints and bench at 6.66 ns.
 CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
-	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-bench-bad
+	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-bench-bad \
+	grade150-lane-place floorplan-check-150mhz early-lane-150mhz function-lane-150mhz function-top-150mhz early-top-150mhz
 
 # The steps run in four chains side by side, each chain in order, after the inputs that several of them share.
 CI_FIRST  = grade eco-src
 CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco | \
 	units eco-units eco-units-bad eco-bench-bad rtl-equiv mutant92-proof | \
-	lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed early-lane early-top
+	lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed early-lane early-top | \
+	grade150-lane-place floorplan-check-150mhz early-lane-150mhz function-lane-150mhz function-top-150mhz early-top-150mhz
 
 .PHONY: ci ci-steps ci-first ci-chains floorplan-check-placed equiv-placed
 

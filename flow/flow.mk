@@ -422,7 +422,7 @@ CHECK_STAGE ?= placed
 
 floorplan-check: $(LANE)/$(CHECK_STAGE).def
 	python3 checks/floorplan_check.py --lane-def $(LANE)/$(CHECK_STAGE).def --lane-synth $(LANE)/synth.v \
-		--lane-config $(LANE_CONFIG) $(if $(wildcard $(TOP)/placed.def),--top-def $(TOP)/placed.def)
+		--lane-config $(firstword $(LANE_CONFIG)) $(if $(wildcard $(TOP)/placed.def),--top-def $(TOP)/placed.def)
 
 # The hand-written bad lane and top must be refused on each rule they break; this target fails if the check lets one pass.
 BAD_LANE_RULES = outline setting|aspect|sram u_sram_south edge and orientation|halo|pin sides|link pins aligned|scan flops|scan chains

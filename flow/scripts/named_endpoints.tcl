@@ -83,7 +83,10 @@ if {$level eq "rdc_lane"} {
         [list "AFE sample capture" [get_ports {afe_sample[*]}] {}] \
     ]
 }
-lappend groups [list "whole level" {} [concat [data_pins [registers *]] [all_outputs]]]
+# Before placement the reset synchronizers' outputs have no buffers, so the whole level is timed only from a layout.
+if {!$from_netlist} {
+    lappend groups [list "whole level" {} [concat [data_pins [registers *]] [all_outputs]]]
+}
 
 # SLACKS
 set out [open $report w]
@@ -91,7 +94,7 @@ set source [expr {$from_netlist ? "netlist $::env(NAMED_NETLIST), no wires, idea
 puts $out "Named endpoints of $level at the slow corner, functional mode"
 puts $out "From $source; constraints $::env(NAMED_SDC)"
 puts $out ""
-puts $out [format "%-30s %6s %9s  %s" group ends slack "worst path"]
+puts $out [format "%-30s %6s %9s  %s" group pins slack "worst path"]
 set faults 0
 set details {}
 foreach group $groups {
@@ -110,7 +113,8 @@ foreach group $groups {
         incr faults
         continue
     }
-    set path [lindex $paths 0]
+    # One path comes back for each path group (clock), so the worst of them is taken.
+    set path [lindex [lsort -real -index 1 [lmap candidate $paths { list $candidate [get_property $candidate slack] }]] 0 0]
     set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
