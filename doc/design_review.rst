@@ -141,3 +141,47 @@ old rule are patched with the rest, and the cycle in which a value is taken is n
      - serious
      - A proof of the ECO'd netlist against release 1.0's netlist at every register except the named counter and read data registers.
      - ``make eco-equiv-release``, and ``make eco-equiv-release-bad``, which is refused at the ``ERR`` bits alone
+
+150 MHz speed grade
+-------------------
+
+The faster speed grade is revision 1 closed again from synthesis at a ``clk`` period of 6.66 ns, with the RTL and
+the testbench unchanged. Its plan was reviewed by reading against the requirements, the specification, the
+constraints, the sign-off configurations and the run records of releases 1.0.1 and 1.1, and then fixed. The
+figures that the review recomputed and found to hold (600.6 Mb/s, the 4.33 ns and 3.0 ns budgets, the 46.66 ns
+shortest reset pulse against the stated 48 ns) need no row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - Sign-off runs the bench at the design description's first clock. With ECO 1's descriptions (7.35 ns) the workload measures 544.2 Mb/s against the grade's 600, and the power check fails its 1% rule against the constraints' 6.66 ns.
+     - serious
+     - Design descriptions of the grade with ``clk`` at 6.66 ns, used by its sign-off configurations and by every bench run of the grade, in CI too.
+     - The grade's workload run at 6.66 ns (``FIGURE throughput_mbps`` 600.6) and its power check, in the grade's sign-off; ``make function-lane-150mhz function-top-150mhz`` in CI
+   * - G-2
+     - The plan's worst paths came from release 1.0.1, which lacks revision 1. Revision 1's counters and read data would miss 6.66 ns by 0.21 to 0.31 ns by estimate from run 20.
+     - serious
+     - Revision 1's cones are synthesized and placed with the rest, and the named endpoints are reported from the first synthesis on.
+     - ``make grade150-lane-named grade150-top-named`` (synthesis and placement) and ``make grade150-reports`` (sign-off parasitics), with the figures in run 21's record
+   * - G-3
+     - 20 / 6.66 = 3.003, so one ``pclk`` period can hold 4 ``clk`` edges and two can hold 7. The bridge proof and its unit benches assumed at most 3 and 6, and would prove nothing about the grade.
+     - serious
+     - The proof assumes 2 to 4 edges a period and 5 to 7 a pair (ratios 2.5 to 3.5), and its covers reach the mutant's branch at 4 and 7. The unit benches run at both half-periods.
+     - ``make mutant92-proof`` and ``make mutant92-proof-bad`` (in CI and ``checks-bad``), ``tests/unit/control/run.sh`` at 3.675 and 3.33 ns in ``make units``
+   * - G-4
+     - The SRAM read leaves about 0.4 ns at 6.66 ns (6.66 - 0.22 - 5.68 derated clock-to-output - 0.30 setup), and no synthesis helps this path.
+     - moderate
+     - The SRAM clock pins leave the clock net for the tree and join the leaf buffer of their own output registers after it.
+     - The grade lane's sign-off slack on the SRAM read paths and ``make grade150-reports`` (SRAM clock against its output registers at both corners), in run 21's record
+   * - G-5
+     - The port latency check held the AFE registers' latest clock to 1.55 ns, derived at 7.35 ns. At 6.66 ns the same derivation gives 1.31 ns, so the check would pass an AFE tree 0.24 ns too late.
+     - minor
+     - The check derives the limit from the clk period and the AFE output budget that the constraints set.
+     - ``make port-latency`` on the grade (``grade150-checks-on-signoff``), and ``make port-latency-bad-150mhz``, whose AFE register at 1.423 ns passes at 7.35 ns and is refused at 6.66 ns

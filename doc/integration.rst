@@ -263,3 +263,60 @@ rules, which sign-off does not run for a release of over 10,000 cells, and did n
 were a comparison of the LEF with the GDS, flat timing of ``rdc_top.v`` with ``rdc_lane.v`` and the lanes'
 parasitics, a check of the lane's Liberty against its netlist, and anything at the chip level (abutment,
 the chip grid's drop, fill).
+
+150 MHz speed grade
+-------------------
+
+The 150 MHz grade is the same block, revision 1, closed again from synthesis at a ``clk`` period of 6.66 ns. Its
+pins, pin order and outline are release 1.0.1's (sign-off's frozen check at both levels), and so are its grid, its
+supply pins and the feed points of its drop analysis, so it drops into the same chip floorplan. The netlists,
+placement, clock tree and routing are its own, and so is every view: ``make signoff`` writes the grade's hand-off
+set under ``build/150mhz/handoff/`` with the same file names as the 136 MHz set. A chip uses one set whole and
+never mixes views of the two grades. Unless a figure names another run, it comes from run 21.
+
+Budgets. The grade's constraints state its period and port budgets once (``constraints/rdc_150mhz.sdc``):
+
+========================================= ================== ==================
+item                                      136 MHz (1.1)      150 MHz
+========================================= ================== ==================
+``clk`` period, functional mode           7.35 ns            6.66 ns
+AFE ports, from the ``clk`` pin           4.78 ns            4.33 ns
+formatter ports, from the mean arrival    3.3 ns             3.0 ns
+APB ports, against ``pclk``               8.0 ns             8.0 ns
+other ports, ``rst_n``, scan in func      2.94 ns (40%)      2.664 ns (40%)
+``pclk``; both clocks in shift            20 ns; 40 ns       20 ns; 40 ns
+AFE registers' latest clock allowed       1.55 ns            1.31 ns
+========================================= ================== ==================
+
+The AFE launch is the grade's tightest port path: the code registers' clock latency and launch take 1.807 ns at
+the slow corner of the 2.11 ns that the budget leaves (+0.303 ns), and the AFE registers' latest clock is 1.140 ns.
+
+Liberty. The grade's timing views are written from its own layout, constraints and parasitics, so every arc
+differs from the 136 MHz set. Read alone, the grade's set agreed with sign-off within 2 ps at every port in both
+modes and at every corner, and its own Liberty was within 2.5 ps optimistic (``fmt_data[27]``, hold, slow) and
+13.7 ps pessimistic (``scan_out[3]``, hold, fast, shift mode). Its worst port slacks (ns) were:
+
+====== ======= ================ ================ ================ ================
+mode   corner  setup, inputs    setup, outputs   hold, inputs     hold, outputs
+====== ======= ================ ================ ================ ================
+func   slow    0.430            0.303            0.498            0.560
+func   typical 1.156            1.004            0.314            0.321
+func   fast    1.517            1.348            0.180            0.181
+shift  slow    17.720           21.317           0.498            0.401
+shift  typical 20.183           22.331           0.314            0.202
+shift  fast    21.431           22.861           0.180            0.099
+====== ======= ================ ================ ================ ================
+
+Clock ratio. ``pclk`` stays at 20 ns, so the ratio of the periods rises from 2.72 to 3.003, and one ``pclk``
+period can hold 4 ``clk`` edges where it held 3. The register bridge's proof and its unit benches cover ratios
+from 2.5 to 3.5, which hold both grades (interface specification, "Clocks"). The shortest legal ``rst_n`` pulse
+(2 x 20 + 6.66 = 46.66 ns) stays within the 48 ns that the specification states.
+
+Power. The workload at 6.66 ns draws 125.8 mW at the typical corner, the four lanes included (116.4 mW at
+7.35 ns, run 20), and each lane 26.7 mW (24.8 mW). The static drop is 0.136% on ``VDD`` and 0.169% on ``VSS`` at
+the top, fed at the edge pins, and 0.054% and 0.045% in each lane. The worst current density is 0.283 of the
+allowed at the top and 0.259 in the lane. These figures rest on the SRAM's own power view from the kit.
+
+Not signed off. The grade's testbench run ``stall_over`` fails at 6.66 ns, because the locked bench expects one
+overflow event where the design counts two (run 21), and the bench's coverage and mutant checks do not run while
+it fails. Every timing, layout and deck check passed at both levels.

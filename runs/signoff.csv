@@ -35,6 +35,24 @@ rdc_lane-eco1,setup_slack_ns,0.483114
 rdc_lane-eco1,synth_cells,17518
 rdc_lane-eco1,timed_endpoints,14078
 rdc_lane-eco1,wire_length_um,730469
+rdc_lane_150mhz,bench_cycles,41290
+rdc_lane_150mhz,bench_throughput_mbps,600.6
+rdc_lane_150mhz,bench_window_end_ns,138355
+rdc_lane_150mhz,bench_window_start_ns,42664
+rdc_lane_150mhz,bench_xtalk_errors_off,87
+rdc_lane_150mhz,bench_xtalk_errors_on,0
+rdc_lane_150mhz,cell_area_um2,305329
+rdc_lane_150mhz,core_area_um2,672910
+rdc_lane_150mhz,die_area_um2,691833
+rdc_lane_150mhz,excepted_endpoints,0
+rdc_lane_150mhz,exceptions,4
+rdc_lane_150mhz,hold_slack_ns,0.063217
+rdc_lane_150mhz,period_ns,6.66
+rdc_lane_150mhz,power_mw,26.6924
+rdc_lane_150mhz,setup_slack_ns,0.290317
+rdc_lane_150mhz,synth_cells,17516
+rdc_lane_150mhz,timed_endpoints,14078
+rdc_lane_150mhz,wire_length_um,704937
 rdc_top,bench_cycles,39525
 rdc_top,bench_throughput_mbps,544.2
 rdc_top,bench_window_end_ns,151314
@@ -73,3 +91,22 @@ rdc_top-eco1,setup_slack_ns,0.380839
 rdc_top-eco1,synth_cells,9230
 rdc_top-eco1,timed_endpoints,15106
 rdc_top-eco1,wire_length_um,1.12349e+06
+rdc_top_150mhz,bench_cycles,41290
+rdc_top_150mhz,bench_throughput_mbps,600.6
+rdc_top_150mhz,bench_window_end_ns,138355
+rdc_top_150mhz,bench_window_start_ns,42664
+rdc_top_150mhz,bench_xtalk_errors_off,87
+rdc_top_150mhz,bench_xtalk_errors_on,0
+rdc_top_150mhz,cell_area_um2,245958
+rdc_top_150mhz,core_area_um2,4.03152e+06
+rdc_top_150mhz,die_area_um2,4.0732e+06
+rdc_top_150mhz,excepted_endpoints,304
+rdc_top_150mhz,exceptions,13
+rdc_top_150mhz,hold_slack_ns,0.099075
+rdc_top_150mhz,max_delays_ns,46.66
+rdc_top_150mhz,period_ns,6.66
+rdc_top_150mhz,power_mw,125.778
+rdc_top_150mhz,setup_slack_ns,0.302957
+rdc_top_150mhz,synth_cells,9273
+rdc_top_150mhz,timed_endpoints,15106
+rdc_top_150mhz,wire_length_um,1.0637e+06
