@@ -1,6 +1,7 @@
 # Harrisia-RDC
 
-Harrisia-RDC is the read channel of a four-beam archival optical drive, built on IHP SG13G2 at 136 MHz. Four
+Harrisia-RDC is the read channel of a four-beam archival optical drive, built on IHP SG13G2 at 136 MHz, with a
+faster speed grade at 150 MHz. Four
 beams read adjacent tracks at once. Each lane resamples its track with a 32-phase interpolator steered by a
 timing loop, equalizes it, cancels crosstalk from its two neighbors, detects it with a 16-state PR(1,2,2,2,1)
 Viterbi detector and delays it in a deskew buffer of two SRAMs, so that the four bit streams leave the block
@@ -11,6 +12,45 @@ APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the
 <img src="doc/images/rdc_top_eco1.png" width="260" alt="The top level: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
 ## Status
+
+Release 1.2 adds a speed grade of 150 MHz: revision 1 (release 1.1's function) closed again from synthesis at a
+`clk` period of 6.66 ns, with the same RTL, testbench, floorplan, pins, outline and grid, in a build folder of its
+own (`build/150mhz/`). Release 1.0 and release 1.1 build and sign off as before. The grade's first closure is run
+21 (`runs/21-150mhz-grade.rst`):
+
+- `rdc_lane_150mhz` and `rdc_top_150mhz`: every timing, layout and deck check passed (setup +0.290 ns and
+  +0.303 ns at the slow corner, hold +0.063 ns and +0.099 ns at the fast one, DRC with the kit's extra rules,
+  LVS, the frozen pins and outline, 600.6 Mb/s, the drop), and so did the own checks and the grade's hand-off
+  set. Both fail on one run of the locked testbench, `stall_over`, which expects one overflow event from its
+  1,226-cycle stall where the design counts two at 6.66 ns, and on the checks that need every run to pass
+  (gate-level runs, coverage, mutants; at the top also `levels`). These stand in `signoff/pending`. **The grade
+  is not signed off.**
+
+### The 150 MHz grade against its targets
+
+Figures of run 21, sign-off's own, beside release 1.1's (run 20, at 7.35 ns).
+
+| target | grade's limit | `rdc_lane_150mhz` | `rdc_top_150mhz` | release 1.1, lane / top |
+|---|---|---|---|---|
+| `clk` setup slack, slow corner | 6.66 ns, 220 ps uncertainty | +0.290 ns (SRAM read) | +0.303 ns (AFE launch) | +0.483 / +0.381 ns |
+| hold slack, fast corner, both modes | 50 ps uncertainty | +0.063 ns | +0.099 ns | +0.082 / +0.092 ns |
+| `pclk` 20 ns, shift 40 ns | met | | met, TNS 0 | met |
+| AFE ports against the `clk` pin | 4.33 ns in and out, 20 fF | | met, +0.303 ns | 4.78 ns, met |
+| formatter and APB ports | 3.0 ns and 8.0 ns | | met | 3.3 and 8.0 ns, met |
+| throughput, workload run | at least 600.0 Mb/s | 600.6 Mb/s | 600.6 Mb/s | 544.2 Mb/s |
+| outline | lane 689,500 to 694,000 um2, top at most 4,085,000 um2 | 691,833 um2 | 4,073,200 um2 | the same |
+| pins, pin order, outline against release 1.0.1 | unchanged | unchanged | unchanged | unchanged |
+| static drop, worst rail | 2.0% (lane), 1.0% (top, fed at its edge pins) | 0.054% | 0.169% (`VSS`) | 0.066% / 0.145% |
+| cells, synthesized | at most 34,000 (lane), 20,000 (top, lanes aside) | 17,516 | 9,273 | 17,518 / 9,230 |
+| power, workload, typical corner | | 26.7 mW (SRAM) | 125.8 mW with the lanes (SRAM) | 24.8 / 116.4 mW |
+| current density, worst share of the allowed | at most 100% | 25.9% | 28.3% | 21.3% / 26.2% |
+| AFE registers' latest clock, slow corner | 1.31 ns, from the period | | 1.140 ns | 1.160 ns (limit 1.55 ns) |
+| SRAM clock against its output registers, slow | shared last buffer | -0.063 ns at most | | not measured |
+| bridge proof, clock ratios | 2.5 to 3.5 | | passes, bad case refused | ratios 2.5 to 3 |
+| testbench runs at 6.66 ns | every run passes | **11 of 12 and the 3 corner runs** | **11 of 12 and the 3 corner runs** | all pass at 7.35 ns |
+| hand-off set against sign-off | a few ps | | within 2 ps; Liberty 2.5 / 13.7 ps | within 2 ps; 2.3 / 14.5 ps |
+
+### Release 1.1
 
 Release 1.1 is commit `406105d`. It is ECO 1 on the routed layouts of release 1.0.1: read-to-clear aliases of
 the event counters at both levels and a `REVISION` register at top offset 0x34, which reads 1 in the hand-off set
@@ -81,9 +121,18 @@ Closed:
   (`make eco-units-bad`, `make eco-bench-bad`); the ECO stage at both levels, the frozen check, and the proofs
   against the patched netlist, the patched RTL and release 1.0's netlist (`make eco-equiv-release`); review rows
   E1-1 to E1-5 in the design review
+- the 150 MHz grade's flow and closure (run 21): constraints that state its period and budgets once, synthesis,
+  placement, tree and repair at 6.66 ns with release 1.0's floorplan scripts, the SRAMs' clock pins on their
+  output registers' leaf, every timing, layout and deck check of sign-off at both levels, the frozen pins and
+  outline, the own checks with the AFE limit derived from the period (and refused at 1.423 ns by
+  `make port-latency-bad-150mhz`), the bridge proof and unit benches over ratios 2.5 to 3.5, the grade's
+  hand-off set and its check, and review rows G-1 to G-5
 
 Open:
 
+- the 150 MHz grade's `stall_over` run of the locked testbench (OVERFLOW_COUNT alias reads 2 against 0 to 1 at
+  6.66 ns), with the gate-level runs, coverage and mutants of the grade, which need every run to pass, and the
+  top's `levels` item, which needs a passing lane (run 21). The grade is not signed off until this is settled.
 - the top's ECO target for added cells: 951 against 850, with 739 cells in the new cones and 212 from their
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
@@ -178,16 +227,20 @@ formal proof of top mutant 92 at the APB bridge's outputs, the
 lane's flow through detailed placement with its floorplan check and equivalence check, every own check against
 its bad input (`make checks-bad`), and the constraint checks before routing (`signoff run --early`) at both
 levels; then ECO 1's function checks at both levels, its unit suites, and its unit and bench checks against
-release 1.0's RTL. The steps run in four chains side by side (`CI_CHAINS` in the Makefile), after the inputs
-that several of them share, and a step that never reports counts as failed. It took 14 minutes on this machine idle,
-and 23 with a sign-off run beside it.
+release 1.0's RTL; then the 150 MHz grade's lane through detailed placement with its floorplan check, the grade's
+constraint checks before routing at both levels, and its lock, design and bench checks at 6.66 ns. The steps run
+in five chains side by side (`CI_CHAINS` in the Makefile), after the inputs that several of them share, and a
+step that never reports counts as failed. On a clean clone of `cb270c1` it took 13 minutes on this machine, with
+a partial sign-off run beside it.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
-committed files, and then ECO 1 on their routed databases (`build/eco/`). `make signoff` runs the whole sign-off
-of ECO 1 at each level, one after the other, with the project's own checks on the ECO'd layouts beside them and
-after them, names the worst paths of each mode and corner, writes the hand-off set (`build/handoff/`) from the
-ECO'd top, checks its netlist and its Liberty in fresh timing sessions, and proves the ECO'd netlists against
-release 1.0's. `make signoff-release-1.0` signs off release 1.0's own configurations on the rebuilt layouts, and
+committed files, then ECO 1 on their routed databases (`build/eco/`), and then the 150 MHz grade from synthesis
+(`build/150mhz/`; each stage is also a target of its own, such as `make grade150-lane-place`). `make signoff` runs
+the whole sign-off of ECO 1 and then of the grade at each level, one after the other, with the project's own
+checks on the ECO'd and the grade's layouts beside them and after them, names the worst paths of each mode and
+corner, writes the hand-off sets (`build/handoff/`, `build/150mhz/handoff/`) and checks their netlists and their
+Liberty in fresh timing sessions, proves the ECO'd netlists against release 1.0's, and reports the grade's named
+endpoints and SRAM clock skew. `make signoff-release-1.0` signs off release 1.0's own configurations on the rebuilt layouts, and
 `make eco-compare` then sets the two releases' runs side by side. `SIGNOFF_FLAGS=--record` writes the sign-off's
 figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` is the release run, which compares them with that
 record. In run 20 `make` took 5 minutes and `make signoff` 51 minutes, most of it in DRC and LVS, with a CI run
