@@ -12,7 +12,7 @@ include tests/formal/bridge_mutant/rules.mk
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench units cases function-lane function-top function-lane-eco function-top-eco early-lane early-top \
+.PHONY: all ci bench bench-150mhz units cases function-lane function-top function-lane-eco function-top-eco early-lane early-top \
 	signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff signoff-release-1.0 worst-paths
 
 # EVERY RESULT
@@ -27,6 +27,10 @@ cases:
 
 bench:
 	tests/run_bench.sh
+
+# The grade's bench, every run at 6.66 ns, from the patched copy.
+bench-150mhz: eco-src
+	cd $(ECO_SRC) && PERIOD_NS=6.66 BENCH_BUILD=$(CURDIR)/build/bench_150mhz tests/run_bench.sh
 
 # Every unit suite runs even after one fails, and the target fails if any did.
 UNIT_BUILD ?= build/units

@@ -20,3 +20,11 @@ TOP_PICTURE  := doc/images/rdc_top_150mhz.png
 POWER_TOML   := signoff/rdc_top_150mhz.power.toml
 
 include flow/flow.mk
+
+# NAMED ENDPOINTS FIRST
+# The named endpoints are reported from the first synthesis before the floorplan is made, and from placement before
+# the tree is built.
+$(LANE)/floorplan.odb: | $(LANE)/named_synth.txt
+$(LANE)/cts.odb: | $(LANE)/named_placed.txt
+$(TOP)/floorplan.odb: | $(TOP)/named_synth.txt
+$(TOP)/cts.odb: | $(TOP)/named_placed.txt
