@@ -25,3 +25,7 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 20,2026-12-21,rdc_top-eco1,release,0.381,0.000,0.092,,0,247040,SIGNOFF FAIL under the release bars on the ECO's cells_added goal alone (951 against 850; in signoff/pending); own checks and hand-off pass; release 1.1 (406105d)
 21,2026-12-21,rdc_lane_150mhz,signoff,0.290,0.000,0.063,0,0,305329,150 MHz grade from synthesis at 6.66 ns; SIGNOFF FAIL on the locked bench's stall_over run and the checks that need every run (in signoff/pending); timing; layout; DRC with the extra rules and LVS pass; SRAM clock pins on their output registers' leaf
 21,2026-12-21,rdc_top_150mhz,signoff,0.303,0.000,0.099,0,0,245958,150 MHz grade over the grade's lane; SIGNOFF FAIL on the same bench run and on levels (the lane not passed); every timing; layout and deck check passes; own checks and hand-off pass; figures recorded
+22,2026-12-21,rdc_lane-eco1,release,0.483,0.000,0.082,,0,306230,SIGNOFF PASS under the release bars; figures equal to run 20; release 1.2 (73af8c8)
+22,2026-12-21,rdc_top-eco1,release,0.381,0.000,0.092,,0,247040,SIGNOFF FAIL under the release bars on the ECO's cells_added goal alone as in run 20; release 1.2 (73af8c8)
+22,2026-12-21,rdc_lane_150mhz,release,0.290,0.000,0.063,0,0,305329,SIGNOFF FAIL under the release bars on the listed stall_over run and the checks that need every run; figures and layout equal to run 21; release 1.2 (73af8c8)
+22,2026-12-21,rdc_top_150mhz,release,0.303,0.000,0.099,0,0,245958,SIGNOFF FAIL under the release bars on the same listed items and levels; own checks and hand-off pass; figures equal to run 21; release 1.2 (73af8c8)

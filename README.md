@@ -1,11 +1,10 @@
 # Harrisia-RDC
 
 Harrisia-RDC is the read channel of a four-beam archival optical drive, built on IHP SG13G2 at 136 MHz, with a
-faster speed grade at 150 MHz. Four
-beams read adjacent tracks at once. Each lane resamples its track with a 32-phase interpolator steered by a
-timing loop, equalizes it, cancels crosstalk from its two neighbors, detects it with a 16-state PR(1,2,2,2,1)
-Viterbi detector and delays it in a deskew buffer of two SRAMs, so that the four bit streams leave the block
-aligned on their sync marks at up to 544 Mb/s. One hardened lane, `rdc_lane`, is placed four times under the
+faster speed grade at 150 MHz. Four beams read adjacent tracks at once. Each lane resamples its track with a
+32-phase interpolator steered by a timing loop, equalizes it, cancels crosstalk from its two neighbors, detects it
+with a 16-state PR(1,2,2,2,1) Viterbi detector and delays it in a deskew buffer of two SRAMs, so that the four bit
+streams leave the block aligned on their sync marks at up to 544 Mb/s (600 Mb/s in the faster grade). One hardened lane, `rdc_lane`, is placed four times under the
 top level, `rdc_top`, which holds sample capture, sync detection and skew measurement, the output merge and an
 APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the integration notes in `doc/`).
 
@@ -13,10 +12,12 @@ APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the
 
 ## Status
 
-Release 1.2 adds a speed grade of 150 MHz: revision 1 (release 1.1's function) closed again from synthesis at a
-`clk` period of 6.66 ns, with the same RTL, testbench, floorplan, pins, outline and grid, in a build folder of its
-own (`build/150mhz/`). Release 1.0 and release 1.1 build and sign off as before. The grade's first closure is run
-21 (`runs/21-150mhz-grade.rst`):
+Release 1.2 is commit `73af8c8`. It adds a speed grade of 150 MHz: revision 1 (release 1.1's function) closed
+again from synthesis at a `clk` period of 6.66 ns, with the same RTL, testbench, floorplan, pins, outline and grid,
+in a build folder of its own (`build/150mhz/`). Release 1.0 and release 1.1 build and sign off as before. The
+grade was closed in run 21 (`runs/21-150mhz-grade.rst`). From a clean checkout of `73af8c8` with an empty build
+folder, `make` and `make signoff SIGNOFF_FLAGS=--release` rebuilt it byte for byte and gave run 21's figures again
+(run 22, `runs/22-release-1.2.rst`):
 
 - `rdc_lane_150mhz` and `rdc_top_150mhz`: every timing, layout and deck check passed (setup +0.290 ns and
   +0.303 ns at the slow corner, hold +0.063 ns and +0.099 ns at the fast one, DRC with the kit's extra rules,
@@ -25,10 +26,11 @@ own (`build/150mhz/`). Release 1.0 and release 1.1 build and sign off as before.
   1,226-cycle stall where the design counts two at 6.66 ns, and on the checks that need every run to pass
   (gate-level runs, coverage, mutants; at the top also `levels`). These stand in `signoff/pending`. **The grade
   is not signed off.**
+- `rdc_lane-eco1` and `rdc_top-eco1` (release 1.1): the same verdicts and figures as in run 20, below.
 
 ### The 150 MHz grade against its targets
 
-Figures of run 21, sign-off's own, beside release 1.1's (run 20, at 7.35 ns).
+Figures of run 21, sign-off's own, which run 22 gave again, beside release 1.1's (run 20, at 7.35 ns).
 
 | target | grade's limit | `rdc_lane_150mhz` | `rdc_top_150mhz` | release 1.1, lane / top |
 |---|---|---|---|---|
@@ -140,6 +142,17 @@ Open:
 
 Weaknesses we know of:
 
+- in the 150 MHz grade no mutant was judged, because the bench's mutant and coverage checks need every run to
+  pass; the grade has the same RTL and bench as release 1.1, whose mutant check passed (run 20)
+- why the grade's `stall_over` run meets the merge at another point of its round was reasoned from the clock ratio
+  (the stall counts cycles, the set-up and alias reads run on `pclk`), not traced to one access (run 21)
+- each SRAM of the grade's lane shares its last clock buffer with 7 or 8 of its 32 output registers, since a
+  buffer drives 8 sinks at most, and is clocked up to 63 ps after the earliest of them at the slow corner; the
+  SRAM read keeps +0.290 ns and is the lane's worst path (run 21)
+- the grade's top port registers stand up to 0.219 ns from their mean clock arrival (sign-off's port skew; 0.163 ns
+  in release 1.1), within the limit of 500 ps
+- the four-state reset simulation runs its own clocks at 7.35 ns for both grades; it has no delays, so the period
+  only sets the clock ratio and the run's length
 - ECO 1 cost setup slack on its own paths: the lane's worst path is now the `DET_COUNT` increment, +0.483 ns
   (+0.864 ns before), and the top's an `OVERFLOW_COUNT` path, +0.381 ns (+0.590 ns). Outside the changed
   registers, thousands of endpoints moved by more than 20 ps: registers whose outputs the new cones load, nets
@@ -230,8 +243,8 @@ levels; then ECO 1's function checks at both levels, its unit suites, and its un
 release 1.0's RTL; then the 150 MHz grade's lane through detailed placement with its floorplan check, the grade's
 constraint checks before routing at both levels, and its lock, design and bench checks at 6.66 ns. The steps run
 in five chains side by side (`CI_CHAINS` in the Makefile), after the inputs that several of them share, and a
-step that never reports counts as failed. On a clean clone of `cb270c1` it took 13 minutes on this machine, with
-a partial sign-off run beside it.
+step that never reports counts as failed. On a clean clone of `73af8c8` with an empty home folder it took 15
+minutes on this machine, beside the release run's `make`.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), and then the 150 MHz grade from synthesis
