@@ -131,7 +131,7 @@ signoff-top-eco: eco-all
 signoff: all
 	@mkdir -p build/checks
 	status=0; \
-	$(MAKE) -k eco-checks-on-layout eco-units-long > build/checks/eco1_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k eco-checks-on-layout eco-units-long eco-stall-trace > build/checks/eco1_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) -k grade150-checks-on-layout > build/checks/grade150_checks.log 2>&1 & grade_checks=$$!; \
 	signoff run signoff/rdc_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rdc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -247,13 +247,13 @@ grade150-reports: eco-src grade
 # ECO 1's function at both levels, its unit suites, and its unit and bench checks seen to fail on release 1.0's RTL;
 # then the 150 MHz grade's lane through placement with its floorplan check, and its constraints and bench at 6.66 ns.
 CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
-	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-bench-bad \
+	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-mutant-answers eco-bench-bad eco-stall-case eco-stall-bad \
 	grade150-lane-place floorplan-check-150mhz early-lane-150mhz function-lane-150mhz function-top-150mhz early-top-150mhz
 
 # The steps run in four chains side by side, each chain in order, after the inputs that several of them share.
 CI_FIRST  = grade eco-src
-CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco | \
-	units eco-units eco-units-bad eco-bench-bad rtl-equiv mutant92-proof | \
+CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco eco-stall-case eco-stall-bad | \
+	units eco-units eco-units-bad eco-mutant-answers eco-bench-bad rtl-equiv mutant92-proof | \
 	lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed early-lane early-top | \
 	grade150-lane-place floorplan-check-150mhz early-lane-150mhz function-lane-150mhz function-top-150mhz early-top-150mhz
 

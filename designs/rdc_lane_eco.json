@@ -53,7 +53,8 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "build/eco/src/tests/cases/stall_over"
   ],
   "seconds": 10,
   "plusargs": [

@@ -55,3 +55,24 @@ eco-bench-bad-drop: $(ECO_SRC)/patched $(ECO_BAD_DROP)
 	@others=$$(cd $(ECO_BAD)/drop/build && grep -H '^FAIL at' test=workload.log test=missing_mark.log test=stall_over.log \
 		| grep -v ': WORD_COUNT alias reads'); \
 	if [ -n "$$others" ]; then echo "$$others"; echo "drop: failures beside the word count's"; exit 1; fi
+
+# STALL_OVER AND THE REFERENCE MODEL
+# The model's expectation for the stall_over run is made again from the case and must equal the file in the patched
+# copy. The trace runs stall_over with probes on release 1.0's bench and on revision 1's, and compares every detected
+# bit, port word, fmt_ready change and overflow event with the model. The bad inputs are the model's count plus one
+# and two mutants of the overflow rule, each of which must fail stall_over on the count at both periods.
+ECO_STALL := $(ECO)/stall
+
+.PHONY: eco-stall-case eco-stall-trace eco-stall-bad
+
+eco-stall-case: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_STALL)
+	$(PYTHON) $(ECO_SRC)/model/stall_case.py --output $(ECO_STALL)/expect.hex
+	cmp $(ECO_STALL)/expect.hex $(ECO_SRC)/tests/cases/stall_over/expect.hex
+
+eco-stall-trace: $(ECO_SRC)/patched
+	$(PYTHON) $(ECO_SRC)/tests/stall_trace/run.py trace --build $(ECO_STALL)/trace --release-bench tb/rdc_tb.sv \
+		--release-rtl rtl
+
+eco-stall-bad: $(ECO_SRC)/patched
+	$(PYTHON) $(ECO_SRC)/tests/stall_trace/run.py bad --build $(ECO_STALL)/bad

@@ -26,7 +26,15 @@
    localparam logic [31:0] SYNC_DEFAULT = 32'h1ACF_FC1D;
    localparam int EQ_TAPS = 7;
  
-@@ -262,6 +272,7 @@
+@@ -115,6 +125,7 @@
+   int unsigned seed = 1;
+   int failures = 0;
+   longint cycle = 0;
++  longint release_cycle = 0;                     // cycle at the rst_n release
+ 
+   task automatic fail(input string message);
+     failures++;
+@@ -262,6 +273,7 @@
    logic [1:0]  held_lane;
    int          hold_errors = 0;
    int          wait_cycles = 0;
@@ -34,7 +42,7 @@
  
    function automatic int popcount32(input logic [31:0] value);
      int count = 0;
-@@ -319,6 +330,7 @@
+@@ -319,6 +331,7 @@
        end
      end
      if (port_judged && fmt_valid === 1'b1 && fmt_ready) begin
@@ -42,7 +50,36 @@
        take_word(fmt_lane, fmt_data);
        waiting <= 1'b0;
      end else if (port_judged && fmt_valid === 1'b1) begin
-@@ -558,6 +570,190 @@
+@@ -524,6 +537,7 @@
+     #100;
+     @(negedge clk);
+     rst_n = 1'b1;
++    release_cycle = cycle;
+     repeat (8) @(posedge clk);
+   endtask
+ 
+@@ -533,6 +547,20 @@
+     stream_on <= 1'b1;
+   endtask
+ 
++  // The analog register holds the stream's first value in core cycle start. Core cycle 0 is the first clk cycle
++  // after the core reset synchronizer releases, and ends at the third rising edge after rst_n rises. stream_on is
++  // set at a falling edge, where cycle has counted every rising edge before it.
++  task automatic start_stream_at(input int start);
++    @(negedge clk);
++    if (cycle > release_cycle + longint'(start) + 1)
++      fail($sformatf("set-up ended in core cycle %0d, after the stream's start in cycle %0d", cycle - release_cycle - 2,
++                     start));
++    while (cycle < release_cycle + longint'(start) + 1)
++      @(negedge clk);
++    stream_index <= 0;
++    stream_on <= 1'b1;
++  endtask
++
+   task automatic set_scoreboard(input score_mode_t mode, input int first);
+     score_mode = mode;
+     expect_index = first;
+@@ -558,6 +586,190 @@
      check_reg(WORD_COUNT, 32'(words), "WORD_COUNT");
    endtask
  
@@ -233,7 +270,7 @@
    // LANE COUNTER CHECKS
    // The model's counts are given as a range over the cycles after the data in which the bench
    // reads them, because skips go on at the held loop frequency after the stream ends. Each lane has
-@@ -717,13 +913,20 @@
+@@ -717,13 +929,20 @@
  
    task automatic test_workload();
      run_traffic_case(READY_ALWAYS, 0);
@@ -255,14 +292,55 @@
  
      // counters clear on any write
      reg_write(WORD_COUNT, 32'h0);
-@@ -745,10 +948,14 @@
+@@ -742,21 +961,63 @@
+       fail("the ready pattern left too few words waiting");
+   endtask
+ 
++  // STALL OVER THE LIMIT
++  // The reference model gives the overflow events and ERR for the case with its stream from a fixed core cycle,
++  // before any run. The file comes with revision 1's patches, so the bench runs either in the patched copy or from
++  // the project's root, where sign-off runs it and the copy lies under build/eco/src.
++  localparam int STALL_STREAM_START = 1596;
++
++  logic [31:0] stall_expect [0:15];
++
++  task automatic load_stall_expect();
++    string path = "tests/cases/stall_over/expect.hex";
++    int handle = $fopen(path, "r");
++    if (handle == 0)
++      path = {"build/eco/src/", path};
++    else
++      $fclose(handle);
++    foreach (stall_expect[i]) stall_expect[i] = '1;
++    $readmemh(path, stall_expect);
++    if (stall_expect[0] === '1)
++      fail({"no stall_over expectation in ", path});
++    else if (stall_expect[0] != 32'(STALL_STREAM_START))
++      fail($sformatf("expect.hex holds the model's events for a stream from cycle %0d, the run starts it in cycle %0d",
++                     stall_expect[0], STALL_STREAM_START));
++  endtask
++
    task automatic test_offset(input int stall, input logic overflow);
      logic [31:0] data;
-     run_traffic_case(READY_STALL, stall);
+-    run_traffic_case(READY_STALL, stall);
 -    if (overflow)
+-      score_mode = SCORE_OVERFLOW;
 +    if (overflow) begin
-       score_mode = SCORE_OVERFLOW;
-+      start_alias_reader(0, 1);
++      load_stall_expect();
++      load_setup("setup.hex");
++      load_counters("counters.hex");
++      load_codes("codes.hex");
++      code_check = 1'b1;
++      apply_setup();
++      ready_mode = READY_STALL;
++      stall_cycles = stall;
++      set_scoreboard(SCORE_OVERFLOW, 0);
++      start_stream_at(STALL_STREAM_START);
++      start_alias_reader(0, int'(stall_expect[1]));
++      $display("stream from core cycle %0d, the model expects %0d overflow events and ERR %02h", STALL_STREAM_START,
++               stall_expect[1], stall_expect[2]);
++    end else begin
++      run_traffic_case(READY_STALL, stall);
 +    end
      $display("formatter stall of %0d cycles after word %0d", stall, STALL_AT_WORD);
      wait_words(expected_words);
@@ -271,18 +349,20 @@
      repeat (200) @(posedge clk);
      if (!stall_done)
        fail("the stall never happened");
-@@ -756,7 +963,9 @@
+     if (overflow) begin
        reg_read(ERR, data);
-       if (data !== 32'h1)
-         fail($sformatf("ERR is %08h after a %0d-cycle stall, expected OVERFLOW of lane 0", data, stall));
+-      if (data !== 32'h1)
+-        fail($sformatf("ERR is %08h after a %0d-cycle stall, expected OVERFLOW of lane 0", data, stall));
 -      check_reg(OVERFLOW_COUNT, 32'd1, "OVERFLOW_COUNT");
++      if (data !== stall_expect[2])
++        fail($sformatf("ERR is %08h after a %0d-cycle stall, the model expects %08h", data, stall, stall_expect[2]));
 +
 +      // The alias reads may have taken the overflow, so OVERFLOW_COUNT is checked as their sum with a plain read.
 +      check_alias_sums();
        reg_write(OVERFLOW_COUNT, 32'h0);
        check_reg(OVERFLOW_COUNT, 32'h0, "OVERFLOW_COUNT after a write");
        $display("lane 0 words that changed after the overflow: %0d", lane0_changed);
-@@ -769,12 +978,17 @@
+@@ -769,12 +1030,17 @@
    task automatic test_missing_mark();
      logic [31:0] data;
      run_traffic_case(READY_ALWAYS, 0);
@@ -303,7 +383,7 @@
      check_skews(6);
  
      // W1C: writing 0 keeps a bit, writing 1 clears it
-@@ -934,6 +1148,41 @@
+@@ -934,6 +1200,41 @@
      end
    endtask
  
@@ -345,7 +425,7 @@
    task automatic test_phase_wrap();
      run_traffic_case(READY_ALWAYS, 0);
      wait_words(expected_words);
-@@ -1360,6 +1609,14 @@
+@@ -1360,6 +1661,14 @@
      check_reg(lane_reg(3, XT_SLIPS), 32'hFFFF_0000, "lane 3 XT_SLIPS past its maximum");
      repeat (500) @(posedge clk);
      check_reg(lane_reg(0, XT_SLIPS), 32'h0000_FFFF, "lane 0 XT_SLIPS held at its maximum");
@@ -360,7 +440,7 @@
      reg_write(lane_reg(0, XT_SLIPS), 32'h0);
      reg_read(lane_reg(0, XT_SLIPS), second[0]);
      if (second[0] > 32'd40)
-@@ -1417,11 +1674,12 @@
+@@ -1417,11 +1726,12 @@
      check_reg(CTRL, 32'hF, "CTRL");
      check_reg(SECTOR_WORDS, 32'h200, "SECTOR_WORDS");
      check_reg(SYNC_PATTERN, SYNC_DEFAULT, "SYNC_PATTERN");
@@ -375,7 +455,7 @@
  
      // lane reset values
      for (int k = 0; k < 4; k++) begin
-@@ -1441,7 +1699,7 @@
+@@ -1441,7 +1751,7 @@
        for (int j = 0; j < EQ_TAPS; j++)
          check_reg(lane_reg(k, EQ_COEF_0 + 8'(4 * j)), (j == (EQ_TAPS - 1) / 2) ? 32'd256 : 32'd0, "EQ_COEF");
        check_reg(lane_reg(k, 8'h38), 32'h0, "unused lane offset");
@@ -384,7 +464,7 @@
      end
      if (afe_gain !== {4{12'd2048}} || afe_offset !== {4{12'd2048}})
        fail("AFE codes are not 2048 after reset");
-@@ -1457,6 +1715,8 @@
+@@ -1457,6 +1767,8 @@
      reg_write(SYNC_PATTERN, SYNC_DEFAULT);
      reg_write(ID, 32'h0);
      check_reg(ID, ID_VALUE, "ID after a write");

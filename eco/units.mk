@@ -50,3 +50,12 @@ eco-units-long: $(ECO_SRC)/patched
 	$(PYTHON) $(ECO_SRC)/tests/unit/lane/run.py --build $(ECO_UNIT_BUILD)/long_lane --jobs 4 det_count || status=1; \
 	$(PYTHON) $(ECO_SRC)/tests/unit/regbus/run.py --build $(ECO_UNIT_BUILD)/long_regbus --jobs 4 word_count || status=1; \
 	exit $$status
+
+# SURVIVING MUTANTS
+# Each mutant that survived the sign-off's mutant check on revision 1 (both grades) is written into a copy of the
+# patched RTL and must fail the unit case that answers it, which must pass on the unchanged RTL. Top mutant 92 is
+# settled by its proof instead (make mutant92-proof).
+.PHONY: eco-mutant-answers
+
+eco-mutant-answers: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && $(PYTHON) tests/mutant_answers/run.py --build $(CURDIR)/$(ECO_UNIT_BUILD)/mutant_answers --jobs 4
