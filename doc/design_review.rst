@@ -185,3 +185,52 @@ shortest reset pulse against the stated 48 ns) need no row.
      - minor
      - The check derives the limit from the clk period and the AFE output budget that the constraints set.
      - ``make port-latency`` on the grade (``grade150-checks-on-signoff``), and ``make port-latency-bad-150mhz``, whose AFE register at 1.423 ns passes at 7.35 ns and is refused at 6.66 ns
+
+The stall_over miss at 6.66 ns
+------------------------------
+
+Release 1.2 failed one run of revision 1's testbench at 6.66 ns: ``stall_over`` read two overflow events of lane 0
+where the bench fixed one. We traced it before changing anything (run 23). The design follows its specification in
+every run. The count of two is the overflow rule meeting another mark phase, because the run's stimulus was not exact
+in ``clk`` cycles. The plan of the fix was reviewed by reading, against the specification, the testbench, the model,
+the top's unit suite and the run records of the grade, and then fixed. Its rows are S-1 to S-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-0
+     - ``stall_over`` counts two overflow events at 6.66 ns and one at 7.35 ns. The set-up writes run on ``pclk``, so the stream started in core cycle 1,052 at 6.66 ns and 971 at 7.35 ns. The lanes detect one bit a cycle from reset on the idle input, so lane 0's mark, and with it its next unread word ``R``, moved 81 bits (``R`` mod 32 from 8 to 25). The formatter stall and the merge round keep their place against the stream. When the stall ends the count stands 81 bits past the rule's value at 6.66 ns and 64 at 7.35 ns. Each read of lane 0 after the stall then moves ``R``, and the rule's value, by 32 bits while the count gains 4. At 6.66 ns the third read (word 107) leaves the value one bit ahead of the count, which reaches it in the next cycle, 16 cycles after the stall and before the next read: ``R`` had moved 96 bits since the first event. At 7.35 ns the third read moves the value from 10 bits behind the count to 18 ahead, and every later read raises it again before the count gets there.
+     - serious
+     - ``stall_over`` starts its stream in a fixed core cycle (1,596) from the core reset's release, after the set-up at every ratio from 2.5 to 3.5. The reference model gives its events from the case before any run (``model/stall_case.py`` in revision 1's model patch), and the bench reads them from revision 1's case data. The start was chosen where the model gives two events, so that the run also sees the rule fire after the stall.
+     - ``make eco-stall-trace`` (the trace and its bad input), ``stall_over`` in every sign-off of revision 1, ``make eco-stall-case``
+   * - S-1
+     - A model fed the RTL's own detected bits would agree with any fault upstream of the top, and two events 96 cycles apart need ``R`` to move 96 bits, which the release 1.2 record did not explain.
+     - serious
+     - The model's bits come from the case alone: the case's samples through the lane model from reset, the set-up writes landing at any cycle before the stream (the model's bits are the same with every write at the lanes' first cycle and eight cycles before the stream), and the bench's ``fmt_ready`` rule. Every detected bit of every lane, every port word, both ``fmt_ready`` changes and each overflow event must equal the RTL's. The record shows where ``R`` moved.
+     - ``make eco-stall-trace``: ten runs (release 1.0's bench on both RTLs and revision 1's bench with and without the alias reader, at 7.35 and 6.66 ns, and revision 1's bench at 8.0 and 5.714 ns), each equal to the model in every cycle, and a trace with one inverted bit refused
+   * - S-2
+     - With set-up on ``pclk``, the stream started in another core cycle at each period, so one count per period would be needed and the second could only come from the RTL.
+     - serious
+     - One stimulus, exact in core cycles, and one count computed by the model before any RTL run. The bench does not branch on the period, and fails if set-up ends after the stream's start.
+     - ``stall_over`` at 7.35 ns (release 1.1's sign-off) and 6.66 ns (the grade's), and at 8.0 and 5.714 ns in the trace, all with events in cycles 24,975 and 25,071
+   * - S-3
+     - At one event, a mutant that counts a stall once and one that fires a word late both give the right count.
+     - serious
+     - The run's start gives two events. Both mutants (``tests/cases/stall_bad``) and the model's count plus one must fail ``stall_over`` on the count at both periods, and the top's unit cases compare event cycles and port words with the model.
+     - ``make eco-stall-bad`` (in CI) and the ``stall_alias`` unit cases on both mutants, in run 23's record
+   * - S-4
+     - Revision 1's bench patch also builds release 1.1's bench, and ``offset_15k`` is read by release 1.0's locked bench, so either could change without a record.
+     - serious
+     - The change is confined to ``stall_over`` (``test_offset``'s overflow branch, a stream start at a fixed cycle, the model's expectation) and ``power_on``, which records the release cycle. Release 1.0's case data, model and unit suite are unchanged, and new data and cases come from revision 1's patches. Release 1.1 is signed off again with the changed bench.
+     - Run 23's list of changed tasks, the byte comparison of release 1.0's files with release 1.2, and release 1.1's sign-off in run 23
+   * - S-5
+     - The top's unit suite ran only at 7.35 ns, with no APB traffic during a stall.
+     - serious
+     - Unit cases at 7.35 and 6.66 ns with alias reads during each stall, with stall starts and lengths from a model search that reaches one, two and three events of lane 0.
+     - The ``stall_alias`` scenario of the top's unit suite (``make eco-units``, in CI), RTL events and every alias read equal to the model's

@@ -210,7 +210,9 @@ A lane whose unread data would be overwritten is flagged (``ERR.OVERFLOW``) and 
 lane's detected-bit count reaches ``32 * (floor(R / 32) + 513) - 3``, where ``R`` is the bit position of the
 lane's next unread word of the current sector, or of its next queued sector once it has no word of the current
 sector left to request. The rule fires three bits before the word that holds ``R`` is overwritten, because a
-request made in the three cycles before the top's count shows the overwrite reads the buffer after it.
+request made in the three cycles before the top's count shows the overwrite reads the buffer after it. ``R``
+moves 32 bits with each read of the lane, so when the merge resumes after a stall the count can reach the new
+value before the next read, and one stall can count more than one event.
 
 Longest formatter stall
 ~~~~~~~~~~~~~~~~~~~~~~~
