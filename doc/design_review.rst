@@ -205,7 +205,7 @@ the top's unit suite and the run records of the grade, and then fixed. Its rows 
      - fix
      - covered by
    * - S-0
-     - ``stall_over`` counts two overflow events at 6.66 ns and one at 7.35 ns. The set-up writes run on ``pclk``, so the stream started in core cycle 1,052 at 6.66 ns and 971 at 7.35 ns. The lanes detect one bit a cycle from reset on the idle input, so lane 0's mark, and with it its next unread word ``R``, moved 81 bits (``R`` mod 32 from 8 to 25). The formatter stall and the merge round keep their place against the stream. When the stall ends the count stands 81 bits past the rule's value at 6.66 ns and 64 at 7.35 ns. Each read of lane 0 after the stall then moves ``R``, and the rule's value, by 32 bits while the count gains 4. At 6.66 ns the third read (word 107) leaves the value one bit ahead of the count, which reaches it in the next cycle, 16 cycles after the stall and before the next read: ``R`` had moved 96 bits since the first event. At 7.35 ns the third read moves the value from 10 bits behind the count to 18 ahead, and every later read raises it again before the count gets there.
+     - ``stall_over`` counts two overflow events at 6.66 ns and one at 7.35 ns. The set-up writes run on ``pclk``, so the stream started 81 core cycles later at 6.66 ns (cycle 1,053 against 972 in run 23). The lanes detect one bit a cycle from reset on the idle input, so lane 0's mark, and with it its next unread word ``R``, moved 81 bits. The formatter stall and the merge round keep their place against the stream. When the stall ends the count stands 82 bits past the rule's value at 6.66 ns and 65 at 7.35 ns. Each read of lane 0 after the stall then moves ``R``, and the rule's value, by 32 bits while the count gains 4. At 6.66 ns the third read (word 107) lifts the value to 24,509, which the count reaches before the next read, so the rule fires again 16 cycles after the stall: ``R`` had moved 96 bits since the first event. At 7.35 ns the third read lifts the value from 11 bits below the count to 17 above it, and every later read raises it again before the count gets there. The old start also races with the bench's own clocked block (a nonblocking write just after a rising edge), and two builds of the same bench started the stream one cycle apart, with the same events.
      - serious
      - ``stall_over`` starts its stream in a fixed core cycle (1,596) from the core reset's release, after the set-up at every ratio from 2.5 to 3.5. The reference model gives its events from the case before any run (``model/stall_case.py`` in revision 1's model patch), and the bench reads them from revision 1's case data. The start was chosen where the model gives two events, so that the run also sees the rule fire after the stall.
      - ``make eco-stall-trace`` (the trace and its bad input), ``stall_over`` in every sign-off of revision 1, ``make eco-stall-case``
