@@ -52,9 +52,9 @@ eco-units-long: $(ECO_SRC)/patched
 	exit $$status
 
 # SURVIVING MUTANTS
-# Each mutant that survived the sign-off's mutant check on revision 1 (both grades) is written into a copy of the
-# patched RTL and must fail the unit case that answers it, which must pass on the unchanged RTL. Top mutant 92 is
-# settled by its proof instead (make mutant92-proof).
+# Each mutant that survived the sign-off's mutant check on revision 1 (release 1.1 and the 150 MHz grade) is written
+# into a copy of the patched RTL and must fail the unit case that answers it, which must pass on the unchanged RTL.
+# Top mutant 92 is settled by its proof instead (make mutant92-proof).
 .PHONY: eco-mutant-answers
 
 eco-mutant-answers: $(ECO_SRC)/patched
