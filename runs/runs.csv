@@ -29,3 +29,7 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 22,2026-12-21,rdc_top-eco1,release,0.381,0.000,0.092,,0,247040,SIGNOFF FAIL under the release bars on the ECO's cells_added goal alone as in run 20; release 1.2 (73af8c8)
 22,2026-12-21,rdc_lane_150mhz,release,0.290,0.000,0.063,0,0,305329,SIGNOFF FAIL under the release bars on the listed stall_over run and the checks that need every run; figures and layout equal to run 21; release 1.2 (73af8c8)
 22,2026-12-21,rdc_top_150mhz,release,0.303,0.000,0.099,0,0,245958,SIGNOFF FAIL under the release bars on the same listed items and levels; own checks and hand-off pass; figures equal to run 21; release 1.2 (73af8c8)
+23,2026-12-21,rdc_lane-eco1,release,0.483,0.000,0.082,,0,306225,SIGNOFF PASS under the release bars with revision 1's changed stall_over (two events from the model); figures equal to run 22; release 1.2.1 (941f632)
+23,2026-12-21,rdc_top-eco1,release,0.381,0.000,0.092,,0,247043,SIGNOFF FAIL under the release bars on the ECO's cells_added goal alone as in runs 20 and 22; release 1.2.1 (941f632)
+23,2026-12-21,rdc_lane_150mhz,release,0.290,0.000,0.063,0,0,305329,SIGNOFF PASS under the release bars: stall_over at 6.66 ns with the model's two events; gate-level runs; coverage 99.5/98.7%; mutants 27/30 and 18/20; layout equal to run 22; release 1.2.1 (941f632)
+23,2026-12-21,rdc_top_150mhz,release,0.303,0.000,0.099,0,0,245958,SIGNOFF PASS under the release bars with levels; coverage 98.4/97.7%; mutants 27/30 and 18/20; own checks and hand-off pass; layout equal to run 22; release 1.2.1 (941f632)

@@ -12,25 +12,31 @@ APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the
 
 ## Status
 
-Release 1.2 is commit `73af8c8`. It adds a speed grade of 150 MHz: revision 1 (release 1.1's function) closed
-again from synthesis at a `clk` period of 6.66 ns, with the same RTL, testbench, floorplan, pins, outline and grid,
-in a build folder of its own (`build/150mhz/`). Release 1.0 and release 1.1 build and sign off as before. The
-grade was closed in run 21 (`runs/21-150mhz-grade.rst`). From a clean checkout of `73af8c8` with an empty build
-folder, `make` and `make signoff SIGNOFF_FLAGS=--release` rebuilt it byte for byte and gave run 21's figures again
-(run 22, `runs/22-release-1.2.rst`):
+Release 1.2.1 is commit `941f632`. It settles release 1.2's one open item of the 150 MHz grade. The grade's
+`stall_over` run had read two overflow events at 6.66 ns where the bench fixed one. Run 23 traced it: the design
+follows its specification in every run, and the count of two is the overflow rule meeting another mark phase,
+because the set-up on `pclk` started the stream 81 core cycles later at 6.66 ns (`runs/23-release-1.2.1.rst`).
+Revision 1's `stall_over` now starts its stream in a fixed core cycle, the same at every clock ratio, and takes its
+count (two events) from the reference model's run of the case. The RTL, constraints, floorplans and flow scripts
+are those of release 1.2. From a clean checkout of `941f632` with an empty build folder, `make` rebuilt every
+layout byte for byte as in release 1.2 (the GDS apart from its time stamps), and
+`make signoff SIGNOFF_FLAGS=--release` gave:
 
-- `rdc_lane_150mhz` and `rdc_top_150mhz`: every timing, layout and deck check passed (setup +0.290 ns and
-  +0.303 ns at the slow corner, hold +0.063 ns and +0.099 ns at the fast one, DRC with the kit's extra rules,
-  LVS, the frozen pins and outline, 600.6 Mb/s, the drop), and so did the own checks and the grade's hand-off
-  set. Both fail on one run of the locked testbench, `stall_over`, which expects one overflow event from its
-  1,226-cycle stall where the design counts two at 6.66 ns, and on the checks that need every run to pass
-  (gate-level runs, coverage, mutants; at the top also `levels`). These stand in `signoff/pending`. **The grade
-  is not signed off.**
-- `rdc_lane-eco1` and `rdc_top-eco1` (release 1.1): the same verdicts and figures as in run 20, below.
+- `rdc_lane_150mhz` and `rdc_top_150mhz`: **SIGNOFF PASS** under the release bars (31 and 33 passed), with
+  every bench run on the RTL and on both netlists, coverage, mutants and, at the top, `levels`. The grade is
+  signed off.
+- `rdc_lane-eco1` (release 1.1, signed off again with the changed bench): SIGNOFF PASS.
+- `rdc_top-eco1`: SIGNOFF FAIL on the ECO's target for added cells alone (951 against 850), as since run 20; it
+  stands in `signoff/pending`.
+
+`make` took 11 min 32 s and `make signoff` 61 min 24 s; the hand-off sets of both releases and their checks gave
+run 22's figures. Commits after `941f632` add the trace's list of set-up write cycles, the answer to release
+1.1's lane survivor 103, the record and this README, and change no design, constraint, flow or bench file.
 
 ### The 150 MHz grade against its targets
 
-Figures of run 21, sign-off's own, which run 22 gave again, beside release 1.1's (run 20, at 7.35 ns).
+Figures of run 23, sign-off's own, beside release 1.1's (at 7.35 ns). Every timing and layout figure equalled run
+21's and run 22's.
 
 | target | grade's limit | `rdc_lane_150mhz` | `rdc_top_150mhz` | release 1.1, lane / top |
 |---|---|---|---|---|
@@ -49,8 +55,18 @@ Figures of run 21, sign-off's own, which run 22 gave again, beside release 1.1's
 | AFE registers' latest clock, slow corner | 1.31 ns, from the period | | 1.140 ns | 1.160 ns (limit 1.55 ns) |
 | SRAM clock against its output registers, slow | shared last buffer | -0.063 ns at most | | not measured |
 | bridge proof, clock ratios | 2.5 to 3.5 | | passes, bad case refused | ratios 2.5 to 3 |
-| testbench runs at 6.66 ns | every run passes | **11 of 12 and the 3 corner runs** | **11 of 12 and the 3 corner runs** | all pass at 7.35 ns |
+| testbench runs at 6.66 ns, RTL and both netlists | every run passes | 12 of 12 and the 3 corner runs | 12 of 12 and the 3 corner runs | all pass at 7.35 ns |
+| coverage, lines and branches | 90% | 99.5%, 98.7% | 98.4%, 97.7% | 99.5%, 98.7% / 98.6%, 97.8% |
+| mutants caught, all modules and control | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 17 of 20 / 27 of 30, 18 of 20 |
 | hand-off set against sign-off | a few ps | | within 2 ps; Liberty 2.5 / 13.7 ps | within 2 ps; 2.3 / 14.5 ps |
+
+### Release 1.2
+
+Release 1.2 is commit `73af8c8` (run 22, `runs/22-release-1.2.rst`). It added the 150 MHz grade: revision 1
+(release 1.1's function) closed again from synthesis at a `clk` period of 6.66 ns, with the same RTL, floorplan,
+pins, outline and grid, in a build folder of its own (`build/150mhz/`), closed in run 21
+(`runs/21-150mhz-grade.rst`). Every timing, layout, deck, power and own check of the grade passed at both levels,
+and its `stall_over` run failed, with the checks that need every run; release 1.2.1 settles that.
 
 ### Release 1.1
 
@@ -129,12 +145,16 @@ Closed:
   outline, the own checks with the AFE limit derived from the period (and refused at 1.423 ns by
   `make port-latency-bad-150mhz`), the bridge proof and unit benches over ratios 2.5 to 3.5, the grade's
   hand-off set and its check, and review rows G-1 to G-5
+- the 150 MHz grade's sign-off (run 23): the `stall_over` miss traced with probes on release 1.0's and revision
+  1's benches at 8.0 to 5.714 ns, every detected bit, port word and overflow event equal to the reference model's
+  built from the case alone (`make eco-stall-trace`); the run's stream from a fixed core cycle with the model's
+  count (`make eco-stall-case`), seen to fail with the count plus one and with two mutants of the overflow rule
+  (`make eco-stall-bad`); the top's unit cases with alias reads during stalls at both periods and one, two and
+  three events; every surviving mutant killed by a unit case on the patched RTL (`make eco-mutant-answers`);
+  review rows S-0 to S-5
 
 Open:
 
-- the 150 MHz grade's `stall_over` run of the locked testbench (OVERFLOW_COUNT alias reads 2 against 0 to 1 at
-  6.66 ns), with the gate-level runs, coverage and mutants of the grade, which need every run to pass, and the
-  top's `levels` item, which needs a passing lane (run 21). The grade is not signed off until this is settled.
 - the top's ECO target for added cells: 951 against 850, with 739 cells in the new cones and 212 from their
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
@@ -142,10 +162,13 @@ Open:
 
 Weaknesses we know of:
 
-- in the 150 MHz grade no mutant was judged, because the bench's mutant and coverage checks need every run to
-  pass; the grade has the same RTL and bench as release 1.1, whose mutant check passed (run 20)
-- why the grade's `stall_over` run meets the merge at another point of its round was reasoned from the clock ratio
-  (the stall counts cycles, the set-up and alias reads run on `pclk`), not traced to one access (run 21)
+- release 1.0's locked testbench fixes `stall_over` at one overflow event, a figure of its own stimulus at
+  7.35 ns; the same stimulus counts two at 6.66 ns, as the rule allows (run 23). Revision 1's `stall_over` starts
+  its stream in a fixed core cycle chosen where the model gives two events (4 of the 32 mark phases do), so the
+  run sees the rule fire after a stall; the other phases are seen only in the top's unit cases
+- the top's unit case with three overflow events from one stall needs a 33,962-cycle stall and the 15-bit count's
+  wrap, and ends with the merge waiting for words the streams no longer bring; a second case reaches three events
+  with two stalls of ordinary length (run 23)
 - each SRAM of the grade's lane shares its last clock buffer with 7 or 8 of its 32 output registers, since a
   buffer drives 8 sinks at most, and is clocked up to 63 ps after the earliest of them at the slow corner; the
   SRAM read keeps +0.290 ns and is the lane's worst path (run 21)
@@ -167,12 +190,13 @@ Weaknesses we know of:
 - the timing loop's pipeline is 11 registers (12 through a skip), but register paths through the interpolator's
   window and the equalizer's delay line run up to 24 (25), and a response to one disturbance came 15 cycles late
   where the only interpolator tap with weight held an older sample (run 15); the check judges the pipeline
-- the mutants that survive the sign-off's benches (run 20: lane 6, 8, 12, 96, 103 and 108, top 1, 8, 15 and 98,
-  the sites of run 19's lane 102 and 107 and top 10, 14 and 99 renumbered) were each killed by a unit test or unit
-  bench on release 1.0's RTL (runs 17 to 19), not again on the patched RTL; the sign-off's mutant check does not
-  run those; top mutant 92 (the bridge's
-  `answer_toggle` set in ISSUE during an APB reset) cannot be seen at the ports with the specified
-  clocks, as the formal proof shows, and so stays a survivor of any bench
+- the mutants that survive the sign-off's benches (run 23 at 6.66 ns: lane 6, 8, 12, 96 and 108, top 1, 8, 15
+  and 98; release 1.1's at 7.35 ns are the same, with lane 103 besides) are each killed by a unit case on
+  revision 1's RTL (`make eco-mutant-answers`, in CI), which the sign-off's mutant check does not run; for a lost
+  reset the patch removes the reset assignment, where the sign-off ties the reset pin off, and the two were
+  reasoned, not simulated, to act alike in the reset bench; top mutant 92 (the bridge's `answer_toggle` set in
+  ISSUE during an APB reset) cannot be seen at the ports with the specified clocks, as the formal proof shows, and
+  so stays a survivor of any bench
 - the APB bridge relies on the ratio of its clocks: with `pclk` as fast as `clk`, which the interface
   specification does not allow, the design itself can issue again a request that an APB reset abandoned (seen in
   a counterexample of the equivalence check for mutant 92, replayed on the RTL); in `test_mode` the proof does not
@@ -239,12 +263,13 @@ unit suites against the reference model, the equivalence proof of the two module
 formal proof of top mutant 92 at the APB bridge's outputs, the
 lane's flow through detailed placement with its floorplan check and equivalence check, every own check against
 its bad input (`make checks-bad`), and the constraint checks before routing (`signoff run --early`) at both
-levels; then ECO 1's function checks at both levels, its unit suites, and its unit and bench checks against
-release 1.0's RTL; then the 150 MHz grade's lane through detailed placement with its floorplan check, the grade's
-constraint checks before routing at both levels, and its lock, design and bench checks at 6.66 ns. The steps run
-in five chains side by side (`CI_CHAINS` in the Makefile), after the inputs that several of them share, and a
-step that never reports counts as failed. On a clean clone of `73af8c8` with an empty home folder it took 15
-minutes on this machine, beside the release run's `make`.
+levels; then ECO 1's function checks at both levels, its unit suites, its unit and bench checks against
+release 1.0's RTL, the unit cases that kill the surviving mutants, the model's `stall_over` expectation made again
+and `stall_over` against its bad inputs at 7.35 and 6.66 ns; then the 150 MHz grade's lane through detailed
+placement with its floorplan check, the grade's constraint checks before routing at both levels, and its lock,
+design and bench checks at 6.66 ns. The steps run in five chains side by side (`CI_CHAINS` in the Makefile), after
+the inputs that several of them share, and a step that never reports counts as failed. On a clean clone of
+`941f632` with an empty home folder it took 16 minutes (26 steps) on this machine, beside the release run.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), and then the 150 MHz grade from synthesis
@@ -252,8 +277,8 @@ committed files, then ECO 1 on their routed databases (`build/eco/`), and then t
 the whole sign-off of ECO 1 and then of the grade at each level, one after the other, with the project's own
 checks on the ECO'd and the grade's layouts beside them and after them, names the worst paths of each mode and
 corner, writes the hand-off sets (`build/handoff/`, `build/150mhz/handoff/`) and checks their netlists and their
-Liberty in fresh timing sessions, proves the ECO'd netlists against release 1.0's, and reports the grade's named
-endpoints and SRAM clock skew. `make signoff-release-1.0` signs off release 1.0's own configurations on the rebuilt layouts, and
+Liberty in fresh timing sessions, proves the ECO'd netlists against release 1.0's, traces `stall_over` against
+the model (`make eco-stall-trace`), and reports the grade's named endpoints and SRAM clock skew. `make signoff-release-1.0` signs off release 1.0's own configurations on the rebuilt layouts, and
 `make eco-compare` then sets the two releases' runs side by side. `SIGNOFF_FLAGS=--record` writes the sign-off's
 figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` is the release run, which compares them with that
 record. In run 20 `make` took 5 minutes and `make signoff` 51 minutes, most of it in DRC and LVS, with a CI run
