@@ -121,8 +121,8 @@ of starts 1,584 to 1,615: starts 1,595 to 1,598 give two events and the other 28
 fire again after a stall. Set-up ends by core cycle 894 at a clock ratio of 3.5 (5.714 ns) and 742 at 2.5 (8 ns).
 
 Release 1.0's files are unchanged (``git diff 73af8c8`` is empty under ``rtl/``, ``model/``, ``tests/`` and
-``tb/``), and so are their results: release 1.0's configurations are signed off with the locked bench and its
-original ``stall_over``.
+``tb/``). Release 1.0's configurations keep the locked bench and its original ``stall_over``, and were not run
+again here (run 22 passed them).
 
 Bad inputs
 ----------
