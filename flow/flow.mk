@@ -25,6 +25,8 @@ LANE_SDC    ?= constraints/rdc_lane_func.sdc
 TOP_SDC     ?= constraints/rdc_top_func.sdc
 LANE_SDC_INPUTS ?= $(LANE_SDC)
 LANE_CTS_HOOKS  ?=
+LANE_PLACE_HOOKS ?=
+TOP_PLACE_HOOKS  ?=
 TOP_SDC_INPUTS  ?= $(TOP_SDC)
 LANE_RESULTS := $(LANE)/orfs/results/ihp-sg13g2/rdc_lane/base
 TOP_RESULTS  := $(TOP)/orfs/results/ihp-sg13g2/rdc_top/base
@@ -105,7 +107,7 @@ $(LANE)/floorplan.odb: $(LANE)/stamps/floorplan
 lane-global-place: $(LANE)/global_place.def
 
 $(LANE)/stamps/global_place: FORCE $(LANE)/floorplan.odb $(LANE_CONFIG) flow/scripts/scan_stitch.tcl \
-		flow/scripts/scan_chains.tcl flow/scripts/write_views.tcl
+		flow/scripts/scan_chains.tcl flow/scripts/write_views.tcl $(LANE_PLACE_HOOKS)
 	$(call content_stamp,global_place)
 
 $(LANE)/global_place.odb $(LANE)/global_place.def &: $(LANE)/stamps/global_place
@@ -267,7 +269,7 @@ $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 $(TOP)/stamps/placed: FORCE $(TOP)/floorplan.odb $(TOP_CONFIG) flow/scripts/top_scan_stitch.tcl flow/scripts/place_repair.tcl \
-		flow/scripts/scan_chains.tcl flow/scripts/write_views.tcl
+		flow/scripts/scan_chains.tcl flow/scripts/write_views.tcl $(TOP_PLACE_HOOKS)
 	$(call content_stamp,placed)
 
 $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/stamps/placed

@@ -83,7 +83,22 @@ foreach entry $::sram_clock_pins {
             set distance [::sram_distance $driver $mover]
             if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
         }
-        if {$best eq ""} { error "SRAM clock: every leaf of the output registers of $name is full" }
+        # Where every leaf of the output registers is full, the register moves to the nearest other clock leaf with room.
+        if {$best eq ""} {
+            foreach candidate [$block getNets] {
+                if {$candidate eq $leaf || [$candidate getSigType] ne "CLOCK" && [$candidate getSigType] ne "SIGNAL"} continue
+                set driver [$candidate getFirstOutput]
+                if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+                set clocked 0
+                foreach iterm [$candidate getITerms] {
+                    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set clocked 1; break }
+                }
+                if {!$clocked || [::sram_sinks $candidate] >= $limit} continue
+                set distance [::sram_distance $driver $mover]
+                if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
+            }
+        }
+        if {$best eq ""} { error "SRAM clock: no clock leaf has room for a register of $name's full leaf" }
         set target [lindex $best 0]
         puts "SRAM clock: [[$mover getInst] getName] moved from [$leaf getName] to [$target getName]"
         $mover disconnect

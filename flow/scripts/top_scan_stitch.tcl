@@ -101,7 +101,7 @@ puts "Scan chain 8: [llength $ordered] pclk registers"
 # had led repair to take the chain's own buffer away, which put lane 0 straight on the pin.
 set removed 0
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
     set loads 0
