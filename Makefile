@@ -16,10 +16,10 @@ SIGNOFF_OUT := build/signoff
 	signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff signoff-release-1.0 worst-paths
 
 # EVERY RESULT
-# Both levels of release 1.0 to GDS with the lane's views, then ECO 1 on their routed databases, which is what ships
-# as release 1.1, and the 150 MHz grade from synthesis. The hand-off sets count from sign-off's parasitics, so make
-# signoff writes them.
-all: lane-final lane-abstract lane-equiv top-final eco-all grade150-all
+# Both levels of release 1.0 to GDS with the lane's views, then ECO 1 on their routed databases (release 1.1), the
+# 150 MHz grade from synthesis (release 1.2.1) and the production base from synthesis (release 1.3). The hand-off sets
+# count from sign-off's parasitics, so make signoff writes them.
+all: lane-final lane-abstract lane-equiv top-final eco-all grade150-all base-all
 
 # MODEL AND BENCH
 cases:
@@ -108,13 +108,14 @@ rtl-equiv-bad: FORCE
 	@echo "rtl-equiv-bad: refused the altered canceller as not equal, as expected"
 
 # WHOLE SIGN-OFF
-# What ships is release 1.1: ECO 1 on release 1.0's routed databases. Every level from the committed files to GDS,
-# the ECO included, then the sign-off command on the ECO's configuration at each level, one after the other, with the
-# project's own checks on the ECO'd layouts and the unit suites' long saturation runs beside them, then the hand-off
-# set from the ECO'd top and its check, the ECO'd netlists proved against release 1.0's, and the pictures of the
-# ECO'd layouts. A level that fails does not stop the others, and the target fails if any did.
+# What ships is release 1.3, the production base: every level from the committed files to GDS, then the sign-off
+# command on the base's four configurations, the lane before the top at each clock, one after the other, with the
+# project's own checks on the base's layouts beside them (the spare check and its bad inputs included), then the
+# checks that read each clock's sign-off runs, the worst paths, the hand-off set of each clock and its check, the named
+# endpoints and the pictures. A configuration that fails does not stop the others, and the target fails if any did.
 # SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
+BASE_CHECKS = --no-print-directory -f checks/rdc_base.mk
 
 signoff-lane: lane-final lane-abstract
 	signoff run signoff/rdc_lane.toml $(SIGNOFF_FLAGS)
@@ -131,24 +132,53 @@ signoff-top-eco: eco-all
 signoff: all
 	@mkdir -p build/checks
 	status=0; \
-	$(MAKE) -k eco-checks-on-layout eco-units-long eco-stall-trace > build/checks/eco1_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) -k grade150-checks-on-layout > build/checks/grade150_checks.log 2>&1 & grade_checks=$$!; \
+	$(MAKE) base-checks-on-layout > build/checks/base_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/rdc_lane_150mhz_base.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_150mhz_base.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_lane_base.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_base.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/base_checks.log; \
+	$(MAKE) -k base-checks-on-signoff || status=1; \
+	$(MAKE) worst-paths WORST_LEVELS='rdc_lane_150mhz-base rdc_top_150mhz-base rdc_lane-base rdc_top-base' || status=1; \
+	$(MAKE) base-handoff || status=1; \
+	$(MAKE) base-reports || status=1; \
+	$(MAKE) base-pictures || status=1; \
+	exit $$status
+
+# RELEASES 1.1 AND 1.2.1
+# Each earlier release's configurations on its rebuilt databases, with the project's own checks as they ran for it:
+# release 1.1 (ECO 1 on release 1.0's routed layouts) and release 1.2.1 (the 150 MHz grade).
+.PHONY: signoff-release-1.1 signoff-release-1.2.1
+
+signoff-release-1.1: lane-final lane-abstract top-final eco-all
+	@mkdir -p build/checks
+	status=0; \
+	$(MAKE) -k eco-checks-on-layout eco-units-long > build/checks/eco1_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/rdc_lane_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rdc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/eco1_checks.log; \
+	$(MAKE) -k eco-checks-on-signoff || status=1; \
+	$(MAKE) worst-paths WORST_LEVELS='rdc_lane-eco1 rdc_top-eco1' || status=1; \
+	$(MAKE) -f eco/checks.mk handoff handoff-check handoff-check-liberty-bad || status=1; \
+	$(MAKE) eco-equiv-release eco-equiv-release-bad || status=1; \
+	$(MAKE) eco-pictures || status=1; \
+	exit $$status
+
+signoff-release-1.2.1: grade150-all
+	@mkdir -p build/checks
+	status=0; \
+	$(MAKE) -k grade150-checks-on-layout eco-stall-trace > build/checks/grade150_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/rdc_lane_150mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rdc_top_150mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
-	cat build/checks/eco1_checks.log; \
-	wait $$grade_checks || status=1; \
 	cat build/checks/grade150_checks.log; \
-	$(MAKE) -k eco-checks-on-signoff || status=1; \
 	$(MAKE) -k grade150-checks-on-signoff || status=1; \
-	$(MAKE) worst-paths WORST_LEVELS='rdc_lane-eco1 rdc_top-eco1 rdc_lane_150mhz rdc_top_150mhz' || status=1; \
-	$(MAKE) -f eco/checks.mk handoff handoff-check handoff-check-liberty-bad || status=1; \
+	$(MAKE) worst-paths WORST_LEVELS='rdc_lane_150mhz rdc_top_150mhz' || status=1; \
 	$(MAKE) grade150-handoff || status=1; \
-	$(MAKE) eco-equiv-release eco-equiv-release-bad || status=1; \
 	$(MAKE) grade150-reports || status=1; \
-	$(MAKE) eco-pictures grade150-pictures || status=1; \
+	$(MAKE) grade150-pictures || status=1; \
 	exit $$status
 
 # RELEASE 1.0
@@ -191,6 +221,48 @@ grade150-all: eco-src grade
 
 grade150-%: eco-src grade FORCE
 	$(MAKE) $(GRADE150) $*
+
+# PRODUCTION BASE
+# Revision 1 closed again from synthesis at a 6.66 ns clk with spare cells at both levels, in build/base. Each stage of
+# flow/flow.mk runs there under the same name: make base-lane-place, base-top-final and so on.
+BASE = --no-print-directory -f flow/rdc_base.mk
+
+.PHONY: base-all
+base-all: eco-src grade
+	$(MAKE) $(BASE) lane-final lane-abstract top-final power-sources
+
+base-%: eco-src grade FORCE
+	$(MAKE) $(BASE) $*
+
+# The base's function at 6.66 ns (lock, design and bench in CI; the whole sign-off runs the rest at both clocks), its
+# constraints before routing on the lane's placed DEF and on the top synthesized without lane views, and its lane's
+# floorplan and spares after placement.
+BASE_LANE := build/base/rdc_lane
+BASE_TOP  := build/base/rdc_top
+
+.PHONY: function-lane-base function-top-base early-lane-base early-top-base floorplan-check-base spare-check-base \
+	spare-check-bad-base
+function-lane-base: eco-src
+	signoff run signoff/rdc_lane_150mhz_base.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_lane_base
+
+function-top-base: eco-src
+	signoff run signoff/rdc_top_150mhz_base.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top_base
+
+early-lane-base: base-lane-place
+	signoff run signoff/rdc_lane_150mhz_base.toml --early $(BASE_LANE)/placed.def --out $(SIGNOFF_OUT)/early_lane_base
+
+early-top-base: base-top-synth-box
+	signoff run signoff/rdc_top_150mhz_base.toml --early $(BASE_TOP)/box/synth.v --out $(SIGNOFF_OUT)/early_top_base
+
+floorplan-check-base: base-lane-place
+	$(PYTHON) checks/floorplan_check.py --lane-def $(BASE_LANE)/placed.def --lane-synth $(BASE_LANE)/synth.v \
+		--lane-config flow/rdc_lane/config.mk
+
+spare-check-base: base-lane-place
+	$(MAKE) $(BASE_CHECKS) spare-check-lane-placed
+
+spare-check-bad-base: base-lane-place
+	$(MAKE) $(BASE_CHECKS) spare-check-bad-lane
 
 # The grade's function at 6.66 ns (lock, design and bench in CI; coverage and mutants in the whole sign-off), and its
 # constraints before routing, on the lane's placed DEF and on the top synthesized without lane views.
@@ -245,17 +317,21 @@ grade150-reports: eco-src grade
 # Function at both levels (testbench, coverage and mutants), the recoded RTL against its frozen text, the lane through
 # global placement with its floorplan check and equivalence, and the constraints of both levels before routing; then
 # ECO 1's function at both levels, its unit suites, and its unit and bench checks seen to fail on release 1.0's RTL;
-# then the 150 MHz grade's lane through placement with its floorplan check, and its constraints and bench at 6.66 ns.
+# then the production base's lane through placement with its floorplan and spare checks and the spare check's bad
+# inputs, and the base's constraints and bench at 6.66 ns. The 150 MHz grade runs the same stages and bench, so its own
+# placement is left to the whole sign-off.
 CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-mutant-answers eco-bench-bad eco-stall-case eco-stall-bad \
-	grade150-lane-place floorplan-check-150mhz early-lane-150mhz function-lane-150mhz function-top-150mhz early-top-150mhz
+	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
+	function-top-base early-top-base
 
 # The steps run in four chains side by side, each chain in order, after the inputs that several of them share.
 CI_FIRST  = grade eco-src
 CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco eco-stall-case eco-stall-bad | \
 	units eco-units eco-units-bad eco-mutant-answers eco-bench-bad rtl-equiv mutant92-proof | \
 	lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed early-lane early-top | \
-	grade150-lane-place floorplan-check-150mhz early-lane-150mhz function-lane-150mhz function-top-150mhz early-top-150mhz
+	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
+	function-top-base early-top-base
 
 .PHONY: ci ci-steps ci-first ci-chains floorplan-check-placed equiv-placed
 
@@ -289,6 +365,65 @@ eco-compare:
 			--patch $(ECO)/$$level/patch.tcl --cones eco/$$level.cones.txt --report build/checks/eco_compare_$$level.txt \
 			|| status=1; \
 	done; exit $$status
+
+# PRODUCTION BASE CHECKS
+# The project's own checks, the spare check, the hand-off sets and the reports on the base's layouts and sign-off
+# runs. The layout checks take no clock period and run once; the rest run for each clock against its own sign-off runs.
+# Each target expects its layouts and runs to be there already and builds none of them.
+BASE_CLOCKS := 150mhz:rdc_lane_150mhz-base:rdc_top_150mhz-base 136mhz:rdc_lane-base:rdc_top-base
+
+.PHONY: base-signoff-runs base-checks-on-layout base-checks-on-signoff base-handoff base-reports base-pictures
+
+base-signoff-runs:
+	@for entry in $(BASE_CLOCKS); do clock=$${entry%%:*}; runs=$${entry#*:}; \
+		mkdir -p $(SIGNOFF_OUT)/base_$$clock; \
+		ln -sfn ../$${runs%%:*} $(SIGNOFF_OUT)/base_$$clock/rdc_lane; \
+		ln -sfn ../$${runs#*:} $(SIGNOFF_OUT)/base_$$clock/rdc_top; \
+	done
+
+base-checks-on-layout:
+	$(MAKE) $(BASE_CHECKS) -k $(CHECKS_ON_LAYOUT) spare-check spare-check-bad-lane spare-check-bad-top
+
+base-checks-on-signoff: base-signoff-runs
+	@status=0; for entry in $(BASE_CLOCKS); do clock=$${entry%%:*}; \
+		$(MAKE) $(BASE_CHECKS) BASE_CLOCK=$$clock -k $(CHECKS_ON_SIGNOFF) || status=1; \
+	done; exit $$status
+
+base-handoff: base-signoff-runs
+	@status=0; for entry in $(BASE_CLOCKS); do clock=$${entry%%:*}; \
+		$(MAKE) $(BASE_CHECKS) BASE_CLOCK=$$clock handoff handoff-check handoff-check-liberty-bad || status=1; \
+	done; exit $$status
+
+# The named endpoints at synthesis, placement and sign-off, and the SRAMs' clock against their output registers, from
+# each clock's sign-off parasitics at both corners.
+BASE_REPORTS := build/checks/base
+
+base-reports: eco-src grade
+	$(MAKE) $(BASE) lane-named top-named
+	@mkdir -p $(BASE_REPORTS)
+	@for entry in 150mhz:rdc_lane_150mhz-base:rdc_top_150mhz-base:_150mhz 136mhz:rdc_lane-base:rdc_top-base:; do \
+		clock=$${entry%%:*}; rest=$${entry#*:}; lane_run=$${rest%%:*}; rest=$${rest#*:}; top_run=$${rest%%:*}; grade=$${rest#*:}; \
+		NAMED_LEVEL=rdc_lane NAMED_REPORT=$(BASE_REPORTS)/named_lane_signoff_$$clock.txt \
+			NAMED_SDC=constraints/rdc_lane$${grade}_func.sdc NAMED_ODB=$(BASE_LANE)/final.odb NAMED_PARASITICS=extracted \
+			NAMED_SPEF=$(SIGNOFF_OUT)/$$lane_run/parasitics/slow_1p08V_125C.spef \
+			$(call pnr_script,flow/scripts/named_endpoints.tcl,$(BASE_REPORTS)/named_lane_signoff_$$clock.log) || exit 1; \
+		NAMED_LEVEL=rdc_top NAMED_REPORT=$(BASE_REPORTS)/named_top_signoff_$$clock.txt \
+			NAMED_SDC=constraints/rdc_top$${grade}_func.sdc NAMED_ODB=$(BASE_TOP)/final.odb NAMED_PARASITICS=extracted \
+			NAMED_BLOCK_LIB=$(BASE_LANE)/rdc_lane_slow.lib NAMED_SPEF=$(SIGNOFF_OUT)/$$top_run/parasitics/slow_1p08V_125C.spef \
+			$(call pnr_script,flow/scripts/named_endpoints.tcl,$(BASE_REPORTS)/named_top_signoff_$$clock.log) || exit 1; \
+		for corner_entry in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do corner=$${corner_entry%%:*}; spef=$${corner_entry#*:}; \
+			SKEW_REPORT=$(BASE_REPORTS)/sram_skew_$${corner}_$$clock.txt SKEW_CORNER=$$corner SKEW_ODB=$(BASE_LANE)/final.odb \
+			SKEW_SDC=constraints/rdc_lane$${grade}_func.sdc SKEW_PARASITICS=extracted \
+			SKEW_SPEF=$(SIGNOFF_OUT)/$$lane_run/parasitics/$$spef.spef \
+			$(call pnr_script,flow/scripts/sram_skew.tcl,$(BASE_REPORTS)/sram_skew_$${corner}_$$clock.log) || exit 1; \
+		done; \
+	done
+	@cat $(BASE_LANE)/named_synth.txt $(BASE_LANE)/named_placed.txt $(BASE_REPORTS)/named_lane_signoff_*.txt
+	@cat $(BASE_TOP)/named_synth.txt $(BASE_TOP)/named_placed.txt $(BASE_REPORTS)/named_top_signoff_*.txt
+	@cat $(BASE_REPORTS)/sram_skew_*.txt
+
+base-pictures: eco-src grade
+	$(MAKE) $(BASE) pictures
 
 # 150 MHZ GRADE CHECKS
 # The project's own checks and the hand-off set on the grade's layouts and sign-off runs, as the ECO's are run. Each

@@ -350,13 +350,15 @@ def run_level(name, module, netlists, chains, lane_lengths, out, seed, lane_modu
 
 def table(design, netlist, results, traced=None):
     lines = [f"Scan shift of {design} ({netlist}), scan_en and test_mode high, {PERIOD_NS:g} ns clocks", "",
-             f"{'chain':>5} {'netlist':>8} {'shifted':>8} {'compared':>9} {'lanes':>5}  verdict"]
+             f"{'chain':>5} {'netlist':>8} {'shifted':>8} {'compared':>9} {'lanes':>5} {'spares':>6}  verdict"]
     for result in results:
         chain = traced[result["chain"]] if traced else None
         lanes = len(chain["lanes"]) if chain else 0
+        # Spare flops of this level on the chain; a lane's own spares count in the lane's table.
+        spares = sum(1 for flop in chain["flops"] if flop.startswith("spare_")) if chain else "-"
         measured = result["measured"] if result["measured"] is not None else "-"
         expected = result["expected"] if result["expected"] is not None else "-"
-        lines.append(f"{result['chain']:5d} {expected:>8} {measured:>8} {result['compared']:9d} {lanes:5d}  "
+        lines.append(f"{result['chain']:5d} {expected:>8} {measured:>8} {result['compared']:9d} {lanes:5d} {spares:>6}  "
                      f"{result['verdict']}")
     return lines
 
@@ -384,7 +386,7 @@ def main():
                                                      out, args.seed)
         lane_lengths = {index: chain["length"] if chain else 0 for index, chain in enumerate(traced)}
         problems += [f"lane {p}" for p in level_problems]
-        lines += table("rdc_lane", args.lane_netlist, results)
+        lines += table("rdc_lane", args.lane_netlist, results, traced)
         summary.append("lane chains " + "/".join(str(r["measured"] or "-") for r in results))
 
         if args.top_netlist:

@@ -31,3 +31,18 @@ $(LANE)/floorplan.odb: | $(LANE)/named_synth.txt
 $(LANE)/cts.odb: | $(LANE)/named_placed.txt
 $(TOP)/floorplan.odb: | $(TOP)/named_synth.txt
 $(TOP)/cts.odb: | $(TOP)/named_placed.txt
+
+# SPARE PICTURES
+# The spare groups alone against the macros and the grid, for the integration notes.
+SPARE_PICTURES := doc/images/rdc_lane_base_spares.png doc/images/rdc_top_base_spares.png
+pictures: $(SPARE_PICTURES)
+
+spare_picture = mkdir -p build/flow && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
+	PICTURE_LEFS='$(4)' PICTURE_KEEP='spare_*' openroad -no_init -no_splash -exit flow/scripts/eco_picture.tcl \
+	> build/flow/$(notdir $(2:.png=.log)) 2>&1 || { tail -20 build/flow/$(notdir $(2:.png=.log)); exit 1; }
+
+doc/images/rdc_lane_base_spares.png: $(LANE)/final.def flow/scripts/eco_picture.tcl
+	$(call spare_picture,$<,$@,520,$(SRAM_LEF))
+
+doc/images/rdc_top_base_spares.png: $(TOP)/final.def $(LANE)/rdc_lane.lef flow/scripts/eco_picture.tcl
+	$(call spare_picture,$<,$@,460,$(LANE)/rdc_lane.lef)

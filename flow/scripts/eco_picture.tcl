@@ -6,9 +6,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# ECO CELLS ALONE
-# The picture session drops every standard cell that the ECO did not add, so that the new cells stand out against
-# the macros and the grid. Nothing is written back.
+# KEPT CELLS ALONE
+# The picture session drops every standard cell whose name does not match PICTURE_KEEP (the cells an ECO added, or
+# the spare cells), so that those stand out against the macros and the grid. Nothing is written back.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_KEEP) [$inst getName]]} {

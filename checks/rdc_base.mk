@@ -1,0 +1,37 @@
+# OWN CHECKS OF THE PRODUCTION BASE
+# The project's own checks, the spare check and the hand-off set on the base's layouts. The checks that read the layout
+# alone (trunks, scan shift, reset simulation, loop and link counts, antennas, spares) take no clock period, so they run
+# once; those that read a sign-off run or the functional constraints run for each clock, BASE_CLOCK=150mhz (6.66 ns)
+# or BASE_CLOCK=136mhz (7.35 ns). Called from the Makefile with make -f, so that no stage can be made from here.
+PYTHON       ?= python3
+THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+GRADE        := build/grade
+LANE         := build/base/rdc_lane
+TOP          := build/base/rdc_top
+CHECK_LEVELS := build/base
+BASE_CLOCK   ?=
+SIGNOFF_RUNS := build/signoff/base_$(BASE_CLOCK)
+CHECKS       := build/checks/base$(if $(BASE_CLOCK),_$(BASE_CLOCK))
+TOP_FILES    := $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rdc_top.json"))["files"]))'))
+
+# CONSTRAINTS
+# The shift mode runs at 40 ns at either clock.
+ifeq ($(BASE_CLOCK),136mhz)
+LANE_FUNC_SDC := constraints/rdc_lane_func.sdc
+TOP_FUNC_SDC  := constraints/rdc_top_func.sdc
+else
+LANE_FUNC_SDC := constraints/rdc_lane_150mhz_func.sdc
+TOP_FUNC_SDC  := constraints/rdc_top_150mhz_func.sdc
+endif
+TOP_SHIFT_SDC := constraints/rdc_top_shift.sdc
+
+# HAND-OFF
+HANDOFF        := build/base/handoff_$(BASE_CLOCK)
+HANDOFF_CHECKS := build/checks/base_$(BASE_CLOCK)/handoff
+
+include tools/tools.mk
+include checks/checks.mk
+include flow/handoff.mk
+include checks/spares.mk
