@@ -89,11 +89,15 @@ foreach entry $::sram_clock_pins {
                 if {$candidate eq $leaf || [$candidate getSigType] ne "CLOCK" && [$candidate getSigType] ne "SIGNAL"} continue
                 set driver [$candidate getFirstOutput]
                 if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+                # Only a leaf: every load a register, none a buffer, clock gate or block.
+                set registers_only 1
                 set clocked 0
                 foreach iterm [$candidate getITerms] {
-                    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set clocked 1; break }
+                    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+                    if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm Q] eq "NULL"} { set registers_only 0; break }
+                    set clocked 1
                 }
-                if {!$clocked || [::sram_sinks $candidate] >= $limit} continue
+                if {!$clocked || !$registers_only || [::sram_sinks $candidate] >= $limit} continue
                 set distance [::sram_distance $driver $mover]
                 if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
             }
