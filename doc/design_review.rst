@@ -234,3 +234,46 @@ the top's unit suite and the run records of the grade, and then fixed. Its rows 
      - serious
      - Unit cases at 7.35 and 6.66 ns with alias reads during each stall, with stall starts and lengths from a model search that reaches one, two and three events of lane 0.
      - The ``stall_alias`` scenario of the top's unit suite (``make eco-units``, in CI), RTL events and every alias read equal to the model's
+
+The production base with spare cells
+-------------------------------------
+
+Release 1.3 builds revision 1 again from the 150 MHz grade's flow, with groups of spare cells at both levels, and
+signs the same databases off at 6.66 ns and 7.35 ns, as the layout that later metal-only changes are made on. The
+plan was reviewed by reading, against the requirements, the design plan, the sign-off command's notes and the
+project as built, and then fixed. Its rows are B-1 to B-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B-1
+     - Plain spare flops outside the chains, exempt from the scan checks by name, would leave a register added on one of them without scan, and swapping in a scan flop later (68.95 against 52.62 um2) would move cells that a metal-only change must keep.
+     - serious
+     - The spare flops are ``sg13g2_sdfrbp_1`` with ``D`` tied low, reset on their domain's reset and scan enable on ``scan_en``. They are inserted before the chains are stitched and threaded by location like every other flop, and no check exempts them by name.
+     - ``make scan-shift`` on the base (``base-checks-on-layout``), whose report gives the spare flops on each chain; the spare check's ``chain`` and ``scan enable`` rules; sign-off's scan items at all four configurations
+   * - B-2
+     - With every north-strip spare flop on ``clk``, a change on the APB side would need a new ``pclk`` to ``clk`` crossing or an edited clock net.
+     - serious
+     - Each north-strip group has one flop on ``pclk`` and one on ``clk``, each on its domain's reset.
+     - The spare check's ``clock`` rule on the top's placed and final DEF, and ``make spare-check-bad-top``, whose north-strip flop moved onto ``clk`` is refused
+   * - B-3
+     - With no diode in the groups, a spare gate that reads a lane output, or a long rerouted net into a spare flop, could break the antenna rule with cells and fill frozen.
+     - serious
+     - Two ``sg13g2_antennanp`` in every group, tied low until a change moves them.
+     - The spare check's ``content`` rule, sign-off's antenna item and ``make antenna-strict`` on the base's top GDS
+   * - B-4
+     - The drawn clock files every ``clk`` register of the west column under the nearest lane's AFE leaf, whose delay is balanced by measurement. A group between two lanes would hang its flops about 300 um from that leaf's registers.
+     - serious
+     - The west column's grid stands on the AFE clusters' pitch, so that each cluster holds a group, and only groups inside a cluster's height carry flops, on that cluster's leaf. The others carry gates only.
+     - The spare check's ``clock`` rule (each west flop under its cluster's ``clk_afe`` net on the final DEF), and ``make port-latency`` at both clocks with the AFE registers' latest clock against the bound derived from each period
+   * - B-5
+     - Building the base in ``build/150mhz/`` under the grade's names would change the layout that release 1.2.1's recorded figures and ``record`` check describe, and the lane views that the grade's top reads.
+     - serious
+     - The base builds in ``build/base/`` under its own names (``rdc_lane_150mhz-base``, ``rdc_top_150mhz-base``, ``rdc_lane-base``, ``rdc_top-base``). Release 1.2.1's folder, configurations and rows are left as they are.
+     - The release run's byte comparison of every earlier release's final DEF and netlists with run 23's, and the base's own rows in the run table

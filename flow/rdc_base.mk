@@ -33,16 +33,12 @@ $(TOP)/floorplan.odb: | $(TOP)/named_synth.txt
 $(TOP)/cts.odb: | $(TOP)/named_placed.txt
 
 # SPARE PICTURES
-# The spare groups alone against the macros and the grid, for the integration notes.
+# The spare groups drawn over the macros and the level's own cells, for the integration notes.
 SPARE_PICTURES := doc/images/rdc_lane_base_spares.png doc/images/rdc_top_base_spares.png
 pictures: $(SPARE_PICTURES)
 
-spare_picture = mkdir -p build/flow && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) \
-	PICTURE_LEFS='$(4)' PICTURE_KEEP='spare_*' openroad -no_init -no_splash -exit flow/scripts/eco_picture.tcl \
-	> build/flow/$(notdir $(2:.png=.log)) 2>&1 || { tail -20 build/flow/$(notdir $(2:.png=.log)); exit 1; }
+doc/images/rdc_lane_base_spares.png: $(LANE)/final.def checks/spare_picture.py
+	python3 checks/spare_picture.py --def $< --width 520 --png $@
 
-doc/images/rdc_lane_base_spares.png: $(LANE)/final.def flow/scripts/eco_picture.tcl
-	$(call spare_picture,$<,$@,520,$(SRAM_LEF))
-
-doc/images/rdc_top_base_spares.png: $(TOP)/final.def $(LANE)/rdc_lane.lef flow/scripts/eco_picture.tcl
-	$(call spare_picture,$<,$@,460,$(LANE)/rdc_lane.lef)
+doc/images/rdc_top_base_spares.png: $(TOP)/final.def $(LANE)/rdc_lane.lef checks/spare_picture.py
+	python3 checks/spare_picture.py --def $< --lef $(LANE)/rdc_lane.lef --width 460 --png $@
