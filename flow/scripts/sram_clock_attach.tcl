@@ -83,26 +83,29 @@ foreach entry $::sram_clock_pins {
             set distance [::sram_distance $driver $mover]
             if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
         }
-        # Where every leaf of the output registers is full, the register moves to the nearest other clock leaf with room.
+        # Where every leaf of the output registers is full, the register moves to a twin of the leaf's buffer beside
+        # it, on the same parent net, so that its clock keeps the leaf's path. A far leaf with room would stretch that
+        # leaf's wire beyond the clock slew limit.
         if {$best eq ""} {
-            foreach candidate [$block getNets] {
-                if {$candidate eq $leaf || [$candidate getSigType] ne "CLOCK" && [$candidate getSigType] ne "SIGNAL"} continue
-                set driver [$candidate getFirstOutput]
-                if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-                # Only a leaf: every load a register, none a buffer, clock gate or block.
-                set registers_only 1
-                set clocked 0
-                foreach iterm [$candidate getITerms] {
-                    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-                    if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm Q] eq "NULL"} { set registers_only 0; break }
-                    set clocked 1
-                }
-                if {!$clocked || !$registers_only || [::sram_sinks $candidate] >= $limit} continue
-                set distance [::sram_distance $driver $mover]
-                if {$best eq "" || $distance < [lindex $best 1]} { set best [list $candidate $distance] }
+            set buffer [[$leaf getFirstOutput] getInst]
+            set parent [[$buffer findITerm A] getNet]
+            set parent_loads 0
+            foreach iterm [$parent getITerms] {
+                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr parent_loads }
             }
+            if {$parent_loads >= $limit} { error "SRAM clock: $name's leaf is full and so is its parent [$parent getName]" }
+            set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_twin"]
+            set twin_net [odb::dbNet_create $block "[$leaf getName]_twin"]
+            $twin_net setSigType CLOCK
+            [$twin findITerm A] connect $parent
+            [$twin findITerm X] connect $twin_net
+            add_global_connection -net VDD -pin_pattern {^VDD$} -power
+            add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+            global_connect
+            $twin setLocation {*}[$buffer getLocation]
+            $twin setPlacementStatus PLACED
+            set best [list $twin_net 0]
         }
-        if {$best eq ""} { error "SRAM clock: no clock leaf has room for a register of $name's full leaf" }
         set target [lindex $best 0]
         puts "SRAM clock: [[$mover getInst] getName] moved from [$leaf getName] to [$target getName]"
         $mover disconnect
