@@ -382,7 +382,7 @@ base-signoff-runs:
 	done
 
 base-checks-on-layout:
-	$(MAKE) $(BASE_CHECKS) -k $(CHECKS_ON_LAYOUT) spare-check spare-check-bad-lane spare-check-bad-top
+	$(MAKE) $(BASE_CHECKS) -k $(CHECKS_ON_LAYOUT) reset-sim-final spare-check spare-check-bad-lane spare-check-bad-top
 
 base-checks-on-signoff: base-signoff-runs
 	@status=0; for entry in $(BASE_CLOCKS); do clock=$${entry%%:*}; \
@@ -421,6 +421,17 @@ base-reports: eco-src grade
 	@cat $(BASE_LANE)/named_synth.txt $(BASE_LANE)/named_placed.txt $(BASE_REPORTS)/named_lane_signoff_*.txt
 	@cat $(BASE_TOP)/named_synth.txt $(BASE_TOP)/named_placed.txt $(BASE_REPORTS)/named_top_signoff_*.txt
 	@cat $(BASE_REPORTS)/sram_skew_*.txt
+
+# The base against release 1.2.1, level by level, from both releases' sign-off runs and own checks: release 1.2.1's
+# come from make signoff-release-1.2.1, or from the folders that COMPARE_* name.
+COMPARE_RUNS    ?= $(SIGNOFF_OUT)
+COMPARE_CHECKS  ?= build/checks/150mhz
+COMPARE_LAYOUTS ?= build/150mhz
+
+.PHONY: base-compare
+base-compare:
+	$(PYTHON) checks/base_compare.py --before $(COMPARE_RUNS) --before-checks $(COMPARE_CHECKS) \
+		--before-layouts $(COMPARE_LAYOUTS) --report $(BASE_REPORTS)/compare.txt
 
 base-pictures: eco-src grade
 	$(MAKE) $(BASE) pictures

@@ -35,3 +35,11 @@ include tools/tools.mk
 include checks/checks.mk
 include flow/handoff.mk
 include checks/spares.mk
+
+# FOUR-STATE RESET OF THE FINAL NETLISTS
+# The spare flops exist only after placement, so the base's final netlists are also simulated from X through reset.
+RESET_FINAL_FILES = $(LANE)/final.v $(TOP)/final.v $(SRAM_MODELS) $(CELL_MODELS) checks/reset_bench.sv
+
+.PHONY: reset-sim-final
+reset-sim-final: $(LANE)/final.v $(TOP)/final.v
+	$(call reset_run,final,$(RESET_FINAL_FILES))

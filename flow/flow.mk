@@ -119,7 +119,7 @@ $(LANE)/global_place.odb $(LANE)/global_place.def &: $(LANE)/stamps/global_place
 lane-place: $(LANE)/placed.def
 
 $(LANE)/stamps/placed: FORCE $(LANE)/global_place.odb $(LANE_CONFIG) flow/scripts/place_repair.tcl \
-		flow/scripts/write_views.tcl
+		flow/scripts/write_views.tcl $(LANE_PLACE_HOOKS)
 	$(call content_stamp,placed)
 
 $(LANE)/placed.odb $(LANE)/placed.def &: $(LANE)/stamps/placed

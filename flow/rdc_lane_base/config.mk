@@ -12,3 +12,4 @@ export SPARE_STITCH          = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SPARE_LEVEL           = lane
 export SPARE_REACH           = 200
 export SPARE_MARGIN          = 15
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/spare_hold.tcl

@@ -13,3 +13,4 @@ export SPARE_STITCH          = $(PROJECT_DIR)/flow/scripts/top_scan_stitch.tcl
 export SPARE_LEVEL           = top
 export SPARE_REACH           = 200
 export SPARE_MARGIN          = 15
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/spare_hold.tcl

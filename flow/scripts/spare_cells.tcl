@@ -300,7 +300,6 @@ proc ::spare::add_group {index point region clocks resets enable} {
     set low [odb::dbNet_create $block ${prefix}_lo]
     [$tie findITerm L_LO] connect $low
     lappend insts $tie [make_inst ${prefix}_tiehi tiehi]
-    set fixed [list $tie [lindex $insts 1]]
 
     foreach {cell count} $gates {
         for {set n 0} {$n < $count} {incr n} {
@@ -311,7 +310,6 @@ proc ::spare::add_group {index point region clocks resets enable} {
                 if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INOUT"} { $iterm connect $low }
             }
             lappend insts $inst
-            lappend fixed $inst
         }
     }
     set n 0
@@ -329,7 +327,9 @@ proc ::spare::add_group {index point region clocks resets enable} {
         lappend insts $inst
         incr n
     }
-    foreach inst $fixed { $inst setDoNotTouch 1 }
+    foreach inst $insts {
+        if {[$inst findITerm SCD] eq "NULL"} { $inst setDoNotTouch 1 }
+    }
     $low setDoNotTouch 1
     place_group $insts $point
     puts [format "Spare cells: %s in %s at (%.1f, %.1f), %d cells, flops on %s" $prefix $region {*}$point \
@@ -394,3 +394,9 @@ proc ::spare::insert {} {
 
 ::spare::insert
 source $::env(SPARE_STITCH)
+
+# Once stitched, the spare flops are held too until they are legalized, so that placement repair neither sizes nor
+# removes them; the hold hook frees them for the tree builder.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
