@@ -325,3 +325,69 @@ its mark, so the same stall at another point of the stream can count one event o
 ``ERR.OVERFLOW`` as the sign of lost data and ``OVERFLOW_COUNT`` as a count of the rule's events, not of stalls or
 of lost words. The grade's run 23 traced such a case, in which the stream started 81 cycles later after the
 ``pclk`` set-up at 6.66 ns and two events were counted where 7.35 ns gave one.
+
+Production base (release 1.3)
+-----------------------------
+
+Release 1.3 is the layout on which later changes are made. It is revision 1, built again from synthesis with the
+150 MHz grade's flow and with spare cells at both levels, in ``build/base/``. The same databases are signed off at
+6.66 ns under the grade's limits and at 7.35 ns under the mission's (``rdc_lane_150mhz-base``,
+``rdc_top_150mhz-base``, ``rdc_lane-base``, ``rdc_top-base``). Pins, pin order, outline, grid, supply pins and feed
+points are release 1.0.1's, as for the grade, so the base drops into the same chip floorplan.
+
+Views and clocks. ``make signoff`` writes one hand-off set for each clock, ``build/base/handoff_150mhz/`` and
+``build/base/handoff_136mhz/``, with the file names of the table above. GDS, LEF, netlists and parasitics are the
+same in both. The Liberty views, the stand-alone SDC and the current density reports are written for the set's
+own clock: the Liberty and SDC from that clock's functional constraints and the shift mode at 40 ns, and the
+current density from that clock's sign-off power. A chip uses the set of the clock it runs at.
+
+Scan. The chains are stitched by location with the spare flops in them, so they are longer than in release 1.1.
+Each lane chain holds 289 flops, chains 0 to 7 of the top 1,437 or 1,438 (the four lanes included) and chain 8
+holds 161.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries groups of spare cells for metal-only changes. They serve no function of revision 1. Every group
+holds two ``sg13g2_sdfrbp_1``, one ``mux2_1``, two ``nand2_1``, two ``nor2_1``, one ``xor2_1``, one ``a21oi_1``,
+one ``o21ai_1``, two ``inv_1``, one ``buf_4``, one ``dlygate4sd3_1`` for hold, two ``antennanp``, one ``tielo`` and
+one ``tiehi``. Gate inputs and diodes are tied to the group's ``tielo`` and outputs are open. The flops are scan
+flops with ``D`` tied low, reset on their domain's reset and scan enable on ``scan_en``, and sit in the chains like
+every other flop, so a register added on one keeps full scan. Each flop hangs on the ungated clock leaf of the
+logic around it. In the top's north strip one flop of each group is on ``pclk`` and one on ``clk``. In the top's
+west column the ``clk`` registers hang on the AFE leaf of the nearest lane, whose delay is balanced by
+measurement, so only the groups inside an AFE cluster's height carry flops, on that cluster's leaf. Instances are
+named ``spare_gNN_<cell>``. The gates, diodes and ties are ``dont_touch``, and every spare is placed ``FIXED``.
+
+Each region of standard cells has a grid of its own, with as few groups as keep every cell of the level's own
+logic within 200 um (Manhattan, cell centre to group centre) of a whole group. Run 24 gave:
+
+=============== ======= ============================================ ============= ================ ==========
+level           groups  grid                                         spare flops   share of cells   worst
+                                                                                   (count, area)    distance
+=============== ======= ============================================ ============= ================ ==========
+``rdc_lane``    18      4 x 3 west of the SRAMs, 3 x 2 between them  36            1.63%, 1.67%     183.8 um
+``rdc_top``     38      12 in the west column on the AFE clusters'    62            5.24%, 4.04%     184.9 um
+                        pitch, 19 in the east column, 7 in the north
+                        strip
+=============== ======= ============================================ ============= ================ ==========
+
+The top's share is above the 1% to 4% that the plan expected, because its cells are few (12,777) and its regions
+long and narrow: a column 146 um or 246 um wide needs a group every 200 to 250 um of its 2,436 um height
+whatever it holds. Five of the west column's twelve groups carry flops (lane 1's cluster holds two). The spare
+check (``make spare-check``) holds every group's content, ties, open outputs, clocks, resets, scan enable, place in
+a chain and the spacing rule on the placed and final DEF of both levels.
+
+.. image:: images/rdc_top_base_spares.png
+   :width: 260
+   :alt: The top's spare groups, gates in red and flops in blue, in the west column, the east column and the north strip
+
+.. image:: images/rdc_lane_base_spares.png
+   :width: 400
+   :alt: The lane's spare groups west of the SRAMs and in the band between them
+
+A group suits a change of tens of gates and a few registers near it: a fixed decode, a gated enable, a counter bit
+or a retimed output, made by rerouting metal to spare inputs and outputs, with a diode beside any gate whose new
+net runs long or reads a lane output. A change of ECO 1's size (about 800 cells at each level) is beyond them and
+needs an all-layer ECO. The first change on the base will be a metal-only ECO, signed off with the base's layers
+frozen.
