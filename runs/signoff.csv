@@ -53,6 +53,24 @@ rdc_lane_150mhz,setup_slack_ns,0.290317
 rdc_lane_150mhz,synth_cells,17516
 rdc_lane_150mhz,timed_endpoints,14078
 rdc_lane_150mhz,wire_length_um,704937
+rdc_lane_150mhz-base,bench_cycles,41290
+rdc_lane_150mhz-base,bench_throughput_mbps,600.6
+rdc_lane_150mhz-base,bench_window_end_ns,138355
+rdc_lane_150mhz-base,bench_window_start_ns,42664
+rdc_lane_150mhz-base,bench_xtalk_errors_off,87
+rdc_lane_150mhz-base,bench_xtalk_errors_on,0
+rdc_lane_150mhz-base,cell_area_um2,311803
+rdc_lane_150mhz-base,core_area_um2,672910
+rdc_lane_150mhz-base,die_area_um2,691833
+rdc_lane_150mhz-base,excepted_endpoints,0
+rdc_lane_150mhz-base,exceptions,4
+rdc_lane_150mhz-base,hold_slack_ns,0.086267
+rdc_lane_150mhz-base,period_ns,6.66
+rdc_lane_150mhz-base,power_mw,27.287
+rdc_lane_150mhz-base,setup_slack_ns,0.209367
+rdc_lane_150mhz-base,synth_cells,17516
+rdc_lane_150mhz-base,timed_endpoints,14222
+rdc_lane_150mhz-base,wire_length_um,718863
 rdc_top,bench_cycles,39525
 rdc_top,bench_throughput_mbps,544.2
 rdc_top,bench_window_end_ns,151314
@@ -110,3 +128,22 @@ rdc_top_150mhz,setup_slack_ns,0.302957
 rdc_top_150mhz,synth_cells,9273
 rdc_top_150mhz,timed_endpoints,15106
 rdc_top_150mhz,wire_length_um,1.0637e+06
+rdc_top_150mhz-base,bench_cycles,41290
+rdc_top_150mhz-base,bench_throughput_mbps,600.6
+rdc_top_150mhz-base,bench_window_end_ns,138355
+rdc_top_150mhz-base,bench_window_start_ns,42664
+rdc_top_150mhz-base,bench_xtalk_errors_off,87
+rdc_top_150mhz-base,bench_xtalk_errors_on,0
+rdc_top_150mhz-base,cell_area_um2,258115
+rdc_top_150mhz-base,core_area_um2,4.03152e+06
+rdc_top_150mhz-base,die_area_um2,4.0732e+06
+rdc_top_150mhz-base,excepted_endpoints,304
+rdc_top_150mhz-base,exceptions,13
+rdc_top_150mhz-base,hold_slack_ns,0.113574
+rdc_top_150mhz-base,max_delays_ns,46.66
+rdc_top_150mhz-base,period_ns,6.66
+rdc_top_150mhz-base,power_mw,128.769
+rdc_top_150mhz-base,setup_slack_ns,0.222436
+rdc_top_150mhz-base,synth_cells,9250
+rdc_top_150mhz-base,timed_endpoints,15354
+rdc_top_150mhz-base,wire_length_um,1.08591e+06
