@@ -17,6 +17,24 @@ rdc_lane,setup_slack_ns,0.864369
 rdc_lane,synth_cells,17413
 rdc_lane,timed_endpoints,14078
 rdc_lane,wire_length_um,694703
+rdc_lane-base,bench_cycles,40753
+rdc_lane-base,bench_throughput_mbps,544.2
+rdc_lane-base,bench_window_end_ns,151314
+rdc_lane-base,bench_window_start_ns,45709.6
+rdc_lane-base,bench_xtalk_errors_off,87
+rdc_lane-base,bench_xtalk_errors_on,0
+rdc_lane-base,cell_area_um2,311803
+rdc_lane-base,core_area_um2,672910
+rdc_lane-base,die_area_um2,691833
+rdc_lane-base,excepted_endpoints,0
+rdc_lane-base,exceptions,4
+rdc_lane-base,hold_slack_ns,0.086267
+rdc_lane-base,period_ns,7.35
+rdc_lane-base,power_mw,24.8808
+rdc_lane-base,setup_slack_ns,0.623366
+rdc_lane-base,synth_cells,17516
+rdc_lane-base,timed_endpoints,14222
+rdc_lane-base,wire_length_um,718863
 rdc_lane-eco1,bench_cycles,40753
 rdc_lane-eco1,bench_throughput_mbps,544.2
 rdc_lane-eco1,bench_window_end_ns,151314
