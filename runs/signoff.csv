@@ -108,6 +108,25 @@ rdc_top,setup_slack_ns,0.589731
 rdc_top,synth_cells,9223
 rdc_top,timed_endpoints,15106
 rdc_top,wire_length_um,1.04197e+06
+rdc_top-base,bench_cycles,40753
+rdc_top-base,bench_throughput_mbps,544.2
+rdc_top-base,bench_window_end_ns,151314
+rdc_top-base,bench_window_start_ns,45709.6
+rdc_top-base,bench_xtalk_errors_off,87
+rdc_top-base,bench_xtalk_errors_on,0
+rdc_top-base,cell_area_um2,258115
+rdc_top-base,core_area_um2,4.03152e+06
+rdc_top-base,die_area_um2,4.0732e+06
+rdc_top-base,excepted_endpoints,304
+rdc_top-base,exceptions,13
+rdc_top-base,hold_slack_ns,0.113574
+rdc_top-base,max_delays_ns,47.35
+rdc_top-base,period_ns,7.35
+rdc_top-base,power_mw,117.338
+rdc_top-base,setup_slack_ns,0.462436
+rdc_top-base,synth_cells,9250
+rdc_top-base,timed_endpoints,15354
+rdc_top-base,wire_length_um,1.08591e+06
 rdc_top-eco1,bench_cycles,40753
 rdc_top-eco1,bench_throughput_mbps,544.2
 rdc_top-eco1,bench_window_end_ns,151314
