@@ -391,7 +391,7 @@ base-checks-on-signoff: base-signoff-runs
 
 base-handoff: base-signoff-runs
 	@status=0; for entry in $(BASE_CLOCKS); do clock=$${entry%%:*}; \
-		$(MAKE) $(BASE_CHECKS) BASE_CLOCK=$$clock handoff handoff-check handoff-check-liberty-bad || status=1; \
+		$(MAKE) $(BASE_CHECKS) BASE_CLOCK=$$clock -k handoff handoff-check handoff-check-liberty-bad || status=1; \
 	done; exit $$status
 
 # The named endpoints at synthesis, placement and sign-off, and the SRAMs' clock against their output registers, from
