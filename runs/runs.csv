@@ -33,3 +33,11 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 23,2026-12-21,rdc_top-eco1,release,0.381,0.000,0.092,,0,247043,SIGNOFF FAIL under the release bars on the ECO's cells_added goal alone as in runs 20 and 22; release 1.2.1 (941f632)
 23,2026-12-21,rdc_lane_150mhz,release,0.290,0.000,0.063,0,0,305329,SIGNOFF PASS under the release bars: stall_over at 6.66 ns with the model's two events; gate-level runs; coverage 99.5/98.7%; mutants 27/30 and 18/20; layout equal to run 22; release 1.2.1 (941f632)
 23,2026-12-21,rdc_top_150mhz,release,0.303,0.000,0.099,0,0,245958,SIGNOFF PASS under the release bars with levels; coverage 98.4/97.7%; mutants 27/30 and 18/20; own checks and hand-off pass; layout equal to run 22; release 1.2.1 (941f632)
+24,2026-12-21,rdc_lane_150mhz-base,signoff,0.209,0.000,0.086,0,0,311803,production base at 6.66 ns with 18 spare groups; SIGNOFF PASS with --record; worst path the reset's recovery into u_deskew
+24,2026-12-22,rdc_top_150mhz-base,signoff,0.222,0.000,0.114,0,0,258115,production base at 6.66 ns with 38 spare groups; SIGNOFF PASS with --record and levels on the base's lane
+24,2026-12-22,rdc_lane-base,signoff,0.623,0.000,0.086,0,0,311803,the same lane database at 7.35 ns under the mission's limits; SIGNOFF PASS with --record
+24,2026-12-22,rdc_top-base,signoff,0.462,0.000,0.114,0,0,258115,the same top database at 7.35 ns under the mission's limits; SIGNOFF PASS with --record
+25,2026-12-22,rdc_lane_150mhz-base,release,0.209,0.000,0.086,0,0,311803,SIGNOFF PASS under the release bars; layout equal to run 24; release 1.3 (42da55f)
+25,2026-12-22,rdc_top_150mhz-base,release,0.222,0.000,0.114,0,0,258115,SIGNOFF PASS under the release bars with levels; hand-off Liberty 38.5 ps pessimistic at apb_enable (open); release 1.3 (42da55f)
+25,2026-12-22,rdc_lane-base,release,0.623,0.000,0.086,0,0,311803,SIGNOFF PASS under the release bars at 7.35 ns; release 1.3 (42da55f)
+25,2026-12-22,rdc_top-base,release,0.462,0.000,0.114,0,0,258115,SIGNOFF PASS under the release bars at 7.35 ns in a second run (the first failed record alone); release 1.3 (42da55f)

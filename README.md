@@ -8,12 +8,63 @@ streams leave the block aligned on their sync marks at up to 544 Mb/s (600 Mb/s 
 top level, `rdc_top`, which holds sample capture, sync detection and skew measurement, the output merge and an
 APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the integration notes in `doc/`).
 
-<img src="doc/images/rdc_top_eco1.png" width="260" alt="The top level: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
+<img src="doc/images/rdc_top_base.png" width="260" alt="The production base's top level: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
 ## Status
 
-Release 1.2.1 is commit `941f632`. It settles release 1.2's one open item of the 150 MHz grade. The grade's
-`stall_over` run had read two overflow events at 6.66 ns where the bench fixed one. Run 23 traced it: the design
+Release 1.3 is commit `42da55f`. It is the production base, the layout on which later changes are made:
+revision 1 (release 1.2.1's function, unchanged) built again from synthesis with the 150 MHz grade's flow, with
+groups of spare cells at both levels, in a build folder of its own (`build/base/`). The same databases are signed
+off at 6.66 ns under the grade's limits and at 7.35 ns under the mission's. From a clean checkout with an empty
+build folder, `make` took 8 min 21 s and `make signoff SIGNOFF_FLAGS=--release` 71 min 53 s (run 25,
+`runs/25-release-1.3.rst`), and gave:
+
+- `rdc_lane_150mhz-base` and `rdc_top_150mhz-base` (6.66 ns): **SIGNOFF PASS** under the release bars (31 and 33
+  passed), with every bench run on the RTL and on both netlists at 6.66 ns, coverage, mutants and, at the top,
+  `levels` on the lane run of the same clock
+- `rdc_lane-base` and `rdc_top-base` (7.35 ns): **SIGNOFF PASS** under the release bars (31 and 33 passed), with the
+  bench at 7.35 ns; the top first failed `record` alone, because its record row was committed after its run had read
+  the file, and passed when run again
+- the project's own checks on the base at both clocks, the spare check and its bad inputs: every one passed (trunks,
+  scan shift with the spare flops per chain, four-state reset on the RTL, synthesized and final netlists, loop and
+  link counts, strict antenna deck, current density, flat timing and port register latency at both clocks), and the
+  spare check refused each of its five bad inputs
+- the hand-off sets of both clocks: each agreed with sign-off within 2 ps at every port; the top's own Liberty was
+  38.5 ps pessimistic at `apb_enable` and 33.2 ps at `apb_sel` (hold, slow corner, both modes) against the 25 ps
+  allowed, at both clocks, which stands open below
+
+`make` also rebuilt releases 1.0.1, 1.1 and 1.2.1, and their final DEF and netlists equal run 23's byte for byte.
+The earlier releases keep their verdicts as recorded below; their configurations were not run again in run 25.
+
+<img src="doc/images/rdc_top_base_spares.png" width="200" alt="The base's top with its spare groups marked: gates in red, flops in blue">
+
+### Release 1.3 against its targets
+
+Figures of run 25, sign-off's own. Spare cells are counted apart from the design's cells.
+
+| target | mission (136 MHz) | base at 7.35 ns | grade (150 MHz) | base at 6.66 ns |
+|---|---|---|---|---|
+| `clk` setup slack, slow corner, lane / top | 7.35 ns, 220 ps uncertainty | +0.623 ns (reset recovery) / +0.462 ns (AFE launch) | 6.66 ns, 220 ps | +0.209 ns (reset recovery) / +0.222 ns (AFE launch) |
+| hold slack, fast corner, both modes, lane / top | 50 ps uncertainty | +0.086 / +0.114 ns | 50 ps | +0.086 / +0.114 ns |
+| AFE ports against the `clk` pin | 4.78 ns | met | 4.33 ns | met |
+| AFE registers' latest clock, slow corner | 1.55 ns | 1.155 ns | 1.31 ns | 1.155 ns |
+| throughput, workload run | at least 544 Mb/s | 544.2 Mb/s | at least 600 Mb/s | 600.6 Mb/s |
+| power, workload, typical corner, lane / top with lanes | | 24.9 / 117.3 mW (SRAM) | | 27.3 / 128.8 mW (SRAM) |
+| static drop, worst rail, lane / top | 2.0% / 1.0% | 0.067% / 0.182% | 2.0% / 1.0% | 0.073% / 0.200% |
+| current density, worst share, lane / top | at most 100% | 19.3% / 24.6% | at most 100% | 21.2% / 27.2% |
+| cells synthesized, lane / top | 34,000 / 20,000 | 17,516 / 9,250 | 34,000 / 20,000 | the same |
+| cells placed, spares aside, lane / top | | 19,950 / 13,541 | | the same |
+| spare groups and cells, lane / top | 1% to 4% of placed cells expected | 18, 324 (1.6%) / 38, 670 (5.2%, 4.0% by area) | | the same |
+| outline, pins, pin order against release 1.0.1 | unchanged | unchanged | unchanged | unchanged |
+| testbench runs, RTL and both netlists | every run | 12 of 12 and the 3 corner runs | every run | 12 of 12 and the 3 corner runs |
+| coverage, lines and branches, lane / top | 90% | 99.5%, 98.7% / 98.6%, 97.8% | 90% | 99.5%, 98.7% / 98.4%, 97.7% |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 18 of 20 | the same | 27 of 30, 18 of 20 at both levels |
+
+### Release 1.2.1
+
+Release 1.2.1 is commit `941f632`, the 150 MHz grade (run 23, `runs/23-release-1.2.1.rst`); its configurations
+are now signed off by `make signoff-release-1.2.1`, and release 1.1's by `make signoff-release-1.1`. It settles
+release 1.2's one open item of the 150 MHz grade. The grade's `stall_over` run had read two overflow events at 6.66 ns where the bench fixed one. Run 23 traced it: the design
 follows its specification in every run, and the count of two is the overflow rule meeting another mark phase,
 because the set-up on `pclk` started the stream 81 core cycles later at 6.66 ns (`runs/23-release-1.2.1.rst`).
 Revision 1's `stall_over` now starts its stream in a fixed core cycle, the same at every clock ratio, and takes its
@@ -33,7 +84,7 @@ layout byte for byte as in release 1.2 (the GDS apart from its time stamps), and
 run 22's figures. Commits after `941f632` add the trace's list of set-up write cycles, the answer to release
 1.1's lane survivor 103, the record and this README, and change no design, constraint, flow or bench file.
 
-### The 150 MHz grade against its targets
+#### The 150 MHz grade (release 1.2.1) against its targets
 
 Figures of run 23, sign-off's own, beside release 1.1's (at 7.35 ns). Every timing and layout figure equalled run
 21's and run 22's.
@@ -152,6 +203,12 @@ Closed:
   (`make eco-stall-bad`); the top's unit cases with alias reads during stalls at both periods and one, two and
   three events; every surviving mutant killed by a unit case on the patched RTL (`make eco-mutant-answers`);
   review rows S-0 to S-5
+- the production base (runs 24 and 25): spare cell groups at both levels on grids found by query, inserted after
+  global placement, threaded into the chains and held in place once legalized; the spare check on the placed and
+  final DEF of both levels with its three bad inputs (`make spare-check`, `make spare-check-bad-*`, the lane's in
+  CI); the four configurations signed off on the same databases at 6.66 and 7.35 ns; the own checks at both clocks,
+  with the scan shift counting spare flops per chain and the reset simulation on the final netlists too; the
+  hand-off set of each clock; review rows B-1 to B-5
 
 Open:
 
@@ -160,8 +217,30 @@ Open:
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
   15% (run 20). The top of release 1.1 is not signed off until this is settled.
 
+- the base's hand-off Liberty: at the slow corner the top's own model gives `apb_enable` 0.8294 ns of hold slack
+  where the netlist has 0.8679 ns, and `apb_sel` 0.7667 against 0.7999 ns, in both modes and at both clocks: 38.5
+  and 33.2 ps pessimistic against the 25 ps that the hand-off check allows (release 1.2.1's model: 9 ps). Every
+  other port is within bounds, and the netlist views agree with sign-off within 2 ps. The cause was not found
+  (run 25).
+
 Weaknesses we know of:
 
+- the top's spares are 5.2% of its placed cells by count (4.0% by area), above the 1% to 4% that the plan
+  expected: the spacing rule needs 38 groups over regions 146 to 246 um wide and 2,436 um tall that hold only
+  12,777 cells (run 24)
+- the east column's groups stand in one column, so 38 of the top's 62 spare flops fall in the stripe of chain 4;
+  a register added on a spare flop there lengthens no chain, but the top's spare flops are unevenly spread over
+  the chains
+- the base's lane at 6.66 ns has its worst path in the reset's recovery into the deskew block, +0.209 ns, where
+  the grade's lane had about +0.34 ns on the same kind of path: the reset tree's data delay is 4.178 ns against
+  4.008 ns. The spare flops add 36 loads to the lane's reset, and the cause of the longer tree was not traced
+  further (run 24)
+- where every leaf of an SRAM's output registers is full, the SRAM clock hook now moves one register to a twin of
+  its leaf's buffer on the same parent net; an intermediate build of run 24 used it, but its sign-off was stopped
+  when the spare groups changed, and the released base's tree left room on a leaf of the output registers, so no
+  released layout holds a twin and the fallback has not been through a sign-off
+- west-column groups outside the AFE clusters' heights carry gates only, so a change there that needs a register
+  must take one from the nearest cluster's group, up to about 200 um away
 - release 1.0's locked testbench fixes `stall_over` at one overflow event, a figure of its own stimulus at
   7.35 ns; the same stimulus counts two at 6.66 ns, as the rule allows (run 23). Revision 1's `stall_over` starts
   its stream in a fixed core cycle chosen where the model gives two events (4 of the 32 mark phases do), so the
@@ -215,9 +294,9 @@ Weaknesses we know of:
 - the lane's drop is measured with its TopMetal1 pins fed as ideal supplies; the top's grid down to those pins is
   measured at the top, and the two are added against the 3% budget
 
-## Targets and results
+## Release 1.1 against the mission's targets
 
-Every figure below comes from the release run of release 1.1, run 20 (commit `406105d`), on the ECO'd layouts.
+Release 1.3's figures are in its table under Status. Every figure below comes from the release run of release 1.1, run 20 (commit `406105d`), on the ECO'd layouts.
 Timing is sign-off's, on its own extraction, with the grade's derates and 5% OCV: setup at the slow corner
 (1.08 V, 125 C) and hold at the fast one (1.32 V, -40 C). Figures that rest on the SRAM's own timing and power
 views from the kit are marked (SRAM); figures that are estimates are marked as such. Run 20's record gives
@@ -265,24 +344,28 @@ lane's flow through detailed placement with its floorplan check and equivalence 
 its bad input (`make checks-bad`), and the constraint checks before routing (`signoff run --early`) at both
 levels; then ECO 1's function checks at both levels, its unit suites, its unit and bench checks against
 release 1.0's RTL, the unit cases that kill the surviving mutants, the model's `stall_over` expectation made again
-and `stall_over` against its bad inputs at 7.35 and 6.66 ns; then the 150 MHz grade's lane through detailed
-placement with its floorplan check, the grade's constraint checks before routing at both levels, and its lock,
-design and bench checks at 6.66 ns. The steps run in five chains side by side (`CI_CHAINS` in the Makefile), after
-the inputs that several of them share, and a step that never reports counts as failed. On a clean clone of
-`941f632` with an empty home folder it took 16 minutes (26 steps) on this machine, beside the release run.
+and `stall_over` against its bad inputs at 7.35 and 6.66 ns; then the production base's lane through detailed
+placement with its floorplan check, the spare check and the spare check's bad inputs, the base's constraint checks
+before routing at both levels, and its lock, design and bench checks at 6.66 ns. The 150 MHz grade runs the same
+stages and bench, so its own placement is left to `make`. The steps run in five chains side by side (`CI_CHAINS`
+in the Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On
+a clean clone of `42da55f` with an empty home folder it took 13 minutes (28 steps) on this machine, beside the
+release run's last checks.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
-committed files, then ECO 1 on their routed databases (`build/eco/`), and then the 150 MHz grade from synthesis
-(`build/150mhz/`; each stage is also a target of its own, such as `make grade150-lane-place`). `make signoff` runs
-the whole sign-off of ECO 1 and then of the grade at each level, one after the other, with the project's own
-checks on the ECO'd and the grade's layouts beside them and after them, names the worst paths of each mode and
-corner, writes the hand-off sets (`build/handoff/`, `build/150mhz/handoff/`) and checks their netlists and their
-Liberty in fresh timing sessions, proves the ECO'd netlists against release 1.0's, traces `stall_over` against
-the model (`make eco-stall-trace`), and reports the grade's named endpoints and SRAM clock skew. `make signoff-release-1.0` signs off release 1.0's own configurations on the rebuilt layouts, and
-`make eco-compare` then sets the two releases' runs side by side. `SIGNOFF_FLAGS=--record` writes the sign-off's
-figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` is the release run, which compares them with that
-record. In run 20 `make` took 5 minutes and `make signoff` 51 minutes, most of it in DRC and LVS, with a CI run
-beside it for 23 minutes.
+committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MHz grade from synthesis
+(`build/150mhz/`) and the production base from synthesis (`build/base/`); each stage of the grade and the base is
+also a target of its own, such as `make grade150-lane-place` or `make base-top-final`. `make signoff` signs off
+the base: its four configurations one after the other, the lane before the top at each clock, with the project's
+own checks on the base's layouts beside them (the spare check and its bad inputs included), then the checks that
+read each clock's sign-off runs, the worst paths of each mode and corner, the hand-off set of each clock
+(`build/base/handoff_150mhz/`, `build/base/handoff_136mhz/`) with its netlist and Liberty checks, the named
+endpoints and SRAM clock skew at both clocks, and the pictures. `make signoff-release-1.2.1`,
+`make signoff-release-1.1` and `make signoff-release-1.0` sign off the earlier releases' own configurations on
+their rebuilt layouts, with the own checks as they ran for each, and `make base-compare` sets the base beside
+release 1.2.1's runs. `SIGNOFF_FLAGS=--record` writes the sign-off's figures to `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` is the release run, which compares them with that record. In run 25 `make` took
+8 minutes and `make signoff` 72 minutes, most of it in DRC.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit under `$PDK_ROOT`,
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator, Yosys, SymbiYosys with ABC, KLayout and Python 3
