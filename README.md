@@ -216,7 +216,6 @@ Open:
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
   15% (run 20). The top of release 1.1 is not signed off until this is settled.
-
 - the base's hand-off Liberty: at the slow corner the top's own model gives `apb_enable` 0.8294 ns of hold slack
   where the netlist has 0.8679 ns, and `apb_sel` 0.7667 against 0.7999 ns, in both modes and at both clocks: 38.5
   and 33.2 ps pessimistic against the 25 ps that the hand-off check allows (release 1.2.1's model: 9 ps). Every
