@@ -124,6 +124,23 @@ foreach {direction ports option} [list input [all_inputs -no_clocks] -from outpu
     }
 }
 close $out
+
+# TRACE
+# With TIMING_TRACE_PORTS set, each port's worst hold and setup path goes into TIMING_TRACE_OUT, cell by cell.
+if {[info exists ::env(TIMING_TRACE_PORTS)] && $::env(TIMING_TRACE_PORTS) ne ""} {
+    set trace [open $::env(TIMING_TRACE_OUT) w]
+    puts $trace "# [file tail $::env(TIMING_SDC)] at the $corner corner on [expr {$netlist ne {} ? [file tail $netlist] : [file tail $::env(TIMING_BLOCK_LIB)]}]"
+    close $trace
+    foreach port $::env(TIMING_TRACE_PORTS) {
+        foreach side {min max} {
+            set trace [open $::env(TIMING_TRACE_OUT) a]
+            puts $trace "\n### $port [expr {$side eq {min} ? {hold} : {setup}}]"
+            close $trace
+            report_checks -from [get_ports $port] -path_delay $side -format full_clock_expanded \
+                -fields {slew cap input_pins fanout} -digits 4 >> $::env(TIMING_TRACE_OUT)
+        }
+    }
+}
 if {$count == 0} {
     puts "FAIL handoff_timing $corner: no timed path at any port"
     exit 1

@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # The top as one hard macro for the chip, written from the routed databases and from sign-off's parasitics of the
-# same layout. Liberty is written in a session for each corner, from constraints without the driving cell.
+# same layout. Liberty is written in a session for each corner, from constraints without the driving cell, with the
+# model settings of HANDOFF_MODEL_TCL.
 HANDOFF         ?= build/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_CHECKS  ?= build/checks/handoff
@@ -9,6 +10,10 @@ HANDOFF_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m4
 HANDOFF_TIMER   := openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 TOP_FUNC_SDC    ?= constraints/rdc_top_func.sdc
 TOP_SHIFT_SDC   ?= constraints/rdc_top_shift.sdc
+
+# The timer settings that the top's models are written with, so that they time as the reference session does (see the
+# file). The levels' own views are written without them.
+HANDOFF_MODEL_TCL := tools/handoff_model.tcl
 
 # Each mode's own constraints, for the loops below; the set names them rdc_top_MODE.sdc whatever their source.
 HANDOFF_MODE_SDCS = func:$(TOP_FUNC_SDC) shift:$(TOP_SHIFT_SDC)
@@ -21,12 +26,14 @@ HANDOFF_VIEWS = rdc_top.gds rdc_top.lef rdc_top.v rdc_lane.v rdc_lane.lef \
 	reports/trunk_lane.rpt reports/trunk_top.rpt reports/current_lane.rpt reports/current_top.rpt \
 	grade/grade.sdc grade/trunk_rule.tcl grade/current_limits.csv grade/stamp
 
-.PHONY: handoff handoff-check handoff-check-netlist handoff-check-liberty handoff-check-liberty-bad handoff-check-bad
+.PHONY: handoff handoff-check handoff-check-netlist handoff-check-liberty handoff-check-liberty-bad handoff-check-bad \
+	handoff-compare handoff-trace
 
 # The hand-off counts from sign-off's extraction, which must be of the layout that is handed on.
 handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LANE)/final.v $(LANE)/rdc_lane.lef \
-		$(LANE)/rdc_lane_slow.lib $(GRADE)/grade.sdc flow/scripts/abstract.tcl flow/scripts/handoff_arrivals.tcl \
-		flow/scripts/handoff_sdc.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) trunk-report current-density
+		$(LANE)/rdc_lane_slow.lib $(GRADE)/grade.sdc flow/scripts/abstract.tcl flow/scripts/handoff_abstract.tcl \
+		flow/scripts/handoff_arrivals.tcl flow/scripts/handoff_sdc.tcl $(HANDOFF_MODEL_TCL) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+		trunk-report current-density
 	@for level in rdc_top rdc_lane; do \
 		cmp -s $(SIGNOFF_RUNS)/$$level/layout/final.def $(CHECK_LEVELS)/$$level/final.def || \
 			{ echo "handoff: sign-off's parasitics of $$level are not of $(CHECK_LEVELS)/$$level/final.def; run its sign-off first"; exit 1; }; \
@@ -48,8 +55,8 @@ handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LA
 		for corner in slow typical fast; do \
 			ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SDC=$(HANDOFF_WORK)/abstract_$$mode.sdc ABSTRACT_CORNER=$$corner \
 			GRADE_ROLE=$$corner ABSTRACT_BLOCK_LIBS=$(LANE)/rdc_lane_CORNER.lib ABSTRACT_SPEF=$(HANDOFF)/rdc_top_CORNER.spef \
-			ABSTRACT_STEM=$(HANDOFF_WORK)/$$mode/rdc_top \
-			$(call pnr_script,flow/scripts/abstract.tcl,$(HANDOFF_WORK)/$$mode/abstract_$$corner.log) || exit 1; \
+			ABSTRACT_STEM=$(HANDOFF_WORK)/$$mode/rdc_top ABSTRACT_MODEL_TCL=$(HANDOFF_MODEL_TCL) \
+			$(call pnr_script,flow/scripts/handoff_abstract.tcl,$(HANDOFF_WORK)/$$mode/abstract_$$corner.log) || exit 1; \
 		done; \
 	done
 	cp $(HANDOFF_WORK)/func/rdc_top.lef $(HANDOFF)/rdc_top.lef
@@ -176,3 +183,64 @@ handoff-check-liberty-bad: handoff-check-netlist
 		--report $(HANDOFF_LIBERTY_BAD)/liberty.rpt > $(HANDOFF_LIBERTY_BAD).log 2>&1; then \
 		cat $(HANDOFF_LIBERTY_BAD).log; echo "Liberty check passed a wrong rst_n arc"; exit 1; fi
 	$(call refused,$(HANDOFF_LIBERTY_BAD).log,func slow setup rst_n: Liberty)
+
+# MODELS WITHOUT THE SETTINGS
+# The top's models written again as releases up to 1.3 wrote them, with no settings file, each mode at each corner,
+# and timed in the wrapper like the set's own. The table holds every port's slack in the reference session, in the
+# set's model and in the unset model, with the differences. It reads the Liberty check's results, so it runs after it.
+HANDOFF_UNSET = $(HANDOFF_CHECKS)_unset
+
+handoff-compare: THREADS = $(CHECK_THREADS)
+handoff-compare:
+	@rm -rf $(HANDOFF_UNSET) && mkdir -p $(HANDOFF_UNSET)
+	@for setting in $(HANDOFF_MODE_SDCS); do mode=$${setting%%:*}; \
+		mkdir -p $(HANDOFF_UNSET)/$$mode; \
+		for corner in slow typical fast; do \
+			ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SDC=$(HANDOFF_WORK)/abstract_$$mode.sdc ABSTRACT_CORNER=$$corner \
+			GRADE_ROLE=$$corner ABSTRACT_BLOCK_LIBS=$(LANE)/rdc_lane_CORNER.lib ABSTRACT_SPEF=$(HANDOFF)/rdc_top_CORNER.spef \
+			ABSTRACT_STEM=$(HANDOFF_UNSET)/$$mode/rdc_top \
+			$(call pnr_script,flow/scripts/handoff_abstract.tcl,$(HANDOFF_UNSET)/$$mode/abstract_$$corner.log) || exit 1; \
+			env TIMING_CORNER=$$corner TIMING_LEFS=$(HANDOFF)/rdc_top.lef TIMING_BLOCK_LIB=$(HANDOFF_UNSET)/$$mode/rdc_top_$$corner.lib \
+			TIMING_SDC=$(HANDOFF)/rdc_top_$$mode.sdc TIMING_OUT=$(HANDOFF_UNSET)/liberty_$${mode}_$$corner.tsv \
+			$(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_UNSET)/liberty_$${mode}_$$corner.log 2>&1 || \
+				{ tail -20 $(HANDOFF_UNSET)/liberty_$${mode}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) checks/handoff_compare.py --results $(HANDOFF_CHECKS) --unset $(HANDOFF_UNSET) --modes '$(HANDOFF_MODES)' \
+		--corners 'slow typical fast' --report $(HANDOFF_UNSET)/compare.rpt
+
+# TRACE
+# The ports named in HANDOFF_TRACE_PORTS at the slow corner, in both modes, path by path: the routed netlist as
+# sign-off reads it, the model's session with and without the settings, and each of those two models in the wrapper.
+HANDOFF_TRACE       = $(HANDOFF_CHECKS)_trace
+HANDOFF_TRACE_PORTS ?= apb_enable apb_sel
+
+handoff-trace: THREADS = $(CHECK_THREADS)
+handoff-trace:
+	@rm -rf $(HANDOFF_TRACE) && mkdir -p $(HANDOFF_TRACE)
+	@for setting in $(HANDOFF_MODE_SDCS); do mode=$${setting%%:*}; sdc=$${setting#*:}; \
+		env TIMING_CORNER=slow TIMING_SIGNOFF=1 TIMING_NETLIST=$(TOP)/final.v TIMING_LEFS=$(LANE)/rdc_lane.lef \
+		TIMING_BLOCK_LIB=$(LANE)/rdc_lane_slow.lib TIMING_SPEF=$(SIGNOFF_RUNS)/rdc_top/parasitics/slow_1p08V_125C.spef \
+		TIMING_SDC=$$sdc TIMING_OUT=$(HANDOFF_TRACE)/reference_$$mode.tsv \
+		TIMING_TRACE_PORTS='$(HANDOFF_TRACE_PORTS)' TIMING_TRACE_OUT=$(HANDOFF_TRACE)/reference_$$mode.txt \
+		$(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_TRACE)/reference_$$mode.log 2>&1 || \
+			{ tail -20 $(HANDOFF_TRACE)/reference_$$mode.log; exit 1; }; \
+		for entry in set:$(HANDOFF_MODEL_TCL) unset:; do name=$${entry%%:*}; settings=$${entry#*:}; \
+			mkdir -p $(HANDOFF_TRACE)/$${name}_$$mode; \
+			ABSTRACT_ODB=$(TOP)/final.odb ABSTRACT_SDC=$(HANDOFF_WORK)/abstract_$$mode.sdc ABSTRACT_CORNER=slow \
+			GRADE_ROLE=slow ABSTRACT_BLOCK_LIBS=$(LANE)/rdc_lane_CORNER.lib ABSTRACT_SPEF=$(HANDOFF)/rdc_top_CORNER.spef \
+			ABSTRACT_STEM=$(HANDOFF_TRACE)/$${name}_$$mode/rdc_top ABSTRACT_MODEL_TCL=$$settings \
+			ABSTRACT_TRACE_PORTS='$(HANDOFF_TRACE_PORTS)' ABSTRACT_TRACE_OUT=$(HANDOFF_TRACE)/model_$${name}_$$mode.txt \
+			$(call pnr_script,flow/scripts/handoff_abstract.tcl,$(HANDOFF_TRACE)/model_$${name}_$$mode.log) || exit 1; \
+			env TIMING_CORNER=slow TIMING_LEFS=$(HANDOFF)/rdc_top.lef \
+			TIMING_BLOCK_LIB=$(HANDOFF_TRACE)/$${name}_$$mode/rdc_top_slow.lib TIMING_SDC=$(HANDOFF)/rdc_top_$$mode.sdc \
+			TIMING_OUT=$(HANDOFF_TRACE)/wrapper_$${name}_$$mode.tsv \
+			TIMING_TRACE_PORTS='$(HANDOFF_TRACE_PORTS)' TIMING_TRACE_OUT=$(HANDOFF_TRACE)/wrapper_$${name}_$$mode.txt \
+			$(HANDOFF_TIMER) checks/handoff_timing.tcl > $(HANDOFF_TRACE)/wrapper_$${name}_$$mode.log 2>&1 || \
+				{ tail -20 $(HANDOFF_TRACE)/wrapper_$${name}_$$mode.log; exit 1; }; \
+		done; \
+	done
+	@for file in $(HANDOFF_TRACE)/*.txt; do \
+		grep -q '^Startpoint' $$file || { echo "handoff-trace: no path in $$file"; exit 1; }; \
+	done
+	@echo "handoff-trace: paths of $(HANDOFF_TRACE_PORTS) in $(HANDOFF_TRACE)"
