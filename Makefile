@@ -115,6 +115,7 @@ rtl-equiv-bad: FORCE
 # endpoints and the pictures. A configuration that fails does not stop the others, and the target fails if any did.
 # SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
+HANDOFF_TARGETS := handoff handoff-check handoff-check-liberty-bad handoff-compare handoff-trace
 BASE_CHECKS = --no-print-directory -f checks/rdc_base.mk
 
 signoff-lane: lane-final lane-abstract
@@ -146,6 +147,77 @@ signoff: all
 	$(MAKE) base-pictures || status=1; \
 	exit $$status
 
+# HAND-OFF SETS OF EVERY RELEASE
+# Release 1.1's set, release 1.2.1's and the base's at both clocks, each with its checks, its bad cases, the models
+# written without the settings and the trace of apb_enable and apb_sel. A set counts from sign-off's extraction of its
+# layout. Where the build folder holds no whole sign-off run of a configuration, only the groups that the set reads are
+# run, into that run's folder, the lane first, because the top's power counts the lane's run.
+HANDOFF_RUN_CONFIGS := rdc_lane-eco1:rdc_lane_eco rdc_top-eco1:rdc_top_eco rdc_lane_150mhz:rdc_lane_150mhz \
+	rdc_top_150mhz:rdc_top_150mhz rdc_lane_150mhz-base:rdc_lane_150mhz_base rdc_top_150mhz-base:rdc_top_150mhz_base \
+	rdc_lane-base:rdc_lane_base rdc_top-base:rdc_top_base
+HANDOFF_RUN_GROUPS  := parasitics,slack,power,ir
+
+.PHONY: handoff-runs handoff-releases lane-settings-compare
+
+handoff-runs: all
+	@for entry in $(HANDOFF_RUN_CONFIGS); do name=$${entry%%:*}; config=signoff/$${entry#*:}.toml; \
+		verdict=$$($(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+			$(SIGNOFF_OUT)/$$name/report.json 2>/dev/null); \
+		case "$$verdict" in PASS|OPEN|FAIL) echo "handoff-runs: $$name has a whole sign-off run ($$verdict)"; continue;; esac; \
+		signoff run $$config --only $(HANDOFF_RUN_GROUPS) --out $(SIGNOFF_OUT)/$$name || exit 1; \
+	done
+
+handoff-releases: handoff-runs
+	status=0; \
+	$(MAKE) eco-signoff-runs && $(MAKE) -f eco/checks.mk $(HANDOFF_TARGETS) || status=1; \
+	$(MAKE) grade150-handoff || status=1; \
+	$(MAKE) base-handoff || status=1; \
+	exit $$status
+
+# The lanes' views written with the hand-off model settings, beside their own, to show whether the lanes carry the
+# same difference; a lane whose views differ is listed, and its own views are left as they are.
+LANE_SETTINGS := build/checks/lane_settings
+
+lane-settings-compare: all
+	@rm -rf $(LANE_SETTINGS) && mkdir -p $(LANE_SETTINGS)
+	@for entry in build/rdc_lane:build/rdc_lane build/eco/rdc_lane:build/rdc_lane build/150mhz/rdc_lane:build/150mhz/rdc_lane \
+			build/base/rdc_lane:build/base/rdc_lane; do lane=$${entry%%:*}; sdc=$${entry#*:}/abstract.sdc; \
+		out=$(LANE_SETTINGS)/$$(echo $$lane | tr / _); mkdir -p $$out; \
+		for corner in slow typical fast; do \
+			ABSTRACT_ODB=$$lane/final.odb ABSTRACT_SDC=$$sdc ABSTRACT_CORNER=$$corner GRADE_ROLE=$$corner \
+			ABSTRACT_STEM=$$out/rdc_lane ABSTRACT_MODEL_TCL=tools/handoff_model.tcl \
+			$(call pnr_script,flow/scripts/handoff_abstract.tcl,$$out/abstract_$$corner.log) || exit 1; \
+			if cmp -s $$out/rdc_lane_$$corner.lib $$lane/rdc_lane_$$corner.lib; then \
+				echo "same     $$lane rdc_lane_$$corner.lib"; else echo "DIFFERS  $$lane rdc_lane_$$corner.lib"; fi; \
+		done; \
+	done | tee $(LANE_SETTINGS)/summary.txt
+	@test $$(grep -c . $(LANE_SETTINGS)/summary.txt) -eq 12
+
+# RELEASE 1.3.1
+# The hand-off sets of every release, the lanes' views with the hand-off settings, and the base lane's clock tree and
+# add-compare-select paths against release 1.2.1's.
+.PHONY: release-1.3.1 build-compare
+
+release-1.3.1: handoff-releases
+	$(MAKE) lane-settings-compare
+	$(MAKE) -f checks/tree_trace.mk tree-trace
+
+# Every level's final DEF and netlist and every lane's LEF and Liberty against another build folder, byte for byte.
+COMPARE_BUILD ?=
+BUILD_LEVELS  := rdc_lane rdc_top eco/rdc_lane eco/rdc_top 150mhz/rdc_lane 150mhz/rdc_top base/rdc_lane base/rdc_top
+BUILD_LANES   := rdc_lane eco/rdc_lane 150mhz/rdc_lane base/rdc_lane
+BUILD_VIEWS   := $(foreach level,$(BUILD_LEVELS),$(level)/final.def $(level)/final.v) \
+	$(foreach lane,$(BUILD_LANES),$(lane)/rdc_lane.lef $(foreach corner,slow typical fast,$(lane)/rdc_lane_$(corner).lib))
+
+build-compare:
+	@test -n "$(COMPARE_BUILD)" || { echo "build-compare: set COMPARE_BUILD to the other build folder"; exit 1; }
+	@status=0; for view in $(BUILD_VIEWS); do \
+		if [ ! -s build/$$view ] || [ ! -s $(COMPARE_BUILD)/$$view ]; then echo "MISSING  $$view"; status=1; \
+		elif cmp -s build/$$view $(COMPARE_BUILD)/$$view; then \
+			echo "equal    $$view $$(sha256sum < build/$$view | cut -c1-16)"; \
+		else echo "DIFFERS  $$view"; status=1; fi; \
+	done; exit $$status
+
 # RELEASES 1.1 AND 1.2.1
 # Each earlier release's configurations on its rebuilt databases, with the project's own checks as they ran for it:
 # release 1.1 (ECO 1 on release 1.0's routed layouts) and release 1.2.1 (the 150 MHz grade).
@@ -161,7 +233,7 @@ signoff-release-1.1: lane-final lane-abstract top-final eco-all
 	cat build/checks/eco1_checks.log; \
 	$(MAKE) -k eco-checks-on-signoff || status=1; \
 	$(MAKE) worst-paths WORST_LEVELS='rdc_lane-eco1 rdc_top-eco1' || status=1; \
-	$(MAKE) -f eco/checks.mk handoff handoff-check handoff-check-liberty-bad || status=1; \
+	$(MAKE) -f eco/checks.mk $(HANDOFF_TARGETS) || status=1; \
 	$(MAKE) eco-equiv-release eco-equiv-release-bad || status=1; \
 	$(MAKE) eco-pictures || status=1; \
 	exit $$status
@@ -391,7 +463,7 @@ base-checks-on-signoff: base-signoff-runs
 
 base-handoff: base-signoff-runs
 	@status=0; for entry in $(BASE_CLOCKS); do clock=$${entry%%:*}; \
-		$(MAKE) $(BASE_CHECKS) BASE_CLOCK=$$clock -k handoff handoff-check handoff-check-liberty-bad || status=1; \
+		$(MAKE) $(BASE_CHECKS) BASE_CLOCK=$$clock -k $(HANDOFF_TARGETS) || status=1; \
 	done; exit $$status
 
 # The named endpoints at synthesis, placement and sign-off, and the SRAMs' clock against their output registers, from
@@ -453,4 +525,4 @@ grade150-checks-on-signoff: grade150-signoff-runs
 	$(MAKE) -f checks/rdc_150mhz.mk -k $(CHECKS_ON_SIGNOFF)
 
 grade150-handoff: grade150-signoff-runs
-	$(MAKE) -f checks/rdc_150mhz.mk handoff handoff-check handoff-check-liberty-bad
+	$(MAKE) -f checks/rdc_150mhz.mk $(HANDOFF_TARGETS)
