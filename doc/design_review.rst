@@ -277,3 +277,26 @@ project as built, and then fixed. Its rows are B-1 to B-5.
      - serious
      - The base builds in ``build/base/`` under its own names (``rdc_lane_150mhz-base``, ``rdc_top_150mhz-base``, ``rdc_lane-base``, ``rdc_top-base``). Release 1.2.1's folder, configurations and rows are left as they are.
      - The release run's byte comparison of every earlier release's final DEF and netlists with run 23's, and the base's own rows in the run table
+
+Release 1.3.1 and revision 2
+----------------------------
+
+Release 1.3.1 writes the hand-off sets again to settle the base top's Liberty at ``apb_enable`` and ``apb_sel``, with
+no layout change. Revision 2 then counts overflow events once per lane and sector by a metal-only change on the base's
+top. Both plans were reviewed by reading, against the requirements, the design plan, the sign-off command's notes and
+the project as released in 1.3, and then fixed. Row M-5 is release 1.3.1's; rows M-1 to M-4 belong to revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-5
+     - The top's hand-off Liberty and every lane's Liberty are written by the same view script, and the lane views are in the content stamps of every top's synthesis and floorplan. A fix in that script would rebuild the tops of releases 1.0.1, 1.1, 1.2.1 and the base, whose masks could then differ from release 1.3's.
+     - serious
+     - The view script is unchanged. The hand-off sets are written by ``flow/scripts/handoff_abstract.tcl``, which reads the model settings and then the view script, and no level's flow calls it.
+     - Run 26 (release 1.3.1): every build's final DEF and netlists and every lane's LEF and Liberty equal run 25's byte for byte
