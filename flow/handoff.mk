@@ -207,7 +207,7 @@ handoff-compare:
 		done; \
 	done
 	$(PYTHON) checks/handoff_compare.py --results $(HANDOFF_CHECKS) --unset $(HANDOFF_UNSET) --modes '$(HANDOFF_MODES)' \
-		--corners 'slow typical fast' --report $(HANDOFF_UNSET)/compare.rpt
+		--corners 'slow typical fast' --report $(HANDOFF_UNSET)/compare.rpt --port-table $(HANDOFF_UNSET)/ports.txt
 
 # TRACE
 # The ports named in HANDOFF_TRACE_PORTS at the slow corner, in both modes, path by path: the routed netlist as
