@@ -44,6 +44,10 @@ Notes on the views:
 * Each Liberty file is written in a session with that corner alone, from the mode's constraints without
   ``set_driving_cell``, on the same parasitics. The shift-mode libraries are named ``rdc_top_shift_<corner>``
   inside, so that they can be told from the functional ones.
+* The model writer times each input of a gate alone, as sign-off does. Its default times the inputs of a gate that
+  carry one signal, such as a net and its inverse, as switching together, which shortens the early path through
+  that gate. Release 1.3's models were written that way and asked up to 38.4 ps more hold time at ``apb_enable``
+  than the netlist needs. Release 1.3.1 writes every set again with each input timed alone (run 26).
 * The lane's Liberty is the view that the top's sign-off read for each lane instance. It is needed only to time
   ``rdc_top.v`` as a netlist.
 * ``rdc_top_func.sdc`` and ``rdc_top_shift.sdc`` are generated from the sign-off constraints by

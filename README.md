@@ -12,6 +12,23 @@ APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the
 
 ## Status
 
+Release 1.3.1 is commit `c8a5b99`. It changes no layout: it writes the hand-off sets of every release again with
+the top's Liberty models timed as sign-off times the netlist. Release 1.3's models took the router's default of
+timing the inputs of a gate that carry one signal, such as a net and its inverse, as switching together, which
+shortened the early path through one `a22oi` of the APB bridge and made the base's Liberty 38.4 ps pessimistic at
+`apb_enable` and 33.2 ps at `apb_sel`. From a clean checkout with an empty build folder (run 26,
+`runs/26-release-1.3.1.rst`), `make` took 8 min 41 s, and `make release-1.3.1` 62 min 34 s (exit 0):
+
+- every build's final DEF and netlists (releases 1.0.1, 1.1, 1.2.1 and the base) and every lane's LEF and Liberty
+  equal run 25's byte for byte (`make build-compare`, 32 files), so run 25's sign-off verdicts stand for the base's
+  unchanged layouts, and runs 20 and 23's for releases 1.1 and 1.2.1; no configuration was signed off again
+- the hand-off sets of release 1.1, release 1.2.1 and the base at 6.66 and 7.35 ns: views, netlist and Liberty
+  checks pass and each bad Liberty is refused; the worst model-against-netlist difference is now 15.4 ps
+  pessimistic for the base (38.4 ps before), 13.7 ps for release 1.2.1 and 14.5 ps for release 1.1, unchanged
+  there; no port's slack fell
+- the lanes' views written with the same settings equal their own, so the lanes carry no such difference
+- the base lane's extra clock buffers and its add-compare-select loss are traced (below, under weaknesses)
+
 Release 1.3 is commit `42da55f`. It is the production base, the layout on which later changes are made:
 revision 1 (release 1.2.1's function, unchanged) built again from synthesis with the 150 MHz grade's flow, with
 groups of spare cells at both levels, in a build folder of its own (`build/base/`). The same databases are signed
@@ -209,6 +226,10 @@ Closed:
   CI); the four configurations signed off on the same databases at 6.66 and 7.35 ns; the own checks at both clocks,
   with the scan shift counting spare flops per chain and the reset simulation on the final netlists too; the
   hand-off set of each clock; review rows B-1 to B-5
+- release 1.3.1 (run 26): the hand-off models written with each gate input timed alone through a step that only
+  the hand-off sets use, the sets of every release written again and checked, every port compared with the models
+  written the old way (`make handoff-compare`), the two ports traced path by path (`make handoff-trace`), and every
+  build compared with run 25's byte for byte; review row M-5
 
 Open:
 
@@ -216,13 +237,19 @@ Open:
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
   15% (run 20). The top of release 1.1 is not signed off until this is settled.
-- the base's hand-off Liberty: at the slow corner the top's own model gives `apb_enable` 0.8294 ns of hold slack
-  where the netlist has 0.8679 ns, and `apb_sel` 0.7667 against 0.7999 ns, in both modes and at both clocks: 38.5
-  and 33.2 ps pessimistic against the 25 ps that the hand-off check allows (release 1.2.1's model: 9 ps). Every
-  other port is within bounds, and the netlist views agree with sign-off within 2 ps. The cause was not found
-  (run 25).
+- revision 2 (overflow events counted once per lane and sector, by a metal-only change on the base's top) is not
+  built or signed off yet
 
 Weaknesses we know of:
+
+- the base lane's tree has 613 buffers where release 1.2.1's had 422: the same depth, but 509 leaves of 4.55 sinks
+  against 334 of 6.82, with 301 single-drive leaf cells against 26; the spare flops account for about 8 leaves.
+  Barring `buf_1` and `inv_1` at the leaves in a later power and area recovery should give about 429 cells, 184
+  fewer (an estimate). The tree builder's reason for those cells was not found (run 26)
+- the base lane's add-compare-select recursion has 0.636 ns of setup slack at 6.66 ns against 0.877 ns: its worst
+  path is a pair three stages deeper, all single-drive cells, with 370 ps more cell delay; sizing two gates up gave
+  0.706 ns in the timer alone. The synthesized netlists are the same, and why the repair deepened the cone was not
+  found (run 26)
 
 - the top's spares are 5.2% of its placed cells by count (4.0% by area), above the 1% to 4% that the plan
   expected: the spacing rule needs 38 groups over regions 146 to 246 um wide and 2,436 um tall that hold only
@@ -365,6 +392,15 @@ their rebuilt layouts, with the own checks as they ran for each, and `make base-
 release 1.2.1's runs. `SIGNOFF_FLAGS=--record` writes the sign-off's figures to `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` is the release run, which compares them with that record. In run 25 `make` took
 8 minutes and `make signoff` 72 minutes, most of it in DRC.
+
+`make release-1.3.1` writes the hand-off sets of every release without a whole sign-off (`make handoff-releases`):
+where the build folder holds no whole run of a configuration, it runs sign-off's parasitics, slack, power and drop
+groups alone for it, then writes each set, checks it, writes its models again without the model settings and
+compares every port (`handoff-compare`), and traces `apb_enable` and `apb_sel` (`handoff-trace`). It also writes
+the lanes' views with the same settings beside their own (`make lane-settings-compare`) and traces the base lane's
+clock tree and add-compare-select paths against release 1.2.1's (`make -f checks/tree_trace.mk tree-trace`).
+`make build-compare COMPARE_BUILD=FOLDER` compares every build's final DEF and netlists and every lane's views with
+another build folder, byte for byte.
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit under `$PDK_ROOT`,
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator, Yosys, SymbiYosys with ABC, KLayout and Python 3
