@@ -395,3 +395,37 @@ or a retimed output, made by rerouting metal to spare inputs and outputs, with a
 net runs long or reads a lane output. A change of ECO 1's size (about 800 cells at each level) is beyond them and
 needs an all-layer ECO. The first change on the base will be a metal-only ECO, signed off with the base's layers
 frozen.
+
+Revision 2
+----------
+
+Revision 2 changes the overflow count and nothing else a chip sees. Pins, outline, grid, views and the lanes stay
+those of the production base, and the change is to be built from the top's spare cells by a metal-only change on
+the routed base. ``REVISION`` reads 2.
+
+==================================== ========================================= ===============================
+register                             revision 1 (release 1.3)                  revision 2
+==================================== ========================================= ===============================
+``OVERFLOW_COUNT``,                  every event of the overflow rule          at most one event per lane and
+``OVERFLOW_COUNT_RC``                                                          sector
+``ERR.OVERFLOW``                     set by every event                        unchanged
+``REVISION``                         1                                         2
+==================================== ========================================= ===============================
+
+What the count means to software:
+
+* ``ERR.OVERFLOW`` stays the sign of lost data. Every event sets it, counted or not, so a lane whose bit software
+  has cleared shows it again at the next event even where the count does not move.
+* ``OVERFLOW_COUNT`` is the number of lane sectors in which the overflow rule fired. One stall no longer counts
+  two or more events in one sector, as release 1.3 did where the merge's catch-up met the rule's limit again (run
+  23's ``stall_over`` at 6.66 ns, which now counts one).
+* The count is a lower bound on the lane sectors that lost data, not a count of them. The rule looks for an exact
+  crossing, so a stall that overruns a second sector before the rule turns to that sector's mark usually gives no
+  event there. Software that must know which sectors are intact should check them at the formatter.
+* The read-to-clear alias, saturation and the clearing write apply to the counted events. A clearing write in the
+  cycle of a counted event loses it, and that lane sector is not counted again.
+
+The rule is specified in the interface specification, "Overflow count (rev. 2)", and its registers in the design
+plan, "Merge and formatter port". Revision 2 is made with ``make -f eco/rev2/rev2.mk``, whose targets apply the
+patches, run the unit suites, the model's cases, the bench runs that tell the rule from wrong ones and the faulty
+rules.

@@ -1,8 +1,10 @@
 Harrisia-RDC interface specification
 ====================================
 
-This specification describes revision 1 of the block (release 1.1), which adds read-to-clear aliases of the event
-counters and a REVISION register to release 1.0. Rows and rules that revision 1 added are marked "(rev. 1)".
+This specification describes revision 2 of the block. Revision 1 (release 1.1, and release 1.3 as the production
+base) added read-to-clear aliases of the event counters and a REVISION register to release 1.0. Revision 2 counts
+at most one overflow event per lane and sector. Rows and rules that a revision added are marked "(rev. 1)" or
+"(rev. 2)".
 
 The block has two clock domains. The core clock ``clk`` runs the four lanes and all of the top but the APB
 slave, which runs on ``pclk`` (asynchronous to ``clk``). All inputs are sampled and all outputs change on the
@@ -137,11 +139,11 @@ offset name              access reset    fields
 0x0C   SYNC_PATTERN      RW     1ACFFC1D 32-bit sync mark, bit 31 first
 0x10   ERR               W1C    0        [3:0] OVERFLOW by lane, [7:4] OFFSET (mark missing) by lane
 0x14   MISSING_COUNT     R      0        [15:0] lane-sectors left out
-0x18   OVERFLOW_COUNT    R      0        [15:0] overflow events
+0x18   OVERFLOW_COUNT    R      0        [15:0] lane sectors in which the overflow rule fired (rev. 2)
 0x1C   SECTOR_COUNT      R      0        [15:0] sectors read out completely
 0x20   SKEW_0 to SKEW_3  R      0        [13:0] mark position less the sector's first, at 0x20 + 4 k
 0x30   WORD_COUNT        R      0        [31:0] words taken at the formatter port
-0x34   REVISION          R      00000001 revision of the register map (rev. 1)
+0x34   REVISION          R      00000002 revision of the register map (rev. 1), 2 from rev. 2
 0x54   MISSING_COUNT_RC  RC     0        ``MISSING_COUNT``, read to clear (rev. 1)
 0x58   OVERFLOW_COUNT_RC RC     0        ``OVERFLOW_COUNT``, read to clear (rev. 1)
 0x5C   SECTOR_COUNT_RC   RC     0        ``SECTOR_COUNT``, read to clear (rev. 1)
@@ -213,6 +215,54 @@ through the core side's two-flop synchronizer, and it is active from the second 
 When the answer is dropped, the events counted up to the taking cycle are lost to software. The events from the
 taking cycle on are in the restarted count.
 
+Overflow count (rev. 2)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The overflow rule (design plan, "Merge and formatter port") gives an event of a lane in a ``clk`` cycle. Every
+event sets the lane's ``ERR.OVERFLOW`` bit, counted or not. ``OVERFLOW_COUNT`` and ``OVERFLOW_COUNT_RC`` take only
+the counted events:
+
+* An event belongs to the sector whose word or mark the rule was checking in the cycle in which it tested. The
+  event shows one cycle later, so the sector is taken in the cycle before the event. It is the current sector while
+  the lane has words of it left to request, and the lane's next queued sector otherwise.
+* A lane's event is counted only if no earlier event of that lane was counted for the same sector.
+
+The table gives the cases that verification holds. "Cycle" is the cycle in which the rule tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 32 22
+
+   * - case
+     - sector of the event
+     - counted
+   * - the first event of a lane in a sector
+     - as above
+     - yes
+   * - another event of the lane in that sector, in the same stall, in its catch-up or in a later stall
+     - the same
+     - no
+   * - the event of the cycle that issues the lane's last word of the sector
+     - the current sector
+     - if none was counted there
+   * - the lane has no word of the current sector left to request
+     - the queued sector
+     - if none was counted there
+   * - the event of the cycle in which the merge loads the queued sector
+     - the queued sector, which the load makes current
+     - if none was counted there
+   * - one stall overruns a second sector before the rule turns to that sector's mark
+     - usually no event in the second sector
+     - --
+
+The rule looks for an exact crossing of its limit. A stall that overruns a second sector before the rule has turned
+to that sector's mark usually leaves no event there, although words of both sectors are lost.
+
+The clearing write, the alias and saturation keep their rules and apply to the counted events. A clearing write of
+``OVERFLOW_COUNT`` in the cycle of a counted event loses it, and later events of that lane and sector are still not
+counted, because the event was counted for its sector. A W1C write of ``ERR`` between two events of one sector
+clears the bit, and the second event sets it again although the count does not grow.
+
 Order of requests that meet
 ---------------------------
 
@@ -263,3 +313,19 @@ Changes at revision 1
   ``DET_COUNT_RC`` (0x7C). These offsets were free in release 1.0 for every ``EQ_TAPS`` from 7 to 11.
 * The plain counter offsets, their clearing write, saturation and the W1C rule of ``ERR`` and ``LANE_STATUS`` are
   unchanged. No register was added to hold the aliases' state.
+
+Changes at revision 2
+---------------------
+
+Revision 2 changes the top alone. The lanes are those of revision 1.
+
+=============================================== ================================ ==============================
+item                                            revision 1 (release 1.3)         revision 2
+=============================================== ================================ ==============================
+``OVERFLOW_COUNT``, ``OVERFLOW_COUNT_RC``       every event of the overflow rule at most one event per lane and
+                                                                                 sector
+``ERR.OVERFLOW``                                set by every event               unchanged
+``REVISION`` (0x34)                             1                                2
+=============================================== ================================ ==============================
+
+In revision 1 one stall can count two or more events of a lane. The rules are in "Overflow count (rev. 2)" above.

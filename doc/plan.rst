@@ -212,7 +212,26 @@ lane's next unread word of the current sector, or of its next queued sector once
 sector left to request. The rule fires three bits before the word that holds ``R`` is overwritten, because a
 request made in the three cycles before the top's count shows the overwrite reads the buffer after it. ``R``
 moves 32 bits with each read of the lane, so when the merge resumes after a stall the count can reach the new
-value before the next read, and one stall can count more than one event.
+value before the next read, and the rule can fire more than once in one stall.
+
+Each event sets the lane's ``ERR.OVERFLOW``. From revision 2 the count takes at most one event per lane and
+sector. An event belongs to the sector whose ``R`` the rule tested in the cycle before the event, and it is counted
+only if no earlier event of that lane was counted for that sector. The top keeps two flags a lane for this, one for
+the current sector and one for the queued sector, read from registers that revision 1 already has:
+
+* An event is of the current sector if the lane still has words of it to request (``open_lanes``), or if the
+  cycle before it issued the lane's last word (``dsk_req``). Otherwise it is of the queued sector. An event in
+  the cycle after a load was tested against the queued sector, which the load has made current and opened, so
+  the same test holds.
+* At the load (``queue_pop``) the queued flag, with the queued event of the load cycle, becomes the current flag,
+  and the queued flag clears. Otherwise each flag takes the events of its own sector.
+* The counted events go to ``OVERFLOW_COUNT`` and its alias in place of all events, and ``ERR`` still takes
+  every event.
+
+The count is then the number of lane sectors in which the rule fired. It is a lower bound on the lane sectors
+that lost data, since the rule looks for an exact crossing: a stall that overruns a second sector before the rule
+turns to that sector's mark usually gives no event there. The form costs eight registers and a few tens of gates
+in the merge, which suits the spare cells of the production base.
 
 Longest formatter stall
 ~~~~~~~~~~~~~~~~~~~~~~~
