@@ -76,15 +76,15 @@ rev2-model-search: $(REV2_SRC)/patched
 REV2_FAULTS := $(REV2)/faults
 REV2_FAULT_PERIODS ?= 6.66 7.35
 
-# fault|patch in the tree|register reads that must differ from the model
+# fault:patch in the tree:register reads that must differ from the model, joined by +
 REV2_FAULT_LIST := \
-	flags_kept|tests/cases/overflow_rule_bad/flags_kept.patch|OVERFLOW_COUNT \
-	load_event_lost|tests/cases/overflow_rule_bad/load_event_lost.patch|OVERFLOW_COUNT \
-	sector_at_event|tests/cases/overflow_rule_bad/sector_at_event.patch|OVERFLOW_COUNT \
-	once_per_stall|tests/cases/overflow_rule_bad/once_per_stall.patch|OVERFLOW_COUNT \
-	err_counted|tests/cases/overflow_rule_bad/err_counted.patch|ERR \
-	count_once|tests/cases/stall_bad/count_once.patch|OVERFLOW_COUNT ERR \
-	word_late|tests/cases/stall_bad/word_late.patch|OVERFLOW_COUNT ERR
+	flags_kept:tests/cases/overflow_rule_bad/flags_kept.patch:OVERFLOW_COUNT \
+	load_event_lost:tests/cases/overflow_rule_bad/load_event_lost.patch:OVERFLOW_COUNT \
+	sector_at_event:tests/cases/overflow_rule_bad/sector_at_event.patch:OVERFLOW_COUNT \
+	once_per_stall:tests/cases/overflow_rule_bad/once_per_stall.patch:OVERFLOW_COUNT \
+	err_counted:tests/cases/overflow_rule_bad/err_counted.patch:ERR \
+	count_once:tests/cases/stall_bad/count_once.patch:OVERFLOW_COUNT+ERR \
+	word_late:tests/cases/stall_bad/word_late.patch:OVERFLOW_COUNT+ERR
 
 .PHONY: rev2-faults
 
@@ -99,7 +99,7 @@ rev2-faults: $(REV2_SRC)/patched
 			tail -20 $$copy.log; echo "unchanged at $$period ns fails"; status=1; \
 		fi; \
 		for entry in $(REV2_FAULT_LIST); do \
-			name=$${entry%%|*}; rest=$${entry#*|}; patch=$${rest%%|*}; reads=$${rest#*|}; \
+			name=$${entry%%:*}; rest=$${entry#*:}; patch=$${rest%%:*}; reads=$$(echo $${rest#*:} | tr + ' '); \
 			copy=$(REV2_FAULTS)/$${name}_$$period; log=$$copy.log; mkdir -p $$copy; cp -r $(REV2_SRC)/rtl $$copy/rtl; \
 			(cd $$copy && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(REV2_SRC)/$$patch) || { \
 				echo "$$name: $$patch does not apply"; status=1; continue; }; \
@@ -109,8 +109,8 @@ rev2-faults: $(REV2_SRC)/patched
 				grep -q "^  $$read reads [0-9]* at the end, the model [0-9]*$$" $$log && killed="$$killed $$read"; \
 			done; \
 			other=$$(grep -E "build failed|simulation did not finish|WATCHDOG|Traceback|no timed access file|no final read" $$log | head -3); \
-			cases=$$(grep -B1 "^  \($$(echo $$reads | sed 's/ /\\|/g')\) reads" $$log | grep -o "overflow_[a-z_]*_[0-9.]*: FAIL" \
-				| sed 's/: FAIL//' | sort -u | tr '\n' ' '); \
+			cases=$$(awk '/^overflow_[a-z_]*_[0-9.]*: FAIL/ {name = $$1} /^  (OVERFLOW_COUNT|ERR) reads [0-9]* at the end/ {print name}' $$log \
+				| sed 's/^overflow_//; s/_[0-9.]*:$$//' | sort -u | tr '\n' ' '); \
 			if [ $$code = 0 ]; then \
 				echo "$$name at $$period ns passes: not killed"; status=1; \
 			elif [ -n "$$other" ]; then \
