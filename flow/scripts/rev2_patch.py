@@ -1,0 +1,701 @@
+#!/usr/bin/env python3
+"""Gate-level patch of the base's routed top over the spare cell types, and its proof by simulation.
+
+The patch is found in three steps, each kept readable so that a patch can also be written or mended by hand:
+
+  plan      Every changed endpoint of the revision's synthesized top is rebuilt from nets of the base's final
+            netlist. Nets are matched by random simulation of both netlists with equal values at registers, lane
+            pins and ports. Where the new function is one spare gate or two of the old D net and one existing net,
+            that form is taken; else the endpoint's cone in the revision's netlist is copied down to the nets that
+            the base already has, and written as a module of library cells for synthesis onto the spare types.
+  assemble  The templates and the mapped module are joined into patch.v.
+  verify    patch.v is applied to the base's final netlist and every endpoint is compared with the revision's.
+
+patch.v has one module. Its inputs are nets of the base's final netlist by name. An output named INSTANCE/PIN is
+the net that takes that pin, which is cut from its old net. A register of the patch (sg13g2_sdfrbp_1) carries the
+name of the revision's register that it stands for; its clock (clk or pclk) names the domain, its reset the net it
+must share, and its scan pins stay those of the spare flop that takes it.
+"""
+import argparse
+import json
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_cones import OUTPUT_PINS, Netlist, Values, boundary, endpoints, lef_pins, lib_functions  # noqa: E402
+
+SPARE_TYPES = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_a21oi_1",
+               "sg13g2_o21ai_1", "sg13g2_buf_4", "sg13g2_dlygate4sd3_1", "sg13g2_sdfrbp_1"]
+SPARE_PINS = {"sg13g2_nand2_1": ("A", "B", "Y"), "sg13g2_nor2_1": ("A", "B", "Y"), "sg13g2_inv_1": ("A", "Y"),
+              "sg13g2_xor2_1": ("A", "B", "X"), "sg13g2_mux2_1": ("A0", "A1", "S", "X"),
+              "sg13g2_a21oi_1": ("A1", "A2", "B1", "Y"), "sg13g2_o21ai_1": ("A1", "A2", "B1", "Y"),
+              "sg13g2_buf_4": ("A", "X"), "sg13g2_dlygate4sd3_1": ("A", "X"),
+              "sg13g2_sdfrbp_1": ("CLK", "RESET_B", "D", "Q", "Q_N")}
+PLAIN = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+REGISTER = re.compile(r"^sg13g2_s?dfrbp")
+
+# FORMS
+# The cheapest trees of spare gates for every function of the old D net x and one or two existing nets, found once
+# by growing trees cost by cost. A form's truth table is indexed by x, n1, n2 as the bits of the minterm, x highest.
+GATES = {
+    "sg13g2_inv_1": (1, lambda a: ~a),
+    "sg13g2_nand2_1": (2, lambda a, b: ~(a & b)),
+    "sg13g2_nor2_1": (2, lambda a, b: ~(a | b)),
+    "sg13g2_xor2_1": (2, lambda a, b: a ^ b),
+    "sg13g2_mux2_1": (3, lambda a0, a1, s: (s & a1) | (~s & a0)),
+    "sg13g2_a21oi_1": (3, lambda a1, a2, b1: ~((a1 & a2) | b1)),
+    "sg13g2_o21ai_1": (3, lambda a1, a2, b1: ~((a1 | a2) & b1)),
+}
+MAX_FORM_CELLS = 4
+
+
+def form_table(inputs):
+    size = 1 << inputs
+    mask = (1 << size) - 1
+    variables = []
+    for bit in range(inputs):
+        variables.append(sum(1 << m for m in range(size) if m >> (inputs - 1 - bit) & 1))
+    best = {tt: (0, None, ()) for tt in variables}
+    for cost in range(1, MAX_FORM_CELLS + 1):
+        known = sorted(best.items(), key=lambda item: item[1][0])
+        found = {}
+        for master, (arity, function) in GATES.items():
+            def combos(count, budget):
+                if count == 0:
+                    yield ()
+                    return
+                for tt, (tt_cost, _, _) in known:
+                    if tt_cost > budget:
+                        break
+                    for rest in combos(count - 1, budget - tt_cost):
+                        yield (tt,) + rest
+            for chosen in combos(arity, cost - 1):
+                if sum(best[tt][0] for tt in chosen) != cost - 1:
+                    continue
+                result = function(*chosen) & mask
+                if result not in best and result not in found:
+                    found[result] = (cost, master, chosen)
+        best.update(found)
+    return variables, best
+
+
+def build_form(best, tt, nets, gates, made):
+    # Gates of the form for tt over nets (tt of a variable -> its net); returns the output's local name.
+    if tt in nets:
+        return nets[tt]
+    if tt in made:
+        return made[tt]
+    _, master, chosen = best[tt]
+    inputs = [build_form(best, child, nets, gates, made) for child in chosen]
+    name = f"t{len(gates)}"
+    gates.append((master, inputs, name))
+    made[tt] = name
+    return name
+
+
+def verilog_name(name):
+    return name if PLAIN.match(name) else f"\\{name} "
+
+
+def read_netlist(path, pins, folder):
+    # The final netlist drives the scan outputs through assigns, which the cone reader does not take; they carry no
+    # function of the patch, so a copy without them is read.
+    text = open(path).read()
+    if "assign" not in text:
+        return Netlist(path, pins)
+    os.makedirs(folder, exist_ok=True)
+    copy = os.path.join(folder, os.path.basename(path).replace(".v", ".cells.v"))
+    with open(copy, "w") as out:
+        out.write(re.sub(r"^\s*assign\b[^;]*;", "", text, flags=re.M))
+    return Netlist(copy, pins)
+
+
+class Simulation(Values):
+    """Random values with scan_en held low, as in function. The proof draws its vectors from another seed than the
+    plan, so that a form fitted to the plan's vectors alone fails it."""
+    seed = ""
+
+    def leaf(self, key):
+        if key == "port:scan_en":
+            return 0
+        return super().leaf(self.seed + key)
+
+
+def def_components(path):
+    # Component centres are taken as their origins, close enough to rank candidate nets.
+    places = {}
+    upper = set()
+    section = None
+    net = None
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            section = "components"
+        elif line.startswith("NETS"):
+            section = "nets"
+        elif line.startswith("END COMPONENTS") or line.startswith("END NETS"):
+            section = None
+        elif section == "components":
+            match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                places[match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(4)))
+        elif section == "nets":
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                net = match.group(1).replace("\\", "")
+            if net and re.search(r"\b(Metal[4-9]|TopMetal\d)\b|\b(Via[3-9]|TopVia\d)\w*", line):
+                upper.add(net)
+    return places, upper
+
+
+def load(args):
+    pins = lef_pins(args.lef)
+    functions = lib_functions(args.lib)
+    base = read_netlist(args.base, pins, args.work)
+    after = read_netlist(args.after, pins, args.work)
+    return pins, functions, base, after
+
+
+# PLAN
+
+def candidate_nets(base, values, upper):
+    # Nets that a patch may read: driven by logic, a register, a lane pin or an input port, never by the clock tree,
+    # a spare or a tie cell, and not constant.
+    clock_nets = set()
+    for name, (master, connections) in base.cells.items():
+        for pin, net in connections.items():
+            if pin == "CLK" or pin == "GATE_CLK":
+                clock_nets.add(net)
+    candidates = {}
+    for net, (driver, pin) in base.driver.items():
+        master = base.cells[driver][0]
+        if driver.startswith("spare_") or "tie" in master or net in clock_nets:
+            continue
+        if CLOCK_CELL.match(master) and any(p == "CLK" for _, p in base.loads.get(net, [])):
+            continue
+        candidates[net] = None
+    for port, kind in base.ports.items():
+        if kind == "input" and port not in ("clk", "pclk", "scan_en") and port in base.loads:
+            candidates[port] = None
+    for net in list(candidates):
+        value = values.value(net)
+        if value in (0, values.mask):
+            del candidates[net]
+        else:
+            candidates[net] = value
+    return candidates
+
+
+def net_place(base, places, net):
+    source = base.driver.get(net)
+    if source and source[0] in places:
+        return places[source[0]]
+    loads = [places[name] for name, _ in base.loads.get(net, []) if name in places]
+    return loads[0] if loads else None
+
+
+def form_of(target, columns, mask, best):
+    # The cheapest table that equals target on every minterm of the columns (x first) that the vectors reach;
+    # minterms that they never reach are free. None where target is no function of the columns.
+    inputs = len(columns)
+    fixed, free = 0, []
+    for minterm in range(1 << inputs):
+        cover = mask
+        for bit, column in enumerate(columns):
+            cover &= column if minterm >> (inputs - 1 - bit) & 1 else ~column & mask
+        part = target & cover
+        if cover == 0:
+            free.append(minterm)
+        elif part == cover:
+            fixed |= 1 << minterm
+        elif part != 0:
+            return None
+    choice = None
+    for pick in range(1 << len(free)):
+        table = fixed | sum(1 << m for index, m in enumerate(free) if pick >> index & 1)
+        if table in best and (choice is None or best[table][0] < best[choice][0]):
+            choice = table
+    return choice
+
+
+def cone_nets(netlist, net, limit):
+    # The net's fan-in in the base down to registers and ports, nearest first.
+    seen, order, queue = {net}, [], [net]
+    while queue and len(order) < limit:
+        current = queue.pop(0)
+        order.append(current)
+        source = netlist.driver.get(current)
+        if source is None or boundary(netlist.cells[source[0]][0]):
+            continue
+        for pin, child in netlist.cells[source[0]][1].items():
+            if pin not in OUTPUT_PINS and child not in seen and not child.startswith("1'b"):
+                seen.add(child)
+                queue.append(child)
+    return order
+
+
+def plan(args):
+    pins, functions, base, after = load(args)
+    cones = json.load(open(args.cones))
+    places, upper = def_components(args.base_def)
+    base_values = Simulation(base, functions, args.vectors)
+    after_values = Simulation(after, functions, args.vectors)
+    mask = base_values.mask
+    candidates = candidate_nets(base, base_values, upper)
+    by_value = defaultdict(list)
+    for net, value in candidates.items():
+        by_value[value].append(net)
+
+    _, best2 = form_table(2)
+    _, best3 = form_table(3)
+
+    # Nearest driver first; a net with wiring on Metal4 or above last, since the ECO cannot reroute it.
+    def rank_cost(net, near):
+        place = net_place(base, places, net)
+        distance = abs(place[0] - near[0]) + abs(place[1] - near[1]) if place and near else 10 ** 9
+        return distance + (10 ** 8 if net in upper else 0)
+
+    def rank(nets, near):
+        return sorted(nets, key=lambda net: (rank_cost(net, near), net))
+
+    endpoints_after = endpoints(after, pins)
+    changed = [tuple(item) for item in cones["changed"]]
+
+    # Pairs of nets are tried from the old cones of all changed endpoints together, since one endpoint's change
+    # often reads a decode that only another's old cone holds.
+    pool = []
+    for name, pin in changed:
+        old = base.cells.get(name, (None, {}))[1].get(pin)
+        if old:
+            pool += [net for net in cone_nets(base, old, args.cone_nets // max(1, len(changed))) if net not in pool]
+    plan_items = []
+    cover_roots = []
+    for name, pin in changed:
+        if not name:
+            raise SystemExit(f"output {pin} changed: an output port is not a spare pin, write this part by hand")
+        target = after_values.value(endpoints_after[(name, pin)])
+        old = base.cells.get(name, (None, {}))[1].get(pin)
+        if old is None:
+            raise SystemExit(f"endpoint {name}/{pin} is not in the base's final netlist")
+        near = places.get(name)
+        x = base_values.value(old)
+        options = []
+        if args.method == "forms":
+            for net, n in candidates.items():
+                table = form_of(target, [x, n], mask, best2)
+                if table is not None:
+                    options.append((best2[table][0], [net], table))
+            cone = [net for net in pool if net in candidates and net != old]
+            for first in range(len(cone)):
+                for second in range(first + 1, len(cone)):
+                    nets = [cone[first], cone[second]]
+                    table = form_of(target, [x] + [candidates[n] for n in nets], mask, best3)
+                    if table is not None:
+                        options.append((best3[table][0], nets, table))
+        if options:
+            # Forms on nets that the ECO can reroute come first, then the fewest cells, then the nearest nets.
+            def order(option):
+                cost, nets, _ = option
+                return (any(net in upper for net in nets), cost, sum(rank_cost(net, near) for net in nets))
+            cost, nets, table = min(options, key=order)
+            plan_items.append({"endpoint": [name, pin], "old": old, "nets": nets, "table": table, "cells": cost,
+                               "upper": [net for net in nets if net in upper]})
+        else:
+            plan_items.append({"endpoint": [name, pin], "old": old, "cover": endpoints_after[(name, pin)]})
+            cover_roots.append(((name, pin), endpoints_after[(name, pin)], near))
+    for register in cones["new_registers"]:
+        cover_roots.append(((register, "D"), after.cells[register][1]["D"], None))
+
+    # CONE COPY
+    # Nets of the revision's cones are replaced by existing nets of equal value where the base has one; the cells
+    # above them are copied. New registers are leaves of the copy and become patch registers.
+    reused = {}
+    copied = {}
+
+    def reuse(net, near):
+        value = after_values.value(net)
+        if net.startswith("1'b"):
+            return None
+        if value in by_value:
+            return rank(by_value[value], near)[0]
+        return None
+
+    stack = [(net, near) for _, net, near in cover_roots]
+    while stack:
+        net, near = stack.pop()
+        if net in reused or net in copied or net.startswith("1'b"):
+            continue
+        source = after.driver.get(net)
+        existing = reuse(net, near)
+        if existing is not None and not (source and source[0] in cones["new_registers"]):
+            reused[net] = existing
+            continue
+        if source is None:
+            raise SystemExit(f"net {net} of the revision has no driver and no equal in the base")
+        cell, _ = source
+        master, connections = after.cells[cell]
+        if boundary(master):
+            if cell not in cones["new_registers"]:
+                raise SystemExit(f"register output {net} of {cell} has no equal in the base")
+            copied[net] = cell
+            continue
+        copied[net] = cell
+        for input_pin, input_net in connections.items():
+            if input_pin not in OUTPUT_PINS:
+                stack.append((input_net, near))
+
+    cover_cells = sorted({cell for cell in copied.values() if not REGISTER.match(after.cells[cell][0])})
+    registers = sorted({cell for cell in copied.values() if REGISTER.match(after.cells[cell][0])})
+    write_cover(args.cover, after, cover_cells, registers, reused, [net for _, net, _ in cover_roots])
+    json.dump({"items": plan_items, "reused": reused, "registers": registers, "cover_cells": cover_cells,
+               "cover_outputs": {f"{name}/{pin}": net for (name, pin), net, _ in cover_roots},
+               "registers_detail": {register: register_detail(after, after_values, base_values, by_value, register)
+                                    for register in registers}},
+              open(args.plan, "w"), indent=1)
+    print(f"plan: {len(plan_items)} changed endpoints, {sum(1 for i in plan_items if 'table' in i)} by a form of the "
+          f"old D net, {len(cover_cells)} cells copied for the rest, {len(registers)} new registers")
+    for item in plan_items:
+        if "table" in item:
+            print(f"  {item['endpoint'][0]}/{item['endpoint'][1]}: f({', '.join([item['old']] + item['nets'])}), "
+                  f"table {item['table']:#x}, {item['cells']} cells"
+                  f"{', on Metal4 or above: ' + ' '.join(item['upper']) if item['upper'] else ''}")
+        else:
+            print(f"  {item['endpoint'][0]}/{item['endpoint'][1]}: copied cone")
+
+
+def register_detail(after, after_values, base_values, by_value, register):
+    # The register's clock port through the clock tree, and the base's net that equals its reset.
+    master, connections = after.cells[register]
+    clock = connections["CLK"]
+    for _ in range(64):
+        source = after.driver.get(clock)
+        if source is None:
+            break
+        cell_master, cell_connections = after.cells[source[0]]
+        if not CLOCK_CELL.match(cell_master):
+            raise SystemExit(f"register {register} is clocked through {cell_master}: fold its enable into D by hand")
+        clock = cell_connections["A"]
+    if clock not in ("clk", "pclk"):
+        raise SystemExit(f"register {register} is on clock {clock}")
+    reset = connections.get("RESET_B")
+    equal = by_value.get(after_values.value(reset), [])
+    if not equal:
+        raise SystemExit(f"register {register}: no net of the base equals its reset")
+    return {"clock": clock, "reset": sorted(equal)[0], "q": connections.get("Q")}
+
+
+def write_cover(path, after, cells, registers, reused, roots):
+    # The copied cells as one module of library cells: inputs are the reused nets and the new registers' outputs,
+    # outputs are the changed endpoints' and the new registers' D nets.
+    inputs = sorted({net for cell in cells for pin, net in after.cells[cell][1].items()
+                     if pin not in OUTPUT_PINS and (net in reused or after.driver.get(net, ("",))[0] in registers)})
+    inputs = [net for net in inputs if not net.startswith("1'b")]
+    outputs = sorted(set(roots))
+    names = {net: f"p{index}" for index, net in enumerate(inputs)}
+    names.update({net: f"q{index}" for index, net in enumerate(outputs)})
+    passed = [net for net in outputs if net in names and net in inputs]
+    wires = sorted({net for cell in cells for net in after.cells[cell][1].values()} - set(names))
+    names.update({net: f"w{index}" for index, net in enumerate(wires) if not net.startswith("1'b")})
+
+    def ref(net):
+        return net if net.startswith("1'b") else names[net]
+
+    with open(path, "w") as out:
+        out.write("// generated by flow/scripts/rev2_patch.py: the copied cones, for mapping onto the spare types\n")
+        ports = [names[n] for n in inputs] + [names[n] for n in outputs if n not in inputs]
+        out.write(f"module rev2_cover ({', '.join(ports)});\n")
+        for net in inputs:
+            out.write(f"  input {names[net]}; // {net}\n")
+        for net in outputs:
+            if net not in inputs:
+                out.write(f"  output {names[net]}; // {net}\n")
+        for net in wires:
+            if not net.startswith("1'b") and net not in outputs:
+                out.write(f"  wire {names[net]};\n")
+        for index, cell in enumerate(cells):
+            master, connections = after.cells[cell]
+            pins = ", ".join(f".{pin}({ref(net)})" for pin, net in sorted(connections.items()))
+            out.write(f"  {master} c{index} ({pins});\n")
+        if passed:
+            raise SystemExit("a changed endpoint equals an input of the copy; the forms should have taken it")
+        out.write("endmodule\n")
+
+
+# ASSEMBLE
+
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$", re.S)
+PORT = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^\s)]*)\s*\)")
+
+
+def read_module(path):
+    """Ports, cells and comments of a one-module gate-level netlist."""
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+    comments = re.findall(r"//[^\n]*", text)
+    text = re.sub(r"//[^\n]*", "", text)
+    body = re.search(r"\bmodule\s+\S+\s*\((.*?)\)\s*;(.*)\bendmodule\b", text, re.S)
+    if not body:
+        raise SystemExit(f"{path}: no module")
+    ports, cells, assigns = {}, [], []
+    for statement in body.group(2).split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        words = statement.split(None, 1)
+        if words[0] in ("input", "output", "wire"):
+            for item in re.findall(r"\\\S+\s|[^\s,]+", words[1]):
+                item = item.strip()
+                name = item[1:] if item.startswith("\\") else item
+                if re.match(r"\[\d+:\d+\]", name):
+                    raise SystemExit(f"{path}: buses are not taken, write bits")
+                if words[0] != "wire":
+                    ports[name] = words[0]
+            continue
+        if words[0] == "assign":
+            match = re.match(r"assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)$", statement)
+            if not match:
+                raise SystemExit(f"{path}: unparsed assign {statement[:80]}")
+            assigns.append(tuple(clean(v) for v in match.groups()))
+            continue
+        match = INSTANCE.match(statement + " ")
+        if not match:
+            raise SystemExit(f"{path}: unparsed statement {statement[:80]}")
+        master, name, connections = match.groups()
+        pins = {pin: clean(net) for pin, net in PORT.findall(connections)}
+        cells.append((clean(name), master, pins))
+    return ports, cells, assigns, comments
+
+
+def clean(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def assemble(args):
+    planned = json.load(open(args.plan))
+    cells = []                          # (name, master, {pin: net})
+    inputs, outputs = set(), {}
+    notes = []
+    count = [0]
+    net_count = [0]
+
+    def new_net():
+        net_count[0] += 1
+        return f"rev2_n{net_count[0]}"
+
+    tables = {2: form_table(2), 3: form_table(3)}
+    for item in planned["items"]:
+        endpoint = "/".join(item["endpoint"])
+        if "table" not in item:
+            continue
+        variables, best = tables[1 + len(item["nets"])]
+        columns = [item["old"]] + item["nets"]
+        gates = []
+        output = build_form(best, item["table"], dict(zip(variables, columns)), gates, {})
+        local = {}
+        for master, gate_inputs, name in gates:
+            local[name] = new_net()
+            pin_names = SPARE_PINS[master]
+            connections = dict(zip(pin_names[:-1], [local.get(n, n) for n in gate_inputs]))
+            connections[pin_names[-1]] = local[name]
+            inputs.update(n for n in gate_inputs if n not in local)
+            count[0] += 1
+            cells.append((f"rev2_c{count[0]}", master, connections))
+        outputs[endpoint] = local.get(output, output)
+        if output not in local:
+            inputs.add(output)
+        notes.append(f"{endpoint}: table {item['table']:#x} of {', '.join(columns)}, {len(gates)} cells")
+
+    if planned["cover_cells"] or planned["registers"]:
+        if not args.mapped:
+            raise SystemExit("the plan copies cones, but no mapped netlist was given")
+        ports, mapped_cells, assigns, comments = read_module(args.mapped)
+        cover_ports = {}
+        for line in open(args.cover):
+            match = re.match(r"\s*(input|output)\s+(\w+);\s*//\s*(\S+)", line)
+            if match:
+                cover_ports[match.group(2)] = match.group(3)
+        reused = planned["reused"]
+        register_q = {}
+        for register in planned["registers"]:
+            register_q[register] = f"rev2_q{len(register_q)}"
+        after_pins = {}
+
+        def outer(net, prefix):
+            if net in cover_ports:
+                original = cover_ports[net]
+                if original in reused:
+                    inputs.add(reused[original])
+                    return reused[original]
+                for register, q in register_q.items():
+                    if original == planned["registers_detail"][register].get("q"):
+                        return q
+                return after_pins.setdefault(original, f"{prefix}{original}")
+            return f"{prefix}{net}"
+
+        for name, master, connections in mapped_cells:
+            if master not in SPARE_TYPES:
+                raise SystemExit(f"mapped cell {name} is a {master}, not a spare type")
+            count[0] += 1
+            cells.append((f"rev2_c{count[0]}", master,
+                          {pin: outer(net, "rev2_m_") for pin, net in connections.items()}))
+        for left, right in assigns:
+            raise SystemExit(f"the mapped netlist joins {left} to {right}: not taken")
+        for endpoint, net in planned["cover_outputs"].items():
+            name = endpoint.rsplit("/", 1)[0]
+            port = next(p for p, original in cover_ports.items() if original == net)
+            mapped = outer(port, "rev2_m_")
+            if name in planned["registers"]:
+                detail = planned["registers_detail"][name]
+                cells.append((name, "sg13g2_sdfrbp_1", {"CLK": detail["clock"], "RESET_B": detail["reset"],
+                                                         "D": mapped, "Q": register_q[name]}))
+                inputs.add(detail["reset"])
+            else:
+                outputs[endpoint] = mapped
+                notes.append(f"{endpoint}: copied cone, mapped onto spare types")
+
+    # Output nets are named after the pins they take, so a mapped net that reaches one is renamed to it.
+    # A rewired pin takes an existing net directly, written as an assign.
+    rename = {net: endpoint for endpoint, net in outputs.items() if net.startswith("rev2_")}
+    with open(args.patch, "w") as out:
+        out.write(f"// generated by flow/scripts/rev2_patch.py from {args.after_name}\n")
+        for note in notes:
+            out.write(f"// {note}\n")
+        port_list = sorted(inputs) + sorted(outputs)
+        out.write("module rev2_patch (\n  " + ",\n  ".join(verilog_name(p) for p in port_list) + ");\n")
+        for net in sorted(inputs):
+            out.write(f"  input {verilog_name(net)};\n")
+        for endpoint in sorted(outputs):
+            out.write(f"  output {verilog_name(endpoint)};\n")
+        internal = sorted({net for _, _, connections in cells for net in connections.values()}
+                          - inputs - set(rename) - {"clk", "pclk"})
+        for net in internal:
+            out.write(f"  wire {verilog_name(net)};\n")
+        for name, master, connections in cells:
+            text = ", ".join(f".{pin}({verilog_name(rename.get(net, net))})" for pin, net in connections.items())
+            out.write(f"  {master} {verilog_name(name)} ({text});\n")
+        for endpoint, net in sorted(outputs.items()):
+            if not net.startswith("rev2_"):
+                out.write(f"  assign {verilog_name(endpoint)} = {verilog_name(net)};\n")
+        out.write("endmodule\n")
+    print(f"patch: {len(cells)} cells, {len(inputs)} input nets, {len(outputs)} cut pins")
+
+
+# VERIFY
+
+def read_patch(path, base):
+    ports, cells, assigns, _ = read_module(path)
+    faults = []
+    for name, master, connections in cells:
+        if master not in SPARE_TYPES:
+            faults.append(f"cell {name} is a {master}, not a spare type")
+        for pin in connections:
+            if pin not in SPARE_PINS.get(master, ()):
+                faults.append(f"cell {name} has no pin {pin} among the spare's used pins")
+    for net, kind in ports.items():
+        if kind == "input" and net not in base.driver and net not in base.ports:
+            faults.append(f"input {net} is not a driven net of the base's final netlist")
+        if kind == "output":
+            if "/" not in net:
+                faults.append(f"output {net} names no INSTANCE/PIN")
+                continue
+            name, pin = net.rsplit("/", 1)
+            if pin not in base.cells.get(name, (None, {}))[1]:
+                faults.append(f"output {net}: no such pin in the base")
+    return ports, cells, assigns, faults
+
+
+def verify(args):
+    Simulation.seed = "verify:"
+    pins, functions, base, after = load(args)
+    ports, cells, assigns, faults = read_patch(args.patch, base)
+    for fault in faults:
+        print(f"FAIL patch: {fault}")
+    if faults:
+        sys.exit(1)
+
+    # PATCHED NETLIST
+    # Cut pins leave their old nets for the patch's output nets; patch registers take the revision's names, so
+    # that their outputs are the same leaves in both netlists.
+    joins = dict(assigns)
+    registers = set()
+    for name, master, connections in cells:
+        base.cells[name] = (master, {})
+        for pin, net in connections.items():
+            if master == "sg13g2_sdfrbp_1" and pin in ("CLK", "RESET_B"):
+                continue
+            net = joins.get(net, net)
+            base.cells[name][1][pin] = net
+            if pins[master].get(pin) == "OUTPUT":
+                if net in base.driver:
+                    print(f"FAIL patch: {name}/{pin} drives {net}, which the base already drives")
+                    sys.exit(1)
+                base.driver[net] = (name, pin)
+            else:
+                base.loads[net].append((name, pin))
+        if master == "sg13g2_sdfrbp_1":
+            registers.add(name)
+    for port, kind in ports.items():
+        if kind != "output":
+            continue
+        name, pin = port.rsplit("/", 1)
+        net = joins.get(port, port)
+        base.cells[name][1][pin] = net
+    if set(after.cells) & registers != {r for r in registers}:
+        print("FAIL patch: a patch register is not a register of the revision: "
+              + ", ".join(sorted(registers - set(after.cells))))
+        sys.exit(1)
+
+    # COMPARISON
+    base_values = Simulation(base, functions, args.vectors)
+    after_values = Simulation(after, functions, args.vectors)
+    points_base, points_after = endpoints(base, pins), endpoints(after, pins)
+    compared, differ, missing = 0, [], []
+    for point, net in points_after.items():
+        # Scan outputs are left out, as the equivalence check leaves them out: the chains exist only in the base.
+        if point[0] == "" and point[1].startswith("scan_out"):
+            continue
+        if point not in points_base:
+            missing.append(point)
+            continue
+        compared += 1
+        if base_values.value(points_base[point]) != after_values.value(net):
+            differ.append(point)
+    for name, pin in missing[:20]:
+        print(f"FAIL endpoint missing from the patched netlist: {name}/{pin}")
+    for name, pin in differ[:40]:
+        print(f"FAIL endpoint differs: {name}/{pin}")
+    print(f"verify: {compared} endpoints of the revision compared with the patched base netlist by "
+          f"{args.vectors} random vectors, {len(differ)} differ, {len(missing)} missing; "
+          f"{len(cells)} patch cells")
+    if differ or missing or compared == 0:
+        sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["plan", "assemble", "verify"])
+    parser.add_argument("--base", help="the base's final netlist")
+    parser.add_argument("--after", help="the revision's synthesized top")
+    parser.add_argument("--after-name", help="the revision's netlist as the patch names it")
+    parser.add_argument("--base-def", help="the base's final DEF, for places and wiring layers")
+    parser.add_argument("--cones", help="the cone step's JSON")
+    parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--lib", nargs="+")
+    parser.add_argument("--vectors", type=int, default=16384)
+    parser.add_argument("--method", choices=["forms", "cover"], default="forms",
+                        help="forms tries the one- and two-gate forms first; cover copies every changed cone")
+    parser.add_argument("--cone-nets", type=int, default=400, help="nets of the old cone tried in pairs")
+    parser.add_argument("--work", default="/tmp")
+    parser.add_argument("--plan")
+    parser.add_argument("--cover")
+    parser.add_argument("--mapped")
+    parser.add_argument("--patch")
+    args = parser.parse_args()
+    sys.setrecursionlimit(200000)
+    {"plan": plan, "assemble": assemble, "verify": verify}[args.step](args)
+
+
+if __name__ == "__main__":
+    main()
