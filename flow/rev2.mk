@@ -88,3 +88,180 @@ $(REV2_TOP)/stamps/synth: FORCE $(TOP_FILES) tools/synth.tcl tools/tools.mk $(TO
 $(REV2_TOP)/synth/synth.v: $(REV2_TOP)/stamps/synth
 	$(call synthesize,rdc_top,$(TOP_FILES),$(TOP_SDC),$(REV2_TOP)/synth,$(LANE_SLOW),$(LANE_LEF),rdc_lane,$(TOP_RESETS))
 	@grep -E "cells$$|rdc_lane|sg13g2_s?dfrbp" $(REV2_TOP)/synth/reports/synth_cells.txt
+
+# CHANGED CONES
+# Registers whose next state differs between the base's synthesis and the revision's, outputs that differ and new
+# registers, each with its fan-in cone, before any patch is made.
+rev2-cones: $(REV2_TOP)/cones/cones.txt
+
+$(REV2_TOP)/stamps/cones: FORCE $(REV2_TOP)/synth/synth.v $(BASE_TOP)/synth.v flow/scripts/rev2_cones.py \
+		flow/scripts/eco_cones.py
+	$(call content_stamp,cones)
+
+$(REV2_TOP)/cones/cones.txt $(REV2_TOP)/cones/cones.json &: $(REV2_TOP)/stamps/cones
+	mkdir -p $(REV2_TOP)/cones
+	$(PYTHON) flow/scripts/rev2_cones.py --before $(BASE_TOP)/synth.v --after $(REV2_TOP)/synth/synth.v \
+		--lef $(CELL_LEF) $(LANE_LEF) --lib $(SLOW_CELLS) \
+		--report $(REV2_TOP)/cones/cones.txt --json $(REV2_TOP)/cones/cones.json
+
+# PATCH
+# Found from nets of the base's final netlist (see the patch script for the method); cones that no gate form covers are
+# copied and mapped onto the spare types by synthesis. REV2_MAP_METHOD = cover copies every cone. A patch written or
+# mended by hand is given as REV2_PATCH; either way it is proved against the revision's netlist before any spare is
+# taken.
+REV2_MAP_METHOD ?= forms
+REV2_PATCH      ?= $(REV2_TOP)/patch/patch.v
+SPARE_TYPES     := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+	sg13g2_buf_4 sg13g2_dlygate4sd3_1
+PATCH_ARGS = --base $(BASE_NETLIST) --after $(REV2_TOP)/synth/synth.v --lef $(CELL_LEF) $(LANE_LEF) --lib $(SLOW_CELLS) \
+	--work $(REV2_TOP)/patch
+
+rev2-patch: $(REV2_TOP)/patch/patch.v
+
+$(REV2_TOP)/stamps/patch: FORCE $(REV2_TOP)/cones/cones.json $(REV2_TOP)/synth/synth.v $(BASE_NETLIST) $(BASE_DEF) \
+		flow/scripts/rev2_patch.py tools/rev2.mk tools/rev2_spare_synth.tcl
+	$(call content_stamp,$(REV2_MAP_METHOD) $(SPARE_TYPES))
+
+$(REV2_TOP)/patch/patch.v: $(REV2_TOP)/stamps/patch
+	$(PYTHON) flow/scripts/rev2_patch.py plan $(PATCH_ARGS) --base-def $(BASE_DEF) --cones $(REV2_TOP)/cones/cones.json \
+		--method $(REV2_MAP_METHOD) --plan $(REV2_TOP)/patch/plan.json --cover $(REV2_TOP)/patch/cover.v
+	rm -f $(REV2_TOP)/patch/mapped.v
+	if grep -q '^  sg13g2_' $(REV2_TOP)/patch/cover.v; then \
+		$(call synthesize_spares,rev2_cover,$(REV2_TOP)/patch/cover.v,$(SPARE_TYPES),$(REV2_TOP)/patch/mapped.v,$(REV2_TOP)/patch/mapped.log); \
+	fi
+	$(PYTHON) flow/scripts/rev2_patch.py assemble --plan $(REV2_TOP)/patch/plan.json --cover $(REV2_TOP)/patch/cover.v \
+		$$(test -f $(REV2_TOP)/patch/mapped.v && echo --mapped $(REV2_TOP)/patch/mapped.v) \
+		--after-name $(REV2_TOP)/synth/synth.v --patch $@
+
+# PATCH PROOF
+$(REV2_TOP)/stamps/verify: FORCE $(REV2_PATCH) $(REV2_TOP)/synth/synth.v $(BASE_NETLIST) flow/scripts/rev2_patch.py
+	$(call content_stamp,verify)
+
+$(REV2_TOP)/patch/verify.txt: $(REV2_TOP)/stamps/verify
+	$(PYTHON) flow/scripts/rev2_patch.py verify $(PATCH_ARGS) --patch $(REV2_PATCH) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# SPARES
+# Each patch cell on a free spare of its type in the nearest group; the list of spares used and the spares left per
+# group are written beside the connection edits.
+rev2-spares: $(REV2_TOP)/spares/spares.txt
+
+$(REV2_TOP)/stamps/spares: FORCE $(REV2_TOP)/patch/verify.txt $(REV2_PATCH) $(BASE_DEF) flow/scripts/rev2_spares.py
+	$(call content_stamp,spares)
+
+$(REV2_TOP)/spares/spares.txt $(REV2_TOP)/spares/left.txt $(REV2_TOP)/spares/edits.json &: $(REV2_TOP)/stamps/spares
+	mkdir -p $(REV2_TOP)/spares
+	$(PYTHON) flow/scripts/rev2_spares.py --def $(BASE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(LANE_LEF) --patch $(REV2_PATCH) \
+		--list $(REV2_TOP)/spares/spares.txt --left $(REV2_TOP)/spares/left.txt --edits $(REV2_TOP)/spares/edits.json
+
+# ROUTING
+# A session from the base's DEF with every other net held as special wiring, the new and touched nets routed on
+# Metal1 to Metal3, and their wiring spliced into the base's DEF as text. The ECO'd netlists are written from it.
+rev2-route: $(REV2_TOP)/final.def
+
+DEF_ARGS = --def $(BASE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(LANE_LEF) --edits $(REV2_TOP)/spares/edits.json
+
+$(REV2_TOP)/stamps/route: FORCE $(REV2_TOP)/spares/edits.json $(BASE_DEF) $(LANE_LEF) flow/scripts/rev2_def.py \
+		checks/layout.py flow/scripts/rev2_route.tcl
+	$(call content_stamp,route)
+
+$(REV2_TOP)/final.def: $(REV2_TOP)/stamps/route
+	mkdir -p $(REV2_TOP)/route
+	$(PYTHON) flow/scripts/rev2_def.py session $(DEF_ARGS) --report $(REV2_TOP)/route/session.txt \
+		--out $(REV2_TOP)/route/session.def
+	ROUTE_TECH_LEF=$(TECH_LEF) ROUTE_LEFS='$(CELL_LEF) $(LANE_LEF)' ROUTE_DEF=$(REV2_TOP)/route/session.def \
+		ROUTE_OUT=$(REV2_TOP)/route/routed.def $(call pnr_script,flow/scripts/rev2_route.tcl,$(REV2_TOP)/route/route.log)
+	@grep "^session:" $(REV2_TOP)/route/route.log
+	$(PYTHON) flow/scripts/rev2_def.py splice $(DEF_ARGS) --routed $(REV2_TOP)/route/routed.def --out $@
+
+$(REV2_TOP)/stamps/views: FORCE $(REV2_TOP)/final.def flow/scripts/rev2_views.tcl
+	$(call content_stamp,views)
+
+$(REV2_TOP)/final.v $(REV2_TOP)/final.equiv.v &: $(REV2_TOP)/stamps/views
+	VIEW_DEF=$(REV2_TOP)/final.def VIEW_LEFS='$(CELL_LEF) $(LANE_LEF)' VIEW_STEM=$(REV2_TOP)/final \
+		$(call pnr_script,flow/scripts/rev2_views.tcl,$(REV2_TOP)/final.views.log)
+
+# DEF COMPARISON
+# Fails on any component added, removed, moved, re-oriented or re-mastered, on any shape changed on Via3 and above,
+# and on any net changed beyond the new nets and the nets whose pins the patch moves; lists the nets rerouted.
+rev2-check: $(REV2_TOP)/check/compare.txt
+
+COMPARE_ARGS = --base $(BASE_DEF) --lef $(LANE_LEF) --patch $(REV2_PATCH)
+
+$(REV2_TOP)/stamps/check: FORCE $(REV2_TOP)/final.def $(REV2_PATCH) checks/rev2_def_compare.py checks/layout.py
+	$(call content_stamp,check)
+
+$(REV2_TOP)/check/compare.txt $(REV2_TOP)/check/rerouted.txt &: $(REV2_TOP)/stamps/check
+	mkdir -p $(REV2_TOP)/check
+	$(PYTHON) checks/rev2_def_compare.py $(COMPARE_ARGS) --eco $(REV2_TOP)/final.def --rerouted $(REV2_TOP)/check/rerouted.txt \
+		> $(REV2_TOP)/check/compare.txt.new || { cat $(REV2_TOP)/check/compare.txt.new; exit 1; }
+	mv $(REV2_TOP)/check/compare.txt.new $(REV2_TOP)/check/compare.txt
+	@cat $(REV2_TOP)/check/compare.txt
+
+# Each bad copy must be refused on its own rule; the target fails if the comparison lets one pass.
+rev2-check-bad: $(REV2_TOP)/check/rerouted.txt
+	$(PYTHON) checks/rev2_def_bad.py --def $(REV2_TOP)/final.def --out $(REV2_TOP)/check/bad \
+		--skip $$(cat $(REV2_TOP)/check/rerouted.txt) > $(REV2_TOP)/check/bad_cases.txt
+	@status=0; while read -r copy rule; do copy=$${copy%:}; \
+		if $(PYTHON) checks/rev2_def_compare.py $(COMPARE_ARGS) --eco $$copy > $$copy.log 2>&1; then \
+			echo "passed a bad DEF: $$copy"; status=1; \
+		elif grep -q "^FAIL $$rule:" $$copy.log; then echo "refused $$copy on '$$rule'"; \
+		else echo "refused $$copy, but not on '$$rule'"; grep "^FAIL" $$copy.log; status=1; fi; \
+	done < $(REV2_TOP)/check/bad_cases.txt; exit $$status
+
+# TIMING
+# Both clocks' constraints, each corner in a session of its own, with parasitics extracted from the ECO'd DEF: the
+# worst setup and hold of the paths through the new nets and through the rerouted ones.
+rev2-timing: $(REV2_TOP)/timing/summary.txt
+
+TIMING_RUNS := 150mhz_slow 150mhz_fast 136mhz_slow 136mhz_fast
+timing_sdc = $(if $(filter 150mhz%,$(1)),constraints/rdc_top_150mhz_func.sdc,constraints/rdc_top_func.sdc)
+timing_libs = $(if $(filter %slow,$(1)),$(SLOW_CELLS) $(LANE_SLOW),$(FAST_CELLS) $(LANE_FAST))
+
+$(REV2_TOP)/stamps/timing: FORCE $(REV2_TOP)/final.def $(REV2_TOP)/check/rerouted.txt flow/scripts/rev2_timing.tcl \
+		constraints/rdc_top_150mhz_func.sdc constraints/rdc_top_func.sdc constraints/rdc_150mhz.sdc $(GRADE_SDC) \
+		$(LANE_SLOW) $(LANE_FAST)
+	$(call content_stamp,$(TIMING_RUNS))
+
+$(REV2_TOP)/timing/summary.txt: $(REV2_TOP)/stamps/timing
+	mkdir -p $(REV2_TOP)/timing
+	for run in $(TIMING_RUNS); do \
+		case $$run in 150mhz*) sdc=constraints/rdc_top_150mhz_func.sdc;; *) sdc=constraints/rdc_top_func.sdc;; esac; \
+		case $$run in *slow) libs='$(SLOW_CELLS) $(LANE_SLOW)';; *) libs='$(FAST_CELLS) $(LANE_FAST)';; esac; \
+		TIMING_CORNER=$${run#*_} TIMING_LIBS="$$libs" TIMING_LEFS='$(CELL_LEF) $(LANE_LEF)' TIMING_DEF=$(REV2_TOP)/final.def \
+		TIMING_SDC=$$sdc TIMING_OUT=$(REV2_TOP)/timing/$$run.txt TIMING_NEW_NETS='rev2_*' \
+		TIMING_REROUTED=$(REV2_TOP)/check/rerouted.txt \
+		$(call pnr_script,flow/scripts/rev2_timing.tcl,$(REV2_TOP)/timing/$$run.log) || exit 1; \
+	done
+	for run in $(TIMING_RUNS); do echo "$$run"; sed -n '2,5p' $(REV2_TOP)/timing/$$run.txt; done > $@
+	@cat $@
+
+# GDS
+# The stock flow's stream-out of the ECO'd DEF with the cells' and the base lane's GDS, in a work folder of its own,
+# since the technology file finds its LEFs beside the DEF. Every layer is then compared with the base's GDS, and
+# the stage fails if a layer other than Metal1 to Metal3 and their vias differs.
+rev2-gds: $(REV2_TOP)/gds/layers.txt
+
+REV2_ORFS    := $(REV2_TOP)/gds/orfs
+REV2_RESULTS := $(REV2_ORFS)/results/ihp-sg13g2/rdc_top/base
+
+$(REV2_TOP)/stamps/gds: FORCE $(REV2_TOP)/final.def $(LANE_GDS) $(BASE_TOP)/final.gds flow/rdc_top_base/config.mk \
+		checks/rev2_gds_layers.py
+	$(call content_stamp,gds)
+
+$(REV2_TOP)/final.gds $(REV2_TOP)/gds/layers.txt &: $(REV2_TOP)/stamps/gds
+	rm -rf $(REV2_ORFS) && mkdir -p $(REV2_RESULTS) $(REV2_ORFS)/logs/ihp-sg13g2/rdc_top/base
+	cp $(REV2_TOP)/final.def $(REV2_RESULTS)/6_final.def
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(CURDIR)/flow/rdc_top_base/config.mk WORK_HOME=$(CURDIR)/$(REV2_ORFS) NUM_CORES=$(THREADS) \
+		$(ORFS_TOOL_VARS) LANE_DIR=$(CURDIR)/$(BASE_LANE) do-gds > $(REV2_TOP)/gds/gds.log 2>&1 \
+		|| { tail -20 $(REV2_TOP)/gds/gds.log; exit 1; }
+	cp $(REV2_RESULTS)/6_final.gds $(REV2_TOP)/final.gds
+	$(PYTHON) checks/rev2_gds_layers.py --base $(BASE_TOP)/final.gds --eco $(REV2_TOP)/final.gds --threads $(THREADS) \
+		--report $(REV2_TOP)/gds/layers.txt.new || { cat $(REV2_TOP)/gds/layers.txt.new; exit 1; }
+	mv $(REV2_TOP)/gds/layers.txt.new $(REV2_TOP)/gds/layers.txt
+
+# EVERY STAGE
+rev2-all: $(REV2_TOP)/check/compare.txt rev2-check-bad $(REV2_TOP)/final.v $(REV2_TOP)/timing/summary.txt \
+	$(REV2_TOP)/gds/layers.txt
