@@ -126,7 +126,7 @@ $(REV2_TOP)/patch/patch.v: $(REV2_TOP)/stamps/patch
 	$(PYTHON) flow/scripts/rev2_patch.py plan $(PATCH_ARGS) --base-def $(BASE_DEF) --cones $(REV2_TOP)/cones/cones.json \
 		--method $(REV2_MAP_METHOD) --plan $(REV2_TOP)/patch/plan.json --cover $(REV2_TOP)/patch/cover.v
 	rm -f $(REV2_TOP)/patch/mapped.v
-	if grep -q '^  sg13g2_' $(REV2_TOP)/patch/cover.v; then \
+	if grep -q '^  assign ' $(REV2_TOP)/patch/cover.v; then \
 		$(call synthesize_spares,rev2_cover,$(REV2_TOP)/patch/cover.v,$(SPARE_TYPES),$(REV2_TOP)/patch/mapped.v,$(REV2_TOP)/patch/mapped.log); \
 	fi
 	$(PYTHON) flow/scripts/rev2_patch.py assemble --plan $(REV2_TOP)/patch/plan.json --cover $(REV2_TOP)/patch/cover.v \

@@ -52,13 +52,19 @@ GATES = {
 MAX_FORM_CELLS = 4
 
 
+# A group holds two each of nand2, nor2 and inv but one of every other gate, so a form of the scarce gates costs
+# more: it would spread one change over several groups and lengthen its wires.
+WEIGHTS = {"sg13g2_inv_1": 1.0, "sg13g2_nand2_1": 1.0, "sg13g2_nor2_1": 1.0}
+SCARCE_WEIGHT = 1.6
+
+
 def form_table(inputs):
     size = 1 << inputs
     mask = (1 << size) - 1
     variables = []
     for bit in range(inputs):
         variables.append(sum(1 << m for m in range(size) if m >> (inputs - 1 - bit) & 1))
-    best = {tt: (0, None, ()) for tt in variables}
+    best = {tt: (0, None, (), 0.0) for tt in variables}
     for cost in range(1, MAX_FORM_CELLS + 1):
         known = sorted(best.items(), key=lambda item: item[1][0])
         found = {}
@@ -67,17 +73,18 @@ def form_table(inputs):
                 if count == 0:
                     yield ()
                     return
-                for tt, (tt_cost, _, _) in known:
-                    if tt_cost > budget:
+                for tt, entry in known:
+                    if entry[0] > budget:
                         break
-                    for rest in combos(count - 1, budget - tt_cost):
+                    for rest in combos(count - 1, budget - entry[0]):
                         yield (tt,) + rest
             for chosen in combos(arity, cost - 1):
-                if sum(best[tt][0] for tt in chosen) != cost - 1:
-                    continue
+                weight = WEIGHTS.get(master, SCARCE_WEIGHT) + sum(best[tt][3] for tt in chosen)
                 result = function(*chosen) & mask
-                if result not in best and result not in found:
-                    found[result] = (cost, master, chosen)
+                if result in best and best[result][3] <= weight:
+                    continue
+                if result not in found or found[result][3] > weight:
+                    found[result] = (cost, master, chosen, weight)
         best.update(found)
     return variables, best
 
@@ -88,7 +95,7 @@ def build_form(best, tt, nets, gates, made):
         return nets[tt]
     if tt in made:
         return made[tt]
-    _, master, chosen = best[tt]
+    _, master, chosen, _ = best[tt]
     inputs = [build_form(best, child, nets, gates, made) for child in chosen]
     name = f"t{len(gates)}"
     gates.append((master, inputs, name))
@@ -215,7 +222,7 @@ def form_of(target, columns, mask, best):
     choice = None
     for pick in range(1 << len(free)):
         table = fixed | sum(1 << m for index, m in enumerate(free) if pick >> index & 1)
-        if table in best and (choice is None or best[table][0] < best[choice][0]):
+        if table in best and (choice is None or best[table][3] < best[choice][3]):
             choice = table
     return choice
 
@@ -270,6 +277,13 @@ def plan(args):
         old = base.cells.get(name, (None, {}))[1].get(pin)
         if old:
             pool += [net for net in cone_nets(base, old, args.cone_nets // max(1, len(changed))) if net not in pool]
+    # Each existing net keeps within the library's fanout limit, counting the loads that earlier endpoints' forms
+    # have added to it.
+    added = defaultdict(int)
+
+    def room(net, more=1):
+        return len(base.loads.get(net, [])) + added[net] + more <= args.max_fanout
+
     plan_items = []
     cover_roots = []
     for name, pin in changed:
@@ -284,23 +298,31 @@ def plan(args):
         options = []
         if args.method == "forms":
             for net, n in candidates.items():
+                if not room(net):
+                    continue
                 table = form_of(target, [x, n], mask, best2)
                 if table is not None:
-                    options.append((best2[table][0], [net], table))
-            cone = [net for net in pool if net in candidates and net != old]
+                    options.append((best2[table][3], [net], table))
+            cone = [net for net in pool if net in candidates and net != old and room(net)]
             for first in range(len(cone)):
                 for second in range(first + 1, len(cone)):
                     nets = [cone[first], cone[second]]
                     table = form_of(target, [x] + [candidates[n] for n in nets], mask, best3)
                     if table is not None:
-                        options.append((best3[table][0], nets, table))
+                        options.append((best3[table][3], nets, table))
         if options:
             # Forms on nets that the ECO can reroute come first, then the fewest cells, then the nearest nets.
             def order(option):
                 cost, nets, _ = option
                 return (any(net in upper for net in nets), cost, sum(rank_cost(net, near) for net in nets))
             cost, nets, table = min(options, key=order)
-            plan_items.append({"endpoint": [name, pin], "old": old, "nets": nets, "table": table, "cells": cost,
+            gates = []
+            variables, best = form_table(1 + len(nets))
+            build_form(best, table, dict(zip(variables, [old] + nets)), gates, {})
+            for _, inputs, _ in gates:
+                for net in inputs:
+                    added[net] += 1
+            plan_items.append({"endpoint": [name, pin], "old": old, "nets": nets, "table": table, "cells": len(gates),
                                "upper": [net for net in nets if net in upper]})
         else:
             plan_items.append({"endpoint": [name, pin], "old": old, "cover": endpoints_after[(name, pin)]})
@@ -319,7 +341,10 @@ def plan(args):
         if net.startswith("1'b"):
             return None
         if value in by_value:
-            return rank(by_value[value], near)[0]
+            # A net with room for one more load first; where every equal net is full, the proof's fanout check
+            # stops the patch, to be mended with a spare buf_4.
+            ranked = rank(by_value[value], near)
+            return next((net for net in ranked if room(net)), ranked[0])
         return None
 
     stack = [(net, near) for _, net, near in cover_roots]
@@ -348,7 +373,7 @@ def plan(args):
 
     cover_cells = sorted({cell for cell in copied.values() if not REGISTER.match(after.cells[cell][0])})
     registers = sorted({cell for cell in copied.values() if REGISTER.match(after.cells[cell][0])})
-    write_cover(args.cover, after, cover_cells, registers, reused, [net for _, net, _ in cover_roots])
+    write_cover(args.cover, after, functions, cover_cells, registers, reused, [net for _, net, _ in cover_roots])
     json.dump({"items": plan_items, "reused": reused, "registers": registers, "cover_cells": cover_cells,
                "cover_outputs": {f"{name}/{pin}": net for (name, pin), net, _ in cover_roots},
                "registers_detail": {register: register_detail(after, after_values, base_values, by_value, register)
@@ -386,8 +411,8 @@ def register_detail(after, after_values, base_values, by_value, register):
     return {"clock": clock, "reset": sorted(equal)[0], "q": connections.get("Q")}
 
 
-def write_cover(path, after, cells, registers, reused, roots):
-    # The copied cells as one module of library cells: inputs are the reused nets and the new registers' outputs,
+def write_cover(path, after, functions, cells, registers, reused, roots):
+    # The copied cells as one module of their Liberty functions, so that synthesis maps them afresh: inputs are the reused nets and the new registers' outputs,
     # outputs are the changed endpoints' and the new registers' D nets.
     inputs = sorted({net for cell in cells for pin, net in after.cells[cell][1].items()
                      if pin not in OUTPUT_PINS and (net in reused or after.driver.get(net, ("",))[0] in registers)})
@@ -414,10 +439,17 @@ def write_cover(path, after, cells, registers, reused, roots):
         for net in wires:
             if not net.startswith("1'b") and net not in outputs:
                 out.write(f"  wire {names[net]};\n")
-        for index, cell in enumerate(cells):
+        for cell in cells:
             master, connections = after.cells[cell]
-            pins = ", ".join(f".{pin}({ref(net)})" for pin, net in sorted(connections.items()))
-            out.write(f"  {master} c{index} ({pins});\n")
+            for pin, net in sorted(connections.items()):
+                if pin not in OUTPUT_PINS:
+                    continue
+                expression = functions[master][pin]
+                for input_pin, input_net in sorted(connections.items(), key=lambda item: -len(item[0])):
+                    if input_pin not in OUTPUT_PINS:
+                        expression = re.sub(rf"\b{input_pin}\b", ref(input_net), expression)
+                expression = expression.replace("ZERO", "1'b0").replace("ONE", "1'b1")
+                out.write(f"  assign {ref(net)} = {expression}; // {master} {cell}\n")
         if passed:
             raise SystemExit("a changed endpoint equals an input of the copy; the forms should have taken it")
         out.write("endmodule\n")
@@ -641,10 +673,22 @@ def verify(args):
             continue
         name, pin = port.rsplit("/", 1)
         net = joins.get(port, port)
+        previous = base.cells[name][1][pin]
+        if (name, pin) in base.loads.get(previous, []):
+            base.loads[previous].remove((name, pin))
+        base.loads[net].append((name, pin))
         base.cells[name][1][pin] = net
     if set(after.cells) & registers != {r for r in registers}:
         print("FAIL patch: a patch register is not a register of the revision: "
               + ", ".join(sorted(registers - set(after.cells))))
+        sys.exit(1)
+
+    # FANOUT
+    crowded = [f"{net} ({len(base.loads[net])})" for net, kind in ports.items()
+               if kind == "input" and len(base.loads.get(net, [])) > args.max_fanout]
+    for net in crowded:
+        print(f"FAIL fanout: input net {net} loads beyond the limit of {args.max_fanout}")
+    if crowded:
         sys.exit(1)
 
     # COMPARISON
@@ -686,6 +730,7 @@ def main():
     parser.add_argument("--vectors", type=int, default=16384)
     parser.add_argument("--method", choices=["forms", "cover"], default="forms",
                         help="forms tries the one- and two-gate forms first; cover copies every changed cone")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     parser.add_argument("--cone-nets", type=int, default=400, help="nets of the old cone tried in pairs")
     parser.add_argument("--work", default="/tmp")
     parser.add_argument("--plan")

@@ -42,4 +42,4 @@ if {[llength $new_nets]} {
 }
 report_checks -path_delay max -through [get_nets $rerouted] -group_path_count 3 >> $::env(TIMING_OUT)
 report_checks -path_delay min -through [get_nets $rerouted] -group_path_count 3 >> $::env(TIMING_OUT)
-report_check_types -max_fanout -violators >> $::env(TIMING_OUT)
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(TIMING_OUT)
