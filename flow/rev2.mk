@@ -49,7 +49,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: rev2-all rev2-dev-src rev2-synth rev2-cones rev2-patch rev2-spares rev2-route rev2-check rev2-check-bad \
+.PHONY: rev2-all rev2-dev-src rev2-synth rev2-cones rev2-patch rev2-spares rev2-route rev2-check rev2-check-bad rev2-gds-bad \
 	rev2-timing rev2-gds FORCE
 FORCE:
 
@@ -265,3 +265,12 @@ $(REV2_TOP)/final.gds $(REV2_TOP)/gds/layers.txt &: $(REV2_TOP)/stamps/gds
 # EVERY STAGE
 rev2-all: $(REV2_TOP)/check/compare.txt rev2-check-bad $(REV2_TOP)/final.v $(REV2_TOP)/timing/summary.txt \
 	$(REV2_TOP)/gds/layers.txt
+
+# A copy of the ECO'd GDS with one Metal4 shape added must be refused by the layer comparison.
+rev2-gds-bad: $(REV2_TOP)/gds/layers.txt
+	$(PYTHON) checks/rev2_gds_bad.py --gds $(REV2_TOP)/final.gds --out $(REV2_TOP)/gds/bad_metal4.gds
+	@if $(PYTHON) checks/rev2_gds_layers.py --base $(BASE_TOP)/final.gds --eco $(REV2_TOP)/gds/bad_metal4.gds \
+		--threads $(THREADS) --report $(REV2_TOP)/gds/bad_metal4.txt > /dev/null; then \
+		echo "layer comparison passed a GDS with a Metal4 shape added"; exit 1; fi
+	@grep "^50/0 " $(REV2_TOP)/gds/bad_metal4.txt
+	@echo "layer comparison refused the GDS with a Metal4 shape added, as it should"
