@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Changed cones between the base's synthesized top and the revision's, for a metal-only ECO on spare cells."""
 import argparse
 import json
 import os

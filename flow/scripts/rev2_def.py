@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""The routing session's DEF for the revision 2 ECO, and the splice of its routed nets into the base's DEF.
-
-session  Every net that the ECO does not route is held as special wiring of its own name, shapes as written; a net
-         that only loses pins is cut at the stub that led to them first. The nets to route are the new nets and the
-         existing nets that gain pins, without wiring.
-splice   The base's DEF with the routed nets' entries from the session, the cut nets' entries as cut, and every
-         other line as it was.
-"""
 import argparse
 import json
 import os
@@ -257,6 +249,9 @@ def route_set(geometry, design, edits, nets, entries):
     return routed
 
 
+# SESSION
+# Every net that the ECO does not route is held as special wiring of its own name, shapes as written; a net that
+# only loses pins is cut at the stub that led to them first.
 def session(args):
     lef, design, text, edits, sections = load(args)
     geometry = Geometry(design, lef)
@@ -298,6 +293,9 @@ def session(args):
     print(open(args.report).read(), end="")
 
 
+# SPLICE
+# The base's DEF with the routed nets' entries from the session, the cut nets' entries as cut, and every other line
+# as it was.
 def splice(args):
     lef, design, text, edits, sections = load(args)
     geometry = Geometry(design, lef)

@@ -1,21 +1,4 @@
 #!/usr/bin/env python3
-"""Gate-level patch of the base's routed top over the spare cell types, and its proof by simulation.
-
-The patch is found in three steps, each kept readable so that a patch can also be written or mended by hand:
-
-  plan      Every changed endpoint of the revision's synthesized top is rebuilt from nets of the base's final
-            netlist. Nets are matched by random simulation of both netlists with equal values at registers, lane
-            pins and ports. Where the new function is one spare gate or two of the old D net and one existing net,
-            that form is taken; else the endpoint's cone in the revision's netlist is copied down to the nets that
-            the base already has, and written as a module of library cells for synthesis onto the spare types.
-  assemble  The templates and the mapped module are joined into patch.v.
-  verify    patch.v is applied to the base's final netlist and every endpoint is compared with the revision's.
-
-patch.v has one module. Its inputs are nets of the base's final netlist by name. An output named INSTANCE/PIN is
-the net that takes that pin, which is cut from its old net. A register of the patch (sg13g2_sdfrbp_1) carries the
-name of the revision's register that it stands for; its clock (clk or pclk) names the domain, its reset the net it
-must share, and its scan pins stay those of the spare flop that takes it.
-"""
 import argparse
 import json
 import os
@@ -165,8 +148,6 @@ def load(args):
     return pins, functions, base, after
 
 
-# PLAN
-
 def candidate_nets(base, values, upper):
     # Nets that a patch may read: driven by logic, a register, a lane pin or an input port, never by the clock tree,
     # a spare or a tie cell, and not constant.
@@ -243,6 +224,15 @@ def cone_nets(netlist, net, limit):
     return order
 
 
+# PLAN
+# Every changed endpoint of the revision's synthesized top is rebuilt from nets of the base's final netlist, matched by
+# random simulation of both netlists with equal values at registers, lane pins and ports. Where the new function is a
+# small tree of spare gates over the old D net and one or two existing nets, that form is taken; else the endpoint's
+# cone in the revision's netlist is copied down to the nets that the base already has, and mapped onto the spare types
+# by synthesis. patch.v then has one module: its inputs are nets of the base's final netlist by name, an output named
+# INSTANCE/PIN is the net that takes that pin (cut from its old net), and a register (sg13g2_sdfrbp_1) carries the
+# name of the revision's register, its clock the domain's port and its reset the base's net it must share; its scan
+# pins stay those of the spare flop. A patch written or mended by hand follows the same form and goes through verify.
 def plan(args):
     pins, functions, base, after = load(args)
     cones = json.load(open(args.cones))

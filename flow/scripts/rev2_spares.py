@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Each patch cell onto a free spare of its type in the nearest group, and the connection edits that follow."""
 import argparse
 import json
 import os
