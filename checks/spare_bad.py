@@ -5,9 +5,9 @@ import re
 import sys
 
 from layout import CELL_LEF, SRAM_LEF, Unparsed, read_def, read_lef
-from spare_check import LANE_BLOCK, Netlist, region_of, clock_step, top_regions
+from spare_check import FLOP, LANE_BLOCK, Netlist, clock_step, read_used, region_of, top_regions
 
-CASES = ("group_removed", "input_untied", "wrong_clock")
+CASES = ("group_removed", "input_untied", "wrong_clock", "used_input_tied")
 
 
 # DEF SECTIONS
@@ -127,6 +127,41 @@ def wrong_clock(text, netlist, group):
     return text, f"moved {inst}/CLK from {source} to {target}"
 
 
+def used_input_tied(text, netlist, used):
+    # The first gate of the used list gets its first input back on its group's tie net.
+    choice = None
+    for inst, cell in sorted(used.items()):
+        master = netlist.master(inst)
+        if master is None or master.endswith(FLOP) or cell.startswith("diode of "):
+            continue
+        pins = sorted(pin for pin, info in netlist.macro(inst)["pins"].items()
+                      if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND"))
+        if pins and (inst, pins[0]) in netlist.pin_net:
+            choice = (inst, pins[0], netlist.pin_net[(inst, pins[0])], f"{inst[:len('spare_g00')]}_lo")
+            break
+    if choice is None:
+        raise Unparsed("no used gate with a connected input")
+    inst, pin, source, tie = choice
+    moved = []
+
+    def nets(piece):
+        words = piece.split()
+        if len(words) < 2:
+            return piece
+        if words[1] == source:
+            moved.append(source)
+            return connection(inst, pin).sub("", piece, count=1)
+        if words[1] == tie:
+            moved.append(tie)
+            return re.sub(rf"(- {re.escape(tie)})", rf"\1 ( {inst} {pin} )", piece, count=1)
+        return piece
+
+    text = rewrite(text, "NETS", nets)
+    if sorted(moved) != sorted([source, tie]):
+        raise Unparsed(f"could not move {inst}/{pin} from {source} to {tie}")
+    return text, f"moved {inst}/{pin} from {source} back to {tie}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Mutated copies of a DEF with spare cells, for the spare check.")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -134,19 +169,24 @@ def main():
     parser.add_argument("--group", type=int, help="group number; default the first (for wrong_clock, the first in the "
                                                     "north strip)")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--used", help="spares that a patch has taken, for used_input_tied")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         text = open(args.def_path).read()
         netlist = None
-        if args.case == "wrong_clock":
+        if args.case in ("wrong_clock", "used_input_tied"):
             lef = {"layers": {}, "vias": {}, "macros": {}}
             for path in [CELL_LEF, SRAM_LEF] + args.lef:
                 read_lef(path, lef)
             netlist = Netlist(read_def(args.def_path, lef), lef)
         group = args.group
-        if group is None and args.case != "wrong_clock":
+        if args.case == "used_input_tied":
+            if not args.used:
+                raise Unparsed("used_input_tied needs --used")
+            group = read_used(args.used)
+        elif group is None and args.case != "wrong_clock":
             group = min(int(n) for n in re.findall(r"^\s*- spare_g(\d+)_tielo ", text, re.M))
         text, done = globals()[args.case](text, netlist, group)
     except (Unparsed, OSError, ValueError) as error:

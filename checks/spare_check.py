@@ -335,9 +335,203 @@ def trace_chains(netlist, scan_cells):
     return chains, problems
 
 
+# USED SPARES
+# The list that the ECO's spare assignment writes (group, spare cell, patch instance; a diode's patch instance is
+# "diode of NET") and the patch netlist that it was made from.
+
+def read_used(path):
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) < 3 or not re.match(r"^g\d+$", words[0]):
+            raise Unparsed(f"{path}:{number}: unparsed line '{line.strip()}'")
+        inst, cell = words[1], " ".join(words[2:])
+        match = SPARE.match(inst)
+        if not match or int(match.group(1)) != int(words[0][1:]):
+            raise Unparsed(f"{path}:{number}: {inst} is no spare of group {words[0]}")
+        if inst in used:
+            raise Unparsed(f"{path}:{number}: {inst} is listed twice")
+        used[inst] = cell
+    if not used:
+        raise Unparsed(f"{path} lists no spare")
+    return used
+
+
+def patch_name(token):
+    token = token.strip()
+    return token[1:] if token.startswith("\\") else token
+
+
+def read_patch(path):
+    text = re.sub(r"/\*.*?\*/", " ", open(path).read(), flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    body = re.search(r"\bmodule\s+\S+\s*\((.*?)\)\s*;(.*)\bendmodule\b", text, re.S)
+    if not body:
+        raise Unparsed(f"{path}: no module")
+    patch = {"inputs": set(), "outputs": set(), "cells": {}, "assigns": {}}
+    for statement in body.group(2).split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        words = statement.split(None, 1)
+        if words[0] in ("input", "output", "wire"):
+            names = [patch_name(n) for n in re.findall(r"\\\S+\s|[^\s,]+", words[1] + " ")]
+            if any(n.startswith("[") for n in names):
+                raise Unparsed(f"{path}: bus declaration '{statement[:60]}'")
+            if words[0] != "wire":
+                patch[words[0] + "s"].update(names)
+            continue
+        assign = re.match(r"^assign\s+(\\\S+\s|\S+?)\s*=\s*(\\\S+|\S+)$", statement)
+        if words[0] == "assign":
+            if not assign:
+                raise Unparsed(f"{path}: unparsed '{statement[:60]}'")
+            patch["assigns"][patch_name(assign.group(1))] = patch_name(assign.group(2))
+            continue
+        cell = re.match(r"^(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)$", statement, re.S)
+        if not cell:
+            raise Unparsed(f"{path}: unparsed '{statement[:60]}'")
+        pins = {pin: patch_name(net) for pin, net in
+                re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", cell.group(3))}
+        patch["cells"][patch_name(cell.group(2))] = (cell.group(1), pins)
+    return patch
+
+
+def check_used(netlist, groups, table, used):
+    # Returns each used spare with the pins that the patch owns; every other pin is checked as an unused spare's.
+    listed, patch = used
+    members = {inst for group in groups.values() for inst in group.values()}
+    faults, taken = [], {}
+    unknown = sorted(inst for inst in listed if inst not in members)
+    cells = {name: cell for name, cell in listed.items() if not cell.startswith("diode of ")}
+    spare_of = {cell: inst for inst, cell in cells.items()}
+    unlisted = sorted(set(patch["cells"]) - set(spare_of))
+    strangers = sorted(cell for cell in spare_of if cell not in patch["cells"])
+    for name in unknown:
+        faults.append(f"{name} is no spare of this DEF")
+    for name in unlisted:
+        faults.append(f"patch cell {name} is on no listed spare")
+    for name in strangers:
+        faults.append(f"listed {name} is no cell of the patch")
+
+    # Patch nets as the DEF's nets: an input of the patch keeps its name, any other net is the one its patch driver's
+    # spare drives.
+    drivers = {}
+    for name, (master, pins) in patch["cells"].items():
+        macro = netlist.lef["macros"].get(master)
+        if macro is None:
+            raise Unparsed(f"patch cell {name} is a {master}, which the LEFs lack")
+        for pin, net in pins.items():
+            if macro["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (name, pin)
+
+    def def_net(net):
+        if net in patch["inputs"]:
+            return net if net in netlist.nets else None
+        if net in patch["assigns"]:
+            return def_net(patch["assigns"][net])
+        if net in drivers and drivers[net][0] in spare_of:
+            return netlist.pin_net.get((spare_of[drivers[net][0]], drivers[net][1]))
+        return None
+
+    for name, (master, pins) in sorted(patch["cells"].items()):
+        inst = spare_of.get(name)
+        if inst is None or inst not in members:
+            continue
+        group = group_of(inst)
+        tie_net = f"{group_name(group)}_lo"
+        if netlist.master(inst) != master:
+            faults.append(f"{inst} is {netlist.master(inst)}, the patch's {name} a {master}")
+            continue
+        owned = set()
+        for pin, net in sorted(pins.items()):
+            if master.endswith(FLOP) and pin in ("CLK", "RESET_B"):
+                continue
+            owned.add(pin)
+            actual = netlist.pin_net.get((inst, pin))
+            direction = netlist.direction(inst, pin)
+            if actual == tie_net:
+                faults.append(f"{inst}/{pin} on its tie net {tie_net}, the patch's {name}/{pin} on {net}")
+                continue
+            if direction == "OUTPUT":
+                if actual is None:
+                    faults.append(f"{inst}/{pin} open, the patch's {name}/{pin} drives {net}")
+                    continue
+                if netlist.drivers.get(actual) != [(inst, pin)]:
+                    faults.append(f"{actual} from {inst}/{pin} has drivers "
+                                  + ", ".join(f"{i}/{p}" for i, p in netlist.drivers.get(actual, [])))
+                sinks = [(patch_cell, sink_pin) for patch_cell, (_, sink_pins) in patch["cells"].items()
+                         for sink_pin, sink_net in sink_pins.items()
+                         if sink_net == net and (patch_cell, sink_pin) != (name, pin)]
+                cut = [net] if net in patch["outputs"] else []
+                cut += [port for port, source in patch["assigns"].items() if source == net]
+                wanted = {(spare_of.get(cell), sink_pin) for cell, sink_pin in sinks}
+                wanted |= {tuple(port.rsplit("/", 1)) for port in cut}
+                loads = {(i, p) for i, p in netlist.nets[actual]
+                         if i != "PIN" and netlist.direction(i, p) == "INPUT"}
+                lacking = sorted(f"{i}/{p}" for i, p in wanted - loads)
+                if lacking:
+                    faults.append(f"{inst}/{pin} on {actual} does not reach {some(lacking, 3)}")
+                extra = sorted(f"{i}/{p}" for i, p in loads - wanted)
+                if extra and not master.endswith(FLOP):
+                    faults.append(f"{inst}/{pin} on {actual} also reaches {some(extra, 3)}, beyond the patch")
+            else:
+                target = def_net(net)
+                if target is None:
+                    faults.append(f"{inst}/{pin}: the patch's net {net} has no net in the DEF")
+                elif actual != target:
+                    faults.append(f"{inst}/{pin} on {actual or 'no net'}, the patch's {name}/{pin} on {target}")
+        taken[inst] = owned
+
+        if master.endswith(FLOP):
+            clock = netlist.pin_net.get((inst, "CLK"))
+            path, stop = netlist.trace_back(clock, clock_step) if clock else ([], "CLK open")
+            if stop or pins.get("CLK") not in netlist.ports.get(path[-1], []):
+                faults.append(f"{inst}/CLK from {stop or path[-1]}, the patch's {name} on {pins.get('CLK')}")
+            reset = netlist.pin_net.get((inst, "RESET_B"))
+            path, stop = netlist.trace_back(reset, data_step) if reset else ([], "RESET_B open")
+            wanted = pins.get("RESET_B")
+            wanted_path, wanted_stop = netlist.trace_back(wanted, data_step) if wanted in netlist.nets else \
+                ([wanted], f"no net {wanted}")
+            if stop or wanted_stop or (path[-1], netlist.inverted(path)) != (wanted_path[-1],
+                                                                           netlist.inverted(wanted_path)):
+                faults.append(f"{inst}/RESET_B from {stop or path[-1]}, the patch's {name} on {wanted} from "
+                              f"{wanted_stop or wanted_path[-1]}")
+
+    for inst, cell in sorted(listed.items()):
+        if not cell.startswith("diode of ") or inst not in members:
+            continue
+        net = def_net(cell[len("diode of "):]) or cell[len("diode of "):]
+        actual = netlist.pin_net.get((inst, "A"))
+        if actual != net:
+            faults.append(f"{inst}/A on {actual or 'no net'}, not on {net}")
+        taken[inst] = {"A"}
+
+    report("used", not faults, f"{len(listed)} listed spares against the patch's {len(patch['cells'])} cells, "
+           f"{len(faults)} faults" + (f"; {'; '.join(faults[:4])}" if faults else "")
+           + (f" and {len(faults) - 4} more" if len(faults) > 4 else ""))
+    for fault in faults:
+        match = re.search(r"spare_g(\d+)_", fault)
+        if match and int(match.group(1)) in table:
+            table[int(match.group(1))]["faults"].append("used")
+    return taken
+
+
+def spares_left(netlist, groups, taken):
+    left = {}
+    for index, members in groups.items():
+        counts = Counter()
+        for member, inst in members.items():
+            if inst not in taken and not TIE.match(netlist.master(inst)):
+                counts[netlist.master(inst).removeprefix("sg13g2_")] += 1
+        left[index] = counts
+    return left
+
+
 # CHECKS
 
-def check(netlist, level, stage, classes):
+def check(netlist, level, stage, classes, used=None):
     components = netlist.components
     unknown_masters = sorted({m for m, _, _ in components.values() if m not in netlist.lef["macros"]})
     unplaced = [i for i, (_, place, _) in components.items() if place is None]
@@ -395,6 +589,8 @@ def check(netlist, level, stage, classes):
         y = row["centre"][1]
         return next((lane for lane, (low, high) in sorted(heights.items()) if low <= y <= high), None)
 
+    taken = check_used(netlist, groups, table, used) if used is not None else {}
+
     # Content
     faults = []
     for index, members in groups.items():
@@ -441,6 +637,8 @@ def check(netlist, level, stage, classes):
                     powered.add((inst, pin))
                     if (inst, pin) in netlist.pin_net:
                         power_faults.append(f"{inst}/{pin} on {netlist.pin_net[(inst, pin)]}")
+                    continue
+                if pin in taken.get(inst, ()):
                     continue
                 if member.startswith(FLOP):
                     if pin == "D":
@@ -565,7 +763,7 @@ def check(netlist, level, stage, classes):
     for inst in sorted(spare_flops):
         net = netlist.pin_net.get((inst, "Q"))
         found, others = next_stages(netlist, net, scan_cells) if net else ([], [])
-        if len(found) != 1 or others:
+        if len(found) != 1 or (others and inst not in taken):
             leaking.append(f"{inst}/Q reaches {len(found)} chain stages and {len(others)} other loads")
     report("chain", not problems and not loose and not twice and not leaking and chains,
            f"{len(chains)} chains, spare flops per chain "
@@ -605,6 +803,7 @@ def check(netlist, level, stage, classes):
     logic_area = sum(netlist.area(i) for i in logic)
     spare_area = sum(netlist.area(i) for i in spares)
     return {"groups": groups, "table": table, "chains": chains, "spare_flops": spare_flops, "spares": spares,
+            "left": spares_left(netlist, groups, taken) if used is not None else None, "taken": taken,
             "logic": len(logic), "logic_area": logic_area, "spare_area": spare_area, "worst": worst}
 
 
@@ -626,6 +825,13 @@ def write_report(path, title, facts):
             lines.append(f"{index:<6} {len(members):>6} {sum(1 for m in members if m in facts['spare_flops']):>6}  "
                          f"{' '.join(lanes) or '-'}")
         lines.append("")
+        if facts["left"] is not None:
+            lines += [f"{'group':<10} {'used':>4} {'left':>4}  free cells by type"]
+            for index, counts in sorted(facts["left"].items()):
+                spent = sum(1 for inst in facts["taken"] if group_of(inst) == index)
+                lines.append(f"{group_name(index):<10} {spent:>4} {sum(counts.values()):>4}  "
+                             + " ".join(f"{cell} {count}" for cell, count in sorted(counts.items())))
+            lines.append("")
     lines += [f"{'PASS' if ok else 'FAIL'} {name}: {detail}" for ok, name, detail in results]
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as out:
@@ -639,12 +845,16 @@ def main():
     parser.add_argument("--stage", choices=["placed", "final"], required=True)
     parser.add_argument("--lef", action="append", default=[], help="block LEF beyond the kit's, the lane's at the top")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", help="spares that a patch has taken, as the ECO's spare assignment lists them")
+    parser.add_argument("--patch", help="the patch netlist that the --used list was made from")
     args = parser.parse_args()
+    if bool(args.used) != bool(args.patch):
+        parser.error("--used and --patch go together")
 
     facts, title = None, f"spare_check {args.level} {args.stage}: {args.def_path}"
     try:
         lefs = [CELL_LEF, SRAM_LEF] + args.lef
-        for path in [args.def_path] + lefs:
+        for path in [args.def_path] + lefs + ([args.used, args.patch] if args.used else []):
             if not os.path.isfile(path):
                 raise Unparsed(f"missing input {path}")
         lef = {"layers": {}, "vias": {}, "macros": {}}
@@ -652,8 +862,9 @@ def main():
             read_lef(path, lef)
         if args.level == "top" and LANE_BLOCK not in lef["macros"]:
             raise Unparsed(f"no {LANE_BLOCK} macro in {', '.join(args.lef) or 'the LEFs'}")
+        used = (read_used(args.used), read_patch(args.patch)) if args.used else None
         netlist = Netlist(read_def(args.def_path, lef), lef)
-        facts = check(netlist, args.level, args.stage, lef_classes(lefs))
+        facts = check(netlist, args.level, args.stage, lef_classes(lefs), used)
     except (Unparsed, OSError, ValueError, KeyError, IndexError, TypeError) as error:
         report("spare_check", False, f"could not read the inputs: {type(error).__name__}: {error}")
         write_report(args.report, title, None)
@@ -668,6 +879,10 @@ def main():
                    f"{100 * facts['spare_area'] / max(facts['logic_area'], 1e-9):.2f}% by area "
                    f"({facts['spare_area']:.0f} of {facts['logic_area']:.0f} um2); "
                    f"worst spacing {facts['worst']:.1f} um")
+        if facts["left"] is not None:
+            summary += (f"; {len(facts['taken'])} spares used in "
+                        f"{len({group_of(inst) for inst in facts['taken']})} groups, "
+                        f"{sum(sum(c.values()) for c in facts['left'].values())} left")
     else:
         summary = f"{netlist.design['design']} {args.stage}: the check stopped early"
         ok = False
