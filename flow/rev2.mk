@@ -50,7 +50,7 @@ define content_stamp
 endef
 
 .PHONY: rev2-all rev2-dev-src rev2-synth rev2-cones rev2-patch rev2-spares rev2-route rev2-check rev2-check-bad rev2-gds-bad \
-	rev2-timing rev2-gds FORCE
+	rev2-timing rev2-gds rev2-spares-record FORCE
 FORCE:
 
 # DEVELOPMENT SOURCES
@@ -274,3 +274,12 @@ rev2-gds-bad: $(REV2_TOP)/gds/layers.txt
 		echo "layer comparison passed a GDS with a Metal4 shape added"; exit 1; fi
 	@grep "^50/0 " $(REV2_TOP)/gds/bad_metal4.txt
 	@echo "layer comparison refused the GDS with a Metal4 shape added, as it should"
+
+# RECORD OF THE SPARES USED
+# The list of spares used and the patch that it was made from, copied into eco/rev2 for the spare check of the ECO'd
+# DEF (checks/rev2_spares.mk), which fails while the copies differ from the build's. Run after an ECO whose result is
+# kept, and commit the copies with it.
+rev2-spares-record: $(REV2_TOP)/spares/spares.txt $(REV2_PATCH)
+	mkdir -p eco/rev2
+	cp $(REV2_TOP)/spares/spares.txt eco/rev2/spares_used.txt
+	cp $(REV2_PATCH) eco/rev2/spares_patch.v
