@@ -100,7 +100,9 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--top', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
-    parser.add_argument('--registers', nargs='+', required=True)
+    parser.add_argument('--registers', nargs='*', required=True)
+    parser.add_argument('--unpaired-registers', nargs='*', default=[],
+                        help='registers that one netlist lacks: cut where present, an unused input where absent')
     parser.add_argument('--outputs', nargs='*', default=[])
     parser.add_argument('--outputs-if-present', nargs='*', default=[])
     args = parser.parse_args()
@@ -117,6 +119,7 @@ def main():
 
     # INSTANCES OF THE NAMED REGISTERS
     wanted = set(expand(args.registers))
+    unpaired = set(expand(args.unpaired_registers)) - wanted
     instances = {}
     for number, part in enumerate(parts[1:], 1):
         body = strip_comments(part)
@@ -127,7 +130,7 @@ def main():
         if not name:
             continue
         register = plain_name(name.group(1)).split('$')[0]
-        if register in wanted:
+        if register in wanted or register in unpaired:
             if register in instances:
                 fail(f'{register} is found twice in {args.netlist}')
             instances[register] = (number, cell.group(1), body[name.end():])
@@ -139,6 +142,11 @@ def main():
     models = liberty_outputs(args.liberty, sorted({cell for _, cell, _ in instances.values()}))
     taken = set(re.findall(r'[A-Za-z_][A-Za-z0-9_$]*', text))
     ports = []
+    for register in sorted(unpaired - set(instances)):
+        port = 'cut_' + re.sub(r'[^A-Za-z0-9]+', '_', register).strip('_')
+        if port in taken:
+            fail(f'the name {port} is taken in {args.netlist}')
+        ports.append(port)
     for register in sorted(instances):
         number, cell, connections = instances[register]
         port = 'cut_' + re.sub(r'[^A-Za-z0-9]+', '_', register).strip('_')
