@@ -348,9 +348,10 @@ def run_level(name, module, netlists, chains, lane_lengths, out, seed, lane_modu
     return results, traced, problems
 
 
-def table(design, netlist, results, traced=None):
+def table(design, netlist, results, traced=None, used=None):
     lines = [f"Scan shift of {design} ({netlist}), scan_en and test_mode high, {PERIOD_NS:g} ns clocks", "",
-             f"{'chain':>5} {'netlist':>8} {'shifted':>8} {'compared':>9} {'lanes':>5} {'spares':>6}  verdict"]
+             f"{'chain':>5} {'netlist':>8} {'shifted':>8} {'compared':>9} {'lanes':>5} {'spares':>6}"
+             + (f" {'used':>4}" if used is not None else "") + "  verdict"]
     for result in results:
         chain = traced[result["chain"]] if traced else None
         lanes = len(chain["lanes"]) if chain else 0
@@ -358,9 +359,36 @@ def table(design, netlist, results, traced=None):
         spares = sum(1 for flop in chain["flops"] if flop.startswith("spare_")) if chain else "-"
         measured = result["measured"] if result["measured"] is not None else "-"
         expected = result["expected"] if result["expected"] is not None else "-"
-        lines.append(f"{result['chain']:5d} {expected:>8} {measured:>8} {result['compared']:9d} {lanes:5d} {spares:>6}  "
-                     f"{result['verdict']}")
+        taken = (f" {sum(1 for flop in chain['flops'] if flop in used) if chain else '-':>4}"
+                 if used is not None else "")
+        lines.append(f"{result['chain']:5d} {expected:>8} {measured:>8} {result['compared']:9d} {lanes:5d} {spares:>6}"
+                     f"{taken}  {result['verdict']}")
+    if used is not None:
+        lines += ["", "Spare flops that the patch uses, by chain and place from scan_in (1 the first)"]
+        places = {flop: (index, place) for index, chain in enumerate(traced or []) if chain
+                  for place, flop in enumerate(chain["flops"], 1)}
+        for flop, cell in sorted(used.items()):
+            index, place = places.get(flop, ("-", "-"))
+            lines.append(f"  {flop} ({cell}): chain {index}, flop {place}")
+        if not used:
+            lines.append("  none")
     return lines
+
+
+def used_flops(path, module):
+    # The spare flops of the ECO's list of spares used; its gates do not touch the chains.
+    flops = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) < 3 or not re.match(r"^g\d+$", words[0]):
+            raise ChainError(f"{path}:{number}: unparsed line '{line.strip()}'")
+        if words[1] not in module.instances:
+            raise ChainError(f"{path}:{number}: {words[1]} is not in the top netlist")
+        if SCAN_FLOP.match(module.instances[words[1]][0]):
+            flops[words[1]] = " ".join(words[2:])
+    return flops
 
 
 def main():
@@ -370,12 +398,13 @@ def main():
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--report", default="build/checks/scan_shift.rpt")
     parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--used", help="the ECO's list of spares used, whose flops are marked in the top's table")
     args = parser.parse_args()
     out = os.path.abspath(args.out)
 
     lines, problems, summary = [], [], []
     try:
-        for path in [args.lane_netlist, args.top_netlist] + SRAM_MODELS:
+        for path in [args.lane_netlist, args.top_netlist, args.used] + SRAM_MODELS:
             if path and not os.path.isfile(path):
                 raise ChainError(f"missing input {path}")
         lane_modules = read_netlist([args.lane_netlist])
@@ -397,7 +426,11 @@ def main():
             results, traced, level_problems = run_level("top", top_modules["rdc_top"], netlists, TOP_CHAINS,
                                                         lane_lengths, out, args.seed + 1, top_modules[LANE])
             problems += [f"top {p}" for p in level_problems]
-            lines += [""] + table("rdc_top", args.top_netlist, results, traced)
+            used = used_flops(args.used, top_modules["rdc_top"]) if args.used else None
+            if used:
+                threaded = {flop for chain in traced if chain for flop in chain["flops"]}
+                problems += [f"top: used spare flop {flop} is in no chain" for flop in sorted(set(used) - threaded)]
+            lines += [""] + table("rdc_top", args.top_netlist, results, traced, used)
             summary.append("top chains " + "/".join(str(r["measured"] or "-") for r in results))
         else:
             problems.append("no top netlist given")

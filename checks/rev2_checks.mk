@@ -1,0 +1,57 @@
+# OWN CHECKS OF REVISION 2
+# The scan shift and the four-state reset simulation on the ECO'd top, whose netlist is written from its DEF, over
+# the base's lane, with the spare check of the ECO'd DEF (checks/rev2_spares.mk) beside them. Run from the repository
+# root with make -f checks/rev2_checks.mk TARGET; nothing here makes a stage of the ECO.
+PYTHON       ?= python3
+THREADS      := 4
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+GRADE        := build/grade
+LANE         := build/base/rdc_lane
+TOP          := build/rev2/rdc_top
+CHECK_LEVELS := build/rev2
+CHECKS       := build/checks/rev2
+REV2_SRC     ?= build/rev2/src
+TOP_FILES    := $(addprefix $(REV2_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rdc_top.json"))["files"]))'))
+
+include tools/tools.mk
+include checks/checks.mk
+include checks/rev2_spares.mk
+
+.PHONY: rev2-checks rev2-checks-bad rev2-scan-shift rev2-scan-shift-bad rev2-reset-sim rev2-reset-sim-final
+
+rev2-checks: rev2-spare-check rev2-scan-shift rev2-reset-sim rev2-reset-sim-final
+
+rev2-checks-bad: rev2-spare-check-bad rev2-scan-shift-bad scan-shift-bad reset-sim-bad
+
+# SCAN SHIFT
+# Every chain of the base's lane and the ECO'd top shifted from scan_in to scan_out, with the spare flops that the
+# patch uses marked in the top's table.
+rev2-scan-shift: rev2-spares-current $(LANE)/final.v $(TOP)/final.v
+	@mkdir -p $(CHECKS)
+	$(PYTHON) checks/scan_shift.py --lane-netlist $(LANE)/final.v --top-netlist $(TOP)/final.v --used $(REV2_USED) \
+		--out $(CHECKS)/scan --report $(CHECKS)/scan_shift.rpt
+
+# A list that names a spare flop the top does not have must fail the check.
+rev2-scan-shift-bad: $(LANE)/final.v $(TOP)/final.v
+	@mkdir -p $(CHECKS)/scan_used_bad
+	@{ cat $(REV2_USED); echo "g99 spare_g99_sdfrbp_1_a u_regbus.missing_flag"; } > $(CHECKS)/scan_used_bad/spares_used.txt
+	@if $(PYTHON) checks/scan_shift.py --lane-netlist $(LANE)/final.v --top-netlist $(TOP)/final.v \
+		--used $(CHECKS)/scan_used_bad/spares_used.txt --out $(CHECKS)/scan_used_bad --report $(CHECKS)/scan_used_bad.rpt \
+		> $(CHECKS)/scan_used_bad.log 2>&1; then cat $(CHECKS)/scan_used_bad.log; \
+		echo "scan shift passed a list of spares used that names a missing flop"; exit 1; fi
+	$(call refused,$(CHECKS)/scan_used_bad.log,scan_shift: .*spare_g99_sdfrbp_1_a is not in the top netlist)
+
+# FOUR-STATE RESET
+# The revision's RTL and synthesis, and the ECO'd netlist, from X through reset over the base's lane.
+REV2_RESET_RTL_FILES   = $(TOP_FILES) $(SRAM_MODELS) $(CELL_MODELS) checks/reset_bench.sv
+REV2_RESET_SYNTH_FILES = $(LANE)/synth.v $(TOP)/synth/synth.v $(SRAM_MODELS) $(CELL_MODELS) checks/reset_bench.sv
+REV2_RESET_FINAL_FILES = $(LANE)/final.v $(TOP)/final.v $(SRAM_MODELS) $(CELL_MODELS) checks/reset_bench.sv
+
+rev2-reset-sim: $(TOP_FILES) $(LANE)/synth.v $(TOP)/synth/synth.v
+	$(call reset_run,rtl,$(REV2_RESET_RTL_FILES))
+	$(call reset_run,synth,$(REV2_RESET_SYNTH_FILES))
+
+rev2-reset-sim-final: $(LANE)/final.v $(TOP)/final.v
+	$(call reset_run,final,$(REV2_RESET_FINAL_FILES))
