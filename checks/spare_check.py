@@ -492,12 +492,16 @@ def check_used(netlist, groups, table, used):
             reset = netlist.pin_net.get((inst, "RESET_B"))
             path, stop = netlist.trace_back(reset, data_step) if reset else ([], "RESET_B open")
             wanted = pins.get("RESET_B")
-            wanted_path, wanted_stop = netlist.trace_back(wanted, data_step) if wanted in netlist.nets else \
-                ([wanted], f"no net {wanted}")
-            if stop or wanted_stop or (path[-1], netlist.inverted(path)) != (wanted_path[-1],
-                                                                           netlist.inverted(wanted_path)):
-                faults.append(f"{inst}/RESET_B from {stop or path[-1]}, the patch's {name} on {wanted} from "
-                              f"{wanted_stop or wanted_path[-1]}")
+            if wanted not in netlist.nets:
+                faults.append(f"{inst}/RESET_B: the patch's {name} takes {wanted}, which the DEF lacks")
+            elif not path or TIE.match(stop_master(stop)):
+                faults.append(f"{inst}/RESET_B from {stop}")
+            else:
+                # The reset trees end at the test-mode mux, so the two roots are compared wherever they stop.
+                wanted_path, _ = netlist.trace_back(wanted, data_step)
+                if (path[-1], netlist.inverted(path)) != (wanted_path[-1], netlist.inverted(wanted_path)):
+                    faults.append(f"{inst}/RESET_B from {path[-1]}, the patch's {name} on {wanted} from "
+                                  f"{wanted_path[-1]}")
 
     for inst, cell in sorted(listed.items()):
         if not cell.startswith("diode of ") or inst not in members:
