@@ -1,7 +1,6 @@
 # OWN CHECKS OF REVISION 2
-# The scan shift and the four-state reset simulation on the ECO'd top, whose netlist is written from its DEF, over
-# the base's lane, with the spare check of the ECO'd DEF (checks/rev2_spares.mk) beside them. Run from the repository
-# root with make -f checks/rev2_checks.mk TARGET; nothing here makes a stage of the ECO.
+# On the ECO'd top over the base's lane, with the spare check of checks/rev2_spares.mk. Run with
+# make -f checks/rev2_checks.mk TARGET; nothing here makes a stage of the ECO.
 PYTHON       ?= python3
 THREADS      := 4
 FLOW_HOME    ?= /opt/orfs/flow

@@ -1,11 +1,7 @@
 # REVISION 2 AGAINST THE BASE
-# The ECO'd top's netlist is proved equal to the base's final netlist register by register, as ECO 1 was proved
-# against release 1.0: the registers that revision 2 may change are cut out of both netlists (each bit's output a free
-# input that both share, its own next state not compared), scan is held off and the scan outputs are left out. The
-# bits cut come from the changed-cones report of the revision's synthesis, kept to the registers named in
-# REV2_MAY_CHANGE, with the spare flops that the patch uses; any other changed endpoint stays in the proof and fails it.
-# Run from the repository root with make -f checks/rev2_equiv.mk TARGET. Any exit but 0 of the proof, an undecided
-# one included, fails the target.
+# ECO 1's proof against release 1.0, applied to the ECO'd top and the base's final netlist. The bits cut come from the
+# cones report, kept to REV2_MAY_CHANGE, with the spare flops that the patch uses; any other changed endpoint stays in
+# the proof and fails it. Run with make -f checks/rev2_equiv.mk TARGET; only exit 0 of a proof passes.
 PYTHON    ?= python3
 THREADS   := 4
 FLOW_HOME ?= /opt/orfs/flow
