@@ -391,21 +391,25 @@ grade150-reports: eco-src grade
 # ECO 1's function at both levels, its unit suites, and its unit and bench checks seen to fail on release 1.0's RTL;
 # then the production base's lane through placement with its floorplan and spare checks and the spare check's bad
 # inputs, and the base's constraints and bench at 6.66 ns. The 150 MHz grade runs the same stages and bench, so its own
-# placement is left to the whole sign-off.
+# placement is left to the whole sign-off. Revision 2's patches, its register bus suite, its overflow count cases at
+# 6.66 ns and the model's cases run in a chain of their own.
 CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-mutant-answers eco-bench-bad eco-stall-case eco-stall-bad \
 	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
-	function-top-base early-top-base
+	function-top-base early-top-base rev2-ci
 
-# The steps run in four chains side by side, each chain in order, after the inputs that several of them share.
+# The steps run in six chains side by side, each chain in order, after the inputs that several of them share.
 CI_FIRST  = grade eco-src
 CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco eco-stall-case eco-stall-bad | \
 	units eco-units eco-units-bad eco-mutant-answers eco-bench-bad rtl-equiv mutant92-proof | \
 	lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed early-lane early-top | \
 	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
-	function-top-base early-top-base
+	function-top-base early-top-base | rev2-ci
 
-.PHONY: ci ci-steps ci-first ci-chains floorplan-check-placed equiv-placed
+.PHONY: ci ci-steps ci-first ci-chains rev2-ci
+
+rev2-ci:
+	$(MAKE) -f eco/rev2/rev2.mk rev2-ci floorplan-check-placed equiv-placed
 
 ci-steps:
 	@echo $(CI_STEPS)

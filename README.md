@@ -373,7 +373,9 @@ release 1.0's RTL, the unit cases that kill the surviving mutants, the model's `
 and `stall_over` against its bad inputs at 7.35 and 6.66 ns; then the production base's lane through detailed
 placement with its floorplan check, the spare check and the spare check's bad inputs, the base's constraint checks
 before routing at both levels, and its lock, design and bench checks at 6.66 ns. The 150 MHz grade runs the same
-stages and bench, so its own placement is left to `make`. The steps run in five chains side by side (`CI_CHAINS`
+stages and bench, so its own placement is left to `make`. Revision 2's patches, its register bus suite, its overflow
+count cases at 6.66 ns and the model's cases run as a chain of their own (`make rev2-ci`). The steps run in six
+chains side by side (`CI_CHAINS`
 in the Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On
 a clean clone of `42da55f` with an empty home folder it took 13 minutes (28 steps) on this machine, beside the
 release run's last checks.
