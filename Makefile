@@ -406,10 +406,10 @@ CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco eco-
 	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
 	function-top-base early-top-base | rev2-ci
 
-.PHONY: ci ci-steps ci-first ci-chains rev2-ci
+.PHONY: ci ci-steps ci-first ci-chains rev2-ci floorplan-check-placed equiv-placed
 
 rev2-ci:
-	$(MAKE) -f eco/rev2/rev2.mk rev2-ci floorplan-check-placed equiv-placed
+	$(MAKE) -f eco/rev2/rev2.mk rev2-ci
 
 ci-steps:
 	@echo $(CI_STEPS)
