@@ -95,7 +95,7 @@ $(REV2_TOP)/synth/synth.v: $(REV2_TOP)/stamps/synth
 rev2-cones: $(REV2_TOP)/cones/cones.txt
 
 $(REV2_TOP)/stamps/cones: FORCE $(REV2_TOP)/synth/synth.v $(BASE_TOP)/synth.v flow/scripts/rev2_cones.py \
-		flow/scripts/eco_cones.py
+		flow/scripts/rev2_patch.py flow/scripts/eco_cones.py
 	$(call content_stamp,cones)
 
 $(REV2_TOP)/cones/cones.txt $(REV2_TOP)/cones/cones.json &: $(REV2_TOP)/stamps/cones

@@ -7,7 +7,8 @@ import sys
 from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_cones import Cones, Netlist, Values, boundary, endpoints, lef_pins, lib_functions  # noqa: E402
+from eco_cones import Cones, Netlist, boundary, endpoints, lef_pins, lib_functions  # noqa: E402
+from rev2_patch import Simulation  # noqa: E402
 
 REGISTER = re.compile(r"^sg13g2_s?dfrbp")
 
@@ -33,8 +34,8 @@ def main():
     after = Netlist(args.after, pins)
     points_before, points_after = endpoints(before, pins), endpoints(after, pins)
     functions = lib_functions(args.lib)
-    values_before = Values(before, functions, args.vectors)
-    values_after = Values(after, functions, args.vectors)
+    values_before = Simulation(before, functions, args.vectors)
+    values_after = Simulation(after, functions, args.vectors)
     cones_after = Cones(after)
 
     # ENDPOINTS
@@ -75,7 +76,8 @@ def main():
 
     with open(args.report, "w") as report:
         report.write(f"base netlist      {args.before}\nrevision netlist  {args.after}\n")
-        report.write(f"endpoints {len(points_after)}, compared by {args.vectors} random vectors with equal leaves\n")
+        report.write(f"endpoints {len(points_after)}, compared by {args.vectors} random vectors with equal leaves, and "
+                     f"as many again with the leaves biased to one and to zero\n")
         report.write(f"changed endpoints {len(changed)}\n")
         report.write(f"new registers {len(new_registers)}\n")
         report.write(f"unread registers of the base {len({n for n, _ in gone_points if n})}\n")

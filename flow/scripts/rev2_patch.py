@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -105,13 +106,31 @@ def read_netlist(path, pins, folder):
 
 class Simulation(Values):
     """Random values with scan_en held low, as in function. The proof draws its vectors from another seed than the
-    plan, so that a form fitted to the plan's vectors alone fails it."""
-    seed = ""
+    plan, so that a form fitted to the plan's vectors alone fails it.
+
+    Uniform vectors almost never carry a counter's sum into its top bits (bit 14 of a 16-bit count takes about one
+    vector in 2^13), so each run of vectors is followed by one with every leaf at one seven times in eight and one
+    with every leaf at zero seven times in eight."""
+
+    def __init__(self, netlist, functions, vectors, seed=""):
+        super().__init__(netlist, functions, 3 * vectors)
+        self.vectors, self.seed = vectors, seed
+
+    def draw(self, key):
+        value, counter = 0, 0
+        while value.bit_length() < self.vectors:
+            value = (value << 256) | int.from_bytes(hashlib.sha256(f"{key}:{counter}".encode()).digest(), "big")
+            counter += 1
+        return value & ((1 << self.vectors) - 1)
 
     def leaf(self, key):
         if key == "port:scan_en":
             return 0
-        return super().leaf(self.seed + key)
+        key = self.seed + key
+        uniform, first, second = self.draw(key), self.draw(key + ":ones"), self.draw(key + ":zeros")
+        ones = uniform | first | second
+        zeros = uniform & first & second
+        return uniform | ones << self.vectors | zeros << 2 * self.vectors
 
 
 def def_components(path):
@@ -629,7 +648,6 @@ def read_patch(path, base):
 
 
 def verify(args):
-    Simulation.seed = "verify:"
     pins, functions, base, after = load(args)
     ports, cells, assigns, faults = read_patch(args.patch, base)
     for fault in faults:
@@ -645,8 +663,6 @@ def verify(args):
     for name, master, connections in cells:
         base.cells[name] = (master, {})
         for pin, net in connections.items():
-            if master == "sg13g2_sdfrbp_1" and pin in ("CLK", "RESET_B"):
-                continue
             net = joins.get(net, net)
             base.cells[name][1][pin] = net
             if pins[master].get(pin) == "OUTPUT":
@@ -674,16 +690,20 @@ def verify(args):
         sys.exit(1)
 
     # FANOUT
-    crowded = [f"{net} ({len(base.loads[net])})" for net, kind in ports.items()
-               if kind == "input" and len(base.loads.get(net, [])) > args.max_fanout]
+    # A patch register's clock and reset pins stay on the spare flop's own nets.
+    def load_count(net):
+        return sum(1 for name, pin in base.loads.get(net, [])
+                   if not (name in registers and pin in ("CLK", "RESET_B")))
+    crowded = [f"{net} ({load_count(net)})" for net, kind in ports.items()
+               if kind == "input" and load_count(net) > args.max_fanout]
     for net in crowded:
         print(f"FAIL fanout: input net {net} loads beyond the limit of {args.max_fanout}")
     if crowded:
         sys.exit(1)
 
     # COMPARISON
-    base_values = Simulation(base, functions, args.vectors)
-    after_values = Simulation(after, functions, args.vectors)
+    base_values = Simulation(base, functions, args.vectors, "verify:")
+    after_values = Simulation(after, functions, args.vectors, "verify:")
     points_base, points_after = endpoints(base, pins), endpoints(after, pins)
     compared, differ, missing = 0, [], []
     for point, net in points_after.items():
@@ -701,11 +721,10 @@ def verify(args):
     for name, pin in differ[:40]:
         print(f"FAIL endpoint differs: {name}/{pin}")
     print(f"verify: {compared} endpoints of the revision compared with the patched base netlist by "
-          f"{args.vectors} random vectors, {len(differ)} differ, {len(missing)} missing; "
-          f"{len(cells)} patch cells")
+          f"{args.vectors} random vectors and as many with leaves biased to one and to zero, {len(differ)} differ, "
+          f"{len(missing)} missing; {len(cells)} patch cells")
     if differ or missing or compared == 0:
         sys.exit(1)
-
 
 def main():
     parser = argparse.ArgumentParser()
