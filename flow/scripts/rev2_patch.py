@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_cones import OUTPUT_PINS, Netlist, Values, boundary, endpoints, lef_pins, lib_functions  # noqa: E402
+from eco_cones import OUTPUT_PINS, Cones, Netlist, Values, boundary, endpoints, lef_pins, lib_functions  # noqa: E402
 
 SPARE_TYPES = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_a21oi_1",
                "sg13g2_o21ai_1", "sg13g2_buf_4", "sg13g2_dlygate4sd3_1", "sg13g2_sdfrbp_1"]
@@ -243,6 +243,267 @@ def cone_nets(netlist, net, limit):
     return order
 
 
+# SUBSTITUTION
+# A leaf of the changed cones (register output, lane pin or port) is replaced, at its loads whose fan-out reaches
+# changed endpoints alone, by a signal of the revision's netlist; a load that also reaches an unchanged endpoint,
+# such as ERR or a scan input, keeps the leaf. The leaves and signals are chosen greedily by how many endpoints the
+# substitution makes equal to the revision's, and every endpoint behind a cut pin must come out equal.
+class Rewired:
+    """The base's changed cones simulated again with some of their input pins overridden."""
+
+    def __init__(self, netlist, values, functions):
+        self.netlist, self.values = netlist, values
+        self.code = {}
+        for master, outputs in functions.items():
+            for pin, expression in outputs.items():
+                self.code[(master, pin)] = compile(expression, master, "eval")
+        self.reached = {}
+        self.order = []
+
+    def fanout(self, cell):
+        # Endpoints reached from a combinational cell's outputs.
+        stack = [(cell, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.reached:
+                continue
+            loads = [load for pin, net in self.netlist.cells[current][1].items() if pin in OUTPUT_PINS
+                     for load in self.netlist.loads.get(net, [])]
+            if not expanded:
+                stack.append((current, True))
+                stack += [(load, False) for load, _ in loads
+                          if not boundary(self.netlist.cells[load][0]) and load not in self.reached]
+                continue
+            points = set()
+            for load, pin in loads:
+                if boundary(self.netlist.cells[load][0]):
+                    points.add((load, pin))
+                else:
+                    points |= self.reached[load]
+            self.reached[current] = frozenset(points)
+        return self.reached[cell]
+
+    def prepare(self, cells):
+        # Every cell downstream of the given ones, in an order where a cell follows all of its drivers inside the set.
+        inside = set()
+        stack = list(cells)
+        while stack:
+            current = stack.pop()
+            if current in inside:
+                continue
+            inside.add(current)
+            for pin, net in self.netlist.cells[current][1].items():
+                if pin in OUTPUT_PINS:
+                    stack += [load for load, _ in self.netlist.loads.get(net, [])
+                              if not boundary(self.netlist.cells[load][0])]
+        order, done = [], set()
+        for start in sorted(inside):
+            stack = [(start, False)]
+            while stack:
+                current, expanded = stack.pop()
+                if current in done:
+                    continue
+                if expanded:
+                    done.add(current)
+                    order.append(current)
+                    continue
+                stack.append((current, True))
+                for pin, net in self.netlist.cells[current][1].items():
+                    source = self.netlist.driver.get(net)
+                    if pin not in OUTPUT_PINS and source and source[0] in inside and source[0] not in done:
+                        stack.append((source[0], False))
+        self.order = order
+
+    def run(self, overrides):
+        # Values of the nets that the overridden pins reach, over the prepared cells.
+        touched = {cell for cell, _ in overrides}
+        changed = {}
+        for cell in self.order:
+            master, connections = self.netlist.cells[cell]
+            inputs = {pin: net for pin, net in connections.items() if pin not in OUTPUT_PINS}
+            if cell not in touched and not any(net in changed for net in inputs.values()):
+                continue
+            scope = {}
+            for pin, net in inputs.items():
+                if (cell, pin) in overrides:
+                    scope[pin] = overrides[(cell, pin)]
+                else:
+                    scope[pin] = changed[net] if net in changed else self.values.value(net)
+            scope.update(ZERO=0, ONE=self.values.mask)
+            for pin, net in connections.items():
+                if pin in OUTPUT_PINS:
+                    changed[net] = eval(self.code[(master, pin)], {}, scope) & self.values.mask
+        return changed
+
+
+def leaf_cuts(base, rewired, leaf, changed_points, changed_cells):
+    # The leaf's loads inside the changed cones whose fan-out is changed endpoints alone.
+    cuts = []
+    for cell, pin in base.loads.get(leaf, []):
+        if boundary(base.cells[cell][0]):
+            if (cell, pin) in changed_points:
+                cuts.append((cell, pin))
+        elif cell in changed_cells:
+            reached = rewired.fanout(cell)
+            if reached and reached <= changed_points:
+                cuts.append((cell, pin))
+    return cuts
+
+
+def revision_net(base, after, leaf):
+    source = base.driver.get(leaf)
+    if source is None:
+        return leaf if leaf in after.ports else None
+    if source[0] not in after.cells:
+        return None
+    return after.cells[source[0]][1].get(source[1])
+
+
+def revision_signals(after, start, cone_cells, depth, support_limit):
+    # Nets of the revision's changed cones within depth gates after the leaf, with few leaves of their own.
+    found, frontier = [], [start]
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            for cell, _ in after.loads.get(net, []):
+                if cell not in cone_cells:
+                    continue
+                for pin, output in after.cells[cell][1].items():
+                    if pin in OUTPUT_PINS and output not in found:
+                        found.append(output)
+                        following.append(output)
+        frontier = following
+    signals = []
+    for net in found:
+        leaves, cells, stack = set(), set(), [net]
+        while stack and len(leaves) <= support_limit:
+            current = stack.pop()
+            source = after.driver.get(current)
+            if current.startswith("1'b"):
+                continue
+            if source is None or boundary(after.cells[source[0]][0]):
+                leaves.add(current)
+                continue
+            if source[0] in cells:
+                continue
+            cells.add(source[0])
+            stack += [n for p, n in after.cells[source[0]][1].items() if p not in OUTPUT_PINS]
+        if len(leaves) <= support_limit and start in leaves:
+            signals.append((net, len(cells)))
+    return signals
+
+
+def substitute(base, after, pins, functions, base_values, after_values, changed, endpoints_after, args):
+    points_base = endpoints(base, pins)
+    changed_points = frozenset(changed)
+    mask = base_values.mask
+    changed_cells = Cones(base).cells_of([points_base[point] for point in changed])
+    after_cells = Cones(after).cells_of([endpoints_after[point] for point in changed])
+    rewired = Rewired(base, base_values, functions)
+
+    leaves = set()
+    for cell in changed_cells:
+        for pin, net in base.cells[cell][1].items():
+            source = base.driver.get(net)
+            if pin not in OUTPUT_PINS and not net.startswith("1'b") and (source is None or boundary(base.cells[source[0]][0])):
+                leaves.add(net)
+    options = {}
+    cut_pins = {}
+    for leaf in sorted(leaves):
+        start = revision_net(base, after, leaf)
+        cuts = leaf_cuts(base, rewired, leaf, changed_points, changed_cells)
+        if start is None or not cuts:
+            continue
+        own = base_values.value(leaf)
+        seen = {own, ~own & mask, 0, mask}
+        choices = []
+        for net, size in sorted(revision_signals(after, start, after_cells, args.signal_depth, args.signal_leaves),
+                                key=lambda item: (item[1], item[0])):
+            value = after_values.value(net)
+            for invert in (False, True):
+                signal = ~value & mask if invert else value
+                if signal not in seen:
+                    seen.add(signal)
+                    choices.append((net, invert, size))
+        if choices:
+            options[leaf] = choices
+            cut_pins[leaf] = cuts
+    rewired.prepare({cell for cuts in cut_pins.values() for cell, _ in cuts if not boundary(base.cells[cell][0])})
+
+    targets = {point: after_values.value(endpoints_after[point]) for point in changed}
+
+    def signal_value(values, choice):
+        net, invert, _ = choice
+        value = values.value(net)
+        return ~value & values.mask if invert else value
+
+    def score(chosen, engine=rewired, values=after_values, goals=targets):
+        overrides = {}
+        for leaf, choice in chosen.items():
+            value = signal_value(values, choice)
+            for cut in cut_pins[leaf]:
+                overrides[cut] = value
+        result = engine.run(overrides)
+        equal, spread, total = [], 0, 0
+        for point in changed:
+            net = points_base[point]
+            value = overrides.get(point, result.get(net, engine.values.value(net)))
+            difference = value ^ goals[point]
+            if difference == 0:
+                equal.append(point)
+            spread |= difference
+            total += bin(difference).count("1")
+        return (len(equal), -bin(spread).count("1"), -total), equal
+
+    chosen = {}
+    current, _ = score(chosen)
+    while True:
+        best = None
+        for leaf, choices in options.items():
+            if leaf in chosen:
+                continue
+            for choice in choices:
+                trial, _ = score({**chosen, leaf: choice})
+                if trial > current and (best is None or trial > best[0]):
+                    best = (trial, leaf, choice)
+        if best is None:
+            break
+        current, leaf, choice = best
+        chosen[leaf] = choice
+        print(f"  substitution: {leaf} by {'~' if choice[1] else ''}{choice[0]}, "
+              f"{current[0]} endpoints equal, {-current[1]} vectors differ")
+
+    # Substitutions that no longer help are dropped; one whose cut pins reach an endpoint left unequal is dropped
+    # too, since the later forms would read that endpoint's old D net with the wrong values.
+    while True:
+        current, equal = score(chosen)
+        dropped = [leaf for leaf in chosen if score({k: v for k, v in chosen.items() if k != leaf})[0] >= current]
+        for leaf in chosen:
+            reached = set()
+            for cell, pin in cut_pins[leaf]:
+                reached |= {(cell, pin)} if boundary(base.cells[cell][0]) else rewired.fanout(cell)
+            if not reached <= set(equal):
+                dropped.append(leaf)
+        if not dropped:
+            break
+        del chosen[dropped[0]]
+
+    # FRESH VECTORS
+    _, equal = score(chosen)
+    if chosen:
+        fresh_base = Simulation(base, functions, args.vectors, "substitute:")
+        fresh_after = Simulation(after, functions, args.vectors, "substitute:")
+        engine = Rewired(base, fresh_base, functions)
+        engine.order = rewired.order
+        goals = {point: fresh_after.value(endpoints_after[point]) for point in changed}
+        _, fresh_equal = score(chosen, engine, fresh_after, goals)
+        if set(fresh_equal) != set(equal):
+            raise SystemExit("substitution: on fresh vectors, endpoints differ that the plan's vectors found equal: "
+                             + ", ".join(f"{n}/{p}" for n, p in sorted(set(equal) - set(fresh_equal))[:10]))
+    return [{"leaf": leaf, "signal": net, "invert": invert, "pins": [list(cut) for cut in cut_pins[leaf]]}
+            for leaf, (net, invert, _) in sorted(chosen.items())], set(equal)
+
+
 # PLAN
 # Every changed endpoint of the revision's synthesized top is rebuilt from nets of the base's final netlist, matched by
 # random simulation of both netlists with equal values at registers, lane pins and ports. Where the new function is a
@@ -278,6 +539,11 @@ def plan(args):
 
     endpoints_after = endpoints(after, pins)
     changed = [tuple(item) for item in cones["changed"]]
+    substitutions = []
+    if args.method == "substitute":
+        substitutions, solved = substitute(base, after, pins, functions, base_values, after_values, changed,
+                                           endpoints_after, args)
+        changed = [point for point in changed if point not in solved]
 
     # Pairs of nets are tried from the old cones of all changed endpoints together, since one endpoint's change
     # often reads a decode that only another's old cone holds.
@@ -305,7 +571,7 @@ def plan(args):
         near = places.get(name)
         x = base_values.value(old)
         options = []
-        if args.method == "forms":
+        if args.method in ("forms", "substitute"):
             for net, n in candidates.items():
                 if not room(net):
                     continue
@@ -339,30 +605,55 @@ def plan(args):
     for register in cones["new_registers"]:
         cover_roots.append(((register, "D"), after.cells[register][1]["D"], None))
 
+    # A signal that equals an existing net is a rewire; any other is copied from the revision like a cone, and an
+    # inverted one gets its inverter in the copy.
+    for item in substitutions:
+        value = after_values.value(item["signal"])
+        if item["invert"]:
+            value = ~value & mask
+        near = places.get(item["pins"][0][0])
+        item["key"] = ("~" if item["invert"] else "") + item["signal"]
+        if value in by_value:
+            item["rewire"] = rank(by_value[value], near)[0]
+            continue
+        cover_roots.append((None, item["key"], near))
+
     # CONE COPY
-    # Nets of the revision's cones are replaced by existing nets of equal value where the base has one; the cells
-    # above them are copied. New registers are leaves of the copy and become patch registers.
+    # Nets of the revision's cones are replaced by existing nets of equal or opposite value where the base has one;
+    # the cells above them are copied, and an opposite net is read through an inversion that the mapping absorbs.
+    # New registers are leaves of the copy and become patch registers.
     reused = {}
     copied = {}
+    alternatives = {}
 
     def reuse(net, near):
         value = after_values.value(net)
         if net.startswith("1'b"):
             return None
-        if value in by_value:
-            # A net with room for one more load first; where every equal net is full, the proof's fanout check
-            # stops the patch, to be mended with a spare buf_4.
-            ranked = rank(by_value[value], near)
-            return next((net for net in ranked if room(net)), ranked[0])
-        return None
+        options = [(other, "") for other in by_value.get(value, [])]
+        options += [(other, "~") for other in by_value.get(~value & mask, [])]
+        if not options:
+            return None
 
-    stack = [(net, near) for _, net, near in cover_roots]
+        # A net that can gain a pin and has room for one more load first, then the true polarity, then the nearest.
+        # The loads that the mapping puts on it are spread over the other nets of its value in assemble.
+        def preference(option):
+            other, sign = option
+            return (other in upper, not room(other), sign, rank_cost(other, near), other)
+        options.sort(key=preference)
+        chosen, sign = options[0]
+        alternatives[chosen] = [[other, args.max_fanout - len(base.loads.get(other, [])) - added[other]]
+                                for other, other_sign in options if other_sign == sign and other not in upper]
+        return sign + chosen
+
+    stack = [(net.removeprefix("~"), near) for _, net, near in cover_roots]
+    signal_roots = {net.removeprefix("~") for point, net, _ in cover_roots if point is None}
     while stack:
         net, near = stack.pop()
         if net in reused or net in copied or net.startswith("1'b"):
             continue
         source = after.driver.get(net)
-        existing = reuse(net, near)
+        existing = None if net in signal_roots else reuse(net, near)
         if existing is not None and not (source and source[0] in cones["new_registers"]):
             reused[net] = existing
             continue
@@ -383,13 +674,18 @@ def plan(args):
     cover_cells = sorted({cell for cell in copied.values() if not REGISTER.match(after.cells[cell][0])})
     registers = sorted({cell for cell in copied.values() if REGISTER.match(after.cells[cell][0])})
     write_cover(args.cover, after, functions, cover_cells, registers, reused, [net for _, net, _ in cover_roots])
-    json.dump({"items": plan_items, "reused": reused, "registers": registers, "cover_cells": cover_cells,
-               "cover_outputs": {f"{name}/{pin}": net for (name, pin), net, _ in cover_roots},
+    json.dump({"items": plan_items, "substitutions": substitutions, "reused": reused, "alternatives": alternatives,
+               "registers": registers,
+               "cover_cells": cover_cells,
+               "cover_outputs": {f"{point[0]}/{point[1]}": net for point, net, _ in cover_roots if point},
                "registers_detail": {register: register_detail(after, after_values, base_values, by_value, register)
                                     for register in registers}},
               open(args.plan, "w"), indent=1)
     print(f"plan: {len(plan_items)} changed endpoints, {sum(1 for i in plan_items if 'table' in i)} by a form of the "
           f"old D net, {len(cover_cells)} cells copied for the rest, {len(registers)} new registers")
+    for item in substitutions:
+        print(f"  {item['leaf']} -> {item.get('rewire', item['key'])} at "
+              + ", ".join(f"{cell}/{pin}" for cell, pin in item["pins"]))
     for item in plan_items:
         if "table" in item:
             print(f"  {item['endpoint'][0]}/{item['endpoint'][1]}: f({', '.join([item['old']] + item['nets'])}), "
@@ -427,6 +723,7 @@ def write_cover(path, after, functions, cells, registers, reused, roots):
                      if pin not in OUTPUT_PINS and (net in reused or after.driver.get(net, ("",))[0] in registers)})
     inputs = [net for net in inputs if not net.startswith("1'b")]
     outputs = sorted(set(roots))
+    inverted = [net for net in outputs if net.startswith("~")]
     names = {net: f"p{index}" for index, net in enumerate(inputs)}
     names.update({net: f"q{index}" for index, net in enumerate(outputs)})
     passed = [net for net in outputs if net in names and net in inputs]
@@ -434,7 +731,9 @@ def write_cover(path, after, functions, cells, registers, reused, roots):
     names.update({net: f"w{index}" for index, net in enumerate(wires) if not net.startswith("1'b")})
 
     def ref(net):
-        return net if net.startswith("1'b") else names[net]
+        if net.startswith("1'b"):
+            return net
+        return f"(~{names[net]})" if reused.get(net, "").startswith("~") else names[net]
 
     with open(path, "w") as out:
         out.write("// generated by flow/scripts/rev2_patch.py: the copied cones, for mapping onto the spare types\n")
@@ -459,6 +758,8 @@ def write_cover(path, after, functions, cells, registers, reused, roots):
                         expression = re.sub(rf"\b{input_pin}\b", ref(input_net), expression)
                 expression = expression.replace("ZERO", "1'b0").replace("ONE", "1'b1")
                 out.write(f"  assign {ref(net)} = {expression}; // {master} {cell}\n")
+        for key in inverted:
+            out.write(f"  assign {names[key]} = ~{ref(key[1:])};\n")
         if passed:
             raise SystemExit("a changed endpoint equals an input of the copy; the forms should have taken it")
         out.write("endmodule\n")
@@ -548,6 +849,14 @@ def assemble(args):
             inputs.add(output)
         notes.append(f"{endpoint}: table {item['table']:#x} of {', '.join(columns)}, {len(gates)} cells")
 
+    for item in planned.get("substitutions", []):
+        if "rewire" in item:
+            inputs.add(item["rewire"])
+            for cell, pin in item["pins"]:
+                outputs[f"{cell}/{pin}"] = item["rewire"]
+            notes.append(f"{item['leaf']} replaced by the existing net {item['rewire']} at "
+                         + ", ".join(f"{cell}/{pin}" for cell, pin in item["pins"]))
+
     if planned["cover_cells"] or planned["registers"]:
         if not args.mapped:
             raise SystemExit("the plan copies cones, but no mapped netlist was given")
@@ -567,12 +876,13 @@ def assemble(args):
             if net in cover_ports:
                 original = cover_ports[net]
                 if original in reused:
-                    inputs.add(reused[original])
-                    return reused[original]
+                    existing = reused[original].removeprefix("~")
+                    inputs.add(existing)
+                    return existing
                 for register, q in register_q.items():
                     if original == planned["registers_detail"][register].get("q"):
                         return q
-                return after_pins.setdefault(original, f"{prefix}{original}")
+                return after_pins.setdefault(original, f"{prefix}{original.replace('~', 'not')}")
             return f"{prefix}{net}"
 
         for name, master, connections in mapped_cells:
@@ -595,10 +905,56 @@ def assemble(args):
             else:
                 outputs[endpoint] = mapped
                 notes.append(f"{endpoint}: copied cone, mapped onto spare types")
+        for item in planned["substitutions"]:
+            if "rewire" in item:
+                continue
+            port = next(p for p, original in cover_ports.items() if original == item["key"])
+            mapped = outer(port, "rev2_m_")
+            for cell, pin in item["pins"]:
+                outputs[f"{cell}/{pin}"] = mapped
+            notes.append(f"{item['leaf']} replaced by the revision's {item['key']} at "
+                         + ", ".join(f"{cell}/{pin}" for cell, pin in item["pins"]))
 
-    # Output nets are named after the pins they take, so a mapped net that reaches one is renamed to it.
-    # A rewired pin takes an existing net directly, written as an assign.
-    rename = {net: endpoint for endpoint, net in outputs.items() if net.startswith("rev2_")}
+    # LOADS
+    # Pins that the mapping put on a reused net beyond its room go to other nets of the same value, nearest first;
+    # what none of them can take is driven by a spare buf_4 on the first one.
+    loads = defaultdict(list)
+    for index, (name, master, connections) in enumerate(cells):
+        for pin, net in connections.items():
+            if pin not in OUTPUT_PINS and not (master == "sg13g2_sdfrbp_1" and pin in ("CLK", "RESET_B")):
+                loads[net].append((index, pin))
+    for net, options in planned.get("alternatives", {}).items():
+        waiting = list(loads.get(net, []))
+        if len(waiting) <= max(0, options[0][1]):
+            continue
+        left = {other: max(0, room) for other, room in options}
+        buffer_source = None
+        if len(waiting) > sum(left.values()):
+            buffer_source = next((other for other, _ in options if left[other] > 0), options[0][0])
+            left[buffer_source] -= 1
+        for other, _ in options:
+            taken, waiting = waiting[:left[other]], waiting[left[other]:]
+            for index, pin in taken:
+                cells[index][2][pin] = other
+                inputs.add(other)
+        if waiting:
+            count[0] += 1
+            buffered = new_net()
+            cells.append((f"rev2_c{count[0]}", "sg13g2_buf_4", {"A": buffer_source, "X": buffered}))
+            inputs.add(buffer_source)
+            for index, pin in waiting:
+                cells[index][2][pin] = buffered
+            notes.append(f"{net}: {len(waiting)} loads through a spare buf_4 on {buffer_source}")
+    inputs.intersection_update({net for _, _, connections in cells for net in connections.values()}
+                               | set(outputs.values()))
+
+    # Output nets are named after the pins they take, so a mapped net that reaches one is renamed to it; where it
+    # reaches several, after the first, and the others are joined to that one. A rewired pin takes an existing net
+    # directly. Both joins are written as assigns.
+    rename = {}
+    for endpoint, net in sorted(outputs.items()):
+        if net.startswith("rev2_"):
+            rename.setdefault(net, endpoint)
     with open(args.patch, "w") as out:
         out.write(f"// generated by flow/scripts/rev2_patch.py from {args.after_name}\n")
         for note in notes:
@@ -619,6 +975,8 @@ def assemble(args):
         for endpoint, net in sorted(outputs.items()):
             if not net.startswith("rev2_"):
                 out.write(f"  assign {verilog_name(endpoint)} = {verilog_name(net)};\n")
+            elif rename[net] != endpoint:
+                out.write(f"  assign {verilog_name(endpoint)} = {verilog_name(rename[net])};\n")
         out.write("endmodule\n")
     print(f"patch: {len(cells)} cells, {len(inputs)} input nets, {len(outputs)} cut pins")
 
@@ -737,8 +1095,11 @@ def main():
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--lib", nargs="+")
     parser.add_argument("--vectors", type=int, default=16384)
-    parser.add_argument("--method", choices=["forms", "cover"], default="forms",
-                        help="forms tries the one- and two-gate forms first; cover copies every changed cone")
+    parser.add_argument("--method", choices=["substitute", "forms", "cover"], default="forms",
+                        help="substitute moves the changed cones' leaf loads onto revision signals first, then forms; "
+                        "forms tries the one- and two-gate forms first; cover copies every changed cone")
+    parser.add_argument("--signal-depth", type=int, default=5, help="gates after a leaf searched for its signal")
+    parser.add_argument("--signal-leaves", type=int, default=10, help="most leaves of a substitute signal")
     parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     parser.add_argument("--cone-nets", type=int, default=400, help="nets of the old cone tried in pairs")
     parser.add_argument("--work", default="/tmp")
