@@ -120,13 +120,42 @@ def main():
                 points.append(base.centre(base.driver[net][0]))
         return points
 
+    # CRITICAL CELLS
+    # The cells that drive a cut pin, and their fan-in back to existing nets and patch registers, lie on paths that
+    # go on through the base's own logic, so they are placed first, from the cut pin back, and drawn three times as
+    # hard to the cut pins' cells as to anything else.
+    drivers = {}
+    for name, master, connections in cells:
+        for pin, net in connections.items():
+            if pin in OUTPUTS:
+                drivers[net] = name
+    by_name = {name: (master, connections) for name, master, connections in cells}
+    critical, pull, queue = [], {}, []
+    for port in sorted(outputs):
+        net = joined.get(port, port)
+        if net in drivers:
+            queue.append((drivers[net], base.centre(port.rsplit("/", 1)[0])))
+    while queue:
+        name, point = queue.pop(0)
+        pull.setdefault(name, []).append(point)
+        if name in critical:
+            continue
+        critical.append(name)
+        master, connections = by_name[name]
+        if master == "sg13g2_sdfrbp_1":
+            continue
+        for pin, net in connections.items():
+            if pin not in OUTPUTS and net in drivers:
+                queue.append((drivers[net], point))
+
     taken = {}
-    order = sorted(cells, key=lambda cell: -len(base_anchors(cell[2])))
+    order = [(name, *by_name[name]) for name in critical]
+    order += sorted((cell for cell in cells if cell[0] not in critical), key=lambda cell: -len(base_anchors(cell[2])))
     for round_number in range(2):
         for name, master, connections in order:
             if name in taken and round_number == 0:
                 continue
-            points = base_anchors(connections)
+            points = base_anchors(connections) + 3 * pull.get(name, [])
             for pin, net in connections.items():
                 points += [spares[taken[other]]["place"] for other in net_cells.get(net, [])
                            if other != name and other in taken]
@@ -157,13 +186,19 @@ def main():
         new_names[port] = f"rev2_cut{index}"
     edits = {"disconnect": [], "connect": [], "new_nets": [], "cut_nets": [], "tie_nets": [], "input_nets": [],
              "diodes": [], "spares": {}}
+
+    # A patch register's output is its spare flop's Q net, which stays in the scan chain and gains the patch's loads.
+    flop_outputs = {}
+    for name, master, connections in cells:
+        if master == "sg13g2_sdfrbp_1" and "Q" in connections:
+            flop_outputs[connections["Q"]] = base.pin_net[(taken[name], "Q")]
     for name, master, connections in cells:
         inst = taken[name]
         edits["spares"][name] = inst
         for pin, net in connections.items():
-            if master == "sg13g2_sdfrbp_1" and pin in ("CLK", "RESET_B"):
+            if master == "sg13g2_sdfrbp_1" and pin in ("CLK", "RESET_B", "Q"):
                 continue
-            target = joined.get(net, net)
+            target = flop_outputs.get(joined.get(net, net), joined.get(net, net))
             if target in outputs:
                 target_name = new_names[target]
             elif target in base.driver:
@@ -186,9 +221,12 @@ def main():
         if old is None:
             raise SystemExit(f"cut pin {port} is on no net of the base")
         edits["disconnect"].append([inst, pin, old])
-        edits["cut_nets"].append(old)
+        if old not in edits["cut_nets"]:
+            edits["cut_nets"].append(old)
         target = joined.get(port)
-        if target is not None:
+        if target in outputs:
+            edits["connect"].append([inst, pin, new_names[target]])
+        elif target is not None:
             edits["connect"].append([inst, pin, target])
             if target not in edits["input_nets"]:
                 edits["input_nets"].append(target)
