@@ -105,11 +105,13 @@ $(REV2_TOP)/cones/cones.txt $(REV2_TOP)/cones/cones.json &: $(REV2_TOP)/stamps/c
 		--report $(REV2_TOP)/cones/cones.txt --json $(REV2_TOP)/cones/cones.json
 
 # PATCH
-# Found from nets of the base's final netlist (see the patch script for the method); cones that no gate form covers are
-# copied and mapped onto the spare types by synthesis. REV2_MAP_METHOD = cover copies every cone. A patch written or
+# Found from nets of the base's final netlist (see the patch script for the method). By default a changed cone's leaf
+# is first replaced at its cut pins by the revision's signal, whose cone alone is copied; then gate forms are tried,
+# and cones that no form covers are copied and mapped onto the spare types by synthesis. REV2_MAP_METHOD = forms skips
+# the substitution, and REV2_MAP_METHOD = cover copies every cone. A patch written or
 # mended by hand is given as REV2_PATCH; either way it is proved against the revision's netlist before any spare is
 # taken.
-REV2_MAP_METHOD ?= forms
+REV2_MAP_METHOD ?= substitute
 REV2_PATCH      ?= $(REV2_TOP)/patch/patch.v
 SPARE_TYPES     := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
 	sg13g2_buf_4 sg13g2_dlygate4sd3_1
