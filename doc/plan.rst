@@ -230,8 +230,11 @@ the current sector and one for the queued sector, read from registers that revis
 
 The count is then the number of lane sectors in which the rule fired. It is a lower bound on the lane sectors
 that lost data, since the rule looks for an exact crossing: a stall that overruns a second sector before the rule
-turns to that sector's mark usually gives no event there. The form costs eight registers and a few tens of gates
-in the merge, which suits the spare cells of the production base.
+turns to that sector's mark usually gives no event there. The counted event is a register too, formed a cycle
+early from the next state of the overflow rule, ``open_lanes``, ``dsk_req`` and the flags, so that it holds in each
+cycle the value that the rule above gives, and the counter's adder starts from a flop. The form costs twelve
+registers (eight flags and four counted events) and a few tens of gates in the merge, which suits the spare cells
+of the production base.
 
 Longest formatter stall
 ~~~~~~~~~~~~~~~~~~~~~~~

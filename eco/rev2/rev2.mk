@@ -124,6 +124,77 @@ rev2-faults: $(REV2_SRC)/patched
 	done; \
 	exit $$status
 
+# RTL FORMS
+# The merge, where the counted event is a register, against revision 2's first text, where it was combinational
+# (the revision's merge with tests/cases/rev2_forms/combinational.patch); no other module's text differs. Three proofs
+# share one netlist of the registered text: that text register by register; the first text register by register,
+# with the counted event's port left out of both and its four registers cut from the netlist, so that every register
+# of the first text is paired; and the first text from a reset with the registers free, which covers that port. All
+# three must pass.
+REV2_FORMS      := $(REV2)/forms
+REV2_FIRST_TEXT := tests/cases/rev2_forms/combinational.patch
+FLOW_HOME       ?= /opt/orfs/flow
+SLOW_CELLS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+COUNTED         := overflow_counted
+
+# $(call equiv_job,TEMPLATE,FOLDER,TEXT)
+equiv_job = sed -e "s|@TEXT@|$(3)|g" -e 's|@TOP@|rdc_merge|' -e 's|@SLOW_CELLS@|$(SLOW_CELLS)|' -e 's|@RESET@|rst_n|' \
+	-e 's|@THREADS@|$(THREADS)|' $(1) > $(2)/$(3).yaml
+
+# $(call prove_forms,MERGE_TEXT,FOLDER)
+prove_forms = mkdir -p $(2) && folder=$$(realpath $(2)) && rm -rf $$folder/* && \
+	mkdir -p $$folder/first/rtl $$folder/registered/in $$folder/paired/in $$folder/reset/in && \
+	cp $(REV2_SRC)/rtl/rdc_merge.v $$folder/first/rtl/ && \
+	patch -p1 -s -d $$folder/first --no-backup-if-mismatch < $(REV2_FIRST_TEXT) && \
+	{ $(call synthesize_unit,rdc_merge,$(1),$(SLOW_CELLS),$$folder/registered/in) > $$folder/synth.log 2>&1 || \
+		{ tail -20 $$folder/synth.log; exit 1; }; } && \
+	$(call equiv_reference,rdc_merge,$(1),$(SLOW_CELLS),$$folder/registered/in/registered.v) \
+		> $$folder/registered.reference.log 2>&1 && \
+	$(call equiv_reference,rdc_merge,$$folder/first/rtl/rdc_merge.v,$(SLOW_CELLS),$$folder/reset/in/first.v) \
+		> $$folder/first.reference.log 2>&1 && \
+	$(call equiv_reference,rdc_merge,$$folder/first/rtl/rdc_merge.v,$(SLOW_CELLS),$$folder/paired/in/uncut.v,$(COUNTED)) \
+		> $$folder/uncut.reference.log 2>&1 || { tail -20 $$folder/*.reference.log; exit 1; }; \
+	cp -r $$folder/registered/in/stages $$folder/registered/in/net.v $$folder/reset/in/ && \
+	cp -r $$folder/registered/in/stages $$folder/paired/in/ && \
+	cp $$folder/paired/in/uncut.v.boxes $$folder/paired/in/first.v.boxes && \
+	$(PYTHON) eco/cut_registers.py --netlist $$folder/paired/in/uncut.v --out $$folder/paired/in/first.v --top rdc_merge \
+		--liberty $(SLOW_CELLS) --registers --unpaired-registers '$(COUNTED)[3:0]' > $$folder/cut.log 2>&1 && \
+	$(PYTHON) eco/cut_registers.py --netlist $$folder/registered/in/net.v --out $$folder/paired/in/net.v --top rdc_merge \
+		--liberty $(SLOW_CELLS) --registers '$(COUNTED)[3:0]' --outputs $(COUNTED) >> $$folder/cut.log 2>&1 || \
+		{ cat $$folder/cut.log; exit 1; }; \
+	$(call equiv_job,tools/equiv_rtl.yaml,$$folder/registered,registered) && \
+	$(call equiv_job,tools/equiv_rtl.yaml,$$folder/paired,first) && \
+	$(call equiv_job,tools/equiv_reset.yaml,$$folder/reset,first) && \
+	status=0 && for run in registered paired reset; do \
+		text=first; [ $$run = registered ] && text=registered; \
+		( $(call equiv_check,$$folder/$$run,$$text.yaml) ) > $$folder/$$run.log 2>&1; code=$$?; \
+		echo "rdc_merge $$run: exit $$code"; tail -1 $$folder/$$run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'; \
+		[ $$code = 0 ] || status=1; \
+	done; exit $$status
+
+.PHONY: rev2-forms-equiv rev2-forms-equiv-bad
+
+rev2-forms-equiv: $(REV2_SRC)/patched $(REV2_FIRST_TEXT)
+	@$(call prove_forms,$(REV2_SRC)/rtl/rdc_merge.v,$(REV2_FORMS)/revision)
+
+# Two faulty registered texts, each refused by the proof that covers it with the named points among the differences:
+# a counted event taken from the cycle's own values, a cycle late, at the port; a lane left open after its last word
+# at open_lanes, register by register.
+REV2_FORMS_BAD := counted_late:reset:$(COUNTED)[0] open_after_last:paired:open_lanes[0]
+
+rev2-forms-equiv-bad: $(REV2_SRC)/patched $(REV2_FIRST_TEXT)
+	@status=0; for entry in $(REV2_FORMS_BAD); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; point=$${rest#*:}; copy=$(REV2_FORMS)/$$name; \
+		rm -rf $$copy && mkdir -p $$copy/rtl && cp $(REV2_SRC)/rtl/rdc_merge.v $$copy/rtl/ && \
+		patch -p1 -s -d $$copy --no-backup-if-mismatch < tests/cases/rev2_bad/$$name.patch || { status=1; continue; }; \
+		( $(call prove_forms,$$copy/rtl/rdc_merge.v,$$copy/proof) ) > $$copy/proof.log 2>&1; \
+		if grep -q "^rdc_merge $$run: exit 1$$" $$copy/proof.log && grep -qF "$$point" $$copy/proof/$$run.log $$copy/proof/$$run/first.json; then \
+			echo "$$name: refused by the $$run proof at $$point, as expected"; \
+		else \
+			cat $$copy/proof.log; echo "$$name: not refused by the $$run proof at $$point"; status=1; \
+		fi; \
+	done; exit $$status
+
 # BENCH
 # The bench runs that tell the counting rules apart, with stall_over and the register map, at REV2_PERIOD_NS.
 REV2_PERIOD_NS ?= 6.66
