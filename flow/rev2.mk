@@ -113,8 +113,14 @@ $(REV2_TOP)/cones/cones.txt $(REV2_TOP)/cones/cones.json &: $(REV2_TOP)/stamps/c
 # taken.
 REV2_MAP_METHOD ?= substitute
 REV2_PATCH      ?= $(REV2_TOP)/patch/patch.v
+# net4802 (a hold buffer's copy of dsk_req[0]) left a Metal1 spacing fault at its driver that the router could not
+# clear once the net was routed again, so the patch reads net3425, the other copy beside it.
+REV2_AVOID_NETS ?= net4802
 SPARE_TYPES     := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
 	sg13g2_buf_4 sg13g2_dlygate4sd3_1
+# A group holds one a21oi and one xor2. Mapped for area, the counted events and flags took ten a21oi, more than the
+# groups beside the merge hold, so the copied cones are mapped without them.
+SPARE_MAP_TYPES ?= $(filter-out sg13g2_a21oi_1 sg13g2_xor2_1,$(SPARE_TYPES))
 PATCH_ARGS = --base $(BASE_NETLIST) --after $(REV2_TOP)/synth/synth.v --lef $(CELL_LEF) $(LANE_LEF) --lib $(SLOW_CELLS) \
 	--work $(REV2_TOP)/patch
 
@@ -122,14 +128,15 @@ rev2-patch: $(REV2_TOP)/patch/patch.v
 
 $(REV2_TOP)/stamps/patch: FORCE $(REV2_TOP)/cones/cones.json $(REV2_TOP)/synth/synth.v $(BASE_NETLIST) $(BASE_DEF) \
 		flow/scripts/rev2_patch.py tools/rev2.mk tools/rev2_spare_synth.tcl
-	$(call content_stamp,$(REV2_MAP_METHOD) $(SPARE_TYPES))
+	$(call content_stamp,$(REV2_MAP_METHOD) $(SPARE_MAP_TYPES) $(REV2_AVOID_NETS))
 
 $(REV2_TOP)/patch/patch.v: $(REV2_TOP)/stamps/patch
 	$(PYTHON) flow/scripts/rev2_patch.py plan $(PATCH_ARGS) --base-def $(BASE_DEF) --cones $(REV2_TOP)/cones/cones.json \
-		--method $(REV2_MAP_METHOD) --plan $(REV2_TOP)/patch/plan.json --cover $(REV2_TOP)/patch/cover.v
+		--method $(REV2_MAP_METHOD) --plan $(REV2_TOP)/patch/plan.json --cover $(REV2_TOP)/patch/cover.v \
+		--avoid $(REV2_AVOID_NETS)
 	rm -f $(REV2_TOP)/patch/mapped.v
 	if grep -q '^  assign ' $(REV2_TOP)/patch/cover.v; then \
-		$(call synthesize_spares,rev2_cover,$(REV2_TOP)/patch/cover.v,$(SPARE_TYPES),$(REV2_TOP)/patch/mapped.v,$(REV2_TOP)/patch/mapped.log); \
+		$(call synthesize_spares,rev2_cover,$(REV2_TOP)/patch/cover.v,$(SPARE_MAP_TYPES),$(REV2_TOP)/patch/mapped.v,$(REV2_TOP)/patch/mapped.log); \
 	fi
 	$(PYTHON) flow/scripts/rev2_patch.py assemble --plan $(REV2_TOP)/patch/plan.json --cover $(REV2_TOP)/patch/cover.v \
 		$$(test -f $(REV2_TOP)/patch/mapped.v && echo --mapped $(REV2_TOP)/patch/mapped.v) \

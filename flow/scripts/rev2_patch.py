@@ -11,12 +11,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_cones import OUTPUT_PINS, Cones, Netlist, Values, boundary, endpoints, lef_pins, lib_functions  # noqa: E402
 
 SPARE_TYPES = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_a21oi_1",
-               "sg13g2_o21ai_1", "sg13g2_buf_4", "sg13g2_dlygate4sd3_1", "sg13g2_sdfrbp_1"]
+               "sg13g2_o21ai_1", "sg13g2_buf_4", "sg13g2_dlygate4sd3_1", "sg13g2_sdfrbp_1", "sg13g2_antennanp"]
 SPARE_PINS = {"sg13g2_nand2_1": ("A", "B", "Y"), "sg13g2_nor2_1": ("A", "B", "Y"), "sg13g2_inv_1": ("A", "Y"),
               "sg13g2_xor2_1": ("A", "B", "X"), "sg13g2_mux2_1": ("A0", "A1", "S", "X"),
               "sg13g2_a21oi_1": ("A1", "A2", "B1", "Y"), "sg13g2_o21ai_1": ("A1", "A2", "B1", "Y"),
               "sg13g2_buf_4": ("A", "X"), "sg13g2_dlygate4sd3_1": ("A", "X"),
-              "sg13g2_sdfrbp_1": ("CLK", "RESET_B", "D", "Q", "Q_N")}
+              "sg13g2_sdfrbp_1": ("CLK", "RESET_B", "D", "Q", "Q_N"), "sg13g2_antennanp": ("A",)}
 PLAIN = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 REGISTER = re.compile(r"^sg13g2_s?dfrbp")
@@ -393,13 +393,18 @@ def revision_signals(after, start, cone_cells, depth, support_limit):
     return signals
 
 
-def substitute(base, after, pins, functions, base_values, after_values, changed, endpoints_after, args):
+def substitute(base, after, pins, functions, base_values, after_values, changed, endpoints_after, new_registers, args):
     points_base = endpoints(base, pins)
     changed_points = frozenset(changed)
     mask = base_values.mask
     changed_cells = Cones(base).cells_of([points_base[point] for point in changed])
     after_cells = Cones(after).cells_of([endpoints_after[point] for point in changed])
     rewired = Rewired(base, base_values, functions)
+
+    # A new register that the revision's changed cones read is a signal for every leaf, in its own polarity: it holds a
+    # function of the next state, so no cone after the leaf leads to it, and its output is a spare flop's Q.
+    register_signals = sorted({net for cell in after_cells for pin, net in after.cells[cell][1].items()
+                               if pin not in OUTPUT_PINS and after.driver.get(net, ("",))[0] in new_registers})
 
     leaves = set()
     for cell in changed_cells:
@@ -425,6 +430,10 @@ def substitute(base, after, pins, functions, base_values, after_values, changed,
                 if signal not in seen:
                     seen.add(signal)
                     choices.append((net, invert, size))
+        for net in register_signals:
+            if after_values.value(net) not in seen:
+                seen.add(after_values.value(net))
+                choices.append((net, False, 0))
         if choices:
             options[leaf] = choices
             cut_pins[leaf] = cuts
@@ -517,6 +526,8 @@ def plan(args):
     pins, functions, base, after = load(args)
     cones = json.load(open(args.cones))
     places, upper = def_components(args.base_def)
+    # A net that the ECO's router could not close once rerouted is treated like one on the upper layers.
+    upper |= set(args.avoid)
     base_values = Simulation(base, functions, args.vectors)
     after_values = Simulation(after, functions, args.vectors)
     mask = base_values.mask
@@ -542,7 +553,7 @@ def plan(args):
     substitutions = []
     if args.method == "substitute":
         substitutions, solved = substitute(base, after, pins, functions, base_values, after_values, changed,
-                                           endpoints_after, args)
+                                           endpoints_after, set(cones["new_registers"]), args)
         changed = [point for point in changed if point not in solved]
 
     # Pairs of nets are tried from the old cones of all changed endpoints together, since one endpoint's change
@@ -603,7 +614,7 @@ def plan(args):
             plan_items.append({"endpoint": [name, pin], "old": old, "cover": endpoints_after[(name, pin)]})
             cover_roots.append(((name, pin), endpoints_after[(name, pin)], near))
     for register in cones["new_registers"]:
-        cover_roots.append(((register, "D"), after.cells[register][1]["D"], None))
+        cover_roots.append(((register, "D"), after.cells[register][1]["D"], register_near(after, places, register)))
 
     # A signal that equals an existing net is a rewire; any other is copied from the revision like a cone, and an
     # inverted one gets its inverter in the copy.
@@ -613,6 +624,10 @@ def plan(args):
             value = ~value & mask
         near = places.get(item["pins"][0][0])
         item["key"] = ("~" if item["invert"] else "") + item["signal"]
+        source = after.driver.get(item["signal"], ("",))[0]
+        if source in cones["new_registers"]:
+            item["register"] = source
+            continue
         if value in by_value:
             item["rewire"] = rank(by_value[value], near)[0]
             continue
@@ -624,27 +639,59 @@ def plan(args):
     # New registers are leaves of the copy and become patch registers.
     reused = {}
     copied = {}
+    base_copies = {}
     alternatives = {}
 
     def reuse(net, near):
-        value = after_values.value(net)
         if net.startswith("1'b"):
             return None
-        options = [(other, "") for other in by_value.get(value, [])]
-        options += [(other, "~") for other in by_value.get(~value & mask, [])]
+        return reuse_value(after_values.value(net), near)
+
+    def reuse_value(value, near):
+        # A net with wiring on Metal4 or above cannot gain a pin, so where no other net has the value the cone is
+        # copied further down.
+        options = [(other, "") for other in by_value.get(value, []) if other not in upper]
+        options += [(other, "~") for other in by_value.get(~value & mask, []) if other not in upper]
         if not options:
             return None
 
-        # A net that can gain a pin and has room for one more load first, then the true polarity, then the nearest.
-        # The loads that the mapping puts on it are spread over the other nets of its value in assemble.
+        # A net that has room for one more load first, then the true polarity, then the nearest. The loads that the
+        # mapping puts on it are spread over the other nets of its value in assemble.
         def preference(option):
             other, sign = option
-            return (other in upper, not room(other), sign, rank_cost(other, near), other)
+            return (not room(other), sign, rank_cost(other, near), other)
         options.sort(key=preference)
         chosen, sign = options[0]
         alternatives[chosen] = [[other, args.max_fanout - len(base.loads.get(other, [])) - added[other]]
-                                for other, other_sign in options if other_sign == sign and other not in upper]
+                                for other, other_sign in options if other_sign == sign]
         return sign + chosen
+
+    def base_copy(net, near):
+        # Where only a net with wiring on Metal4 or above has the value, such as a register's D net that crosses the
+        # block, its base driver is copied instead, from inputs that the patch can read; the revision's own cone for
+        # the net may reach no such nets at all.
+        value = after_values.value(net)
+        options = [(other, "") for other in by_value.get(value, []) if other in upper]
+        options += [(other, "~") for other in by_value.get(~value & mask, []) if other in upper]
+        for other, sign in sorted(options, key=lambda option: (rank_cost(option[0], near), option)):
+            cell, pin = base.driver[other]
+            master, connections = base.cells[cell]
+            if boundary(master) or pin not in functions.get(master, {}):
+                continue
+            inputs = {}
+            for input_pin, input_net in connections.items():
+                if input_pin in OUTPUT_PINS:
+                    continue
+                inputs[input_pin] = input_net if input_net.startswith("1'b") else \
+                    reuse_value(base_values.value(input_net), near)
+                if inputs[input_pin] is None:
+                    break
+            else:
+                for input_net in inputs.values():
+                    if not input_net.startswith("1'b"):
+                        reused.setdefault("base:" + input_net.removeprefix("~"), input_net.removeprefix("~"))
+                return {"cell": cell, "master": master, "pin": pin, "inputs": inputs, "sign": sign}
+        return None
 
     stack = [(net.removeprefix("~"), near) for _, net, near in cover_roots]
     signal_roots = {net.removeprefix("~") for point, net, _ in cover_roots if point is None}
@@ -656,6 +703,10 @@ def plan(args):
         existing = None if net in signal_roots else reuse(net, near)
         if existing is not None and not (source and source[0] in cones["new_registers"]):
             reused[net] = existing
+            continue
+        copy = None if net in signal_roots or (source and boundary(after.cells[source[0]][0])) else base_copy(net, near)
+        if copy is not None:
+            base_copies[net] = copy
             continue
         if source is None:
             raise SystemExit(f"net {net} of the revision has no driver and no equal in the base")
@@ -672,8 +723,9 @@ def plan(args):
                 stack.append((input_net, near))
 
     cover_cells = sorted({cell for cell in copied.values() if not REGISTER.match(after.cells[cell][0])})
-    registers = sorted({cell for cell in copied.values() if REGISTER.match(after.cells[cell][0])})
-    write_cover(args.cover, after, functions, cover_cells, registers, reused, [net for _, net, _ in cover_roots])
+    registers = sorted(set(cones["new_registers"]))
+    write_cover(args.cover, after, functions, cover_cells, registers, reused, [net for _, net, _ in cover_roots],
+                base_copies)
     json.dump({"items": plan_items, "substitutions": substitutions, "reused": reused, "alternatives": alternatives,
                "registers": registers,
                "cover_cells": cover_cells,
@@ -683,6 +735,9 @@ def plan(args):
               open(args.plan, "w"), indent=1)
     print(f"plan: {len(plan_items)} changed endpoints, {sum(1 for i in plan_items if 'table' in i)} by a form of the "
           f"old D net, {len(cover_cells)} cells copied for the rest, {len(registers)} new registers")
+    for net, copy in sorted(base_copies.items()):
+        print(f"  {net}: the base's {copy['cell']} ({copy['master']}) copied{', inverted' if copy['sign'] else ''}, "
+              "since its net has wiring on Metal4 or above")
     for item in substitutions:
         print(f"  {item['leaf']} -> {item.get('rewire', item['key'])} at "
               + ", ".join(f"{cell}/{pin}" for cell, pin in item["pins"]))
@@ -693,6 +748,20 @@ def plan(args):
                   f"{', on Metal4 or above: ' + ' '.join(item['upper']) if item['upper'] else ''}")
         else:
             print(f"  {item['endpoint'][0]}/{item['endpoint'][1]}: copied cone")
+
+
+def register_near(after, places, register):
+    # A new register has no place in the base, so its cone's nets are ranked from the base's registers that its next
+    # state reads; without one, every net ranks alike.
+    points = []
+    for cell in Cones(after).cells_of([after.cells[register][1]["D"]]):
+        for pin, net in after.cells[cell][1].items():
+            source = after.driver.get(net)
+            if pin not in OUTPUT_PINS and source and boundary(after.cells[source[0]][0]) and source[0] in places:
+                points.append(places[source[0]])
+    if not points:
+        return None
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
 
 def register_detail(after, after_values, base_values, by_value, register):
@@ -716,15 +785,30 @@ def register_detail(after, after_values, base_values, by_value, register):
     return {"clock": clock, "reset": sorted(equal)[0], "q": connections.get("Q")}
 
 
-def write_cover(path, after, functions, cells, registers, reused, roots):
-    # The copied cells as one module of their Liberty functions, so that synthesis maps them afresh: inputs are the reused nets and the new registers' outputs,
-    # outputs are the changed endpoints' and the new registers' D nets.
+def write_cover(path, after, functions, cells, registers, reused, roots, base_copies):
+    # The copied cells as one module of their Liberty functions, so that synthesis maps them afresh: inputs are the
+    # reused nets and the new registers' outputs, outputs are the changed endpoints' and the new registers' D nets.
+    # A base cell copied for a revision net reads base nets, named base:NET.
     inputs = sorted({net for cell in cells for pin, net in after.cells[cell][1].items()
-                     if pin not in OUTPUT_PINS and (net in reused or after.driver.get(net, ("",))[0] in registers)})
+                     if pin not in OUTPUT_PINS and (net in reused or after.driver.get(net, ("",))[0] in registers)}
+                    | {"base:" + net.removeprefix("~") for copy in base_copies.values() for net in copy["inputs"].values()
+                       if not net.startswith("1'b")})
     inputs = [net for net in inputs if not net.startswith("1'b")]
     outputs = sorted(set(roots))
     inverted = [net for net in outputs if net.startswith("~")]
+
+    # Revision nets that reuse one base net, in either polarity, share an input, so that the mapping sees them equal.
+    shared = {}
+    for net in list(inputs):
+        key = reused[net].removeprefix("~") if net in reused else net
+        if key in shared:
+            inputs.remove(net)
+        shared.setdefault(key, net)
     names = {net: f"p{index}" for index, net in enumerate(inputs)}
+    for net in reused:
+        first = shared.get(reused[net].removeprefix("~"))
+        if first in names and net not in names:
+            names[net] = names[first]
     names.update({net: f"q{index}" for index, net in enumerate(outputs)})
     passed = [net for net in outputs if net in names and net in inputs]
     wires = sorted({net for cell in cells for net in after.cells[cell][1].values()} - set(names))
@@ -758,6 +842,19 @@ def write_cover(path, after, functions, cells, registers, reused, roots):
                         expression = re.sub(rf"\b{input_pin}\b", ref(input_net), expression)
                 expression = expression.replace("ZERO", "1'b0").replace("ONE", "1'b1")
                 out.write(f"  assign {ref(net)} = {expression}; // {master} {cell}\n")
+        for net, copy in sorted(base_copies.items()):
+            expression = functions[copy["master"]][copy["pin"]]
+            for input_pin, input_net in sorted(copy["inputs"].items(), key=lambda item: -len(item[0])):
+                if input_net.startswith("1'b"):
+                    operand = input_net
+                else:
+                    operand = names["base:" + input_net.removeprefix("~")]
+                    operand = f"(~{operand})" if input_net.startswith("~") else operand
+                expression = re.sub(rf"\b{input_pin}\b", operand, expression)
+            expression = expression.replace("ZERO", "1'b0").replace("ONE", "1'b1")
+            if copy["sign"]:
+                expression = f"~({expression})"
+            out.write(f"  assign {ref(net)} = {expression}; // {copy['master']} {copy['cell']} of the base\n")
         for key in inverted:
             out.write(f"  assign {names[key]} = ~{ref(key[1:])};\n")
         if passed:
@@ -908,8 +1005,11 @@ def assemble(args):
         for item in planned["substitutions"]:
             if "rewire" in item:
                 continue
-            port = next(p for p, original in cover_ports.items() if original == item["key"])
-            mapped = outer(port, "rev2_m_")
+            if "register" in item:
+                mapped = register_q[item["register"]]
+            else:
+                port = next(p for p, original in cover_ports.items() if original == item["key"])
+                mapped = outer(port, "rev2_m_")
             for cell, pin in item["pins"]:
                 outputs[f"{cell}/{pin}"] = mapped
             notes.append(f"{item['leaf']} replaced by the revision's {item['key']} at "
@@ -1102,6 +1202,7 @@ def main():
     parser.add_argument("--signal-leaves", type=int, default=10, help="most leaves of a substitute signal")
     parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     parser.add_argument("--cone-nets", type=int, default=400, help="nets of the old cone tried in pairs")
+    parser.add_argument("--avoid", nargs="*", default=[], help="nets that the patch may not read")
     parser.add_argument("--work", default="/tmp")
     parser.add_argument("--plan")
     parser.add_argument("--cover")
