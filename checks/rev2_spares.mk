@@ -16,8 +16,8 @@ rev2_spare_args = --def $(1) --level top --stage final --lef $(BASE_LANE)/rdc_la
 .PHONY: rev2-spare-check rev2-spare-check-bad rev2-spares-current
 
 # The committed copies must be those of the build's ECO, or the check would judge the DEF against another patch.
-rev2-spares-current: $(REV2_USED) $(REV2_USED_PATCH) $(REV2_TOP)/spares/spares.txt $(REV2_TOP)/patch/patch.v
-	@cmp -s $(REV2_USED) $(REV2_TOP)/spares/spares.txt && cmp -s $(REV2_USED_PATCH) $(REV2_TOP)/patch/patch.v || \
+rev2-spares-current: $(REV2_USED) $(REV2_USED_PATCH) $(REV2_TOP)/spares/spares.txt $(REV2_TOP)/spares/patch.v
+	@cmp -s $(REV2_USED) $(REV2_TOP)/spares/spares.txt && cmp -s $(REV2_USED_PATCH) $(REV2_TOP)/spares/patch.v || \
 		{ echo "$(REV2_USED) or $(REV2_USED_PATCH) differs from the build's ECO: make -f flow/rev2.mk rev2-spares-record"; \
 		exit 1; }
 

@@ -336,8 +336,8 @@ def trace_chains(netlist, scan_cells):
 
 
 # USED SPARES
-# The list that the ECO's spare assignment writes (group, spare cell, patch instance; a diode's patch instance is
-# "diode of NET") and the patch netlist that it was made from.
+# The list that the ECO's spare assignment writes (group, spare cell, patch instance) and the patch netlist with the
+# diodes that the assignment took, each an antenna cell of the patch on its net.
 
 def read_used(path):
     used = {}
@@ -404,8 +404,7 @@ def check_used(netlist, groups, table, used):
     members = {inst for group in groups.values() for inst in group.values()}
     faults, taken = [], {}
     unknown = sorted(inst for inst in listed if inst not in members)
-    cells = {name: cell for name, cell in listed.items() if not cell.startswith("diode of ")}
-    spare_of = {cell: inst for inst, cell in cells.items()}
+    spare_of = {cell: inst for inst, cell in listed.items()}
     unlisted = sorted(set(patch["cells"]) - set(spare_of))
     strangers = sorted(cell for cell in spare_of if cell not in patch["cells"])
     for name in unknown:
@@ -502,15 +501,6 @@ def check_used(netlist, groups, table, used):
                 if (path[-1], netlist.inverted(path)) != (wanted_path[-1], netlist.inverted(wanted_path)):
                     faults.append(f"{inst}/RESET_B from {path[-1]}, the patch's {name} on {wanted} from "
                                   f"{wanted_path[-1]}")
-
-    for inst, cell in sorted(listed.items()):
-        if not cell.startswith("diode of ") or inst not in members:
-            continue
-        net = def_net(cell[len("diode of "):]) or cell[len("diode of "):]
-        actual = netlist.pin_net.get((inst, "A"))
-        if actual != net:
-            faults.append(f"{inst}/A on {actual or 'no net'}, not on {net}")
-        taken[inst] = {"A"}
 
     report("used", not faults, f"{len(listed)} listed spares against the patch's {len(patch['cells'])} cells, "
            f"{len(faults)} faults" + (f"; {'; '.join(faults[:4])}" if faults else "")

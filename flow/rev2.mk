@@ -152,17 +152,24 @@ $(REV2_TOP)/patch/verify.txt: $(REV2_TOP)/stamps/verify
 	@cat $@
 
 # SPARES
-# Each patch cell on a free spare of its type in the nearest group; the list of spares used and the spares left per
-# group are written beside the connection edits.
+# Each patch cell on a free spare of its type in the nearest group; the list of spares used, the spares left per
+# group and the patch with the buffers and diodes that the assignment adds are written beside the connection edits,
+# and that patch is proved again.
 rev2-spares: $(REV2_TOP)/spares/spares.txt
 
-$(REV2_TOP)/stamps/spares: FORCE $(REV2_TOP)/patch/verify.txt $(REV2_PATCH) $(BASE_DEF) flow/scripts/rev2_spares.py
+$(REV2_TOP)/stamps/spares: FORCE $(REV2_TOP)/patch/verify.txt $(REV2_PATCH) $(BASE_DEF) flow/scripts/rev2_spares.py \
+		flow/scripts/rev2_patch.py
 	$(call content_stamp,spares)
 
-$(REV2_TOP)/spares/spares.txt $(REV2_TOP)/spares/left.txt $(REV2_TOP)/spares/edits.json &: $(REV2_TOP)/stamps/spares
+$(REV2_TOP)/spares/spares.txt $(REV2_TOP)/spares/left.txt $(REV2_TOP)/spares/edits.json $(REV2_TOP)/spares/patch.v &: \
+		$(REV2_TOP)/stamps/spares
 	mkdir -p $(REV2_TOP)/spares
 	$(PYTHON) flow/scripts/rev2_spares.py --def $(BASE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(LANE_LEF) --patch $(REV2_PATCH) \
-		--list $(REV2_TOP)/spares/spares.txt --left $(REV2_TOP)/spares/left.txt --edits $(REV2_TOP)/spares/edits.json
+		--list $(REV2_TOP)/spares/spares.txt --left $(REV2_TOP)/spares/left.txt --edits $(REV2_TOP)/spares/edits.json \
+		--patch-out $(REV2_TOP)/spares/patch.v
+	$(PYTHON) flow/scripts/rev2_patch.py verify $(PATCH_ARGS) --patch $(REV2_TOP)/spares/patch.v \
+		> $(REV2_TOP)/spares/verify.txt || { cat $(REV2_TOP)/spares/verify.txt; exit 1; }
+	@cat $(REV2_TOP)/spares/verify.txt
 
 # ROUTING
 # A session from the base's DEF with every other net held as special wiring, the new and touched nets routed on
@@ -285,10 +292,10 @@ rev2-gds-bad: $(REV2_TOP)/gds/layers.txt
 	@echo "layer comparison refused the GDS with a Metal4 shape added, as it should"
 
 # RECORD OF THE SPARES USED
-# The list of spares used and the patch that it was made from, copied into eco/rev2 for the spare check of the ECO'd
-# DEF (checks/rev2_spares.mk), which fails while the copies differ from the build's. Run after an ECO whose result is
+# The list of spares used and the patch with its diodes, copied into eco/rev2 for the spare check of the ECO'd DEF
+# (checks/rev2_spares.mk), which fails while the copies differ from the build's. Run after an ECO whose result is
 # kept, and commit the copies with it.
-rev2-spares-record: $(REV2_TOP)/spares/spares.txt $(REV2_PATCH)
+rev2-spares-record: $(REV2_TOP)/spares/spares.txt $(REV2_TOP)/spares/patch.v
 	mkdir -p eco/rev2
 	cp $(REV2_TOP)/spares/spares.txt eco/rev2/spares_used.txt
-	cp $(REV2_PATCH) eco/rev2/spares_patch.v
+	cp $(REV2_TOP)/spares/patch.v eco/rev2/spares_patch.v

@@ -9,9 +9,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", "..", "checks"))
 import layout  # noqa: E402
-from rev2_patch import SPARE_PINS, read_module  # noqa: E402
+from rev2_patch import SPARE_PINS, read_module, verilog_name  # noqa: E402
 
 SPARE = re.compile(r"^spare_g(\d+)_(.+?)(?:_([ab]))?$")
+LOWER = {"Metal1", "Metal2", "Metal3"}
 CLOCK_REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 OUTPUTS = {"Y", "X", "Q", "Q_N"}
 
@@ -53,6 +54,14 @@ class Base:
     def master(self, inst):
         return self.design["components"][self.raw_inst[inst]][0]
 
+    def lower_only(self, net):
+        # The net's wiring stays on Metal1 to Metal3, so the ECO may route it again whole.
+        for item in self.design["nets"][self.raw_net[net]]["wires"]:
+            layers = {layer for layer, _ in self.design["vias"].get(item[2], [])} if item[0] == "via" else {item[1]}
+            if not layers or layers - LOWER:
+                return False
+        return True
+
     def root(self, net):
         # Back through buffers and inverters of a clock or reset tree to a port or the first other driver.
         for _ in range(64):
@@ -73,13 +82,18 @@ def main():
     parser.add_argument("--list", required=True, help="spares used: group, cell, patch instance")
     parser.add_argument("--left", required=True, help="spares left per group")
     parser.add_argument("--edits", required=True, help="connection edits for the routing session")
+    parser.add_argument("--patch-out", required=True, help="the patch with the diodes it takes, as antenna cells")
+    parser.add_argument("--window", type=float, default=150.0,
+                        help="spares are taken within this margin (um) of the box around the base cells on the patch's nets")
+    parser.add_argument("--buffer-length", type=float, default=300.0,
+                        help="a net with a load farther than this (um) from its driver is driven through a spare buf_4")
     parser.add_argument("--diode-span", type=float, default=200.0,
                         help="a new net whose pins span more than this (um, half perimeter) takes a diode")
     args = parser.parse_args()
 
     lef, design = read_design(args.def_path, args.lef)
     base = Base(lef, design)
-    ports, cells, assigns, _ = read_module(args.patch)
+    ports, cells, assigns, comments = read_module(args.patch)
 
     # FREE SPARES
     # A spare is free while every input sits on its group's tie net and no output is on a net of its own, the
@@ -114,6 +128,8 @@ def main():
     def base_anchors(connections):
         points = []
         for pin, net in connections.items():
+            if pin in ("CLK", "RESET_B"):
+                continue
             if net in outputs:
                 points.append(base.centre(net.rsplit("/", 1)[0]))
             elif net in base.driver and base.driver[net][0] != "PIN" and net not in ("clk", "pclk"):
@@ -123,7 +139,8 @@ def main():
     # CRITICAL CELLS
     # The cells that drive a cut pin, and their fan-in back to existing nets and patch registers, lie on paths that
     # go on through the base's own logic, so they are placed first, from the cut pin back, and drawn three times as
-    # hard to the cut pins' cells as to anything else.
+    # hard to the cut pins' cells as to anything else. A patch register that drives a cut pin brings its own fan-in
+    # along, since its next state is formed from the base's late nets, and stops at the registers behind it.
     drivers = {}
     for name, master, connections in cells:
         for pin, net in connections.items():
@@ -134,19 +151,32 @@ def main():
     for port in sorted(outputs):
         net = joined.get(port, port)
         if net in drivers:
-            queue.append((drivers[net], base.centre(port.rsplit("/", 1)[0])))
+            queue.append((drivers[net], base.centre(port.rsplit("/", 1)[0]), False))
     while queue:
-        name, point = queue.pop(0)
+        name, point, behind_register = queue.pop(0)
+        master, connections = by_name[name]
+        if master == "sg13g2_sdfrbp_1" and behind_register:
+            continue
         pull.setdefault(name, []).append(point)
         if name in critical:
             continue
         critical.append(name)
-        master, connections = by_name[name]
-        if master == "sg13g2_sdfrbp_1":
-            continue
+        behind_register = behind_register or master == "sg13g2_sdfrbp_1"
         for pin, net in connections.items():
-            if pin not in OUTPUTS and net in drivers:
-                queue.append((drivers[net], point))
+            if pin not in OUTPUTS and pin not in ("CLK", "RESET_B") and net in drivers:
+                queue.append((drivers[net], point, behind_register))
+
+    # WINDOW
+    # Spares outside the box around the base cells that the patch reads and cuts, widened by the margin, are left
+    # alone: a cell out there lengthens every path through it, and the greedy below can strand a whole lane there.
+    anchor_points = [point for _, _, connections in cells for point in base_anchors(connections)]
+    low_x = min(x for x, _ in anchor_points) - args.window
+    high_x = max(x for x, _ in anchor_points) + args.window
+    low_y = min(y for _, y in anchor_points) - args.window
+    high_y = max(y for _, y in anchor_points) + args.window
+    for spare in spares.values():
+        x, y = spare["place"]
+        spare["inside"] = spare["cell"] == "sg13g2_antennanp" or (low_x <= x <= high_x and low_y <= y <= high_y)
 
     taken = {}
     order = [(name, *by_name[name]) for name in critical]
@@ -163,13 +193,16 @@ def main():
                 continue
             if name in taken:
                 spares[taken[name]]["free"] = True
-            choices = [inst for inst, spare in spares.items() if spare["free"] and spare["cell"] == master]
+            choices = [inst for inst, spare in spares.items()
+                       if spare["free"] and spare["inside"] and spare["cell"] == master]
             if master == "sg13g2_sdfrbp_1":
+                # A patch register's loads join its spare's Q net, which therefore may not reach above Metal3.
                 clock, reset = connections.get("CLK"), connections.get("RESET_B")
                 choices = [inst for inst in choices if base.root(base.pin_net[(inst, "CLK")]) == clock
-                           and base.root(base.pin_net[(inst, "RESET_B")]) == base.root(reset)]
+                           and base.root(base.pin_net[(inst, "RESET_B")]) == base.root(reset)
+                           and base.lower_only(base.pin_net[(inst, "Q")])]
             if not choices:
-                raise SystemExit(f"no free spare {master} for {name}" +
+                raise SystemExit(f"no free spare {master} within the window for {name}" +
                                  (f" on clock {connections.get('CLK')}" if master == "sg13g2_sdfrbp_1" else ""))
             best = min(choices, key=lambda inst: (sum(abs(spares[inst]["place"][0] - x) + abs(spares[inst]["place"][1] - y)
                                                       for x, y in points), inst))
@@ -178,6 +211,137 @@ def main():
     missing = [name for name, _, _ in cells if name not in taken]
     if missing:
         raise SystemExit("patch cells with no anchor: " + ", ".join(missing))
+
+    # REFINEMENT
+    # The greedy places a cell before most of its neighbours, so a cell whose type runs short nearby can be left far
+    # off with a chain of long wires behind it. Moves to a free spare of the same type, and swaps of two cells of one
+    # type, are then taken while they shorten the patch's wiring (half perimeters), the critical cells' nets counted
+    # twice.
+    fixed, members = {}, {}
+    for name, master, connections in cells:
+        for pin, net in connections.items():
+            if master == "sg13g2_sdfrbp_1" and pin in ("CLK", "RESET_B"):
+                continue
+            net = joined.get(net, net)
+            members.setdefault(net, set()).add(name)
+            points = fixed.setdefault(net, [])
+            if net in outputs and not points:
+                points.append(base.centre(net.rsplit("/", 1)[0]))
+            elif net in base.driver and base.driver[net][0] != "PIN" and not points:
+                points.append(base.centre(base.driver[net][0]))
+    for port in outputs:
+        net = joined.get(port, port)
+        if net != port and net in fixed:
+            fixed[net].append(base.centre(port.rsplit("/", 1)[0]))
+    weight = {net: 2 if any(name in critical for name in names) else 1 for net, names in members.items()}
+    cell_nets = {}
+    for net, names in members.items():
+        for name in names:
+            cell_nets.setdefault(name, set()).add(net)
+
+    def length(net):
+        points = fixed[net] + [spares[taken[name]]["place"] for name in members[net]]
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        return weight[net] * (max(xs) - min(xs) + max(ys) - min(ys))
+
+    def eligible(name, inst):
+        master, connections = by_name[name]
+        if spares[inst]["cell"] != master:
+            return False
+        if master != "sg13g2_sdfrbp_1":
+            return True
+        return (base.root(base.pin_net[(inst, "CLK")]) == connections.get("CLK")
+                and base.root(base.pin_net[(inst, "RESET_B")]) == base.root(connections.get("RESET_B"))
+                and base.lower_only(base.pin_net[(inst, "Q")]))
+
+    holder = {inst: name for name, inst in taken.items()}
+    for _ in range(50):
+        improved = False
+        for name, master, _ in cells:
+            current = taken[name]
+            best = (0.0, None)
+            for inst, spare in spares.items():
+                if inst == current or spare["cell"] != master or not spare["inside"] or not (spare["free"] or inst in holder):
+                    continue
+                other = holder.get(inst)
+                if not eligible(name, inst) or (other and not eligible(other, current)):
+                    continue
+                nets = cell_nets[name] | (cell_nets[other] if other else set())
+                before = sum(length(net) for net in nets)
+                taken[name] = inst
+                if other:
+                    taken[other] = current
+                delta = sum(length(net) for net in nets) - before
+                taken[name] = current
+                if other:
+                    taken[other] = inst
+                if delta < best[0] - 1e-6:
+                    best = (delta, inst)
+            if best[1] is None:
+                continue
+            inst, other = best[1], holder.get(best[1])
+            taken[name] = inst
+            holder[inst] = name
+            spares[inst]["free"] = False
+            if other:
+                taken[other] = current
+                holder[current] = other
+            else:
+                del holder[current]
+                spares[current]["free"] = True
+            improved = True
+        if not improved:
+            break
+
+    # BUFFERS
+    # A net whose pins end farther than the buffer length from its driver leaves a one-times spare gate, or the base
+    # cell behind an existing net, driving a long wire, and the slew limit breaks along it. Such a net gets the
+    # spare buf_4 nearest its driver, if one is free within half the buffer length, and the patch's loads move to the
+    # buffer's output. Nets that a spare gate drives take the buffers first, the longest first, and then those of
+    # the base, whose drivers are mostly larger. Nets into cut pins keep their driver: the counted events' flops sit
+    # beside the adder.
+    buffers, wanted = [], []
+    for net in sorted(members):
+        if net in outputs or any(net == joined.get(port) for port in outputs):
+            continue
+        driving = [name for name in members[net] if any(pin in OUTPUTS and joined.get(value, value) == net
+                                                        for pin, value in by_name[name][1].items())]
+        if driving:
+            source = spares[taken[driving[0]]]["place"]
+        elif net in base.driver and base.driver[net][0] != "PIN":
+            source = base.centre(base.driver[net][0])
+        else:
+            continue
+        loads = [name for name in members[net] if name not in driving]
+        far = max((abs(spares[taken[name]]["place"][0] - source[0]) + abs(spares[taken[name]]["place"][1] - source[1])
+                   for name in loads), default=0)
+        if far > args.buffer_length:
+            wanted.append((not driving, -far, net, source, driving, loads))
+    for _, far, net, source, driving, loads in sorted(wanted):
+        far = -far
+
+        def distance(inst):
+            return abs(spares[inst]["place"][0] - source[0]) + abs(spares[inst]["place"][1] - source[1])
+        choices = [inst for inst, spare in spares.items() if spare["free"] and spare["cell"] == "sg13g2_buf_4"
+                   and distance(inst) <= args.buffer_length / 2]
+        if not choices:
+            print(f"spares: no free buf_4 near the driver of {net}, whose farthest load is {far:.0f} um out")
+            continue
+        buffer_inst = min(choices, key=lambda inst: (distance(inst), inst))
+        name = f"rev2_b{len(buffers) + 1}"
+        buffered = f"rev2_buffered{len(buffers) + 1}"
+        for load in loads:
+            connections = by_name[load][1]
+            for pin, value in connections.items():
+                if pin not in OUTPUTS and joined.get(value, value) == net:
+                    connections[pin] = buffered
+        cells.append((name, "sg13g2_buf_4", {"A": net, "X": buffered}))
+        by_name[name] = ("sg13g2_buf_4", cells[-1][2])
+        taken[name] = buffer_inst
+        spares[buffer_inst]["free"] = False
+        buffers.append((net, far))
+    for net, far in buffers:
+        print(f"spares: {net} buffered, its farthest load {far:.0f} um from its driver")
 
     # EDITS
     # New nets are named after the patch's nets; a cut pin's new net after its index among the outputs.
@@ -188,6 +352,7 @@ def main():
              "diodes": [], "spares": {}}
 
     # A patch register's output is its spare flop's Q net, which stays in the scan chain and gains the patch's loads.
+    patch_nets = {}                     # the DEF's new or rerouted net -> the patch's net
     flop_outputs = {}
     for name, master, connections in cells:
         if master == "sg13g2_sdfrbp_1" and "Q" in connections:
@@ -213,6 +378,7 @@ def main():
                 if old == spares[inst]["tie"] and old not in edits["tie_nets"]:
                     edits["tie_nets"].append(old)
             edits["connect"].append([inst, pin, target_name])
+            patch_nets.setdefault(target_name, net)
             if target_name not in base.raw_net and target_name not in edits["new_nets"]:
                 edits["new_nets"].append(target_name)
     for port in sorted(outputs):
@@ -224,7 +390,13 @@ def main():
         if old not in edits["cut_nets"]:
             edits["cut_nets"].append(old)
         target = joined.get(port)
-        if target in outputs:
+        if joined.get(port, port) in flop_outputs:
+            flop_net = flop_outputs[joined.get(port, port)]
+            edits["connect"].append([inst, pin, flop_net])
+            patch_nets.setdefault(flop_net, joined.get(port, port))
+            if flop_net not in edits["input_nets"]:
+                edits["input_nets"].append(flop_net)
+        elif target in outputs:
             edits["connect"].append([inst, pin, new_names[target]])
         elif target is not None:
             edits["connect"].append([inst, pin, target])
@@ -232,29 +404,69 @@ def main():
                 edits["input_nets"].append(target)
         else:
             edits["connect"].append([inst, pin, new_names[port]])
+            patch_nets.setdefault(new_names[port], port)
             if new_names[port] not in edits["new_nets"]:
                 edits["new_nets"].append(new_names[port])
 
     # DIODES
-    # A new net whose pins span far gets a diode of the nearest group with one free.
+    # A new net whose pins span far gets a diode of the group with one free nearest the input that lies farthest from
+    # the driver, where the long wire ends at a gate.
+    diode_nets = {}
     for net in edits["new_nets"]:
-        points = [base.centre(inst) for inst, pin, target in edits["connect"] if target == net]
+        pins = [(inst, pin) for inst, pin, target in edits["connect"] if target == net]
+        sources = [base.centre(inst) for inst, pin in pins if pin in OUTPUTS]
+        sinks = [base.centre(inst) for inst, pin in pins if pin not in OUTPUTS]
+        points = sources + sinks
+        if not sources or not sinks:
+            continue
         span = (max(p[0] for p in points) - min(p[0] for p in points)) + (max(p[1] for p in points) - min(p[1] for p in points))
         if span <= args.diode_span:
             continue
-        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        source = sources[0]
+        far = max(sinks, key=lambda point: abs(point[0] - source[0]) + abs(point[1] - source[1]))
         choices = [inst for inst, spare in spares.items() if spare["free"] and spare["cell"] == "sg13g2_antennanp"]
         if not choices:
             raise SystemExit(f"no free diode for {net}")
-        diode = min(choices, key=lambda inst: abs(spares[inst]["place"][0] - centre[0]) + abs(spares[inst]["place"][1] - centre[1]))
+        diode = min(choices, key=lambda inst: (abs(spares[inst]["place"][0] - far[0]) + abs(spares[inst]["place"][1] - far[1]), inst))
+        # A diode far from the gate would only lengthen the net; the router's antenna check judges the net then.
+        if abs(spares[diode]["place"][0] - far[0]) + abs(spares[diode]["place"][1] - far[1]) > args.diode_span / 2:
+            continue
         spares[diode]["free"] = False
         edits["disconnect"].append([diode, "A", spares[diode]["tie"]])
         edits["connect"].append([diode, "A", net])
         edits["diodes"].append([diode, net])
-        taken[f"diode of {net}"] = diode
+        taken[f"rev2_d{len(edits['diodes'])}"] = diode
+        diode_nets[f"rev2_d{len(edits['diodes'])}"] = net
         if spares[diode]["tie"] not in edits["tie_nets"]:
             edits["tie_nets"].append(spares[diode]["tie"])
     json.dump(edits, open(args.edits, "w"), indent=1)
+
+    # PATCH AS PLACED
+    # The spare check reads every spare taken from one netlist, so the buffers and diodes join the patch.
+    for name, net in diode_nets.items():
+        cells.append((name, "sg13g2_antennanp", {"A": patch_nets[net]}))
+    inputs = sorted(port for port, kind in ports.items() if kind == "input")
+    cut = sorted(port for port, kind in ports.items() if kind == "output")
+    wires = sorted({net for _, _, connections in cells for net in connections.values()}
+                   - set(inputs) - set(cut) - {"clk", "pclk"})
+    with open(args.patch_out, "w") as out:
+        out.write(f"// generated by flow/scripts/rev2_spares.py from {args.patch}, with the buffers and diodes that the "
+                  "spares added\n")
+        for comment in comments:
+            out.write(comment + "\n")
+        out.write("module rev2_patch (\n  " + ",\n  ".join(verilog_name(p) for p in inputs + cut) + ");\n")
+        for net in inputs:
+            out.write(f"  input {verilog_name(net)};\n")
+        for net in cut:
+            out.write(f"  output {verilog_name(net)};\n")
+        for net in wires:
+            out.write(f"  wire {verilog_name(net)};\n")
+        for name, master, connections in cells:
+            text = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in connections.items())
+            out.write(f"  {master} {verilog_name(name)} ({text});\n")
+        for left, right in assigns:
+            out.write(f"  assign {verilog_name(left)} = {verilog_name(right)};\n")
+        out.write("endmodule\n")
 
     with open(args.list, "w") as out:
         out.write(f"# generated by flow/scripts/rev2_spares.py from {args.patch}\n")
