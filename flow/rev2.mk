@@ -50,7 +50,7 @@ define content_stamp
 endef
 
 .PHONY: rev2-all rev2-dev-src rev2-synth rev2-cones rev2-patch rev2-spares rev2-route rev2-check rev2-check-bad rev2-gds-bad \
-	rev2-timing rev2-gds rev2-spares-record FORCE
+	rev2-timing rev2-timing-base rev2-gds rev2-spares-record FORCE
 FORCE:
 
 # DEVELOPMENT SOURCES
@@ -232,26 +232,40 @@ rev2-check-bad: $(REV2_TOP)/check/rerouted.txt
 rev2-timing: $(REV2_TOP)/timing/summary.txt
 
 TIMING_RUNS := 150mhz_slow 150mhz_fast 136mhz_slow 136mhz_fast
-timing_sdc = $(if $(filter 150mhz%,$(1)),constraints/rdc_top_150mhz_func.sdc,constraints/rdc_top_func.sdc)
-timing_libs = $(if $(filter %slow,$(1)),$(SLOW_CELLS) $(LANE_SLOW),$(FAST_CELLS) $(LANE_FAST))
 
 $(REV2_TOP)/stamps/timing: FORCE $(REV2_TOP)/final.def $(REV2_TOP)/check/rerouted.txt flow/scripts/rev2_timing.tcl \
 		constraints/rdc_top_150mhz_func.sdc constraints/rdc_top_func.sdc constraints/rdc_150mhz.sdc $(GRADE_SDC) \
 		$(LANE_SLOW) $(LANE_FAST)
 	$(call content_stamp,$(TIMING_RUNS))
 
-$(REV2_TOP)/timing/summary.txt: $(REV2_TOP)/stamps/timing
-	mkdir -p $(REV2_TOP)/timing
+# $(call time_def,DEF,FOLDER,REROUTED_LIST)
+define time_def
+	mkdir -p $(2)
 	for run in $(TIMING_RUNS); do \
 		case $$run in 150mhz*) sdc=constraints/rdc_top_150mhz_func.sdc;; *) sdc=constraints/rdc_top_func.sdc;; esac; \
 		case $$run in *slow) libs='$(SLOW_CELLS) $(LANE_SLOW)';; *) libs='$(FAST_CELLS) $(LANE_FAST)';; esac; \
-		TIMING_CORNER=$${run#*_} TIMING_LIBS="$$libs" TIMING_LEFS='$(CELL_LEF) $(LANE_LEF)' TIMING_DEF=$(REV2_TOP)/final.def \
-		TIMING_SDC=$$sdc TIMING_OUT=$(REV2_TOP)/timing/$$run.txt TIMING_NEW_NETS='rev2_*' \
-		TIMING_REROUTED=$(REV2_TOP)/check/rerouted.txt \
-		$(call pnr_script,flow/scripts/rev2_timing.tcl,$(REV2_TOP)/timing/$$run.log) || exit 1; \
+		TIMING_CORNER=$${run#*_} TIMING_LIBS="$$libs" TIMING_LEFS='$(CELL_LEF) $(LANE_LEF)' TIMING_DEF=$(1) \
+		TIMING_SDC=$$sdc TIMING_OUT=$(2)/$$run.txt TIMING_NEW_NETS='rev2_*' TIMING_REROUTED=$(3) \
+		$(call pnr_script,flow/scripts/rev2_timing.tcl,$(2)/$$run.log) || exit 1; \
 	done
-	for run in $(TIMING_RUNS); do echo "$$run"; sed -n '2,5p' $(REV2_TOP)/timing/$$run.txt; done > $@
-	@cat $@
+	for run in $(TIMING_RUNS); do echo "$$run"; sed -n '2,5p' $(2)/$$run.txt; done > $(2)/summary.txt
+	@cat $(2)/summary.txt
+endef
+
+$(REV2_TOP)/timing/summary.txt: $(REV2_TOP)/stamps/timing
+	$(call time_def,$(REV2_TOP)/final.def,$(REV2_TOP)/timing,$(REV2_TOP)/check/rerouted.txt)
+
+# The base's final DEF under the same script, clocks and corners, for a comparison like for like; it has no new or
+# rerouted nets, so only its whole-top figures and violations count.
+rev2-timing-base: $(REV2)/base_timing/summary.txt
+
+$(REV2)/stamps/base_timing: FORCE $(BASE_DEF) flow/scripts/rev2_timing.tcl constraints/rdc_top_150mhz_func.sdc \
+		constraints/rdc_top_func.sdc constraints/rdc_150mhz.sdc $(GRADE_SDC) $(LANE_SLOW) $(LANE_FAST)
+	$(call content_stamp,$(TIMING_RUNS))
+
+$(REV2)/base_timing/summary.txt: $(REV2)/stamps/base_timing
+	mkdir -p $(REV2)/base_timing && : > $(REV2)/base_timing/rerouted.txt
+	$(call time_def,$(BASE_DEF),$(REV2)/base_timing,$(REV2)/base_timing/rerouted.txt)
 
 # GDS
 # The stock flow's stream-out of the ECO'd DEF with the cells' and the base lane's GDS, in a work folder of its own,

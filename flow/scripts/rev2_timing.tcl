@@ -32,7 +32,8 @@ proc worst {kind through} {
     format "%.3f ns at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]
 }
 puts $report "new nets [llength $new_nets]: setup [worst max $new_nets], hold [worst min $new_nets]"
-puts $report "rerouted nets [llength $rerouted]: setup [worst max [get_nets $rerouted]], hold [worst min [get_nets $rerouted]]"
+set rerouted_nets [get_nets -quiet $rerouted]
+puts $report "rerouted nets [llength $rerouted]: setup [worst max $rerouted_nets], hold [worst min $rerouted_nets]"
 puts $report "whole top: setup [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
 puts $report "slew, capacitance and fanout violations: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]"
 close $report
@@ -40,6 +41,8 @@ if {[llength $new_nets]} {
     report_checks -path_delay max -through $new_nets -group_path_count 3 -fields {slew cap fanout} >> $::env(TIMING_OUT)
     report_checks -path_delay min -through $new_nets -group_path_count 3 -fields {slew cap fanout} >> $::env(TIMING_OUT)
 }
-report_checks -path_delay max -through [get_nets $rerouted] -group_path_count 3 >> $::env(TIMING_OUT)
-report_checks -path_delay min -through [get_nets $rerouted] -group_path_count 3 >> $::env(TIMING_OUT)
+if {[llength $rerouted_nets]} {
+    report_checks -path_delay max -through $rerouted_nets -group_path_count 3 >> $::env(TIMING_OUT)
+    report_checks -path_delay min -through $rerouted_nets -group_path_count 3 >> $::env(TIMING_OUT)
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(TIMING_OUT)
