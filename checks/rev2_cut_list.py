@@ -60,8 +60,10 @@ def main():
         if not args.used:
             sys.exit("rev2_cut_list: the final level needs --used")
         used = read_used(args.used)
+        # The list names a patch register by its instance, with the synthesis's suffix for the kind of flop.
+        by_register = {register_name(cell): spare for cell, spare in used.items()}
         for name in new:
-            spare = used.get(name)
+            spare = by_register.get(name)
             if spare is None or not SPARE_FLOP.match(spare):
                 sys.exit(f"rev2_cut_list: new register {name} is on no spare flop of {args.used}")
         for patch_cell, spare in sorted(used.items(), key=lambda item: item[1]):
