@@ -194,7 +194,7 @@ $(REV2_TOP)/final.def: $(REV2_TOP)/stamps/route
 $(REV2_TOP)/stamps/views: FORCE $(REV2_TOP)/final.def flow/scripts/rev2_views.tcl
 	$(call content_stamp,views)
 
-$(REV2_TOP)/final.v $(REV2_TOP)/final.equiv.v &: $(REV2_TOP)/stamps/views
+$(REV2_TOP)/final.v $(REV2_TOP)/final.equiv.v $(REV2_TOP)/final.odb &: $(REV2_TOP)/stamps/views
 	VIEW_DEF=$(REV2_TOP)/final.def VIEW_LEFS='$(CELL_LEF) $(LANE_LEF)' VIEW_STEM=$(REV2_TOP)/final \
 		$(call pnr_script,flow/scripts/rev2_views.tcl,$(REV2_TOP)/final.views.log)
 
