@@ -19,7 +19,7 @@ SIGNOFF_OUT := build/signoff
 # Both levels of release 1.0 to GDS with the lane's views, then ECO 1 on their routed databases (release 1.1), the
 # 150 MHz grade from synthesis (release 1.2.1) and the production base from synthesis (release 1.3). The hand-off sets
 # count from sign-off's parasitics, so make signoff writes them.
-all: lane-final lane-abstract lane-equiv top-final eco-all grade150-all base-all
+all: lane-final lane-abstract lane-equiv top-final eco-all grade150-all base-all rev2-all
 
 # MODEL AND BENCH
 cases:
@@ -133,6 +133,23 @@ signoff-top-eco: eco-all
 signoff: all
 	@mkdir -p build/checks
 	status=0; \
+	$(MAKE) rev2-checks-on-layout > build/checks/rev2_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/rdc_lane_150mhz_base.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_150mhz_rev2.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_lane_base.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_rev2.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/rev2_checks.log; \
+	$(MAKE) -k rev2-checks-on-signoff || status=1; \
+	$(MAKE) worst-paths WORST_LEVELS='rdc_lane_150mhz-base rdc_top_150mhz-rev2 rdc_lane-base rdc_top-rev2' || status=1; \
+	$(MAKE) rev2-handoff || status=1; \
+	exit $$status
+
+# RELEASE 1.3
+# The production base's four configurations on the layouts that make rebuilds, with its own checks as they ran for it.
+signoff-release-1.3: all
+	@mkdir -p build/checks
+	status=0; \
 	$(MAKE) base-checks-on-layout > build/checks/base_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/rdc_lane_150mhz_base.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rdc_top_150mhz_base.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -192,6 +209,44 @@ lane-settings-compare: all
 		done; \
 	done | tee $(LANE_SETTINGS)/summary.txt
 	@test $$(grep -c . $(LANE_SETTINGS)/summary.txt) -eq 12
+
+# REVISION 2
+# The revision's source tree, the metal-only change on the base's routed top (flow/rev2.mk), its own checks on the
+# layout and on each clock's sign-off runs, and its hand-off set at each clock. Revision 2's top is signed off over the
+# base's lane, whose runs the top's configurations name.
+REV2_CHECKS = --no-print-directory -f checks/rev2_checks.mk
+REV2_CLOCKS := 150mhz:rdc_lane_150mhz-base:rdc_top_150mhz-rev2 136mhz:rdc_lane-base:rdc_top-rev2
+
+.PHONY: rev2-all rev2-signoff-runs rev2-checks-on-layout rev2-checks-on-signoff rev2-handoff
+
+rev2-all: base-all
+	$(MAKE) --no-print-directory -f eco/rev2/rev2.mk rev2-src
+	$(MAKE) --no-print-directory -f flow/rev2.mk rev2-all rev2-gds
+
+rev2-signoff-runs:
+	@for entry in $(REV2_CLOCKS); do clock=$${entry%%:*}; runs=$${entry#*:}; \
+		mkdir -p $(SIGNOFF_OUT)/rev2_$$clock; \
+		ln -sfn ../$${runs%%:*} $(SIGNOFF_OUT)/rev2_$$clock/rdc_lane; \
+		ln -sfn ../$${runs#*:} $(SIGNOFF_OUT)/rev2_$$clock/rdc_top; \
+	done
+
+# The base lane's layout checks ran for release 1.3 and its layout is unchanged, so these read the revised top over it.
+rev2-checks-on-layout:
+	status=0; \
+	$(MAKE) $(REV2_CHECKS) -k trunk-report latency-check antenna-strict rev2-checks rev2-checks-bad || status=1; \
+	$(MAKE) --no-print-directory -f checks/rev2_equiv.mk rev2-equiv rev2-equiv-uncut rev2-equiv-bad || status=1; \
+	$(MAKE) --no-print-directory -f flow/rev2.mk rev2-check-bad rev2-gds-bad || status=1; \
+	exit $$status
+
+rev2-checks-on-signoff: rev2-signoff-runs
+	@status=0; for entry in $(REV2_CLOCKS); do clock=$${entry%%:*}; \
+		$(MAKE) $(REV2_CHECKS) REV2_CLOCK=$$clock -k $(CHECKS_ON_SIGNOFF) || status=1; \
+	done; exit $$status
+
+rev2-handoff: rev2-signoff-runs
+	@status=0; for entry in $(REV2_CLOCKS); do clock=$${entry%%:*}; \
+		$(MAKE) $(REV2_CHECKS) REV2_CLOCK=$$clock -k $(HANDOFF_TARGETS) || status=1; \
+	done; exit $$status
 
 # RELEASE 1.3.1
 # The hand-off sets of every release, the lanes' views with the hand-off settings, and the base lane's clock tree and

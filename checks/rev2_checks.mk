@@ -10,13 +10,32 @@ GRADE        := build/grade
 LANE         := build/base/rdc_lane
 TOP          := build/rev2/rdc_top
 CHECK_LEVELS := build/rev2
-CHECKS       := build/checks/rev2
+REV2_CLOCK   ?=
+SIGNOFF_RUNS := build/signoff/rev2_$(REV2_CLOCK)
+CHECKS       := build/checks/rev2$(if $(REV2_CLOCK),_$(REV2_CLOCK))
 REV2_SRC     ?= build/rev2/src
 TOP_FILES    := $(addprefix $(REV2_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rdc_top.json"))["files"]))'))
+
+# CONSTRAINTS
+# As for the base: the checks that read a sign-off run or the functional constraints run for each clock,
+# REV2_CLOCK=150mhz (6.66 ns) or REV2_CLOCK=136mhz (7.35 ns); the shift mode runs at 40 ns at either.
+ifeq ($(REV2_CLOCK),136mhz)
+LANE_FUNC_SDC := constraints/rdc_lane_func.sdc
+TOP_FUNC_SDC  := constraints/rdc_top_func.sdc
+else
+LANE_FUNC_SDC := constraints/rdc_lane_150mhz_func.sdc
+TOP_FUNC_SDC  := constraints/rdc_top_150mhz_func.sdc
+endif
+TOP_SHIFT_SDC := constraints/rdc_top_shift.sdc
+
+# HAND-OFF
+HANDOFF        := build/rev2/handoff_$(REV2_CLOCK)
+HANDOFF_CHECKS := build/checks/rev2_$(REV2_CLOCK)/handoff
 
 include tools/tools.mk
 include checks/checks.mk
 include checks/rev2_spares.mk
+include flow/handoff.mk
 
 .PHONY: rev2-checks rev2-checks-bad rev2-scan-shift rev2-scan-shift-bad rev2-reset-sim rev2-reset-sim-final
 
