@@ -74,7 +74,6 @@
    "+test=workload",
    "+test=offset_15k",
    "+test=stall_over",
-   "+test=stall_clear",
    "+test=missing_mark",
    "+test=backpressure +seed=3",
    "+test=reset_core",

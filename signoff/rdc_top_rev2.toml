@@ -97,9 +97,10 @@ scheme = "reset"
 from = ["u_apb_reset.stages[1]", "u_core_reset.stages[1]"]
 reason = "each domain's reset indication reaches the other domain only through a two-flop synchronizer, where it clears the bridge's state synchronously"
 
-# ENVELOPE CORNERS
-# The channel cases at the corners of the operating envelope run beside the twelve runs of the design's bench.
+# ENVELOPE CORNERS AND ERR BETWEEN TWO EVENTS
+# The channel cases at the corners of the operating envelope, and stall_over with ERR cleared between its two events,
+# run beside the twelve runs of the design's bench, which allows no more.
 [[extra_bench]]
 top = "rdc_tb"
 files = ["build/rev2/src/tb/rdc_tb.sv"]
-plusargs = ["+test=edge_rate_low", "+test=edge_rate_high", "+test=edge_rate_mixed"]
+plusargs = ["+test=edge_rate_low", "+test=edge_rate_high", "+test=edge_rate_mixed", "+test=stall_clear"]
