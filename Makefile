@@ -108,12 +108,11 @@ rtl-equiv-bad: FORCE
 	@echo "rtl-equiv-bad: refused the altered canceller as not equal, as expected"
 
 # WHOLE SIGN-OFF
-# What ships is release 1.3, the production base: every level from the committed files to GDS, then the sign-off
-# command on the base's four configurations, the lane before the top at each clock, one after the other, with the
-# project's own checks on the base's layouts beside them (the spare check and its bad inputs included), then the
-# checks that read each clock's sign-off runs, the worst paths, the hand-off set of each clock and its check, the named
-# endpoints and the pictures. A configuration that fails does not stop the others, and the target fails if any did.
-# SIGNOFF_FLAGS passes --record or --release on.
+# Revision 2 on the production base: every level from the committed files to GDS, then the sign-off command on the
+# base's lanes and revision 2's top at 6.66 and 7.35 ns, the lane before the top at each clock, one after the other,
+# with the project's own checks on revision 2's layout beside them, then the checks that read each clock's sign-off
+# runs, the worst paths and the hand-off set of each clock. A configuration that fails does not stop the others, and
+# the target fails if any did. SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
 HANDOFF_TARGETS := handoff handoff-check handoff-check-liberty-bad handoff-compare handoff-trace
 BASE_CHECKS = --no-print-directory -f checks/rdc_base.mk

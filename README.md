@@ -29,6 +29,15 @@ shortened the early path through one `a22oi` of the APB bridge and made the base
 - the lanes' views written with the same settings equal their own, so the lanes carry no such difference
 - the base lane's extra clock buffers and its add-compare-select loss are traced (below, under weaknesses)
 
+Revision 2, the first change on the production base, is built but not yet closed (run 27,
+`runs/27-revision-2.rst`). It counts overflow events at most once per lane and sector and makes `REVISION` read 2,
+by a metal-only change on the base's routed top: `make` maps the change onto 102 of the top's spare cells in groups
+g21 to g30 and routes it on Metal1 to Metal3 alone, so that only Metal1, Via1, Metal2, Via2 and Metal3 differ from the
+base. Its function, model cases and faulty-rule checks pass at both clocks, and the ECO'd top is proved against the
+base's netlist outside the changed registers. Setup and hold are met at both clocks, but 18 slew violations on 5 long
+patch nets remain at the slow corner, so revision 2 is not signed off, and `make signoff` (now revision 2's top over
+the base's lanes) does not pass yet. Release 1.3's own configurations are signed off by `make signoff-release-1.3`.
+
 Release 1.3 is commit `42da55f`. It is the production base, the layout on which later changes are made:
 revision 1 (release 1.2.1's function, unchanged) built again from synthesis with the 150 MHz grade's flow, with
 groups of spare cells at both levels, in a build folder of its own (`build/base/`). The same databases are signed
@@ -237,8 +246,9 @@ Open:
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
   15% (run 20). The top of release 1.1 is not signed off until this is settled.
-- revision 2 (overflow events counted once per lane and sector, by a metal-only change on the base's top) is not
-  built or signed off yet
+- revision 2: 18 slew violations on 5 patch nets at the slow corner at both clocks (the worst a 632 um net at
+  1.65 ns against 0.75 ns), because the patch needs about nine groups' gates and each group holds one `buf_4`; no
+  `--record` run and no release run yet, and no hand-off set of revision 2 (run 27)
 
 Weaknesses we know of:
 
@@ -382,13 +392,16 @@ release run's last checks.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MHz grade from synthesis
-(`build/150mhz/`) and the production base from synthesis (`build/base/`); each stage of the grade and the base is
-also a target of its own, such as `make grade150-lane-place` or `make base-top-final`. `make signoff` signs off
-the base: its four configurations one after the other, the lane before the top at each clock, with the project's
-own checks on the base's layouts beside them (the spare check and its bad inputs included), then the checks that
-read each clock's sign-off runs, the worst paths of each mode and corner, the hand-off set of each clock
-(`build/base/handoff_150mhz/`, `build/base/handoff_136mhz/`) with its netlist and Liberty checks, the named
-endpoints and SRAM clock skew at both clocks, and the pictures. `make signoff-release-1.2.1`,
+(`build/150mhz/`), the production base from synthesis (`build/base/`) and revision 2 on the base's routed top
+(`build/rev2/`, by `eco/rev2/rev2.mk` and `flow/rev2.mk`); each stage of the grade and the base is also a target of
+its own, such as `make grade150-lane-place` or `make base-top-final`. `make signoff` signs off the base's lanes and
+revision 2's top at 6.66 and 7.35 ns, the lane before the top at each clock, with the project's own checks on
+revision 2's layout beside them (the spare check with the spares used, the proof against the base, the DEF and GDS
+comparisons and their bad inputs included), then the checks that read each clock's sign-off runs, the worst paths
+and the hand-off set of each clock (`build/rev2/handoff_150mhz/`, `build/rev2/handoff_136mhz/`).
+`make signoff-release-1.3` signs off the base's four configurations as release 1.3 did, with its own checks, the
+hand-off set of each clock (`build/base/handoff_150mhz/`, `build/base/handoff_136mhz/`), the named endpoints and
+SRAM clock skew at both clocks, and the pictures. `make signoff-release-1.2.1`,
 `make signoff-release-1.1` and `make signoff-release-1.0` sign off the earlier releases' own configurations on
 their rebuilt layouts, with the own checks as they ran for each, and `make base-compare` sets the base beside
 release 1.2.1's runs. `SIGNOFF_FLAGS=--record` writes the sign-off's figures to `runs/signoff.csv`, and
