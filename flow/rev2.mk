@@ -157,15 +157,15 @@ $(REV2_TOP)/patch/verify.txt: $(REV2_TOP)/stamps/verify
 # and that patch is proved again.
 rev2-spares: $(REV2_TOP)/spares/spares.txt
 
-$(REV2_TOP)/stamps/spares: FORCE $(REV2_TOP)/patch/verify.txt $(REV2_PATCH) $(BASE_DEF) flow/scripts/rev2_spares.py \
-		flow/scripts/rev2_patch.py
+$(REV2_TOP)/stamps/spares: FORCE $(REV2_TOP)/patch/verify.txt $(REV2_PATCH) $(BASE_DEF) $(SLOW_CELLS) \
+		flow/scripts/rev2_spares.py flow/scripts/rev2_patch.py
 	$(call content_stamp,spares)
 
 $(REV2_TOP)/spares/spares.txt $(REV2_TOP)/spares/left.txt $(REV2_TOP)/spares/edits.json $(REV2_TOP)/spares/patch.v &: \
 		$(REV2_TOP)/stamps/spares
 	mkdir -p $(REV2_TOP)/spares
-	$(PYTHON) flow/scripts/rev2_spares.py --def $(BASE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(LANE_LEF) --patch $(REV2_PATCH) \
-		--list $(REV2_TOP)/spares/spares.txt --left $(REV2_TOP)/spares/left.txt --edits $(REV2_TOP)/spares/edits.json \
+	$(PYTHON) flow/scripts/rev2_spares.py --def $(BASE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(LANE_LEF) --lib $(SLOW_CELLS) \
+		--patch $(REV2_PATCH) --list $(REV2_TOP)/spares/spares.txt --left $(REV2_TOP)/spares/left.txt --edits $(REV2_TOP)/spares/edits.json \
 		--patch-out $(REV2_TOP)/spares/patch.v
 	$(PYTHON) flow/scripts/rev2_patch.py verify $(PATCH_ARGS) --patch $(REV2_TOP)/spares/patch.v \
 		> $(REV2_TOP)/spares/verify.txt || { cat $(REV2_TOP)/spares/verify.txt; exit 1; }

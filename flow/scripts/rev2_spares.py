@@ -17,6 +17,54 @@ CLOCK_REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 OUTPUTS = {"Y", "X", "Q", "Q_N"}
 
 
+# Metal2 and Metal3 as extracted on the routed ECO, in pF per um.
+WIRE_CAP = 0.0002
+DEFAULT_PIN_CAP = 0.003
+
+
+def read_liberty(paths):
+    # Per cell: input pin capacitances and the worst output transition over every arc, by load, at an input
+    # transition of about a third of a nanosecond.
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"\n\s*cell \(\"?(\w+)\"?\) \{", text):
+            depth, index = 0, match.end() - 1
+            while True:
+                if text[index] == "{":
+                    depth += 1
+                elif text[index] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                index += 1
+            body = text[match.end():index]
+            pins = {pin: float(cap) for pin, cap in
+                    re.findall(r"pin \(\"?(\w+)\"?\) \{[^{}]*?direction : \"?input\"?;[^{}]*?capacitance : ([\d.]+)", body)}
+            table = None
+            for caps, values in re.findall(r"(?:rise|fall)_transition \(\w+\) \{\s*index_1 \(\"[^\"]*\"\);\s*"
+                                           r"index_2 \(\"([^\"]*)\"\);\s*values \(([^;]*)\)", body):
+                rows = [[float(v) for v in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", values)]
+                row = rows[min(3, len(rows) - 1)]
+                if table is None:
+                    table = ([float(c) for c in caps.split(",")], row)
+                else:
+                    table = (table[0], [max(a, b) for a, b in zip(table[1], row)])
+            cells[match.group(1)] = {"pins": pins, "transition": table}
+    return cells
+
+
+def transition(library, master, cap):
+    table = library.get(master, {}).get("transition")
+    if table is None:
+        raise SystemExit(f"no output transition for {master} in the library")
+    caps, values = table
+    for index in range(1, len(caps)):
+        if cap <= caps[index] or index == len(caps) - 1:
+            low, high = caps[index - 1], caps[index]
+            return values[index - 1] + (values[index] - values[index - 1]) * (cap - low) / (high - low)
+
+
 def read_design(path, lef_paths):
     lef = {"layers": {}, "vias": {}, "macros": {}}
     for lef_path in lef_paths:
@@ -85,8 +133,9 @@ def main():
     parser.add_argument("--patch-out", required=True, help="the patch with the diodes it takes, as antenna cells")
     parser.add_argument("--window", type=float, default=150.0,
                         help="spares are taken within this margin (um) of the box around the base cells on the patch's nets")
-    parser.add_argument("--buffer-length", type=float, default=300.0,
-                        help="a net with a load farther than this (um) from its driver is driven through a spare buf_4")
+    parser.add_argument("--lib", nargs="+", required=True, help="the slow corner's cell library")
+    parser.add_argument("--slew-target", type=float, default=0.7,
+                        help="estimated transition (ns) above which a net takes a spare buffer; the limit is 0.75")
     parser.add_argument("--diode-span", type=float, default=200.0,
                         help="a new net whose pins span more than this (um, half perimeter) takes a diode")
     args = parser.parse_args()
@@ -294,40 +343,113 @@ def main():
             break
 
     # BUFFERS
-    # A net whose pins end farther than the buffer length from its driver leaves a one-times spare gate, or the base
-    # cell behind an existing net, driving a long wire, and the slew limit breaks along it. Such a net gets the
-    # spare buf_4 nearest its driver, if one is free within half the buffer length, and the patch's loads move to the
-    # buffer's output. Nets that a spare gate drives take the buffers first, the longest first, and then those of
-    # the base, whose drivers are mostly larger. Nets into cut pins keep their driver: the counted events' flops sit
-    # beside the adder.
-    buffers, wanted = [], []
+    # A net is judged by its driver's slow-corner output transition at the net's load: the pins' capacitance and a
+    # wire of the pins' half perimeter. A one-times spare gate, or a weak base cell such as an a221oi, reaches about
+    # 200 um within the target, a dlygate4sd3_1 about 450 um and a buf_4 over a millimetre, so a fixed length missed
+    # short nets on weak drivers and wasted buf_4 on strong ones.
+    library = read_liberty(args.lib)
+
+    def load_cap(points, pins):
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        return WIRE_CAP * (max(xs) - min(xs) + max(ys) - min(ys)) + sum(pins)
+
+    def pin_cap(master, pin):
+        return library.get(master, {}).get("pins", {}).get(pin, DEFAULT_PIN_CAP)
+
+    def slew(master, source, sinks, routed=None):
+        if routed is None:
+            return transition(library, master, load_cap([source] + [point for point, _ in sinks],
+                                                         [cap for _, cap in sinks]))
+        # A base net keeps its routed wire, and the patch's loads hang off its pin nearest to them.
+        wire, kept = routed
+        if not sinks:
+            return transition(library, master, WIRE_CAP * wire + sum(cap for _, cap in kept))
+        points = [point for point, _ in sinks]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        tap = min([source] + [point for point, _ in kept],
+                  key=lambda point: abs(point[0] - middle[0]) + abs(point[1] - middle[1]))
+        return transition(library, master, WIRE_CAP * wire + load_cap([tap] + points, [cap for _, cap in sinks])
+                          + sum(cap for _, cap in kept))
+
+    def routed_length(net):
+        dbu, length = base.design["dbu"], 0.0
+        for item in base.design["nets"][base.raw_net[net]]["wires"]:
+            if item[0] == "wire" and len(item) > 5 and item[4] and item[5]:
+                length += abs(item[5][0] - item[4][0]) + abs(item[5][1] - item[4][1])
+        return length / dbu
+
+    def patch_sinks(net, names):
+        sinks = []
+        for name in names:
+            master, connections = by_name[name]
+            for pin, value in connections.items():
+                if pin not in OUTPUTS and joined.get(value, value) == net:
+                    sinks.append((spares[taken[name]]["place"], pin_cap(master, pin)))
+        return sinks
+
+    def base_sinks(net):
+        if net not in base.raw_net:
+            return []
+        sinks = []
+        for inst, pin in base.design["nets"][base.raw_net[net]]["connections"]:
+            inst = layout.unescape(inst)
+            if inst == "PIN" or (inst, pin) == base.driver.get(net) or (inst, pin) in cut_pins:
+                continue
+            sinks.append((base.centre(inst), pin_cap(base.master(inst), pin)))
+        return sinks
+
+    cut_pins = {tuple(port.rsplit("/", 1)) for port in outputs}
+    wanted = []
     for net in sorted(members):
         if net in outputs or any(net == joined.get(port) for port in outputs):
             continue
         driving = [name for name in members[net] if any(pin in OUTPUTS and joined.get(value, value) == net
                                                         for pin, value in by_name[name][1].items())]
         if driving:
-            source = spares[taken[driving[0]]]["place"]
+            source, master = spares[taken[driving[0]]]["place"], by_name[driving[0]][0]
         elif net in base.driver and base.driver[net][0] != "PIN":
-            source = base.centre(base.driver[net][0])
+            source, master = base.centre(base.driver[net][0]), base.master(base.driver[net][0])
         else:
             continue
         loads = [name for name in members[net] if name not in driving]
-        far = max((abs(spares[taken[name]]["place"][0] - source[0]) + abs(spares[taken[name]]["place"][1] - source[1])
-                   for name in loads), default=0)
-        if far > args.buffer_length:
-            wanted.append((not driving, -far, net, source, driving, loads))
-    for _, far, net, source, driving, loads in sorted(wanted):
-        far = -far
+        moved = patch_sinks(net, loads)
+        if driving:
+            kept, routed = [], None
+            estimate = slew(master, source, moved)
+        else:
+            kept = base_sinks(net)
+            routed = (routed_length(net), kept)
+            estimate = slew(master, source, moved, routed)
+        if estimate > args.slew_target and moved:
+            wanted.append((weight[net] == 1, -estimate, net, source, master, loads, kept, moved, routed))
 
-        def distance(inst):
-            return abs(spares[inst]["place"][0] - source[0]) + abs(spares[inst]["place"][1] - source[1])
-        choices = [inst for inst, spare in spares.items() if spare["free"] and spare["cell"] == "sg13g2_buf_4"
-                   and distance(inst) <= args.buffer_length / 2]
-        if not choices:
-            print(f"spares: no free buf_4 near the driver of {net}, whose farthest load is {far:.0f} um out")
+    # A buffer goes where the driver's remaining net and the buffer's own net are both estimated under the target,
+    # at the least wiring; where no spare does that, to the one that leaves the lower of the two worst. The counted
+    # events' cones go first and take the buf_4; a dlygate4sd3_1 drives like a buf_1 but adds about half a
+    # nanosecond at the slow corner, so it serves where no buf_4 is left.
+    buffers = []
+    kinds = ("sg13g2_buf_4", "sg13g2_dlygate4sd3_1")
+    for flag_logic, estimate, net, source, master, loads, kept, moved, routed in sorted(wanted, key=lambda item: item[:3]):
+        options = []
+        for inst, spare in spares.items():
+            if not spare["free"] or spare["cell"] not in kinds:
+                continue
+            place = spare["place"]
+            before = slew(master, source, [(place, pin_cap(spare["cell"], "A"))], routed)
+            after = slew(spare["cell"], place, moved)
+            worse = max(before, after)
+            if worse >= -estimate:
+                continue
+            wiring = abs(place[0] - source[0]) + abs(place[1] - source[1]) + \
+                max(abs(place[0] - x) + abs(place[1] - y) for (x, y), _ in moved)
+            options.append((worse > args.slew_target, kinds.index(spare["cell"]), wiring, worse, inst))
+        if not options:
+            print(f"spares: no spare buffer for {net}, estimated at {-estimate:.2f} ns")
             continue
-        buffer_inst = min(choices, key=lambda inst: (distance(inst), inst))
+        over, _, _, worse, buffer_inst = min(options)
+        if over:
+            print(f"spares: {net} still estimated at {worse:.2f} ns with the best spare buffer left")
+        buffer_master = spares[buffer_inst]["cell"]
         name = f"rev2_b{len(buffers) + 1}"
         buffered = f"rev2_buffered{len(buffers) + 1}"
         for load in loads:
@@ -335,13 +457,13 @@ def main():
             for pin, value in connections.items():
                 if pin not in OUTPUTS and joined.get(value, value) == net:
                     connections[pin] = buffered
-        cells.append((name, "sg13g2_buf_4", {"A": net, "X": buffered}))
-        by_name[name] = ("sg13g2_buf_4", cells[-1][2])
+        cells.append((name, buffer_master, {"A": net, "X": buffered}))
+        by_name[name] = (buffer_master, cells[-1][2])
         taken[name] = buffer_inst
         spares[buffer_inst]["free"] = False
-        buffers.append((net, far))
-    for net, far in buffers:
-        print(f"spares: {net} buffered, its farthest load {far:.0f} um from its driver")
+        buffers.append((net, -estimate, buffer_inst))
+    for net, estimate, inst in buffers:
+        print(f"spares: {net} buffered by {inst}, estimated at {estimate:.2f} ns unbuffered")
 
     # EDITS
     # New nets are named after the patch's nets; a cut pin's new net after its index among the outputs.
