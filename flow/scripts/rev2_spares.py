@@ -23,8 +23,8 @@ DEFAULT_PIN_CAP = 0.003
 
 
 def read_liberty(paths):
-    # Per cell: input pin capacitances and the worst output transition over every arc, by load, at an input
-    # transition of about a third of a nanosecond.
+    # Per cell: input pin capacitances and the worst output transition and delay over every arc, by load, at an
+    # input transition of about a third of a nanosecond.
     cells = {}
     for path in paths:
         text = open(path).read()
@@ -41,23 +41,25 @@ def read_liberty(paths):
             body = text[match.end():index]
             pins = {pin: float(cap) for pin, cap in
                     re.findall(r"pin \(\"?(\w+)\"?\) \{[^{}]*?direction : \"?input\"?;[^{}]*?capacitance : ([\d.]+)", body)}
-            table = None
-            for caps, values in re.findall(r"(?:rise|fall)_transition \(\w+\) \{\s*index_1 \(\"[^\"]*\"\);\s*"
-                                           r"index_2 \(\"([^\"]*)\"\);\s*values \(([^;]*)\)", body):
-                rows = [[float(v) for v in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", values)]
-                row = rows[min(3, len(rows) - 1)]
-                if table is None:
-                    table = ([float(c) for c in caps.split(",")], row)
-                else:
-                    table = (table[0], [max(a, b) for a, b in zip(table[1], row)])
-            cells[match.group(1)] = {"pins": pins, "transition": table}
+            cells[match.group(1)] = {"pins": pins}
+            for kind, pattern in (("transition", "(?:rise|fall)_transition"), ("delay", "cell_(?:rise|fall)")):
+                table = None
+                for caps, values in re.findall(pattern + r" \(\w+\) \{\s*index_1 \(\"[^\"]*\"\);\s*"
+                                               r"index_2 \(\"([^\"]*)\"\);\s*values \(([^;]*)\)", body):
+                    rows = [[float(v) for v in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", values)]
+                    row = rows[min(3, len(rows) - 1)]
+                    if table is None:
+                        table = ([float(c) for c in caps.split(",")], row)
+                    else:
+                        table = (table[0], [max(a, b) for a, b in zip(table[1], row)])
+                cells[match.group(1)][kind] = table
     return cells
 
 
-def transition(library, master, cap):
-    table = library.get(master, {}).get("transition")
+def transition(library, master, cap, kind="transition"):
+    table = library.get(master, {}).get(kind)
     if table is None:
-        raise SystemExit(f"no output transition for {master} in the library")
+        raise SystemExit(f"no {kind} table for {master} in the library")
     caps, values = table
     for index in range(1, len(caps)):
         if cap <= caps[index] or index == len(caps) - 1:
@@ -356,20 +358,20 @@ def main():
     def pin_cap(master, pin):
         return library.get(master, {}).get("pins", {}).get(pin, DEFAULT_PIN_CAP)
 
-    def slew(master, source, sinks, routed=None):
+    def slew(master, source, sinks, routed=None, kind="transition"):
         if routed is None:
             return transition(library, master, load_cap([source] + [point for point, _ in sinks],
-                                                         [cap for _, cap in sinks]))
+                                                         [cap for _, cap in sinks]), kind)
         # A base net keeps its routed wire, and the patch's loads hang off its pin nearest to them.
         wire, kept = routed
         if not sinks:
-            return transition(library, master, WIRE_CAP * wire + sum(cap for _, cap in kept))
+            return transition(library, master, WIRE_CAP * wire + sum(cap for _, cap in kept), kind)
         points = [point for point, _ in sinks]
         middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         tap = min([source] + [point for point, _ in kept],
                   key=lambda point: abs(point[0] - middle[0]) + abs(point[1] - middle[1]))
         return transition(library, master, WIRE_CAP * wire + load_cap([tap] + points, [cap for _, cap in sinks])
-                          + sum(cap for _, cap in kept))
+                          + sum(cap for _, cap in kept), kind)
 
     def routed_length(net):
         dbu, length = base.design["dbu"], 0.0
@@ -424,29 +426,29 @@ def main():
             wanted.append((weight[net] == 1, -estimate, net, source, master, loads, kept, moved, routed))
 
     # A buffer goes where the driver's remaining net and the buffer's own net are both estimated under the target,
-    # at the least wiring; where no spare does that, to the one that leaves the lower of the two worst. The counted
-    # events' cones go first and take the buf_4; a dlygate4sd3_1 drives like a buf_1 but adds about half a
-    # nanosecond at the slow corner, so it serves where no buf_4 is left.
-    buffers = []
-    kinds = ("sg13g2_buf_4", "sg13g2_dlygate4sd3_1")
-    for flag_logic, estimate, net, source, master, loads, kept, moved, routed in sorted(wanted, key=lambda item: item[:3]):
-        options = []
+    # at the least estimated delay through the two. The counted events' cones go first and take only buf_4, the net
+    # with the fewest spares that would do first, so that a net beside the merge is not left without one by a net
+    # that could have used another. A dlygate4sd3_1 drives like a buf_1 but adds about a nanosecond at the slow
+    # corner, so it serves the flag logic and the cones' nets that no buf_4 can serve. Where no spare keeps both
+    # halves under the target, the one that leaves the lower of the two worst is taken.
+    def options(item, kinds):
+        _, estimate, net, source, master, loads, kept, moved, routed = item
+        found = []
         for inst, spare in spares.items():
             if not spare["free"] or spare["cell"] not in kinds:
                 continue
-            place = spare["place"]
-            before = slew(master, source, [(place, pin_cap(spare["cell"], "A"))], routed)
-            after = slew(spare["cell"], place, moved)
-            worse = max(before, after)
+            place, cell = spare["place"], spare["cell"]
+            sink = [(place, pin_cap(cell, "A"))]
+            worse = max(slew(master, source, sink, routed), slew(cell, place, moved))
             if worse >= -estimate:
                 continue
-            wiring = abs(place[0] - source[0]) + abs(place[1] - source[1]) + \
-                max(abs(place[0] - x) + abs(place[1] - y) for (x, y), _ in moved)
-            options.append((worse > args.slew_target, kinds.index(spare["cell"]), wiring, worse, inst))
-        if not options:
-            print(f"spares: no spare buffer for {net}, estimated at {-estimate:.2f} ns")
-            continue
-        over, _, _, worse, buffer_inst = min(options)
+            delay = slew(master, source, sink, routed, "delay") + slew(cell, place, moved, None, "delay")
+            found.append((worse > args.slew_target, delay, worse, inst))
+        return sorted(found)
+
+    def insert(item, choice):
+        _, estimate, net, source, master, loads, kept, moved, routed = item
+        over, _, worse, buffer_inst = choice
         if over:
             print(f"spares: {net} still estimated at {worse:.2f} ns with the best spare buffer left")
         buffer_master = spares[buffer_inst]["cell"]
@@ -462,6 +464,26 @@ def main():
         taken[name] = buffer_inst
         spares[buffer_inst]["free"] = False
         buffers.append((net, -estimate, buffer_inst))
+
+    buffers, later = [], []
+    cones = sorted((item for item in wanted if not item[0]), key=lambda item: item[1:3])
+    while cones:
+        ranked = []
+        for item in cones:
+            good = [choice for choice in options(item, ("sg13g2_buf_4",)) if not choice[0]]
+            ranked.append((len(good) if good else len(spares), item[1], item[2], item, good))
+        _, _, _, item, good = min(ranked, key=lambda entry: entry[:3])
+        cones.remove(item)
+        if good:
+            insert(item, good[0])
+        else:
+            later.append(item)
+    for item in later + sorted((item for item in wanted if item[0]), key=lambda item: item[1:3]):
+        found = options(item, ("sg13g2_buf_4", "sg13g2_dlygate4sd3_1"))
+        if not found:
+            print(f"spares: no spare buffer for {item[2]}, estimated at {-item[1]:.2f} ns")
+            continue
+        insert(item, found[0])
     for net, estimate, inst in buffers:
         print(f"spares: {net} buffered by {inst}, estimated at {estimate:.2f} ns unbuffered")
 
