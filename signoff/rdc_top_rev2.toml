@@ -20,9 +20,10 @@ layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2",
 reason = "revision 2 is a metal-only change on the base's spare cells, so every mask from Via3 up and every cell's place stay as released in 1.3"
 
 # ECO TARGETS
-# Set from the patch (eco/rev2/spares_patch.v and eco/rev2/spares_used.txt), not from the routed result: no cell
-# added, removed, resized or moved, and 136 nets rewired, which are the 75 new nets, the 51 existing nets that gain
-# or lose a pin (6 cut at the counter and the read data, 45 read by the patch) and the 10 used groups' tie nets.
+# Set from the patch as placed (eco/rev2/spares_patch.v and eco/rev2/spares_used.txt), not from the routed result:
+# no cell added, removed, resized or moved, and 142 nets rewired. Those are the patch's 90 nets, 8 of them the flags'
+# spare flop outputs, the 4 counted-event flops' outputs, the 34 existing nets that the patch reads, 6 of which lose
+# their pins at the adder and the read data, and the 14 used groups' tie nets.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -41,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 136
+max = 142
 
 [[mode]]
 name = "func"
