@@ -400,8 +400,8 @@ Revision 2
 ----------
 
 Revision 2 changes the overflow count and nothing else a chip sees. Pins, outline, grid, views and the lanes stay
-those of the production base, and the change is to be built from the top's spare cells by a metal-only change on
-the routed base. ``REVISION`` reads 2.
+those of the production base, and the change is built from the top's spare cells by a metal-only change on the
+routed base. ``REVISION`` reads 2.
 
 ==================================== ========================================= ===============================
 register                             revision 1 (release 1.3)                  revision 2
@@ -424,6 +424,13 @@ What the count means to software:
   event there. Software that must know which sectors are intact should check them at the formatter.
 * The read-to-clear alias, saturation and the clearing write apply to the counted events. A clearing write in the
   cycle of a counted event loses it, and that lane sector is not counted again.
+
+Masks and spares. Only Metal1, Via1, Metal2, Via2 and Metal3 differ from release 1.3, so every other mask of the
+base is reused. The change takes 115 of the top's 594 spares in the 14 groups round the merge and the register bus
+(g19 to g30, g36, g37): 66 gates, 12 scan flops, 14 ``buf_4`` and 4 ``dlygate4sd3_1`` for long nets, and 19 diodes.
+The flops stay in chain 4. 479 spares are left, and the other 24 groups are untouched. Groups g26 to g29 next to the
+counter keep two or three spares each, so a later change there must take its gates from groups further out. The
+list of spares used is ``eco/rev2/spares_used.txt``.
 
 The rule is specified in the interface specification, "Overflow count (rev. 2)", and its registers in the design
 plan, "Merge and formatter port". Revision 2 is made with ``make -f eco/rev2/rev2.mk``, whose targets apply the
