@@ -44,6 +44,11 @@ max = 0
 figure = "nets_rerouted"
 max = 142
 
+# The changed cones, listed from revision 2's synthesis before the ECO ran (make -f flow/rev2.mk rev2-cones).
+[[rebuilt]]
+committed = "eco/rev2/rdc_top.cones.txt"
+built = "build/rev2/rdc_top/cones/cones.txt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rdc_top_func.sdc"]
