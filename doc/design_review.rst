@@ -309,7 +309,7 @@ the project as released in 1.3, and then fixed. Row M-5 is release 1.3.1's; rows
      - An incremental route on the routed top moves neighbours and trunks on every layer, so Metal4, Metal5 and Via3 would change.
      - serious
      - The new nets are routed in a session read from the base's final DEF with every other net held as special wiring, on Metal1 to Metal3 alone, and their wiring is spliced into the base's DEF.
-     - The DEF comparison against the base (``rev2-check``, with bad copies) and the GDS layer comparison (``rev2-gds``, with a bad copy); ``rdc_top-rev2`` and ``rdc_top_150mhz-rev2`` with ``[frozen]`` are not yet written
+     - The DEF comparison against the base (``rev2-check``, with bad copies) and the GDS layer comparison (``rev2-gds``, with a bad copy); ``[frozen]`` of ``rdc_top_150mhz-rev2`` (run 27: ``base_layers``, ``clock_tree``, pins, outline and every layer from Via3 up unchanged) and of ``rdc_top-rev2``, not yet run
    * - M-4
      - A patch that sets ``ERR`` from the counted events would pass ``equiv`` and ``rtl``, which compare with revision 2's own synthesis and RTL.
      - serious

@@ -43,3 +43,4 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 25,2026-12-22,rdc_top-base,release,0.462,0.000,0.114,0,0,258115,SIGNOFF PASS under the release bars at 7.35 ns in a second run (the first failed record alone); release 1.3 (42da55f)
 26,2026-12-22,rdc_top_150mhz-base,hand-off,,,,,,,hand-off models written with each gate input timed alone: worst Liberty difference -15.4 ps (apb_enable -38.4 ps before); layouts and lane views equal run 25; release 1.3.1 (c8a5b99)
 26,2026-12-22,rdc_top-base,hand-off,,,,,,,the same at 7.35 ns; releases 1.1 and 1.2.1 hand-off sets written again within -14.5 and -13.7 ps
+27,2026-12-22,rdc_top_150mhz-rev2,signoff,0.285,0.000,0.161,0,0,,revision 2 by metal-only ECO on 115 spares; SIGNOFF FAIL on nets_rerouted 143 against 142 alone; with --record

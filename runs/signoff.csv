@@ -184,3 +184,22 @@ rdc_top_150mhz-base,setup_slack_ns,0.222436
 rdc_top_150mhz-base,synth_cells,9250
 rdc_top_150mhz-base,timed_endpoints,15354
 rdc_top_150mhz-base,wire_length_um,1.08591e+06
+rdc_top_150mhz-rev2,bench_cycles,41290
+rdc_top_150mhz-rev2,bench_throughput_mbps,600.6
+rdc_top_150mhz-rev2,bench_window_end_ns,138355
+rdc_top_150mhz-rev2,bench_window_start_ns,42664
+rdc_top_150mhz-rev2,bench_xtalk_errors_off,87
+rdc_top_150mhz-rev2,bench_xtalk_errors_on,0
+rdc_top_150mhz-rev2,cell_area_um2,258115
+rdc_top_150mhz-rev2,core_area_um2,4.03152e+06
+rdc_top_150mhz-rev2,die_area_um2,4.0732e+06
+rdc_top_150mhz-rev2,excepted_endpoints,304
+rdc_top_150mhz-rev2,exceptions,13
+rdc_top_150mhz-rev2,hold_slack_ns,0.113311
+rdc_top_150mhz-rev2,max_delays_ns,46.66
+rdc_top_150mhz-rev2,period_ns,6.66
+rdc_top_150mhz-rev2,power_mw,128.783
+rdc_top_150mhz-rev2,setup_slack_ns,0.169794
+rdc_top_150mhz-rev2,synth_cells,9333
+rdc_top_150mhz-rev2,timed_endpoints,15378
+rdc_top_150mhz-rev2,wire_length_um,1.11021e+06

@@ -29,14 +29,15 @@ shortened the early path through one `a22oi` of the APB bridge and made the base
 - the lanes' views written with the same settings equal their own, so the lanes carry no such difference
 - the base lane's extra clock buffers and its add-compare-select loss are traced (below, under weaknesses)
 
-Revision 2, the first change on the production base, is built but not yet closed (run 27,
+Revision 2, the first change on the production base, is built but not yet released (run 27,
 `runs/27-revision-2.rst`). It counts overflow events at most once per lane and sector and makes `REVISION` read 2,
-by a metal-only change on the base's routed top: `make` maps the change onto 102 of the top's spare cells in groups
-g21 to g30 and routes it on Metal1 to Metal3 alone, so that only Metal1, Via1, Metal2, Via2 and Metal3 differ from the
+by a metal-only change on the base's routed top: `make` maps the change onto 115 of the top's spare cells in 14
+groups and routes it on Metal1 to Metal3 alone, so that only Metal1, Via1, Metal2, Via2 and Metal3 differ from the
 base. Its function, model cases and faulty-rule checks pass at both clocks, and the ECO'd top is proved against the
-base's netlist outside the changed registers. Setup and hold are met at both clocks, but 18 slew violations on 5 long
-patch nets remain at the slow corner, so revision 2 is not signed off, and `make signoff` (now revision 2's top over
-the base's lanes) does not pass yet. Release 1.3's own configurations are signed off by `make signoff-release-1.3`.
+base's netlist outside the changed registers. With the project's own extraction it meets setup and hold at both
+clocks with no slew, capacitance or fanout fault (+0.285 ns slow setup at 6.66 ns, as the base). At 6.66 ns its sign-off failed one goal alone: 143 nets rewired against the 142 set from the patch; every other check passed (run 27).
+`make signoff` now signs off the base's lanes and revision 2's top; release 1.3's own configurations are signed off
+by `make signoff-release-1.3`.
 
 Release 1.3 is commit `42da55f`. It is the production base, the layout on which later changes are made:
 revision 1 (release 1.2.1's function, unchanged) built again from synthesis with the 150 MHz grade's flow, with
@@ -246,9 +247,7 @@ Open:
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
   15% (run 20). The top of release 1.1 is not signed off until this is settled.
-- revision 2: 18 slew violations on 5 patch nets at the slow corner at both clocks (the worst a 632 um net at
-  1.65 ns against 0.75 ns), because the patch needs about nine groups' gates and each group holds one `buf_4`; no
-  `--record` run and no release run yet, and no hand-off set of revision 2 (run 27)
+- revision 2: `nets_rerouted` 143 against 142 at 6.66 ns (the extra net not traced); `rdc_top-rev2` at 7.35 ns not run; no hand-off set of revision 2 and no release run yet (run 27)
 
 Weaknesses we know of:
 
