@@ -39,9 +39,9 @@ include flow/handoff.mk
 
 .PHONY: rev2-checks rev2-checks-bad rev2-scan-shift rev2-scan-shift-bad rev2-reset-sim rev2-reset-sim-final
 
-rev2-checks: rev2-spare-check rev2-scan-shift rev2-reset-sim rev2-reset-sim-final
+rev2-checks: rev2-spare-check rev2-net-target rev2-scan-shift rev2-reset-sim rev2-reset-sim-final
 
-rev2-checks-bad: rev2-spare-check-bad rev2-scan-shift-bad scan-shift-bad reset-sim-bad
+rev2-checks-bad: rev2-spare-check-bad rev2-net-target-bad rev2-scan-shift-bad scan-shift-bad reset-sim-bad
 
 # SCAN SHIFT
 # Every chain of the base's lane and the ECO'd top shifted from scan_in to scan_out, with the spare flops that the

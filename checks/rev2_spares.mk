@@ -13,7 +13,7 @@ REV2_USED_PATCH := eco/rev2/spares_patch.v
 rev2_spare_args = --def $(1) --level top --stage final --lef $(BASE_LANE)/rdc_lane.lef --report $(2) \
 	--used $(REV2_USED) --patch $(REV2_USED_PATCH)
 
-.PHONY: rev2-spare-check rev2-spare-check-bad rev2-spares-current
+.PHONY: rev2-spare-check rev2-spare-check-bad rev2-spares-current rev2-net-target rev2-net-target-bad
 
 # The committed copies must be those of the build's ECO, or the check would judge the DEF against another patch.
 rev2-spares-current: $(REV2_USED) $(REV2_USED_PATCH) $(REV2_TOP)/spares/spares.txt $(REV2_TOP)/spares/patch.v
@@ -47,3 +47,30 @@ rev2-spare-check-bad: rev2-spares-current $(REV2_TOP)/final.def $(BASE_LANE)/rdc
 		grep -q "^FAIL $$rule" $(REV2_SPARE_BAD)/used_input_tied.log || { echo "not refused: $$rule"; missing=1; }; \
 	done; grep "^FAIL" $(REV2_SPARE_BAD)/used_input_tied.log; [ $$missing = 0 ] || exit 1; \
 	echo "spares_eco_used_input_tied: refused the bad input on every fault, as expected"
+
+# RE-ROUTED NET TARGET
+# The nets_rerouted goal of both configurations equals the count derived from the patch as placed and the base's
+# final netlist; a copy of a configuration with the first count (142, which missed the 2 new read data nets and
+# counted the flags' reset as read) is refused.
+REV2_NET_TARGET = $(PYTHON) checks/rev2_net_target.py --patch $(REV2_USED_PATCH) --used $(REV2_USED) \
+	--base build/base/rdc_top/final.v
+REV2_CONFIGS = signoff/rdc_top_150mhz_rev2.toml signoff/rdc_top_rev2.toml
+
+rev2-net-target: $(REV2_USED) $(REV2_USED_PATCH) build/base/rdc_top/final.v
+	@mkdir -p $(REV2_CHECKS)
+	@$(REV2_NET_TARGET) $(foreach config,$(REV2_CONFIGS),--config $(config)) | tee $(REV2_CHECKS)/net_target.txt; \
+		exit $${PIPESTATUS[0]}
+
+rev2-net-target-bad: SHELL := /bin/bash
+rev2-net-target: SHELL := /bin/bash
+rev2-net-target-bad: $(REV2_USED) $(REV2_USED_PATCH) build/base/rdc_top/final.v
+	@mkdir -p $(REV2_CHECKS)/net_target_bad
+	@sed 's/^\(max = \)143$$/\1142/' signoff/rdc_top_rev2.toml > $(REV2_CHECKS)/net_target_bad/rdc_top_rev2.toml
+	@grep -q '^max = 142$$' $(REV2_CHECKS)/net_target_bad/rdc_top_rev2.toml || \
+		{ echo "the bad configuration copy has no goal of 142"; exit 1; }
+	@if $(REV2_NET_TARGET) --config $(REV2_CHECKS)/net_target_bad/rdc_top_rev2.toml \
+		> $(REV2_CHECKS)/net_target_bad/check.log 2>&1; then cat $(REV2_CHECKS)/net_target_bad/check.log; \
+		echo "the net target check passed a goal of 142"; exit 1; fi
+	@grep "^FAIL .*max 142, derived 143$$" $(REV2_CHECKS)/net_target_bad/check.log || \
+		{ cat $(REV2_CHECKS)/net_target_bad/check.log; echo "refused for another reason"; exit 1; }
+	@echo "rev2-net-target-bad: refused the goal of 142, as expected"

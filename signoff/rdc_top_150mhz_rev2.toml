@@ -21,9 +21,12 @@ reason = "revision 2 is a metal-only change on the base's spare cells, so every 
 
 # ECO TARGETS
 # Set from the patch as placed (eco/rev2/spares_patch.v and eco/rev2/spares_used.txt), not from the routed result:
-# no cell added, removed, resized or moved, and 142 nets rewired. Those are the patch's 90 nets, 8 of them the flags'
-# spare flop outputs, the 4 counted-event flops' outputs, the 34 existing nets that the patch reads, 6 of which lose
-# their pins at the adder and the read data, and the 14 used groups' tie nets.
+# no cell added, removed, resized or moved, and 143 nets rewired, as checks/rev2_net_target.py derives them (make -f
+# checks/rev2_checks.mk rev2-net-target): 84 new nets (the patch's 90 but the 8 flag flops' outputs, and the 2 read
+# data pins that patch gates now drive) and 59 existing ones (the 12 used spare flops' outputs, the 33 base nets that
+# patch gates read, among them the 6 that lose a pin at the adder or the read data, and the 14 used groups' tie
+# nets). The first count, 142, took the 2 new read data nets for none and counted the flags' reset, which the spare
+# flops already had, as read.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 142
+max = 143
 
 # The changed cones, listed from revision 2's synthesis before the ECO ran (make -f flow/rev2.mk rev2-cones).
 [[rebuilt]]
