@@ -146,6 +146,25 @@ rdc_top-eco1,setup_slack_ns,0.380839
 rdc_top-eco1,synth_cells,9230
 rdc_top-eco1,timed_endpoints,15106
 rdc_top-eco1,wire_length_um,1.12349e+06
+rdc_top-rev2,bench_cycles,40753
+rdc_top-rev2,bench_throughput_mbps,544.2
+rdc_top-rev2,bench_window_end_ns,151314
+rdc_top-rev2,bench_window_start_ns,45709.6
+rdc_top-rev2,bench_xtalk_errors_off,87
+rdc_top-rev2,bench_xtalk_errors_on,0
+rdc_top-rev2,cell_area_um2,258115
+rdc_top-rev2,core_area_um2,4.03152e+06
+rdc_top-rev2,die_area_um2,4.0732e+06
+rdc_top-rev2,excepted_endpoints,304
+rdc_top-rev2,exceptions,13
+rdc_top-rev2,hold_slack_ns,0.113311
+rdc_top-rev2,max_delays_ns,47.35
+rdc_top-rev2,period_ns,7.35
+rdc_top-rev2,power_mw,117.35
+rdc_top-rev2,setup_slack_ns,0.462436
+rdc_top-rev2,synth_cells,9333
+rdc_top-rev2,timed_endpoints,15378
+rdc_top-rev2,wire_length_um,1.11021e+06
 rdc_top_150mhz,bench_cycles,41290
 rdc_top_150mhz,bench_throughput_mbps,600.6
 rdc_top_150mhz,bench_window_end_ns,138355
