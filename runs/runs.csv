@@ -44,3 +44,4 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 26,2026-12-22,rdc_top_150mhz-base,hand-off,,,,,,,hand-off models written with each gate input timed alone: worst Liberty difference -15.4 ps (apb_enable -38.4 ps before); layouts and lane views equal run 25; release 1.3.1 (c8a5b99)
 26,2026-12-22,rdc_top-base,hand-off,,,,,,,the same at 7.35 ns; releases 1.1 and 1.2.1 hand-off sets written again within -14.5 and -13.7 ps
 27,2026-12-22,rdc_top_150mhz-rev2,signoff,0.285,0.000,0.161,0,0,,revision 2 by metal-only ECO on 115 spares; SIGNOFF FAIL on nets_rerouted 143 against 142 alone; with --record
+28,2026-12-22,rdc_top-rev2,signoff,0.462,0.000,0.113,0,0,,revision 2 at 7.35 ns SIGNOFF PASS with --record; nets_rerouted target derived from the patch as 143 (142 missed 2 new read data nets and counted the reset)

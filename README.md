@@ -35,7 +35,7 @@ by a metal-only change on the base's routed top: `make` maps the change onto 115
 groups and routes it on Metal1 to Metal3 alone, so that only Metal1, Via1, Metal2, Via2 and Metal3 differ from the
 base. Its function, model cases and faulty-rule checks pass at both clocks, and the ECO'd top is proved against the
 base's netlist outside the changed registers. With the project's own extraction it meets setup and hold at both
-clocks with no slew, capacitance or fanout fault (+0.285 ns slow setup at 6.66 ns, as the base). At 6.66 ns its sign-off failed one goal alone: 143 nets rewired against the 142 set from the patch; every other check passed (run 27).
+clocks with no slew, capacitance or fanout fault (+0.285 ns slow setup at 6.66 ns, as the base). At 6.66 ns its sign-off failed one goal alone: 143 nets rewired against the 142 first set from the patch; every other check passed (run 27). Run 28 (`runs/28-revision-2-sign-off.rst`) traced the difference to the count, not the layout: the patch gives 84 new nets (2 of them at the read data registers, missed at first) and 59 changed ones (the core reset, counted at first, reaches only spare flops already on it); `checks/rev2_net_target.py` now derives 143 from the patch and both configurations carry it. At 7.35 ns `rdc_top-rev2` is **SIGNOFF PASS** (32 passed, with `--record`, on `4179d0d`), over `rdc_lane-base` (SIGNOFF PASS). Revision 2 is not released.
 `make signoff` now signs off the base's lanes and revision 2's top; release 1.3's own configurations are signed off
 by `make signoff-release-1.3`.
 
@@ -247,7 +247,7 @@ Open:
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
   15% (run 20). The top of release 1.1 is not signed off until this is settled.
-- revision 2: `nets_rerouted` 143 against 142 at 6.66 ns (the extra net not traced); `rdc_top-rev2` at 7.35 ns not run; no hand-off set of revision 2 and no release run yet (run 27)
+- revision 2 (run 28): a whole 6.66 ns run with the derived target of 143 (run 27 failed on 142 alone); the own checks on the 7.35 ns runs; the lane's port register latency, whose rule reads a revision 2 lane folder that does not exist; the hand-off sets at both clocks, whose rule refuses sign-off's parasitics because sign-off's DEF of the top lists the spliced nets in another order than the ECO's; the release 1.4 run
 
 Weaknesses we know of:
 
