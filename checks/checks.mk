@@ -2,7 +2,6 @@
 CHECKS        ?= build/checks
 CHECK_THREADS := 4
 SIGNOFF_RUNS  ?= build/signoff
-CHECK_LEVELS  ?= build
 SRAM_MODELS    = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
 CELL_MODELS    = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -130,7 +129,8 @@ port-latency: $(GRADE)/grade.sdc
 		for level in rdc_lane rdc_top; do \
 		block=$$([ $$level = rdc_top ] && echo $(LANE)/rdc_lane_$$corner.lib); \
 		sdc=$$([ $$level = rdc_top ] && echo $(TOP_FUNC_SDC) || echo $(LANE_FUNC_SDC)); \
-		env LATENCY_LEVEL=$$level LATENCY_CORNER=$$corner LATENCY_ODB=$(CHECK_LEVELS)/$$level/final.odb \
+		dir=$$([ $$level = rdc_top ] && echo $(TOP) || echo $(LANE)); \
+		env LATENCY_LEVEL=$$level LATENCY_CORNER=$$corner LATENCY_ODB=$$dir/final.odb \
 		LATENCY_SPEF=$(SIGNOFF_RUNS)/$$level/parasitics/$$spef.spef LATENCY_SDC=$$sdc \
 		LATENCY_BLOCK_LIB=$$block LATENCY_REPORT=$(CHECKS)/port_latency_$${level}_$$corner.rpt \
 		$(call pnr_run,checks/port_latency.tcl,$(CHECKS)/port_latency_$${level}_$$corner.log) || status=1; \

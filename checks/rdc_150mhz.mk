@@ -8,7 +8,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GRADE        := build/grade
 LANE         := build/150mhz/rdc_lane
 TOP          := build/150mhz/rdc_top
-CHECK_LEVELS := build/150mhz
 SIGNOFF_RUNS := build/signoff/150mhz
 CHECKS       := build/checks/150mhz
 TOP_FILES    := $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rdc_top.json"))["files"]))'))

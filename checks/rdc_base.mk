@@ -10,7 +10,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GRADE        := build/grade
 LANE         := build/base/rdc_lane
 TOP          := build/base/rdc_top
-CHECK_LEVELS := build/base
 BASE_CLOCK   ?=
 SIGNOFF_RUNS := build/signoff/base_$(BASE_CLOCK)
 CHECKS       := build/checks/base$(if $(BASE_CLOCK),_$(BASE_CLOCK))

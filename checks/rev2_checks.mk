@@ -9,7 +9,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GRADE        := build/grade
 LANE         := build/base/rdc_lane
 TOP          := build/rev2/rdc_top
-CHECK_LEVELS := build/rev2
 REV2_CLOCK   ?=
 SIGNOFF_RUNS := build/signoff/rev2_$(REV2_CLOCK)
 CHECKS       := build/checks/rev2$(if $(REV2_CLOCK),_$(REV2_CLOCK))
@@ -37,11 +36,11 @@ include checks/checks.mk
 include checks/rev2_spares.mk
 include flow/handoff.mk
 
-.PHONY: rev2-checks rev2-checks-bad rev2-scan-shift rev2-scan-shift-bad rev2-reset-sim rev2-reset-sim-final
+.PHONY: rev2-checks rev2-checks-bad rev2-scan-shift rev2-scan-shift-bad rev2-reset-sim rev2-reset-sim-final def-same-bad
 
 rev2-checks: rev2-spare-check rev2-net-target rev2-scan-shift rev2-reset-sim rev2-reset-sim-final
 
-rev2-checks-bad: rev2-spare-check-bad rev2-net-target-bad rev2-scan-shift-bad scan-shift-bad reset-sim-bad
+rev2-checks-bad: rev2-spare-check-bad rev2-net-target-bad rev2-scan-shift-bad scan-shift-bad reset-sim-bad def-same-bad
 
 # SCAN SHIFT
 # Every chain of the base's lane and the ECO'd top shifted from scan_in to scan_out, with the spare flops that the
@@ -73,3 +72,19 @@ rev2-reset-sim: $(TOP_FILES) $(LANE)/synth.v $(TOP)/synth/synth.v
 
 rev2-reset-sim-final: $(LANE)/final.v $(TOP)/final.v
 	$(call reset_run,final,$(REV2_RESET_FINAL_FILES))
+
+# DEF COMPARISON
+# The hand-off's comparison of sign-off's DEF with the ECO'd top's (checks/def_same.py) must take a copy with its nets
+# and their paths in another order as the same, and refuse that copy with one point of a new net moved.
+def-same-bad: $(TOP)/final.def checks/def_same.py checks/def_same_bad.py
+	@mkdir -p $(CHECKS)/def_same_bad
+	$(PYTHON) checks/def_same_bad.py --def $(TOP)/final.def --net rev2_cut8 \
+		--reordered $(CHECKS)/def_same_bad/reordered.def --moved $(CHECKS)/def_same_bad/moved.def
+	$(PYTHON) checks/def_same.py $(TOP)/final.def $(CHECKS)/def_same_bad/reordered.def
+	@if $(PYTHON) checks/def_same.py $(TOP)/final.def $(CHECKS)/def_same_bad/moved.def > $(CHECKS)/def_same_bad/moved.log; \
+		then cat $(CHECKS)/def_same_bad/moved.log; echo "DEF comparison passed a copy with a point of rev2_cut8 moved"; exit 1; fi
+	@grep -q "^def_same: NETS: 1 entries only in the first, 1 only in the second" $(CHECKS)/def_same_bad/moved.log && \
+		grep -q "only in $(CHECKS)/def_same_bad/moved.def: - rev2_cut8 " $(CHECKS)/def_same_bad/moved.log || \
+		{ cat $(CHECKS)/def_same_bad/moved.log; echo "DEF comparison refused the moved copy for another reason"; exit 1; }
+	@rm -f $(CHECKS)/def_same_bad/reordered.def $(CHECKS)/def_same_bad/moved.def
+	@echo "def-same-bad: the reordered copy compared the same and the moved one was refused at rev2_cut8, as expected"

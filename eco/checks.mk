@@ -8,7 +8,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GRADE        := build/grade
 LANE         := build/eco/rdc_lane
 TOP          := build/eco/rdc_top
-CHECK_LEVELS := build/eco
 SIGNOFF_RUNS := build/signoff/eco1
 TOP_FILES    := $(addprefix build/eco/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rdc_top.json"))["files"]))'))
 

@@ -29,14 +29,17 @@ HANDOFF_VIEWS = rdc_top.gds rdc_top.lef rdc_top.v rdc_lane.v rdc_lane.lef \
 .PHONY: handoff handoff-check handoff-check-netlist handoff-check-liberty handoff-check-liberty-bad handoff-check-bad \
 	handoff-compare handoff-trace
 
-# The hand-off counts from sign-off's extraction, which must be of the layout that is handed on.
+# The hand-off counts from sign-off's extraction, which must be of the layout that is handed on: sign-off's DEF equals
+# the level's byte for byte, or holds the same statements in another order (checks/def_same.py), as where sign-off
+# writes the DEF of a layout spliced outside a database from its own database.
 handoff: $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(LANE)/final.def $(LANE)/final.v $(LANE)/rdc_lane.lef \
 		$(LANE)/rdc_lane_slow.lib $(GRADE)/grade.sdc flow/scripts/abstract.tcl flow/scripts/handoff_abstract.tcl \
 		flow/scripts/handoff_arrivals.tcl flow/scripts/handoff_sdc.tcl $(HANDOFF_MODEL_TCL) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
 		trunk-report current-density
-	@for level in rdc_top rdc_lane; do \
-		cmp -s $(SIGNOFF_RUNS)/$$level/layout/final.def $(CHECK_LEVELS)/$$level/final.def || \
-			{ echo "handoff: sign-off's parasitics of $$level are not of $(CHECK_LEVELS)/$$level/final.def; run its sign-off first"; exit 1; }; \
+	@for level in rdc_top rdc_lane; do dir=$$([ $$level = rdc_top ] && echo $(TOP) || echo $(LANE)); \
+		cmp -s $(SIGNOFF_RUNS)/$$level/layout/final.def $$dir/final.def || \
+		$(PYTHON) checks/def_same.py $$dir/final.def $(SIGNOFF_RUNS)/$$level/layout/final.def || \
+			{ echo "handoff: sign-off's parasitics of $$level are not of $$dir/final.def; run its sign-off first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/reports $(HANDOFF)/grade
