@@ -142,6 +142,7 @@ signoff: all
 	$(MAKE) -k rev2-checks-on-signoff || status=1; \
 	$(MAKE) worst-paths WORST_LEVELS='rdc_lane_150mhz-base rdc_top_150mhz-rev2 rdc_lane-base rdc_top-rev2' || status=1; \
 	$(MAKE) rev2-handoff || status=1; \
+	$(MAKE) rev2-pictures || status=1; \
 	exit $$status
 
 # RELEASE 1.3
@@ -216,11 +217,14 @@ lane-settings-compare: all
 REV2_CHECKS = --no-print-directory -f checks/rev2_checks.mk
 REV2_CLOCKS := 150mhz:rdc_lane_150mhz-base:rdc_top_150mhz-rev2 136mhz:rdc_lane-base:rdc_top-rev2
 
-.PHONY: rev2-all rev2-signoff-runs rev2-checks-on-layout rev2-checks-on-signoff rev2-handoff
+.PHONY: rev2-all rev2-signoff-runs rev2-checks-on-layout rev2-checks-on-signoff rev2-handoff rev2-pictures
 
 rev2-all: base-all
 	$(MAKE) --no-print-directory -f eco/rev2/rev2.mk rev2-src
 	$(MAKE) --no-print-directory -f flow/rev2.mk rev2-all rev2-gds
+
+rev2-pictures: rev2-all
+	$(MAKE) --no-print-directory -f flow/rev2.mk rev2-pictures
 
 rev2-signoff-runs:
 	@for entry in $(REV2_CLOCKS); do clock=$${entry%%:*}; runs=$${entry#*:}; \

@@ -13,6 +13,7 @@ MACRO = (190, 215, 235)
 LOGIC = (200, 200, 200)
 SPARE = (215, 30, 30)
 FLOP = (20, 20, 160)
+USED = (0, 160, 60)
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap)")
 
 
@@ -98,9 +99,24 @@ def def_components(path):
     return tuple(int(value) / unit for value in die.groups()), components
 
 
+def used_spares(path):
+    names = set()
+    for line in open(path):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3 or not words[1].startswith("spare_"):
+            raise ValueError(f"{path}: unparsed line: {line.rstrip()}")
+        names.add(words[1])
+    if not names:
+        raise ValueError(f"{path}: names no spare cell")
+    return names
+
+
 # PICTURE
 # Macros and the level's own cells are drawn pale, the spare groups' gates red and their flops blue, each cell grown
-# by a pixel so that a group reads as one mark at the document's width.
+# by a pixel so that a group reads as one mark at the document's width. With --used, the spares that a list of
+# spares used names are drawn green and grown by two pixels, over the others; each must be in the layout.
 
 def main():
     parser = argparse.ArgumentParser(description="A picture of a level's spare groups over its macros and cells.")
@@ -108,17 +124,20 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=520)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--used", help="a list of spares used: group, spare cell and patch instance per line")
     args = parser.parse_args()
 
     try:
         macros = lef_macros([CELL_LEF, SRAM_LEF] + args.lef)
         die, components = def_components(args.def_path)
+        used = used_spares(args.used) if args.used else set()
     except (OSError, ValueError) as error:
         print(f"spare_picture: could not read the inputs: {error}")
         return 1
     canvas = Canvas(die, args.width)
 
     spares = 0
+    used_rects = []
     for name, master, x, y, orient in components:
         macro = macros.get(master)
         if macro is None or macro["size"] is None:
@@ -134,15 +153,25 @@ def main():
         elif name.startswith("spare_"):
             canvas.box(rect, FLOP if "sdfrbp" in master else SPARE, grow=1)
             spares += 1
+            if name in used:
+                used_rects.append((name, rect))
         elif not NOT_LOGIC.match(master):
             canvas.box(rect, LOGIC)
     if not spares:
         print(f"spare_picture: {args.def_path} holds no spare cell")
         return 1
 
+    missing = sorted(used - {name for name, rect in used_rects})
+    if missing:
+        print(f"spare_picture: {len(missing)} spares used are not spare cells of {args.def_path}: {' '.join(missing[:5])}")
+        return 1
+    for name, rect in used_rects:
+        canvas.box(rect, USED, grow=2)
+
     canvas.frame(die, OUTLINE)
     write_png(args.png, canvas.width, canvas.height, canvas.pixels)
-    print(f"spare_picture: {spares} spare cells drawn into {args.png}")
+    marked = f", {len(used_rects)} of them marked used" if used else ""
+    print(f"spare_picture: {spares} spare cells drawn into {args.png}{marked}")
     return 0
 
 

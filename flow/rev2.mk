@@ -313,3 +313,11 @@ rev2-spares-record: $(REV2_TOP)/spares/spares.txt $(REV2_TOP)/spares/patch.v
 	mkdir -p eco/rev2
 	cp $(REV2_TOP)/spares/spares.txt eco/rev2/spares_used.txt
 	cp $(REV2_TOP)/spares/patch.v eco/rev2/spares_patch.v
+
+# PICTURE
+# The ECO'd top with its spare groups, and the spares that the committed list names as used marked green over them.
+.PHONY: rev2-pictures
+rev2-pictures: doc/images/rdc_top_rev2_spares.png
+
+doc/images/rdc_top_rev2_spares.png: $(REV2_TOP)/final.def eco/rev2/spares_used.txt $(LANE_LEF) checks/spare_picture.py
+	$(PYTHON) checks/spare_picture.py --def $< --lef $(LANE_LEF) --used eco/rev2/spares_used.txt --width 460 --png $@
