@@ -36,7 +36,8 @@ include checks/checks.mk
 include checks/rev2_spares.mk
 include flow/handoff.mk
 
-.PHONY: rev2-checks rev2-checks-bad rev2-scan-shift rev2-scan-shift-bad rev2-reset-sim rev2-reset-sim-final def-same-bad
+.PHONY: rev2-checks rev2-checks-bad rev2-scan-shift rev2-scan-shift-bad rev2-reset-sim rev2-reset-sim-final def-same-bad \
+	rev2-new-paths
 
 rev2-checks: rev2-spare-check rev2-net-target rev2-scan-shift rev2-reset-sim rev2-reset-sim-final
 
@@ -88,3 +89,25 @@ def-same-bad: $(TOP)/final.def checks/def_same.py checks/def_same_bad.py
 		{ cat $(CHECKS)/def_same_bad/moved.log; echo "DEF comparison refused the moved copy for another reason"; exit 1; }
 	@rm -f $(CHECKS)/def_same_bad/reordered.def $(CHECKS)/def_same_bad/moved.def
 	@echo "def-same-bad: the reordered copy compared the same and the moved one was refused at rev2_cut8, as expected"
+
+# NEW PATHS ON SIGN-OFF'S PARASITICS
+# The worst setup and hold through the new nets and through the rerouted ones, in the functional mode at the slow and
+# fast corners, timed by the ECO's timing script with sign-off's extraction of the top in place of its own.
+NEW_PATH_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE)/rdc_lane_slow.lib
+NEW_PATH_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE)/rdc_lane_fast.lib
+
+rev2-new-paths: $(TOP)/final.def $(TOP)/check/rerouted.txt flow/scripts/rev2_timing.tcl $(GRADE)/grade.sdc
+	@mkdir -p $(CHECKS)/new_paths
+	@for entry in $(FLAT_CORNERS); do corner=$${entry%%:*}; spef=$${entry#*:}; \
+		libs="$$([ $$corner = slow ] && echo '$(NEW_PATH_LIBS_slow)' || echo '$(NEW_PATH_LIBS_fast)')"; \
+		test -s $(SIGNOFF_RUNS)/rdc_top/parasitics/$$spef.spef || \
+			{ echo "rev2-new-paths: no sign-off parasitics $(SIGNOFF_RUNS)/rdc_top/parasitics/$$spef.spef"; exit 1; }; \
+		TIMING_CORNER=$$corner TIMING_LIBS="$$libs" \
+		TIMING_LEFS='$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE)/rdc_lane.lef' TIMING_DEF=$(TOP)/final.def \
+		TIMING_SDC=$(TOP_FUNC_SDC) TIMING_SPEF=$(SIGNOFF_RUNS)/rdc_top/parasitics/$$spef.spef \
+		TIMING_OUT=$(CHECKS)/new_paths/$$corner.txt TIMING_NEW_NETS='rev2_*' TIMING_REROUTED=$(TOP)/check/rerouted.txt \
+		$(call pnr_script,flow/scripts/rev2_timing.tcl,$(CHECKS)/new_paths/$$corner.log) || exit 1; \
+		grep -q "^new nets [1-9]" $(CHECKS)/new_paths/$$corner.txt || \
+			{ echo "rev2-new-paths: no new net timed at the $$corner corner"; exit 1; }; \
+		echo "$(REV2_CLOCK) $$corner"; sed -n '1,5p' $(CHECKS)/new_paths/$$corner.txt; \
+	done

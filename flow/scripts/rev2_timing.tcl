@@ -3,7 +3,8 @@ set corner $::env(TIMING_CORNER)
 set ::env(GRADE_ROLE) $corner
 
 # DESIGN
-# One corner a session, as sign-off times them. Parasitics are extracted from the ECO'd DEF.
+# One corner a session, as sign-off times them. Parasitics are extracted from the ECO'd DEF, or read from
+# TIMING_SPEF where it is set (sign-off's extraction of the same layout).
 foreach lib $::env(TIMING_LIBS) { read_liberty $lib }
 read_lef $platform/lef/sg13g2_tech.lef
 foreach lef $::env(TIMING_LEFS) { read_lef $lef }
@@ -11,10 +12,16 @@ read_def $::env(TIMING_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(TIMING_OUT).spef
-read_spef $::env(TIMING_OUT).spef
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+    set parasitics "read from $::env(TIMING_SPEF)"
+    read_spef $::env(TIMING_SPEF)
+} else {
+    set parasitics "extracted from $::env(TIMING_DEF)"
+    source $platform/setRC.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(TIMING_OUT).spef
+    read_spef $::env(TIMING_OUT).spef
+}
 
 # NEW AND REROUTED PATHS
 set new_nets [get_nets -quiet $::env(TIMING_NEW_NETS)]
@@ -23,7 +30,7 @@ foreach name [split [string trim [read [open $::env(TIMING_REROUTED)]]] "\n"] {
     if {![string match $::env(TIMING_NEW_NETS) $name]} { lappend rerouted $name }
 }
 set report [open $::env(TIMING_OUT) w]
-puts $report "corner $corner, constraints $::env(TIMING_SDC), parasitics extracted from $::env(TIMING_DEF)"
+puts $report "corner $corner, constraints $::env(TIMING_SDC), parasitics $parasitics"
 proc worst {kind through} {
     if {![llength $through]} { return "none" }
     set paths [find_timing_paths -path_delay $kind -through $through -group_path_count 1 -endpoint_path_count 1]
