@@ -206,6 +206,16 @@ rev2-bench: $(REV2_SRC)/patched
 	cd $(REV2_SRC) && BENCH_RUNS="$(REV2_BENCH_RUNS)" BENCH_BUILD=$(CURDIR)/$(REV2)/bench_$(REV2_PERIOD_NS) \
 		PERIOD_NS=$(REV2_PERIOD_NS) tests/run_bench.sh
 
+# SURVIVING MUTANTS
+# The mutants that survive revision 2's sign-off at either clock are revision 1's survivors (top 1, 8 or 10 by the
+# clock's numbering, the same mutation of the APB slave, 15 and 98, and top 92, settled by make mutant92-proof) and the
+# base lane's. Each is written into a copy of the revision 2 tree and must fail the unit case that answers it, which
+# must pass on the unchanged tree.
+.PHONY: rev2-mutant-answers
+
+rev2-mutant-answers: $(REV2_SRC)/patched
+	cd $(REV2_SRC) && $(PYTHON) tests/mutant_answers/run.py --build $(CURDIR)/$(REV2)/mutant_answers --jobs 4
+
 # CI
 # The patches, the register bus suite, the overflow count cases at 6.66 ns and the model's cases.
 .PHONY: rev2-ci
