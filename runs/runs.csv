@@ -45,3 +45,7 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 26,2026-12-22,rdc_top-base,hand-off,,,,,,,the same at 7.35 ns; releases 1.1 and 1.2.1 hand-off sets written again within -14.5 and -13.7 ps
 27,2026-12-22,rdc_top_150mhz-rev2,signoff,0.285,0.000,0.161,0,0,,revision 2 by metal-only ECO on 115 spares; SIGNOFF FAIL on nets_rerouted 143 against 142 alone; with --record
 28,2026-12-22,rdc_top-rev2,signoff,0.462,0.000,0.113,0,0,,revision 2 at 7.35 ns SIGNOFF PASS with --record; nets_rerouted target derived from the patch as 143 (142 missed 2 new read data nets and counted the reset)
+29,2026-12-22,rdc_lane_150mhz-base,release,0.209,0.000,0.086,0,0,311803,SIGNOFF PASS under the release bars; the lane of revision 2 at 6.66 ns; layout equal to run 25; release 1.4 (da8fead)
+29,2026-12-22,rdc_top_150mhz-rev2,release,0.170,0.000,0.113,0,0,258115,SIGNOFF PASS under the release bars with levels; frozen 13/13; goals 0 cells and 143 nets; worst path a new one (+0.170 against the base's +0.222); own checks and hand-off pass; release 1.4 (da8fead)
+29,2026-12-22,rdc_lane-base,release,0.623,0.000,0.086,0,0,311803,SIGNOFF PASS under the release bars at 7.35 ns; release 1.4 (da8fead)
+29,2026-12-22,rdc_top-rev2,release,0.462,0.000,0.113,0,0,258115,SIGNOFF PASS under the release bars at 7.35 ns with levels; frozen 13/13; goals 0 cells and 143 nets; new paths +0.860; own checks and hand-off pass; release 1.4 (da8fead)
