@@ -22,6 +22,16 @@ Before the run, two faults of the project's own make rules, found in run 28, wer
 The picture of revision 2's top with its spares used marked (``doc/images/rdc_top_rev2_spares.png``) is written by
 ``make rev2-pictures`` at the end of ``make signoff``; the release clone's copy equals the committed one.
 
+Rebuild
+-------
+
+The release build's final DEF and netlist of every level (releases 1.0.1, 1.1, 1.2.1, the base and revision 2) and
+every lane's LEF and Liberty equal those of a second build made on this machine from ``e1ec0a4`` byte for byte
+(``make build-compare``, 32 files, and revision 2's DEF, netlist and database). Run 25's build is not on this machine,
+so no comparison with release 1.3's own build was made. ``make build-sums`` wrote the sums of the release build's 34
+views into ``runs/build-views.sha256``; ``make build-sums-check`` holds a build against them (the second build
+passes) and refuses a list with one sum changed (``build-sums-check-bad``).
+
 Verdicts
 --------
 
