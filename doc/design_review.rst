@@ -304,17 +304,17 @@ the project as released in 1.3, and then fixed. Row M-5 is release 1.3.1's; rows
      - Under revision 2 ``stall_over`` and run 23's unit cases count 1, so revision 1's ``count_once`` and ``word_late`` mutants, flags never cleared and a flag moved without the load cycle's event would all pass.
      - serious
      - The model picks unit cases in which these rules give other counts: two sectors of one lane, a queued-sector event with a second firing after the load, an event in the load cycle, one in the last word's cycle, a second sector overrun in one stall, and ``ERR`` cleared between two events of one sector.
-     - ``make -f eco/rev2/rev2.mk rev2-faults``: each faulty rule fails those cases and the unchanged design passes, at 6.66 and 7.35 ns; the bench's ``stall_clear`` run
+     - ``make -f eco/rev2/rev2.mk rev2-faults``: each faulty rule fails those cases and the unchanged design passes, at 6.66 and 7.35 ns (run 29, on the release commit); the bench's ``stall_clear`` run
    * - M-3
      - An incremental route on the routed top moves neighbours and trunks on every layer, so Metal4, Metal5 and Via3 would change.
      - serious
      - The new nets are routed in a session read from the base's final DEF with every other net held as special wiring, on Metal1 to Metal3 alone, and their wiring is spliced into the base's DEF.
-     - The DEF comparison against the base (``rev2-check``, with bad copies) and the GDS layer comparison (``rev2-gds``, with a bad copy); ``[frozen]`` of ``rdc_top_150mhz-rev2`` (run 27: ``base_layers``, ``clock_tree``, pins, outline and every layer from Via3 up unchanged) and of ``rdc_top-rev2``, not yet run
+     - The DEF comparison against the base (``rev2-check``, with bad copies) and the GDS layer comparison (``rev2-gds``, with a bad copy); ``[frozen]`` of ``rdc_top_150mhz-rev2`` and ``rdc_top-rev2`` in the release run of release 1.4 (run 29: ``base_layers``, ``clock_tree``, pins, pin order, outline and every layer from Via3 up unchanged, 13 of 13 at both clocks)
    * - M-4
      - A patch that sets ``ERR`` from the counted events would pass ``equiv`` and ``rtl``, which compare with revision 2's own synthesis and RTL.
      - serious
      - ``ERR.OVERFLOW`` keeps revision 1's rule. The ECO'd top is also proved against the base's final netlist with only the new flags, ``overflow_count``, the read data and the used spare flops cut.
-     - ``make -f checks/rev2_equiv.mk rev2-equiv`` and its bad case ``rev2-equiv-bad`` (``ERR`` from counted events, refused at ``err[3:0]``); the unit case ``err_clear``
+     - ``make -f checks/rev2_equiv.mk rev2-equiv`` and its bad case ``rev2-equiv-bad`` (``ERR`` from counted events, refused at ``err[3:0]``), both in ``make signoff`` (run 29); the unit case ``err_clear``
    * - M-5
      - The top's hand-off Liberty and every lane's Liberty are written by the same view script, and the lane views are in the content stamps of every top's synthesis and floorplan. A fix in that script would rebuild the tops of releases 1.0.1, 1.1, 1.2.1 and the base, whose masks could then differ from release 1.3's.
      - serious

@@ -430,7 +430,28 @@ base is reused. The change takes 115 of the top's 594 spares in the 14 groups ro
 (g19 to g30, g36, g37): 66 gates, 12 scan flops, 14 ``buf_4`` and 4 ``dlygate4sd3_1`` for long nets, and 19 diodes.
 The flops stay in chain 4. 479 spares are left, and the other 24 groups are untouched. Groups g26 to g29 next to the
 counter keep two or three spares each, so a later change there must take its gates from groups further out. The
-list of spares used is ``eco/rev2/spares_used.txt``.
+list of spares used is ``eco/rev2/spares_used.txt``. The picture marks them in green over the spare groups
+(``make rev2-pictures``).
+
+.. image:: images/rdc_top_rev2_spares.png
+   :width: 260
+   :alt: Revision 2's top: the spares used marked green in the east column's groups beside the merge and the register bus
+
+Hand-off sets. ``make rev2-handoff`` writes revision 2's set for each clock, ``build/rev2/handoff_150mhz/`` and
+``build/rev2/handoff_136mhz/``, with the same writer, file names and checks as the base's. The lane's views are the
+base's; the top's are written from revision 2's routed database and sign-off's extraction of it. Sign-off writes the spliced top's DEF from its database, which lists
+the nets in another order, so the hand-off ties sign-off's parasitics to the layout by comparing the two DEFs
+statement by statement rather than byte by byte (``checks/def_same.py``). At both clocks the set agrees with the
+netlist's reference session to the picosecond at every port, and the top's own Liberty is within bounds at every
+port: at most 2.7 ps optimistic and 15.4 ps pessimistic (``scan_out[2]``, setup, slow), the figures of the base's
+set in release 1.3.1. The new paths start and end at registers inside the block.
+
+Timing. With sign-off's parasitics the new paths' worst setup at the slow corner is +0.170 ns at 6.66 ns, the top's
+worst path, 52 ps below the base's +0.222 ns (the AFE output), and +0.860 ns at 7.35 ns, where the AFE output stays
+the worst at +0.462 ns (``make -f checks/rev2_checks.mk REV2_CLOCK=150mhz rev2-new-paths``). Their worst hold at the
+fast corner is +0.377 ns. The ECO's own extraction gave +0.498 and +1.188 ns: it puts a third to a quarter of
+sign-off's resistance on the long Metal1 to Metal3 nets, so a later change routed on the lower metals should be
+judged on sign-off's extraction before it is taken.
 
 The rule is specified in the interface specification, "Overflow count (rev. 2)", and its registers in the design
 plan, "Merge and formatter port". Revision 2 is made with ``make -f eco/rev2/rev2.mk``, whose targets apply the

@@ -12,6 +12,68 @@ APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the
 
 ## Status
 
+Release 1.4 is commit `da8fead`. It is revision 2, the first change made on the production base: the overflow count
+takes at most one event per lane and sector, `ERR.OVERFLOW` is still set by every event, and `REVISION` reads 2.
+The lane is the base's, unchanged. The top is the base's routed top changed by metal alone: `make` maps the change
+onto 115 of the top's 594 spare cells in 14 groups and routes it on Metal1 to Metal3, so that only Metal1, Via1,
+Metal2, Via2 and Metal3 differ from release 1.3 and every other mask is reused. No cell was added, removed, moved or
+resized. From a clean checkout with an empty build folder (run 29, `runs/29-release-1.4.rst`), `make` took 7 min 33 s
+and `make signoff SIGNOFF_FLAGS=--release` 37 min 3 s (exit 0), and gave:
+
+- `rdc_lane_150mhz-base` and `rdc_top_150mhz-rev2` (6.66 ns): **SIGNOFF PASS** under the release bars (31 and 33
+  passed); `rdc_lane-base` and `rdc_top-rev2` (7.35 ns): **SIGNOFF PASS** (31 and 33 passed). At both tops
+  `frozen` found no change to the clock tree, pins, pin order, outline or any layer from Via3 up, and the ECO's goals
+  held: 0 cells added, removed, resized or moved, 143 nets rerouted (84 new, 59 changed, as derived from the patch)
+- the project's own checks at both clocks: trunks, loop and link counts, strict antenna deck, the spare check with
+  the committed list of spares used (115 used, 479 left), scan shift with the used flops marked, four-state reset on
+  the RTL, synthesized and ECO'd netlists, current density, flat timing and port register latency; the proof of the
+  ECO'd top against the base's final netlist with only the changed registers and used spare flops cut; each bad
+  input refused, the proof's `ERR` fed from counted events included
+- revision 2's hand-off sets at both clocks, each agreeing with sign-off to the picosecond at every port, the top's
+  own Liberty within bounds (at most 15.4 ps pessimistic) and the bad Liberty refused
+- the model's cases and the faulty counting rules at 6.66 and 7.35 ns (each rule killed, the design passing), and
+  every mutant that survives the top's sign-off killed by a unit case on the revision 2 tree (run 29)
+
+Under `--release` the sign-off leaves out the kit's extra DRC rules and the density check for a design of over
+10,000 cells; they passed on the same layout in runs 27 and 28. At 6.66 ns the top's worst path is now a new one,
++0.170 ns against the base's +0.222 ns (below).
+
+<img src="doc/images/rdc_top_rev2_spares.png" width="200" alt="Revision 2's top: the 115 spares used marked green in the east column's groups beside the merge and the register bus, the other spares in red and blue">
+
+### Release 1.4 against its targets
+
+Figures of run 29, sign-off's own unless named. The lane is the base's, so its figures are release 1.3's. Spare
+cells are counted apart from the design's cells.
+
+| target | mission (136 MHz) | revision 2 at 7.35 ns | grade (150 MHz) | revision 2 at 6.66 ns |
+|---|---|---|---|---|
+| `clk` setup slack, slow corner, lane / top | 7.35 ns, 220 ps uncertainty | +0.623 ns (reset recovery) / +0.462 ns (AFE launch) | 6.66 ns, 220 ps | +0.209 ns (reset recovery) / +0.170 ns (new path into a counted-event flop) |
+| new paths, setup slow / hold fast (own timing on sign-off's parasitics) | | +0.860 / +0.377 ns | | +0.170 / +0.377 ns |
+| hold slack, fast corner, both modes, lane / top | 50 ps uncertainty | +0.086 / +0.113 ns | 50 ps | +0.086 / +0.113 ns |
+| AFE ports against the `clk` pin | 4.78 ns | met | 4.33 ns | met |
+| AFE registers' latest clock, slow corner | 1.55 ns | 1.155 ns | 1.31 ns | 1.155 ns |
+| throughput, workload run | at least 544 Mb/s | 544.2 Mb/s | at least 600 Mb/s | 600.6 Mb/s |
+| power, workload, typical corner, lane / top with lanes | | 24.9 / 117.4 mW (SRAM) | | 27.3 / 128.8 mW (SRAM) |
+| static drop, worst rail, lane / top | 2.0% / 1.0% | 0.067% / 0.182% | 2.0% / 1.0% | 0.073% / 0.200% |
+| current density, worst share, lane / top | at most 100% | 19.3% / 24.6% | at most 100% | 21.2% / 27.2% |
+| cells synthesized, lane / top | 34,000 / 20,000 | 17,516 / 9,333 | 34,000 / 20,000 | the same |
+| cells placed, spares aside, lane / top | | 19,950 / 13,541 (release 1.3's) | | the same |
+| ECO: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; at most 143 | 0, 0, 0, 0; 143 | the same | 0, 0, 0, 0; 143 |
+| masks changed against release 1.3 | Metal1 to Metal3 and Via1, Via2 at most | Metal1, Via1, Metal2, Via2, Metal3 | the same | the same |
+| spares used / left, top | | 115 in 14 groups / 479 | | the same |
+| outline, pins, pin order against release 1.0.1 | unchanged | unchanged | unchanged | unchanged |
+| coverage, lines and branches, lane / top | 90% | 99.5%, 98.7% / 98.7%, 97.9% | 90% | 99.5%, 98.7% / 98.4%, 97.7% |
+| mutants caught, all and control, lane / top | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 / 27 of 30, 18 of 20 | the same | 27 of 30, 18 of 20 at both levels |
+
+Earlier releases keep their verdicts as recorded: release 1.3 (the base) SIGNOFF PASS at both clocks (run 25),
+release 1.3.1 its hand-off sets (run 26), release 1.2.1 and release 1.1 as below. Their configurations were not
+signed off again in run 29. `make` rebuilt every earlier release beside revision 2, and the release build's final DEF
+and netlists of every level and every lane's LEF and Liberty (34 files) equal those of a second build of this
+session byte for byte (`make build-compare`). Run 25's build folder is not on this machine, so they were not compared
+with release 1.3's build itself; the release runs' record check found every recorded figure of the base's lanes
+unchanged. Their sums are now committed (`runs/build-views.sha256`, `make build-sums-check`), so that a later
+rebuild is held against release 1.4 without its build folder.
+
 Release 1.3.1 is commit `c8a5b99`. It changes no layout: it writes the hand-off sets of every release again with
 the top's Liberty models timed as sign-off times the netlist. Release 1.3's models took the router's default of
 timing the inputs of a gate that carry one signal, such as a net and its inverse, as switching together, which
@@ -28,16 +90,6 @@ shortened the early path through one `a22oi` of the APB bridge and made the base
   there; no port's slack fell
 - the lanes' views written with the same settings equal their own, so the lanes carry no such difference
 - the base lane's extra clock buffers and its add-compare-select loss are traced (below, under weaknesses)
-
-Revision 2, the first change on the production base, is built but not yet released (run 27,
-`runs/27-revision-2.rst`). It counts overflow events at most once per lane and sector and makes `REVISION` read 2,
-by a metal-only change on the base's routed top: `make` maps the change onto 115 of the top's spare cells in 14
-groups and routes it on Metal1 to Metal3 alone, so that only Metal1, Via1, Metal2, Via2 and Metal3 differ from the
-base. Its function, model cases and faulty-rule checks pass at both clocks, and the ECO'd top is proved against the
-base's netlist outside the changed registers. With the project's own extraction it meets setup and hold at both
-clocks with no slew, capacitance or fanout fault (+0.285 ns slow setup at 6.66 ns, as the base). At 6.66 ns its sign-off failed one goal alone: 143 nets rewired against the 142 first set from the patch; every other check passed (run 27). Run 28 (`runs/28-revision-2-sign-off.rst`) traced the difference to the count, not the layout: the patch gives 84 new nets (2 of them at the read data registers, missed at first) and 59 changed ones (the core reset, counted at first, reaches only spare flops already on it); `checks/rev2_net_target.py` now derives 143 from the patch and both configurations carry it. At 7.35 ns `rdc_top-rev2` is **SIGNOFF PASS** (32 passed, with `--record`, on `4179d0d`), over `rdc_lane-base` (SIGNOFF PASS). Revision 2 is not released.
-`make signoff` now signs off the base's lanes and revision 2's top; release 1.3's own configurations are signed off
-by `make signoff-release-1.3`.
 
 Release 1.3 is commit `42da55f`. It is the production base, the layout on which later changes are made:
 revision 1 (release 1.2.1's function, unchanged) built again from synthesis with the 150 MHz grade's flow, with
