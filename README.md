@@ -299,9 +299,20 @@ Open:
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
   15% (run 20). The top of release 1.1 is not signed off until this is settled.
-- revision 2 (run 28): a whole 6.66 ns run with the derived target of 143 (run 27 failed on 142 alone); the own checks on the 7.35 ns runs; the lane's port register latency, whose rule reads a revision 2 lane folder that does not exist; the hand-off sets at both clocks, whose rule refuses sign-off's parasitics because sign-off's DEF of the top lists the spliced nets in another order than the ECO's; the release 1.4 run
+- none of revision 2's: release 1.4 (run 29) closed the 6.66 ns whole run with the derived target of 143, the own
+  checks at both clocks, the lane's port register latency and the hand-off sets at both clocks
 
 Weaknesses we know of:
+
+- the ECO's own timing, on which revision 2's four attempts were judged, extracts the long Metal1 to Metal3 nets
+  with a third to a quarter of sign-off's resistance: it gave the new paths +0.498 ns at 6.66 ns where sign-off's
+  parasitics give +0.170 ns, now the top's worst path. A later change on the lower metals should be judged with
+  `make -f checks/rev2_checks.mk REV2_CLOCK=150mhz rev2-new-paths` on sign-off's parasitics (run 29)
+- revision 2 moved the shift mode's reset paths at the top by up to 5 ps and the AFE output hold by 0.3 ps; the
+  patch's nets are not on those paths, and the cause was not traced (run 29)
+- the release runs leave the kit's extra DRC rules and the density check out for designs of over 10,000 cells; for
+  revision 2's layout they ran in runs 27 and 28 only
+- groups g26 to g29 beside the overflow counter keep two or three spares each after revision 2
 
 - the base lane's tree has 613 buffers where release 1.2.1's had 422: the same depth, but 509 leaves of 4.55 sinks
   against 334 of 6.82, with 301 single-drive leaf cells against 26; the spare flops account for about 8 leaves.
@@ -449,7 +460,11 @@ its own, such as `make grade150-lane-place` or `make base-top-final`. `make sign
 revision 2's top at 6.66 and 7.35 ns, the lane before the top at each clock, with the project's own checks on
 revision 2's layout beside them (the spare check with the spares used, the proof against the base, the DEF and GDS
 comparisons and their bad inputs included), then the checks that read each clock's sign-off runs, the worst paths
-and the hand-off set of each clock (`build/rev2/handoff_150mhz/`, `build/rev2/handoff_136mhz/`).
+and the hand-off set of each clock (`build/rev2/handoff_150mhz/`, `build/rev2/handoff_136mhz/`), and draws the
+picture of the spares used (`make rev2-pictures`). In run 29 `make` took 8 minutes and `make signoff` 37 minutes.
+`make -f checks/rev2_checks.mk REV2_CLOCK=150mhz rev2-new-paths` (or `136mhz`) times the paths through revision 2's
+new and rerouted nets on that clock's sign-off parasitics, and `make -f eco/rev2/rev2.mk rev2-mutant-answers` kills
+each surviving mutant on the revision 2 tree.
 `make signoff-release-1.3` signs off the base's four configurations as release 1.3 did, with its own checks, the
 hand-off set of each clock (`build/base/handoff_150mhz/`, `build/base/handoff_136mhz/`), the named endpoints and
 SRAM clock skew at both clocks, and the pictures. `make signoff-release-1.2.1`,
@@ -466,7 +481,8 @@ compares every port (`handoff-compare`), and traces `apb_enable` and `apb_sel` (
 the lanes' views with the same settings beside their own (`make lane-settings-compare`) and traces the base lane's
 clock tree and add-compare-select paths against release 1.2.1's (`make -f checks/tree_trace.mk tree-trace`).
 `make build-compare COMPARE_BUILD=FOLDER` compares every build's final DEF and netlists and every lane's views with
-another build folder, byte for byte.
+another build folder, byte for byte, and `make build-sums-check` with the sums of release 1.4's build
+(`runs/build-views.sha256`, written by `make build-sums`).
 
 The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit under `$PDK_ROOT`,
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator, Yosys, SymbiYosys with ABC, KLayout and Python 3
