@@ -449,8 +449,8 @@ stages and bench, so its own placement is left to `make`. Revision 2's patches, 
 count cases at 6.66 ns and the model's cases run as a chain of their own (`make rev2-ci`). The steps run in six
 chains side by side (`CI_CHAINS`
 in the Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On
-a clean clone of `42da55f` with an empty home folder it took 13 minutes (28 steps) on this machine, beside the
-release run's last checks.
+a clean clone of `3ba68be` with an empty home folder it took 7 min 41 s (29 steps, all passed) on this machine,
+beside a DRC run.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MHz grade from synthesis
