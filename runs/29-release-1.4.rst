@@ -56,6 +56,16 @@ rules passed on the same revision 2 layout in run 27 (6.66 ns, 2,614 s) and run 
 final DEF, netlist and database equal those runs' byte for byte, and its GDS differs only in time stamps. The
 project's strict antenna deck ran on this build's GDS (below).
 
+After the release run, ``signoff run signoff/rdc_top_rev2.toml --only drc`` (not a release run, so with the kit's
+extra rules; sign-off 1.6d as installed on this machine) ran for 4,575 s and failed one rule, ``metal1_pin_Offgrid``,
+with 4,096 markers (``runs/29/drc-extra-rules-top-rev2.txt``), all between x = 882 and 1,296 um, inside the lanes.
+Every marked shape is a Metal1 pin box of the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV``, drawn from x = 1 nm in the
+kit's own GDS of ``RM_IHPSG13_1P_256x32_c2_bm_bist``, and found the same in the base lane's GDS; at the lane level the
+sign-off treats that SRAM as a black box. Revision 2 changes no shape there (the top's Metal1 pin layer equals the
+base's), so the base's top would give the same markers; that was reasoned from the GDS, not run. Runs 27 and 28 did
+not report the rule; whether the sign-off command installed then checked it is not in their records. The item is
+listed as open, not waived.
+
 Key figures, sign-off's own:
 
 ======================================= ================ ================ ================ ================
@@ -187,8 +197,9 @@ simulator setting, failed to build the front harness; it was run again as the ma
 Not run or not closed
 ---------------------
 
-- The kit's extra DRC rules and density were not run in the release run (above); they passed on the same layout
-  in runs 27 and 28.
+- The kit's extra DRC rules and density were not run in the release run (above). Run by themselves on revision 2's
+  top afterwards, the extra rules fail ``metal1_pin_Offgrid`` on the kit's SRAM cell ``RM_IHPSG13_1P_BLDRV`` inside
+  the lanes (4,096 markers), which every release with the base's lane shares; open. Density was not checked.
 - The hand-off sets were checked against sign-off at both clocks; no chip-level integration of revision 2's set
   was run.
 - The shift mode's 4 to 5 ps moves on the reset paths were not traced to their nets.

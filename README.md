@@ -35,7 +35,9 @@ and `make signoff SIGNOFF_FLAGS=--release` 37 min 3 s (exit 0), and gave:
   every mutant that survives the top's sign-off killed by a unit case on the revision 2 tree (run 29)
 
 Under `--release` the sign-off leaves out the kit's extra DRC rules and the density check for a design of over
-10,000 cells; they passed on the same layout in runs 27 and 28. At 6.66 ns the top's worst path is now a new one,
+10,000 cells. The extra rules passed on the same layout in runs 27 and 28, but run by themselves after the release
+run they fail one rule, `metal1_pin_Offgrid`, on a Metal1 pin box of the kit's SRAM cell `RM_IHPSG13_1P_BLDRV`
+drawn from x = 1 nm, inside the lanes (4,096 markers); the base shares it, and it stays open (below). At 6.66 ns the top's worst path is now a new one,
 +0.170 ns against the base's +0.222 ns (below).
 
 <img src="doc/images/rdc_top_rev2_spares.png" width="200" alt="Revision 2's top: the 115 spares used marked green in the east column's groups beside the merge and the register bus, the other spares in red and blue">
@@ -310,8 +312,13 @@ Weaknesses we know of:
   `make -f checks/rev2_checks.mk REV2_CLOCK=150mhz rev2-new-paths` on sign-off's parasitics (run 29)
 - revision 2 moved the shift mode's reset paths at the top by up to 5 ps and the AFE output hold by 0.3 ps; the
   patch's nets are not on those paths, and the cause was not traced (run 29)
-- the release runs leave the kit's extra DRC rules and the density check out for designs of over 10,000 cells; for
-  revision 2's layout they ran in runs 27 and 28 only
+- the release runs leave the kit's extra DRC rules and the density check out for designs of over 10,000 cells.
+  Run alone on revision 2's top after the release run, the extra rules fail `metal1_pin_Offgrid` with 4,096
+  markers, every one on a Metal1 pin box of the kit's SRAM cell `RM_IHPSG13_1P_BLDRV` (from x = 1 nm in the kit's
+  own GDS) inside the lanes, where the lane's sign-off treats the SRAM as a black box; revision 2 draws nothing
+  there and the base lane holds the same box, so every release with this lane shares it (reasoned from the GDS; the
+  base's top was not run). Not waived and not fixed: the SRAM's layout is the kit's (run 29). Density was not
+  checked
 - groups g26 to g29 beside the overflow counter keep two or three spares each after revision 2
 
 - the base lane's tree has 613 buffers where release 1.2.1's had 422: the same depth, but 509 leaves of 4.55 sinks
