@@ -99,9 +99,12 @@ rb_ack               out   east  ... and its strobe
 Latencies at the lane's ports are fixed, so that no ready signal crosses between the levels:
 
 * ``dsk_valid`` is high exactly 5 cycles after a cycle with ``dsk_req`` high, with the word for ``dsk_word``
-  as it stood in that cycle. Requests to one lane come at most every other cycle.
+  as it stood in that cycle. Requests to one lane come at most every other cycle. A request may come as early as
+  the cycle in which ``det_valid`` shows the bit that completes the buffer word holding the requested word's last
+  bit, because a read that meets that word's write waits for it.
 * ``rb_ack`` is high exactly 3 cycles after a cycle with ``rb_req`` high, with the read data (zero for a
-  write). A write takes effect in the cycle of ``rb_ack``.
+  write). A write takes effect in the cycle of ``rb_ack``. The lane can take ``rb_req`` in every cycle, so the
+  next request may come in the cycle after the last one.
 * A ``mark_pos`` loaded by ``mark_load`` applies to requests from two cycles later.
 * ``xt*_stb_out`` is high one cycle after the slicer register takes a level, and ``det_valid`` is high once for
   each detected bit.
@@ -140,7 +143,7 @@ offset name              access reset    fields
 0x10   ERR               W1C    0        [3:0] OVERFLOW by lane, [7:4] OFFSET (mark missing) by lane
 0x14   MISSING_COUNT     R      0        [15:0] lane-sectors left out
 0x18   OVERFLOW_COUNT    R      0        [15:0] lane sectors in which the overflow rule fired (rev. 2)
-0x1C   SECTOR_COUNT      R      0        [15:0] sectors read out completely
+0x1C   SECTOR_COUNT      R      0        [15:0] sectors whose last word the merge has requested
 0x20   SKEW_0 to SKEW_3  R      0        [13:0] mark position less the sector's first, at 0x20 + 4 k
 0x30   WORD_COUNT        R      0        [31:0] words taken at the formatter port
 0x34   REVISION          R      00000002 revision of the register map (rev. 1), 2 from rev. 2
@@ -153,15 +156,15 @@ offset name              access reset    fields
 Lane registers
 ~~~~~~~~~~~~~~
 
-====== ================ ====== ======== ===========================================================
+====== ================ ====== ======== ===================================================================
 offset name             access reset    fields
-====== ================ ====== ======== ===========================================================
+====== ================ ====== ======== ===================================================================
 0x00   LANE_CTRL        RW     00000001 [0] TR_EN, [1] AGC_EN, [2] OFS_EN, [3] XT_EN_N, [4] XT_EN_S
 0x04   TR_GAIN          RW     00000100 [3:0] KP, [11:8] KI (loop filter shifts)
 0x08   LEVEL            RW     00000050 [9:0] slicer level step, quarter LSB
 0x0C   LOOP_SHIFT       RW     00000605 [3:0] AGC_SHIFT, [11:8] OFS_SHIFT
-0x10   GAIN_CODE        RW     00000800 [11:0] gain code; reads the live code
-0x14   OFFSET_CODE      RW     00000800 [11:0] offset code; reads the live code
+0x10   GAIN_CODE        RW     00000800 [11:0] gain code, reads as the lane's ``afe_gain`` at ``rb_ack``
+0x14   OFFSET_CODE      RW     00000800 [11:0] offset code, reads as the lane's ``afe_offset`` at ``rb_ack``
 0x18   PHASE            R      0        [15:0] mu, [16] b
 0x1C   FREQ             R      0        [15:0] loop integrator ``integ >>> 8``
 0x20   LANE_STATUS      W1C    0        [0] PHASE_CLAMP
@@ -174,7 +177,13 @@ offset name             access reset    fields
 0x74   XT_SLIPS_RC      RC     0        ``XT_SLIPS``, read to clear (rev. 1)
 0x78   TR_EVENTS_RC     RC     0        ``TR_EVENTS``, read to clear (rev. 1)
 0x7C   DET_COUNT_RC     RC     0        ``DET_COUNT``, read to clear (rev. 1)
-====== ================ ====== ======== ===========================================================
+====== ================ ====== ======== ===================================================================
+
+The lane's stages use ``LANE_CTRL``, ``TR_GAIN``, ``LEVEL``, ``LOOP_SHIFT``, ``XT_COEF_N``, ``XT_COEF_S`` and
+``EQ_COEF_j`` as they stand in the cycle in which a symbol passes them, so a write reaches every stage in the cycle
+of ``rb_ack``. The detector's branch metrics take ``LEVEL`` in that cycle too, and the slicer and the AFE loops take
+it one cycle later from a register (design plan, "Equalizer, slicer and the AFE loops"). A symbol already in the
+lane's pipeline at a write can therefore meet the old value in one stage and the new value in a later one.
 
 Read-to-clear aliases (rev. 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +307,10 @@ APB reset alone (``presetn`` low, ``rst_n`` high):
   register is written by a request that was not made.
 
 An access in the first cycle after either reset ends completes normally: it returns its data, or
-``apb_slverr`` if the core is still in reset.
+``apb_slverr`` if the core is still in reset. The APB side sees the core leave reset through its own synchronizer,
+up to two ``clk`` and two ``pclk`` periods after ``rst_n`` rises. An access whose setup phase starts within two
+``clk`` periods and one ``pclk`` period of that edge (about 35 ns) can therefore still complete with
+``apb_slverr``.
 
 Shortest reset pulses: ``presetn`` must be low for at least one ``pclk`` period (20 ns), and ``rst_n`` for at
 least two ``pclk`` periods and one ``clk`` period (48 ns), so that the other domain's synchronizer sees it.

@@ -161,7 +161,10 @@ state has level ``m`` as above. Branch metrics are computed one stage ahead of t
 Path metrics are 12-bit and wrap in two's complement, so no normalization sits in the loop. The compare takes
 the sign of the 12-bit difference. Ties keep the branch from the state whose oldest symbol is -1. Survivors are
 kept by register exchange at a depth of 32 and the detected bit is the oldest bit of state 0's survivor. The
-add-compare-select recursion closes in one cycle.
+survivors reset to zero and ``det_valid`` is high from the first step, so detected bits 0 to 26 after a core reset
+are the reset zeros and not decisions. Bits 27 to 30 are the four symbols of the state from which the surviving
+path starts, and bit 31 is the decision on the first symbol that reaches the detector. All of them are counted
+and buffered like any other. The add-compare-select recursion closes in one cycle.
 
 Deskew buffer
 ~~~~~~~~~~~~~
