@@ -17,9 +17,10 @@ SIGNOFF_OUT := build/signoff
 
 # EVERY RESULT
 # Both levels of release 1.0 to GDS with the lane's views, then ECO 1 on their routed databases (release 1.1), the
-# 150 MHz grade from synthesis (release 1.2.1) and the production base from synthesis (release 1.3). The hand-off sets
-# count from sign-off's parasitics, so make signoff writes them.
-all: lane-final lane-abstract lane-equiv top-final eco-all grade150-all base-all rev2-all
+# 150 MHz grade from synthesis (release 1.2.1), the production base from synthesis (release 1.3), revision 2 on the
+# base's routed top (release 1.4) and revision 3 from synthesis. The hand-off sets count from sign-off's parasitics,
+# so make signoff writes them.
+all: lane-final lane-abstract lane-equiv top-final eco-all grade150-all base-all rev2-all rev3-all
 
 # MODEL AND BENCH
 cases:
@@ -108,10 +109,10 @@ rtl-equiv-bad: FORCE
 	@echo "rtl-equiv-bad: refused the altered canceller as not equal, as expected"
 
 # WHOLE SIGN-OFF
-# Revision 2 on the production base: every level from the committed files to GDS, then the sign-off command on the
-# base's lanes and revision 2's top at 6.66 and 7.35 ns, the lane before the top at each clock, one after the other,
-# with the project's own checks on revision 2's layout beside them, then the checks that read each clock's sign-off
-# runs, the worst paths and the hand-off set of each clock. A configuration that fails does not stop the others, and
+# Revision 3: every level from the committed files to GDS, then the sign-off command on revision 3's lane and top at
+# 6.66 and 7.35 ns, the lane before the top at each clock, one after the other, with the project's own checks on
+# revision 3's layouts beside them, then the checks that read each clock's sign-off runs, the worst paths, the hand-off
+# set of each clock and the pictures. A configuration that fails does not stop the others, and
 # the target fails if any did. SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
 HANDOFF_TARGETS := handoff handoff-check handoff-check-liberty-bad handoff-compare handoff-trace
@@ -130,6 +131,24 @@ signoff-top-eco: eco-all
 	signoff run signoff/rdc_top_eco.toml $(SIGNOFF_FLAGS)
 
 signoff: all
+	@mkdir -p build/checks
+	status=0; \
+	$(MAKE) rev3-checks-on-layout > build/checks/rev3_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/rdc_lane_150mhz_rev3.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_150mhz_rev3.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_lane_rev3.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_rev3.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/rev3_checks.log; \
+	$(MAKE) -k rev3-checks-on-signoff || status=1; \
+	$(MAKE) worst-paths WORST_LEVELS='rdc_lane_150mhz-rev3 rdc_top_150mhz-rev3 rdc_lane-rev3 rdc_top-rev3' || status=1; \
+	$(MAKE) rev3-handoff || status=1; \
+	$(MAKE) rev3-pictures || status=1; \
+	exit $$status
+
+# RELEASE 1.4
+# Revision 2's configurations on the base's lanes and revision 2's top, with its own checks as they ran for it.
+signoff-release-1.4: all
 	@mkdir -p build/checks
 	status=0; \
 	$(MAKE) rev2-checks-on-layout > build/checks/rev2_checks.log 2>&1 & checks=$$!; \
@@ -250,6 +269,53 @@ rev2-handoff: rev2-signoff-runs
 	@status=0; for entry in $(REV2_CLOCKS); do clock=$${entry%%:*}; \
 		$(MAKE) $(REV2_CHECKS) REV2_CLOCK=$$clock -k $(HANDOFF_TARGETS) || status=1; \
 	done; exit $$status
+
+# REVISION 3
+# The revision's source tree (eco/rev3/rev3.mk) and both levels closed again from synthesis on it, with the base's
+# floorplan, stages and spare cells, in build/rev3. Each stage of flow/flow.mk runs there under the same name: make
+# rev3-lane-place, rev3-top-final and so on.
+REV3 = --no-print-directory -f flow/rdc_rev3.mk
+
+.PHONY: rev3-src rev3-all
+
+rev3-src:
+	$(MAKE) --no-print-directory -f eco/rev3/rev3.mk rev3-src
+
+rev3-all: rev3-src grade
+	$(MAKE) $(REV3) lane-final lane-abstract top-final power-sources
+
+rev3-%: rev3-src grade FORCE
+	$(MAKE) $(REV3) $*
+
+# The project's own checks on revision 3's layouts and on each clock's sign-off runs, and its hand-off set at each
+# clock. Each target expects its layouts and runs to be there already and builds none of them.
+REV3_CHECKS = --no-print-directory -f checks/rdc_rev3.mk
+REV3_CLOCKS := 150mhz:rdc_lane_150mhz-rev3:rdc_top_150mhz-rev3 136mhz:rdc_lane-rev3:rdc_top-rev3
+
+.PHONY: rev3-signoff-runs rev3-checks-on-layout rev3-checks-on-signoff rev3-handoff rev3-pictures
+
+rev3-signoff-runs:
+	@for entry in $(REV3_CLOCKS); do clock=$${entry%%:*}; runs=$${entry#*:}; \
+		mkdir -p $(SIGNOFF_OUT)/rev3_$$clock; \
+		ln -sfn ../$${runs%%:*} $(SIGNOFF_OUT)/rev3_$$clock/rdc_lane; \
+		ln -sfn ../$${runs#*:} $(SIGNOFF_OUT)/rev3_$$clock/rdc_top; \
+	done
+
+rev3-checks-on-layout:
+	$(MAKE) $(REV3_CHECKS) -k $(CHECKS_ON_LAYOUT) reset-sim-final spare-check spare-check-bad-lane spare-check-bad-top
+
+rev3-checks-on-signoff: rev3-signoff-runs
+	@status=0; for entry in $(REV3_CLOCKS); do clock=$${entry%%:*}; \
+		$(MAKE) $(REV3_CHECKS) REV3_CLOCK=$$clock -k $(CHECKS_ON_SIGNOFF) || status=1; \
+	done; exit $$status
+
+rev3-handoff: rev3-signoff-runs
+	@status=0; for entry in $(REV3_CLOCKS); do clock=$${entry%%:*}; \
+		$(MAKE) $(REV3_CHECKS) REV3_CLOCK=$$clock -k $(HANDOFF_TARGETS) || status=1; \
+	done; exit $$status
+
+rev3-pictures: rev3-src grade
+	$(MAKE) $(REV3) pictures
 
 # RELEASE 1.3.1
 # The hand-off sets of every release, the lanes' views with the hand-off settings, and the base lane's clock tree and
