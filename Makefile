@@ -546,24 +546,35 @@ grade150-reports: eco-src grade
 # then the production base's lane through placement with its floorplan and spare checks and the spare check's bad
 # inputs, and the base's constraints and bench at 6.66 ns. The 150 MHz grade runs the same stages and bench, so its own
 # placement is left to the whole sign-off. Revision 2's patches, its register bus suite, its overflow count cases at
-# 6.66 ns and the model's cases run in a chain of their own.
+# 6.66 ns and the model's cases run in a chain of their own, and so do revision 3's unit cases, its cases seen to fail
+# on revision 2's RTL, and its lock, design and bench checks at 6.66 ns.
 CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-mutant-answers eco-bench-bad eco-stall-case eco-stall-bad \
 	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
-	function-top-base early-top-base rev2-ci
+	function-top-base early-top-base rev2-ci function-lane-rev3 function-top-rev3 rev3-ci
 
-# The steps run in six chains side by side, each chain in order, after the inputs that several of them share.
+# The steps run in seven chains side by side, each chain in order, after the inputs that several of them share.
 CI_FIRST  = grade eco-src
 CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco eco-stall-case eco-stall-bad | \
 	units eco-units eco-units-bad eco-mutant-answers eco-bench-bad rtl-equiv mutant92-proof | \
 	lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed early-lane early-top | \
 	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
-	function-top-base early-top-base | rev2-ci
+	function-top-base early-top-base | rev2-ci | rev3-ci function-lane-rev3 function-top-rev3
 
-.PHONY: ci ci-steps ci-first ci-chains rev2-ci floorplan-check-placed equiv-placed
+.PHONY: ci ci-steps ci-first ci-chains rev2-ci rev3-ci function-lane-rev3 function-top-rev3 floorplan-check-placed \
+	equiv-placed
 
 rev2-ci:
 	$(MAKE) -f eco/rev2/rev2.mk rev2-ci
+
+rev3-ci:
+	$(MAKE) -f eco/rev3/rev3.mk rev3-ci
+
+function-lane-rev3: rev3-src
+	signoff run signoff/rdc_lane_150mhz_rev3.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_lane_rev3
+
+function-top-rev3: rev3-src
+	signoff run signoff/rdc_top_150mhz_rev3.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top_rev3
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -13,7 +13,7 @@ TOP          := build/rev3/rdc_top
 REV3_CLOCK   ?=
 SIGNOFF_RUNS := build/signoff/rev3_$(REV3_CLOCK)
 CHECKS       := build/checks/rev3$(if $(REV3_CLOCK),_$(REV3_CLOCK))
-TOP_FILES    := $(addprefix build/rev3/src/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rdc_top.json"))["files"]))'))
+TOP_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rdc_top_150mhz_rev3.json"))["files"]))')
 
 # CONSTRAINTS
 # The shift mode runs at 40 ns at either clock.

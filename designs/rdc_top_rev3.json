@@ -10,6 +10,7 @@
   "build/rev3/src/rtl/rdc_slicer.v",
   "build/rev3/src/rtl/rdc_ted.v",
   "build/rev3/src/rtl/rdc_loop_filter.v",
+  "build/rev3/src/rtl/rdc_hangup.v",
   "build/rev3/src/rtl/rdc_afe_loops.v",
   "build/rev3/src/rtl/rdc_canceller.v",
   "build/rev3/src/rtl/rdc_branch_metric.v",

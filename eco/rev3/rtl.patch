@@ -35,7 +35,16 @@
      end
 --- a/rtl/rdc_front.v
 +++ b/rtl/rdc_front.v
-@@ -50,8 +50,8 @@
+@@ -30,6 +30,8 @@
+     output                     phase_clamp,
+     output                     skip,
+     output                     stuff,
++    output                     phase_jump,
++    output                     hangup_rest,
+     output                     slip_n,
+     output                     slip_s,
+     output     [3:0]           dec_out,
+@@ -50,8 +52,8 @@
      wire [9:0]  z;
      wire        z_valid;
      wire [9:0]  slice_z;
@@ -46,7 +55,15 @@
      wire [13:0] e;
      wire        e_valid;
  
-@@ -91,16 +91,16 @@
+@@ -59,6 +61,7 @@
+         .clk    (clk),
+         .rst_n  (rst_n),
+         .w      (w),
++        .jump   (phase_jump),
+         .mu     (phase_mu),
+         .b      (phase_b),
+         .symbol (symbol),
+@@ -91,16 +94,16 @@
      );
  
      rdc_slicer u_slicer (
@@ -73,7 +90,27 @@
      );
  
      rdc_ted u_ted (
-@@ -132,8 +132,8 @@
+@@ -125,6 +128,19 @@
+         .freq    (freq)
+     );
+ 
++    rdc_hangup u_hangup (
++        .clk      (clk),
++        .rst_n    (rst_n),
++        .tr_en    (tr_en),
++        .valid    (stb_out),
++        .z        (slice_z),
++        .m        (dec_out),
++        .level    (decision_level),
++        .level3   (decision_level3),
++        .jump     (phase_jump),
++        .rest     (hangup_rest)
++    );
++
+     // AFE LOOPS
+     rdc_afe_loops u_afe_loops (
+         .clk          (clk),
+@@ -132,8 +148,8 @@
          .valid        (stb_out),
          .z            (slice_z),
          .m            (dec_out),
@@ -84,6 +121,240 @@
          .agc_en       (agc_en),
          .ofs_en       (ofs_en),
          .agc_shift    (agc_shift),
+--- a/rtl/rdc_hangup.v
++++ b/rtl/rdc_hangup.v
+@@ -0,0 +1,109 @@
++// Hang-up detector that moves the timing loop off its false lock point while the lane acquires.
++module rdc_hangup (
++    input             clk,
++    input             rst_n,
++    input             tr_en,
++    input             valid,
++    input      [9:0]  z,
++    input      [3:0]  m,             // signed
++    input      [9:0]  level,         // LEVEL of the decision m
++    input      [11:0] level3,
++    output reg        jump,          // move the phase by half a sample
++    output reg        rest
++);
++
++    // SLICER ERROR
++    wire [2:0]  magnitude = m[3] ? 3'd0 - m[2:0] : m[2:0];
++    reg  [13:0] multiple;
++
++    always @(*) begin
++        case (magnitude)
++            3'd1: multiple = {4'd0, level};
++            3'd2: multiple = {3'd0, level, 1'b0};
++            3'd3: multiple = {2'd0, level3};
++            3'd4: multiple = {2'd0, level, 2'b00};
++            default: multiple = 14'd0;
++        endcase
++    end
++
++    wire [13:0] z_wide = {{4{z[9]}}, z};
++    wire [13:0] error = m[3] ? z_wide + multiple : z_wide - multiple;
++
++    // LIMIT
++    // The limit is 5/16 LEVEL, and an error counts when its magnitude lies above it.
++    wire [13:0] limit = {6'd0, level[9:2]} + {8'd0, level[9:4]};
++    wire [13:0] above = limit - error;
++    wire [13:0] below = error + limit;
++    wire        hit_next = above[13] | below[13];
++
++    reg hit;
++    reg counted;
++    reg hit_valid;
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            hit <= 1'b0;
++            counted <= 1'b0;
++            hit_valid <= 1'b0;
++        end else begin
++            hit_valid <= valid;
++            if (valid) begin
++                hit <= hit_next;
++                counted <= (m != 4'd0);
++            end
++        end
++    end
++
++    // WINDOWS
++    // A window is 128 symbols away from level 0. At its end, three windows in a row with 36 errors or more
++    // give a move. Fewer than 16 errors, the third move or the twelfth window put the detector to rest.
++    reg  [6:0] symbols;
++    reg  [5:0] hits;
++    reg  [1:0] run;
++    reg  [1:0] moves;
++    reg  [3:0] windows;
++
++    wire [5:0] hits_next = (hits == 6'd63) ? hits : hits + {5'd0, hit};
++    wire       window_end = (symbols == 7'd127);
++    wire       high = (hits_next >= 6'd36);
++    wire [1:0] run_next = high ? run + 2'd1 : 2'd0;
++    wire       move = (run_next == 2'd3);
++    wire [1:0] moves_next = moves + {1'b0, move};
++    wire [3:0] windows_next = windows + 4'd1;
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            symbols <= 7'd0;
++            hits <= 6'd0;
++            run <= 2'd0;
++            moves <= 2'd0;
++            windows <= 4'd0;
++            rest <= 1'b0;
++            jump <= 1'b0;
++        end else if (!tr_en) begin
++            symbols <= 7'd0;
++            hits <= 6'd0;
++            run <= 2'd0;
++            moves <= 2'd0;
++            windows <= 4'd0;
++            rest <= 1'b0;
++            jump <= 1'b0;
++        end else begin
++            jump <= 1'b0;
++            if (hit_valid && counted && !rest) begin
++                symbols <= symbols + 7'd1;
++                if (window_end) begin
++                    hits <= 6'd0;
++                    run <= move ? 2'd0 : run_next;
++                    moves <= moves_next;
++                    windows <= windows_next;
++                    jump <= move;
++                    rest <= (hits_next[5:4] == 2'b00) | (moves_next == 2'd3) | (windows_next == 4'd12);
++                end else begin
++                    hits <= hits_next;
++                end
++            end
++        end
++    end
++
++endmodule
+--- a/rtl/rdc_lane.v
++++ b/rtl/rdc_lane.v
+@@ -109,6 +109,8 @@
+         .phase_clamp  (phase_clamp),
+         .skip         (skip),
+         .stuff        (stuff),
++        .phase_jump   (),
++        .hangup_rest  (),
+         .slip_n       (slip_n),
+         .slip_s       (slip_s),
+         .dec_out      (dec_out),
+--- a/rtl/rdc_merge.v
++++ b/rtl/rdc_merge.v
+@@ -6,6 +6,8 @@
+     input  wire        queue_valid,
+     input  wire [3:0]  queue_present,
+     input  wire [59:0] queue_position,
++    input  wire [3:0]  queue_overrun,
++    input  wire        queue_dropped,
+     output wire        queue_pop,
+     input  wire [59:0] count,           // detected bits of each lane, 15 bits a lane
+     input  wire [3:0]  bit_valid,
+@@ -28,6 +30,7 @@
+     reg         loading;        // mark_pos reaches the lanes' requests two cycles after mark_load
+     reg  [3:0]  present;
+     reg  [3:0]  open_lanes;     // lanes with words still to request
++    reg  [3:0]  overrun;        // lanes of the current sector past the overflow limit
+     reg  [3:0]  open_lanes_next;
+     reg  [3:0]  dsk_req_next;
+     wire [3:0]  overflow_next;
+@@ -180,6 +183,8 @@
+ 
+     // REQUEST AND OVERFLOW RULES
+     // Both are registered, so a lane's rule lags one cycle; a lane is never asked in two cycles running.
++    // An overrun lane is requested without the wait, because its count can be any number of buffer laps ahead
++    // of the read position, which the 15-bit distance does not show.
+     // The overflow rule fires three bits before the overwrite, because a request issued in the three
+     // cycles before the count shows it reads the buffer after the lane has written the new word.
+     // A lane with no word left to request in this sector is held to its queued sector's mark instead.
+@@ -203,7 +208,7 @@
+                     eligible[g] <= 1'b0;
+                     overflow[g] <= 1'b0;
+                 end else begin
+-                    eligible[g] <= |distance[14:6];
++                    eligible[g] <= overrun[g] | (|distance[14:6]);
+                     overflow[g] <= overflow_next[g];
+                 end
+             end
+@@ -213,7 +218,8 @@
+     // OVERFLOW COUNT RULE
+     // An event belongs to the sector that the rule tested in the cycle before it. The lane was open then if it
+     // still is, or if that cycle issued its last word (dsk_req). An event just after a load was tested against
+-    // the queued sector, which the load made current and opened.
++    // the queued sector, which the load made current and opened. An event in the cycle after the queue dropped
++    // its older entry was tested against the dropped sector, so the queued flag clears one cycle after the drop.
+     // The counted event is a register of its own, formed a cycle early from the next state of every register it
+     // reads, so that the counter's adder starts from a flop; its value in each cycle is that of the rule above.
+     reg  [3:0]  counted_current;
+@@ -229,7 +235,10 @@
+ 
+     always @(*) begin
+         if (load) begin
+-            counted_current_next = counted_queued | event_queued;
++            counted_current_next = queue_dropped ? 4'd0 : counted_queued | event_queued;
++            counted_queued_next = 4'd0;
++        end else if (queue_dropped) begin
++            counted_current_next = counted_current | event_current;
+             counted_queued_next = 4'd0;
+         end else begin
+             counted_current_next = counted_current | event_current;
+@@ -250,6 +259,19 @@
+         end
+     end
+ 
++    // OVERRUN LANES
++    // The flag holds to the end of the sector. A load takes the queued sector's flags, and the rule's event in
++    // the cycle after the load covers a crossing in the load cycle itself.
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            overrun <= 4'd0;
++        end else if (load) begin
++            overrun <= queue_overrun;
++        end else begin
++            overrun <= overrun | event_current;
++        end
++    end
++
+     // FIFO RESERVATION
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+--- a/rtl/rdc_phase.v
++++ b/rtl/rdc_phase.v
+@@ -3,6 +3,7 @@
+     input             clk,
+     input             rst_n,
+     input      [15:0] w,             // loop filter output, signed
++    input             jump,          // add half a sample at the next symbol
+     output reg [15:0] mu,
+     output reg        b,
+     output            symbol,        // the interpolator takes a symbol in this cycle
+@@ -16,8 +17,20 @@
+ 
+     assign symbol = ~skip_pending;
+ 
++    // HALF-SAMPLE MOVE
++    // A move that arrives in a skip cycle waits for the symbol.
++    reg half_pending;
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            half_pending <= 1'b0;
++        end else begin
++            half_pending <= jump | (half_pending & ~symbol);
++        end
++    end
++
+     // NEXT PHASE
+-    wire [17:0] total = {2'b00, mu} + {{2{w[15]}}, w};
++    wire [17:0] total = {2'b00, mu} + {{2{w[15]}}, w} + {2'b00, half_pending, 15'd0};
+     wire        below = total[17];
+     wire        above = ~total[17] & total[16];
+ 
 --- a/rtl/rdc_regbus.v
 +++ b/rtl/rdc_regbus.v
 @@ -28,7 +28,7 @@
@@ -97,7 +368,7 @@
      reg  [3:0]   ack;
 --- a/rtl/rdc_skew.v
 +++ b/rtl/rdc_skew.v
-@@ -4,7 +4,8 @@
+@@ -4,105 +4,213 @@
      input  wire        rst_n,
      input  wire [3:0]  lane_en,
      input  wire [3:0]  mark,
@@ -107,7 +378,11 @@
      input  wire [3:0]  bit_valid,
      input  wire        pop,
      output wire        queue_valid,
-@@ -14,95 +15,195 @@
+     output wire [3:0]  queue_present,
+     output wire [59:0] queue_position,
++    output wire [3:0]  queue_overrun,   // lanes of the queued sector past the overflow limit
++    output reg         queue_dropped,   // the older entry was dropped in the cycle before
+     output reg  [3:0]  missing,
      output reg  [55:0] skew             // 14 bits a lane
  );
  
@@ -145,7 +420,12 @@
      reg  [1:0]  queue_count;
      reg  [63:0] entry0;
      reg  [63:0] entry1;
- 
+-
++    reg  [3:0]  overrun0;
++    reg  [3:0]  overrun1;
++    wire [3:0]  crossed0;
++    wire [3:0]  crossed1;
++
 +    wire [63:0] drift;
 +    reg  [3:0]  in_line;         // a mark of the lane in this cycle is in line
 +    wire [3:0]  last_bit;
@@ -179,7 +459,8 @@
 +    wire [15:0] sector_base;
 +    wire [63:0] position_take;
      wire [63:0] push_entry;
-+    wire        push;
++    wire        drop;
++    wire        shift;
      integer     lane;
  
 +    // MARK CHECKS
@@ -307,7 +588,11 @@
              end else begin
 -                marked <= 4'd0;
 +                marked <= present;
-+            end
+             end
+-            if (opening) begin
+-                window_count <= 14'd0;
+-            end else if (window_open && first_valid) begin
+-                window_count <= window_count + 14'd1;
 +        end
 +    end
 +
@@ -320,11 +605,7 @@
 +                base_valid <= 1'b0;
 +            end else if (window_open && !base_valid && (|base_found)) begin
 +                base_valid <= 1'b1;
-             end
--            if (opening) begin
--                window_count <= 14'd0;
--            end else if (window_open && first_valid) begin
--                window_count <= window_count + 14'd1;
++            end
 +            if (!base_valid) begin
 +                base <= base_next;
 +            end
@@ -354,7 +635,7 @@
          end
      end
  
-@@ -112,32 +213,53 @@
+@@ -112,70 +220,128 @@
              missing <= 4'd0;
              closed <= 1'b0;
              closed_present <= 4'd0;
@@ -421,11 +702,16 @@
              end
          end
      end
-@@ -146,7 +268,14 @@
+ 
+     // MARK POSITION QUEUE
      // A sector enters the queue one cycle after its window closes, to keep the close off the queue's enables.
-     // A sector that finds both entries taken is dropped, which only happens after an overflow.
-     assign push = closed & (~queue_count[1] | pop);
+-    // A sector that finds both entries taken is dropped, which only happens after an overflow.
+-    assign push = closed & (~queue_count[1] | pop);
 -    assign push_entry = {closed_present, window_position};
++    // A sector that finds both entries taken drops the older one. This only happens after an overflow, and the
++    // older entry's data is then further behind the counts than the overflow rule's limit.
++    assign drop = closed & queue_count[1] & ~pop;
++    assign shift = pop | drop;
 +
 +    generate
 +        for (g = 0; g < 4; g = g + 1) begin : g_entry
@@ -437,6 +723,67 @@
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
+             queue_count <= 2'd0;
+             entry0 <= 64'd0;
+             entry1 <= 64'd0;
++            overrun0 <= 4'd0;
++            overrun1 <= 4'd0;
++            queue_dropped <= 1'b0;
+         end else begin
+-            queue_count <= queue_count - {1'b0, pop} + {1'b0, push};
+-            if (pop) begin
++            queue_count <= queue_count - {1'b0, pop} + {1'b0, closed} - {1'b0, drop};
++            queue_dropped <= drop;
++            if (shift) begin
+                 if (queue_count[1]) begin
+                     entry0 <= entry1;
++                    overrun0 <= overrun1 | crossed1;
+                 end else begin
+                     entry0 <= push_entry;
++                    overrun0 <= 4'd0;
+                 end
+-                if (push) begin
++                if (closed) begin
+                     entry1 <= push_entry;
++                    overrun1 <= 4'd0;
+                 end
+-            end else if (push) begin
++            end else if (closed) begin
+                 if (queue_count == 2'd0) begin
+                     entry0 <= push_entry;
++                    overrun0 <= 4'd0;
+                 end else begin
+                     entry1 <= push_entry;
++                    overrun1 <= 4'd0;
++                    overrun0 <= overrun0 | crossed0;
+                 end
++            end else begin
++                overrun0 <= overrun0 | crossed0;
++                overrun1 <= overrun1 | crossed1;
+             end
+         end
+     end
+ 
++    // QUEUE OVERRUN
++    // An entry's lane is overrun once its count meets the overflow rule's limit for the mark, which is the word
++    // address of the mark plus 16,413 bits (bit 14 inverted and the low five bits 29). The count moves a bit at a
++    // time, so the exact match never misses, and the flag holds through any number of buffer laps.
++    genvar h;
++    generate
++        for (h = 0; h < 4; h = h + 1) begin : g_overrun
++            assign crossed0[h] = bit_valid[h]
++                                 & (detected[h*16 +: 15] == {~entry0[h*15 + 14], entry0[h*15 + 5 +: 9], 5'd29});
++            assign crossed1[h] = bit_valid[h]
++                                 & (detected[h*16 +: 15] == {~entry1[h*15 + 14], entry1[h*15 + 5 +: 9], 5'd29});
++        end
++    endgenerate
++
+     assign queue_valid = |queue_count;
+     assign queue_present = entry0[63:60];
+     assign queue_position = entry0[59:0];
++    assign queue_overrun = overrun0;
+ 
+ endmodule
 --- a/rtl/rdc_slicer.v
 +++ b/rtl/rdc_slicer.v
 @@ -8,13 +8,14 @@
@@ -551,7 +898,7 @@
      end
 --- a/rtl/rdc_top.v
 +++ b/rtl/rdc_top.v
-@@ -47,8 +47,9 @@
+@@ -47,12 +47,15 @@
  
      // MERGE
      wire [3:0]   mark;
@@ -562,7 +909,13 @@
      wire [3:0]   bit_valid;
      wire         queue_valid;
      wire [3:0]   queue_present;
-@@ -323,8 +324,9 @@
+     wire [59:0]  queue_position;
++    wire [3:0]   queue_overrun;
++    wire         queue_dropped;
+     wire         queue_pop;
+     wire [3:0]   missing;
+     wire [55:0]  skew;
+@@ -323,8 +326,9 @@
          .sync_pattern  (sync_pattern),
          .sector_words  (sector_words),
          .mark          (mark[0]),
@@ -573,7 +926,7 @@
          .bit_valid     (bit_valid[0])
      );
  
-@@ -336,8 +338,9 @@
+@@ -336,8 +340,9 @@
          .sync_pattern  (sync_pattern),
          .sector_words  (sector_words),
          .mark          (mark[1]),
@@ -584,7 +937,7 @@
          .bit_valid     (bit_valid[1])
      );
  
-@@ -349,8 +352,9 @@
+@@ -349,8 +354,9 @@
          .sync_pattern  (sync_pattern),
          .sector_words  (sector_words),
          .mark          (mark[2]),
@@ -595,7 +948,7 @@
          .bit_valid     (bit_valid[2])
      );
  
-@@ -362,8 +366,9 @@
+@@ -362,8 +368,9 @@
          .sync_pattern  (sync_pattern),
          .sector_words  (sector_words),
          .mark          (mark[3]),
@@ -606,7 +959,7 @@
          .bit_valid     (bit_valid[3])
      );
  
-@@ -374,6 +379,7 @@
+@@ -374,11 +381,14 @@
          .lane_en        (lane_en),
          .mark           (mark),
          .mark_position  (mark_position),
@@ -614,3 +967,19 @@
          .bit_valid      (bit_valid),
          .pop            (queue_pop),
          .queue_valid    (queue_valid),
+         .queue_present  (queue_present),
+         .queue_position (queue_position),
++        .queue_overrun  (queue_overrun),
++        .queue_dropped  (queue_dropped),
+         .missing        (missing),
+         .skew           (skew)
+     );
+@@ -390,6 +400,8 @@
+         .queue_valid    (queue_valid),
+         .queue_present  (queue_present),
+         .queue_position (queue_position),
++        .queue_overrun  (queue_overrun),
++        .queue_dropped  (queue_dropped),
+         .queue_pop      (queue_pop),
+         .count          (count),
+         .bit_valid      (bit_valid),
