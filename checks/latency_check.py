@@ -18,6 +18,7 @@ SLICER = re.compile(r"^u_front\.u_slicer\.")
 LOOP_START = re.compile(r"^u_front\.u_interp\.history\[[0-7]\]\$")
 LOOP_END = re.compile(r"^u_front\.u_phase\.(mu\[\d+\]|b)\$")
 SKIP_FLAG = re.compile(r"^u_front\.u_phase\.skip_pending\$")
+HANG_UP = re.compile(r"^u_front\.u_hangup\.")
 REGISTER = re.compile(r"^sg13g2_s?df\w+$")
 REPEATER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 DIODE = re.compile(r"^sg13g2_antennanp$")
@@ -182,7 +183,9 @@ def loop_graph(graph):
         register = queue.pop()
         if register in successors:
             continue
-        successors[register] = register_loads(graph, register)
+        # The hang-up detector moves the phase by half a sample at most three times while the lane acquires, at the
+        # end of a window of 128 symbols, so its registers carry no error of the loop and are left out of it.
+        successors[register] = {name for name in register_loads(graph, register) if not HANG_UP.match(name)}
         if register in ends:
             continue
         # The skip flag holds the phase register for a cycle and also gates the interpolator, so only its

@@ -122,3 +122,11 @@ rev3-ci: $(REV3_SRC)/patched
 	$(MAKE) -f eco/rev3/rev3.mk rev3-bench REV3_BENCH_RUNS="$(REV3_CI_RUNS)" || status=1; \
 	$(MAKE) -f eco/rev3/rev3.mk rev3-bad || status=1; \
 	exit $$status
+
+# SURVIVING MUTANTS
+# Each mutant that survives a sign-off's benches is written into a copy of the revision 3 tree and must fail the unit
+# case that answers it, which must pass on the unchanged tree.
+.PHONY: rev3-mutant-answers
+
+rev3-mutant-answers: $(REV3_SRC)/patched
+	cd $(REV3_SRC) && $(PYTHON) tests/mutant_answers/run.py --build $(CURDIR)/$(REV3)/mutant_answers --jobs 4
