@@ -320,3 +320,47 @@ the project as released in 1.3, and then fixed. Row M-5 is release 1.3.1's; rows
      - serious
      - The view script is unchanged. The hand-off sets are written by ``flow/scripts/handoff_abstract.tcl``, which reads the model settings and then the view script, and no level's flow calls it.
      - Run 26 (release 1.3.1): every build's final DEF and netlists and every lane's LEF and Liberty equal run 25's byte for byte
+
+Revision 3 repairs four faults that revision 2 showed at its ports with inputs that the documents allow. The plan's
+repair was reviewed the same way, by working the failing cases and their neighbours through it, and rows R3-1 to
+R3-6 belong to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A leading lane whose mark is lost shows its next mark inside the wait that a later lane opened, whenever its lead exceeds ``32 (SECTOR_WORDS + 1) - 15,360`` bits, and that mark is taken as this sector's, so every later sector pairs that lane's track sector n + 1 with the others' n, with no flag.
+     - serious
+     - Each lane records its mark position less the sector's base in 16 bits. The differences stay the same from sector to sector whatever the lanes' rates, so a mark more than 8,192 bits out of line belongs to a later sector, and it closes the open sector and opens the next.
+     - Unit cases ``lost_lead`` and ``sweep_0`` to ``sweep_11`` (``SECTOR_WORDS`` 481 to 1023, lost marks of the leading lane among them), the bench run ``lost_lead_mark``, and ``make -f eco/rev3/rev3.mk rev3-bad`` (``sector_rule``)
+   * - R3-2
+     - At 481 words a wait of 15,360 bits of a lane at 0.5% is longer than a sector of a lane at 0%, so such a lane's next mark joins or is dropped, and its detector then rests over the sector that needs it.
+     - serious
+     - Each lane waits 15,360 of its own bits. A mark of a lane already in the sector, or after its own wait, closes the sector and opens the next, so no mark is dropped.
+     - Unit cases ``fast_lanes`` and ``fast_lane_alone``, the sweep points with mixed rates, ``rev3-bad`` (``sector_rule``)
+   * - R3-3
+     - After a stall of about two sectors the queued marks lie more than 32,768 bits behind the counts, so the 15-bit request rule takes them as not yet written, and the merge stays two sectors behind for good.
+     - serious
+     - An overrun flag a lane for the current sector and each queue entry, set by an exact match with the overflow rule's limit, lets the merge read overrun lanes at once. A full queue drops its older entry.
+     - Unit cases ``stall_long``, ``stall_longer`` (30,000 to 200,000 cycles) and ``stall_drop``, the bench run ``stall_long``, the model's recovery sweep (``tests/unit/top/stall_recovery.py``), ``rev3-bad`` (``merge_rule``)
+   * - R3-4
+     - A lane at 0% offset that starts near half a sample off, with no noise and no crosstalk, stays near the Mueller and Muller detector's false lock point and is not locked by symbol 4,000.
+     - serious
+     - A hang-up detector counts slicer errors over windows of 128 symbols while the lane acquires and moves the phase by half a sample after three bad windows. It rests once a window is quiet.
+     - The model's lock grid (``model/gen_cases.py --sweep FILE --grid lock``), the lane case ``lane_hangup``, the bench run ``lock_clean``, ``rev3-bad`` (``lock_rule``)
+   * - R3-5
+     - The hang-up detector reaches the phase register from the slicer, so the loop latency check finds register cycles (its counters) on the loop path.
+     - minor
+     - The check leaves the detector's registers out of the loop path. They move the phase by a fixed amount at most three times and carry no error of the loop. The loop stays 11 registers, 12 through a skip.
+     - ``make latency-check`` on revision 3's netlists and ``latency-check-bad``
+   * - R3-6
+     - A write of ``LEVEL`` reaches the AFE loops' error one cycle before the slicer's decision, so one symbol's error is formed against another ``LEVEL`` than its level. A bench run that finds the write's landing from the ports alone cannot see it at a small step, because the fault then looks like a landing one cycle earlier.
+     - minor
+     - The slicer keeps each decision's ``LEVEL`` beside it, and the AFE loops and the hang-up detector take that one. The bench run writes ``LEVEL`` from 76 to 50, so that the symbol at the edge is decided differently under the two levels.
+     - The front unit scenario ``level``, the bench run ``level_write``, ``rev3-bad`` (``level_rule``)

@@ -457,3 +457,43 @@ The rule is specified in the interface specification, "Overflow count (rev. 2)",
 plan, "Merge and formatter port". Revision 2 is made with ``make -f eco/rev2/rev2.mk``, whose targets apply the
 patches, run the unit suites, the model's cases, the bench runs that tell the rule from wrong ones and the faulty
 rules.
+
+Revision 3
+----------
+
+Revision 3 repairs four faults that revision 2 shows at its ports with inputs the documents allow. Pins, pin order,
+outline and grid stay those of release 1.0.1 and the production base. Both levels are closed again from synthesis
+with the base's floorplan, stages and spare cells, so every mask, the netlists and the timing views are new.
+``REVISION`` reads 3.
+
+==================================== ========================================= ===============================
+behaviour                            revision 2 (release 1.4)                  revision 3
+==================================== ========================================= ===============================
+a lane's mark inside the open wait   taken, whichever of the lane's sectors    joins only if in line with the
+                                     it belongs to                             lane's offset and inside the
+                                                                               lane's own wait, else it opens
+                                                                               the next sector
+a second mark of a lane in the wait  dropped, and the detector rests over the  closes the sector and opens
+                                     sector that follows                       the next
+formatter stall over about two       the merge stays two sectors behind for    the merge catches up, and
+sectors                              good, with no flag                        every later sector is whole
+lane at 0% starting half a sample    can stay unlocked past symbol 4,000       locked within 4,000 symbols
+off, clean channel
+slicer error at a ``LEVEL`` write    one symbol's error from the new ``LEVEL`` from its decision's ``LEVEL``
+                                     against a decision from the old
+``REVISION``                         2                                         3
+==================================== ========================================= ===============================
+
+What the sector and stall rules mean to software:
+
+* Every sector that opens after the formatter resumes leaves whole and in order. Sectors read or queued during the
+  stall can lose words, and each lane that lost words has ``ERR.OVERFLOW`` set. ``OVERFLOW_COUNT`` stays a lower
+  bound on the lane sectors that lost data.
+* After a stall that spans more than two sectors only the last two closed sectors are kept. The others are
+  dropped and leave no words, so software should follow ``SECTOR_COUNT`` or count ``SECTOR_WORDS`` words a present
+  lane, and check each sector's contents at the formatter.
+* A lane whose mark was lost is left out of that sector, flagged in ``ERR.OFFSET`` and counted in
+  ``MISSING_COUNT``, and it is back in line from the next sector. In the first sector after a core reset the lanes
+  have no recorded offsets, so a lost mark of a lane that leads by more than ``32 * (SECTOR_WORDS + 1) - 15,360``
+  bits cannot be told from a late lane, and the pairing is then kept until the next core reset. After the track
+  offsets change, ``LANE_EN`` should be written to 0 and back, so that the lanes learn their offsets again.

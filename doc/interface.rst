@@ -1,10 +1,12 @@
 Harrisia-RDC interface specification
 ====================================
 
-This specification describes revision 2 of the block. Revision 1 (release 1.1, and release 1.3 as the production
+This specification describes revision 3 of the block. Revision 1 (release 1.1, and release 1.3 as the production
 base) added read-to-clear aliases of the event counters and a REVISION register to release 1.0. Revision 2 counts
-at most one overflow event per lane and sector. Rows and rules that a revision added are marked "(rev. 1)" or
-"(rev. 2)".
+at most one overflow event per lane and sector. Revision 3 keeps every lane in its own track sector after a lost
+or early mark, recovers from a formatter stall of any length, locks every lane within the operating envelope and
+forms the slicer's error from the LEVEL of its decision. Rows and rules that a revision added are marked
+"(rev. 1)", "(rev. 2)" or "(rev. 3)".
 
 The block has two clock domains. The core clock ``clk`` runs the four lanes and all of the top but the APB
 slave, which runs on ``pclk`` (asynchronous to ``clk``). All inputs are sampled and all outputs change on the
@@ -144,9 +146,10 @@ offset name              access reset    fields
 0x14   MISSING_COUNT     R      0        [15:0] lane-sectors left out
 0x18   OVERFLOW_COUNT    R      0        [15:0] lane sectors in which the overflow rule fired (rev. 2)
 0x1C   SECTOR_COUNT      R      0        [15:0] sectors whose last word the merge has requested
-0x20   SKEW_0 to SKEW_3  R      0        [13:0] mark position less the sector's first, at 0x20 + 4 k
+0x20   SKEW_0 to SKEW_3  R      0        [13:0] mark position less the sector's first, 0 for a lane left
+                                          out, at 0x20 + 4 k
 0x30   WORD_COUNT        R      0        [31:0] words taken at the formatter port
-0x34   REVISION          R      00000002 revision of the register map (rev. 1), 2 from rev. 2
+0x34   REVISION          R      00000003 revision of the register map (rev. 1), 3 from rev. 3
 0x54   MISSING_COUNT_RC  RC     0        ``MISSING_COUNT``, read to clear (rev. 1)
 0x58   OVERFLOW_COUNT_RC RC     0        ``OVERFLOW_COUNT``, read to clear (rev. 1)
 0x5C   SECTOR_COUNT_RC   RC     0        ``SECTOR_COUNT``, read to clear (rev. 1)
@@ -341,3 +344,23 @@ item                                            revision 1 (release 1.3)        
 =============================================== ================================ ==============================
 
 In revision 1 one stall can count two or more events of a lane. The rules are in "Overflow count (rev. 2)" above.
+
+Changes at revision 3
+---------------------
+
+Revision 3 changes the registers' meaning in no row but ``REVISION``. It changes what reaches the formatter port in
+the cases below, whose rules are in the design plan ("Sync marks and skew", "Longest formatter stall", "Timing
+loop", "Equalizer, slicer and the AFE loops").
+
+=============================================== ================================ ==============================
+item                                            revision 2 (release 1.4)         revision 3
+=============================================== ================================ ==============================
+a lane's mark during the wait                   taken if its lane is not in yet  taken only in line with its
+                                                                                 offset and in its own wait,
+                                                                                 else the next sector opens
+a lane's second mark during the wait            dropped                          opens the next sector
+a sector closing on a full queue                dropped                          the older entry is dropped
+after a long formatter stall                    can stay out of step             every later sector is whole
+``SKEW_k`` of a lane left out                   0                                unchanged
+``REVISION`` (0x34)                             2                                3
+=============================================== ================================ ==============================

@@ -93,10 +93,24 @@ The PI loop filter keeps a 24-bit integrator. With ``KP`` and ``KI`` the shifts 
     w     = sat_16((integ >>> 8) + ((e <<< 4) >>> KP))
 
 The loop sign is such that the loop converges. The reset values are ``KP = 0`` and ``KI = 1`` (``TR_GAIN`` =
-0x100), with which the reference model locks at frequency offsets from 0 to 0.5% within a few hundred symbols
-from most starting phases. With ``TR_EN`` clear, ``w`` is held at ``integ >>> 8`` and the integrator does not
-move. The loop from the interpolator's input register to the updated phase register is 3 + 3 + 1 + 1 + 2 + 1 =
-11 cycles against the limit of 14; the skip cycle adds one, for 12.
+0x100). With ``TR_EN`` clear, ``w`` is held at ``integ >>> 8`` and the integrator does not move. The loop from
+the interpolator's input register to the updated phase register is 3 + 3 + 1 + 1 + 2 + 1 = 11 cycles against the
+limit of 14, and the skip cycle adds one, for 12.
+
+The detector has a false lock point about half a sample from the symbol, where wrong decisions balance its error.
+With no noise, crosstalk or frequency offset to move it, a lane that starts near it can stay there for thousands
+of symbols. A hang-up detector therefore watches the slicer while the lane acquires. For each symbol whose level
+``m`` is not 0 it counts an error when ``|z - m * LEVEL| > (LEVEL >> 2) + (LEVEL >> 4)``, with the ``LEVEL`` of
+that decision, over windows of 128 such symbols. At the end of a window:
+
+* 36 errors or more in this window and the two before it give a move, and the run starts again.
+* Fewer than 16 errors, the third move or the end of the twelfth window put the detector to rest.
+
+A move adds half a sample to the next phase update (``t = mu + w + 32768``) under the skip and stuff rules above,
+and a move that meets a skip cycle waits for the next symbol. The detector registers its error flag a cycle after
+the slicer and decides a cycle later, so the move reaches the phase register outside the timing loop. Clearing
+``TR_EN`` clears the detector, and setting it starts a new acquisition. At rest the detector does nothing, so the
+locked loop behaves as without it. Symbols at level 0 are not counted, so an idle input never completes a window.
 
 Equalizer, slicer and the AFE loops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -119,7 +133,9 @@ The gain loop (``AGC_EN``) and offset loop (``OFS_EN``) run on every symbol::
 A write of ``GAIN_CODE`` or ``OFFSET_CODE`` sets the accumulator to ``sat_24((code - 2048) <<< shift)``. The reset
 values are ``AGC_SHIFT = 5`` and ``OFS_SHIFT = 6`` (``LOOP_SHIFT`` = 0x605). The codes follow the slicer register
 by 4 cycles and drive ``afe_gain`` and ``afe_offset`` through the lane's output register and the top's launch
-register. A write of ``LEVEL`` reaches the slicer one cycle later, because its multiples are registered.
+register. A write of ``LEVEL`` reaches the slicer one cycle later, because its multiples are registered. The slicer
+keeps the ``LEVEL`` of each decision beside it, and the AFE loops form that symbol's error with the same ``LEVEL``,
+so a write changes the decisions and the errors from the same symbol on.
 
 Cross-track canceller
 ~~~~~~~~~~~~~~~~~~~~~
@@ -184,19 +200,49 @@ Sync marks and skew
 ~~~~~~~~~~~~~~~~~~~
 
 Each lane's detected bits pass a 32-bit sync detector at the top. A mark is found when the last 32 bits equal
-``SYNC_PATTERN`` (default ``0x1ACFFC1D``), whose bit 31 is the first bit of the mark and bit 0 the last. Its position ``P`` is the
-count of that lane's detected bits after the mark's last bit, that is the position of the first data bit.
-After a mark the lane's detector rests for ``32 * SECTOR_WORDS`` bits, the sector's data.
+``SYNC_PATTERN`` (default ``0x1ACFFC1D``), whose bit 31 is the first bit of the mark and bit 0 the last. Its
+position ``P`` is the count of that lane's detected bits after the mark's last bit, that is the position of the
+first data bit. The sector rule takes ``P`` modulo 2^16 and the merge modulo 2^15. After a mark the lane's
+detector rests for ``32 * SECTOR_WORDS`` bits, the sector's data.
 
-A sector opens with the first mark that any enabled lane shows. The top waits 15,360 bits of that lane's count
-for the other enabled lanes. A lane whose mark has not come by then is flagged (``ERR.OFFSET``), counted
-(``MISSING_COUNT``) and left out of the merge for that sector. Its detector keeps looking, and it takes part
-again from the next sector. ``SECTOR_WORDS`` must be at least 481, so that a sector (mark and data) is longer
-than the wait. The skew registers hold each lane's mark position less the first one of the last sector.
+A sector opens with the first mark that any enabled lane shows. From then on each enabled lane waits 15,360 of
+its own detected bits for its mark. A mark joins the open sector if its lane is not in it yet, its wait has not
+run out and the mark is in line with the lane's offset (below). Any other mark of an enabled lane, a mark that
+comes after its lane's wait among them, closes the open sector and opens the next one, so no mark is dropped. The
+wait ends as soon as every enabled lane has shown its mark, once every enabled lane is in or past its own wait,
+and 15,488 cycles after the opening at the latest, so that a lane that gives no bits cannot hold the sector open.
+A lane whose mark has not joined by the close is flagged (``ERR.OFFSET``), counted (``MISSING_COUNT``) and left
+out of the merge for that sector. Its detector keeps looking, and it takes part again from the next sector.
+
+Offsets of up to 15,360 bits between the marks of one sector are absorbed, counted in the later lane's bits, with
+lanes at 0 and 0.5% in any mix. A sector (``32 * (SECTOR_WORDS + 1)`` bits) must be longer than the wait, so
+``SECTOR_WORDS`` must be at least 481. A lane that loses its mark then shows its next one only after its own wait
+has run out, unless it leads the lane that opened the sector. At 481 words a lane at 0.5% must also mark before a
+lane at 0% shows its next mark, which limits its lag to 15,347 bits in the first sector after a core reset.
+
+A lost mark of a leading lane is found from the lanes' offsets. Marks of one track sector advance every lane's
+count by the same number of bits, so the difference between two lanes' mark positions stays the same from sector
+to sector, whatever their rates. When a sector closes, each lane in it records its mark position less the
+sector's base, and a lane that misses sectors keeps its record. The base is the position less the record of the
+lowest lane in the sector that has one, taken a cycle after that lane's mark. A later mark is in line when its
+position less the base and its lane's record lies within 8,192 bits of zero. A mark out of line belongs to a
+later sector and opens it. Marks in the two cycles after the base lane's mark are not checked. A sector that
+closes before it has a base takes its first lane's position as the base, and records offsets only if no lane
+outside it has one. A lane forgets its record while it is disabled.
+
+The records hold while the lanes' offsets stay within 8,192 bits of them, so the gaps between sectors must match
+from lane to lane within that over the sectors that a lane misses. After the track offsets change, ``LANE_EN``
+must be written to 0 and back. In the first sector after a core reset no lane has a record, and a lost mark of
+a lane that leads by more than ``32 * (SECTOR_WORDS + 1) - 15,360`` bits cannot be told from a late lane. That
+lane's next mark then takes the lost one's place without a flag, and the pairing is kept until the next core
+reset. The skew registers hold each lane's mark position less the first lane's of the last sector, and 0 for a
+lane that was not in it.
 
 Each lane's mark positions are queued (two entries). The merge reads a sector to its end before it loads the
 next queued positions into the lanes, so a new sector's mark never cuts the old sector short, and every bit of
-a sector's data leaves exactly once.
+a sector's data leaves exactly once. A sector that closes while both entries are taken pushes the older entry
+out, and that sector is dropped. The queue is full only after a formatter stall has overrun the sector being
+read, and the older entry's data then lies further behind the counts than the overflow rule's limit.
 
 Merge and formatter port
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,6 +300,22 @@ of a buffer word. The longest stall tolerated in any of the cases below is 1,225
 cycles overflows in all of them. The figures come from the reference model's stall sweep in the top's unit
 tests, over four lane orders, every mark phase and every start cycle of a merge round, and for the two extreme
 phases over 400 start cycles around a sector boundary.
+
+A longer stall is recovered from, whatever its length. Counts and read positions are 15 bits, two laps of the
+buffer, so the request rule sees a lane's distance only modulo 32,768 bits. The top therefore keeps an overrun
+flag a lane for the current sector and one a lane in each queue entry. A flag is set when the lane's count meets
+the overflow rule's limit for the read position or for the entry's mark. The count moves one bit at a time, so
+the exact match is never stepped over, and the flag holds through any number of laps. A load passes the entry's
+flags to the current sector. An overrun lane is requested without waiting, because its words are lost already,
+so the merge drains an overrun sector at the formatter's rate. The flags feed neither ``ERR`` nor the count. A
+drop clears the queued sector's counted flags one cycle later, because an event in the cycle after the drop was
+tested against the dropped sector.
+
+After the stall the merge finishes the overrun sector, reads or drops the stale queued sectors, and every sector
+that opens after the stall's end leaves whole. The model's recovery sweep in the top's unit tests covers stalls
+of up to 200,000 cycles, sectors of 481 to 1,023 words and lane spreads up to 15,360 bits. The port was back on
+the cycles of the same run without a stall within 6,522 cycles at up to 512 words, and within 21,434 cycles at
+1,023 words.
 
 APB bridge and resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -326,15 +388,21 @@ through them (up to 25), but they are the filters' memory and add no latency. A 
 3 cycles late where the only tap with weight holds an older sample (at phase 0, ``x[3]``). The decision link takes 3 cycles: the slicer register, the
 lane's edge register and the neighbor's edge register, with no flop in the channel between lanes.
 
+The hang-up detector also reaches the phase register, from the slicer, but it moves the phase by a fixed half sample
+at most three times while the lane acquires, at the end of a window of 128 symbols. It carries no error of the
+loop, so its registers are not counted in the loop's latency.
+
 Operating envelope
 ------------------
 
 The lane is specified for the channel below, and the testbench runs it at the envelope's edges. The conditions
-are those of the reference model's channel. Every track has its own frequency offset and starting phase, takes a
-share of each neighbor's signal as crosstalk and gets white Gaussian noise at the ADC, where a level step is 20
-LSB. The AFE errors of the bench's cases stand throughout (gains of 0.97 to 1.03 and offsets of -2 to 1.5 LSB,
+are those of the reference model's channel, which sends each target ``y[k]`` as a sinc with a Hann window reaching
+32 symbols on each side, at 10 LSB for each unit of ``y``. Every track has its own frequency offset and starting phase,
+takes a share of each neighbor's signal as crosstalk and gets white Gaussian noise at the ADC, where a level step
+is 20 LSB. The AFE errors of the bench's cases stand throughout (gains of 0.97 to 1.03 and offsets of -2 to 1.5 LSB,
 with the gain and offset loops on), and the canceller's coefficients match the crosstalk. The timing loop acquires
-on random data with ``TR_GAIN`` and the equalizer at their reset values.
+on random data with ``TR_GAIN`` and the equalizer at their reset values, and the envelope holds with ``LOOP_SHIFT``
+at its reset value 0x605 and at 0x80C, which the bench's cases write.
 
 .. list-table::
    :header-rows: 1
@@ -353,20 +421,20 @@ on random data with ``TR_GAIN`` and the equalizer at their reset values.
      - slowest at half a sample
      - 0.45 to 0.55 samples
    * - crosstalk from each neighbor
-     - up to 5%
+     - none to 5%
      - lanes stay unlocked at 0.5% offset with 6% and 3 LSB, 7% and 2 LSB, or 8% and 1 LSB
      - 5% from both neighbors
    * - noise
-     - up to 2 LSB rms
+     - none to 2 LSB rms
      - (with the crosstalk above)
      - 2 LSB
    * - lock time from the worst starting phase
      - 4,000 symbols
      - 2,371 symbols at most
-     - the mark starts at symbol 4,000
+     - the mark starts at symbol 4,000, also with no noise and no crosstalk
    * - bit error rate after lock
      - 1e-4
-     - 3.4e-5 (67 errors in 2,000,000 bits)
+     - 3.3e-5 (66 errors in 2,000,000 bits)
      - at most 6 errors in 61,568 bits
 
 The figures come from the case generator's envelope sweep (grids ``envelope`` and ``corner``, seeds 801 to 805).
@@ -375,11 +443,17 @@ locked when its last burst of errors (four within 64 symbols) ends within the pr
 are counted as detection errors. Inside the envelope all 500 lane runs locked, the slowest at symbol 2,371 (0.5%
 offset, half a sample, 5% crosstalk and 2 LSB of noise).
 
+The clean channel has its own grid, ``lock`` (seeds 801 to 805): offsets of 0, 0.1, 0.25 and 0.5%, starting phases
+from 0.45 to 0.55 samples and at every eighth of a sample, no crosstalk and 5%, and 0, 0.5, 1 and 2 LSB of noise, at
+``LOOP_SHIFT`` 0x605 and 0x80C. All 5,120 lane runs locked by symbol 4,000, the slowest at symbol 2,371 (0.5%, 5%
+crosstalk and 2 LSB), and no lane was moved by the hang-up detector after its preamble. Without the detector, 48
+lanes at 0% offset had not locked by symbol 4,000, and some locked as late as symbol 8,032.
+
 * Frequency offset. A symbol rate above the sample rate is outside the design, as the phase accumulator section
   states, and at 0.05% above it no lane locked. At 0.6% below, every lane still locked, by symbol 3,181 at worst,
   so 0.5% leaves margin on the lock time.
 * Crosstalk and noise. The timing loop works on the slicer ahead of the canceller, so it sees the neighbors'
-  crosstalk uncancelled. From half a sample, some lanes never locked at the combinations in the table, and 8 to
+  crosstalk uncancelled. From half a sample, some lanes never locked at the combinations in the table, and 5 to
   15 of 20 lanes at 10%. The nearest failure (6% with 3 LSB) lies 1% and 1 LSB beyond the envelope's corner, and
   6% with 2 LSB and 4% with 3 LSB still locked.
 * Lock time. 4,000 symbols is 1.7 times the slowest lock seen.
@@ -394,7 +468,9 @@ offset, half a sample, 5% crosstalk and 2 LSB of noise).
 Each testbench run plays one corner with its seed as drawn: ``edge_rate_low`` (all lanes at 0%),
 ``edge_rate_high`` (all at 0.5%) and ``edge_rate_mixed`` (0 and 0.5% alternating), all with 5% crosstalk from
 both neighbors, 2 LSB of noise and the lanes between 0.45 and 0.55 samples. Every lane's mark starts at symbol
-4,000 of random data, so a lane that finds its mark has locked in time. The words must equal the model's
+4,000 of random data, so a lane that finds its mark has locked in time. ``lock_clean`` runs four lanes at 0% from
+0.45 to 0.55 samples with no noise and no crosstalk, and every lane register but ``LANE_CTRL`` at reset; its words
+must equal the track. The words must equal the model's
 detection, and the bit errors against the track must equal the model's count and stay within the rate. The
 ``xtalk`` run (8% with 2 LSB) lies outside the envelope and serves the canceller's comparison only.
 
