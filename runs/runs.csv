@@ -49,3 +49,7 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 29,2026-12-22,rdc_top_150mhz-rev2,release,0.170,0.000,0.113,0,0,258115,SIGNOFF PASS under the release bars with levels; frozen 13/13; goals 0 cells and 143 nets; worst path a new one (+0.170 against the base's +0.222); own checks and hand-off pass; release 1.4 (da8fead)
 29,2026-12-22,rdc_lane-base,release,0.623,0.000,0.086,0,0,311803,SIGNOFF PASS under the release bars at 7.35 ns; release 1.4 (da8fead)
 29,2026-12-22,rdc_top-rev2,release,0.462,0.000,0.113,0,0,258115,SIGNOFF PASS under the release bars at 7.35 ns with levels; frozen 13/13; goals 0 cells and 143 nets; new paths +0.860; own checks and hand-off pass; release 1.4 (da8fead)
+30,2026-12-23,rdc_lane_150mhz-rev3,signoff,0.280,0.000,0.081,0,0,316330,revision 3 from synthesis with the base's floorplan and spares; SIGNOFF PASS with --record (30 passed; DRC with the kit's extra rules)
+30,2026-12-23,rdc_top_150mhz-rev3,signoff,0.394,0.000,0.106,0,,298910,revision 3 with --record and every check but drc: 31 passed (the kit's extra DRC rules take over an hour at the top; the release run judges the main deck)
+30,2026-12-23,rdc_lane-rev3,signoff,0.891,0.000,0.081,0,0,316330,revision 3 at 7.35 ns; SIGNOFF PASS with --record (30 passed)
+30,2026-12-23,rdc_top-rev3,signoff,0.634,0.000,0.106,0,,298910,revision 3 at 7.35 ns with --record and every check but drc: 31 passed

@@ -53,6 +53,24 @@ rdc_lane-eco1,setup_slack_ns,0.483114
 rdc_lane-eco1,synth_cells,17518
 rdc_lane-eco1,timed_endpoints,14078
 rdc_lane-eco1,wire_length_um,730469
+rdc_lane-rev3,bench_cycles,40753
+rdc_lane-rev3,bench_throughput_mbps,544.2
+rdc_lane-rev3,bench_window_end_ns,151314
+rdc_lane-rev3,bench_window_start_ns,45709.6
+rdc_lane-rev3,bench_xtalk_errors_off,87
+rdc_lane-rev3,bench_xtalk_errors_on,0
+rdc_lane-rev3,cell_area_um2,316333
+rdc_lane-rev3,core_area_um2,672910
+rdc_lane-rev3,die_area_um2,691833
+rdc_lane-rev3,excepted_endpoints,0
+rdc_lane-rev3,exceptions,4
+rdc_lane-rev3,hold_slack_ns,0.080784
+rdc_lane-rev3,period_ns,7.35
+rdc_lane-rev3,power_mw,24.9798
+rdc_lane-rev3,setup_slack_ns,0.891401
+rdc_lane-rev3,synth_cells,17794
+rdc_lane-rev3,timed_endpoints,14510
+rdc_lane-rev3,wire_length_um,717082
 rdc_lane_150mhz,bench_cycles,41290
 rdc_lane_150mhz,bench_throughput_mbps,600.6
 rdc_lane_150mhz,bench_window_end_ns,138355
@@ -89,6 +107,24 @@ rdc_lane_150mhz-base,setup_slack_ns,0.209367
 rdc_lane_150mhz-base,synth_cells,17516
 rdc_lane_150mhz-base,timed_endpoints,14222
 rdc_lane_150mhz-base,wire_length_um,718863
+rdc_lane_150mhz-rev3,bench_cycles,41290
+rdc_lane_150mhz-rev3,bench_throughput_mbps,600.6
+rdc_lane_150mhz-rev3,bench_window_end_ns,138355
+rdc_lane_150mhz-rev3,bench_window_start_ns,42664
+rdc_lane_150mhz-rev3,bench_xtalk_errors_off,87
+rdc_lane_150mhz-rev3,bench_xtalk_errors_on,0
+rdc_lane_150mhz-rev3,cell_area_um2,316333
+rdc_lane_150mhz-rev3,core_area_um2,672910
+rdc_lane_150mhz-rev3,die_area_um2,691833
+rdc_lane_150mhz-rev3,excepted_endpoints,0
+rdc_lane_150mhz-rev3,exceptions,4
+rdc_lane_150mhz-rev3,hold_slack_ns,0.080784
+rdc_lane_150mhz-rev3,period_ns,6.66
+rdc_lane_150mhz-rev3,power_mw,27.3951
+rdc_lane_150mhz-rev3,setup_slack_ns,0.27987
+rdc_lane_150mhz-rev3,synth_cells,17794
+rdc_lane_150mhz-rev3,timed_endpoints,14510
+rdc_lane_150mhz-rev3,wire_length_um,717082
 rdc_top,bench_cycles,39525
 rdc_top,bench_throughput_mbps,544.2
 rdc_top,bench_window_end_ns,151314
@@ -165,6 +201,25 @@ rdc_top-rev2,setup_slack_ns,0.462436
 rdc_top-rev2,synth_cells,9333
 rdc_top-rev2,timed_endpoints,15378
 rdc_top-rev2,wire_length_um,1.11021e+06
+rdc_top-rev3,bench_cycles,40753
+rdc_top-rev3,bench_throughput_mbps,544.2
+rdc_top-rev3,bench_window_end_ns,151314
+rdc_top-rev3,bench_window_start_ns,45709.6
+rdc_top-rev3,bench_xtalk_errors_off,87
+rdc_top-rev3,bench_xtalk_errors_on,0
+rdc_top-rev3,cell_area_um2,298912
+rdc_top-rev3,core_area_um2,4.03152e+06
+rdc_top-rev3,die_area_um2,4.0732e+06
+rdc_top-rev3,excepted_endpoints,304
+rdc_top-rev3,exceptions,13
+rdc_top-rev3,hold_slack_ns,0.105748
+rdc_top-rev3,max_delays_ns,47.35
+rdc_top-rev3,period_ns,7.35
+rdc_top-rev3,power_mw,119.399
+rdc_top-rev3,setup_slack_ns,0.633497
+rdc_top-rev3,synth_cells,11516
+rdc_top-rev3,timed_endpoints,16876
+rdc_top-rev3,wire_length_um,1.31745e+06
 rdc_top_150mhz,bench_cycles,41290
 rdc_top_150mhz,bench_throughput_mbps,600.6
 rdc_top_150mhz,bench_window_end_ns,138355
@@ -222,3 +277,22 @@ rdc_top_150mhz-rev2,setup_slack_ns,0.169794
 rdc_top_150mhz-rev2,synth_cells,9333
 rdc_top_150mhz-rev2,timed_endpoints,15378
 rdc_top_150mhz-rev2,wire_length_um,1.11021e+06
+rdc_top_150mhz-rev3,bench_cycles,41290
+rdc_top_150mhz-rev3,bench_throughput_mbps,600.6
+rdc_top_150mhz-rev3,bench_window_end_ns,138355
+rdc_top_150mhz-rev3,bench_window_start_ns,42664
+rdc_top_150mhz-rev3,bench_xtalk_errors_off,87
+rdc_top_150mhz-rev3,bench_xtalk_errors_on,0
+rdc_top_150mhz-rev3,cell_area_um2,298912
+rdc_top_150mhz-rev3,core_area_um2,4.03152e+06
+rdc_top_150mhz-rev3,die_area_um2,4.0732e+06
+rdc_top_150mhz-rev3,excepted_endpoints,304
+rdc_top_150mhz-rev3,exceptions,13
+rdc_top_150mhz-rev3,hold_slack_ns,0.105748
+rdc_top_150mhz-rev3,max_delays_ns,46.66
+rdc_top_150mhz-rev3,period_ns,6.66
+rdc_top_150mhz-rev3,power_mw,131.042
+rdc_top_150mhz-rev3,setup_slack_ns,0.393497
+rdc_top_150mhz-rev3,synth_cells,11516
+rdc_top_150mhz-rev3,timed_endpoints,16876
+rdc_top_150mhz-rev3,wire_length_um,1.31745e+06
