@@ -16,11 +16,12 @@ SIGNOFF_OUT := build/signoff
 	signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff signoff-release-1.0 worst-paths
 
 # EVERY RESULT
-# Both levels of release 1.0 to GDS with the lane's views, then ECO 1 on their routed databases (release 1.1), the
-# 150 MHz grade from synthesis (release 1.2.1), the production base from synthesis (release 1.3), revision 2 on the
-# base's routed top (release 1.4) and revision 3 from synthesis. The hand-off sets count from sign-off's parasitics,
-# so make signoff writes them.
-all: lane-final lane-abstract lane-equiv top-final eco-all grade150-all base-all rev2-all rev3-all
+# Both levels of release 1.0 to GDS with the lane's views, the 150 MHz grade from synthesis (release 1.2.1), the
+# production base from synthesis (release 1.3) and revision 3 from synthesis. The hand-off sets count from sign-off's
+# parasitics, so make signoff writes them. The layout changes that revision 3 no longer needs, ECO 1 on release
+# 1.0.1's databases (make eco-all) and revision 2's metal-only change on the base (make rev2-all), stay out of it, and
+# the release targets that read them build them.
+all: lane-final lane-abstract lane-equiv top-final grade150-all base-all rev3-all
 
 # MODEL AND BENCH
 cases:
@@ -148,7 +149,7 @@ signoff: all
 
 # RELEASE 1.4
 # Revision 2's configurations on the base's lanes and revision 2's top, with its own checks as they ran for it.
-signoff-release-1.4: all
+signoff-release-1.4: all rev2-all
 	@mkdir -p build/checks
 	status=0; \
 	$(MAKE) rev2-checks-on-layout > build/checks/rev2_checks.log 2>&1 & checks=$$!; \
@@ -195,7 +196,7 @@ HANDOFF_RUN_GROUPS  := parasitics,slack,power,ir
 
 .PHONY: handoff-runs handoff-releases lane-settings-compare
 
-handoff-runs: all
+handoff-runs: all eco-all
 	@for entry in $(HANDOFF_RUN_CONFIGS); do name=$${entry%%:*}; config=signoff/$${entry#*:}.toml; \
 		verdict=$$($(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 			$(SIGNOFF_OUT)/$$name/report.json 2>/dev/null); \
@@ -214,7 +215,7 @@ handoff-releases: handoff-runs
 # same difference; a lane whose views differ is listed, and its own views are left as they are.
 LANE_SETTINGS := build/checks/lane_settings
 
-lane-settings-compare: all
+lane-settings-compare: all eco-all
 	@rm -rf $(LANE_SETTINGS) && mkdir -p $(LANE_SETTINGS)
 	@for entry in build/rdc_lane:build/rdc_lane build/eco/rdc_lane:build/rdc_lane build/150mhz/rdc_lane:build/150mhz/rdc_lane \
 			build/base/rdc_lane:build/base/rdc_lane; do lane=$${entry%%:*}; sdc=$${entry#*:}/abstract.sdc; \
@@ -545,21 +546,21 @@ grade150-reports: eco-src grade
 # ECO 1's function at both levels, its unit suites, and its unit and bench checks seen to fail on release 1.0's RTL;
 # then the production base's lane through placement with its floorplan and spare checks and the spare check's bad
 # inputs, and the base's constraints and bench at 6.66 ns. The 150 MHz grade runs the same stages and bench, so its own
-# placement is left to the whole sign-off. Revision 2's patches, its register bus suite, its overflow count cases at
-# 6.66 ns and the model's cases run in a chain of their own, and so do revision 3's unit cases, its cases seen to fail
-# on revision 2's RTL, and its lock, design and bench checks at 6.66 ns.
+# placement is left to the whole sign-off. Revision 3's patches, the register bus suite, the overflow count cases at
+# 6.66 ns, the model's cases, revision 3's new unit cases and bench runs, its repairs seen to fail with revision 2's
+# rules, and its lock, design and bench checks at 6.66 ns run in a chain of their own.
 CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-mutant-answers eco-bench-bad eco-stall-case eco-stall-bad \
 	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
-	function-top-base early-top-base rev2-ci function-lane-rev3 function-top-rev3 rev3-ci
+	function-top-base early-top-base function-lane-rev3 function-top-rev3 rev3-ci
 
-# The steps run in seven chains side by side, each chain in order, after the inputs that several of them share.
+# The steps run in six chains side by side, each chain in order, after the inputs that several of them share.
 CI_FIRST  = grade eco-src
 CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco eco-stall-case eco-stall-bad | \
 	units eco-units eco-units-bad eco-mutant-answers eco-bench-bad rtl-equiv mutant92-proof | \
 	lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed early-lane early-top | \
 	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
-	function-top-base early-top-base | rev2-ci | rev3-ci function-lane-rev3 function-top-rev3
+	function-top-base early-top-base | rev3-ci function-lane-rev3 function-top-rev3
 
 .PHONY: ci ci-steps ci-first ci-chains rev2-ci rev3-ci function-lane-rev3 function-top-rev3 floorplan-check-placed \
 	equiv-placed

@@ -73,10 +73,11 @@ rev3-bench: $(REV3_SRC)/patched
 # without the message, counts as not refused.
 REV3_BAD := $(REV3)/bad
 
-# rule:unit suite and its cases:message of the unit suite:bench run:message of the bench run, with + for spaces
+# rule:unit suite and its cases:message of the unit suite:bench run:message of the bench run, with + for spaces; a
+# unit message holds no colon
 REV3_BAD_LIST := \
-	sector_rule:top/run.py+lost_lead+fast_lane:^fast_lane_alone:+FAIL$$:lost_lead_mark:word+[0-9]*:+lane+[0-9],+expected+lane \
-	merge_rule:top/run.py+stall_long+stall_drop:^stall_drop:+FAIL$$:stall_long:word+[0-9]*+lane+[0-9]:+data+[0-9a-f]*,+expected \
+	sector_rule:top/run.py+lost_lead+fast_lane:^fast_lane_alone.+FAIL$$:lost_lead_mark:word+[0-9]*:+lane+[0-9],+expected+lane \
+	merge_rule:top/run.py+stall_long+stall_drop:^stall_drop.+FAIL$$:stall_long:word+[0-9]*+lane+[0-9]:+data+[0-9a-f]*,+expected \
 	level_rule:front/run.py+--scenario+level:^0+passed,+1+failed$$:level_write:codes+match+the+model+at+no+landing \
 	lock_rule:lane/run.py+lane_hangup:^FAIL+lane_hangup:lock_clean:word+[0-9]*:+lane+[0-9],+expected+lane
 
@@ -108,13 +109,24 @@ rev3-bad: $(REV3_SRC)/patched
 	done; exit $$status
 
 # CI
-# The new unit cases, the bench runs of revision 3 and the rules put back.
+# Revision 2's register bus suite, overflow count cases at 6.66 ns and model cases on the revision 3 tree, then the new
+# unit cases, the bench runs of revision 3 and the rules put back.
 REV3_CI_RUNS := lost_lead_mark stall_long lock_clean level_write stall_over stall_clear apb_regs
 
-.PHONY: rev3-ci
+.PHONY: rev3-ci rev3-model-cases
+
+rev3-model-cases: $(REV3_SRC)/patched
+	@mkdir -p $(REV3)/model
+	$(PYTHON) $(REV3_SRC)/model/stall_case.py --output $(REV3)/model/expect.hex
+	cmp $(REV3)/model/expect.hex $(REV3_SRC)/tests/cases/stall_over/expect.hex
+	$(PYTHON) $(REV3_SRC)/tests/unit/top/overflow_count.py model
 
 rev3-ci: $(REV3_SRC)/patched
 	@status=0; \
+	$(PYTHON) $(REV3_SRC)/tests/unit/regbus/run.py --build $(REV3)/ci/regbus --jobs 4 || status=1; \
+	$(PYTHON) $(REV3_SRC)/tests/unit/top/overflow_count.py run --grades 6.66 --build $(CURDIR)/$(REV3)/ci/overflow_count \
+		|| status=1; \
+	$(MAKE) -f eco/rev3/rev3.mk rev3-model-cases || status=1; \
 	$(PYTHON) $(REV3_SRC)/tests/unit/top/run.py --build $(CURDIR)/$(REV3)/ci/top --jobs 4 \
 		lost_lead fast_lane sector_sweep stall_long stall_longer stall_drop || status=1; \
 	$(PYTHON) $(REV3_SRC)/tests/unit/front/run.py --build $(CURDIR)/$(REV3)/ci/front --jobs 4 || status=1; \
