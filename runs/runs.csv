@@ -53,3 +53,7 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 30,2026-12-23,rdc_top_150mhz-rev3,signoff,0.394,0.000,0.106,0,,298910,revision 3 with --record and every check but drc: 31 passed (the kit's extra DRC rules take over an hour at the top; the release run judges the main deck)
 30,2026-12-23,rdc_lane-rev3,signoff,0.891,0.000,0.081,0,0,316330,revision 3 at 7.35 ns; SIGNOFF PASS with --record (30 passed)
 30,2026-12-23,rdc_top-rev3,signoff,0.634,0.000,0.106,0,,298910,revision 3 at 7.35 ns with --record and every check but drc: 31 passed
+31,2026-12-23,rdc_lane_150mhz-rev3,release,0.280,0.000,0.081,0,0,316330,SIGNOFF PASS under the release bars (31 passed); revision 3's lane at 6.66 ns; release 1.5 (5e1b6fc)
+31,2026-12-23,rdc_top_150mhz-rev3,release,0.394,0.000,0.106,0,0,298910,SIGNOFF PASS under the release bars with levels (33 passed); frozen pins, pin order and outline; own checks and hand-off pass; release 1.5 (5e1b6fc)
+31,2026-12-23,rdc_lane-rev3,release,0.891,0.000,0.081,0,0,316330,SIGNOFF PASS under the release bars at 7.35 ns (31 passed); release 1.5 (5e1b6fc)
+31,2026-12-23,rdc_top-rev3,release,0.634,0.000,0.106,0,0,298910,SIGNOFF PASS under the release bars at 7.35 ns with levels (33 passed); own checks and hand-off pass; release 1.5 (5e1b6fc)

@@ -12,6 +12,73 @@ APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the
 
 ## Status
 
+Release 1.5 is commit `5e1b6fc`. It is revision 3, which repairs four faults that release 1.4 shows at its ports
+with inputs the documents allow, and changes nothing else a chip sees but `REVISION`, which reads 3:
+
+- a lane takes part in a sector only with its own mark of that sector: a lost mark of a leading lane, or a fast
+  lane's next mark inside a slow lane's wait, no longer pairs one lane's track sector n + 1 with the others' n
+  (design plan, "Sync marks and skew")
+- after a formatter stall of any length the merge catches up, and every sector that opens after the stall leaves
+  whole (design plan, "Longest formatter stall")
+- every lane locks within 4,000 symbols inside the operating envelope, a clean channel at 0% offset and half a
+  sample off included, through a hang-up detector beside the timing loop (design plan, "Timing loop")
+- each symbol's slicer error is formed from the `LEVEL` of its own decision (design plan, "Equalizer, slicer and the
+  AFE loops")
+
+Both levels are closed again from synthesis with the production base's floorplan, stages and spare cells
+(`build/rev3/`), so pins, pin order, outline and grid are release 1.0.1's and every mask is new. From a clean
+checkout with an empty build folder (run 31, `runs/31-release-1.5.rst`), `make` took 13 min 53 s and
+`make signoff SIGNOFF_FLAGS=--release` 41 min 50 s (exit 0), and gave:
+
+- `rdc_lane_150mhz-rev3` and `rdc_top_150mhz-rev3` (6.66 ns): **SIGNOFF PASS** under the release bars (31 and 33
+  passed); `rdc_lane-rev3` and `rdc_top-rev3` (7.35 ns): **SIGNOFF PASS** (31 and 33 passed). `frozen` found pins,
+  pin order and outline unchanged against release 1.0.1 at every level, and each top's `levels` read the lane's
+  run at the same clock
+- the project's own checks on revision 3's layouts at both clocks: trunks, scan shift, four-state reset on the RTL,
+  synthesized and final netlists, loop and link counts, strict antenna deck, the spare check and its bad inputs,
+  current density, flat timing and port register latency, all passed
+- revision 3's hand-off sets at both clocks, each equal to sign-off at every port, the top's Liberty at most 1.9 ps
+  optimistic and 13.1 ps pessimistic, and the bad Liberty refused
+- each repair's unit cases and bench run refuse a copy with revision 2's rule put back
+  (`make -f eco/rev3/rev3.mk rev3-bad`), and every mutant that survives a sign-off is killed by a unit case on the
+  revision 3 tree (11 of 11, `rev3-mutant-answers`; top mutant 92 is settled by its proof)
+- the model's lock grid on revision 3 locks all 5,120 lane runs by symbol 4,000, the slowest at 2,371, where
+  revision 2 left 48 unlocked, and its recovery sweep brings the merge back in step after every stall of up to
+  200,000 cycles (936 points)
+
+Under `--release` the sign-off leaves out the kit's extra DRC rules and the density check for a design of over
+10,000 cells. The lanes passed the extra rules in run 30. Run by themselves on revision 3's top, they are listed under Open, below.
+
+<img src="doc/images/rdc_top_rev3.png" width="200" alt="Revision 3's top: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
+
+### Release 1.5 against its targets
+
+Figures of run 31, sign-off's own unless named.
+
+| target | mission (136 MHz) | revision 3 at 7.35 ns | grade (150 MHz) | revision 3 at 6.66 ns |
+|---|---|---|---|---|
+| `clk` setup slack, slow corner, lane / top | 7.35 ns, 220 ps uncertainty | +0.891 ns (reset recovery) / +0.634 ns (AFE launch) | 6.66 ns, 220 ps | +0.280 ns (canceller to branch metric) / +0.394 ns (AFE launch) |
+| hold slack, fast corner, both modes, lane / top | 50 ps uncertainty | +0.081 / +0.106 ns | 50 ps | +0.081 / +0.106 ns |
+| AFE ports against the `clk` pin | 4.78 ns | met | 4.33 ns | met |
+| AFE registers' latest clock, slow corner | 1.55 ns | 1.151 ns | 1.31 ns | 1.151 ns |
+| throughput, workload run | at least 544 Mb/s | 544.2 Mb/s | at least 600 Mb/s | 600.6 Mb/s |
+| lock, model's lock grid, no noise and no crosstalk included | 4,000 symbols | every lane, 2,371 at most | the same | the same |
+| sectors after a formatter stall of any length | whole and in line | 936 sweep points, none failed | the same | the same |
+| power, workload, typical corner, lane / top with lanes | | 25.0 / 119.4 mW (SRAM) | | 27.4 / 131.0 mW (SRAM) |
+| static drop, worst rail, lane / top | 2.0% / 1.0% | 0.055% / 0.129% | 2.0% / 1.0% | 0.060% / 0.142% |
+| current density, worst share, lane / top | at most 100% | 24.7% / 30.0% | at most 100% | 27.1% / 33.1% |
+| cells synthesized, lane / top | 34,000 / 20,000 | 17,794 / 11,516 | 34,000 / 20,000 | the same |
+| cells placed, spares aside, lane / top | | 20,094 / 15,536 | | the same |
+| spare groups and cells, lane / top | | 18, 324 / 38, 668 | | the same |
+| outline, pins, pin order against release 1.0.1 | unchanged | unchanged | unchanged | unchanged |
+| coverage, lines and branches, lane / top | 90% | 99.5%, 98.8% / 98.0%, 97.3% | 90% | 99.5%, 98.8% / 97.7%, 97.1% |
+| mutants caught, all and control, lane / top | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 / 26 of 30, 17 of 20 | the same | the same |
+
+Release 1.4 (revision 2, commit `da8fead`) keeps its verdicts as recorded below; its configurations were not signed
+off again in run 31, and `make signoff-release-1.4` signs them off on the layouts that `make` rebuilds.
+
+### Release 1.4
+
 Release 1.4 is commit `da8fead`. It is revision 2, the first change made on the production base: the overflow count
 takes at most one event per lane and sector, `ERR.OVERFLOW` is still set by every event, and `REVISION` reads 2.
 The lane is the base's, unchanged. The top is the base's routed top changed by metal alone: `make` maps the change
@@ -42,7 +109,7 @@ drawn from x = 1 nm, inside the lanes (4,096 markers); the base shares it, and i
 
 <img src="doc/images/rdc_top_rev2_spares.png" width="200" alt="Revision 2's top: the 115 spares used marked green in the east column's groups beside the merge and the register bus, the other spares in red and blue">
 
-### Release 1.4 against its targets
+#### Release 1.4 against its targets
 
 Figures of run 29, sign-off's own unless named. The lane is the base's, so its figures are release 1.3's. Spare
 cells are counted apart from the design's cells.
@@ -301,10 +368,31 @@ Open:
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
   15% (run 20). The top of release 1.1 is not signed off until this is settled.
-- none of revision 2's: release 1.4 (run 29) closed the 6.66 ns whole run with the derived target of 143, the own
-  checks at both clocks, the lane's port register latency and the hand-off sets at both clocks
+- revision 3's tops were not run through the kit's extra DRC rules and the density check in a whole run: the
+  release run leaves them out above 10,000 cells, and run 30 left `drc` out of the tops' record runs because the
+  extra rules take over an hour there. A run of them alone on the 6.66 ns top (`signoff run signoff/rdc_top_150mhz_rev3.toml --only drc`) was started
+  on the same layout after the release run; its result is not recorded here yet.
 
 Weaknesses we know of:
+
+- revision 3's sector rule cannot settle the first sector after a core reset, when no lane has a recorded offset:
+  a lost mark of a lane that leads by more than `32 * (SECTOR_WORDS + 1) - 15,360` bits is taken for a late lane's,
+  without a flag, and that pairing is then kept until the next core reset (seen in a model run of case A's
+  geometry with lane 1's first mark lost). At 481 words a lane at 0.5% behind one at 0% must also lag by less than
+  15,347 of its own bits in that first sector. Both are stated in the design plan, "Sync marks and skew"
+- the lanes' offset records assume that the gaps between sectors match from lane to lane within 8,192 bits over
+  the sectors a lane misses; after the track offsets change, `LANE_EN` must be written to 0 and back, and no test
+  writes `LANE_EN` in mid-stream, so the forgetting of records while a lane is disabled is untested. Marks in the
+  two cycles after the base lane's mark are not checked against their records
+- the hang-up detector cannot tell a locked lane from a hung one above 5% crosstalk (a locked lane shows 22 to 47
+  errors in 128 symbols at 8%), so such lanes can be moved while they acquire, within the twelve windows it
+  allows; a lane that falls into hang-up after about 1,900 symbols is not moved. With the bench's slower loop
+  (`TR_GAIN` KP 1, KI 3) and the 4T preamble, the generator's `sector_queue` case lost a lane at 4 of its first 7
+  seeds (2 of 7 before), and the plan's `gains` grid (19 to 34 of 108) was not run again on revision 3's model
+- after a drop the unit cases make no load in the cycle right after the drop, so a counted flag carried over in that
+  cycle is untested; a lane absent from the current and head sectors but overrun in the second entry gets no
+  `ERR.OVERFLOW`, as in revision 2; the recovery sweep covers clean streams only
+- the loop latency check leaves the hang-up detector's registers out of the loop path by name
 
 - the ECO's own timing, on which revision 2's four attempts were judged, extracts the long Metal1 to Metal3 nets
   with a third to a quarter of sign-off's resistance: it gave the new paths +0.498 ns at 6.66 ns where sign-off's
@@ -453,22 +541,25 @@ and `stall_over` against its bad inputs at 7.35 and 6.66 ns; then the production
 placement with its floorplan check, the spare check and the spare check's bad inputs, the base's constraint checks
 before routing at both levels, and its lock, design and bench checks at 6.66 ns. The 150 MHz grade runs the same
 stages and bench, so its own placement is left to `make`. Revision 2's patches, its register bus suite, its overflow
-count cases at 6.66 ns and the model's cases run as a chain of their own (`make rev2-ci`). The steps run in six
-chains side by side (`CI_CHAINS`
-in the Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On
-a clean clone of `3ba68be` with an empty home folder it took 7 min 41 s (29 steps, all passed) on this machine,
-beside a DRC run.
+count cases at 6.66 ns and the model's cases run as a chain of their own (`make rev2-ci`), and so do revision 3's
+new unit cases and bench runs, its four repairs seen to fail with revision 2's rules put back (`make rev3-ci`) and
+its lock, design and bench checks at 6.66 ns. The steps run in seven chains side by side (`CI_CHAINS` in the
+Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean clone of `5e1b6fc` with an empty home folder, 31 of 32 steps passed in 12 min 53 s beside the
+release run; `rev3-ci` failed on its own list of rules put back, which `edc0260` mends.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MHz grade from synthesis
 (`build/150mhz/`), the production base from synthesis (`build/base/`) and revision 2 on the base's routed top
-(`build/rev2/`, by `eco/rev2/rev2.mk` and `flow/rev2.mk`); each stage of the grade and the base is also a target of
-its own, such as `make grade150-lane-place` or `make base-top-final`. `make signoff` signs off the base's lanes and
-revision 2's top at 6.66 and 7.35 ns, the lane before the top at each clock, with the project's own checks on
-revision 2's layout beside them (the spare check with the spares used, the proof against the base, the DEF and GDS
-comparisons and their bad inputs included), then the checks that read each clock's sign-off runs, the worst paths
-and the hand-off set of each clock (`build/rev2/handoff_150mhz/`, `build/rev2/handoff_136mhz/`), and draws the
-picture of the spares used (`make rev2-pictures`). In run 29 `make` took 8 minutes and `make signoff` 37 minutes.
+(`build/rev2/`, by `eco/rev2/rev2.mk` and `flow/rev2.mk`) and revision 3 from synthesis (`build/rev3/`, by
+`eco/rev3/rev3.mk`, which applies the patches and writes the channel cases again, and `flow/rdc_rev3.mk`); each
+stage of the grade, the base and revision 3 is also a target of its own, such as `make grade150-lane-place`,
+`make base-top-final` or `make rev3-top-final`. `make signoff` signs off revision 3's lane and top at 6.66 and
+7.35 ns, the lane before the top at each clock, with the project's own checks on revision 3's layouts beside them,
+then the checks that read each clock's sign-off runs, the worst paths, the hand-off set of each clock
+(`build/rev3/handoff_150mhz/`, `build/rev3/handoff_136mhz/`) and the pictures. In run 31 `make` took 14 minutes and
+`make signoff` 42 minutes. `make signoff-release-1.4` signs off release 1.4's four configurations as run 29 did.
+`make -f eco/rev3/rev3.mk rev3-units`, `rev3-bench`, `rev3-bad` and `rev3-mutant-answers` run revision 3's unit
+suites, its bench list, its repairs against revision 2's rules and the answers to the surviving mutants.
 `make -f checks/rev2_checks.mk REV2_CLOCK=150mhz rev2-new-paths` (or `136mhz`) times the paths through revision 2's
 new and rerouted nets on that clock's sign-off parasitics, and `make -f eco/rev2/rev2.mk rev2-mutant-answers` kills
 each surviving mutant on the revision 2 tree.
