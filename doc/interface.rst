@@ -184,9 +184,10 @@ offset name             access reset    fields
 
 The lane's stages use ``LANE_CTRL``, ``TR_GAIN``, ``LEVEL``, ``LOOP_SHIFT``, ``XT_COEF_N``, ``XT_COEF_S`` and
 ``EQ_COEF_j`` as they stand in the cycle in which a symbol passes them, so a write reaches every stage in the cycle
-of ``rb_ack``. The detector's branch metrics take ``LEVEL`` in that cycle too, and the slicer and the AFE loops take
-it one cycle later from a register (design plan, "Equalizer, slicer and the AFE loops"). A symbol already in the
-lane's pipeline at a write can therefore meet the old value in one stage and the new value in a later one.
+of ``rb_ack``. The detector's branch metrics take ``LEVEL`` in that cycle too. The slicer takes it one cycle later
+from a register, and the AFE loops and the hang-up detector take the ``LEVEL`` of each symbol's decision (design
+plan, "Equalizer, slicer and the AFE loops"). A symbol already in the lane's pipeline at a write can therefore meet
+the old value in one stage and the new value in a later one.
 
 Read-to-clear aliases (rev. 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
