@@ -58,10 +58,19 @@ levels (lane 18 groups, 324 cells; top 38 groups, 668 cells) and its five bad in
 ``build/rev3/handoff_136mhz/``): 30 views each, every port equal to the reference session, the top's Liberty at most
 1.9 ps optimistic and 13.1 ps pessimistic, and the bad Liberty refused.
 
-Not run
--------
+Extra DRC rules and what was not run
+------------------------------------
 
-The kit's extra DRC rules and the density check at the tops: the release run leaves them out, and the tops' record
-runs (run 30) left out ``drc`` because the extra rules take over an hour there. They were started on the same
-layout after the release run (below, if they finished). The ``gains`` grid of the design plan was not run again on
-revision 3's model.
+The kit's extra DRC rules ran by themselves on the 6.66 ns top after the release run
+(``signoff run signoff/rdc_top_150mhz_rev3.toml --only drc``, on the development build, whose DEF equals the
+release build's): 862 rules, 0 violations, 1,224 s, with the lanes as black boxes (``runs/31/drc-extra-rules-top-rev3.txt``).
+The 7.35 ns top is the same layout. The lanes passed the extra rules in run 30 with the kit's SRAM as a black box,
+so no run of revision 3 looked inside the SRAM, where run 29 found ``metal1_pin_Offgrid`` on the kit's own pin box.
+
+Not run: the density check at either level, and the ``gains`` grid of the design plan on revision 3's model.
+
+CI on a clean clone of ``e06290d`` (the record and README of this run over ``edc0260``, which mends the rules put
+back of ``rev3-bad`` and takes ECO 1's and revision 2's layout changes out of ``make`` and CI) with an empty home
+folder: 31 steps, all passed, 11 min 26 s, beside the DRC run. An earlier CI run on ``5e1b6fc`` beside the release
+run passed 31 of 32 steps; ``rev3-ci`` failed there on its own list of rules put back, whose messages held the
+list's field separator.

@@ -27,8 +27,9 @@ with inputs the documents allow, and changes nothing else a chip sees but `REVIS
 
 Both levels are closed again from synthesis with the production base's floorplan, stages and spare cells
 (`build/rev3/`), so pins, pin order, outline and grid are release 1.0.1's and every mask is new. From a clean
-checkout with an empty build folder (run 31, `runs/31-release-1.5.rst`), `make` took 13 min 53 s and
-`make signoff SIGNOFF_FLAGS=--release` 41 min 50 s (exit 0), and gave:
+checkout with an empty build folder (run 31, `runs/31-release-1.5.rst`), `make` took 13 min 53 s (on `318416a`,
+to which `5e1b6fc` adds run 30's record rows alone) and `make signoff SIGNOFF_FLAGS=--release` 41 min 50 s (exit
+0), and gave:
 
 - `rdc_lane_150mhz-rev3` and `rdc_top_150mhz-rev3` (6.66 ns): **SIGNOFF PASS** under the release bars (31 and 33
   passed); `rdc_lane-rev3` and `rdc_top-rev3` (7.35 ns): **SIGNOFF PASS** (31 and 33 passed). `frozen` found pins,
@@ -47,7 +48,12 @@ checkout with an empty build folder (run 31, `runs/31-release-1.5.rst`), `make` 
   200,000 cycles (936 points)
 
 Under `--release` the sign-off leaves out the kit's extra DRC rules and the density check for a design of over
-10,000 cells. The lanes passed the extra rules in run 30. Run by themselves on revision 3's top, they are listed under Open, below.
+10,000 cells. The lanes passed the extra rules in run 30, and run by themselves on revision 3's top after the release
+run they passed too (862 rules, 0 violations, 20 min, `runs/31/drc-extra-rules-top-rev3.txt`), with the lanes as
+black boxes. Density was not checked. Commits after `5e1b6fc` mend the list of rules put back in `rev3-bad`, take
+ECO 1's and revision 2's layout changes out of `make` and CI (`make eco-all` and `make rev2-all` still build them,
+and release 1.4's run 29 was made at `da8fead`), and add documents, records and pictures; none changes the RTL,
+the constraints, the layout scripts or the sign-off configurations.
 
 <img src="doc/images/rdc_top_rev3.png" width="200" alt="Revision 3's top: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
@@ -368,10 +374,9 @@ Open:
   repair, mostly buffers on the long wires between the lanes' answer registers and the register bus; two other
   ways of repairing gave 961 and 980, and the release's own cones held 27% repair cells where the rule allowed
   15% (run 20). The top of release 1.1 is not signed off until this is settled.
-- revision 3's tops were not run through the kit's extra DRC rules and the density check in a whole run: the
-  release run leaves them out above 10,000 cells, and run 30 left `drc` out of the tops' record runs because the
-  extra rules take over an hour there. A run of them alone on the 6.66 ns top (`signoff run signoff/rdc_top_150mhz_rev3.toml --only drc`) was started
-  on the same layout after the release run; its result is not recorded here yet.
+- the density check has not run on revision 3 at either level in any run: the release run leaves it out above
+  10,000 cells. The kit's extra DRC rules passed at both lanes (run 30) and at the 6.66 ns top, whose layout the
+  7.35 ns top shares (run 31, run by themselves); the tops' own record runs left `drc` out
 
 Weaknesses we know of:
 
@@ -406,7 +411,8 @@ Weaknesses we know of:
   own GDS) inside the lanes, where the lane's sign-off treats the SRAM as a black box; revision 2 draws nothing
   there and the base lane holds the same box, so every release with this lane shares it (reasoned from the GDS; the
   base's top was not run). Not waived and not fixed: the SRAM's layout is the kit's (run 29). Density was not
-  checked
+  checked. Revision 3's lanes hold the same SRAM; in run 31 the top's extra rules took the lanes as black boxes and
+  the lanes' runs take the SRAM as one, so no run of revision 3 looked at that box
 - groups g26 to g29 beside the overflow counter keep two or three spares each after revision 2
 
 - the base lane's tree has 613 buffers where release 1.2.1's had 422: the same depth, but 509 leaves of 4.55 sinks
@@ -544,8 +550,8 @@ stages and bench, so its own placement is left to `make`. Revision 2's patches, 
 count cases at 6.66 ns and the model's cases run as a chain of their own (`make rev2-ci`), and so do revision 3's
 new unit cases and bench runs, its four repairs seen to fail with revision 2's rules put back (`make rev3-ci`) and
 its lock, design and bench checks at 6.66 ns. The steps run in seven chains side by side (`CI_CHAINS` in the
-Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean clone of `5e1b6fc` with an empty home folder, 31 of 32 steps passed in 12 min 53 s beside the
-release run; `rev3-ci` failed on its own list of rules put back, which `edc0260` mends.
+Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean clone of `e06290d` with an empty home folder it took 11 min 26 s (31 steps, all passed) on this
+machine, beside a DRC run.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MHz grade from synthesis
