@@ -546,12 +546,13 @@ release 1.0's RTL, the unit cases that kill the surviving mutants, the model's `
 and `stall_over` against its bad inputs at 7.35 and 6.66 ns; then the production base's lane through detailed
 placement with its floorplan check, the spare check and the spare check's bad inputs, the base's constraint checks
 before routing at both levels, and its lock, design and bench checks at 6.66 ns. The 150 MHz grade runs the same
-stages and bench, so its own placement is left to `make`. Revision 2's patches, its register bus suite, its overflow
-count cases at 6.66 ns and the model's cases run as a chain of their own (`make rev2-ci`), and so do revision 3's
-new unit cases and bench runs, its four repairs seen to fail with revision 2's rules put back (`make rev3-ci`) and
-its lock, design and bench checks at 6.66 ns. The steps run in seven chains side by side (`CI_CHAINS` in the
-Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean clone of `e06290d` with an empty home folder it took 11 min 26 s (31 steps, all passed) on this
-machine, beside a DRC run.
+stages and bench, so its own placement is left to `make`. Revision 3's patches with the register bus suite, the
+overflow count cases at 6.66 ns and the model's cases of revision 2, revision 3's new unit cases and bench runs,
+its four repairs seen to fail with revision 2's rules put back (`make rev3-ci`) and its lock, design and bench
+checks at 6.66 ns run as a chain of their own. The steps run in six chains side by side (`CI_CHAINS` in the
+Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean
+clone of `e06290d` with an empty home folder it took 11 min 26 s (31 steps, all passed) on this machine, beside a
+DRC run.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MHz grade from synthesis
