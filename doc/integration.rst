@@ -497,3 +497,18 @@ What the sector and stall rules mean to software:
   have no recorded offsets, so a lost mark of a lane that leads by more than ``32 * (SECTOR_WORDS + 1) - 15,360``
   bits cannot be told from a late lane, and the pairing is then kept until the next core reset. After the track
   offsets change, ``LANE_EN`` should be written to 0 and back, so that the lanes learn their offsets again.
+
+Hand-off sets. ``make rev3-handoff`` writes revision 3's set for each clock, ``build/rev3/handoff_150mhz/`` and
+``build/rev3/handoff_136mhz/``, with the same writer, file names and checks as the base's, from revision 3's routed
+databases and sign-off's extraction of them. In run 31 each set agreed with the netlist's reference session at every
+port, and the top's own Liberty lay within 1.9 ps optimistic and 13.1 ps pessimistic.
+
+Timing (run 31, sign-off's figures). Setup at the slow corner is +0.394 ns at 6.66 ns and +0.634 ns at 7.35 ns for
+the top, both on the AFE gain launch, and +0.280 ns and +0.891 ns inside the lane. Hold at the fast corner is
++0.106 ns at the top and +0.081 ns in the lane. The AFE registers' latest clock is 1.151 ns against 1.310 ns at
+6.66 ns, and the top's port registers stand within 0.167 ns of their mean arrival. The static drop is 0.142% at the
+top and 0.060% in the lane at 6.66 ns, on the edge pins of release 1.0.1.
+
+Revision 3 is made with ``make -f eco/rev3/rev3.mk`` and ``make rev3-all``, which apply the patches, write the
+channel cases again and close both levels from synthesis. The layout changes of ECO 1 and revision 2 are not needed
+by it and stay out of ``make`` and CI (``make eco-all``, ``make rev2-all``).
