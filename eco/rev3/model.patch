@@ -272,7 +272,7 @@
 +LEVEL_BEFORE = 76
 +LEVEL_AFTER = 50
 +LEVEL_ISSUE = 1500               # stream index at which the testbench issues the write
-+LEVEL_LANDINGS = 64              # landings modelled from the issue on
++LEVEL_LANDINGS = 64              # landings modelled from the write's issue on
 +LEVEL_CHECKED = 24               # values checked from the landing on
 +LEVEL_STREAM = LEVEL_ISSUE + LEVEL_LANDINGS + LEVEL_CHECKED + 400
 +LEVEL_SHIFTS = 5 | 3 << 8        # AGC_SHIFT 5, OFS_SHIFT 3
