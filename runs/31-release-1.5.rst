@@ -71,6 +71,7 @@ Not run: the density check at either level, and the ``gains`` grid of the design
 
 CI on a clean clone of ``e06290d`` (the record and README of this run over ``edc0260``, which mends the rules put
 back of ``rev3-bad`` and takes ECO 1's and revision 2's layout changes out of ``make`` and CI) with an empty home
-folder: 31 steps, all passed, 11 min 26 s, beside the DRC run. An earlier CI run on ``5e1b6fc`` beside the release
+folder: 31 steps, all passed, 11 min 26 s, beside the DRC run; on ``6c9ff60``, whose unit cases name their
+constants anew: 31 steps, all passed, 10 min 14 s. An earlier CI run on ``5e1b6fc`` beside the release
 run passed 31 of 32 steps; ``rev3-ci`` failed there on its own list of rules put back, whose messages held the
 list's field separator.

@@ -551,8 +551,7 @@ overflow count cases at 6.66 ns and the model's cases of revision 2, revision 3'
 its four repairs seen to fail with revision 2's rules put back (`make rev3-ci`) and its lock, design and bench
 checks at 6.66 ns run as a chain of their own. The steps run in six chains side by side (`CI_CHAINS` in the
 Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean
-clone of `e06290d` with an empty home folder it took 11 min 26 s (31 steps, all passed) on this machine, beside a
-DRC run.
+clone of `6c9ff60` with an empty home folder it took 10 min 14 s (31 steps, all passed) on this machine.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MHz grade from synthesis
