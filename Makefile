@@ -13,15 +13,15 @@ PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all ci bench bench-150mhz units cases function-lane function-top function-lane-eco function-top-eco early-lane early-top \
-	signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff signoff-release-1.0 worst-paths
+	signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff signoff-release-1.0 signoff-release-1.5 worst-paths
 
 # EVERY RESULT
 # Both levels of release 1.0 to GDS with the lane's views, the 150 MHz grade from synthesis (release 1.2.1), the
-# production base from synthesis (release 1.3) and revision 3 from synthesis. The hand-off sets count from sign-off's
-# parasitics, so make signoff writes them. The layout changes that revision 3 no longer needs, ECO 1 on release
-# 1.0.1's databases (make eco-all) and revision 2's metal-only change on the base (make rev2-all), stay out of it, and
-# the release targets that read them build them.
-all: lane-final lane-abstract lane-equiv top-final grade150-all base-all rev3-all
+# production base from synthesis (release 1.3) and revision 4 from synthesis. The hand-off sets count from sign-off's
+# parasitics, so make signoff writes them. The layouts that revision 4 no longer needs, ECO 1 on release 1.0.1's
+# databases (make eco-all), revision 2's metal-only change on the base (make rev2-all) and revision 3 from synthesis
+# (make rev3-all), stay out of it, and the release targets that read them build them.
+all: lane-final lane-abstract lane-equiv top-final grade150-all base-all rev4-all
 
 # MODEL AND BENCH
 cases:
@@ -132,6 +132,24 @@ signoff-top-eco: eco-all
 	signoff run signoff/rdc_top_eco.toml $(SIGNOFF_FLAGS)
 
 signoff: all
+	@mkdir -p build/checks
+	status=0; \
+	$(MAKE) rev4-checks-on-layout > build/checks/rev4_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/rdc_lane_150mhz_rev4.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_150mhz_rev4.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_lane_rev4.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_rev4.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/rev4_checks.log; \
+	$(MAKE) -k rev4-checks-on-signoff || status=1; \
+	$(MAKE) worst-paths WORST_LEVELS='rdc_lane_150mhz-rev4 rdc_top_150mhz-rev4 rdc_lane-rev4 rdc_top-rev4' || status=1; \
+	$(MAKE) rev4-handoff || status=1; \
+	$(MAKE) rev4-pictures || status=1; \
+	exit $$status
+
+# RELEASE 1.5
+# Revision 3's configurations on revision 3's layouts, with its own checks as they ran for it.
+signoff-release-1.5: all rev3-all
 	@mkdir -p build/checks
 	status=0; \
 	$(MAKE) rev3-checks-on-layout > build/checks/rev3_checks.log 2>&1 & checks=$$!; \
@@ -317,6 +335,53 @@ rev3-handoff: rev3-signoff-runs
 
 rev3-pictures: rev3-src grade
 	$(MAKE) $(REV3) pictures
+
+# REVISION 4
+# The revision's source tree (eco/rev4/rev4.mk) and both levels closed again from synthesis on it, with the base's
+# floorplan, stages and spare cells, in build/rev4. Each stage of flow/flow.mk runs there under the same name: make
+# rev4-lane-place, rev4-top-final and so on.
+REV4 = --no-print-directory -f flow/rdc_rev4.mk
+
+.PHONY: rev4-src rev4-all
+
+rev4-src:
+	$(MAKE) --no-print-directory -f eco/rev4/rev4.mk rev4-src
+
+rev4-all: rev4-src grade
+	$(MAKE) $(REV4) lane-final lane-abstract top-final power-sources
+
+rev4-%: rev4-src grade FORCE
+	$(MAKE) $(REV4) $*
+
+# The project's own checks on revision 4's layouts and on each clock's sign-off runs, and its hand-off set at each
+# clock. Each target expects its layouts and runs to be there already and builds none of them.
+REV4_CHECKS = --no-print-directory -f checks/rdc_rev4.mk
+REV4_CLOCKS := 150mhz:rdc_lane_150mhz-rev4:rdc_top_150mhz-rev4 136mhz:rdc_lane-rev4:rdc_top-rev4
+
+.PHONY: rev4-signoff-runs rev4-checks-on-layout rev4-checks-on-signoff rev4-handoff rev4-pictures
+
+rev4-signoff-runs:
+	@for entry in $(REV4_CLOCKS); do clock=$${entry%%:*}; runs=$${entry#*:}; \
+		mkdir -p $(SIGNOFF_OUT)/rev4_$$clock; \
+		ln -sfn ../$${runs%%:*} $(SIGNOFF_OUT)/rev4_$$clock/rdc_lane; \
+		ln -sfn ../$${runs#*:} $(SIGNOFF_OUT)/rev4_$$clock/rdc_top; \
+	done
+
+rev4-checks-on-layout:
+	$(MAKE) $(REV4_CHECKS) -k $(CHECKS_ON_LAYOUT) reset-sim-final spare-check spare-check-bad-lane spare-check-bad-top
+
+rev4-checks-on-signoff: rev4-signoff-runs
+	@status=0; for entry in $(REV4_CLOCKS); do clock=$${entry%%:*}; \
+		$(MAKE) $(REV4_CHECKS) REV4_CLOCK=$$clock -k $(CHECKS_ON_SIGNOFF) || status=1; \
+	done; exit $$status
+
+rev4-handoff: rev4-signoff-runs
+	@status=0; for entry in $(REV4_CLOCKS); do clock=$${entry%%:*}; \
+		$(MAKE) $(REV4_CHECKS) REV4_CLOCK=$$clock -k $(HANDOFF_TARGETS) || status=1; \
+	done; exit $$status
+
+rev4-pictures: rev4-src grade
+	$(MAKE) $(REV4) pictures
 
 # RELEASE 1.3.1
 # The hand-off sets of every release, the lanes' views with the hand-off settings, and the base lane's clock tree and
@@ -546,13 +611,13 @@ grade150-reports: eco-src grade
 # ECO 1's function at both levels, its unit suites, and its unit and bench checks seen to fail on release 1.0's RTL;
 # then the production base's lane through placement with its floorplan and spare checks and the spare check's bad
 # inputs, and the base's constraints and bench at 6.66 ns. The 150 MHz grade runs the same stages and bench, so its own
-# placement is left to the whole sign-off. Revision 3's patches, the register bus suite, the overflow count cases at
-# 6.66 ns, the model's cases, revision 3's new unit cases and bench runs, its repairs seen to fail with revision 2's
-# rules, and its lock, design and bench checks at 6.66 ns run in a chain of their own.
+# placement is left to the whole sign-off. Revision 4's patches, the register bus suite, the overflow count cases at
+# 6.66 ns, the model's cases, the unit cases and bench runs of revisions 3 and 4, revision 4's repairs seen to fail
+# with revision 3's rules, and its lock, design and bench checks at 6.66 ns run in a chain of their own.
 CI_STEPS = function-lane function-top units rtl-equiv mutant92-proof lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed \
 	early-lane early-top function-lane-eco function-top-eco eco-units eco-units-bad eco-mutant-answers eco-bench-bad eco-stall-case eco-stall-bad \
 	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
-	function-top-base early-top-base function-lane-rev3 function-top-rev3 rev3-ci
+	function-top-base early-top-base function-lane-rev4 function-top-rev4 rev4-ci
 
 # The steps run in six chains side by side, each chain in order, after the inputs that several of them share.
 CI_FIRST  = grade eco-src
@@ -560,9 +625,10 @@ CI_CHAINS = function-lane function-lane-eco | function-top function-top-eco eco-
 	units eco-units eco-units-bad eco-mutant-answers eco-bench-bad rtl-equiv mutant92-proof | \
 	lane-place floorplan-check-placed floorplan-check-bad checks-bad equiv-placed early-lane early-top | \
 	base-lane-place floorplan-check-base spare-check-base spare-check-bad-base early-lane-base function-lane-base \
-	function-top-base early-top-base | rev3-ci function-lane-rev3 function-top-rev3
+	function-top-base early-top-base | rev4-ci function-lane-rev4 function-top-rev4
 
-.PHONY: ci ci-steps ci-first ci-chains rev2-ci rev3-ci function-lane-rev3 function-top-rev3 floorplan-check-placed \
+.PHONY: ci ci-steps ci-first ci-chains rev2-ci rev3-ci rev4-ci function-lane-rev3 function-top-rev3 function-lane-rev4 \
+	function-top-rev4 floorplan-check-placed \
 	equiv-placed
 
 rev2-ci:
@@ -576,6 +642,15 @@ function-lane-rev3: rev3-src
 
 function-top-rev3: rev3-src
 	signoff run signoff/rdc_top_150mhz_rev3.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top_rev3
+
+rev4-ci:
+	$(MAKE) -f eco/rev4/rev4.mk rev4-ci
+
+function-lane-rev4: rev4-src
+	signoff run signoff/rdc_lane_150mhz_rev4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_lane_rev4
+
+function-top-rev4: rev4-src
+	signoff run signoff/rdc_top_150mhz_rev4.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_top_rev4
 
 ci-steps:
 	@echo $(CI_STEPS)

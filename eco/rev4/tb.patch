@@ -1,0 +1,122 @@
+--- a/tb/rdc_tb.sv
++++ b/tb/rdc_tb.sv
+@@ -40,7 +40,7 @@
+   localparam logic [7:0] DET_COUNT_RC = 8'h7C;
+ 
+   localparam logic [31:0] ID_VALUE = 32'h5244_4301;
+-  localparam logic [31:0] REVISION_VALUE = 32'd3;
++  localparam logic [31:0] REVISION_VALUE = 32'd4;
+   localparam logic [31:0] SYNC_DEFAULT = 32'h1ACF_FC1D;
+   localparam int EQ_TAPS = 7;
+ 
+@@ -1233,6 +1233,15 @@
+       fail($sformatf("%0d bit errors against the track", bit_errors));
+   endtask
+ 
++  // The lanes near half a sample keep their error windows near the hang-up detector's threshold, so each must
++  // be moved off the false lock point in time to deliver its whole sector. Its detection is judged as at the
++  // envelope's corners, against the model's words.
++  task automatic test_lock_hover();
++    for (int k = 0; k < 4; k++)
++      check_reg(lane_reg(k, LOOP_SHIFT), 32'h605, $sformatf("lane %0d LOOP_SHIFT at reset", k));
++    test_edge();
++  endtask
++
+   task automatic test_freq_offsets();
+     logic [31:0] data;
+     run_traffic_case(READY_ALWAYS, 0);
+@@ -1425,6 +1434,84 @@
+       fail("the stall overran no word");
+   endtask
+ 
++  // STALL OVER A QUEUED SECTOR
++  // Lane 2 has no mark in the second and third sectors, and the formatter stops while the merge is held on the second
++  // sector, from before the fourth sector closes until after the fifth has dropped the third. Lane 2's next queued
++  // sector is then the queue's second entry, whose overflow event must set lane 2's ERR.OVERFLOW and count once. The
++  // model gives the stall's core cycles, every word at the port, the registers at the end, and ERR and
++  // OVERFLOW_COUNT on each side of lane 2's event, where no other event lies within the margin.
++  localparam int QUEUED_STREAM_START = 1596;
++
++  logic [31:0] queued_expect [0:15];
++
++  task automatic check_queued_registers(input int first, input string when);
++    logic [31:0] data;
++    reg_read(OVERFLOW_COUNT, data);
++    if (data !== queued_expect[first])
++      fail($sformatf("OVERFLOW_COUNT is %0d %s, the model expects %0d", data, when, queued_expect[first]));
++    reg_read(ERR, data);
++    if (data !== queued_expect[first + 1])
++      fail($sformatf("ERR is %02h %s, the model expects %02h", data, when, queued_expect[first + 1]));
++  endtask
++
++  task automatic test_stall_queued();
++    longint stall_start;
++    longint lane_event;
++    longint margin;
++    $readmemh(case_file("port.hex"), predicted_mem);
++    load_setup("setup_on.hex");
++    load_codes("codes_on.hex");
++    foreach (queued_expect[i]) queued_expect[i] = '1;
++    $readmemh(case_file("expect.hex"), queued_expect);
++    if (queued_expect[13] === '1) begin
++      fail({"no stall_queued expectation in ", case_file("expect.hex")});
++      return;
++    end
++    if (queued_expect[0] != 32'(QUEUED_STREAM_START))
++      fail($sformatf("expect.hex holds the model's run for a stream from cycle %0d, the run starts it in cycle %0d",
++                     queued_expect[0], QUEUED_STREAM_START));
++    stall_start = longint'(queued_expect[1]);
++    lane_event = longint'(queued_expect[8]);
++    margin = longint'(queued_expect[9]);
++    expected_words = int'(queued_expect[3]);
++    code_check = 1'b1;
++    apply_setup();
++    ready_mode = READY_ALWAYS;
++    lanes_only_words = 0;
++    set_scoreboard(SCORE_PREDICTED, 0);
++    start_stream_at(QUEUED_STREAM_START);
++    $display("formatter stall of %0d cycles from core cycle %0d, lane 2's event in cycle %0d", queued_expect[2],
++             stall_start, lane_event);
++    $display("the model expects %0d words in %0d sectors, OVERFLOW_COUNT %0d, ERR %02h", expected_words,
++             queued_expect[4], queued_expect[5], queued_expect[6]);
++
++    // The sink's stall count, set in the cycle before the stall, holds fmt_ready low from the stall's first cycle.
++    @(negedge clk);
++    if (cycle > release_cycle + stall_start + 1)
++      fail($sformatf("the stream started after the stall's first cycle %0d", stall_start));
++    while (cycle < release_cycle + stall_start + 1)
++      @(negedge clk);
++    stall_cycles = int'(queued_expect[2]);
++    stall_left = stall_cycles + 1;
++    stall_done = 1'b1;
++    ready_mode = READY_STALL;
++
++    wait_core_cycle(lane_event - margin);
++    check_queued_registers(10, "before lane 2's event");
++    wait_core_cycle(lane_event + margin / 4);
++    check_queued_registers(12, "after lane 2's event");
++
++    wait_words(expected_words);
++    repeat (2000) @(posedge clk);
++    if (expect_index != expected_words)
++      fail($sformatf("%0d words at the port, the model gives %0d", expect_index, expected_words));
++    check_reg(ERR, queued_expect[6], "ERR");
++    check_reg(OVERFLOW_COUNT, queued_expect[5], "OVERFLOW_COUNT");
++    check_reg(SECTOR_COUNT, queued_expect[4], "SECTOR_COUNT");
++    check_reg(MISSING_COUNT, queued_expect[7], "MISSING_COUNT");
++    check_reg(WORD_COUNT, queued_expect[3], "WORD_COUNT");
++  endtask
++
+   // RESET SWEEPS
+   localparam int RESET_SWEEP = 24;
+   localparam real RESET_STEP_NS = 11.3;
+@@ -2147,7 +2234,9 @@
+       "sector_queue": test_sector_queue();
+       "lost_lead_mark": test_lost_lead_mark();
+       "stall_long":   test_stall_long();
++      "stall_queued": test_stall_queued();
+       "lock_clean":   test_lock_clean();
++      "lock_hover":   test_lock_hover();
+       "level_write":  test_level_write();
+       default:
+         if (test_name.len() > 5 && test_name.substr(0, 4) == "edge_")
