@@ -9,6 +9,38 @@
    localparam logic [31:0] SYNC_DEFAULT = 32'h1ACF_FC1D;
    localparam int EQ_TAPS = 7;
  
+@@ -160,15 +160,15 @@
+   int expected_words = 0;
+ 
+   // The case files come with the revision patches. From the project's root, where the sign-off runs the bench, the
+-  // patched copy under build/rev3/src is read first, because a case that the revision made again differs from the
++  // patched copy under build/rev4/src is read first, because a case that the revision made again differs from the
+   // root's own.
+   function automatic string case_file(input string name);
+     string path = {"tests/cases/", case_dir, "/", name};
+-    int handle = $fopen({"build/rev3/src/", path}, "r");
++    int handle = $fopen({"build/rev4/src/", path}, "r");
+     if (handle == 0)
+       return path;
+     $fclose(handle);
+-    return {"build/rev3/src/", path};
++    return {"build/rev4/src/", path};
+   endfunction
+ 
+   task automatic load_case();
+@@ -983,10 +983,10 @@
+ 
+   task automatic load_stall_expect();
+     string path = "tests/cases/stall_over/expect.hex";
+-    int handle = $fopen({"build/rev3/src/", path}, "r");
++    int handle = $fopen({"build/rev4/src/", path}, "r");
+     if (handle != 0) begin
+       $fclose(handle);
+-      path = {"build/rev3/src/", path};
++      path = {"build/rev4/src/", path};
+     end
+     foreach (stall_expect[i]) stall_expect[i] = '1;
+     $readmemh(path, stall_expect);
 @@ -1233,6 +1233,15 @@
        fail($sformatf("%0d bit errors against the track", bit_errors));
    endtask
