@@ -352,7 +352,7 @@ R3-6 belong to it.
    * - R3-4
      - A lane at 0% offset that starts near half a sample off, with no noise and no crosstalk, stays near the Mueller and Muller detector's false lock point and is not locked by symbol 4,000.
      - serious
-     - A hang-up detector counts slicer errors over windows of 128 symbols while the lane acquires and moves the phase by half a sample after three bad windows. It rests once a window is quiet.
+     - A hang-up detector counts slicer errors over windows of 128 symbols while the lane acquires and moves the phase by half a sample after a run of bad windows. It rests once a window is quiet. Its rule is that of R4-1.
      - The model's lock grid (``model/gen_cases.py --sweep FILE --grid lock``), the lane case ``lane_hangup``, the bench run ``lock_clean``, ``rev3-bad`` (``lock_rule``)
    * - R3-5
      - The hang-up detector reaches the phase register from the slicer, so the loop latency check finds register cycles (its counters) on the loop path.
@@ -364,3 +364,31 @@ R3-6 belong to it.
      - minor
      - The slicer keeps each decision's ``LEVEL`` beside it, and the AFE loops and the hang-up detector take that one. The bench run writes ``LEVEL`` from 76 to 50, so that the symbol at the edge is decided differently under the two levels.
      - The front unit scenario ``level``, the bench run ``level_write``, ``rev3-bad`` (``level_rule``)
+
+Revision 4 was reviewed the same way, and rows R4-1 to R4-3 belong to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - A clean lane near half a sample whose windows hover around 36 errors restarts the run at every window of 30 to 35, and one that leaves the false lock point inside a window is moved back onto it at the window's end. About one clean lane in a thousand at 0% was still hung at symbol 4,000 and missed its mark.
+     - serious
+     - Windows of 24 to 35 errors keep the run, and a move needs six errors in the window's last 32 symbols. The detector rests after six moves or eighteen windows instead of three and twelve.
+     - The model's grid ``half`` (20,000 clean lanes near half a sample, none left at the false lock point, 10 with a late burst of detection errors that the lock rule counts as a late lock, open), the lane cases ``lane_hover_518``, ``lane_hover_470``, ``lane_hover_531`` and ``lane_hover_still``, the bench run ``lock_hover``, ``make -f eco/rev4/rev4.mk rev4-bad`` (``lock_rule``)
+   * - R4-2
+     - A lane that has no word of the current sector and is missing from the first queue entry is never tested against the second entry, so a stall overwrites its data there with no event and no ``ERR.OVERFLOW``.
+     - serious
+     - Such a lane takes the queue's own overrun match of the second entry as its overflow test. The queued count flag follows the first entry that holds the lane through loads and drops, so the event is counted once for its sector.
+     - Unit cases ``stall_queued`` (the reported input, loads, drops and four random variants), ``stall_queued_absent``, ``stall_queued_reload``, ``stall_drop_load``, the bench run ``stall_queued``, ``rev4-bad`` (``merge_rule``)
+   * - R4-3
+     - Removing the queue-full term from the second entry's event (``queue_crossed``) is not killed by any test. A stale second entry should match only while the lane is open or held by the first entry, which masks the event, but this is argued, not proven.
+     - minor
+     - None in the design. Listed as an open weakness.
+     - Not covered
+

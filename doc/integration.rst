@@ -477,8 +477,8 @@ a second mark of a lane in the wait  dropped, and the detector rests over the  c
                                      sector that follows                       the next
 formatter stall over about two       the merge stays two sectors behind for    the merge catches up, and
 sectors                              good, with no flag                        every later sector is whole
-lane at 0% starting half a sample    can stay unlocked past symbol 4,000       locked within 4,000 symbols
-off, clean channel
+lane at 0% starting half a sample    can stay unlocked past symbol 4,000       locked within 4,000 symbols in
+off, clean channel                                                             most cases (see revision 4)
 slicer error at a ``LEVEL`` write    one symbol's error from the new ``LEVEL`` from its decision's ``LEVEL``
                                      against a decision from the old
 ``REVISION``                         2                                         3
@@ -487,8 +487,8 @@ slicer error at a ``LEVEL`` write    one symbol's error from the new ``LEVEL`` f
 What the sector and stall rules mean to software:
 
 * Every sector that opens after the formatter resumes leaves whole and in order. Sectors read or queued during the
-  stall can lose words, and each lane that lost words has ``ERR.OVERFLOW`` set. ``OVERFLOW_COUNT`` stays a lower
-  bound on the lane sectors that lost data.
+  stall can lose words, and from revision 4 each lane that lost words has ``ERR.OVERFLOW`` set. ``OVERFLOW_COUNT``
+  stays a lower bound on the lane sectors that lost data.
 * After a stall that spans more than two sectors only the last two closed sectors are kept. The others are
   dropped and leave no words, so software should follow ``SECTOR_COUNT`` or count ``SECTOR_WORDS`` words a present
   lane, and check each sector's contents at the formatter.
@@ -512,3 +512,28 @@ top and 0.060% in the lane at 6.66 ns, on the edge pins of release 1.0.1.
 Revision 3 is made with ``make -f eco/rev3/rev3.mk`` and ``make rev3-all``, which apply the patches, write the
 channel cases again and close both levels from synthesis. The layout changes of ECO 1 and revision 2 are not needed
 by it and stay out of ``make`` and CI (``make eco-all``, ``make rev2-all``).
+
+Revision 4
+----------
+
+Revision 4 repairs two faults of revision 3. Pins, pin order, outline and grid stay those of release 1.0.1, and both
+levels are closed again from synthesis with the base's floorplan, stages and spare cells. ``REVISION`` reads 4.
+
+==================================== ========================================= ===============================
+behaviour                            revision 3 (release 1.5)                  revision 4
+==================================== ========================================= ===============================
+clean lane at 0% near half a sample  about one in a thousand still hung at     off the false lock point in
+                                     symbol 4,000, missing its mark            each of 20,000 model lanes;
+                                                                               10 show a late error burst
+                                                                               (open, see the README)
+stall over a lane that only the      data overwritten with no event and no     event, ``ERR.OVERFLOW`` set,
+second queue entry holds             ``ERR.OVERFLOW``                          counted once for its sector
+``REVISION``                         3                                         4
+==================================== ========================================= ===============================
+
+The advice to software under revision 3 holds, and ``ERR.OVERFLOW`` now marks every lane that lost words in the
+cases above.
+
+Revision 4 is made with ``make -f eco/rev4/rev4.mk`` and ``make rev4-all``. Revision 3's layouts are not needed by
+it and stay out of ``make`` and CI (``make rev3-all``, with release 1.5's run at ``5e1b6fc``).
+

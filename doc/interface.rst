@@ -149,7 +149,7 @@ offset name              access reset    fields
 0x20   SKEW_0 to SKEW_3  R      0        [13:0] mark position less the sector's first, 0 for a lane left
                                           out, at 0x20 + 4 k
 0x30   WORD_COUNT        R      0        [31:0] words taken at the formatter port
-0x34   REVISION          R      00000003 revision of the register map (rev. 1), 3 from rev. 3
+0x34   REVISION          R      00000004 revision of the register map (rev. 1), 4 from rev. 4
 0x54   MISSING_COUNT_RC  RC     0        ``MISSING_COUNT``, read to clear (rev. 1)
 0x58   OVERFLOW_COUNT_RC RC     0        ``OVERFLOW_COUNT``, read to clear (rev. 1)
 0x5C   SECTOR_COUNT_RC   RC     0        ``SECTOR_COUNT``, read to clear (rev. 1)
@@ -237,7 +237,8 @@ the counted events:
 
 * An event belongs to the sector whose word or mark the rule was checking in the cycle in which it tested. The
   event shows one cycle later, so the sector is taken in the cycle before the event. It is the current sector while
-  the lane has words of it left to request, and the lane's next queued sector otherwise.
+  the lane has words of it left to request, and otherwise the lane's next queued sector, the first queue entry that
+  holds the lane.
 * A lane's event is counted only if no earlier event of that lane was counted for the same sector.
 
 The table gives the cases that verification holds. "Cycle" is the cycle in which the rule tested.
@@ -259,8 +260,11 @@ The table gives the cases that verification holds. "Cycle" is the cycle in which
      - the current sector
      - if none was counted there
    * - the lane has no word of the current sector left to request
-     - the queued sector
+     - the first queued sector that holds the lane
      - if none was counted there
+   * - an event of a sector counted while it was queued, after a load or a drop moved it up or made it current
+     - the same
+     - no
    * - the event of the cycle in which the merge loads the queued sector
      - the queued sector, which the load makes current
      - if none was counted there
@@ -364,4 +368,19 @@ a sector closing on a full queue                dropped                         
 after a long formatter stall                    can stay out of step             every later sector is whole
 ``SKEW_k`` of a lane left out                   0                                unchanged
 ``REVISION`` (0x34)                             2                                3
+=============================================== ================================ ==============================
+
+Changes at revision 4
+---------------------
+
+Revision 4 changes the registers' meaning in no row but ``REVISION``. The hang-up detector's rule changes
+(design plan, "Timing loop"), and the overflow rule takes a lane's next queued sector from the second queue entry
+when neither the current sector nor the first entry holds the lane ("Overflow count (rev. 2)" above).
+
+=============================================== ================================ ==============================
+item                                            revision 3 (release 1.5)         revision 4
+=============================================== ================================ ==============================
+overflow of a lane held only by the second      no event, no ``ERR.OVERFLOW``    event, ``ERR.OVERFLOW`` set,
+queue entry                                                                      counted once for that sector
+``REVISION`` (0x34)                             3                                4
 =============================================== ================================ ==============================

@@ -103,8 +103,11 @@ of symbols. A hang-up detector therefore watches the slicer while the lane acqui
 ``m`` is not 0 it counts an error when ``|z - m * LEVEL| > (LEVEL >> 2) + (LEVEL >> 4)``, with the ``LEVEL`` of
 that decision, over windows of 128 such symbols. At the end of a window:
 
-* 36 errors or more in this window and the two before it give a move, and the run starts again.
-* Fewer than 16 errors, the third move or the end of the twelfth window put the detector to rest.
+* 36 errors or more add one to a run, 24 to 35 keep the run and fewer than 24 clear it.
+* A run of three gives a move if the window's last 32 symbols held six errors or more, and the run starts again.
+  A lane that has just left the false lock point still ends its window with a high count, and the last quarter
+  keeps it from being moved back.
+* Fewer than 16 errors, the sixth move or the end of the eighteenth window put the detector to rest.
 
 A move adds half a sample to the next phase update (``t = mu + w + 32768``) under the skip and stuff rules above,
 and a move that meets a skip cycle waits for the next symbol. The detector registers its error flag a cycle after
@@ -258,7 +261,9 @@ flight.
 A lane whose unread data would be overwritten is flagged (``ERR.OVERFLOW``) and counted: this happens when the
 lane's detected-bit count reaches ``32 * (floor(R / 32) + 513) - 3``, where ``R`` is the bit position of the
 lane's next unread word of the current sector, or of its next queued sector once it has no word of the current
-sector left to request. The rule fires three bits before the word that holds ``R`` is overwritten, because a
+sector left to request. The lane's next queued sector is the first queue entry that holds the lane, the second entry
+when the first does not. For the second entry the test is the queue's own match of its limit (see "Longest
+formatter stall"). The rule fires three bits before the word that holds ``R`` is overwritten, because a
 request made in the three cycles before the top's count shows the overwrite reads the buffer after it. ``R``
 moves 32 bits with each read of the lane, so when the merge resumes after a stall the count can reach the new
 value before the next read, and the rule can fire more than once in one stall.
@@ -266,14 +271,18 @@ value before the next read, and the rule can fire more than once in one stall.
 Each event sets the lane's ``ERR.OVERFLOW``. From revision 2 the count takes at most one event per lane and
 sector. An event belongs to the sector whose ``R`` the rule tested in the cycle before the event, and it is counted
 only if no earlier event of that lane was counted for that sector. The top keeps two flags a lane for this, one for
-the current sector and one for the queued sector, read from registers that revision 1 already has:
+the current sector and one for the lane's next queued sector, read from registers that revision 1 already has:
 
 * An event is of the current sector if the lane still has words of it to request (``open_lanes``), or if the
   cycle before it issued the lane's last word (``dsk_req``). Otherwise it is of the queued sector. An event in
   the cycle after a load was tested against the queued sector, which the load has made current and opened, so
   the same test holds.
-* At the load (``queue_pop``) the queued flag, with the queued event of the load cycle, becomes the current flag,
-  and the queued flag clears. Otherwise each flag takes the events of its own sector.
+* At the load (``queue_pop``) the queued flag of each lane of the loaded entry, with its queued event of the load
+  cycle, becomes its current flag, and its queued flag clears. The other lanes keep their queued flag with that
+  cycle's event, because it belongs to the entry that the load moves up. Otherwise each flag takes the events of
+  its own sector.
+* One cycle after a drop (``queue_dropped``), the lanes of the dropped entry, which ``queue_present`` showed in the
+  cycle before, clear their queued flag, and the other lanes keep it.
 * The counted events go to ``OVERFLOW_COUNT`` and its alias in place of all events, and ``ERR`` still takes
   every event.
 
@@ -281,8 +290,8 @@ The count is then the number of lane sectors in which the rule fired. It is a lo
 that lost data, since the rule looks for an exact crossing: a stall that overruns a second sector before the rule
 turns to that sector's mark usually gives no event there. The counted event is a register too, formed a cycle
 early from the next state of the overflow rule, ``open_lanes``, ``dsk_req`` and the flags, so that it holds in each
-cycle the value that the rule above gives, and the counter's adder starts from a flop. The form costs twelve
-registers (eight flags and four counted events) and a few tens of gates in the merge, which suits the spare cells
+cycle the value that the rule above gives, and the counter's adder starts from a flop. The form costs sixteen
+registers (eight flags, four counted events and the dropped entry's four lanes) and a few tens of gates in the merge, which suits the spare cells
 of the production base.
 
 Longest formatter stall
@@ -414,7 +423,7 @@ at its reset value 0x605 and at 0x80C, which the bench's cases write.
      - testbench
    * - frequency offset
      - 0 to 0.5% below the sample rate (1 to 1.005 samples per symbol)
-     - every lane locks up to 0.6% (5% crosstalk, 1 LSB); at 0.05% above the sample rate every lane clamps
+     - 59 of 60 lanes lock at 0.6% (5% crosstalk, 1 LSB); at 0.05% above the sample rate every lane clamps
      - 0 and 0.5%, and lanes at 0 and 0.5% side by side
    * - starting phase
      - any
@@ -430,7 +439,7 @@ at its reset value 0x605 and at 0x80C, which the bench's cases write.
      - 2 LSB
    * - lock time from the worst starting phase
      - 4,000 symbols
-     - 2,371 symbols at most
+     - 2,100 symbols at most
      - the mark starts at symbol 4,000, also with no noise and no crosstalk
    * - bit error rate after lock
      - 1e-4
@@ -440,18 +449,27 @@ at its reset value 0x605 and at 0x80C, which the bench's cases write.
 The figures come from the case generator's envelope sweep (grids ``envelope`` and ``corner``, seeds 801 to 805).
 Each point runs the four lanes over 4,000 symbols of random preamble and 4,000 bits of data. A lane counts as
 locked when its last burst of errors (four within 64 symbols) ends within the preamble, and the errors after it
-are counted as detection errors. Inside the envelope all 500 lane runs locked, the slowest at symbol 2,371 (0.5%
+are counted as detection errors. Inside the envelope all 500 lane runs locked, the slowest at symbol 2,100 (0.5%
 offset, half a sample, 5% crosstalk and 2 LSB of noise).
 
 The clean channel has its own grid, ``lock`` (seeds 801 to 805): offsets of 0, 0.1, 0.25 and 0.5%, starting phases
 from 0.45 to 0.55 samples and at every eighth of a sample, no crosstalk and 5%, and 0, 0.5, 1 and 2 LSB of noise, at
-``LOOP_SHIFT`` 0x605 and 0x80C. All 5,120 lane runs locked by symbol 4,000, the slowest at symbol 2,371 (0.5%, 5%
+``LOOP_SHIFT`` 0x605 and 0x80C. All 5,120 lane runs locked by symbol 4,000, the slowest at symbol 2,293 (0.5%, 5%
 crosstalk and 2 LSB), and no lane was moved by the hang-up detector after its preamble. Without the detector, 48
 lanes at 0% offset had not locked by symbol 4,000, and some locked as late as symbol 8,032.
 
+Clean lanes near half a sample have a grid of their own, ``half`` (seeds 801 to 805): 0% offset, no noise and no
+crosstalk, 500 draws of four starting phases between 0.45 and 0.55 samples for each seed, and the sweep's AFE errors,
+at ``LOOP_SHIFT`` 0x605 and 0x80C, 20,000 lane runs in all. No lane stayed at the false lock point: every one of
+the 20,000 runs had moved off it and made at most seven errors in its 4,000 data bits (run 32). By the lock rule
+above, however, 10 of them (5 at each ``LOOP_SHIFT``) count as locked after symbol 4,000, as late as 7,679, because
+one burst of four detection errors within 64 symbols fell in their data. A lane still at the false lock point makes
+hundreds of errors there. These bursts are open: they are detection error events of a locked lane, which the lock
+rule cannot tell from a late lock, and their cause has not been traced.
+
 * Frequency offset. A symbol rate above the sample rate is outside the design, as the phase accumulator section
-  states, and at 0.05% above it no lane locked. At 0.6% below, every lane still locked, by symbol 3,181 at worst,
-  so 0.5% leaves margin on the lock time.
+  states, and at 0.05% above it no lane locked. At 0.6% below, 59 of 60 lanes locked, by symbol 2,056 at worst,
+  and one was not locked by symbol 4,000, so the envelope's 0.5% has little margin on the lock time at its edge.
 * Crosstalk and noise. The timing loop works on the slicer ahead of the canceller, so it sees the neighbors'
   crosstalk uncancelled. From half a sample, some lanes never locked at the combinations in the table, and 5 to
   15 of 20 lanes at 10%. The nearest failure (6% with 3 LSB) lies 1% and 1 LSB beyond the envelope's corner, and

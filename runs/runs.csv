@@ -57,3 +57,7 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 31,2026-12-23,rdc_top_150mhz-rev3,release,0.394,0.000,0.106,0,0,298910,SIGNOFF PASS under the release bars with levels (33 passed); frozen pins, pin order and outline; own checks and hand-off pass; release 1.5 (5e1b6fc)
 31,2026-12-23,rdc_lane-rev3,release,0.891,0.000,0.081,0,0,316330,SIGNOFF PASS under the release bars at 7.35 ns (31 passed); release 1.5 (5e1b6fc)
 31,2026-12-23,rdc_top-rev3,release,0.634,0.000,0.106,0,0,298910,SIGNOFF PASS under the release bars at 7.35 ns with levels (33 passed); own checks and hand-off pass; release 1.5 (5e1b6fc)
+32,2026-12-23,rdc_lane_150mhz-rev4,record,0.294,0.000,0.076,,,,SIGNOFF FAIL (28 passed; mutants 25 of 30 against 85%; drc not run); revision 4 record run
+32,2026-12-23,rdc_top_150mhz-rev4,record,0.312,0.000,0.085,,,,SIGNOFF FAIL (29 passed; lvs and levels fail on the lane's unsigned run; drc not run); revision 4 record run
+32,2026-12-23,rdc_lane-rev4,record,0.984,0.000,0.076,,,,SIGNOFF FAIL at 7.35 ns (28 passed; mutants 25 of 30; drc not run); revision 4 record run
+32,2026-12-23,rdc_top-rev4,record,0.552,0.000,0.085,,,,SIGNOFF FAIL at 7.35 ns (29 passed; lvs and levels on the lane's run; drc not run); revision 4 record run

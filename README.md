@@ -12,6 +12,41 @@ APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the
 
 ## Status
 
+Revision 4 is on main and is **not signed off**. It repairs two faults that release 1.5 shows at its ports:
+
+- a clean lane at 0% near half a sample could stay at the timing detector's false lock point past symbol 4,000;
+  the hang-up detector now keeps its run through windows of 24 to 35 errors, moves only while a window's last 32
+  symbols hold six errors, and rests after six moves or eighteen windows (design plan, "Timing loop")
+- a lane missing from the current sector and from the first queue entry was never tested against the second
+  entry, so a stall could overwrite its data with no `ERR.OVERFLOW`; it now takes the second entry's overrun match,
+  counted once for that sector through loads and drops (design plan, "Merge and formatter port")
+
+`REVISION` reads 4. Both levels are closed again from synthesis with the base's floorplan, stages and spares
+(`build/rev4/`, `make rev4-all`); pins, pin order, outline and grid are unchanged. Figures of run 32
+(`runs/32-revision-4.rst`, record runs on `c222e36`, every check but DRC):
+
+- setup at the slow corner, lane / top: +0.294 / +0.312 ns at 6.66 ns and +0.984 / +0.552 ns at 7.35 ns; hold
+  +0.076 / +0.085 ns; power 27.5 / 131.8 mW and 25.1 / 120.1 mW; static drop 0.061% / 0.198% at 6.66 ns
+- **open**: the lanes catch 25 of 30 mutants with the design's own bench (83.3% against 85%); the two new
+  survivors sit in the hang-up detector (the restart value of its recent-error count, the sixth-move rest compare)
+  and no run of the design's twelve reaches them. The tops' `lvs` and `levels` fail only because the lane's run is
+  not signed off. All five items stand in `signoff/pending`, and no release run was made
+- **open**: in the model's new grid `half` (20,000 clean lanes near half a sample) no lane stayed at the false lock
+  point, but 10 count as locked after symbol 4,000 by the plan's lock rule, each from one burst of four to seven
+  detection errors in its data; the cause is not traced, and revision 3's model was not run on the grid
+- the lock grid gives 5,120 of 5,120 locked (slowest 2,293), and every lane inside the envelope locked (slowest
+  2,100); at 0.6% offset, beyond the envelope, one of 60 lanes did not lock
+- each repair's unit cases and bench run refuse a copy with revision 3's rule put back
+  (`make -f eco/rev4/rev4.mk rev4-bad`, four refusals); every unit suite and the whole bench list at 7.35 ns pass on
+  revision 4's tree; the older mutant answers kill 11 of 11 there
+- not run for revision 4: DRC at either level, density, the own checks on its layouts and sign-off runs, its
+  hand-off sets, and a release run. Its pictures were not made
+
+Release 1.5 (below) stays the last signed-off release; `make signoff-release-1.5` signs it off again on revision 3's
+layouts (`make rev3-all`), which `make` no longer builds.
+
+### Release 1.5
+
 Release 1.5 is commit `5e1b6fc`. It is revision 3, which repairs four faults that release 1.4 shows at its ports
 with inputs the documents allow, and changes nothing else a chip sees but `REVISION`, which reads 3:
 
@@ -57,7 +92,7 @@ the constraints, the layout scripts or the sign-off configurations.
 
 <img src="doc/images/rdc_top_rev3.png" width="200" alt="Revision 3's top: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
-### Release 1.5 against its targets
+#### Release 1.5 against its targets
 
 Figures of run 31, sign-off's own unless named.
 
@@ -546,26 +581,29 @@ release 1.0's RTL, the unit cases that kill the surviving mutants, the model's `
 and `stall_over` against its bad inputs at 7.35 and 6.66 ns; then the production base's lane through detailed
 placement with its floorplan check, the spare check and the spare check's bad inputs, the base's constraint checks
 before routing at both levels, and its lock, design and bench checks at 6.66 ns. The 150 MHz grade runs the same
-stages and bench, so its own placement is left to `make`. Revision 3's patches with the register bus suite, the
-overflow count cases at 6.66 ns and the model's cases of revision 2, revision 3's new unit cases and bench runs,
-its four repairs seen to fail with revision 2's rules put back (`make rev3-ci`) and its lock, design and bench
-checks at 6.66 ns run as a chain of their own. The steps run in six chains side by side (`CI_CHAINS` in the
+stages and bench, so its own placement is left to `make`. Revision 4's patches with the register bus suite, the
+overflow count cases at 6.66 ns and the model's cases of revision 2, the unit cases and bench runs of revisions 3
+and 4, revision 4's two repairs seen to fail with revision 3's rules put back (`make rev4-ci`) and its lock, design
+and bench checks at 6.66 ns run as a chain of their own. The steps run in six chains side by side (`CI_CHAINS` in the
 Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean
 clone of `6c9ff60` with an empty home folder it took 10 min 14 s (31 steps, all passed) on this machine.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MHz grade from synthesis
 (`build/150mhz/`), the production base from synthesis (`build/base/`) and revision 2 on the base's routed top
-(`build/rev2/`, by `eco/rev2/rev2.mk` and `flow/rev2.mk`) and revision 3 from synthesis (`build/rev3/`, by
-`eco/rev3/rev3.mk`, which applies the patches and writes the channel cases again, and `flow/rdc_rev3.mk`); each
-stage of the grade, the base and revision 3 is also a target of its own, such as `make grade150-lane-place`,
-`make base-top-final` or `make rev3-top-final`. `make signoff` signs off revision 3's lane and top at 6.66 and
-7.35 ns, the lane before the top at each clock, with the project's own checks on revision 3's layouts beside them,
+(`build/rev2/`, by `eco/rev2/rev2.mk` and `flow/rev2.mk`) and revision 4 from synthesis (`build/rev4/`, by
+`eco/rev4/rev4.mk`, which applies the patches of revisions 1 to 4 and writes the channel cases again, and
+`flow/rdc_rev4.mk`); revision 3 (`make rev3-all`) is no longer part of it. Each stage of the grade, the base and
+revisions 3 and 4 is also a target of its own, such as `make grade150-lane-place`, `make base-top-final` or
+`make rev4-top-final`. `make signoff` signs off revision 4's lane and top at 6.66 and 7.35 ns, the lane before the top at each clock, with the project's own checks on revision 4's layouts beside them,
 then the checks that read each clock's sign-off runs, the worst paths, the hand-off set of each clock
-(`build/rev3/handoff_150mhz/`, `build/rev3/handoff_136mhz/`) and the pictures. In run 31 `make` took 14 minutes and
-`make signoff` 42 minutes. `make signoff-release-1.4` signs off release 1.4's four configurations as run 29 did.
-`make -f eco/rev3/rev3.mk rev3-units`, `rev3-bench`, `rev3-bad` and `rev3-mutant-answers` run revision 3's unit
-suites, its bench list, its repairs against revision 2's rules and the answers to the surviving mutants.
+(`build/rev4/handoff_150mhz/`, `build/rev4/handoff_136mhz/`) and the pictures; it was not run whole for revision 4.
+In run 31 `make` took 14 minutes and `make signoff` (then revision 3's) 42 minutes. `make signoff-release-1.5` signs
+off release 1.5's four configurations as run 31 did, and `make signoff-release-1.4` release 1.4's as run 29 did.
+`make -f eco/rev4/rev4.mk rev4-units`, `rev4-bench`, `rev4-bad` and `rev4-mutant-answers` run revision 4's unit
+suites, its bench list, its repairs against revision 3's rules and the answers to the surviving mutants, and
+`eco/rev3/rev3.mk` does the same for revision 3. The model's grids run from `build/rev4/src` as
+`python3 model/gen_cases.py --sweep FILE --grid half` (or `lock`, `envelope`, `corner`).
 `make -f checks/rev2_checks.mk REV2_CLOCK=150mhz rev2-new-paths` (or `136mhz`) times the paths through revision 2's
 new and rerouted nets on that clock's sign-off parasitics, and `make -f eco/rev2/rev2.mk rev2-mutant-answers` kills
 each surviving mutant on the revision 2 tree.
