@@ -365,7 +365,7 @@ R3-6 belong to it.
      - The slicer keeps each decision's ``LEVEL`` beside it, and the AFE loops and the hang-up detector take that one. The bench run writes ``LEVEL`` from 76 to 50, so that the symbol at the edge is decided differently under the two levels.
      - The front unit scenario ``level``, the bench run ``level_write``, ``rev3-bad`` (``level_rule``)
 
-Revision 4 was reviewed the same way, and rows R4-1 to R4-3 belong to it.
+Revision 4 was reviewed the same way, and rows R4-1 to R4-4 belong to it.
 
 .. list-table::
    :header-rows: 1
@@ -390,5 +390,10 @@ Revision 4 was reviewed the same way, and rows R4-1 to R4-3 belong to it.
      - Removing the queue-full term from the second entry's event (``queue_crossed``) is not killed by any test. A stale second entry should match only while the lane is open or held by the first entry, which masks the event, but this is argued, not proven.
      - minor
      - None in the design. Listed as an open weakness.
+     - Not covered
+   * - R4-4
+     - Lane mutants 21 (the recent-error count restarts at 1 when ``TR_EN`` is cleared) and 25 (the detector rests after the fourth move instead of the sixth) survive the design's bench, the lane's extra runs and every unit suite. No stimulus of the project clears ``TR_EN`` before a window whose move hangs on five recent errors, or needs a fifth move.
+     - minor
+     - None in the design. They keep the lanes below the mutant bar (25 of 30 against 85%), listed in ``signoff/pending``.
      - Not covered
 

@@ -29,7 +29,7 @@ Revision 4 is on main and is **not signed off**. It repairs two faults that rele
   +0.076 / +0.085 ns; power 27.5 / 131.8 mW and 25.1 / 120.1 mW; static drop 0.061% / 0.198% at 6.66 ns
 - **open**: the lanes catch 25 of 30 mutants with the design's own bench (83.3% against 85%); the two new
   survivors sit in the hang-up detector (the restart value of its recent-error count, the sixth-move rest compare)
-  and no run of the design's twelve reaches them. The tops' `lvs` and `levels` fail only because the lane's run is
+  and no run of the design's twelve, nor any unit case, reaches them (design review, R4-4). The tops' `lvs` and `levels` fail only because the lane's run is
   not signed off. All five items stand in `signoff/pending`, and no release run was made
 - **open**: in the model's new grid `half` (20,000 clean lanes near half a sample) no lane stayed at the false lock
   point, but 10 count as locked after symbol 4,000 by the plan's lock rule, each from one burst of four to seven
