@@ -80,4 +80,5 @@ shown clean, since its run is not signed off) and ``levels`` (the lane's report 
 Excerpts are in ``runs/32/``.
 
 Not run in run 32: the release run (the lanes miss the mutant bar, so it cannot pass), the DRC check at either
-level, the own checks on the layouts and on the sign-off runs, and the hand-off sets of revision 4.
+level, the own checks on the layouts and on the sign-off runs, and the hand-off sets of revision 4. The pictures
+(``make rev4-pictures``) are in ``doc/images/rdc_*_rev4*.png``.

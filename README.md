@@ -40,7 +40,9 @@ Revision 4 is on main and is **not signed off**. It repairs two faults that rele
   (`make -f eco/rev4/rev4.mk rev4-bad`, four refusals); every unit suite and the whole bench list at 7.35 ns pass on
   revision 4's tree; the older mutant answers kill 11 of 11 there
 - not run for revision 4: DRC at either level, density, the own checks on its layouts and sign-off runs, its
-  hand-off sets, and a release run. Its pictures were not made
+  hand-off sets, and a release run
+
+<img src="doc/images/rdc_top_rev4.png" width="200" alt="Revision 4's top: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
 Release 1.5 (below) stays the last signed-off release; `make signoff-release-1.5` signs it off again on revision 3's
 layouts (`make rev3-all`), which `make` no longer builds.
