@@ -82,3 +82,6 @@ Excerpts are in ``runs/32/``.
 Not run in run 32: the release run (the lanes miss the mutant bar, so it cannot pass), the DRC check at either
 level, the own checks on the layouts and on the sign-off runs, and the hand-off sets of revision 4. The pictures
 (``make rev4-pictures``) are in ``doc/images/rdc_*_rev4*.png``.
+
+CI on a clean clone of ``ca1b7ed`` with an empty home folder passed all 31 steps in 884 s, among them ``rev4-ci``
+with its four refusals and the lock, design and bench checks of both revision 4 levels at 6.66 ns.

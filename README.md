@@ -39,6 +39,8 @@ Revision 4 is on main and is **not signed off**. It repairs two faults that rele
 - each repair's unit cases and bench run refuse a copy with revision 3's rule put back
   (`make -f eco/rev4/rev4.mk rev4-bad`, four refusals); every unit suite and the whole bench list at 7.35 ns pass on
   revision 4's tree; the older mutant answers kill 11 of 11 there
+- CI on a clean clone of `ca1b7ed` with an empty home folder: 31 steps passed in 14 min 44 s, `rev4-ci` with its
+  four refusals among them; later commits add documents, records and pictures only
 - not run for revision 4: DRC at either level, density, the own checks on its layouts and sign-off runs, its
   hand-off sets, and a release run
 
@@ -588,7 +590,7 @@ overflow count cases at 6.66 ns and the model's cases of revision 2, the unit ca
 and 4, revision 4's two repairs seen to fail with revision 3's rules put back (`make rev4-ci`) and its lock, design
 and bench checks at 6.66 ns run as a chain of their own. The steps run in six chains side by side (`CI_CHAINS` in the
 Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean
-clone of `6c9ff60` with an empty home folder it took 10 min 14 s (31 steps, all passed) on this machine.
+clone of `ca1b7ed` with an empty home folder it took 14 min 44 s (31 steps, all passed) on this machine.
 
 `make` rebuilds both levels of release 1.0 to GDS, with the lane's abstract and its equivalence check, from the
 committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MHz grade from synthesis
