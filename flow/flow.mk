@@ -74,6 +74,9 @@ $(GRADE)/stamp: FORCE flow/grade.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SLOW_
 $(GRADE)/grade.sdc: $(GRADE)/stamp
 	tclsh flow/grade.tcl $(GRADE)
 
+# grade.tcl writes the trunk rule and the current limits beside the constraints.
+$(GRADE)/trunk_rule.tcl $(GRADE)/current_limits.csv: $(GRADE)/grade.sdc
+
 # LANE SYNTHESIS
 lane-synth: $(LANE)/synth.v
 
