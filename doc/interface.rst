@@ -373,14 +373,21 @@ after a long formatter stall                    can stay out of step            
 Changes at revision 4
 ---------------------
 
-Revision 4 changes the registers' meaning in no row but ``REVISION``. The hang-up detector's rule changes
-(design plan, "Timing loop"), and the overflow rule takes a lane's next queued sector from the second queue entry
-when neither the current sector nor the first entry holds the lane ("Overflow count (rev. 2)" above).
+Revision 4 changes the registers' meaning in no row but ``REVISION``. The hang-up detector's rule changes, and
+while the detector watches a lane the timing loop's integrator is held at -2048 or above, so ``FREQ`` reads -8 or
+more until the detector rests (design plan, "Timing loop"). The overflow rule takes a lane's next queued sector from
+the second queue entry when neither the current sector nor the first entry holds the lane ("Overflow count (rev. 2)"
+above).
 
 =============================================== ================================ ==============================
 item                                            revision 3 (release 1.5)         revision 4
 =============================================== ================================ ==============================
 overflow of a lane held only by the second      no event, no ``ERR.OVERFLOW``    event, ``ERR.OVERFLOW`` set,
 queue entry                                                                      counted once for that sector
+``FREQ`` while the hang-up detector watches     any value                        -8 or more
+the lane
+hang-up detector's move                         three windows of 36 errors or    run kept through windows of 24
+                                                more in a row                    to 35, six errors in the last
+                                                                                 32 symbols, ``FREQ`` below 80
 ``REVISION`` (0x34)                             3                                4
 =============================================== ================================ ==============================

@@ -93,7 +93,14 @@ The PI loop filter keeps a 24-bit integrator. With ``KP`` and ``KI`` the shifts 
     w     = sat_16((integ >>> 8) + ((e <<< 4) >>> KP))
 
 The loop sign is such that the loop converges. The reset values are ``KP = 0`` and ``KI = 1`` (``TR_GAIN`` =
-0x100). With ``TR_EN`` clear, ``w`` is held at ``integ >>> 8`` and the integrator does not move. The loop from
+0x100). With ``TR_EN`` clear, ``w`` is held at ``integ >>> 8`` and the integrator does not move. While the hang-up
+detector below watches the lane, from ``TR_EN`` set until the detector rests, an update that would leave the
+integrator below -2048 (a frequency of -8, or -0.012%) sets it to -2048. A symbol rate above the sample rate is
+outside the design, and at the envelope's corner of offset, crosstalk and noise the detector error of an unlocked
+lane can otherwise hold the integrator on the wrong side for thousands of symbols, where a lane at 0.5% needs it near
++84,000. The margin below 0 leaves a lane at 0% its excursions on both sides while it acquires. Once the detector
+rests the integrator is free, so a locked lane driven above the sample rate clamps as the phase accumulator section
+says. The loop from
 the interpolator's input register to the updated phase register is 3 + 3 + 1 + 1 + 2 + 1 = 11 cycles against the
 limit of 14, and the skip cycle adds one, for 12.
 
@@ -104,9 +111,12 @@ of symbols. A hang-up detector therefore watches the slicer while the lane acqui
 that decision, over windows of 128 such symbols. At the end of a window:
 
 * 36 errors or more add one to a run, 24 to 35 keep the run and fewer than 24 clear it.
-* A run of three gives a move if the window's last 32 symbols held six errors or more, and the run starts again.
-  A lane that has just left the false lock point still ends its window with a high count, and the last quarter
-  keeps it from being moved back.
+* A run of three gives a move if the window's last 32 symbols held six errors or more and the loop's frequency
+  (``integ >>> 8``, as ``FREQ`` reads it) is below 80, or 0.12%, and the run starts again after a move. A lane that
+  has just left the false lock point still ends its window with a high count, and the last quarter keeps it from
+  being moved back. A lane whose integrator has learned an offset is pulling in, not held at the false lock point:
+  its errors come from the phase lag of the pull-in and, at the envelope's corner, from its neighbors' crosstalk,
+  up to about 40 in a window of a lane that detects without error, and a move would send it back into acquisition.
 * Fewer than 16 errors, the sixth move or the end of the eighteenth window put the detector to rest.
 
 A move adds half a sample to the next phase update (``t = mu + w + 32768``) under the skip and stuff rules above,
@@ -398,7 +408,7 @@ through them (up to 25), but they are the filters' memory and add no latency. A 
 lane's edge register and the neighbor's edge register, with no flop in the channel between lanes.
 
 The hang-up detector also reaches the phase register, from the slicer, but it moves the phase by a fixed half sample
-at most three times while the lane acquires, at the end of a window of 128 symbols. It carries no error of the
+at most six times while the lane acquires, at the end of a window of 128 symbols. It carries no error of the
 loop, so its registers are not counted in the loop's latency.
 
 Operating envelope

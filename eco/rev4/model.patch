@@ -1,6 +1,6 @@
 --- a/model/dsp.py
 +++ b/model/dsp.py
-@@ -11,17 +11,21 @@
+@@ -11,18 +11,30 @@
  
  # HANG-UP DETECTOR
  # While the lane acquires, the slicer errors above 5/16 LEVEL are counted over windows of symbols. Symbols
@@ -12,9 +12,15 @@
 +# at level 0 are left out, so that a silent input never completes a window. A window with many errors adds
 +# one to a run, a window with some keeps the run and a quieter one clears it. A run of three moves the phase
 +# by half a sample, off the timing detector's false lock point, but only while the window's last quarter
-+# still holds errors, because a lane that has just left the false point would be moved back onto it. A
++# still holds errors, because a lane that has just left the false point would be moved back onto it, and
++# only while the loop's frequency lies below HANGUP_FREQ, because a lane whose integrator has learned an
++# offset is pulling in, and its errors come from the phase lag of the pull-in, not from the false point. A
 +# window with few errors puts the detector to rest until TR_EN is cleared, and so do the sixth move and the
 +# end of the eighteenth window, which keep a lane beyond the specified crosstalk from being moved in its data.
++# While the detector watches the lane, the loop's integrator is held at INTEG_FLOOR or above: a symbol rate
++# above the sample rate is outside the design, and with crosstalk and noise the detector error of an unlocked
++# lane could otherwise hold the integrator on the wrong side for thousands of symbols. The floor lies a little
++# below 0, so that a lane at 0% keeps its excursions on both sides while it acquires.
  HANGUP_WINDOW = 128              # symbols away from level 0
  HANGUP_LOCKED = 16               # fewer errors in a window
 -HANGUP_HIGH = 36                 # at least this many
@@ -28,10 +34,21 @@
 +HANGUP_RECENT_HITS = 6           # errors among them for a move
 +HANGUP_MOVES = 6
 +HANGUP_WINDOWS = 18              # windows after TR_EN is set, after which the detector rests
++HANGUP_FREQ = 80                 # frequency (integ >> 8) at and above which the detector does not move
  HANGUP_SATURATE = 63
++INTEG_FLOOR = -2048              # least integrator value while the hang-up detector is not at rest (-0.012%)
  
  # REGISTER DEFAULTS
-@@ -187,6 +191,7 @@
+ # KP = 0 is the strongest proportional path. With KI = 1 a signal of 20 LSB per level step locks at
+@@ -175,6 +187,7 @@
+         self.last_z = 0
+         self.last_m = 0
+         self.integ = 0
++        self.floor_holds = 0             # updates that met the integrator's floor, for the tests
+         self.prop = 0
+         self.w = 0
+ 
+@@ -187,6 +200,7 @@
          self.hd_high = 0
          self.hd_moves = 0
          self.hd_windows = 0
@@ -39,7 +56,17 @@
          self.rest = 0
          self.jump = 0
  
-@@ -329,21 +334,27 @@
+@@ -320,6 +334,9 @@
+         if self.ted_valid:
+             if cfg["tr_en"]:
+                 integ = sat(self.integ + ((self.ted_e << 4) >> cfg["ki"]), 24)
++                if not self.rest and integ < INTEG_FLOOR:
++                    integ = INTEG_FLOOR
++                    self.floor_holds += 1
+             prop = (self.ted_e << 4) >> cfg["kp"]
+         w = sat((self.integ >> 8) + (self.prop if cfg["tr_en"] else 0), 16)
+ 
+@@ -329,21 +346,28 @@
              error = self.sl_z - self.sl_m * self.sl_level
              hd_hit = int(abs(error) > (self.sl_level >> 2) + (self.sl_level >> 4))
              hd_count = int(self.sl_m != 0)
@@ -61,7 +88,8 @@
 +                    hd_high = min(self.hd_high + 1, HANGUP_RUN)
 +                elif hd_hits < HANGUP_KEEP:
 +                    hd_high = 0
-+                jump = int(hd_high == HANGUP_RUN and hd_recent == HANGUP_RECENT_HITS)
++                jump = int(hd_high == HANGUP_RUN and hd_recent == HANGUP_RECENT_HITS
++                           and (self.integ >> 8) < HANGUP_FREQ)
                  hd_moves = self.hd_moves + jump
                  hd_windows = self.hd_windows + 1
                  rest = int(hd_hits < HANGUP_LOCKED or hd_moves == HANGUP_MOVES or hd_windows == HANGUP_WINDOWS)
@@ -71,7 +99,7 @@
  
          # gain and offset loops
          a1_err, a1_m = self.a1_err, self.a1_m
-@@ -435,7 +446,7 @@
+@@ -435,7 +459,7 @@
          self.ted_e, self.last_z, self.last_m = ted_e, last_z, last_m
          self.integ, self.prop, self.w = integ, prop, w
          self.hd_hit, self.hd_count, self.hd_symbols, self.hd_hits = hd_hit, hd_count, hd_symbols, hd_hits
@@ -94,7 +122,7 @@
  ]
  
  # OPERATING ENVELOPE CORNERS
-@@ -197,6 +202,11 @@
+@@ -197,6 +202,23 @@
           impairments=impairments(phases=(0.45, 0.468, 0.526, 0.55), noise=0.0, dc=(1.5, -0.88, -1.23, -2.0),
                                   gain=(1.02, 0.984, 1.025, 0.97)),
           xt_enable=False, loops=True, search=False),
@@ -103,18 +131,31 @@
 +         impairments=impairments(phases=(0.25, 0.518, 0.47, 0.531), noise=0.0, dc=(0.0, -0.99, -0.25, -1.04),
 +                                 gain=(1.0, 1.001, 1.006, 0.991)),
 +         xt_enable=False, loops=True, exact=False, predict=True, search=False),
++]
++
++# LOCK AT THE ENVELOPE'S CORNER
++# Every lane at 0.5% with 5% crosstalk from each neighbor and 2 LSB of noise, near half a sample, every lane
++# register but LANE_CTRL and the canceller's at reset, and the mark at the specified lock time. The inner lane 1
++# must pull its integrator from 0 to the offset through the detector errors of its unlocked neighbors.
++CASES += [
++    Case("lock_corner", seed=1195, offsets=(0, 1, 2, 3), acquire_random=EDGE_LOCK, idle=0, kp=0, ki=1,
++         loop_shift=None,
++         impairments=impairments(periods=(1.005,) * 4, phases=(0.52, 0.4754, 0.505, 0.46), xt=EDGE_XT,
++                                 noise=EDGE_NOISE, dc=(1.5, -0.44, 0.5, -2.0), gain=(1.02, 1.0076, 1.0, 1.03)),
++         loops=True, exact=False, predict=True, search=False),
  ]
  
  
-@@ -570,6 +580,7 @@
+@@ -570,6 +592,8 @@
  SWEEP_PREAMBLE = 4000
  RESET_SHIFTS = 0x605             # LOOP_SHIFT after reset
  CASE_SHIFTS = AGC_SHIFT | OFS_SHIFT << 8
 +HALF_DRAWS = 500
++EDGE_DRAWS = 600
  LOCK_PHASE_SETS = [WORST_PHASES, (0.468, 0.526, 0.48, 0.52)] + PHASE_SETS[:2]
  
  
-@@ -658,6 +669,15 @@
+@@ -658,6 +682,26 @@
                          for noise in (0.0, 0.5, 1.0, EDGE_NOISE):
                              points += [(period, phases, xt, noise, seed, 0, 1, False, SWEEP_PREAMBLE, 0, loop_shift)
                                         for seed in seeds]
@@ -127,15 +168,26 @@
 +                    phases = tuple(round(float(phase), 6) for phase in
 +                                   np.random.default_rng(point_seed).uniform(0.45, 0.55, 4))
 +                    points.append((1.0, phases, 0.0, 0.0, point_seed, 0, 1, False, SWEEP_PREAMBLE, 0, loop_shift))
++    elif grid == "edge":
++        # the envelope's corner of offset, crosstalk and noise, 600 draws of four starting phases between 0.45 and
++        # 0.55 samples for each seed
++        for loop_shift in (RESET_SHIFTS, CASE_SHIFTS):
++            for seed in seeds:
++                for draw in range(EDGE_DRAWS):
++                    point_seed = seed * 1000 + draw
++                    phases = tuple(round(float(phase), 6) for phase in
++                                   np.random.default_rng(point_seed).uniform(0.45, 0.55, 4))
++                    points.append((1.005, phases, EDGE_XT, EDGE_NOISE, point_seed, 0, 1, False, SWEEP_PREAMBLE, 0,
++                                   loop_shift))
      else:
          raise ValueError("no sweep grid %s" % grid)
      return points
-@@ -706,7 +726,7 @@
+@@ -706,7 +750,7 @@
      parser.add_argument("names", nargs="*")
      parser.add_argument("--jobs", type=int, default=4)
      parser.add_argument("--sweep", metavar="CSV", help="run the envelope sweep into CSV instead of writing cases")
 -    parser.add_argument("--grid", default="envelope", help="sweep grid: gains, envelope, corner, lock")
-+    parser.add_argument("--grid", default="envelope", help="sweep grid: gains, envelope, corner, lock, half")
++    parser.add_argument("--grid", default="envelope", help="sweep grid: gains, envelope, corner, lock, half, edge")
      parser.add_argument("--seeds", type=int, nargs="+", default=[801, 802, 803, 804, 805])
      arguments = parser.parse_args()
      if arguments.sweep:

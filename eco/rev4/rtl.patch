@@ -1,6 +1,32 @@
+--- a/rtl/rdc_front.v
++++ b/rtl/rdc_front.v
+@@ -122,6 +122,7 @@
+         .e       (e),
+         .e_valid (e_valid),
+         .tr_en   (tr_en),
++        .acquiring (~hangup_rest),
+         .kp      (tr_kp),
+         .ki      (tr_ki),
+         .w       (w),
+@@ -137,6 +138,7 @@
+         .m        (dec_out),
+         .level    (decision_level),
+         .level3   (decision_level3),
++        .freq     (freq),
+         .jump     (phase_jump),
+         .rest     (hangup_rest)
+     );
 --- a/rtl/rdc_hangup.v
 +++ b/rtl/rdc_hangup.v
-@@ -55,37 +55,44 @@
+@@ -8,6 +8,7 @@
+     input      [3:0]  m,             // signed
+     input      [9:0]  level,         // LEVEL of the decision m
+     input      [11:0] level3,
++    input      [15:0] freq,          // signed, the loop's frequency (integ >>> 8)
+     output reg        jump,          // move the phase by half a sample
+     output reg        rest
+ );
+@@ -55,37 +56,47 @@
      end
  
      // WINDOWS
@@ -8,7 +34,9 @@
 -    // give a move. Fewer than 16 errors, the third move or the twelfth window put the detector to rest.
 +    // A window is 128 symbols away from level 0. At its end 36 errors or more add one to the run, 24 or more
 +    // keep it and fewer clear it. A run of three gives a move when the window's last 32 symbols held six errors
-+    // or more. Fewer than 16 errors, the sixth move or the eighteenth window put the detector to rest.
++    // or more and the loop's frequency is below 80 (0.12%): a lane whose integrator has learned an offset is
++    // pulling in, not held at the false lock point. Fewer than 16 errors, the sixth move or the eighteenth window
++    // put the detector to rest.
      reg  [6:0] symbols;
      reg  [5:0] hits;
 +    reg  [2:0] recent;
@@ -29,7 +57,8 @@
 -    wire [3:0] windows_next = windows + 4'd1;
 +    wire       keep = (hits_next >= 6'd24);
 +    wire [1:0] run_next = high ? ((run == 2'd3) ? run : run + 2'd1) : (keep ? run : 2'd0);
-+    wire       move = (run_next == 2'd3) & (recent_next == 3'd6);
++    wire       slow = freq[15] | (freq < 16'd80);
++    wire       move = (run_next == 2'd3) & (recent_next == 3'd6) & slow;
 +    wire [2:0] moves_next = moves + {2'd0, move};
 +    wire [4:0] windows_next = windows + 5'd1;
  
@@ -57,7 +86,7 @@
              rest <= 1'b0;
              jump <= 1'b0;
          end else begin
-@@ -94,13 +101,16 @@
+@@ -94,13 +105,16 @@
                  symbols <= symbols + 7'd1;
                  if (window_end) begin
                      hits <= 6'd0;
@@ -75,6 +104,31 @@
                  end
              end
          end
+--- a/rtl/rdc_loop_filter.v
++++ b/rtl/rdc_loop_filter.v
+@@ -5,6 +5,7 @@
+     input      [13:0] e,             // signed
+     input             e_valid,
+     input             tr_en,
++    input             acquiring,     // the hang-up detector watches the lane: the integrator stays at -2048 or above
+     input      [3:0]  kp,
+     input      [3:0]  ki,
+     output reg [15:0] w,             // signed
+@@ -21,7 +22,13 @@
+     reg  [17:0] prop;
+     wire [24:0] integ_sum = {integ[23], integ} + {{7{integral_step[17]}}, integral_step};
+     wire        integ_over = integ_sum[24] ^ integ_sum[23];
+-    wire [23:0] integ_next = integ_over ? {integ_sum[24], {23{~integ_sum[24]}}} : integ_sum[23:0];
++    wire [23:0] integ_sat = integ_over ? {integ_sum[24], {23{~integ_sum[24]}}} : integ_sum[23:0];
++    // While the lane acquires, the integrator is held at -2048 (a frequency of -8, or -0.012%) or above: a symbol
++    // rate above the sample rate is outside the design, and an unlocked lane's detector error must not drive the
++    // frequency the wrong way. The margin below 0 leaves a lane at 0% its excursions on both sides.
++    localparam [23:0] INTEG_FLOOR = 24'hFFF800;
++    wire        integ_low = integ_sat[23] & ~(&integ_sat[22:11]);
++    wire [23:0] integ_next = (acquiring & integ_low) ? INTEG_FLOOR : integ_sat;
+ 
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
 --- a/rtl/rdc_merge.v
 +++ b/rtl/rdc_merge.v
 @@ -7,6 +7,7 @@

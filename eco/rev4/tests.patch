@@ -1,15 +1,87 @@
---- a/tests/cases/rev4_bad/lock_rule.patch
-+++ b/tests/cases/rev4_bad/lock_rule.patch
-@@ -0,0 +1,77 @@
+--- a/tests/cases/rev4_bad/corner_rule.patch
++++ b/tests/cases/rev4_bad/corner_rule.patch
+@@ -0,0 +1,58 @@
 +--- a/rtl/rdc_hangup.v
 ++++ b/rtl/rdc_hangup.v
-+@@ -55,44 +55,37 @@
++@@ -8,7 +8,7 @@
++     input      [3:0]  m,             // signed
++     input      [9:0]  level,         // LEVEL of the decision m
++     input      [11:0] level3,
++-    input      [15:0] freq,          // signed, the loop's frequency (integ >>> 8)
+++    input      [15:0] freq,          // signed, the loop's frequency (integ >>> 8), unread by this rule
++     output reg        jump,          // move the phase by half a sample
++     output reg        rest
++ );
++@@ -58,9 +58,7 @@
++     // WINDOWS
++     // A window is 128 symbols away from level 0. At its end 36 errors or more add one to the run, 24 or more
++     // keep it and fewer clear it. A run of three gives a move when the window's last 32 symbols held six errors
++-    // or more and the loop's frequency is below 80 (0.12%): a lane whose integrator has learned an offset is
++-    // pulling in, not held at the false lock point. Fewer than 16 errors, the sixth move or the eighteenth window
++-    // put the detector to rest.
+++    // or more. Fewer than 16 errors, the sixth move or the eighteenth window put the detector to rest.
++     reg  [6:0] symbols;
++     reg  [5:0] hits;
++     reg  [2:0] recent;
++@@ -75,8 +73,7 @@
++     wire       high = (hits_next >= 6'd36);
++     wire       keep = (hits_next >= 6'd24);
++     wire [1:0] run_next = high ? ((run == 2'd3) ? run : run + 2'd1) : (keep ? run : 2'd0);
++-    wire       slow = freq[15] | (freq < 16'd80);
++-    wire       move = (run_next == 2'd3) & (recent_next == 3'd6) & slow;
+++    wire       move = (run_next == 2'd3) & (recent_next == 3'd6);
++     wire [2:0] moves_next = moves + {2'd0, move};
++     wire [4:0] windows_next = windows + 5'd1;
++ 
++--- a/rtl/rdc_loop_filter.v
+++++ b/rtl/rdc_loop_filter.v
++@@ -5,7 +5,7 @@
++     input      [13:0] e,             // signed
++     input             e_valid,
++     input             tr_en,
++-    input             acquiring,     // the hang-up detector watches the lane: the integrator stays at -2048 or above
+++    input             acquiring,     // unread by this rule
++     input      [3:0]  kp,
++     input      [3:0]  ki,
++     output reg [15:0] w,             // signed
++@@ -22,13 +22,7 @@
++     reg  [17:0] prop;
++     wire [24:0] integ_sum = {integ[23], integ} + {{7{integral_step[17]}}, integral_step};
++     wire        integ_over = integ_sum[24] ^ integ_sum[23];
++-    wire [23:0] integ_sat = integ_over ? {integ_sum[24], {23{~integ_sum[24]}}} : integ_sum[23:0];
++-    // While the lane acquires, the integrator is held at -2048 (a frequency of -8, or -0.012%) or above: a symbol
++-    // rate above the sample rate is outside the design, and an unlocked lane's detector error must not drive the
++-    // frequency the wrong way. The margin below 0 leaves a lane at 0% its excursions on both sides.
++-    localparam [23:0] INTEG_FLOOR = 24'hFFF800;
++-    wire        integ_low = integ_sat[23] & ~(&integ_sat[22:11]);
++-    wire [23:0] integ_next = (acquiring & integ_low) ? INTEG_FLOOR : integ_sat;
+++    wire [23:0] integ_next = integ_over ? {integ_sum[24], {23{~integ_sum[24]}}} : integ_sum[23:0];
++ 
++     always @(posedge clk or negedge rst_n) begin
++         if (!rst_n) begin
+--- a/tests/cases/rev4_bad/lock_rule.patch
++++ b/tests/cases/rev4_bad/lock_rule.patch
+@@ -0,0 +1,89 @@
++--- a/rtl/rdc_hangup.v
+++++ b/rtl/rdc_hangup.v
++@@ -8,7 +8,7 @@
++     input      [3:0]  m,             // signed
++     input      [9:0]  level,         // LEVEL of the decision m
++     input      [11:0] level3,
++-    input      [15:0] freq,          // signed, the loop's frequency (integ >>> 8)
+++    input      [15:0] freq,          // signed, the loop's frequency (integ >>> 8), unread by this rule
++     output reg        jump,          // move the phase by half a sample
++     output reg        rest
++ );
++@@ -56,47 +56,37 @@
 +     end
 + 
 +     // WINDOWS
 +-    // A window is 128 symbols away from level 0. At its end 36 errors or more add one to the run, 24 or more
 +-    // keep it and fewer clear it. A run of three gives a move when the window's last 32 symbols held six errors
-+-    // or more. Fewer than 16 errors, the sixth move or the eighteenth window put the detector to rest.
++-    // or more and the loop's frequency is below 80 (0.12%): a lane whose integrator has learned an offset is
++-    // pulling in, not held at the false lock point. Fewer than 16 errors, the sixth move or the eighteenth window
++-    // put the detector to rest.
 ++    // A window is 128 symbols away from level 0. At its end, three windows in a row with 36 errors or more
 ++    // give a move. Fewer than 16 errors, the third move or the twelfth window put the detector to rest.
 +     reg  [6:0] symbols;
@@ -28,7 +100,8 @@
 +     wire       high = (hits_next >= 6'd36);
 +-    wire       keep = (hits_next >= 6'd24);
 +-    wire [1:0] run_next = high ? ((run == 2'd3) ? run : run + 2'd1) : (keep ? run : 2'd0);
-+-    wire       move = (run_next == 2'd3) & (recent_next == 3'd6);
++-    wire       slow = freq[15] | (freq < 16'd80);
++-    wire       move = (run_next == 2'd3) & (recent_next == 3'd6) & slow;
 +-    wire [2:0] moves_next = moves + {2'd0, move};
 +-    wire [4:0] windows_next = windows + 5'd1;
 ++    wire [1:0] run_next = high ? run + 2'd1 : 2'd0;
@@ -60,7 +133,7 @@
 +             rest <= 1'b0;
 +             jump <= 1'b0;
 +         end else begin
-+@@ -101,16 +94,13 @@
++@@ -105,16 +95,13 @@
 +                 symbols <= symbols + 7'd1;
 +                 if (window_end) begin
 +                     hits <= 6'd0;
@@ -208,19 +281,20 @@
 +         .count          (count),
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -30,7 +30,9 @@
+@@ -30,7 +30,10 @@
    "+test=edge_rate_mixed"
    "+test=lost_lead_mark"
    "+test=stall_long"
 +  "+test=stall_queued"
    "+test=lock_clean"
 +  "+test=lock_hover"
++  "+test=lock_corner"
    "+test=level_write"
  )
  
 --- a/tests/unit/lane/run.py
 +++ b/tests/unit/lane/run.py
-@@ -726,20 +726,29 @@
+@@ -726,20 +726,38 @@
  PHASE_LATENCY = 2                # access cycle to the status it reads
  DETECT_SHIFTS = 400              # bit shifts tried between the detected bits and the track
  
@@ -231,6 +305,14 @@
 +    "lane_hover_470": dict(period=1.0, phase=0.470, gain=1.006, dc=-0.25, seed=538),
 +    "lane_hover_531": dict(period=1.0, phase=0.531, gain=0.991, dc=-1.04, seed=1055),
 +    "lane_hover_still": dict(period=1.0, phase=0.470, gain=1.006, dc=-0.25, seed=1145),
++}
++
++# A lane at the envelope's 0.5% with 2 LSB of noise near half a sample, whose integrator must rise from 0 to the
++# offset while the hang-up detector watches it: the detector errors of the unlocked lane push the integrator below
++# 0, where it is held, and the lane's windows of errors while it pulls in must not move it.
++CORNER_TRACKS = {
++    "lane_corner": dict(period=1.005, phase=0.4754, gain=1.0076, dc=-0.44, noise=2.0, seed=4754, floor=True,
++                        unmoved=True),
 +}
  
 -def hangup_stimulus():
@@ -243,10 +325,12 @@
 -    cycles = int(HANGUP_SYMBOLS * HANGUP_TRACK["period"]) + channel.LEAD_SAMPLES
 -    clean = channel.track_signal(y, cycles, HANGUP_TRACK["period"], HANGUP_TRACK["phase"])
 -    analog = [[int(round((HANGUP_TRACK["gain"] * value + HANGUP_TRACK["dc"]) * channel.ANALOG_STEPS))
+-               for value in clean]]
 +    cycles = int(HANGUP_SYMBOLS * track["period"]) + channel.LEAD_SAMPLES
 +    clean = channel.track_signal(y, cycles, track["period"], track["phase"])
-+    analog = [[int(round((track["gain"] * value + track["dc"]) * channel.ANALOG_STEPS))
-                for value in clean]]
++    noise = random.Random(track["seed"] + 1)
++    analog = [[int(round((track["gain"] * value + track["dc"] + noise.gauss(0.0, track.get("noise", 0.0)))
++                         * channel.ANALOG_STEPS)) for value in clean]]
      return bits, analog
  
  
@@ -257,7 +341,20 @@
      samples, codes, detections, phases, jumps = [], [], [], [], []
  
      def trace(cycle, lanes, outputs):
-@@ -783,7 +792,7 @@
+@@ -753,7 +771,11 @@
+ 
+     lanes = run_lanes(np.array(analog), [dict(agc_en=1, ofs_en=1)], quiet=HANGUP_QUIET, trace=trace)
+     cycles = len(samples)
+-    if not lanes[0].jumps:
++    if track.get("floor") and not lanes[0].front.floor_holds:
++        raise CheckFailed("the model lane's integrator never met its floor, so the run does not test it")
++    if track.get("unmoved") and lanes[0].jumps:
++        raise CheckFailed("the model lane was moved at symbols %s while it pulled in" % lanes[0].jumps)
++    if not track.get("floor") and not lanes[0].jumps:
+         raise CheckFailed("the model lane never moved its phase, so the run does not test the detector")
+ 
+     # PHASE is read every 40 cycles from the end of the LANE_CTRL write on
+@@ -783,7 +805,7 @@
      for cycle, value in sorted(reads.items()):
          if outputs[cycle + 3]["rb_rdata"] != value:
              mismatches.append("cycle %d: PHASE %x, model %x" % (cycle + 3, outputs[cycle + 3]["rb_rdata"], value))
@@ -266,7 +363,7 @@
  
      # lock, as the last burst of four errors within 64 symbols, from the RTL's detected bits
      detected = np.array([out["det_bit"] for out in outputs if out["det_valid"]], dtype=np.uint8)
-@@ -799,8 +808,8 @@
+@@ -799,8 +821,8 @@
      bursts = [int(end) for start, end in zip(errors, errors[3:]) if end - start < 64]
      lock = bursts[-1] + 1 if bursts else 0
      late = int(np.count_nonzero(errors >= LOCK_LIMIT))
@@ -277,7 +374,7 @@
                                len(reads)))
      if lock > LOCK_LIMIT or late:
          raise CheckFailed("lane locked at symbol %d with %d errors after symbol %d" % (lock, late, LOCK_LIMIT))
-@@ -831,6 +840,10 @@
+@@ -831,6 +853,11 @@
          "lane_regs_11": lambda arguments: test_lane_regs(arguments, 11),
          "lane": test_lane,
          "lane_hangup": test_lane_hangup,
@@ -285,6 +382,7 @@
 +        "lane_hover_470": lambda arguments, name="lane_hover_470": test_lane_hangup(arguments, name, HOVER_TRACKS[name]),
 +        "lane_hover_531": lambda arguments, name="lane_hover_531": test_lane_hangup(arguments, name, HOVER_TRACKS[name]),
 +        "lane_hover_still": lambda arguments, name="lane_hover_still": test_lane_hangup(arguments, name, HOVER_TRACKS[name]),
++        "lane_corner": lambda arguments, name="lane_corner": test_lane_hangup(arguments, name, CORNER_TRACKS[name]),
          "det_count": test_det_count_saturation,
      }
      chosen = args.tests or [name for name in tests if name != "det_count" or args.long]
