@@ -333,13 +333,15 @@ $(TOP)/route.odb $(TOP)/route.def &: $(TOP)/stamps/route
 top-eco: $(TOP)/eco.odb
 
 TOP_ECO_HOLD_MARGIN ?= 0.15
+TOP_ECO_SIZES ?=
 
 $(TOP)/stamps/eco: FORCE $(TOP)/route.odb flow/scripts/eco.tcl $(TOP_SDC_INPUTS) $(GRADE)/grade.sdc \
-		$(LANE)/rdc_lane_slow.lib $(LANE)/rdc_lane_fast.lib
-	$(call content_stamp,eco $(TOP_ECO_HOLD_MARGIN))
+		$(LANE)/rdc_lane_slow.lib $(LANE)/rdc_lane_fast.lib $(TOP_ECO_SIZES)
+	$(call content_stamp,eco $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SIZES))
 
 $(TOP)/eco.odb: $(TOP)/stamps/eco
 	ECO_INPUT=$(TOP)/route.odb ECO_OUTPUT=$@ ECO_SDC=$(TOP_SDC) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	ECO_SIZES=$(TOP_ECO_SIZES) \
 	ECO_SLOW_LIBS='$(SLOW_CELLS) $(LANE)/rdc_lane_slow.lib' ECO_FAST_LIBS='$(FAST_CELLS) $(LANE)/rdc_lane_fast.lib' \
 	ECO_FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' $(call pnr_script,flow/scripts/eco.tcl,$(TOP)/eco.log)
 	@grep -E "^(before|after):" $(TOP)/eco.log

@@ -21,6 +21,9 @@ TOP_PLACE_HOOKS  := flow/scripts/spare_cells.tcl flow/scripts/spare_hold.tcl
 LANE_PICTURE := doc/images/rdc_lane_rev4.png
 TOP_PICTURE  := doc/images/rdc_top_rev4.png
 POWER_TOML   := signoff/rdc_top_rev4.power.toml
+# The top's test-mode net to lane 0 left six pins 0.06 ns over the slew limit at sign-off's slow corner after routing
+# (run 33), where the router's own timing saw none, so the top's ECO gives its driver a stronger cell.
+TOP_ECO_SIZES := flow/rdc_top_rev4/eco_sizes.txt
 
 include flow/flow.mk
 

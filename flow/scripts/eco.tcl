@@ -18,10 +18,27 @@ read_spef -corner slow $::env(ECO_OUTPUT).spef
 read_spef -corner fast $::env(ECO_OUTPUT).spef
 puts "before: setup [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
 
-# HOLD REPAIR
-# Sign-off reads the fast corner with 12% less capacitance than the extraction here, so hold is padded beyond zero.
+# SIZING AND HOLD REPAIR
+# ECO_SIZES, where given, names a file of lines "instance cell": drivers that sign-off's slow corner shows over the
+# slew limit after routing, each given a stronger cell of the same function before hold is repaired. A line whose
+# instance is missing, or whose cell is not of the instance's kind, stops the stage. Sign-off reads the fast corner
+# with 12% less capacitance than the extraction here, so hold is padded beyond zero.
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_SIZES)] && $::env(ECO_SIZES) ne ""} {
+    set sizes [open $::env(ECO_SIZES)]
+    foreach line [split [read $sizes] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} { continue }
+        lassign $line name cell
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { error "ECO_SIZES: no instance $name" }
+        set old [[$inst getMaster] getName]
+        if {[regsub {_[0-9]+$} $old ""] ne [regsub {_[0-9]+$} $cell ""]} { error "ECO_SIZES: $name is $old, not of $cell's kind" }
+        if {![replace_cell $name $cell]} { error "ECO_SIZES: $name not changed to $cell" }
+        puts "sized: $name $old -> $cell"
+    }
+    close $sizes
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
