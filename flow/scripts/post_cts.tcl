@@ -6,6 +6,7 @@ source $::env(GRADE_DIR)/trunk_rule.tcl
 source [file join [file dirname [info script]] trunks.tcl]
 
 set block [ord::get_db_block]
+set firm {}
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -44,11 +45,19 @@ foreach clock [all_clocks] {
             north { set x [expr {$px + $ox}]; set y [expr {[$core yMax] - $height}] }
         }
         $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        # Where ROOT_BUFFER_FIRM is 1, the legalizer moves the cells already standing there rather than the buffer,
+        # whose input must stay within one row of the pin for the trunk rule's pin access.
+        if {[info exists ::env(ROOT_BUFFER_FIRM)] && $::env(ROOT_BUFFER_FIRM)} {
+            $inst setPlacementStatus FIRM
+            lappend firm $inst
+        } else {
+            $inst setPlacementStatus PLACED
+        }
         puts "Root buffer [$inst getName] for clock port $name on the $side edge at ([expr {double($x) / $unit}], [expr {double($y) / $unit}])"
     }
 }
 detailed_placement
+foreach inst $firm { $inst setPlacementStatus PLACED }
 
 # TRUNK RULE
 # Every trunk net gets the grade's rule; the global route's hook gives them their layers.
