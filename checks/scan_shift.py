@@ -14,6 +14,9 @@ SRAM_MODELS = [os.path.join(PDK, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "veril
                for name in ("RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.v")]
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
+# Repeaters followed between one chain member and the next. The routed top's repair put nine between the last register
+# of revision 4's chain 1 and its scan_out (run 33); the visited set, not this bound, stops loops.
+REPEATER_DEPTH = 24
 REPEATERS = {re.compile(r"^sg13g2_buf_\d+$"): ("A", "X", False), re.compile(r"^sg13g2_dlygate\w+$"): ("A", "X", False),
              re.compile(r"^sg13g2_inv_\d+$"): ("A", "Y", True)}
 LANE = "rdc_lane"
@@ -42,7 +45,7 @@ def next_links(module, loads, net, chain):
     found, queue, seen = [], [(net, False, 0)], set()
     while queue:
         net, inverted, depth = queue.pop()
-        if net in seen or depth > 8:
+        if net in seen or depth > REPEATER_DEPTH:
             continue
         seen.add(net)
         for instance, pin in loads.get(net, ()):
