@@ -365,7 +365,7 @@ R3-6 belong to it.
      - The slicer keeps each decision's ``LEVEL`` beside it, and the AFE loops and the hang-up detector take that one. The bench run writes ``LEVEL`` from 76 to 50, so that the symbol at the edge is decided differently under the two levels.
      - The front unit scenario ``level``, the bench run ``level_write``, ``rev3-bad`` (``level_rule``)
 
-Revision 4 was reviewed the same way, and rows R4-1 to R4-4 belong to it.
+Revision 4 was reviewed the same way, and rows R4-1 to R4-6 belong to it.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +392,17 @@ Revision 4 was reviewed the same way, and rows R4-1 to R4-4 belong to it.
      - None in the design. Listed as an open weakness.
      - Not covered
    * - R4-4
-     - Lane mutants 21 (the recent-error count restarts at 1 when ``TR_EN`` is cleared) and 25 (the detector rests after the fourth move instead of the sixth) survive the design's bench, the lane's extra runs and every unit suite. No stimulus of the project clears ``TR_EN`` before a window whose move hangs on five recent errors, or needs a fifth move.
+     - Lane mutants 7 (the recent-error count restarts at 1 when ``TR_EN`` is cleared) and 26 (the detector rests after the fourth move instead of the sixth) survive the design's bench, the lane's extra runs and every unit suite. Mutant 7 cannot change a move: the count is cleared at every window's end, and no window's end that follows a clearing of ``TR_EN`` can complete a run of three (reasoned, not proven). Mutant 26 needs a lane moved a fifth time, which no case of the project gives. The other three survivors, 6 (the slicer registers in cycles without a new sample), 9 and 13 (flops left out of the reset), are the mutations of the mutant answers ``lane_6``, ``lane_8`` and ``lane_12``, which the unit cases ``front clamp`` and ``lane_reset`` kill (mutant 6 also keeps ``z_out`` updating, which ``lane_6``'s patch does not); the top's bench cannot see them.
      - minor
      - None in the design. They keep the lanes below the mutant bar (25 of 30 against 85%), listed in ``signoff/pending``.
-     - Not covered
-
+     - ``rev4-mutant-answers`` for 6, 9 and 13; 7 and 26 not covered
+   * - R4-5
+     - At the envelope's corner of 0.5% offset, 5% crosstalk from each neighbor and 2 LSB of noise, about one inner lane in 340 at ``LOOP_SHIFT`` 0x605 had not acquired the frequency by symbol 4,000: the detector error of an unlocked lane held the integrator on the wrong side (-45,760 at symbol 3,000 where +84,000 is needed), and the hang-up detector moved lanes that were pulling in, up to 40 errors a window, as late as symbol 3,150. Such a lane missed its mark or filled its sector with errors.
+     - serious
+     - While the detector watches a lane, the integrator is held at -2048 or above, and the detector moves a lane only while its frequency is below 80 (0.12%).
+     - The model's grid ``edge`` (24,000 lanes at the corner, both ``LOOP_SHIFT`` settings), the bench run ``lock_corner`` (lane 1 missed its mark on revision 4's first rule), the lane case ``lane_corner``, ``rev4-bad`` (``corner_rule``)
+   * - R4-6
+     - The mend leaves some lanes at the corner unlocked at symbol 4,000: in the model's grid ``edge`` two inner lanes of 6,000 at ``LOOP_SHIFT`` 0x605 (run 33). A lane whose integrator has not pulled in keeps windows of 28 to 53 errors and is moved without effect, since a half-sample move supplies no frequency, and a lane that shows one quiet window while it pulls in puts the detector to rest and can then fall back to the false lock point with the frequency learned, where no move follows.
+     - serious
+     - None yet. Listed as an open weakness.
+     - The model's grid ``edge``

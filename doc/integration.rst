@@ -516,8 +516,9 @@ by it and stay out of ``make`` and CI (``make eco-all``, ``make rev2-all``).
 Revision 4
 ----------
 
-Revision 4 repairs two faults of revision 3. Pins, pin order, outline and grid stay those of release 1.0.1, and both
-levels are closed again from synthesis with the base's floorplan, stages and spare cells. ``REVISION`` reads 4.
+Revision 4 repairs two faults of revision 3 and one of its own first layout. Pins, pin order, outline and grid stay
+those of release 1.0.1, and both levels are closed again from synthesis with the base's floorplan, stages and spare
+cells. ``REVISION`` reads 4.
 
 ==================================== ========================================= ===============================
 behaviour                            revision 3 (release 1.5)                  revision 4
@@ -526,13 +527,27 @@ clean lane at 0% near half a sample  about one in a thousand still hung at     o
                                      symbol 4,000, missing its mark            each of 20,000 model lanes;
                                                                                10 show a late error burst
                                                                                (open, see the README)
+lane at the corner (0.5%, 5%         revision 4's first rule: some inner       held integrator and gated
+crosstalk, 2 LSB) near half a        lanes unlocked at symbol 4,000, locked    moves; fewer lanes unlocked
+sample                               lanes moved                               (open, see the README)
 stall over a lane that only the      data overwritten with no event and no     event, ``ERR.OVERFLOW`` set,
 second queue entry holds             ``ERR.OVERFLOW``                          counted once for its sector
 ``REVISION``                         3                                         4
 ==================================== ========================================= ===============================
 
 The advice to software under revision 3 holds, and ``ERR.OVERFLOW`` now marks every lane that lost words in the
-cases above.
+cases above. While a lane acquires, ``FREQ`` reads -8 or more; a lane that has not found its mark by the end of the
+preamble is left out of its sector with ``ERR.OFFSET`` set, as before, and clearing and setting ``TR_EN`` starts a
+new acquisition.
+
+Hand-off sets. ``make rev4-handoff`` writes revision 4's set for each clock (``build/rev4/handoff_150mhz/`` and
+``build/rev4/handoff_136mhz/``). In run 33 the views were present and in form and the netlist agreed with sign-off at
+every port, but the top's own Liberty was 4.2 to 5.0 ps optimistic on the hold of ``apb_wdata[22]``, ``[23]`` and
+``[31]`` at the slow and typical corners, against the check's 4 ps; those ports hold 0.32 ns of hold slack or more.
+
+Timing (run 33, sign-off's figures). Setup at the slow corner is +0.328 ns at 6.66 ns and +0.568 ns at 7.35 ns for
+the top, and +0.233 ns and +0.923 ns inside the lane. Hold at the fast corner is +0.118 ns at the top and +0.076 ns
+in the lane. The static drop is 0.161% at the top and 0.080% in the lane at 6.66 ns.
 
 Revision 4 is made with ``make -f eco/rev4/rev4.mk`` and ``make rev4-all``. Revision 3's layouts are not needed by
 it and stay out of ``make`` and CI (``make rev3-all``, with release 1.5's run at ``5e1b6fc``).

@@ -433,7 +433,7 @@ at its reset value 0x605 and at 0x80C, which the bench's cases write.
      - testbench
    * - frequency offset
      - 0 to 0.5% below the sample rate (1 to 1.005 samples per symbol)
-     - 59 of 60 lanes lock at 0.6% (5% crosstalk, 1 LSB); at 0.05% above the sample rate every lane clamps
+     - 60 of 60 lanes lock at 0.6% (5% crosstalk, 1 LSB); at 0.05% above the sample rate every lane clamps
      - 0 and 0.5%, and lanes at 0 and 0.5% side by side
    * - starting phase
      - any
@@ -441,7 +441,7 @@ at its reset value 0x605 and at 0x80C, which the bench's cases write.
      - 0.45 to 0.55 samples
    * - crosstalk from each neighbor
      - none to 5%
-     - lanes stay unlocked at 0.5% offset with 6% and 3 LSB, 7% and 2 LSB, or 8% and 1 LSB
+     - lanes stay unlocked at 0.5% offset with 7% and 3 LSB, 8% and 1 LSB, or 8% and 2 LSB, and at 0% with 8% and 3 LSB
      - 5% from both neighbors
    * - noise
      - none to 2 LSB rms
@@ -449,42 +449,55 @@ at its reset value 0x605 and at 0x80C, which the bench's cases write.
      - 2 LSB
    * - lock time from the worst starting phase
      - 4,000 symbols
-     - 2,100 symbols at most
+     - 2,371 symbols at most in the envelope grids; at the corner two inner lanes of 6,000 late (grid ``edge``)
      - the mark starts at symbol 4,000, also with no noise and no crosstalk
    * - bit error rate after lock
      - 1e-4
-     - 3.3e-5 (66 errors in 2,000,000 bits)
+     - 3.4e-5 (67 errors in 2,000,000 bits)
      - at most 6 errors in 61,568 bits
 
 The figures come from the case generator's envelope sweep (grids ``envelope`` and ``corner``, seeds 801 to 805).
 Each point runs the four lanes over 4,000 symbols of random preamble and 4,000 bits of data. A lane counts as
 locked when its last burst of errors (four within 64 symbols) ends within the preamble, and the errors after it
-are counted as detection errors. Inside the envelope all 500 lane runs locked, the slowest at symbol 2,100 (0.5%
-offset, half a sample, 5% crosstalk and 2 LSB of noise).
+are counted as detection errors. Inside the envelope all 500 lane runs locked, the slowest at symbol 2,371 (0.5%
+offset, half a sample, 5% crosstalk and 2 LSB of noise), and 67 errors fell in 2,000,000 bits after lock (run 33).
 
 The clean channel has its own grid, ``lock`` (seeds 801 to 805): offsets of 0, 0.1, 0.25 and 0.5%, starting phases
 from 0.45 to 0.55 samples and at every eighth of a sample, no crosstalk and 5%, and 0, 0.5, 1 and 2 LSB of noise, at
-``LOOP_SHIFT`` 0x605 and 0x80C. All 5,120 lane runs locked by symbol 4,000, the slowest at symbol 2,293 (0.5%, 5%
-crosstalk and 2 LSB), and no lane was moved by the hang-up detector after its preamble. Without the detector, 48
+``LOOP_SHIFT`` 0x605 and 0x80C. All 5,120 lane runs locked by symbol 4,000, the slowest at symbol 2,431 (0.5%, 5%
+crosstalk and 2 LSB), and no lane was moved by the hang-up detector after its preamble (run 33). Without the detector, 48
 lanes at 0% offset had not locked by symbol 4,000, and some locked as late as symbol 8,032.
 
 Clean lanes near half a sample have a grid of their own, ``half`` (seeds 801 to 805): 0% offset, no noise and no
 crosstalk, 500 draws of four starting phases between 0.45 and 0.55 samples for each seed, and the sweep's AFE errors,
-at ``LOOP_SHIFT`` 0x605 and 0x80C, 20,000 lane runs in all. No lane stayed at the false lock point: every one of
-the 20,000 runs had moved off it and made at most seven errors in its 4,000 data bits (run 32). By the lock rule
-above, however, 10 of them (5 at each ``LOOP_SHIFT``) count as locked after symbol 4,000, as late as 7,679, because
-one burst of four detection errors within 64 symbols fell in their data. A lane still at the false lock point makes
-hundreds of errors there. These bursts are open: they are detection error events of a locked lane, which the lock
-rule cannot tell from a late lock, and their cause has not been traced.
+at ``LOOP_SHIFT`` 0x605 and 0x80C, 20,000 lane runs in all. No lane stayed at the false lock point: every one of the
+20,000 runs made at most seven errors in its 4,000 data bits, and the slowest lock was at symbol 3,584 (run 33). By
+the lock rule above, however, 8 of them (3 at 0x605, 5 at 0x80C) count as locked after symbol 4,000, as late as
+7,679, because one burst of four to seven detection errors fell in their data, which the lock rule cannot tell from
+a late lock; a lane still at the false lock point makes hundreds of errors. Where these bursts come from is not traced
+(open).
+
+The envelope's corner of offset, crosstalk and noise has a grid of its own, ``edge`` (seeds 801 to 805): 0.5%
+offset, 5% crosstalk from each neighbor and 2 LSB of noise, 600 draws of four starting phases between 0.45 and 0.55
+samples for each seed, and the sweep's AFE errors, at ``LOOP_SHIFT`` 0x605 and 0x80C, 24,000 lane runs in all (run 33). At
+0x80C every lane locked by symbol 4,032 but one, which locked at 6,038 with 5 errors in its data. At 0x605 two inner
+lanes of 6,000 failed: one rested its detector after a quiet window at symbol 1,093 while it pulled in, then sat at the
+false lock point with the frequency learned until symbol 8,030 (933 errors in its data), and one was moved four times
+without effect and locked at 5,034 (514 errors). A third inner lane locked at 4,070 with 15 errors, and five lanes
+count as locked after symbol 4,000 through one burst of 4 to 8 detection errors. No outer lane made more than 8
+errors in its data.
+These lanes are open (design review, R4-6): the envelope's lock time is not met at this corner for about one inner
+lane in 2,000 at ``LOOP_SHIFT`` 0x605.
 
 * Frequency offset. A symbol rate above the sample rate is outside the design, as the phase accumulator section
-  states, and at 0.05% above it no lane locked. At 0.6% below, 59 of 60 lanes locked, by symbol 2,056 at worst,
-  and one was not locked by symbol 4,000, so the envelope's 0.5% has little margin on the lock time at its edge.
+  states, and at 0.05% above it no lane locked. At 0.6% below, 60 of 60 lanes locked, by symbol 1,874 at worst, but
+  the grid ``edge`` shows that the envelope's 0.5% has no margin on the lock time for lanes with two neighbors.
 * Crosstalk and noise. The timing loop works on the slicer ahead of the canceller, so it sees the neighbors'
-  crosstalk uncancelled. From half a sample, some lanes never locked at the combinations in the table, and 5 to
-  15 of 20 lanes at 10%. The nearest failure (6% with 3 LSB) lies 1% and 1 LSB beyond the envelope's corner, and
-  6% with 2 LSB and 4% with 3 LSB still locked.
-* Lock time. 4,000 symbols is 1.7 times the slowest lock seen.
+  crosstalk uncancelled. From half a sample, some lanes never locked at the combinations in the table, and 8 to
+  13 of 20 lanes at 10%. The nearest failures (7% with 3 LSB, 8% with 1 LSB) lie 2% beyond the envelope's corner,
+  and 6% with 2 or 3 LSB and 4% with 3 LSB still locked.
+* Lock time. In the envelope and lock grids 4,000 symbols is 1.6 times the slowest lock seen, but clean lanes near
+  half a sample locked as late as 3,584 and lanes at the corner as late as 3,977, and two did not lock in time.
 * Acquisition. A periodic pattern in the preamble gives the Mueller and Mueller detector false lock points. With
   the acquisition of the bench's other channel cases (1,500 random symbols, then 2,000 of the 4T pattern, and
   their equalizer taps), 19 to 34 of 108 lane runs at each of four loop gain settings had not locked when the data

@@ -77,18 +77,18 @@ rdc_lane-rev4,bench_window_end_ns,151314
 rdc_lane-rev4,bench_window_start_ns,45709.6
 rdc_lane-rev4,bench_xtalk_errors_off,87
 rdc_lane-rev4,bench_xtalk_errors_on,0
-rdc_lane-rev4,cell_area_um2,316589
+rdc_lane-rev4,cell_area_um2,317326
 rdc_lane-rev4,core_area_um2,672910
 rdc_lane-rev4,die_area_um2,691833
 rdc_lane-rev4,excepted_endpoints,0
 rdc_lane-rev4,exceptions,4
-rdc_lane-rev4,hold_slack_ns,0.075726
+rdc_lane-rev4,hold_slack_ns,0.076416
 rdc_lane-rev4,period_ns,7.35
-rdc_lane-rev4,power_mw,25.1054
-rdc_lane-rev4,setup_slack_ns,0.983873
-rdc_lane-rev4,synth_cells,17864
+rdc_lane-rev4,power_mw,25.034
+rdc_lane-rev4,setup_slack_ns,0.923404
+rdc_lane-rev4,synth_cells,17837
 rdc_lane-rev4,timed_endpoints,14540
-rdc_lane-rev4,wire_length_um,723792
+rdc_lane-rev4,wire_length_um,720004
 rdc_lane_150mhz,bench_cycles,41290
 rdc_lane_150mhz,bench_throughput_mbps,600.6
 rdc_lane_150mhz,bench_window_end_ns,138355
@@ -149,18 +149,18 @@ rdc_lane_150mhz-rev4,bench_window_end_ns,138355
 rdc_lane_150mhz-rev4,bench_window_start_ns,42664
 rdc_lane_150mhz-rev4,bench_xtalk_errors_off,87
 rdc_lane_150mhz-rev4,bench_xtalk_errors_on,0
-rdc_lane_150mhz-rev4,cell_area_um2,316589
+rdc_lane_150mhz-rev4,cell_area_um2,317326
 rdc_lane_150mhz-rev4,core_area_um2,672910
 rdc_lane_150mhz-rev4,die_area_um2,691833
 rdc_lane_150mhz-rev4,excepted_endpoints,0
 rdc_lane_150mhz-rev4,exceptions,4
-rdc_lane_150mhz-rev4,hold_slack_ns,0.075726
+rdc_lane_150mhz-rev4,hold_slack_ns,0.076416
 rdc_lane_150mhz-rev4,period_ns,6.66
-rdc_lane_150mhz-rev4,power_mw,27.5351
-rdc_lane_150mhz-rev4,setup_slack_ns,0.293873
-rdc_lane_150mhz-rev4,synth_cells,17864
+rdc_lane_150mhz-rev4,power_mw,27.4547
+rdc_lane_150mhz-rev4,setup_slack_ns,0.233404
+rdc_lane_150mhz-rev4,synth_cells,17837
 rdc_lane_150mhz-rev4,timed_endpoints,14540
-rdc_lane_150mhz-rev4,wire_length_um,723792
+rdc_lane_150mhz-rev4,wire_length_um,720004
 rdc_top,bench_cycles,39525
 rdc_top,bench_throughput_mbps,544.2
 rdc_top,bench_window_end_ns,151314
@@ -262,19 +262,19 @@ rdc_top-rev4,bench_window_end_ns,151314
 rdc_top-rev4,bench_window_start_ns,45709.6
 rdc_top-rev4,bench_xtalk_errors_off,87
 rdc_top-rev4,bench_xtalk_errors_on,0
-rdc_top-rev4,cell_area_um2,295842
+rdc_top-rev4,cell_area_um2,295375
 rdc_top-rev4,core_area_um2,4.03152e+06
 rdc_top-rev4,die_area_um2,4.0732e+06
 rdc_top-rev4,excepted_endpoints,304
 rdc_top-rev4,exceptions,13
-rdc_top-rev4,hold_slack_ns,0.084801
+rdc_top-rev4,hold_slack_ns,0.118128
 rdc_top-rev4,max_delays_ns,47.35
 rdc_top-rev4,period_ns,7.35
-rdc_top-rev4,power_mw,120.113
-rdc_top-rev4,setup_slack_ns,0.552292
-rdc_top-rev4,synth_cells,11522
+rdc_top-rev4,power_mw,119.812
+rdc_top-rev4,setup_slack_ns,0.568301
+rdc_top-rev4,synth_cells,11533
 rdc_top-rev4,timed_endpoints,16900
-rdc_top-rev4,wire_length_um,1.26684e+06
+rdc_top-rev4,wire_length_um,1.28625e+06
 rdc_top_150mhz,bench_cycles,41290
 rdc_top_150mhz,bench_throughput_mbps,600.6
 rdc_top_150mhz,bench_window_end_ns,138355
@@ -357,16 +357,16 @@ rdc_top_150mhz-rev4,bench_window_end_ns,138355
 rdc_top_150mhz-rev4,bench_window_start_ns,42664
 rdc_top_150mhz-rev4,bench_xtalk_errors_off,87
 rdc_top_150mhz-rev4,bench_xtalk_errors_on,0
-rdc_top_150mhz-rev4,cell_area_um2,295842
+rdc_top_150mhz-rev4,cell_area_um2,295375
 rdc_top_150mhz-rev4,core_area_um2,4.03152e+06
 rdc_top_150mhz-rev4,die_area_um2,4.0732e+06
 rdc_top_150mhz-rev4,excepted_endpoints,304
 rdc_top_150mhz-rev4,exceptions,13
-rdc_top_150mhz-rev4,hold_slack_ns,0.084801
+rdc_top_150mhz-rev4,hold_slack_ns,0.118128
 rdc_top_150mhz-rev4,max_delays_ns,46.66
 rdc_top_150mhz-rev4,period_ns,6.66
-rdc_top_150mhz-rev4,power_mw,131.835
-rdc_top_150mhz-rev4,setup_slack_ns,0.312292
-rdc_top_150mhz-rev4,synth_cells,11522
+rdc_top_150mhz-rev4,power_mw,131.496
+rdc_top_150mhz-rev4,setup_slack_ns,0.328301
+rdc_top_150mhz-rev4,synth_cells,11533
 rdc_top_150mhz-rev4,timed_endpoints,16900
-rdc_top_150mhz-rev4,wire_length_um,1.26684e+06
+rdc_top_150mhz-rev4,wire_length_um,1.28625e+06

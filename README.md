@@ -12,37 +12,50 @@ APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the
 
 ## Status
 
-Revision 4 is on main and is **not signed off**. It repairs two faults that release 1.5 shows at its ports:
+Revision 4 is on main and is **not signed off**. It repairs two faults that release 1.5 shows at its ports, and one
+that its own first layout (run 32) showed at the envelope's corner:
 
 - a clean lane at 0% near half a sample could stay at the timing detector's false lock point past symbol 4,000;
   the hang-up detector now keeps its run through windows of 24 to 35 errors, moves only while a window's last 32
   symbols hold six errors, and rests after six moves or eighteen windows (design plan, "Timing loop")
+- at the envelope's corner (0.5% offset, 5% crosstalk from each neighbor, 2 LSB of noise) an inner lane's detector
+  error could hold the loop's integrator on the wrong side for thousands of symbols, and the detector moved lanes
+  that were pulling in, up to symbol 3,150; now, while the detector watches a lane, the integrator is held at -2048
+  (a frequency of -0.012%) or above, and the detector moves a lane only while its frequency is below 80 (0.12%)
 - a lane missing from the current sector and from the first queue entry was never tested against the second
   entry, so a stall could overwrite its data with no `ERR.OVERFLOW`; it now takes the second entry's overrun match,
   counted once for that sector through loads and drops (design plan, "Merge and formatter port")
 
 `REVISION` reads 4. Both levels are closed again from synthesis with the base's floorplan, stages and spares
-(`build/rev4/`, `make rev4-all`); pins, pin order, outline and grid are unchanged. Figures of run 32
-(`runs/32-revision-4.rst`, record runs on `c222e36`, every check but DRC):
+(`build/rev4/`, `make rev4-all`); pins, pin order, outline and grid are unchanged. The top's ECO gives the test-mode
+net's driver a stronger cell (`flow/rdc_top_rev4/eco_sizes.txt`). Figures of run 33 (`runs/33-revision-4-corner.rst`,
+record runs of the lanes on `1092c1f` and of the tops on `6473a9d`, every check but DRC):
 
-- setup at the slow corner, lane / top: +0.294 / +0.312 ns at 6.66 ns and +0.984 / +0.552 ns at 7.35 ns; hold
-  +0.076 / +0.085 ns; power 27.5 / 131.8 mW and 25.1 / 120.1 mW; static drop 0.061% / 0.198% at 6.66 ns
-- **open**: the lanes catch 25 of 30 mutants with the design's own bench (83.3% against 85%); the two new
-  survivors sit in the hang-up detector (the restart value of its recent-error count, the sixth-move rest compare)
-  and no run of the design's twelve, nor any unit case, reaches them (design review, R4-4). The tops' `lvs` and `levels` fail only because the lane's run is
-  not signed off. All five items stand in `signoff/pending`, and no release run was made
-- **open**: in the model's new grid `half` (20,000 clean lanes near half a sample) no lane stayed at the false lock
-  point, but 10 count as locked after symbol 4,000 by the plan's lock rule, each from one burst of four to seven
-  detection errors in its data; the cause is not traced, and revision 3's model was not run on the grid
-- the lock grid gives 5,120 of 5,120 locked (slowest 2,293), and every lane inside the envelope locked (slowest
-  2,100); at 0.6% offset, beyond the envelope, one of 60 lanes did not lock
-- each repair's unit cases and bench run refuse a copy with revision 3's rule put back
-  (`make -f eco/rev4/rev4.mk rev4-bad`, four refusals); every unit suite and the whole bench list at 7.35 ns pass on
+- setup at the slow corner, lane / top: +0.233 / +0.328 ns at 6.66 ns and +0.923 / +0.568 ns at 7.35 ns; hold
+  +0.076 / +0.118 ns; power 27.5 / 131.5 mW and 25.0 / 119.8 mW; static drop 0.080% / 0.161% at 6.66 ns; 79,793
+  cells in all levels
+- **open**: the lanes catch 25 of 30 mutants with the design's own bench (83.3% against 85%). Of the five survivors,
+  6, 9 and 13 are killed by unit cases (`rev4-mutant-answers`), 7 is reasoned harmless and 26 (rest at the fourth
+  move) needs a lane moved five times, which no case gives (design review, R4-4). The tops' `lvs` and `levels` fail
+  only because the lane's run is not signed off. All six items stand in `signoff/pending`, and no release run was made
+- **open**: in the model's grid `edge` (24,000 lanes at the envelope's corner, both `LOOP_SHIFT` settings), two inner
+  lanes of 6,000 at 0x605 missed the lock time with hundreds of errors, and a third locked at symbol 4,070; no outer
+  lane and no lane at 0x80C made more than 8 errors in its data (design plan, "Operating envelope"; design review,
+  R4-6). On the same corner revision 4's first rule failed 6 of 2,000 inner lanes at 0x605 in a traced model run
+- **open**: the top's own Liberty in the hand-off sets is 4.2 to 5.0 ps optimistic on the hold of three APB write
+  data ports at the slow and typical corners, against the check's 4 ps (slacks of 0.32 to 0.57 ns); the views and
+  the netlist's port slacks pass at both clocks. Not traced
+- in the half grid (20,000 clean lanes near half a sample) no lane stayed at the false lock point; 8 count as late
+  through one burst of 4 to 7 detection errors in their data, whose source is not traced (open). The lock grid
+  locks 5,120 of 5,120 (slowest 2,431), every lane inside the envelope locked (slowest 2,371), and 60 of 60 at 0.6%
+- each repair's unit cases and bench run refuse a copy with the earlier rule put back
+  (`make -f eco/rev4/rev4.mk rev4-bad`, six refusals); every unit suite and the whole bench list at 6.66 ns pass on
   revision 4's tree; the older mutant answers kill 11 of 11 there
-- CI on a clean clone of `ca1b7ed` with an empty home folder: 31 steps passed in 14 min 44 s, `rev4-ci` with its
-  four refusals among them; later commits add documents, records and pictures only
-- not run for revision 4: DRC at either level, density, the own checks on its layouts and sign-off runs, its
-  hand-off sets, and a release run
+- the own checks on both layouts and on the sign-off runs at both clocks pass (trunks, scan shift, four-state reset,
+  loop latency, strict antennas, spares, current density, flat timing, port latency); the scan shift check now
+  follows up to 24 repeaters between chain members, where the routed top has nine
+- the lane's DRC, run alone at 6.66 ns, passed (3 of 3 items); the top's DRC, density and the release run were not
+  completed for revision 4
 
 <img src="doc/images/rdc_top_rev4.png" width="200" alt="Revision 4's top: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
@@ -428,15 +441,19 @@ Weaknesses we know of:
   the sectors a lane misses; after the track offsets change, `LANE_EN` must be written to 0 and back, and no test
   writes `LANE_EN` in mid-stream, so the forgetting of records while a lane is disabled is untested. Marks in the
   two cycles after the base lane's mark are not checked against their records
-- the hang-up detector cannot tell a locked lane from a hung one above 5% crosstalk (a locked lane shows 22 to 47
-  errors in 128 symbols at 8%), so such lanes can be moved while they acquire, within the twelve windows it
-  allows; a lane that falls into hang-up after about 1,900 symbols is not moved. With the bench's slower loop
-  (`TR_GAIN` KP 1, KI 3) and the 4T preamble, the generator's `sector_queue` case lost a lane at 4 of its first 7
-  seeds (2 of 7 before), and the plan's `gains` grid (19 to 34 of 108) was not run again on revision 3's model
+- the hang-up detector cannot tell a locked lane from a hung one by its slicer errors at 5% crosstalk and more: a
+  lane that detects without error can count up to about 40 errors in a window. It moves a lane only while the loop's
+  frequency is below 80 (0.12%), so a lane at 0% beside two neighbors at 5% can still be moved while it is locked,
+  and a lane hung at the false lock point with its frequency learned, or after the detector rests, is not moved. In the model's grid `edge` two
+  inner lanes of 6,000 at `LOOP_SHIFT` 0x605 missed the lock time (design review, R4-6); whether any lane of the
+  grids was moved while locked was not counted by the grids. With the bench's slower loop (`TR_GAIN` KP 1, KI 3)
+  and the 4T preamble, the plan's `gains` grid (19 to 34 of 108 before revision 3) was not run again on revision 4
 - after a drop the unit cases make no load in the cycle right after the drop, so a counted flag carried over in that
-  cycle is untested; a lane absent from the current and head sectors but overrun in the second entry gets no
-  `ERR.OVERFLOW`, as in revision 2; the recovery sweep covers clean streams only
-- the loop latency check leaves the hang-up detector's registers out of the loop path by name
+  cycle is untested; the second queue entry's overflow event takes the queue's own overrun match, whose queue-full
+  term no test removes (design review, R4-3); the recovery sweep covers clean streams only
+- the loop latency check leaves the hang-up detector's registers out of the loop path by name; since revision 4
+  the detector's rest flag also holds the integrator's floor, a control path into the loop filter that the check
+  does not count
 
 - the ECO's own timing, on which revision 2's four attempts were judged, extracts the long Metal1 to Metal3 nets
   with a third to a quarter of sign-off's resistance: it gave the new paths +0.498 ns at 6.66 ns where sign-off's
@@ -587,7 +604,7 @@ placement with its floorplan check, the spare check and the spare check's bad in
 before routing at both levels, and its lock, design and bench checks at 6.66 ns. The 150 MHz grade runs the same
 stages and bench, so its own placement is left to `make`. Revision 4's patches with the register bus suite, the
 overflow count cases at 6.66 ns and the model's cases of revision 2, the unit cases and bench runs of revisions 3
-and 4, revision 4's two repairs seen to fail with revision 3's rules put back (`make rev4-ci`) and its lock, design
+and 4, revision 4's three repairs seen to fail with the earlier rules put back (`make rev4-ci`) and its lock, design
 and bench checks at 6.66 ns run as a chain of their own. The steps run in six chains side by side (`CI_CHAINS` in the
 Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean
 clone of `ca1b7ed` with an empty home folder it took 14 min 44 s (31 steps, all passed) on this machine.
@@ -605,7 +622,7 @@ then the checks that read each clock's sign-off runs, the worst paths, the hand-
 In run 31 `make` took 14 minutes and `make signoff` (then revision 3's) 42 minutes. `make signoff-release-1.5` signs
 off release 1.5's four configurations as run 31 did, and `make signoff-release-1.4` release 1.4's as run 29 did.
 `make -f eco/rev4/rev4.mk rev4-units`, `rev4-bench`, `rev4-bad` and `rev4-mutant-answers` run revision 4's unit
-suites, its bench list, its repairs against revision 3's rules and the answers to the surviving mutants, and
+suites, its bench list, its repairs against the earlier rules and the answers to the surviving mutants, and
 `eco/rev3/rev3.mk` does the same for revision 3. The model's grids run from `build/rev4/src` as
 `python3 model/gen_cases.py --sweep FILE --grid half` (or `lock`, `envelope`, `corner`).
 `make -f checks/rev2_checks.mk REV2_CLOCK=150mhz rev2-new-paths` (or `136mhz`) times the paths through revision 2's
