@@ -135,5 +135,7 @@ corners, both modes, the hold slack of ``apb_wdata[22]``, ``[23]`` and ``[31]`` 
 session's, against the 4 ps that the check allows (slacks of 0.32 to 0.57 ns). The bad Liberty is refused as
 expected. The cause was not traced; it is open.
 
-Not run in run 33: the release run, the top's DRC to its end, density at either level, and CI of the final commit
-(see the README).
+CI on a clean clone of ``5a67ce9`` with an empty home folder passed all 31 steps in 14 min 50 s, among them
+``rev4-ci`` with its six refusals and the lock, design and bench checks of both revision 4 levels at 6.66 ns.
+
+Not run in run 33: the release run, the top's DRC to its end, and density at either level.

@@ -54,6 +54,8 @@ record runs of the lanes on `1092c1f` and of the tops on `6473a9d`, every check 
 - the own checks on both layouts and on the sign-off runs at both clocks pass (trunks, scan shift, four-state reset,
   loop latency, strict antennas, spares, current density, flat timing, port latency); the scan shift check now
   follows up to 24 repeaters between chain members, where the routed top has nine
+- CI on a clean clone of `5a67ce9` with an empty home folder: 31 steps passed in 14 min 50 s, `rev4-ci` with its six
+  refusals among them; later commits add documents and records only
 - the lane's DRC, run alone at 6.66 ns, passed (3 of 3 items); the top's DRC, density and the release run were not
   completed for revision 4
 
@@ -624,7 +626,7 @@ off release 1.5's four configurations as run 31 did, and `make signoff-release-1
 `make -f eco/rev4/rev4.mk rev4-units`, `rev4-bench`, `rev4-bad` and `rev4-mutant-answers` run revision 4's unit
 suites, its bench list, its repairs against the earlier rules and the answers to the surviving mutants, and
 `eco/rev3/rev3.mk` does the same for revision 3. The model's grids run from `build/rev4/src` as
-`python3 model/gen_cases.py --sweep FILE --grid half` (or `lock`, `envelope`, `corner`).
+`python3 model/gen_cases.py --sweep FILE --grid half` (or `edge`, `lock`, `envelope`, `corner`).
 `make -f checks/rev2_checks.mk REV2_CLOCK=150mhz rev2-new-paths` (or `136mhz`) times the paths through revision 2's
 new and rerouted nets on that clock's sign-off parasitics, and `make -f eco/rev2/rev2.mk rev2-mutant-answers` kills
 each surviving mutant on the revision 2 tree.
