@@ -133,7 +133,11 @@ Hand-off sets (``make rev4-handoff``): at both clocks the views are present and 
 slacks agree with sign-off (24 figures within bounds), but **the top's own Liberty fails**: at the slow and typical
 corners, both modes, the hold slack of ``apb_wdata[22]``, ``[23]`` and ``[31]`` is 4.2 to 5.0 ps above the reference
 session's, against the 4 ps that the check allows (slacks of 0.32 to 0.57 ns). The bad Liberty is refused as
-expected. The cause was not traced; it is open.
+expected. The set's comparison with a model written without the hand-off's timer setting (``tools/handoff_model.tcl``,
+each input of a gate timed alone) shows that setting as the source: without it the same three ports come out 1.2 to
+2.7 ps pessimistic, and every port of the top lies within the check's bounds (2.6 ps optimistic at most,
+``build/checks/rev4_150mhz/handoff_unset/compare.rpt``). The setting was kept, since earlier sets needed it, and why it
+turns these three hold arcs optimistic was not traced; the item is open.
 
 CI on a clean clone of ``5a67ce9`` with an empty home folder passed all 31 steps in 14 min 50 s, among them
 ``rev4-ci`` with its six refusals and the lock, design and bench checks of both revision 4 levels at 6.66 ns.

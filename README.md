@@ -44,7 +44,9 @@ record runs of the lanes on `1092c1f` and of the tops on `6473a9d`, every check 
   R4-6). On the same corner revision 4's first rule failed 6 of 2,000 inner lanes at 0x605 in a traced model run
 - **open**: the top's own Liberty in the hand-off sets is 4.2 to 5.0 ps optimistic on the hold of three APB write
   data ports at the slow and typical corners, against the check's 4 ps (slacks of 0.32 to 0.57 ns); the views and
-  the netlist's port slacks pass at both clocks. Not traced
+  the netlist's port slacks pass at both clocks. Written without the hand-off's timer setting (each gate input timed
+  alone), the same ports come out 1.2 to 2.7 ps pessimistic and every port is within bounds; why the setting turns
+  these arcs optimistic is not traced
 - in the half grid (20,000 clean lanes near half a sample) no lane stayed at the false lock point; 8 count as late
   through one burst of 4 to 7 detection errors in their data, whose source is not traced (open). The lock grid
   locks 5,120 of 5,120 (slowest 2,431), every lane inside the envelope locked (slowest 2,371), and 60 of 60 at 0.6%
