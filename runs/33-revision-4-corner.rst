@@ -116,8 +116,10 @@ The lanes leave only ``mutants`` open (design review, R4-4); the tops leave ``lv
 clean, since its run is not signed off) and ``levels`` (the lane's report is not PASS) open. Static drop is 0.080%
 and 0.161% at 6.66 ns, lane and top; 79,793 cells in all levels. The verdicts read PARTIAL because ``drc`` was left
 out; every failing item is on ``signoff/pending``. The lane's ``drc`` ran alone at 6.66 ns and passed (3 of 3 items,
-18 min, ``runs/33/drc-lane.txt``; the SRAM is a black box and density was not checked). The top's ``drc`` was started
-alone and had not finished when this record was written. No release run was made: the lanes miss the mutant bar.
+18 min, ``runs/33/drc-lane.txt``; the SRAM is a black box and density was not checked). The top's ``drc`` ran alone at 6.66 ns
+(86 min, ``runs/33/drc-top.txt``) and failed one item, ``metal1_pin_Offgrid`` with 4,096 markers inside the lanes'
+north SRAM, the rule and count of revision 2's top, where every marker lay on a Metal1 pin box of the kit's SRAM cell
+``RM_IHPSG13_1P_BLDRV`` (run 29); the other three items passed. It is listed in ``signoff/pending``. No release run was made: the lanes miss the mutant bar.
 
 Own checks and hand-off sets
 ----------------------------
@@ -142,4 +144,4 @@ turns these three hold arcs optimistic was not traced; the item is open.
 CI on a clean clone of ``5a67ce9`` with an empty home folder passed all 31 steps in 14 min 50 s, among them
 ``rev4-ci`` with its six refusals and the lock, design and bench checks of both revision 4 levels at 6.66 ns.
 
-Not run in run 33: the release run, the top's DRC to its end, and density at either level.
+Not run in run 33: the release run and density at either level.

@@ -37,7 +37,7 @@ record runs of the lanes on `1092c1f` and of the tops on `6473a9d`, every check 
 - **open**: the lanes catch 25 of 30 mutants with the design's own bench (83.3% against 85%). Of the five survivors,
   6, 9 and 13 are killed by unit cases (`rev4-mutant-answers`), 7 is reasoned harmless and 26 (rest at the fourth
   move) needs a lane moved five times, which no case gives (design review, R4-4). The tops' `lvs` and `levels` fail
-  only because the lane's run is not signed off. All six items stand in `signoff/pending`, and no release run was made
+  only because the lane's run is not signed off. These items stand in `signoff/pending`, and no release run was made
 - **open**: in the model's grid `edge` (24,000 lanes at the envelope's corner, both `LOOP_SHIFT` settings), two inner
   lanes of 6,000 at 0x605 missed the lock time with hundreds of errors, and a third locked at symbol 4,070; no outer
   lane and no lane at 0x80C made more than 8 errors in its data (design plan, "Operating envelope"; design review,
@@ -58,8 +58,9 @@ record runs of the lanes on `1092c1f` and of the tops on `6473a9d`, every check 
   follows up to 24 repeaters between chain members, where the routed top has nine
 - CI on a clean clone of `5a67ce9` with an empty home folder: 31 steps passed in 14 min 50 s, `rev4-ci` with its six
   refusals among them; later commits add documents and records only
-- the lane's DRC, run alone at 6.66 ns, passed (3 of 3 items); the top's DRC, density and the release run were not
-  completed for revision 4
+- DRC, run alone at 6.66 ns: the lane passed (3 of 3 items); the top failed only `metal1_pin_Offgrid`, 4,096 markers
+  inside the lanes' north SRAM, the rule and count of revision 2's top, where every marker lay on a pin box of the
+  kit's SRAM cell (run 29; listed in `signoff/pending`, not waived). Density and the release run were not run
 
 <img src="doc/images/rdc_top_rev4.png" width="200" alt="Revision 4's top: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
