@@ -62,6 +62,6 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 32,2026-12-23,rdc_lane-rev4,record,0.984,0.000,0.076,,,,SIGNOFF FAIL at 7.35 ns (28 passed; mutants 25 of 30; drc not run); revision 4 record run
 32,2026-12-23,rdc_top-rev4,record,0.552,0.000,0.085,,,,SIGNOFF FAIL at 7.35 ns (29 passed; lvs and levels on the lane's run; drc not run); revision 4 record run
 33,2026-12-23,rdc_lane_150mhz-rev4,record,0.233,0.000,0.076,,,,SIGNOFF PARTIAL (28 passed; mutants 25 of 30 against 85% open; drc run alone: passed); revision 4 at the envelope's corner
-33,2026-12-23,rdc_top_150mhz-rev4,record,0.328,0.000,0.118,,,,SIGNOFF PARTIAL (29 passed; lvs and levels open on the lane's unsigned run; drc not run); top ECO sizes the test-mode driver
+33,2026-12-23,rdc_top_150mhz-rev4,record,0.328,0.000,0.118,,,,SIGNOFF PARTIAL (29 passed; lvs and levels open on the lane's unsigned run; drc run alone: metal1_pin_Offgrid in the SRAM, pending); top ECO sizes the test-mode driver
 33,2026-12-23,rdc_lane-rev4,record,0.923,0.000,0.076,,,,SIGNOFF PARTIAL at 7.35 ns (28 passed; mutants 25 of 30 open; drc not run)
 33,2026-12-23,rdc_top-rev4,record,0.568,0.000,0.118,,,,SIGNOFF PARTIAL at 7.35 ns (29 passed; lvs and levels open; drc not run)
