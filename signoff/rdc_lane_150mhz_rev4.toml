@@ -53,4 +53,4 @@ reason = "registers are whole 32-bit words at word addresses, so the byte offset
 [[extra_bench]]
 top = "rdc_tb"
 files = ["build/rev4/src/rtl/rdc_top.v", "build/rev4/src/rtl/rdc_sync2.v", "build/rev4/src/rtl/rdc_reset_sync.v", "build/rev4/src/rtl/rdc_afe_port.v", "build/rev4/src/rtl/rdc_sync_detect.v", "build/rev4/src/rtl/rdc_skew.v", "build/rev4/src/rtl/rdc_merge.v", "build/rev4/src/rtl/rdc_out_fifo.v", "build/rev4/src/rtl/rdc_fmt_port.v", "build/rev4/src/rtl/rdc_apb_slave.v", "build/rev4/src/rtl/rdc_bridge_core.v", "build/rev4/src/rtl/rdc_regbus.v", "build/rev4/src/tb/rdc_tb.sv"]
-plusargs = ["+test=edge_rate_low", "+test=edge_rate_high", "+test=edge_rate_mixed", "+test=lock_clean", "+test=lock_hover", "+test=lock_corner", "+test=level_write"]
+plusargs = ["+test=edge_rate_low", "+test=edge_rate_high", "+test=edge_rate_mixed", "+test=lock_clean", "+test=lock_hover", "+test=lock_corner", "+test=lock_pull", "+test=lock_slip", "+test=level_write"]

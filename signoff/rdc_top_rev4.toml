@@ -76,4 +76,4 @@ reason = "each domain's reset indication reaches the other domain only through a
 [[extra_bench]]
 top = "rdc_tb"
 files = ["build/rev4/src/tb/rdc_tb.sv"]
-plusargs = ["+test=edge_rate_low", "+test=edge_rate_high", "+test=edge_rate_mixed", "+test=stall_clear", "+test=lost_lead_mark", "+test=stall_long", "+test=stall_queued", "+test=lock_clean", "+test=lock_hover", "+test=lock_corner", "+test=level_write"]
+plusargs = ["+test=edge_rate_low", "+test=edge_rate_high", "+test=edge_rate_mixed", "+test=stall_clear", "+test=lost_lead_mark", "+test=stall_long", "+test=stall_queued", "+test=lock_clean", "+test=lock_hover", "+test=lock_corner", "+test=lock_pull", "+test=lock_slip", "+test=level_write"]

@@ -1,6 +1,6 @@
 --- a/model/dsp.py
 +++ b/model/dsp.py
-@@ -11,18 +11,30 @@
+@@ -11,18 +11,34 @@
  
  # HANG-UP DETECTOR
  # While the lane acquires, the slicer errors above 5/16 LEVEL are counted over windows of symbols. Symbols
@@ -12,12 +12,15 @@
 +# at level 0 are left out, so that a silent input never completes a window. A window with many errors adds
 +# one to a run, a window with some keeps the run and a quieter one clears it. A run of three moves the phase
 +# by half a sample, off the timing detector's false lock point, but only while the window's last quarter
-+# still holds errors, because a lane that has just left the false point would be moved back onto it, and
-+# only while the loop's frequency lies below HANGUP_FREQ, because a lane whose integrator has learned an
-+# offset is pulling in, and its errors come from the phase lag of the pull-in, not from the false point. A
-+# window with few errors puts the detector to rest until TR_EN is cleared, and so do the sixth move and the
-+# end of the eighteenth window, which keep a lane beyond the specified crosstalk from being moved in its data.
-+# While the detector watches the lane, the loop's integrator is held at INTEG_FLOOR or above: a symbol rate
++# still holds errors, because a lane that has just left the false point would be moved back onto it; only
++# while the loop's frequency lies below HANGUP_FREQ, because a lane
++# whose integrator has learned an offset is pulling in, and its errors come from the pull-in, not from the
++# false point. HANGUP_QUIET windows in a row with few errors put the detector to rest until TR_EN is cleared,
++# since a lane at the false point can show one such window, and so do the sixth move and the end of the eighteenth
++# window, which keep a lane beyond the specified crosstalk from being moved in its data.
++# While the detector watches the lane, the integral path takes one step of KI less, twice its gain, since with
++# crosstalk from unlocked neighbors and noise a lane at the envelope's 0.5% could otherwise take thousands of symbols
++# to learn its frequency, and the loop's integrator is held at INTEG_FLOOR or above: a symbol rate
 +# above the sample rate is outside the design, and with crosstalk and noise the detector error of an unlocked
 +# lane could otherwise hold the integrator on the wrong side for thousands of symbols. The floor lies a little
 +# below 0, so that a lane at 0% keeps its excursions on both sides while it acquires.
@@ -27,6 +30,7 @@
 -HANGUP_RUN = 3                   # windows in a row
 -HANGUP_MOVES = 3
 -HANGUP_WINDOWS = 12              # windows after TR_EN is set, after which the detector rests
++HANGUP_QUIET = 2                 # such windows in a row put the detector to rest
 +HANGUP_KEEP = 24                 # at least this many keep the run
 +HANGUP_HIGH = 36                 # at least this many add to it
 +HANGUP_RUN = 3
@@ -40,7 +44,7 @@
  
  # REGISTER DEFAULTS
  # KP = 0 is the strongest proportional path. With KI = 1 a signal of 20 LSB per level step locks at
-@@ -175,6 +187,7 @@
+@@ -175,6 +191,7 @@
          self.last_z = 0
          self.last_m = 0
          self.integ = 0
@@ -48,34 +52,50 @@
          self.prop = 0
          self.w = 0
  
-@@ -187,6 +200,7 @@
+@@ -186,7 +203,9 @@
+         self.hd_hits = 0
          self.hd_high = 0
          self.hd_moves = 0
++        self.hd_quiet = 0
          self.hd_windows = 0
 +        self.hd_recent = 0
          self.rest = 0
          self.jump = 0
  
-@@ -320,6 +334,9 @@
+@@ -263,7 +282,7 @@
+                     b = 1
+                     stuff = 1
+                 else:
+-                    mu = 0
++                    # no spare sample left: the phase wraps on the same base point and one symbol is dropped
+                     clamp = 1
+             elif total >= PHASE_ONE:
+                 if self.b == 1:
+@@ -319,7 +338,11 @@
+         integ, prop = self.integ, self.prop
          if self.ted_valid:
              if cfg["tr_en"]:
-                 integ = sat(self.integ + ((self.ted_e << 4) >> cfg["ki"]), 24)
+-                integ = sat(self.integ + ((self.ted_e << 4) >> cfg["ki"]), 24)
++                ki = cfg["ki"] - 1 if not self.rest and cfg["ki"] > 0 else cfg["ki"]
++                integ = sat(self.integ + ((self.ted_e << 4) >> ki), 24)
 +                if not self.rest and integ < INTEG_FLOOR:
 +                    integ = INTEG_FLOOR
 +                    self.floor_holds += 1
              prop = (self.ted_e << 4) >> cfg["kp"]
          w = sat((self.integ >> 8) + (self.prop if cfg["tr_en"] else 0), 16)
  
-@@ -329,21 +346,28 @@
+@@ -329,21 +352,31 @@
              error = self.sl_z - self.sl_m * self.sl_level
              hd_hit = int(abs(error) > (self.sl_level >> 2) + (self.sl_level >> 4))
              hd_count = int(self.sl_m != 0)
 -        hd_symbols, hd_hits, hd_high = self.hd_symbols, self.hd_hits, self.hd_high
 +        hd_symbols, hd_hits, hd_high, hd_recent = self.hd_symbols, self.hd_hits, self.hd_high, self.hd_recent
          hd_windows, hd_moves, rest, jump = self.hd_windows, self.hd_moves, self.rest, 0
++        hd_quiet = self.hd_quiet
          if not cfg["tr_en"]:
 -            hd_symbols = hd_hits = hd_high = hd_windows = hd_moves = rest = 0
 +            hd_symbols = hd_hits = hd_high = hd_recent = hd_windows = hd_moves = rest = 0
++            hd_quiet = 0
          elif self.hd_valid and self.hd_count and not self.rest:
              hd_symbols = (self.hd_symbols + 1) % HANGUP_WINDOW
              hd_hits = min(self.hd_hits + self.hd_hit, HANGUP_SATURATE)
@@ -91,26 +111,82 @@
 +                jump = int(hd_high == HANGUP_RUN and hd_recent == HANGUP_RECENT_HITS
 +                           and (self.integ >> 8) < HANGUP_FREQ)
                  hd_moves = self.hd_moves + jump
++                hd_quiet = self.hd_quiet + 1 if hd_hits < HANGUP_LOCKED else 0
                  hd_windows = self.hd_windows + 1
-                 rest = int(hd_hits < HANGUP_LOCKED or hd_moves == HANGUP_MOVES or hd_windows == HANGUP_WINDOWS)
+-                rest = int(hd_hits < HANGUP_LOCKED or hd_moves == HANGUP_MOVES or hd_windows == HANGUP_WINDOWS)
++                rest = int(hd_quiet >= HANGUP_QUIET or hd_moves == HANGUP_MOVES or hd_windows == HANGUP_WINDOWS)
                  hd_high = 0 if jump else hd_high
                  hd_hits = 0
 +                hd_recent = 0
  
          # gain and offset loops
          a1_err, a1_m = self.a1_err, self.a1_m
-@@ -435,7 +459,7 @@
+@@ -435,7 +468,8 @@
          self.ted_e, self.last_z, self.last_m = ted_e, last_z, last_m
          self.integ, self.prop, self.w = integ, prop, w
          self.hd_hit, self.hd_count, self.hd_symbols, self.hd_hits = hd_hit, hd_count, hd_symbols, hd_hits
 -        self.hd_high, self.hd_windows, self.hd_moves = hd_high, hd_windows, hd_moves
 +        self.hd_high, self.hd_windows, self.hd_moves, self.hd_recent = hd_high, hd_windows, hd_moves, hd_recent
++        self.hd_quiet = hd_quiet
          self.rest, self.jump = rest, jump
          self.a1_err, self.a1_m = a1_err, a1_m
          self.a2_product, self.a2_err = a2_product, a2_err
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -165,6 +165,11 @@
+@@ -78,7 +78,8 @@
+                  broken=None, impairments=None, xt_enable=True, loops=False, equalizer=False,
+                  exact=True, predict=False, phases=(("on", True),), acquire_random=RANDOM_PREAMBLE,
+                  planted=(), tail=TAIL, tail_changes=None, wanted=None, kp=KP, ki=KI, search=True,
+-                 idle=IDLE_PREAMBLE, loop_shift=AGC_SHIFT | OFS_SHIFT << 8, recentre=False):
++                 idle=IDLE_PREAMBLE, loop_shift=AGC_SHIFT | OFS_SHIFT << 8, recentre=False, sweep_tracks=False,
++                 trials=12):
+         self.name = name
+         self.seed = seed
+         self.sector_words = sector_words
+@@ -104,6 +105,8 @@
+         self.idle = idle                # symbols of 4T pattern after the random preamble
+         self.loop_shift = loop_shift    # None leaves TR_GAIN and LOOP_SHIFT at reset, with kp and ki at 0 and 1
+         self.recentre = recentre        # some canceller must have recentred when the counters are read
++        self.sweep_tracks = sweep_tracks  # tracks and noise drawn from the seed as the envelope sweep draws them
++        self.trials = trials            # seeds tried by the search
+ 
+ 
+ # CASES
+@@ -121,8 +124,12 @@
+ 
+ 
+ # PHASE CLAMP RECORDS
+-# Lane 3 of phase_wrap clamps for a while in its preamble and recovers, and lanes 1 and 2 are driven
+-# past the symbol rate after their data and clamp in every cycle from then on.
++# Lane 3 of phase_wrap locks at 0%, and its symbols then come 0.3% early for 1,000 symbols after the hang-up
++# detector has come to rest: it wraps its phase at the spare sample's end in its preamble and locks again at 0.1%.
++# Lanes 1 and 2 are driven past the symbol rate after their data and wrap again and again from then on, at most
++# CLAMP_REPEAT cycles apart up to the end of the model's run.
++CLAMP_REPEAT = 1024
++
+ 
+ def transient_then_persistent(records):
+     transient = records[3]["last"] is not None and records[3]["last"] < records[3]["data_start"]
+@@ -151,13 +158,15 @@
+                                  dc=DC, gain=GAIN),
+          loops=True, equalizer=True),
+     Case("phase_wrap", seed=17, offsets=(0, 30, 60, 90), acquire_random=3000, tail=1500,
+-         impairments=impairments(periods=(1.0, 1.0, 1.001, 1.005), phases=(0.0, 0.995, 0.0, 0.0), dc=DC, gain=GAIN,
+-                                 changes={3: [(1000, 0.997), (2000, 1.005)]}),
++         impairments=impairments(periods=(1.0, 1.0, 1.001, 1.0), phases=(0.0, 0.995, 0.0, 0.0), dc=DC, gain=GAIN,
++                                 changes={3: [(1200, 0.997), (2200, 1.001)]}),
+          tail_changes={1: [(100, 0.995)], 2: [(100, 0.995)]}, loops=True, equalizer=True,
+          wanted=transient_then_persistent),
++    # Lane 0's data begin 3,500 symbols in, at 0.5% with KP 1 and KI 3, which is outside the envelope's lock time
++    # and loop gains: most draws leave a lane short of lock there, and the search takes up to 24.
+     Case("sector_queue", seed=18, sectors=2, offsets=(0, 5000, 10000, 15000),
+          impairments=impairments(periods=(1.005,) * 4, phases=(0.1, 0.6, 0.3, 0.9), xt=0.05, dc=DC, gain=GAIN),
+-         loops=True, planted=(5000, LAST_MARK), recentre=True),
++         loops=True, planted=(5000, LAST_MARK), recentre=True, trials=24),
+     Case("lost_lead_mark", seed=19, sector_words=523, sectors=3, offsets=(8266, 0, 9000, 9040), broken={1: (1,)},
+          impairments=impairments(dc=DC, gain=GAIN, xt=0.05), loops=True),
+     # Clean samples at one bit a cycle for the long formatter stall: eleven sectors back to back, lane 2's marks
+@@ -165,6 +174,11 @@
      # the seed is taken as drawn and the bench judges the words against the model's detection.
      Case("stall_long", seed=19, sector_words=499, sectors=11, offsets=(2500, 1300, 0, 3773),
           impairments=impairments(noise=0.0), xt_enable=False, loops=True, exact=False, predict=True, search=False),
@@ -122,7 +198,7 @@
  ]
  
  # OPERATING ENVELOPE CORNERS
-@@ -197,6 +202,23 @@
+@@ -197,12 +211,54 @@
           impairments=impairments(phases=(0.45, 0.468, 0.526, 0.55), noise=0.0, dc=(1.5, -0.88, -1.23, -2.0),
                                   gain=(1.02, 0.984, 1.025, 0.97)),
           xt_enable=False, loops=True, search=False),
@@ -145,8 +221,92 @@
 +         loops=True, exact=False, predict=True, search=False),
  ]
  
++# LOCK WHILE PULLING IN
++# The envelope sweep's point of seed 304 at the corner, drawn as the sweep draws it: 125 words after a random
++# preamble of the specified lock time, every lane at 0.5% with 5% crosstalk from each neighbor and 2 LSB of noise.
++# Lane 1 pulls its integrator in slowly, and a detector that moves it while it does so takes it past symbol 4,000.
++CASES += [
++    Case("lock_pull", seed=304, sector_words=125, offsets=(0, 0, 0, 0), acquire_random=EDGE_LOCK, idle=0, kp=0,
++         ki=1, loop_shift=None,
++         impairments=impairments(periods=(1.005,) * 4, phases=(0.506199, 0.539886, 0.488318, 0.512648), xt=EDGE_XT,
++                                 noise=EDGE_NOISE, dc=DC, gain=GAIN),
++         loops=True, exact=False, predict=True, search=False, sweep_tracks=True),
++]
++
++# SLIP AT THE SPARE SAMPLE'S END
++# Lanes 0 and 2 lock with their stuff taken (phase 0.7), and their symbols then come one sample early over 200
++# symbols of the preamble, which takes them past the spare sample. Each must drop a symbol and lock again before
++# its mark, where a lane held at the end of the spare sample stays half a sample off.
++CASES += [
++    Case("lock_slip", seed=2207, offsets=(0, 1, 2, 3), acquire_random=EDGE_LOCK, idle=0, kp=0, ki=1, loop_shift=None,
++         impairments=impairments(phases=(0.7, 0.45, 0.7, 0.55), noise=0.5, dc=(1.5, -0.44, 0.5, -2.0),
++                                 gain=(1.02, 1.0076, 1.0, 1.03),
++                                 changes={0: [(2000, 0.995), (2200, 1.0)], 2: [(1500, 0.995), (1700, 1.0)]}),
++         xt_enable=False, loops=True, exact=False, predict=True, search=False),
++]
  
-@@ -570,6 +592,8 @@
+ # TRACKS AND SIGNAL
+ 
+ def build_tracks(case, rng):
++    if case.sweep_tracks:
++        return sweep_tracks(case, rng)
+     tracks = []
+     for lane in range(4):
+         preamble = case.acquire_random + case.idle + case.offsets[lane]
+@@ -223,6 +279,22 @@
+     return tracks
+ 
+ 
++def sweep_tracks(case, rng):
++    # one sector each after the same random preamble, drawn in the envelope sweep's order, so that a sweep point's
++    # seed gives the same tracks and, through the same channel call, the same noise
++    tracks = []
++    for _ in range(4):
++        track = channel.Track(rng, case.sector_words, 1, case.acquire_random)
++        track.bits[:case.acquire_random] = rng.integers(0, 2, case.acquire_random, dtype=np.uint8)
++        track.extend(len(track.bits) + case.tail)
++        tracks.append(track)
++    for track in tracks:
++        found = channel.detected_marks(track.bits, 32 * case.sector_words)
++        if found != track.mark_ends:
++            raise RuntimeError("%s: sync pattern found at %s, intended %s" % (case.name, found, track.mark_ends))
++    return tracks
++
++
+ def truth_words(case, tracks):
+     words = []
+     boundaries = []
+@@ -299,14 +371,16 @@
+     window = {}
+     clamps = [{"last": None, "run_from": None} for _ in range(4)]
+ 
++    # run_from is the first clamp of a series that goes on at most CLAMP_REPEAT cycles apart to the end of the run
+     def trace(cycle, lanes, outputs):
+         for number, out in enumerate(outputs):
+             record = clamps[number]
++            index = cycle - QUIET
+             if out["phase_clamp"]:
+-                record["last"] = cycle - QUIET
+-                if record["run_from"] is None:
+-                    record["run_from"] = cycle - QUIET
+-            else:
++                if record["last"] is None or index - record["last"] > CLAMP_REPEAT:
++                    record["run_from"] = index
++                record["last"] = index
++            elif record["last"] is not None and index - record["last"] > CLAMP_REPEAT:
+                 record["run_from"] = None
+         if cycle < window_start:
+             return
+@@ -418,7 +492,7 @@
+ 
+ def generate(case):
+     report = []
+-    for trial in range(12 if case.search else 1):
++    for trial in range(case.trials if case.search else 1):
+         seed = case.seed + 1000 * trial
+         tracks, analog, truth, boundaries, data_end, results = attempt(case, seed)
+         for label, _, words, top, window, errors, _, clamps in results:
+@@ -570,6 +644,8 @@
  SWEEP_PREAMBLE = 4000
  RESET_SHIFTS = 0x605             # LOOP_SHIFT after reset
  CASE_SHIFTS = AGC_SHIFT | OFS_SHIFT << 8
@@ -155,7 +315,140 @@
  LOCK_PHASE_SETS = [WORST_PHASES, (0.468, 0.526, 0.48, 0.52)] + PHASE_SETS[:2]
  
  
-@@ -658,6 +682,26 @@
+@@ -623,6 +699,132 @@
+     return rows
+ 
+ 
++# ENVELOPE GRIDS WITH DRAWN AFE ERRORS
++# Each draw gives four starting phases between 0.45 and 0.55 samples, AFE gains between 0.97 and 1.03 and offsets
++# between -2 and 1.5 LSB, and LOOP_SHIFT 0x605 or 0x80C by turns; the lanes run as in the sweep above. A lane counts
++# as locked from the end of the last 64-bit block that matches the track at no bit shift near its own with fewer than
++# 16 errors, or in which it slips to another shift, so that a lane that locks and later stays out of lock, or slips
++# and locks again, counts from its last loss; single detection errors after that are its errors.
++DRAWN_GRIDS = {
++    # name: periods (a tuple for each lane, or None for 0 and 0.5% drawn lane by lane), crosstalk, noise, EQ_TAPS
++    "drawn_corner": ((1.005,) * 4, EDGE_XT, EDGE_NOISE, EQ_TAPS),
++    "drawn_zero": ((1.0,) * 4, EDGE_XT, EDGE_NOISE, EQ_TAPS),
++    "drawn_quarter": ((1.0025,) * 4, EDGE_XT, EDGE_NOISE, EQ_TAPS),
++    "drawn_mixed": (None, EDGE_XT, EDGE_NOISE, EQ_TAPS),
++    "drawn_taps11": ((1.005,) * 4, EDGE_XT, EDGE_NOISE, 11),
++    "drawn_clean0": ((1.0,) * 4, 0.0, 0.0, EQ_TAPS),
++    "drawn_clean01": ((1.001,) * 4, 0.0, 0.0, EQ_TAPS),
++    "drawn_clean025": ((1.0025,) * 4, 0.0, 0.0, EQ_TAPS),
++    "drawn_clean05": ((1.005,) * 4, 0.0, 0.0, EQ_TAPS),
++}
++DRAWN_BLOCK = 64
++DRAWN_BAD = 16                   # errors in a block that count it out of lock
++DRAWN_NEAR = 16                  # bit shifts on either side of the lane's own
++
++
++def drawn_point(grid, point_seed):
++    periods, xt, noise, taps = DRAWN_GRIDS[grid]
++    draw = np.random.default_rng(point_seed)
++    phases = tuple(round(float(phase), 6) for phase in draw.uniform(0.45, 0.55, 4))
++    gains = tuple(round(float(gain), 4) for gain in draw.uniform(0.97, 1.03, 4))
++    offsets = tuple(round(float(offset), 3) for offset in draw.uniform(-2.0, 1.5, 4))
++    if periods is None:
++        periods = tuple(float(period) for period in draw.choice([1.0, 1.005], 4))
++    return periods, phases, gains, offsets, xt, noise, taps, RESET_SHIFTS if point_seed % 2 == 0 else CASE_SHIFTS
++
++
++def drawn_lock(detected, truth, data_start):
++    detected = np.asarray(detected, dtype=np.uint8)
++    tail = slice(data_start, len(truth) - TAIL)
++    best = None
++    for shift in range(SWEEP_SHIFTS):
++        if len(detected) < shift + len(truth) - TAIL:
++            break
++        wrong = int(np.count_nonzero(detected[shift:][tail] != truth[tail]))
++        if best is None or wrong < best[0]:
++            best = (wrong, shift)
++    if best is None:
++        return None, None, None
++    own = best[1]
++    lock, slips, errors, current = 0, 0, 0, None
++    for start in range(0, len(truth) - TAIL - DRAWN_BLOCK, DRAWN_BLOCK):
++        counts = {}
++        for shift in range(max(0, own - DRAWN_NEAR), own + DRAWN_NEAR + 1):
++            if start + shift + DRAWN_BLOCK <= len(detected):
++                counts[shift] = int(np.count_nonzero(detected[start + shift:start + shift + DRAWN_BLOCK]
++                                                     != truth[start:start + DRAWN_BLOCK]))
++        if not counts or min(counts.values()) >= DRAWN_BAD:
++            lock, current, errors = start + DRAWN_BLOCK, None, 0
++            continue
++        if current is not None and counts.get(current, DRAWN_BAD) >= DRAWN_BAD:
++            slips += 1
++            lock, errors = start, 0
++        if current is None or counts.get(current, DRAWN_BAD) >= DRAWN_BAD:
++            current = min(counts, key=counts.get)
++        if start >= data_start:
++            errors += counts[current]
++    return lock, slips, errors
++
++
++def drawn_sweep_point(point):
++    grid, point_seed = point
++    periods, phases, gains, offsets, xt, noise, taps, loop_shift = drawn_point(grid, point_seed)
++    rng = np.random.default_rng(point_seed)
++    tracks = []
++    for _ in range(4):
++        track = channel.Track(rng, SWEEP_WORDS, 1, SWEEP_PREAMBLE)
++        track.bits[:SWEEP_PREAMBLE] = rng.integers(0, 2, SWEEP_PREAMBLE, dtype=np.uint8)
++        track.extend(len(track.bits) + TAIL)
++        tracks.append(track)
++    case = Case("sweep", point_seed, impairments=impairments(periods=periods, phases=phases, noise=noise, dc=offsets,
++                                                             gain=gains, xt=xt),
++                loops=True, kp=0, ki=1, loop_shift=loop_shift)
++    cycles = int(np.ceil(len(tracks[0].bits) * max(periods))) + channel.LEAD_SAMPLES
++    analog = channel.channel(tracks, case.impairments, cycles, rng)
++    lanes = run_lanes(analog, lane_configs(case, setup_writes(case, True)), quiet=QUIET, eq_taps=taps)
++    rows = []
++    for number, (lane, track) in enumerate(zip(lanes, tracks)):
++        lock, slips, errors = drawn_lock(lane.bits, track.bits, SWEEP_PREAMBLE + channel.MARK_BITS)
++        rows.append((grid, point_seed, number, periods[number], phases[number], gains[number], offsets[number],
++                     loop_shift, lock, slips, errors, len(lane.jumps), lane.clamps))
++    return rows
++
++
++def drawn_sweep(jobs, grid, seeds, draws, output):
++    points = [(grid, seed * 1000 + draw) for seed in seeds for draw in range(draws)]
++    groups = {}
++    with Pool(jobs) as pool, open(output, "w") as handle:
++        handle.write("grid,seed,lane,period,phase,gain,offset,loop_shift,lock,slips,errors_after_lock,moves,clamps\n")
++        for rows in pool.imap_unordered(drawn_sweep_point, points):
++            for row in rows:
++                handle.write(",".join("" if value is None else str(value) for value in row) + "\n")
++                inner = 0 < row[2] < 3
++                group = groups.setdefault((row[3], row[7], inner), [0, 0, 0, 0, 0, 0])
++                group[0] += 1
++                if row[8] is None or row[8] > SWEEP_PREAMBLE:
++                    group[1] += 1
++                else:
++                    group[2] = max(group[2], row[8])
++                    group[3] += row[10]
++                group[4] += row[11]
++                group[5] += row[12] > 0
++            handle.flush()
++
++    # SUMMARY
++    # A lane counts as locked when its last loss of lock ends within the preamble of SWEEP_PREAMBLE symbols.
++    print("%-8s %-6s %-6s %6s %9s %10s %13s %6s %7s" % ("period", "shifts", "place", "lanes", "unlocked",
++                                                         "worst lock", "errors/bits", "moves", "clamped"))
++    totals = [0, 0, 0]
++    for key in sorted(groups):
++        lanes, unlocked, worst, errors, moves, clamped = groups[key]
++        bits = (lanes - unlocked) * 32 * SWEEP_WORDS
++        print("%-8.4f 0x%03x  %-6s %6d %9d %10d %6d/%-7d %6d %7d" % (
++            key[0], key[1], "inner" if key[2] else "outer", lanes, unlocked, worst, errors, bits, moves, clamped))
++        totals = [totals[0] + lanes, totals[1] + unlocked, max(totals[2], worst)]
++    print("%s: %d lanes, %d unlocked at symbol %d, slowest lock at symbol %d" % (
++        grid, totals[0], totals[1], SWEEP_PREAMBLE, totals[2]))
++
++
+ def sweep_points(grid, seeds):
+     points = []
+     if grid == "gains":
+@@ -658,6 +860,26 @@
                          for noise in (0.0, 0.5, 1.0, EDGE_NOISE):
                              points += [(period, phases, xt, noise, seed, 0, 1, False, SWEEP_PREAMBLE, 0, loop_shift)
                                         for seed in seeds]
@@ -182,15 +475,22 @@
      else:
          raise ValueError("no sweep grid %s" % grid)
      return points
-@@ -706,7 +750,7 @@
+@@ -706,9 +928,14 @@
      parser.add_argument("names", nargs="*")
      parser.add_argument("--jobs", type=int, default=4)
      parser.add_argument("--sweep", metavar="CSV", help="run the envelope sweep into CSV instead of writing cases")
 -    parser.add_argument("--grid", default="envelope", help="sweep grid: gains, envelope, corner, lock")
-+    parser.add_argument("--grid", default="envelope", help="sweep grid: gains, envelope, corner, lock, half, edge")
++    parser.add_argument("--grid", default="envelope", help="sweep grid: gains, envelope, corner, lock, half, edge, or "
++                        "one of the grids with drawn AFE errors: %s" % ", ".join(DRAWN_GRIDS))
++    parser.add_argument("--draws", type=int, default=1000, help="draws of each seed in the grids with drawn AFE errors")
      parser.add_argument("--seeds", type=int, nargs="+", default=[801, 802, 803, 804, 805])
      arguments = parser.parse_args()
++    if arguments.sweep and arguments.grid in DRAWN_GRIDS:
++        drawn_sweep(arguments.jobs, arguments.grid, arguments.seeds, arguments.draws, arguments.sweep)
++        return
      if arguments.sweep:
+         sweep(arguments.jobs, arguments.grid, arguments.seeds, arguments.sweep)
+         return
 --- a/model/stall_case.py
 +++ b/model/stall_case.py
 @@ -15,6 +15,7 @@

@@ -71,9 +71,10 @@ rev4-bench: $(REV4_SRC)/patched
 
 # EARLIER RULES PUT BACK
 # Each repair's cases must fail on a copy of the revision 4 tree in which a patch puts the earlier rule back (revision
-# 3's overflow rule and hang-up detector, and for the lock at the envelope's corner the detector and loop filter of
-# revision 4's first layout), each with its own message, and pass on the unchanged tree (rev4-units, rev4-bench). A copy
-# that fails to build, or fails without the message, counts as not refused.
+# 3's overflow rule and hang-up detector, for the lock at the envelope's corner the detector and loop filter of
+# revision 4's first layout, and for the lock while pulling in and the slip at the spare sample's end the detector, loop
+# filter and phase clamp of run 33's layout), each with its own message, and pass on the unchanged tree (rev4-units,
+# rev4-bench). A copy that fails to build, or fails without the message, counts as not refused.
 REV4_BAD := $(REV4)/bad
 
 # rule:unit suite and its cases:message of the unit suite:bench run:message of the bench run, with + for spaces; a
@@ -81,7 +82,9 @@ REV4_BAD := $(REV4)/bad
 REV4_BAD_LIST := \
 	merge_rule:top/run.py+stall_queued:^stall_queued.+FAIL$$:stall_queued:OVERFLOW_COUNT+is+[0-9]*+after+lane \
 	lock_rule:lane/run.py+lane_hover_518+lane_hover_470+lane_hover_531+lane_hover_still:^FAIL+lane_hover:lock_hover:sample+[0-9]*+lane+[0-9]:+AFE+codes \
-	corner_rule:lane/run.py+lane_corner+lane_hover_470:^FAIL+lane_:lock_corner:sample+[0-9]*+lane+[0-9]:+AFE+codes
+	corner_rule:lane/run.py+lane_corner+lane_hover_470:^FAIL+lane_:lock_corner:sample+[0-9]*+lane+[0-9]:+AFE+codes \
+	pull_rule:lane/run.py+lane_corner+lane_hangup+lane_hover_518:^FAIL+lane_:lock_pull:sample+[0-9]*+lane+[0-9]:+AFE+codes \
+	slip_rule:lane/run.py+lane_slip:^FAIL+lane_slip:lock_slip:sample+[0-9]*+lane+[0-9]:+AFE+codes
 
 .PHONY: rev4-bad
 
@@ -113,7 +116,8 @@ rev4-bad: $(REV4_SRC)/patched
 # CI
 # Revision 2's register bus suite, overflow count cases at 6.66 ns and model cases on the revision 4 tree, then the unit
 # cases of revisions 3 and 4, their bench runs and the rules put back.
-REV4_CI_RUNS := lost_lead_mark stall_long stall_queued lock_clean lock_hover lock_corner level_write stall_over stall_clear apb_regs
+REV4_CI_RUNS := lost_lead_mark stall_long stall_queued lock_clean lock_hover lock_corner lock_pull lock_slip phase_wrap level_write \
+	stall_over stall_clear apb_regs
 
 .PHONY: rev4-ci rev4-model-cases
 
@@ -132,7 +136,7 @@ rev4-ci: $(REV4_SRC)/patched
 	$(PYTHON) $(REV4_SRC)/tests/unit/top/run.py --build $(CURDIR)/$(REV4)/ci/top --jobs 4 \
 		lost_lead fast_lane sector_sweep stall_long stall_longer stall_drop stall_queued || status=1; \
 	$(PYTHON) $(REV4_SRC)/tests/unit/front/run.py --build $(CURDIR)/$(REV4)/ci/front --jobs 4 || status=1; \
-	$(PYTHON) $(REV4_SRC)/tests/unit/lane/run.py --build $(CURDIR)/$(REV4)/ci/lane --jobs 4 lane_hangup lane_hover_518 lane_hover_470 lane_hover_531 lane_hover_still lane_corner \
+	$(PYTHON) $(REV4_SRC)/tests/unit/lane/run.py --build $(CURDIR)/$(REV4)/ci/lane --jobs 4 lane_hangup lane_hover_518 lane_hover_470 lane_hover_531 lane_hover_still lane_corner lane_slip \
 		|| status=1; \
 	$(MAKE) -f eco/rev4/rev4.mk rev4-bench REV4_BENCH_RUNS="$(REV4_CI_RUNS)" || status=1; \
 	$(MAKE) -f eco/rev4/rev4.mk rev4-bad || status=1; \

@@ -26,7 +26,7 @@
      output reg        jump,          // move the phase by half a sample
      output reg        rest
  );
-@@ -55,37 +56,47 @@
+@@ -55,37 +56,51 @@
      end
  
      // WINDOWS
@@ -35,8 +35,8 @@
 +    // A window is 128 symbols away from level 0. At its end 36 errors or more add one to the run, 24 or more
 +    // keep it and fewer clear it. A run of three gives a move when the window's last 32 symbols held six errors
 +    // or more and the loop's frequency is below 80 (0.12%): a lane whose integrator has learned an offset is
-+    // pulling in, not held at the false lock point. Fewer than 16 errors, the sixth move or the eighteenth window
-+    // put the detector to rest.
++    // pulling in, not held at the false lock point. Two windows in a row with fewer than 16 errors, the sixth move
++    // or the eighteenth window put the detector to rest: a lane at the false lock point can show one such window.
      reg  [6:0] symbols;
      reg  [5:0] hits;
 +    reg  [2:0] recent;
@@ -45,6 +45,7 @@
 -    reg  [3:0] windows;
 +    reg  [2:0] moves;
 +    reg  [4:0] windows;
++    reg        quiet;
  
      wire [5:0] hits_next = (hits == 6'd63) ? hits : hits + {5'd0, hit};
 +    wire       last_quarter = (symbols[6:5] == 2'b11);
@@ -56,6 +57,7 @@
 -    wire [1:0] moves_next = moves + {1'b0, move};
 -    wire [3:0] windows_next = windows + 4'd1;
 +    wire       keep = (hits_next >= 6'd24);
++    wire       few = (hits_next[5:4] == 2'b00);
 +    wire [1:0] run_next = high ? ((run == 2'd3) ? run : run + 2'd1) : (keep ? run : 2'd0);
 +    wire       slow = freq[15] | (freq < 16'd80);
 +    wire       move = (run_next == 2'd3) & (recent_next == 3'd6) & slow;
@@ -72,6 +74,7 @@
 -            windows <= 4'd0;
 +            moves <= 3'd0;
 +            windows <= 5'd0;
++            quiet <= 1'b0;
              rest <= 1'b0;
              jump <= 1'b0;
          end else if (!tr_en) begin
@@ -83,10 +86,11 @@
 -            windows <= 4'd0;
 +            moves <= 3'd0;
 +            windows <= 5'd0;
++            quiet <= 1'b0;
              rest <= 1'b0;
              jump <= 1'b0;
          end else begin
-@@ -94,13 +105,16 @@
+@@ -94,13 +109,17 @@
                  symbols <= symbols + 7'd1;
                  if (window_end) begin
                      hits <= 6'd0;
@@ -96,7 +100,8 @@
                      windows <= windows_next;
                      jump <= move;
 -                    rest <= (hits_next[5:4] == 2'b00) | (moves_next == 2'd3) | (windows_next == 4'd12);
-+                    rest <= (hits_next[5:4] == 2'b00) | (moves_next == 3'd6) | (windows_next == 5'd18);
++                    quiet <= few;
++                    rest <= (few & quiet) | (moves_next == 3'd6) | (windows_next == 5'd18);
                  end else begin
                      hits <= hits_next;
 +                    if (last_quarter)
@@ -106,15 +111,29 @@
          end
 --- a/rtl/rdc_loop_filter.v
 +++ b/rtl/rdc_loop_filter.v
-@@ -5,6 +5,7 @@
+@@ -5,6 +5,8 @@
      input      [13:0] e,             // signed
      input             e_valid,
      input             tr_en,
-+    input             acquiring,     // the hang-up detector watches the lane: the integrator stays at -2048 or above
++    input             acquiring,     // the hang-up detector watches the lane: twice the integral gain, and the
++                                     // integrator stays at -2048 or above
      input      [3:0]  kp,
      input      [3:0]  ki,
      output reg [15:0] w,             // signed
-@@ -21,7 +22,13 @@
+@@ -13,7 +15,11 @@
+ 
+     // SHIFTED ERROR
+     wire signed [17:0] scaled = {e, 4'd0};
+-    wire signed [17:0] integral_step = scaled >>> ki;
++    // While the lane acquires, the integral path takes one step of KI less, twice its gain: with crosstalk from
++    // unlocked neighbors and noise, a lane at the envelope's 0.5% could otherwise take thousands of symbols to learn
++    // its frequency. KI = 0 stays as it is.
++    wire [3:0]  ki_used = (acquiring && ki != 4'd0) ? ki - 4'd1 : ki;
++    wire signed [17:0] integral_step = scaled >>> ki_used;
+     wire signed [17:0] proportional = scaled >>> kp;
+ 
+     // INTEGRATOR
+@@ -21,7 +27,13 @@
      reg  [17:0] prop;
      wire [24:0] integ_sum = {integ[23], integ} + {{7{integral_step[17]}}, integral_step};
      wire        integ_over = integ_sum[24] ^ integ_sum[23];
@@ -211,6 +230,28 @@
              overflow_counted <= (event_current_next & ~counted_current_next)
                                  | (event_queued_next & ~counted_queued_next);
          end
+--- a/rtl/rdc_phase.v
++++ b/rtl/rdc_phase.v
+@@ -35,6 +35,10 @@
+     wire        above = ~total[17] & total[16];
+ 
+     // UPDATE
++    // A stuff moves the base point back one sample onto the spare sample, and the next overflow moves it forward
++    // again without a skip. A second stuff before that has no spare sample left: the phase wraps on the same base
++    // point, which drops one symbol, and the loop goes on from the same fraction of a sample, so a lane that has
++    // slipped locks again one symbol on. The clamp flag marks each such wrap for PHASE_CLAMP.
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             mu <= 16'd0;
+@@ -49,7 +53,7 @@
+             clamp <= symbol & below & b;
+             skip_pending <= symbol & above & ~b;
+             if (symbol) begin
+-                mu <= (below & b) ? 16'd0 : total[15:0];
++                mu <= total[15:0];
+                 if (below) begin
+                     b <= 1'b1;
+                 end else if (above) begin
 --- a/rtl/rdc_regbus.v
 +++ b/rtl/rdc_regbus.v
 @@ -28,7 +28,7 @@

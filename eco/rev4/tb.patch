@@ -28,7 +28,58 @@
    endfunction
  
    task automatic load_case();
-@@ -983,10 +983,10 @@
+@@ -787,7 +787,7 @@
+   // The model's counts are given as a range over the cycles after the data in which the bench
+   // reads them, because skips go on at the held loop frequency after the stream ends. Each lane has
+   // 14 entries: six ranges, then the stream index of its last phase clamp and the index from which it
+-  // clamps in every cycle (all ones for none).
++  // wraps at most CLAMP_REPEAT cycles apart from then on (all ones for none).
+   localparam int COUNTER_ENTRIES = 14;
+   localparam int CLAMP_MARGIN = 20;
+ 
+@@ -835,8 +835,10 @@
+       fail("lane counters were read after the model's window");
+   endtask
+ 
+-  // PHASE_CLAMP is W1C. A lane that still clamps in every cycle sets the bit again in the cycle of the
+-  // clearing write, so it must stay set; a lane with no clamp since well before the write must read 0.
++  // PHASE_CLAMP is W1C. A lane that keeps wrapping its phase at the spare sample's end must set the bit again
++  // after the clearing write, within the model's CLAMP_REPEAT cycles between its wraps; a lane with no clamp since
++  // well before the write must read 0.
++  localparam int CLAMP_REPEAT = 1024;
+   int clamp_clears = 0;
+   int clamp_holds = 0;
+ 
+@@ -844,7 +846,7 @@
+     logic [31:0] data;
+     longint latest_run = 0;
+ 
+-    // wait until every lane that ends up clamping in every cycle has started to
++    // wait until every lane that ends up wrapping again and again has started to
+     for (int k = 0; k < 4; k++) begin
+       logic [31:0] run_start = counter_mem[COUNTER_ENTRIES * k + 13];
+       if (run_start != 32'hFFFF_FFFF && longint'(run_start) > latest_run)
+@@ -862,12 +864,17 @@
+       if (data[0] !== 1'b1)
+         continue;
+       reg_write(lane_reg(k, LANE_STATUS), 32'h1);
+-      reg_read(lane_reg(k, LANE_STATUS), data);
+       if (counter_mem[base + 13] != 32'hFFFF_FFFF && now > run_from + CLAMP_MARGIN) begin
++        longint cleared = longint'(stream_index);
+         clamp_holds++;
++        do
++          reg_read(lane_reg(k, LANE_STATUS), data);
++        while (data !== 32'h1 && longint'(stream_index) <= cleared + CLAMP_REPEAT + CLAMP_MARGIN);
+         if (data !== 32'h1)
+-          fail($sformatf("lane %0d LANE_STATUS %08h after a clear while it clamps in every cycle", k, data));
++          fail($sformatf("lane %0d LANE_STATUS %08h %0d cycles after a clear while it keeps wrapping", k, data,
++                         longint'(stream_index) - cleared));
+       end else if (now > last + CLAMP_MARGIN) begin
++        reg_read(lane_reg(k, LANE_STATUS), data);
+         clamp_clears++;
+         if (data !== 32'h0)
+           fail($sformatf("lane %0d LANE_STATUS %08h after a clear, last clamp at sample %0d", k, data, last));
+@@ -983,10 +990,10 @@
  
    task automatic load_stall_expect();
      string path = "tests/cases/stall_over/expect.hex";
@@ -41,7 +92,7 @@
      end
      foreach (stall_expect[i]) stall_expect[i] = '1;
      $readmemh(path, stall_expect);
-@@ -1233,6 +1233,27 @@
+@@ -1233,6 +1240,50 @@
        fail($sformatf("%0d bit errors against the track", bit_errors));
    endtask
  
@@ -66,10 +117,46 @@
 +    test_edge();
 +  endtask
 +
++  // A lane at the envelope's corner that pulls its integrator in slowly must be left to its loop, and still find its
++  // mark at the specified lock time. The tracks and noise are those of the envelope sweep's point of seed 304.
++  task automatic test_lock_pull();
++    for (int k = 0; k < 4; k++) begin
++      check_reg(lane_reg(k, TR_GAIN), 32'h100, $sformatf("lane %0d TR_GAIN at reset", k));
++      check_reg(lane_reg(k, LOOP_SHIFT), 32'h605, $sformatf("lane %0d LOOP_SHIFT at reset", k));
++    end
++    test_edge();
++  endtask
++
++  // Two lanes locked with their stuff taken see their symbols come one sample early within the preamble. Each must
++  // drop a symbol at the spare sample's end, lock again and find its mark at the specified lock time; PHASE_CLAMP
++  // must show the wrap.
++  task automatic test_lock_slip();
++    logic [31:0] data;
++    test_edge();
++    for (int k = 0; k < 4; k += 2) begin
++      reg_read(lane_reg(k, LANE_STATUS), data);
++      if (data !== 32'h1)
++        fail($sformatf("lane %0d LANE_STATUS %08h after its wrap at the spare sample's end", k, data));
++    end
++  endtask
++
    task automatic test_freq_offsets();
      logic [31:0] data;
      run_traffic_case(READY_ALWAYS, 0);
-@@ -1425,6 +1446,84 @@
+@@ -1329,10 +1380,9 @@
+     check_clean_top(1, expected_words);
+     check_counters();
+     check_clamp_clear();
+-    $display("PHASE_CLAMP: %0d lanes cleared, %0d lanes set again by a clamp in the clearing cycle", clamp_clears,
+-             clamp_holds);
++    $display("PHASE_CLAMP: %0d lanes cleared, %0d lanes set again by a later wrap", clamp_clears, clamp_holds);
+     if (clamp_clears == 0 || clamp_holds == 0)
+-      fail("the case gives no lane to clear and no lane that clamps in every cycle");
++      fail("the case gives no lane to clear and no lane that keeps wrapping");
+     if (stuffs[0] + stuffs[1] == 0)
+       fail("the lanes parked at the wrap show no stuffs");
+     if (skips[2] == 0 || skips[3] == 0)
+@@ -1425,6 +1475,84 @@
        fail("the stall overran no word");
    endtask
  
@@ -154,7 +241,7 @@
    // RESET SWEEPS
    localparam int RESET_SWEEP = 24;
    localparam real RESET_STEP_NS = 11.3;
-@@ -2147,7 +2246,10 @@
+@@ -2147,7 +2275,12 @@
        "sector_queue": test_sector_queue();
        "lost_lead_mark": test_lost_lead_mark();
        "stall_long":   test_stall_long();
@@ -162,6 +249,8 @@
        "lock_clean":   test_lock_clean();
 +      "lock_hover":   test_lock_hover();
 +      "lock_corner":  test_lock_corner();
++      "lock_pull":    test_lock_pull();
++      "lock_slip":    test_lock_slip();
        "level_write":  test_level_write();
        default:
          if (test_name.len() > 5 && test_name.substr(0, 4) == "edge_")
