@@ -65,3 +65,7 @@ run,date,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 33,2026-12-23,rdc_top_150mhz-rev4,record,0.328,0.000,0.118,,,,SIGNOFF PARTIAL (29 passed; lvs and levels open on the lane's unsigned run; drc run alone: metal1_pin_Offgrid in the SRAM, pending); top ECO sizes the test-mode driver
 33,2026-12-23,rdc_lane-rev4,record,0.923,0.000,0.076,,,,SIGNOFF PARTIAL at 7.35 ns (28 passed; mutants 25 of 30 open; drc not run)
 33,2026-12-23,rdc_top-rev4,record,0.568,0.000,0.118,,,,SIGNOFF PARTIAL at 7.35 ns (29 passed; lvs and levels open; drc not run)
+34,2026-12-26,rdc_lane_150mhz-rev4,release,0.271,0.000,0.066,,0,,SIGNOFF PASS under the release bars (31 passed); last repair of the lock (integral gain while acquiring, two quiet windows, phase wrap); mutants 26 of 30
+34,2026-12-26,rdc_top_150mhz-rev4,release,0.254,0.000,0.102,,0,,SIGNOFF PASS under the release bars (33 passed); lanes counted with 27.7 mW each
+34,2026-12-26,rdc_lane-rev4,release,0.723,0.000,0.066,,0,,SIGNOFF PASS at 7.35 ns under the release bars (31 passed)
+34,2026-12-26,rdc_top-rev4,release,0.494,0.000,0.102,,0,,SIGNOFF PASS at 7.35 ns under the release bars (33 passed) on a second run; the first failed only record against a power recorded without the lanes

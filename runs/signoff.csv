@@ -75,20 +75,20 @@ rdc_lane-rev4,bench_cycles,40753
 rdc_lane-rev4,bench_throughput_mbps,544.2
 rdc_lane-rev4,bench_window_end_ns,151314
 rdc_lane-rev4,bench_window_start_ns,45709.6
-rdc_lane-rev4,bench_xtalk_errors_off,87
+rdc_lane-rev4,bench_xtalk_errors_off,84
 rdc_lane-rev4,bench_xtalk_errors_on,0
-rdc_lane-rev4,cell_area_um2,317326
+rdc_lane-rev4,cell_area_um2,319224
 rdc_lane-rev4,core_area_um2,672910
 rdc_lane-rev4,die_area_um2,691833
 rdc_lane-rev4,excepted_endpoints,0
 rdc_lane-rev4,exceptions,4
-rdc_lane-rev4,hold_slack_ns,0.076416
+rdc_lane-rev4,hold_slack_ns,0.066209
 rdc_lane-rev4,period_ns,7.35
-rdc_lane-rev4,power_mw,25.034
-rdc_lane-rev4,setup_slack_ns,0.923404
-rdc_lane-rev4,synth_cells,17837
-rdc_lane-rev4,timed_endpoints,14540
-rdc_lane-rev4,wire_length_um,720004
+rdc_lane-rev4,power_mw,25.2628
+rdc_lane-rev4,setup_slack_ns,0.722753
+rdc_lane-rev4,synth_cells,17883
+rdc_lane-rev4,timed_endpoints,14546
+rdc_lane-rev4,wire_length_um,723307
 rdc_lane_150mhz,bench_cycles,41290
 rdc_lane_150mhz,bench_throughput_mbps,600.6
 rdc_lane_150mhz,bench_window_end_ns,138355
@@ -147,20 +147,20 @@ rdc_lane_150mhz-rev4,bench_cycles,41290
 rdc_lane_150mhz-rev4,bench_throughput_mbps,600.6
 rdc_lane_150mhz-rev4,bench_window_end_ns,138355
 rdc_lane_150mhz-rev4,bench_window_start_ns,42664
-rdc_lane_150mhz-rev4,bench_xtalk_errors_off,87
+rdc_lane_150mhz-rev4,bench_xtalk_errors_off,84
 rdc_lane_150mhz-rev4,bench_xtalk_errors_on,0
-rdc_lane_150mhz-rev4,cell_area_um2,317326
+rdc_lane_150mhz-rev4,cell_area_um2,319224
 rdc_lane_150mhz-rev4,core_area_um2,672910
 rdc_lane_150mhz-rev4,die_area_um2,691833
 rdc_lane_150mhz-rev4,excepted_endpoints,0
 rdc_lane_150mhz-rev4,exceptions,4
-rdc_lane_150mhz-rev4,hold_slack_ns,0.076416
+rdc_lane_150mhz-rev4,hold_slack_ns,0.066209
 rdc_lane_150mhz-rev4,period_ns,6.66
-rdc_lane_150mhz-rev4,power_mw,27.4547
-rdc_lane_150mhz-rev4,setup_slack_ns,0.233404
-rdc_lane_150mhz-rev4,synth_cells,17837
-rdc_lane_150mhz-rev4,timed_endpoints,14540
-rdc_lane_150mhz-rev4,wire_length_um,720004
+rdc_lane_150mhz-rev4,power_mw,27.7178
+rdc_lane_150mhz-rev4,setup_slack_ns,0.270575
+rdc_lane_150mhz-rev4,synth_cells,17883
+rdc_lane_150mhz-rev4,timed_endpoints,14546
+rdc_lane_150mhz-rev4,wire_length_um,723307
 rdc_top,bench_cycles,39525
 rdc_top,bench_throughput_mbps,544.2
 rdc_top,bench_window_end_ns,151314
@@ -260,21 +260,21 @@ rdc_top-rev4,bench_cycles,40753
 rdc_top-rev4,bench_throughput_mbps,544.2
 rdc_top-rev4,bench_window_end_ns,151314
 rdc_top-rev4,bench_window_start_ns,45709.6
-rdc_top-rev4,bench_xtalk_errors_off,87
+rdc_top-rev4,bench_xtalk_errors_off,84
 rdc_top-rev4,bench_xtalk_errors_on,0
-rdc_top-rev4,cell_area_um2,295375
+rdc_top-rev4,cell_area_um2,299421
 rdc_top-rev4,core_area_um2,4.03152e+06
 rdc_top-rev4,die_area_um2,4.0732e+06
 rdc_top-rev4,excepted_endpoints,304
 rdc_top-rev4,exceptions,13
-rdc_top-rev4,hold_slack_ns,0.118128
+rdc_top-rev4,hold_slack_ns,0.102261
 rdc_top-rev4,max_delays_ns,47.35
 rdc_top-rev4,period_ns,7.35
-rdc_top-rev4,power_mw,119.812
-rdc_top-rev4,setup_slack_ns,0.568301
-rdc_top-rev4,synth_cells,11533
+rdc_top-rev4,power_mw,120.798
+rdc_top-rev4,setup_slack_ns,0.493715
+rdc_top-rev4,synth_cells,11545
 rdc_top-rev4,timed_endpoints,16900
-rdc_top-rev4,wire_length_um,1.28625e+06
+rdc_top-rev4,wire_length_um,1.31546e+06
 rdc_top_150mhz,bench_cycles,41290
 rdc_top_150mhz,bench_throughput_mbps,600.6
 rdc_top_150mhz,bench_window_end_ns,138355
@@ -355,18 +355,18 @@ rdc_top_150mhz-rev4,bench_cycles,41290
 rdc_top_150mhz-rev4,bench_throughput_mbps,600.6
 rdc_top_150mhz-rev4,bench_window_end_ns,138355
 rdc_top_150mhz-rev4,bench_window_start_ns,42664
-rdc_top_150mhz-rev4,bench_xtalk_errors_off,87
+rdc_top_150mhz-rev4,bench_xtalk_errors_off,84
 rdc_top_150mhz-rev4,bench_xtalk_errors_on,0
-rdc_top_150mhz-rev4,cell_area_um2,295375
+rdc_top_150mhz-rev4,cell_area_um2,299421
 rdc_top_150mhz-rev4,core_area_um2,4.03152e+06
 rdc_top_150mhz-rev4,die_area_um2,4.0732e+06
 rdc_top_150mhz-rev4,excepted_endpoints,304
 rdc_top_150mhz-rev4,exceptions,13
-rdc_top_150mhz-rev4,hold_slack_ns,0.118128
+rdc_top_150mhz-rev4,hold_slack_ns,0.102261
 rdc_top_150mhz-rev4,max_delays_ns,46.66
 rdc_top_150mhz-rev4,period_ns,6.66
-rdc_top_150mhz-rev4,power_mw,131.496
-rdc_top_150mhz-rev4,setup_slack_ns,0.328301
-rdc_top_150mhz-rev4,synth_cells,11533
+rdc_top_150mhz-rev4,power_mw,132.63
+rdc_top_150mhz-rev4,setup_slack_ns,0.253714
+rdc_top_150mhz-rev4,synth_cells,11545
 rdc_top_150mhz-rev4,timed_endpoints,16900
-rdc_top_150mhz-rev4,wire_length_um,1.28625e+06
+rdc_top_150mhz-rev4,wire_length_um,1.31546e+06
