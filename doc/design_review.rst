@@ -365,7 +365,7 @@ R3-6 belong to it.
      - The slicer keeps each decision's ``LEVEL`` beside it, and the AFE loops and the hang-up detector take that one. The bench run writes ``LEVEL`` from 76 to 50, so that the symbol at the edge is decided differently under the two levels.
      - The front unit scenario ``level``, the bench run ``level_write``, ``rev3-bad`` (``level_rule``)
 
-Revision 4 was reviewed the same way, and rows R4-1 to R4-6 belong to it.
+Revision 4 was reviewed the same way, and rows R4-1 to R4-8 belong to it.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ Revision 4 was reviewed the same way, and rows R4-1 to R4-6 belong to it.
      - A clean lane near half a sample whose windows hover around 36 errors restarts the run at every window of 30 to 35, and one that leaves the false lock point inside a window is moved back onto it at the window's end. About one clean lane in a thousand at 0% was still hung at symbol 4,000 and missed its mark.
      - serious
      - Windows of 24 to 35 errors keep the run, and a move needs six errors in the window's last 32 symbols. The detector rests after six moves or eighteen windows instead of three and twelve.
-     - The model's grid ``half`` (20,000 clean lanes near half a sample, none left at the false lock point, 10 with a late burst of detection errors that the lock rule counts as a late lock, open), the lane cases ``lane_hover_518``, ``lane_hover_470``, ``lane_hover_531`` and ``lane_hover_still``, the bench run ``lock_hover``, ``make -f eco/rev4/rev4.mk rev4-bad`` (``lock_rule``)
+     - The model's grid ``drawn_clean0`` (run 34) and, on run 33's rule, ``half`` (20,000 clean lanes near half a sample, none left at the false lock point, 8 with a late burst of detection errors that its lock rule counts as a late lock), the lane cases ``lane_hover_518``, ``lane_hover_470``, ``lane_hover_531`` and ``lane_hover_still``, the bench run ``lock_hover``, ``make -f eco/rev4/rev4.mk rev4-bad`` (``lock_rule``)
    * - R4-2
      - A lane that has no word of the current sector and is missing from the first queue entry is never tested against the second entry, so a stall overwrites its data there with no event and no ``ERR.OVERFLOW``.
      - serious
@@ -392,17 +392,27 @@ Revision 4 was reviewed the same way, and rows R4-1 to R4-6 belong to it.
      - None in the design. Listed as an open weakness.
      - Not covered
    * - R4-4
-     - Lane mutants 7 (the recent-error count restarts at 1 when ``TR_EN`` is cleared) and 26 (the detector rests after the fourth move instead of the sixth) survive the design's bench, the lane's extra runs and every unit suite. Mutant 7 cannot change a move: the count is cleared at every window's end, and no window's end that follows a clearing of ``TR_EN`` can complete a run of three (reasoned, not proven). Mutant 26 needs a lane moved a fifth time, which no case of the project gives. The other three survivors, 6 (the slicer registers in cycles without a new sample), 9 and 13 (flops left out of the reset), are the mutations of the mutant answers ``lane_6``, ``lane_8`` and ``lane_12``, which the unit cases ``front clamp`` and ``lane_reset`` kill (mutant 6 also keeps ``z_out`` updating, which ``lane_6``'s patch does not); the top's bench cannot see them.
+     - Lane mutants 6 (the slicer registers in cycles without a new sample), 7 (the recent-error count restarts at 1 when ``TR_EN`` is cleared), 10 (the south strobe output left out of the reset) and 13 (the phase accumulator's clamp flag left out of the reset) survive the design's bench. Mutant 7 cannot change a move: the count is cleared at every window's end, and no window's end that follows a clearing of ``TR_EN`` can complete a run of three (reasoned, not proven). 6, 10 and 13 are the mutations of the mutant answers ``lane_6``, ``lane_8`` and ``lane_12``, which the unit cases ``front clamp`` and ``lane_reset`` kill (mutant 6 also keeps ``z_out`` updating, which ``lane_6``'s patch does not); the top's bench cannot see them.
      - minor
-     - None in the design. They keep the lanes below the mutant bar (25 of 30 against 85%), listed in ``signoff/pending``.
-     - ``rev4-mutant-answers`` for 6, 9 and 13; 7 and 26 not covered
+     - None in the design. The design's bench catches 26 of 30 (86.7%, bar 85%) and 19 of 20 control mutants (run 34).
+     - ``rev4-mutant-answers`` for 6, 10 and 13; 7 not covered
    * - R4-5
      - At the envelope's corner of 0.5% offset, 5% crosstalk from each neighbor and 2 LSB of noise, about one inner lane in 340 at ``LOOP_SHIFT`` 0x605 had not acquired the frequency by symbol 4,000: the detector error of an unlocked lane held the integrator on the wrong side (-45,760 at symbol 3,000 where +84,000 is needed), and the hang-up detector moved lanes that were pulling in, up to 40 errors a window, as late as symbol 3,150. Such a lane missed its mark or filled its sector with errors.
      - serious
      - While the detector watches a lane, the integrator is held at -2048 or above, and the detector moves a lane only while its frequency is below 80 (0.12%).
-     - The model's grid ``edge`` (24,000 lanes at the corner, both ``LOOP_SHIFT`` settings), the bench run ``lock_corner`` (lane 1 missed its mark on revision 4's first rule), the lane case ``lane_corner``, ``rev4-bad`` (``corner_rule``)
+     - The model's grid ``drawn_corner`` (run 34; ``edge`` on run 33's rule), the bench run ``lock_corner`` (lane 1 missed its mark on revision 4's first rule), the lane case ``lane_corner``, ``rev4-bad`` (``corner_rule``)
    * - R4-6
-     - The mend leaves some lanes at the corner unlocked at symbol 4,000: in the model's grid ``edge`` two inner lanes of 6,000 at ``LOOP_SHIFT`` 0x605 (run 33). A lane whose integrator has not pulled in keeps windows of 28 to 53 errors and is moved without effect, since a half-sample move supplies no frequency, and a lane that shows one quiet window while it pulls in puts the detector to rest and can then fall back to the false lock point with the frequency learned, where no move follows.
+     - The mend of R4-5 left some lanes at the corner unlocked at symbol 4,000: in the model's grid ``edge`` two inner lanes of 6,000 at ``LOOP_SHIFT`` 0x605 (run 33), and at the ports inner lanes at 0.5% whose integrators stayed between -1,700 and +22,500 up to symbol 3,000 where +84,000 is needed, moved two to four times, the last as late as symbol 3,086, and a clean lane at 0% moved while it was already leaving the false lock point, past its lock point, with a wrong frequency learned on the way. With crosstalk from unlocked neighbors and noise the detector error pulls the integrator weakly, and a half-sample move supplies no frequency.
      - serious
-     - None yet. Listed as an open weakness.
-     - The model's grid ``edge``
+     - While the detector watches a lane the integral path takes ``KI - 1``, twice its gain, so the lanes at the corner learn their frequency early and are seldom moved.
+     - The model's grids ``drawn_corner``, ``drawn_mixed``, ``drawn_taps11`` and ``drawn_quarter`` (design plan, "Operating envelope"), the bench run ``lock_pull`` (the sweep's point of seed 304, whose lane 1 locked at symbol 4,169 after four moves on run 33's rule), ``rev4-bad`` (``pull_rule``)
+   * - R4-7
+     - A clean lane at 0% at the false lock point can count fewer than 16 errors in one window (34, then 15), which put the detector to rest at symbol 406 while the lane stayed at the false point up to symbol 4,350.
+     - serious
+     - Two windows in a row with fewer than 16 errors put the detector to rest.
+     - The model's grid ``drawn_clean0``; ``rev4-bad`` (``pull_rule``) refuses run 33's detector. No case of the project shows a lane resting on one quiet window at the false lock point: 600 clean lanes near 0.53 samples searched on run 33's rule gave none (a weakness of the tests, listed)
+   * - R4-8
+     - A lane at 0% can lock with its stuff taken and ``mu`` near half a sample. Noise and crosstalk that take its phase down by half a sample bring it to a second stuff, which the phase accumulator held at ``mu`` = 0: the lane stayed half a sample from the symbol while the timing detector pushed on and the free integrator wound past -50,000, and it missed its mark or filled its sector with errors for good.
+     - serious
+     - A second stuff before a skip wraps the phase on the same base point, dropping one symbol, and sets ``PHASE_CLAMP``; the lane locks again one symbol on.
+     - The lane case ``lane_slip``, the bench runs ``lock_slip`` and ``phase_wrap``, the model's grids ``drawn_zero`` and ``drawn_mixed`` (lanes that wrapped and locked again), ``rev4-bad`` (``slip_rule``)

@@ -516,39 +516,41 @@ by it and stay out of ``make`` and CI (``make eco-all``, ``make rev2-all``).
 Revision 4
 ----------
 
-Revision 4 repairs two faults of revision 3 and one of its own first layout. Pins, pin order, outline and grid stay
-those of release 1.0.1, and both levels are closed again from synthesis with the base's floorplan, stages and spare
-cells. ``REVISION`` reads 4.
+Revision 4 is release 1.6. It repairs faults of revision 3 and of its own earlier layouts. Pins, pin order, outline
+and grid stay those of release 1.0.1, and both levels are closed again from synthesis with the base's floorplan,
+stages and spare cells. ``REVISION`` reads 4.
 
 ==================================== ========================================= ===============================
-behaviour                            revision 3 (release 1.5)                  revision 4
+behaviour                            revision 3 (release 1.5)                  revision 4 (release 1.6)
 ==================================== ========================================= ===============================
-clean lane at 0% near half a sample  about one in a thousand still hung at     off the false lock point in
-                                     symbol 4,000, missing its mark            each of 20,000 model lanes;
-                                                                               10 show a late error burst
-                                                                               (open, see the README)
-lane at the corner (0.5%, 5%         revision 4's first rule: some inner       held integrator and gated
-crosstalk, 2 LSB) near half a        lanes unlocked at symbol 4,000, locked    moves; fewer lanes unlocked
-sample                               lanes moved                               (open, see the README)
+clean lane at 0% near half a sample  about one in a thousand still hung at     locked by symbol 4,000 in
+                                     symbol 4,000, missing its mark            every lane of the model's grids
+lane at the envelope's corner (0.5%, some inner lanes unlocked at symbol       locked by symbol 4,000 in
+5% crosstalk, 2 LSB) near half a     4,000, and lanes moved while pulling in   every lane of the model's grids
+sample
+lane at 0% locked with its stuff     held half a sample off for good           drops one symbol and locks again;
+taken whose phase falls by half a                                              ``PHASE_CLAMP`` set
+sample (``PHASE_CLAMP``)
 stall over a lane that only the      data overwritten with no event and no     event, ``ERR.OVERFLOW`` set,
 second queue entry holds             ``ERR.OVERFLOW``                          counted once for its sector
 ``REVISION``                         3                                         4
 ==================================== ========================================= ===============================
 
 The advice to software under revision 3 holds, and ``ERR.OVERFLOW`` now marks every lane that lost words in the
-cases above. While a lane acquires, ``FREQ`` reads -8 or more; a lane that has not found its mark by the end of the
-preamble is left out of its sector with ``ERR.OFFSET`` set, as before, and clearing and setting ``TR_EN`` starts a
-new acquisition.
+cases above. While a lane acquires, ``FREQ`` reads -8 or more and the loop runs with twice the integral gain that
+``TR_GAIN`` sets; a lane that has not found its mark by the end of the preamble is left out of its sector with
+``ERR.OFFSET`` set, as before, and clearing and setting ``TR_EN`` starts a new acquisition. ``PHASE_CLAMP`` now marks
+a symbol dropped at the spare sample's end: once in the data of a sector, it means that lane's words after it are one
+symbol off.
 
 Hand-off sets. ``make rev4-handoff`` writes revision 4's set for each clock (``build/rev4/handoff_150mhz/`` and
-``build/rev4/handoff_136mhz/``). In run 33 the views were present and in form and the netlist agreed with sign-off at
-every port, but the top's own Liberty was 4.2 to 5.0 ps optimistic on the hold of ``apb_wdata[22]``, ``[23]`` and
-``[31]`` at the slow and typical corners, against the check's 4 ps; those ports hold 0.32 ns of hold slack or more.
+``build/rev4/handoff_136mhz/``). In run 34 each set agreed with the netlist's reference session at every port, and the
+top's own Liberty lay within 2.3 ps optimistic and 16.8 ps pessimistic.
 
-Timing (run 33, sign-off's figures). Setup at the slow corner is +0.328 ns at 6.66 ns and +0.568 ns at 7.35 ns for
-the top, and +0.233 ns and +0.923 ns inside the lane. Hold at the fast corner is +0.118 ns at the top and +0.076 ns
-in the lane. The static drop is 0.161% at the top and 0.080% in the lane at 6.66 ns.
+Timing (run 34, sign-off's figures). Setup at the slow corner is +0.254 ns at 6.66 ns and +0.494 ns at 7.35 ns for
+the top, both on the AFE offset output, and +0.271 ns and +0.723 ns inside the lane. Hold at the fast corner is
++0.102 ns at the top and +0.066 ns in the lane. The AFE registers' latest clock is 1.168 ns against 1.310 ns at
+6.66 ns. The static drop is 0.173% at the top and 0.103% in the lane at 6.66 ns, on the edge pins of release 1.0.1.
 
 Revision 4 is made with ``make -f eco/rev4/rev4.mk`` and ``make rev4-all``. Revision 3's layouts are not needed by
 it and stay out of ``make`` and CI (``make rev3-all``, with release 1.5's run at ``5e1b6fc``).
-

@@ -374,10 +374,12 @@ Changes at revision 4
 ---------------------
 
 Revision 4 changes the registers' meaning in no row but ``REVISION``. The hang-up detector's rule changes, and
-while the detector watches a lane the timing loop's integrator is held at -2048 or above, so ``FREQ`` reads -8 or
-more until the detector rests (design plan, "Timing loop"). The overflow rule takes a lane's next queued sector from
-the second queue entry when neither the current sector nor the first entry holds the lane ("Overflow count (rev. 2)"
-above).
+while the detector watches a lane the timing loop's integral path takes one step of ``KI`` less (twice its gain) and
+its integrator is held at -2048 or above, so ``FREQ`` reads -8 or more until the detector rests (design plan, "Timing
+loop"). ``PHASE_CLAMP`` is set where a second stuff before a skip wraps the phase and drops a symbol, which used to
+hold the phase at the spare sample's end ("Phase accumulator and skip/stuff"). The overflow rule takes a lane's next
+queued sector from the second queue entry when neither the current sector nor the first entry holds the lane
+("Overflow count (rev. 2)" above).
 
 =============================================== ================================ ==============================
 item                                            revision 3 (release 1.5)         revision 4
@@ -386,8 +388,12 @@ overflow of a lane held only by the second      no event, no ``ERR.OVERFLOW``   
 queue entry                                                                      counted once for that sector
 ``FREQ`` while the hang-up detector watches     any value                        -8 or more
 the lane
+integral gain while the detector watches        ``KI``                           ``KI`` - 1 (``KI`` at 0 stays)
 hang-up detector's move                         three windows of 36 errors or    run kept through windows of 24
                                                 more in a row                    to 35, six errors in the last
                                                                                  32 symbols, ``FREQ`` below 80
+hang-up detector's rest                         one window of fewer than 16      two such windows in a row
+                                                errors
+second stuff before a skip (``PHASE_CLAMP``)    phase held at ``mu`` = 0         phase wraps, one symbol dropped
 ``REVISION`` (0x34)                             3                                4
 =============================================== ================================ ==============================

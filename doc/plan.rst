@@ -73,12 +73,17 @@ Each symbol advances the phase by the loop filter output ``w`` (16-bit signed, s
 * ``t >= 65536`` and ``b = 0``: a skip. No symbol is produced in the next cycle, ``mu = t - 65536``, and the
   cycle after it produces the symbol without adding ``w`` again.
 * ``t < 0`` and ``b = 0``: a stuff. ``b = 1``, ``mu = t + 65536``, a symbol is produced in the next cycle.
-* ``t < 0`` and ``b = 1``: a second stuff before a skip. It is clamped (``mu = 0``, ``b = 1``) and sets the
-  sticky ``PHASE_CLAMP`` status bit.
+* ``t < 0`` and ``b = 1``: a second stuff before a skip, past the end of the spare sample. The phase wraps on the
+  same base point (``mu = t + 65536``, ``b = 1``), which drops one symbol, and the sticky ``PHASE_CLAMP`` status
+  bit is set.
 
 So a stuff moves the base point back one sample and the next wrap forward moves it back again, and dither at
 the wrap neither drops nor repeats a symbol. Skips and stuffs are counted in ``TR_EVENTS``. A symbol rate above
-the sample rate is outside the range of the design.
+the sample rate is outside the range of the design. A lane at 0% can lock with its stuff taken and ``mu`` near half
+a sample; noise and crosstalk that then take its phase down by more than half a sample carry it past the spare
+sample's end. The loop goes on from the same fraction of a sample there, so the lane slips by one symbol and locks
+again, as a lane with ``b = 0`` does when it slips the other way. A lane driven above the sample rate drops a symbol
+at each pass, and ``PHASE_CLAMP`` is set again after each clearing write.
 
 Timing loop
 ~~~~~~~~~~~
@@ -89,18 +94,20 @@ The timing-error detector uses the equalized sample ``z`` and the slicer level `
 
 The PI loop filter keeps a 24-bit integrator. With ``KP`` and ``KI`` the shifts in ``TR_GAIN``::
 
-    integ = sat_24(integ + ((e <<< 4) >>> KI))
+    integ = sat_24(integ + ((e <<< 4) >>> KI'))
     w     = sat_16((integ >>> 8) + ((e <<< 4) >>> KP))
 
 The loop sign is such that the loop converges. The reset values are ``KP = 0`` and ``KI = 1`` (``TR_GAIN`` =
 0x100). With ``TR_EN`` clear, ``w`` is held at ``integ >>> 8`` and the integrator does not move. While the hang-up
-detector below watches the lane, from ``TR_EN`` set until the detector rests, an update that would leave the
-integrator below -2048 (a frequency of -8, or -0.012%) sets it to -2048. A symbol rate above the sample rate is
-outside the design, and at the envelope's corner of offset, crosstalk and noise the detector error of an unlocked
-lane can otherwise hold the integrator on the wrong side for thousands of symbols, where a lane at 0.5% needs it near
-+84,000. The margin below 0 leaves a lane at 0% its excursions on both sides while it acquires. Once the detector
-rests the integrator is free, so a locked lane driven above the sample rate clamps as the phase accumulator section
-says. The loop from
+detector below watches the lane, from ``TR_EN`` set until the detector rests, the integral path takes
+``KI' = KI - 1`` (``KI`` itself when it is 0), twice its gain, and an update that would leave the integrator below
+-2048 (a frequency of -8, or -0.012%) sets it to -2048; at rest ``KI' = KI``. At the envelope's corner of offset,
+crosstalk and noise an unlocked lane's detector error pulls the integrator weakly, and with ``KI`` alone a lane at
+0.5%, which needs it near +84,000, could take thousands of symbols to learn its frequency. A symbol rate above the
+sample rate is outside the design, and the same detector error could otherwise hold the integrator on the wrong side;
+the margin below 0 leaves a lane at 0% its excursions on both sides while it acquires. Once the detector rests the
+integrator is free, so a locked lane driven above the sample rate wraps as the phase accumulator section says. The
+loop from
 the interpolator's input register to the updated phase register is 3 + 3 + 1 + 1 + 2 + 1 = 11 cycles against the
 limit of 14, and the skip cycle adds one, for 12.
 
@@ -117,7 +124,8 @@ that decision, over windows of 128 such symbols. At the end of a window:
   being moved back. A lane whose integrator has learned an offset is pulling in, not held at the false lock point:
   its errors come from the phase lag of the pull-in and, at the envelope's corner, from its neighbors' crosstalk,
   up to about 40 in a window of a lane that detects without error, and a move would send it back into acquisition.
-* Fewer than 16 errors, the sixth move or the end of the eighteenth window put the detector to rest.
+* Two windows in a row with fewer than 16 errors, the sixth move or the end of the eighteenth window put the
+  detector to rest. A lane at the false lock point can show one such window and then go on at 30 errors or more.
 
 A move adds half a sample to the next phase update (``t = mu + w + 32768``) under the skip and stuff rules above,
 and a move that meets a skip cycle waits for the next symbol. The detector registers its error flag a cycle after
@@ -511,7 +519,11 @@ Each testbench run plays one corner with its seed as drawn: ``edge_rate_low`` (a
 both neighbors, 2 LSB of noise and the lanes between 0.45 and 0.55 samples. Every lane's mark starts at symbol
 4,000 of random data, so a lane that finds its mark has locked in time. ``lock_clean`` runs four lanes at 0% from
 0.45 to 0.55 samples with no noise and no crosstalk, and every lane register but ``LANE_CTRL`` at reset; its words
-must equal the track. The words must equal the model's
+must equal the track. ``lock_pull`` plays the envelope sweep's point of seed 304 at the corner as the sweep draws it
+(0.5%, 5% crosstalk, 2 LSB, the sweep's AFE errors, 125 words), where an inner lane pulls its integrator in slowly,
+and
+``lock_slip`` runs two lanes that lock at 0% with their stuff taken and whose symbols then come one sample early over
+200 symbols of the preamble, which takes them past the spare sample's end. The words must equal the model's
 detection, and the bit errors against the track must equal the model's count and stay within the rate. The
 ``xtalk`` run (8% with 2 LSB) lies outside the envelope and serves the canceller's comparison only.
 

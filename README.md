@@ -12,60 +12,90 @@ APB3 register slave. Chip integration takes `rdc_top` as one hard macro (see the
 
 ## Status
 
-Revision 4 is on main and is **not signed off**. It repairs two faults that release 1.5 shows at its ports, and one
-that its own first layout (run 32) showed at the envelope's corner:
+Revision 4 is release 1.6, **signed off** at both clocks under the release bars (run 34, `runs/34-revision-4-last-repair.rst`).
+Release 1.5 (revision 3, below) stays as recorded.
 
-- a clean lane at 0% near half a sample could stay at the timing detector's false lock point past symbol 4,000;
-  the hang-up detector now keeps its run through windows of 24 to 35 errors, moves only while a window's last 32
-  symbols hold six errors, and rests after six moves or eighteen windows (design plan, "Timing loop")
-- at the envelope's corner (0.5% offset, 5% crosstalk from each neighbor, 2 LSB of noise) an inner lane's detector
-  error could hold the loop's integrator on the wrong side for thousands of symbols, and the detector moved lanes
-  that were pulling in, up to symbol 3,150; now, while the detector watches a lane, the integrator is held at -2048
-  (a frequency of -0.012%) or above, and the detector moves a lane only while its frequency is below 80 (0.12%)
-- a lane missing from the current sector and from the first queue entry was never tested against the second
-  entry, so a stall could overwrite its data with no `ERR.OVERFLOW`; it now takes the second entry's overrun match,
-  counted once for that sector through loads and drops (design plan, "Merge and formatter port")
+### Release 1.6
 
-`REVISION` reads 4. Both levels are closed again from synthesis with the base's floorplan, stages and spares
-(`build/rev4/`, `make rev4-all`); pins, pin order, outline and grid are unchanged. The top's ECO gives the test-mode
-net's driver a stronger cell (`flow/rdc_top_rev4/eco_sizes.txt`). Figures of run 33 (`runs/33-revision-4-corner.rst`,
-record runs of the lanes on `1092c1f` and of the tops on `6473a9d`, every check but DRC):
+Release 1.6 is revision 4, made on the files of commit `57812e0` (layout and sign-off inputs; later commits add
+documents and records). It repairs faults that release 1.5 and revision 4's earlier layouts show at their ports, and
+changes nothing else a chip sees but `REVISION`, which reads 4, and `PHASE_CLAMP`'s meaning (see below):
 
-- setup at the slow corner, lane / top: +0.233 / +0.328 ns at 6.66 ns and +0.923 / +0.568 ns at 7.35 ns; hold
-  +0.076 / +0.118 ns; power 27.5 / 131.5 mW and 25.0 / 119.8 mW; static drop 0.080% / 0.161% at 6.66 ns; 79,793
-  cells in all levels
-- **open**: the lanes catch 25 of 30 mutants with the design's own bench (83.3% against 85%). Of the five survivors,
-  6, 9 and 13 are killed by unit cases (`rev4-mutant-answers`), 7 is reasoned harmless and 26 (rest at the fourth
-  move) needs a lane moved five times, which no case gives (design review, R4-4). The tops' `lvs` and `levels` fail
-  only because the lane's run is not signed off. These items stand in `signoff/pending`, and no release run was made
-- **open**: in the model's grid `edge` (24,000 lanes at the envelope's corner, both `LOOP_SHIFT` settings), two inner
-  lanes of 6,000 at 0x605 missed the lock time with hundreds of errors, and a third locked at symbol 4,070; no outer
-  lane and no lane at 0x80C made more than 8 errors in its data (design plan, "Operating envelope"; design review,
-  R4-6). On the same corner revision 4's first rule failed 6 of 2,000 inner lanes at 0x605 in a traced model run
-- **open**: the top's own Liberty in the hand-off sets is 4.2 to 5.0 ps optimistic on the hold of three APB write
-  data ports at the slow and typical corners, against the check's 4 ps (slacks of 0.32 to 0.57 ns); the views and
-  the netlist's port slacks pass at both clocks. Written without the hand-off's timer setting (each gate input timed
-  alone), the same ports come out 1.2 to 2.7 ps pessimistic and every port is within bounds; why the setting turns
-  these arcs optimistic is not traced
-- in the half grid (20,000 clean lanes near half a sample) no lane stayed at the false lock point; 8 count as late
-  through one burst of 4 to 7 detection errors in their data, whose source is not traced (open). The lock grid
-  locks 5,120 of 5,120 (slowest 2,431), every lane inside the envelope locked (slowest 2,371), and 60 of 60 at 0.6%
-- each repair's unit cases and bench run refuse a copy with the earlier rule put back
-  (`make -f eco/rev4/rev4.mk rev4-bad`, six refusals); every unit suite and the whole bench list at 6.66 ns pass on
-  revision 4's tree; the older mutant answers kill 11 of 11 there
-- the own checks on both layouts and on the sign-off runs at both clocks pass (trunks, scan shift, four-state reset,
-  loop latency, strict antennas, spares, current density, flat timing, port latency); the scan shift check now
-  follows up to 24 repeaters between chain members, where the routed top has nine
-- CI on a clean clone of `5a67ce9` with an empty home folder: 31 steps passed in 14 min 50 s, `rev4-ci` with its six
-  refusals among them; later commits add documents and records only
-- DRC, run alone at 6.66 ns: the lane passed (3 of 3 items); the top failed only `metal1_pin_Offgrid`, 4,096 markers
-  inside the lanes' north SRAM, the rule and count of revision 2's top, where every marker lay on a pin box of the
-  kit's SRAM cell (run 29; listed in `signoff/pending`, not waived). Density and the release run were not run
+- a clean lane at 0% near half a sample could stay at the timing detector's false lock point past symbol 4,000; the
+  hang-up detector keeps its run through windows of 24 to 35 errors and moves only while a window's last 32 symbols
+  hold six errors (design plan, "Timing loop"; design review, R4-1)
+- at the envelope's corner (0.5%, 5% crosstalk from each neighbor, 2 LSB of noise) inner lanes pulled their
+  frequency in too weakly and were moved again and again without effect, some past symbol 4,000. While the detector
+  watches a lane the loop's integral path now takes `KI - 1`, twice its gain, the integrator is held at -2048 or
+  above, and the detector moves a lane only while its frequency is below 80 (R4-5, R4-6)
+- one window of fewer than 16 errors could put the detector to rest while a lane sat at the false lock point; it
+  now takes two such windows in a row (R4-7)
+- a lane at 0% locked with its stuff taken was held half a sample off for good once noise took its phase past the
+  spare sample; a second stuff before a skip now wraps the phase and drops one symbol, so the lane locks again one
+  symbol on, and sets `PHASE_CLAMP` as before (design plan, "Phase accumulator and skip/stuff"; R4-8)
+- a lane missing from the current sector and from the first queue entry was never tested against the second entry,
+  so a stall could overwrite its data with no `ERR.OVERFLOW` (design plan, "Merge and formatter port"; R4-2)
+
+Both levels are closed again from synthesis with the production base's floorplan, stages and spare cells
+(`build/rev4/`, `make rev4-all`, 4 to 7 minutes on this machine); pins, pin order, outline and grid are release
+1.0.1's. The top's ECO gives the test-mode net's driver to lane 0 a stronger cell (`flow/rdc_top_rev4/eco_sizes.txt`)
+and holds the `pclk` root buffer beside its pin (`flow/rdc_top_rev4/config.mk`). Run 34 gave:
+
+- `rdc_lane_150mhz-rev4` and `rdc_top_150mhz-rev4` (6.66 ns): **SIGNOFF PASS** under the release bars (31 and 33
+  passed), in `make signoff SIGNOFF_FLAGS=--release` (38 min 35 s)
+- `rdc_lane-rev4` (7.35 ns): **SIGNOFF PASS** (31 passed) in the same run; `rdc_top-rev4` failed there only its
+  `record` item, since its power had been recorded from a run whose lane report carried no layout (19.7 mW without
+  the lanes, 120.8 mW with them); recorded again from the lane's release report, `signoff run
+  signoff/rdc_top_rev4.toml --release` then gave **SIGNOFF PASS** (33 passed)
+- the project's own checks on both layouts and both clocks' sign-off runs pass (trunks, scan shift, four-state
+  reset, loop latency, strict antennas, spares and their bad inputs, current density, flat timing, port latency),
+  and so do the hand-off sets at both clocks: every port within bounds, the top's Liberty at most 2.3 ps optimistic
+  and 16.8 ps pessimistic against the reference session, the bad Liberty refused
+- the lanes' mutants: 26 of 30 and 19 of 20 control by the design's own bench (survivors 6, 7, 10 and 13; design
+  review, R4-4); the tops': 26 of 30 and 15 of 20
+- each repair's unit cases and bench run refuse a copy with the earlier rule put back (`make -f eco/rev4/rev4.mk
+  rev4-bad`, five rules, ten refusals); every unit suite, the whole bench list at 6.66 ns (25 runs) and the older
+  mutant answers (11 of 11) pass on revision 4's tree
+- the model's grids with drawn AFE errors (design plan, "Operating envelope"): every lane locked by symbol 4,000 in
+  each grid run, also lanes that wrapped at the spare sample's end and locked again
+
+Under `--release` the sign-off leaves out the kit's extra DRC rules and the density check for a design of over
+10,000 cells. Run by themselves on run 33's top, the extra rules failed only `metal1_pin_Offgrid`, 4,096 markers on
+Metal1 pin boxes of the kit's SRAM cell inside the lanes (as on revision 2's top in run 29); they were not run on
+run 34's layout, whose lanes place the SRAMs as before. Density was not checked.
 
 <img src="doc/images/rdc_top_rev4.png" width="200" alt="Revision 4's top: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
-Release 1.5 (below) stays the last signed-off release; `make signoff-release-1.5` signs it off again on revision 3's
-layouts (`make rev3-all`), which `make` no longer builds.
+#### Release 1.6 against its targets
+
+Figures of run 34, sign-off's own unless named.
+
+| target | mission (136 MHz) | revision 4 at 7.35 ns | grade (150 MHz) | revision 4 at 6.66 ns |
+|---|---|---|---|---|
+| `clk` setup slack, slow corner, lane / top | 7.35 ns, 220 ps uncertainty | +0.723 ns (reset recovery) / +0.494 ns (AFE output) | 6.66 ns, 220 ps | +0.271 ns (SRAM read to deskew word) / +0.254 ns (AFE output) |
+| hold slack, fast corner, both modes, lane / top | 50 ps uncertainty | +0.066 / +0.102 ns | 50 ps | +0.066 / +0.102 ns |
+| AFE registers' latest clock, slow corner | 1.55 ns | 1.168 ns | 1.31 ns | 1.168 ns |
+| throughput, workload run | at least 544 Mb/s | 544.2 Mb/s | at least 600 Mb/s | 600.6 Mb/s |
+| lock by symbol 4,000, model's grids with drawn AFE errors | every lane | every lane (design plan, "Operating envelope") | the same | the same |
+| power, workload, typical corner, lane / top with lanes | | 25.3 / 120.8 mW (SRAM) | | 27.7 / 132.6 mW (SRAM) |
+| static drop, worst rail, lane / top | 2.0% / 1.0% | 0.094% / 0.157% | 2.0% / 1.0% | 0.103% / 0.173% |
+| current density, worst share, lane / top | at most 100% | 25.3% / 25.1% | at most 100% | 27.9% / 27.5% |
+| cells synthesized, lane / top | 34,000 / 20,000 | 17,883 / 11,545 | 34,000 / 20,000 | the same |
+| spare groups and cells, lane / top | | 18, 324 / 38, 668 | | the same |
+| outline, pins, pin order against release 1.0.1 | unchanged | unchanged | unchanged | unchanged |
+| coverage, lines and branches, lane / top | 90% | 99.5%, 98.9% / 98.2%, 97.5% | 90% | 99.5%, 98.9% / 98.0%, 97.3% |
+| mutants caught, all and control, lane / top | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 / 26 of 30, 15 of 20 | the same | the same |
+
+#### Open in release 1.6
+
+- The kit's extra DRC rules on the tops (see above) and density at every level were not run on run 34's layouts.
+- No case of the project shows a lane resting its detector on one quiet window at the false lock point, the fault
+  of R4-7: 600 clean lanes near 0.53 samples searched on run 33's rule gave none, so that repair is held only by the
+  grids and by the model-to-RTL comparison that refuses run 33's detector (`rev4-bad`, `pull_rule`).
+- Locked lanes at the corner slip a symbol now and then and lock again (see the grids); lanes at 0% that wrap at the
+  spare sample's end lose a symbol there. Both count in the grids' errors after lock, which stay within 1e-4.
+- Why the hand-off's timer setting changes some hold arcs of the top's Liberty by up to 8 ps is not traced; with it
+  every port is within bounds on run 34's layout.
 
 ### Release 1.5
 
@@ -449,16 +479,17 @@ Weaknesses we know of:
 - the hang-up detector cannot tell a locked lane from a hung one by its slicer errors at 5% crosstalk and more: a
   lane that detects without error can count up to about 40 errors in a window. It moves a lane only while the loop's
   frequency is below 80 (0.12%), so a lane at 0% beside two neighbors at 5% can still be moved while it is locked,
-  and a lane hung at the false lock point with its frequency learned, or after the detector rests, is not moved. In the model's grid `edge` two
-  inner lanes of 6,000 at `LOOP_SHIFT` 0x605 missed the lock time (design review, R4-6); whether any lane of the
-  grids was moved while locked was not counted by the grids. With the bench's slower loop (`TR_GAIN` KP 1, KI 3)
-  and the 4T preamble, the plan's `gains` grid (19 to 34 of 108 before revision 3) was not run again on revision 4
+  and a lane hung at the false lock point with its frequency learned, or after the detector rests, is not moved.
+  Whether any lane of the grids was moved while locked is not counted by the grids. With the bench's slower loop
+  (`TR_GAIN` KP 1, KI 3) and the 4T preamble, the plan's `gains` grid (19 to 34 of 108 before revision 3) was not
+  run again on revision 4; at KP 1 and KI 3 a lane at 0.5% can still be short of lock 3,500 symbols in, and the
+  case `sector_queue` takes up to 24 draws to find its exact detection
 - after a drop the unit cases make no load in the cycle right after the drop, so a counted flag carried over in that
   cycle is untested; the second queue entry's overflow event takes the queue's own overrun match, whose queue-full
   term no test removes (design review, R4-3); the recovery sweep covers clean streams only
 - the loop latency check leaves the hang-up detector's registers out of the loop path by name; since revision 4
-  the detector's rest flag also holds the integrator's floor, a control path into the loop filter that the check
-  does not count
+  the detector's rest flag also holds the integrator's floor and sets the integral gain, a control path into the
+  loop filter that the check does not count
 
 - the ECO's own timing, on which revision 2's four attempts were judged, extracts the long Metal1 to Metal3 nets
   with a third to a quarter of sign-off's resistance: it gave the new paths +0.498 ns at 6.66 ns where sign-off's
@@ -609,7 +640,7 @@ placement with its floorplan check, the spare check and the spare check's bad in
 before routing at both levels, and its lock, design and bench checks at 6.66 ns. The 150 MHz grade runs the same
 stages and bench, so its own placement is left to `make`. Revision 4's patches with the register bus suite, the
 overflow count cases at 6.66 ns and the model's cases of revision 2, the unit cases and bench runs of revisions 3
-and 4, revision 4's three repairs seen to fail with the earlier rules put back (`make rev4-ci`) and its lock, design
+and 4, revision 4's repairs seen to fail with the earlier rules put back (`make rev4-ci`, five rules) and its lock, design
 and bench checks at 6.66 ns run as a chain of their own. The steps run in six chains side by side (`CI_CHAINS` in the
 Makefile), after the inputs that several of them share, and a step that never reports counts as failed. On a clean
 clone of `ca1b7ed` with an empty home folder it took 14 min 44 s (31 steps, all passed) on this machine.
@@ -623,13 +654,15 @@ committed files, then ECO 1 on their routed databases (`build/eco/`), the 150 MH
 revisions 3 and 4 is also a target of its own, such as `make grade150-lane-place`, `make base-top-final` or
 `make rev4-top-final`. `make signoff` signs off revision 4's lane and top at 6.66 and 7.35 ns, the lane before the top at each clock, with the project's own checks on revision 4's layouts beside them,
 then the checks that read each clock's sign-off runs, the worst paths, the hand-off set of each clock
-(`build/rev4/handoff_150mhz/`, `build/rev4/handoff_136mhz/`) and the pictures; it was not run whole for revision 4.
-In run 31 `make` took 14 minutes and `make signoff` (then revision 3's) 42 minutes. `make signoff-release-1.5` signs
+(`build/rev4/handoff_150mhz/`, `build/rev4/handoff_136mhz/`) and the pictures. In run 34 `make signoff
+SIGNOFF_FLAGS=--release` took 38 min 35 s; in run 31 `make` took 14 minutes. `make signoff-release-1.5` signs
 off release 1.5's four configurations as run 31 did, and `make signoff-release-1.4` release 1.4's as run 29 did.
 `make -f eco/rev4/rev4.mk rev4-units`, `rev4-bench`, `rev4-bad` and `rev4-mutant-answers` run revision 4's unit
 suites, its bench list, its repairs against the earlier rules and the answers to the surviving mutants, and
 `eco/rev3/rev3.mk` does the same for revision 3. The model's grids run from `build/rev4/src` as
-`python3 model/gen_cases.py --sweep FILE --grid half` (or `edge`, `lock`, `envelope`, `corner`).
+`python3 model/gen_cases.py --sweep FILE --grid half` (or `edge`, `lock`, `envelope`, `corner`), and the grids with
+drawn AFE errors as `--grid drawn_corner --seeds 901 902 903 904 905 --draws 1000` (grids and seeds in run 34's
+record).
 `make -f checks/rev2_checks.mk REV2_CLOCK=150mhz rev2-new-paths` (or `136mhz`) times the paths through revision 2's
 new and rerouted nets on that clock's sign-off parasitics, and `make -f eco/rev2/rev2.mk rev2-mutant-answers` kills
 each surviving mutant on the revision 2 tree.
