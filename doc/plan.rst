@@ -441,7 +441,7 @@ at its reset value 0x605 and at 0x80C, which the bench's cases write.
      - testbench
    * - frequency offset
      - 0 to 0.5% below the sample rate (1 to 1.005 samples per symbol)
-     - 60 of 60 lanes lock at 0.6% (5% crosstalk, 1 LSB); at 0.05% above the sample rate every lane clamps
+     - every lane of the grids locks at 0, 0.1, 0.25 and 0.5%; 60 of 60 lanes lock at 0.6% (5% crosstalk, 1 LSB); at 0.05% above the sample rate no lane locks; every lane wraps at the spare sample's end again and again
      - 0 and 0.5%, and lanes at 0 and 0.5% side by side
    * - starting phase
      - any
@@ -449,7 +449,7 @@ at its reset value 0x605 and at 0x80C, which the bench's cases write.
      - 0.45 to 0.55 samples
    * - crosstalk from each neighbor
      - none to 5%
-     - lanes stay unlocked at 0.5% offset with 7% and 3 LSB, 8% and 1 LSB, or 8% and 2 LSB, and at 0% with 8% and 3 LSB
+     - lanes stay unlocked at 0.5% offset with 7% and 2 LSB (1 of 20), 8% and 1 LSB (1) or 8% and 3 LSB (5), and at 0% with 8% and 2 or 3 LSB (1 each); at 10%, 5 to 10 of 20
      - 5% from both neighbors
    * - noise
      - none to 2 LSB rms
@@ -457,62 +457,158 @@ at its reset value 0x605 and at 0x80C, which the bench's cases write.
      - 2 LSB
    * - lock time from the worst starting phase
      - 4,000 symbols
-     - 2,371 symbols at most in the envelope grids; at the corner two inner lanes of 6,000 late (grid ``edge``)
+     - 2,944 symbols at most in the grids with drawn AFE errors, 3,712 with ``EQ_TAPS`` 11
      - the mark starts at symbol 4,000, also with no noise and no crosstalk
    * - bit error rate after lock
      - 1e-4
-     - 3.4e-5 (67 errors in 2,000,000 bits)
+     - at most 1.6e-5 in each grid (1,216 errors in 80,000,000 bits at worst)
      - at most 6 errors in 61,568 bits
 
-The figures come from the case generator's envelope sweep (grids ``envelope`` and ``corner``, seeds 801 to 805).
-Each point runs the four lanes over 4,000 symbols of random preamble and 4,000 bits of data. A lane counts as
-locked when its last burst of errors (four within 64 symbols) ends within the preamble, and the errors after it
-are counted as detection errors. Inside the envelope all 500 lane runs locked, the slowest at symbol 2,371 (0.5%
-offset, half a sample, 5% crosstalk and 2 LSB of noise), and 67 errors fell in 2,000,000 bits after lock (run 33).
+The figures come from the case generator's sweeps on revision 4's model (run 34, ``model/gen_cases.py --sweep FILE
+--grid NAME``). The grids with drawn AFE errors (``drawn_*``, 1,000 draws of each seed) run the four lanes over 4,000
+symbols of random preamble and 125 words of data. Each draw gives four starting phases between 0.45 and 0.55
+samples, AFE gains between 0.97 and 1.03 and offsets between -2 and 1.5 LSB, and ``LOOP_SHIFT`` 0x605 or 0x80C by
+turns, and half of each grid's lanes have a neighbor on both sides. A lane counts as locked from the end of the last
+64-bit block that matches the track at no bit shift near its own with fewer than 16 errors, or in which it slips to
+another shift, so that a lane that locks and later stays out of lock, or slips and locks again, counts from its last
+loss; the errors after that are its errors after lock. A lane wraps where a second stuff meets the spare sample's
+end.
 
-The clean channel has its own grid, ``lock`` (seeds 801 to 805): offsets of 0, 0.1, 0.25 and 0.5%, starting phases
-from 0.45 to 0.55 samples and at every eighth of a sample, no crosstalk and 5%, and 0, 0.5, 1 and 2 LSB of noise, at
-``LOOP_SHIFT`` 0x605 and 0x80C. All 5,120 lane runs locked by symbol 4,000, the slowest at symbol 2,431 (0.5%, 5%
-crosstalk and 2 LSB), and no lane was moved by the hang-up detector after its preamble (run 33). Without the detector, 48
-lanes at 0% offset had not locked by symbol 4,000, and some locked as late as symbol 8,032.
+.. list-table::
+   :header-rows: 1
 
-Clean lanes near half a sample have a grid of their own, ``half`` (seeds 801 to 805): 0% offset, no noise and no
-crosstalk, 500 draws of four starting phases between 0.45 and 0.55 samples for each seed, and the sweep's AFE errors,
-at ``LOOP_SHIFT`` 0x605 and 0x80C, 20,000 lane runs in all. No lane stayed at the false lock point: every one of the
-20,000 runs made at most seven errors in its 4,000 data bits, and the slowest lock was at symbol 3,584 (run 33). By
-the lock rule above, however, 8 of them (3 at 0x605, 5 at 0x80C) count as locked after symbol 4,000, as late as
-7,679, because one burst of four to seven detection errors fell in their data, which the lock rule cannot tell from
-a late lock; a lane still at the false lock point makes hundreds of errors. Where these bursts come from is not traced
-(open).
+   * - grid
+     - offset
+     - crosstalk from each neighbor, noise
+     - seeds
+     - lanes
+     - unlocked at symbol 4,000
+     - slowest lock
+     - errors after lock, in bits
+     - moves
+     - lanes that wrapped
+   * - ``drawn_corner``
+     - 0.5%
+     - 5%, 2 LSB
+     - 901 to 905
+     - 20,000
+     - 0
+     - 2,432
+     - 1,075 in 80,000,000
+     - 582
+     - 1
+   * - ``drawn_zero``
+     - 0%
+     - 5%, 2 LSB
+     - 911 to 915
+     - 20,000
+     - 0
+     - 2,816
+     - 1,090 in 80,000,000
+     - 8,665
+     - 129
+   * - ``drawn_mixed``
+     - 0 or 0.5%, lane by lane
+     - 5%, 2 LSB
+     - 921 to 925
+     - 20,000
+     - 0
+     - 2,944
+     - 1,047 in 80,000,000
+     - 4,558
+     - 41
+   * - ``drawn_taps11``
+     - 0.5%, ``EQ_TAPS`` 11
+     - 5%, 2 LSB
+     - 931 to 935
+     - 20,000
+     - 0
+     - 3,712
+     - 973 in 80,000,000
+     - 932
+     - 0
+   * - ``drawn_quarter``
+     - 0.25%
+     - 5%, 2 LSB
+     - 951 to 952
+     - 8,000
+     - 0
+     - 1,088
+     - 438 in 32,000,000
+     - 23
+     - 0
+   * - ``drawn_clean0``
+     - 0%
+     - none
+     - 941 to 945
+     - 20,000
+     - 0
+     - 2,880
+     - 1,216 in 80,000,000
+     - 16,684
+     - 0
+   * - ``drawn_clean01``
+     - 0.1%
+     - none
+     - 981 to 982
+     - 8,000
+     - 0
+     - 1,984
+     - 392 in 32,000,000
+     - 1,353
+     - 0
+   * - ``drawn_clean025``
+     - 0.25%
+     - none
+     - 971 to 972
+     - 8,000
+     - 0
+     - 2,304
+     - 419 in 32,000,000
+     - 11
+     - 0
+   * - ``drawn_clean05``
+     - 0.5%
+     - none
+     - 961 to 962
+     - 8,000
+     - 0
+     - 512
+     - 421 in 32,000,000
+     - 0
+     - 0
 
-The envelope's corner of offset, crosstalk and noise has a grid of its own, ``edge`` (seeds 801 to 805): 0.5%
-offset, 5% crosstalk from each neighbor and 2 LSB of noise, 600 draws of four starting phases between 0.45 and 0.55
-samples for each seed, and the sweep's AFE errors, at ``LOOP_SHIFT`` 0x605 and 0x80C, 24,000 lane runs in all (run 33). At
-0x80C every lane locked by symbol 4,032 but one, which locked at 6,038 with 5 errors in its data. At 0x605 two inner
-lanes of 6,000 failed: one rested its detector after a quiet window at symbol 1,093 while it pulled in, then sat at the
-false lock point with the frequency learned until symbol 8,030 (933 errors in its data), and one was moved four times
-without effect and locked at 5,034 (514 errors). A third inner lane locked at 4,070 with 15 errors, and five lanes
-count as locked after symbol 4,000 through one burst of 4 to 8 detection errors. No outer lane made more than 8
-errors in its data.
-These lanes are open (design review, R4-6): the envelope's lock time is not met at this corner for about one inner
-lane in 2,000 at ``LOOP_SHIFT`` 0x605.
+No lane of the 144,000 was unlocked at symbol 4,000, at either ``LOOP_SHIFT`` setting, as an inner or an outer lane,
+and every lane that wrapped locked again. Lanes at 0% with crosstalk and noise wrap most often (129 of 20,000, 126 of
+them inner lanes at 0x80C). The slowest lock is an inner lane at ``EQ_TAPS`` 11 at 0x80C,
+at symbol 3,712; at ``EQ_TAPS`` 7 it is 2,944.
+
+The envelope sweep's older grids ran on the same model with its fixed AFE errors and its own lock rule, under which
+a lane counts as locked after its last burst of four errors within 64 symbols, so that one burst of detection errors
+in the data counts as a late lock. In grid ``envelope`` (seeds 801 to 805, 960 lane runs) all 320 runs inside the
+envelope locked, the slowest at symbol 1,249, with 45 errors in 1,280,000 bits after lock; the runs beyond it give
+the table's rows of offset and crosstalk. In grid ``corner`` (5% and 2 LSB at 0, 0.25 and 0.5% from every set of
+starting phases) all 180 locked, the slowest at symbol 1,686. In grid ``lock`` (0 to 0.5%, starting phases from 0.45
+to 0.55 samples and at every eighth of a sample, no crosstalk and 5%, 0 to 2 LSB, both ``LOOP_SHIFT`` settings) all
+5,120 lane runs locked, the slowest at symbol 1,817, and no lane was moved after its preamble.
 
 * Frequency offset. A symbol rate above the sample rate is outside the design, as the phase accumulator section
-  states, and at 0.05% above it no lane locked. At 0.6% below, 60 of 60 lanes locked, by symbol 1,874 at worst, but
-  the grid ``edge`` shows that the envelope's 0.5% has no margin on the lock time for lanes with two neighbors.
+  states. At 0.05% above it no lane locked, and each wrapped at the spare sample's end three or four times in its run. At 0.6%
+  below, 60 of 60 lanes locked, by symbol 1,657 at worst. Inside the envelope the grids above lock every lane with
+  some 1,000 symbols to spare, or 300 with ``EQ_TAPS`` 11.
 * Crosstalk and noise. The timing loop works on the slicer ahead of the canceller, so it sees the neighbors'
-  crosstalk uncancelled. From half a sample, some lanes never locked at the combinations in the table, and 8 to
-  13 of 20 lanes at 10%. The nearest failures (7% with 3 LSB, 8% with 1 LSB) lie 2% beyond the envelope's corner,
-  and 6% with 2 or 3 LSB and 4% with 3 LSB still locked.
-* Lock time. In the envelope and lock grids 4,000 symbols is 1.6 times the slowest lock seen, but clean lanes near
-  half a sample locked as late as 3,584 and lanes at the corner as late as 3,977, and two did not lock in time.
+  crosstalk uncancelled. From half a sample, some lanes never locked at the combinations in the table, and 5 to 10
+  of 20 lanes at 10%. The nearest failures (7% with 2 LSB at 0.5%, 8% with 1 LSB) lie 2% beyond the envelope's
+  corner, and 6% with 3 LSB and 7% with 3 LSB at 0% still locked.
+* Lock time. In the grids above 4,000 symbols is 1.36 times the slowest lock seen at ``EQ_TAPS`` 7 and 1.08 times
+  at ``EQ_TAPS`` 11.
 * Acquisition. A periodic pattern in the preamble gives the Mueller and Mueller detector false lock points. With
   the acquisition of the bench's other channel cases (1,500 random symbols, then 2,000 of the 4T pattern, and
   their equalizer taps), 19 to 34 of 108 lane runs at each of four loop gain settings had not locked when the data
   began (grid ``gains``, seeds 601 to 603). The preamble must therefore carry random data up to the lock time.
 * Error rate. The errors after lock are isolated single and double bit errors that recur at the same track
-  positions with 1, 2 and 3 LSB of noise, so the noise level alone does not set them. The limit is three times the
-  rate seen.
+  positions with 1, 2 and 3 LSB of noise, so the noise level alone does not set them. The limit is about six times
+  the rate seen.
 
 Each testbench run plays one corner with its seed as drawn: ``edge_rate_low`` (all lanes at 0%),
 ``edge_rate_high`` (all at 0.5%) and ``edge_rate_mixed`` (0 and 0.5% alternating), all with 5% crosstalk from

@@ -56,13 +56,18 @@ and holds the `pclk` root buffer beside its pin (`flow/rdc_top_rev4/config.mk`).
 - each repair's unit cases and bench run refuse a copy with the earlier rule put back (`make -f eco/rev4/rev4.mk
   rev4-bad`, five rules, ten refusals); every unit suite, the whole bench list at 6.66 ns (25 runs) and the older
   mutant answers (11 of 11) pass on revision 4's tree
-- the model's grids with drawn AFE errors (design plan, "Operating envelope"): every lane locked by symbol 4,000 in
-  each grid run, also lanes that wrapped at the spare sample's end and locked again
+- the model's grids (design plan, "Operating envelope"): in nine grids with drawn AFE errors, 144,000 lanes at 0,
+  0.1, 0.25 and 0.5%, with 5% crosstalk and 2 LSB or clean, 0 and 0.5% side by side and `EQ_TAPS` 11 among them,
+  every lane locked by symbol 4,000 (slowest 2,944, and 3,712 at `EQ_TAPS` 11), lanes that wrapped at the spare
+  sample's end locked again, and the errors after lock stayed at 1.2e-5 to 1.6e-5; the older `lock`, `envelope`
+  and `corner` grids locked every lane inside the envelope
 
 Under `--release` the sign-off leaves out the kit's extra DRC rules and the density check for a design of over
-10,000 cells. Run by themselves on run 33's top, the extra rules failed only `metal1_pin_Offgrid`, 4,096 markers on
-Metal1 pin boxes of the kit's SRAM cell inside the lanes (as on revision 2's top in run 29); they were not run on
-run 34's layout, whose lanes place the SRAMs as before. Density was not checked.
+10,000 cells. Run by themselves at 6.66 ns after the release run, with the extra rules, DRC passed on the lane (3 of 3
+items, 587 s, the kit's SRAM a black box) and on the top (3 of 3, 978 s, the lanes black boxes as passed in their own
+run; `runs/34/drc-lane.txt`, `drc-top.txt`). Run 33's top, whose lanes were not signed off, was checked inside the
+lanes and failed `metal1_pin_Offgrid` on Metal1 pin boxes of the kit's SRAM cell there, as revision 2's top did in
+run 29; the kit's SRAM layout is unchanged. Density was not checked.
 
 <img src="doc/images/rdc_top_rev4.png" width="200" alt="Revision 4's top: four lanes stacked north to south, the AFE column and the clock trunk on the west, sync and merge on the east">
 
@@ -88,10 +93,12 @@ Figures of run 34, sign-off's own unless named.
 
 #### Open in release 1.6
 
-- The kit's extra DRC rules on the tops (see above) and density at every level were not run on run 34's layouts.
+- Density was not checked at any level, and the extra DRC rules ran at 6.66 ns only (the 7.35 ns levels are the same
+  layouts).
 - No case of the project shows a lane resting its detector on one quiet window at the false lock point, the fault
   of R4-7: 600 clean lanes near 0.53 samples searched on run 33's rule gave none, so that repair is held only by the
   grids and by the model-to-RTL comparison that refuses run 33's detector (`rev4-bad`, `pull_rule`).
+- At `EQ_TAPS` 11 the slowest lane of 20,000 at the corner locked at symbol 3,712, 288 symbols short of the limit.
 - Locked lanes at the corner slip a symbol now and then and lock again (see the grids); lanes at 0% that wrap at the
   spare sample's end lose a symbol there. Both count in the grids' errors after lock, which stay within 1e-4.
 - Why the hand-off's timer setting changes some hold arcs of the top's Liberty by up to 8 ps is not traced; with it
