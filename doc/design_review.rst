@@ -27,7 +27,7 @@ has a bench run (``+test=NAME`` of the top-level testbench) or a script of the p
    * - DR-3
      - Skip then stuff at the phase wrap loses a bit, and the lane slips against the others for the rest of the sector.
      - serious
-     - One extra integer bit in the phase accumulator and one spare sample in the interpolator. A second stuff before a skip is clamped and sets ``PHASE_CLAMP``.
+     - One extra integer bit in the phase accumulator and one spare sample in the interpolator. A second stuff before a skip sets ``PHASE_CLAMP``; it was clamped up to revision 3 and wraps the phase, dropping a symbol, from revision 4 (R4-8).
      - ``test=phase_wrap`` (zero offset at the wrap, 0.1% and 0.5%)
    * - DR-4
      - With valid, data and ready registered between the levels, lane and merge count a transfer in different cycles, so words are lost and repeated.
