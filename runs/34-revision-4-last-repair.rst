@@ -150,6 +150,12 @@ after its preamble); ``envelope`` all 320 runs inside the envelope locked (slowe
 bits), 60 of 60 at 0.6%, none at 0.05% above the sample rate (each wrapped three or four times); ``corner`` 180 of 180
 (slowest 1,686). The grids took 1,150 to 1,720 s each for 20,000 lanes on 7 processes.
 
+CI
+--
+
+On a clean clone of ``57812e0`` with an empty home folder (``.ci/run``): 31 steps, all passed, 17 min 15 s, beside the
+model grids; ``rev4-ci`` ran the new bench runs and lane case and refused all five rules put back.
+
 Not run
 -------
 

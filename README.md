@@ -56,6 +56,8 @@ and holds the `pclk` root buffer beside its pin (`flow/rdc_top_rev4/config.mk`).
 - each repair's unit cases and bench run refuse a copy with the earlier rule put back (`make -f eco/rev4/rev4.mk
   rev4-bad`, five rules, ten refusals); every unit suite, the whole bench list at 6.66 ns (25 runs) and the older
   mutant answers (11 of 11) pass on revision 4's tree
+- CI on a clean clone of `57812e0` with an empty home folder: 31 steps passed in 17 min 15 s, `rev4-ci` with its ten
+  refusals among them; later commits add documents and records only
 - the model's grids (design plan, "Operating envelope"): in nine grids with drawn AFE errors, 144,000 lanes at 0,
   0.1, 0.25 and 0.5%, with 5% crosstalk and 2 LSB or clean, 0 and 0.5% side by side and `EQ_TAPS` 11 among them,
   every lane locked by symbol 4,000 (slowest 2,944, and 3,712 at `EQ_TAPS` 11), lanes that wrapped at the spare
