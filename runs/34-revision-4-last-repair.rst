@@ -156,6 +156,14 @@ CI
 On a clean clone of ``57812e0`` with an empty home folder (``.ci/run``): 31 steps, all passed, 17 min 15 s, beside the
 model grids; ``rev4-ci`` ran the new bench runs and lane case and refused all five rules put back.
 
+Rebuild
+-------
+
+From a clean clone of ``915a248`` with an empty home folder and build folder, ``make all -j4`` took 5 min 46 s (exit
+0). Revision 4's synthesized netlists and final DEFs of both levels were byte for byte those that run 34 signed off;
+the GDS files have the same sizes and differ in 1,248 and 1,296 bytes, the first of them the library header's date
+stamp.
+
 Not run
 -------
 

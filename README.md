@@ -56,6 +56,9 @@ and holds the `pclk` root buffer beside its pin (`flow/rdc_top_rev4/config.mk`).
 - each repair's unit cases and bench run refuse a copy with the earlier rule put back (`make -f eco/rev4/rev4.mk
   rev4-bad`, five rules, ten refusals); every unit suite, the whole bench list at 6.66 ns (25 runs) and the older
   mutant answers (11 of 11) pass on revision 4's tree
+- from a clean clone of `915a248` with an empty home folder and an empty build folder, `make all -j4` took 5 min 46 s
+  (exit 0), and revision 4's netlists and final DEFs came out byte for byte as run 34's; the GDS files have the same
+  sizes and differ in about 1,300 bytes, the first of them the library header's date stamp
 - CI on a clean clone of `57812e0` with an empty home folder: 31 steps passed in 17 min 15 s, `rev4-ci` with its ten
   refusals among them; later commits add documents and records only
 - the model's grids (design plan, "Operating envelope"): in nine grids with drawn AFE errors, 144,000 lanes at 0,
