@@ -154,7 +154,8 @@ CI
 --
 
 On a clean clone of ``57812e0`` with an empty home folder (``.ci/run``): 31 steps, all passed, 17 min 15 s, beside the
-model grids; ``rev4-ci`` ran the new bench runs and lane case and refused all five rules put back.
+model grids; ``rev4-ci`` ran the new bench runs and lane case and refused all five rules put back. On ``677a98f``,
+which adds documents and records: 31 steps, all passed, 13 min 14 s.
 
 Rebuild
 -------

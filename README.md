@@ -59,8 +59,8 @@ and holds the `pclk` root buffer beside its pin (`flow/rdc_top_rev4/config.mk`).
 - from a clean clone of `915a248` with an empty home folder and an empty build folder, `make all -j4` took 5 min 46 s
   (exit 0), and revision 4's netlists and final DEFs came out byte for byte as run 34's; the GDS files have the same
   sizes and differ in about 1,300 bytes, the first of them the library header's date stamp
-- CI on a clean clone of `57812e0` with an empty home folder: 31 steps passed in 17 min 15 s, `rev4-ci` with its ten
-  refusals among them; later commits add documents and records only
+- CI on a clean clone of `677a98f` with an empty home folder: 31 steps passed in 13 min 14 s (on `57812e0`: 17 min
+  15 s beside the model grids), `rev4-ci` with its ten refusals among them
 - the model's grids (design plan, "Operating envelope"): in nine grids with drawn AFE errors, 144,000 lanes at 0,
   0.1, 0.25 and 0.5%, with 5% crosstalk and 2 LSB or clean, 0 and 0.5% side by side and `EQ_TAPS` 11 among them,
   every lane locked by symbol 4,000 (slowest 2,944, and 3,712 at `EQ_TAPS` 11), lanes that wrapped at the spare
